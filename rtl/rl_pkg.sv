@@ -1,0 +1,64 @@
+package rl_pkg;
+
+  // sizing
+  localparam int RANGE_COUNT = 16;
+  localparam int BOUNDARY_COUNT = RANGE_COUNT - 1;
+  localparam int SEARCH_STAGES = $clog2(RANGE_COUNT);
+  localparam int RANGE_WIDTH = $clog2(RANGE_COUNT);
+
+  // key link
+  localparam int KEY_WIDTH = 64;
+  localparam int CONTEXT_WIDTH = 8;
+  localparam int KEY_LINK_WIDTH = KEY_WIDTH + CONTEXT_WIDTH;
+
+  // walk
+  localparam int BANKS = 4;
+  localparam int STREAMS = 2;
+  localparam int LEVELS = 6;
+  localparam int STRIDE = 4;
+  localparam int WALK_BITS = LEVELS * STRIDE;
+  localparam int START_WIDTH = 6;
+  localparam int NODE_INDEX_WIDTH = 8;
+  localparam int LEAF_WIDTH = 18;
+  localparam int NODE_WIDTH = 57;
+  localparam int CODE_WIDTH = 64;
+  localparam int TAG_WIDTH = 6;
+  localparam int TAGS = 1 << TAG_WIDTH;
+
+  // node fields inside the 57 data bits
+  localparam int EXTERNAL_LSB = 0;
+  localparam int INTERNAL_LSB = 16;
+  localparam int CHILD_BASE_LSB = 31;
+  localparam int RESULT_BASE_LSB = 39;
+
+  // result word
+  localparam int RESULT_WORD_WIDTH = 32;
+  localparam int STATUS_HIT = 26;
+  localparam int STATUS_CORRECTED = 27;
+  localparam int STATUS_UNCORRECTABLE = 28;
+  localparam int STATUS_PARTIAL = 29;
+  localparam int BANK_WORD_WIDTH = 30;
+
+  // partition buses
+  localparam int DISPATCH_WIDTH = TAG_WIDTH + CONTEXT_WIDTH + WALK_BITS + NODE_INDEX_WIDTH;
+  localparam int BANK_RESULT_WIDTH = TAG_WIDTH + BANK_WORD_WIDTH;
+
+  // credit depths
+  localparam int KEY_BUFFER_DEPTH = 8;
+  localparam int QUEUE_DEPTH = 8;
+  localparam int RESULT_BUFFER_DEPTH = 8;
+  localparam int LANDING_SLOTS = 4;
+  localparam int OUTPUT_FIFO_DEPTH = 8;
+
+  // register bus
+  localparam int CFG_ADDR_WIDTH = 10;
+
+  // scan chains
+  localparam int BANK_SCAN_CHAINS = 8;
+  localparam int SEARCH_SCAN_CHAINS = 12;
+  localparam int TOP_CORE_SCAN_CHAINS = 5;
+  localparam int TOP_FABRIC_SCAN_CHAINS = 1;
+  localparam int TOP_SCAN_CHAINS = TOP_CORE_SCAN_CHAINS + TOP_FABRIC_SCAN_CHAINS;
+  localparam int SCAN_PORTS = BANKS * BANK_SCAN_CHAINS + SEARCH_SCAN_CHAINS + TOP_SCAN_CHAINS;
+
+endpackage
