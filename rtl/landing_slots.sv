@@ -1,0 +1,48 @@
+module landing_slots
+  import rl_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         result_valid,
+  input  logic [BANK_RESULT_WIDTH-1:0] result_data,
+  input  logic                         pop,
+  output logic                         available,
+  output logic [BANK_RESULT_WIDTH-1:0] head
+);
+
+  localparam int POINTER_WIDTH = $clog2(LANDING_SLOTS);
+  localparam int COUNT_WIDTH = $clog2(LANDING_SLOTS + 1);
+
+  logic [BANK_RESULT_WIDTH-1:0] slots [LANDING_SLOTS];
+  logic [POINTER_WIDTH-1:0]     write_pointer;
+  logic [POINTER_WIDTH-1:0]     read_pointer;
+  logic [COUNT_WIDTH-1:0]       count;
+
+  // slots
+  always_ff @(posedge clk) begin
+    if (result_valid) begin
+      slots[write_pointer] <= result_data;
+    end
+  end
+
+  // pointers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+    end else begin
+      write_pointer <= write_pointer + POINTER_WIDTH'(result_valid);
+      read_pointer <= read_pointer + POINTER_WIDTH'(pop);
+      count <= count + COUNT_WIDTH'(result_valid) - COUNT_WIDTH'(pop);
+    end
+  end
+
+  assign available = count != '0;
+  assign head = slots[read_pointer];
+
+  // the bank sends only against landing credits
+  assert property (@(posedge clk) disable iff (!rst_n) result_valid |-> count != COUNT_WIDTH'(LANDING_SLOTS));
+  assert property (@(posedge clk) disable iff (!rst_n) pop |-> available);
+
+endmodule

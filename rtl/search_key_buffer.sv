@@ -1,0 +1,51 @@
+module search_key_buffer
+  import rl_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      key_valid,
+  input  logic [KEY_LINK_WIDTH-1:0] key_data,
+  input  logic                      pop,
+  output logic                      available,
+  output logic [KEY_LINK_WIDTH-1:0] head,
+  output logic                      key_credit
+);
+
+  localparam int POINTER_WIDTH = $clog2(KEY_BUFFER_DEPTH);
+  localparam int COUNT_WIDTH = $clog2(KEY_BUFFER_DEPTH + 1);
+
+  logic [KEY_LINK_WIDTH-1:0] entries [KEY_BUFFER_DEPTH];
+  logic [POINTER_WIDTH-1:0]  write_pointer;
+  logic [POINTER_WIDTH-1:0]  read_pointer;
+  logic [COUNT_WIDTH-1:0]    count;
+
+  // entries
+  always_ff @(posedge clk) begin
+    if (key_valid) begin
+      entries[write_pointer] <= key_data;
+    end
+  end
+
+  // pointers and credit
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+      key_credit <= 1'b0;
+    end else begin
+      write_pointer <= write_pointer + POINTER_WIDTH'(key_valid);
+      read_pointer <= read_pointer + POINTER_WIDTH'(pop);
+      count <= count + COUNT_WIDTH'(key_valid) - COUNT_WIDTH'(pop);
+      key_credit <= pop;
+    end
+  end
+
+  assign available = count != '0;
+  assign head = entries[read_pointer];
+
+  // the top sends only against credits
+  assert property (@(posedge clk) disable iff (!rst_n) key_valid |-> count != COUNT_WIDTH'(KEY_BUFFER_DEPTH));
+  assert property (@(posedge clk) disable iff (!rst_n) pop |-> available);
+
+endmodule
