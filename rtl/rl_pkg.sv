@@ -53,6 +53,11 @@ package rl_pkg;
   // register bus
   localparam int CFG_ADDR_WIDTH = 10;
 
+  // register port
+  localparam int AHB_ADDRESS_WIDTH = 16;
+  localparam int REGISTER_WIDTH = 32;
+  localparam int WORD_ADDRESS_WIDTH = AHB_ADDRESS_WIDTH - 2;
+
   // scan chains
   localparam int BANK_SCAN_CHAINS = 8;
   localparam int SEARCH_SCAN_CHAINS = 12;
