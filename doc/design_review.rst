@@ -1,0 +1,138 @@
+Design review
+=============
+
+The architecture was checked by working concrete cases through it: area and pins against the
+floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's
+own hazards. Rows 1 to 10 are the faults found in the plan before design work began. Rows 11 to 13
+are the faults found when the fixed architecture was checked again. A fault is serious when it gives
+a wrong result or a missed target in normal operation, and moderate when it costs a target in one
+case or adds area that the plan does not hold.
+
+Runs named ``test=...`` are runs of the top-level testbench. ``slack``, ``clocks`` and
+``crossings`` are checks of the sign-off command.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 9 33 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - Stream 0 is held in search stage 3 by a full queue while a commit copies new boundaries into
+       stages 3 and 4. The key has compared two old boundaries and then meets two new ones, lands in
+       a range that neither set gives, and returns another trie's leaf as a hit.
+     - serious
+     - The search stages never stall. A key enters stage 1 only when the stream's dispatch buffer,
+       after the range-table stage, has an entry free for every key inside the search.
+     - ``test=updates`` (commit while one stream is held by a full queue, every key checked against
+       the reference model), and the admission model under ``make model``
+   * - 2
+     - The east result FIFO has 4 entries and a credit loop of 5 cycles (buffer read, output
+       register, east register, pop, credit register). A stream delivers four results in five
+       cycles, 800 per thousand, even with results always taken.
+     - serious
+     - 8 entries per stream. Every credit loop is derived in the specification with the stages that
+       closure may add.
+     - ``test=workload`` (2000 keys per thousand cycles), ``test=stress`` (single stream at one key
+       per cycle)
+   * - 3
+     - The reset synchronizer's output falls at any point of the cycle and drives synchronous resets
+       in five partitions. Asserted 20 ps before an edge, it leaves ``key0_ready`` metastable and
+       resets bank 1's write address but not its write enable, so level 3 writes a valid all-zero
+       codeword into node 0 that survives the reset.
+     - serious
+     - The synchronizer's output is registered again so that assertion and release fall on clock
+       edges. The reset tree is timed, and minimum lengths are counted in cycles of a running clock.
+     - ``test=resets`` (resets at random phases in mid-traffic with node writes pending, every
+       written node read back), ``slack`` (reset paths)
+   * - 4
+     - A core reset during an AHB write is invisible to the fabric side. ``ahb_hreadyout`` stays low
+       through it, for ever if the core clock stops, and the write then lands in freshly reset
+       registers with an OKAY response. A toggle handshake would replay the previous access, and a
+       fabric reset in mid-transfer clears held data that the core side may still use.
+     - serious
+     - The core reset is synchronized into the fabric domain, where it withdraws the request and
+       answers ERROR. The crossing is a four-phase handshake with held address and data that no
+       reset clears. The core reset is long enough for the fabric side to see it.
+     - ``test=resets`` (each reset in each cycle of a crossing transfer, an access in the first
+       cycle after each reset, responses and registers checked), ``crossings``
+   * - 5
+     - With 2 landing slots and a 5-cycle loop a bank returns at most 0.4 results per cycle on one
+       stream. A stream alternating between two banks needs 0.5, fills their walk limit within about
+       20 cycles and drops to 0.8 keys per cycle.
+     - moderate
+     - 4 landing slots per bank and stream. Even load means each stream spread evenly over the
+       banks. The loop is derived in the specification.
+     - ``test=workload``, ``test=stress`` (two-bank alternation at one key per cycle per stream)
+   * - 6
+     - Under full load a level-5 node write reaches its SRAM about 28 cycles after it arrives. A
+       second node command one AHB transfer later overwrites the staged data, and a range-table
+       write can steer keys to the node before it is written.
+     - moderate
+     - Each bank answers every write with a done pulse, and the decoder takes the next node command
+       only after it. A ``NODE_COMMAND`` transfer ends when its node is in the SRAM.
+     - ``test=updates`` (back-to-back node writes under full load, each followed by lookups that
+       need the new node)
+   * - 7
+     - ``search_reorder`` holds about 4,000 flops at 16 ranges, 1,920 of them in the two boundary
+       sets, and about 6,500 at 32, against a plan of 8 chains of 400.
+     - moderate
+     - Chain counts follow from the synthesized flop counts at the chosen ``RANGE_COUNT``, at most
+       about 400 flops a chain, with ``scan_in`` and ``scan_out`` sized to match.
+     - ``scripts/check_floorplan.py`` (chain lengths), ``scripts/scan_shift`` (every chain)
+   * - 8
+     - An SRAM clock advance of 40 ps built from buffers is only about 20 ps at FF, where the
+       derated 55 ps hold and 8 ps uncertainty still apply. The write-data pins need about 43 ps of
+       data delay and get 25 to 35 ps, so about 1,200 hold cells per bank appear that the area plan
+       does not hold.
+     - moderate
+     - The advance is at least 50 ps at FF and about 100 ps at SS, and the decode-to-address path
+       keeps about 250 ps at SS with it. Remaining hold cells count in the bank's area.
+     - ``slack`` (hold at FF on the SRAM pins of the bank), ``scripts/check_floorplan.py`` (bank
+       utilization)
+   * - 9
+     - 20,000 cells of 0.13 um2 and two 64x64 macros fill 3,068 um2, 48% of a 36 x 177 um outline
+       instead of 54%. 12 + 177 + 12 um makes 201 um of height, and 177 um is not a whole number of
+       rows.
+     - moderate
+     - Outlines are set from the trial synthesis and the utilization targets (``u_search`` about
+       32 um wide at 16 ranges), 655 rows tall. The die is exactly 2:1, and channels of 8 to 12 um
+       take up the difference.
+     - ``scripts/check_floorplan.py`` (utilization, channels), the top's die-area goal
+   * - 10
+     - ``key0_ready`` leaves a flop whose clock is balanced to the partitions (250 to 370 ps of
+       insertion), so a budget of 320 ps counted from the clock edge at the pin is missed.
+     - reported serious, no change
+     - Port budgets count from the mean clock arrival at the level's registers, and sign-off holds
+       port registers within 30 ps of that mean. A short unbalanced branch would fail that instead.
+       All core registers of the top are balanced to one latency, given in the integration notes.
+     - ``clocks`` (port registers near the mean arrival), ``slack`` (port budgets)
+   * - 11
+     - The asynchronous assertion reaches the synchronous logic through a single plain flop. That
+       flop samples the synchronizer's output at any phase and can go metastable, so parts of the
+       logic leave the first reset cycle in different states.
+     - serious
+     - Two plain flops follow each asynchronously cleared synchronizer, and only the second drives
+       logic. Each minimum length gains one cycle.
+     - ``test=resets`` (each reset at its minimum length, alone and together, from a random start
+       state), ``crossings``, ``slack``
+   * - 12
+     - A fabric reset arrives while the core side is still writing a node. After the reset the fabric
+       side starts a new write, and the acknowledge of the old one completes it before its own
+       write has happened.
+     - serious
+     - The core side captures each command and acknowledges only the request that started it. It
+       finishes an abandoned write without acknowledge before it accepts a new request. The fabric
+       side raises a request only while the acknowledge is low.
+     - ``test=resets`` (fabric reset in each cycle of a node-write transfer, a new write in the first
+       cycle after it, responses and nodes checked), ``crossings``
+   * - 13
+     - A /64 route ends on key bit 63, which must fall at a prefix length of 0 to 3 inside a level-5
+       node. That needs a walk start above 40, and such a start reads walk bits past key bit 63,
+       which had no defined value. No legal range-table entry could hold the route.
+     - moderate
+     - Walk bits past key bit 63 read as zero, and every start from 0 to 63 is legal.
+     - ``test=directed`` (generated cases with /64 routes and starts above 40)
