@@ -96,10 +96,10 @@ Top-level ports
      - Test mode: reset synchronizers are bypassed and SRAM writes are blocked.
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 50
+     - 51
      - 
-     - Scan chains: bits [31:0] are the banks' (eight per bank, bank 0 lowest), [43:32] the
-       search-and-reorder partition's, [48:44] the top's core chains and [49] its fabric chain.
+     - Scan chains: bits [27:0] are the banks' (seven per bank, bank 0 lowest), [43:28] the
+       search-and-reorder partition's, [49:44] the top's core chains and [50] its fabric chain.
 
 ``ahb_hburst`` and ``ahb_hprot`` are read by no logic. Bursts are served as sequences of single
 transfers.
@@ -504,7 +504,7 @@ next request. A commit answers after its copy has reached the last search stage.
    * - ``node_valid``, ``node_level``, ``node_index``, ``node_raw``, ``node_data``, ``node_done``
      - in, out
      - Node bus.
-   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
      - in, out
      - Scan chains.
 
@@ -546,6 +546,6 @@ next request. A commit answers after its copy has reached the last search stage.
    * - ``imbalance``
      - out
      - Imbalance flag, from a flop.
-   * - ``scan_in[11:0]``, ``scan_out[11:0]``
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - in, out
      - Scan chains.

@@ -59,9 +59,9 @@ package rl_pkg;
   localparam int WORD_ADDRESS_WIDTH = AHB_ADDRESS_WIDTH - 2;
 
   // scan chains
-  localparam int BANK_SCAN_CHAINS = 8;
-  localparam int SEARCH_SCAN_CHAINS = 12;
-  localparam int TOP_CORE_SCAN_CHAINS = 5;
+  localparam int BANK_SCAN_CHAINS = 7;
+  localparam int SEARCH_SCAN_CHAINS = 16;
+  localparam int TOP_CORE_SCAN_CHAINS = 6;
   localparam int TOP_FABRIC_SCAN_CHAINS = 1;
   localparam int TOP_SCAN_CHAINS = TOP_CORE_SCAN_CHAINS + TOP_FABRIC_SCAN_CHAINS;
   localparam int SCAN_PORTS = BANKS * BANK_SCAN_CHAINS + SEARCH_SCAN_CHAINS + TOP_SCAN_CHAINS;
