@@ -1,0 +1,26 @@
+# synthesis
+SYNTH = gatesyn
+SYNTH_SCRIPT = tools/synth.tcl
+SYNTH_VERSION = $(SYNTH) --version
+
+# place and route, with OpenROAD's Tcl
+PNR = laypnr
+PNR_RUN = $(PNR) -exit
+PNR_VERSION = $(PNR) -version
+
+# simulation
+SIM = poppy
+SIM_VERSION = $(SIM) --version
+
+# equivalence
+EQUIV = eqcheck
+EQUIV_VERSION = $(EQUIV) --version
+
+# log lines that fail a stage: an object that a constraint names and the design lacks
+# (instance, net, clock, library cell, pin, port), a constraint left with an empty list, and
+# endpoints that no constraint times
+PNR_UNMATCHED = \[WARNING STA-03(49|51|54|61|63|66)\]|\[WARNING STA-047[0-9]\]
+PNR_UNCONSTRAINED = There (is|are) [0-9]+ unconstrained endpoint
+
+# equivalence of a netlist with the RTL, by tools/equiv.sh
+EQUIV_SCRIPT = tools/equiv.sh
