@@ -1,0 +1,204 @@
+flow_default_goal := $(.DEFAULT_GOAL)
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+
+THREADS ?= 4
+PYTHON ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+BUILD ?= build
+
+include tools/tools.mk
+
+# kit views
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR = $(PLATFORM_DIR)/lef
+TECH_LEF = $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS = $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+cell_libs = $(foreach group,$(1),$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(2)_nldm_*.lib*))
+
+# flops and clock cells come from LVT alone, so SLVT brings no sequential library
+LOGIC_GROUPS = AO INVBUF OA SIMPLE
+SS_LIBS = $(call cell_libs,$(LOGIC_GROUPS) SEQ,LVT_SS) $(call cell_libs,$(LOGIC_GROUPS),SLVT_SS)
+FF_LIBS = $(call cell_libs,$(LOGIC_GROUPS) SEQ,LVT_FF) $(call cell_libs,$(LOGIC_GROUPS),SLVT_FF)
+TT_LIBS = $(call cell_libs,$(LOGIC_GROUPS) SEQ,LVT_TT) $(call cell_libs,$(LOGIC_GROUPS),SLVT_TT)
+
+# xp and x1p sizes crowd the pins of M1 and M2, DFFHQx4 has no scan twin, scan flops come
+# in after the floorplan, and clock gates only where the RTL places them
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* SDF* ICG*
+SCAN_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* ICG*
+
+LEVELS = lookup_bank search_reorder route_lookup
+PARTITIONS = lookup_bank search_reorder
+RTL_FILES = $(wildcard rtl/*.sv)
+
+# per level
+lookup_bank_MACROS = fakeram_256x64
+search_reorder_MACROS = fakeregfile_64x64
+route_lookup_MACROS =
+route_lookup_BLOCKS = $(PARTITIONS)
+CLOCKS_lookup_bank = clk_core
+CLOCKS_search_reorder = clk_core
+CLOCKS_route_lookup = clk_core clk_fabric
+SCAN_OUTPUTS = scan_out
+PICTURE_RESOLUTION_lookup_bank = 0.12
+PICTURE_RESOLUTION_search_reorder = 0.12
+PICTURE_RESOLUTION_route_lookup = 0.25
+
+macro_lefs = $(foreach macro,$($(1)_MACROS),$(LEF_DIR)/$(macro).lef) \
+  $(foreach block,$($(1)_BLOCKS),$(BUILD)/$(block)/views/$(block).lef)
+macro_libs = $(foreach macro,$($(1)_MACROS),$(LIB_DIR)/$(macro).lib) \
+  $(foreach block,$($(1)_BLOCKS),$(BUILD)/$(block)/views/$(block)_$(2).lib)
+
+.PHONY: FORCE flow-versions
+FORCE:
+
+stage_hash = $(PYTHON) flow/scripts/hash_inputs.py
+
+define level_rules
+$(1)_RTL ?= rtl/$(1).sv
+$(1)_SDC ?= flow/constraints/$(1)_func.sdc
+
+$(1)_PNR_ENV = LEVEL=$(1) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+  BUILD_DIR=$(BUILD)/$(1) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
+  MACRO_LEFS="$(call macro_lefs,$(1))" LIBERTY="$(SS_LIBS) $(call macro_libs,$(1),slow)" \
+  DONT_USE="$(SCAN_DONT_USE)" SDC=$$($(1)_SDC)
+
+# synthesis
+$(BUILD)/$(1)/synth.sha256: FORCE
+	@$(stage_hash) $$@ $(RTL_FILES) $$($(1)_RTL) $$($(1)_SDC) $(SYNTH_SCRIPT) \
+	  --value "libs=$(SS_LIBS) $(foreach macro,$($(1)_MACROS),$(LIB_DIR)/$(macro).lib)" \
+	  --value "dont_use=$(DONT_USE)" --value "blackboxes=$($(1)_BLOCKS)" \
+	  --value "tool=$$(shell $(SYNTH_VERSION))"
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sha256
+	@mkdir -p $(BUILD)/$(1)/synth/reports $(BUILD)/$(1)/logs
+	rm -rf $(BUILD)/$(1)/synth/stages
+	THREADS=$(THREADS) SYNTH_TOP=$(1) SYNTH_RTL_DIR=rtl SYNTH_SOURCES="rtl/rl_pkg.sv $$($(1)_RTL)" \
+	SYNTH_BLACKBOXES="$($(1)_BLOCKS)" SYNTH_SDC=$$($(1)_SDC) SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_LIBERTY="$(SS_LIBS) $(foreach macro,$($(1)_MACROS),$(LIB_DIR)/$(macro).lib)" \
+	SYNTH_DONT_USE="$(DONT_USE)" \
+	SYNTH_STAGES=$(BUILD)/$(1)/synth/stages SYNTH_REPORTS=$(BUILD)/$(1)/synth/reports \
+	SYNTH_NETLIST=$$@.tmp \
+	$(SYNTH) $(SYNTH_SCRIPT) 2>&1 | tee $(BUILD)/$(1)/logs/synth.log
+	mv $$@.tmp $$@
+
+# floorplan: macros, pins, keep-outs, taps, power grid and scan flops
+$(1)_VIEWS = $(call macro_lefs,$(1)) $(call macro_libs,$(1),slow)
+
+$(BUILD)/$(1)/floorplan.sha256: FORCE $(BUILD)/$(1)/synth.v $$($(1)_VIEWS)
+	@$(stage_hash) $$@ $(BUILD)/$(1)/synth.v $$($(1)_SDC) $$($(1)_VIEWS) flow/setup.tcl \
+	  flow/scripts/load.tcl flow/scripts/floorplan.tcl flow/scripts/pins.tcl flow/scripts/macros.tcl \
+	  flow/scripts/scan_swap.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl \
+	  --value "libs=$(SS_LIBS)" --value "tool=$$(shell $(PNR_VERSION))"
+
+$(BUILD)/$(1)/floorplan.odb $(BUILD)/$(1)/floorplan.def &: $(BUILD)/$(1)/floorplan.sha256
+	@mkdir -p $(BUILD)/$(1)/reports $(BUILD)/$(1)/logs
+	$$($(1)_PNR_ENV) NETLIST=$(BUILD)/$(1)/synth.v \
+	$(PNR_RUN) flow/scripts/floorplan.tcl 2>&1 | tee $(BUILD)/$(1)/logs/floorplan.log
+
+# global placement, design repair and the first timing
+$(BUILD)/$(1)/place.sha256: FORCE $(BUILD)/$(1)/floorplan.odb
+	@$(stage_hash) $$@ $(BUILD)/$(1)/floorplan.odb $$($(1)_SDC) $(call macro_libs,$(1),slow) \
+	  flow/setup.tcl flow/scripts/load.tcl flow/scripts/place.tcl flow/$(1)/setup.tcl \
+	  --value "libs=$(SS_LIBS)" --value "tool=$$(shell $(PNR_VERSION))"
+
+$(BUILD)/$(1)/place.odb $(BUILD)/$(1)/place.def $(BUILD)/$(1)/place.v &: $(BUILD)/$(1)/place.sha256
+	@mkdir -p $(BUILD)/$(1)/reports $(BUILD)/$(1)/logs
+	$$($(1)_PNR_ENV) $(PNR_RUN) flow/scripts/place.tcl 2>&1 | tee $(BUILD)/$(1)/logs/place.log
+
+# constraints, macros and supplies of the placed design
+$(BUILD)/$(1)/check.sha256: FORCE $(BUILD)/$(1)/place.odb
+	@$(stage_hash) $$@ $(BUILD)/$(1)/place.odb $$($(1)_SDC) $(call macro_libs,$(1),slow) \
+	  flow/setup.tcl flow/scripts/load.tcl flow/scripts/check.tcl flow/$(1)/setup.tcl \
+	  scripts/check_floorplan.py tools/tools.mk
+
+$(BUILD)/$(1)/check.ok: $(BUILD)/$(1)/check.sha256
+	@mkdir -p $(BUILD)/$(1)/logs
+	$$($(1)_PNR_ENV) $(PNR_RUN) flow/scripts/check.tcl 2>&1 | tee $(BUILD)/$(1)/logs/check.log
+	@if grep -E '$(PNR_UNMATCHED)' $(BUILD)/$(1)/logs/check.log; then \
+	  echo "check: a constraint matches nothing"; exit 1; fi
+	@if grep -E '$(PNR_UNCONSTRAINED)' $(BUILD)/$(1)/logs/check.log; then \
+	  echo "check: unconstrained endpoints"; exit 1; fi
+	grep -q '^check: pass' $(BUILD)/$(1)/logs/check.log
+	$(PYTHON) scripts/check_floorplan.py --level $(1) --def $(BUILD)/$(1)/place.def --stage place \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(1)) --settings flow/setup.tcl flow/$(1)/setup.tcl
+	touch $$@
+
+# pictures of a stage's DEF
+$(BUILD)/$(1)/%.png: $(BUILD)/$(1)/%.def flow/scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
+	MACRO_LEFS="$(call macro_lefs,$(1))" DEF=$$< RESOLUTION=$(PICTURE_RESOLUTION_$(1)) IMAGE=$$@ \
+	openroad -no_init -exit flow/scripts/picture.tcl > $(BUILD)/$(1)/logs/picture.log 2>&1
+
+.PHONY: $(1).synth $(1).floorplan $(1).place $(1).check $(1).picture
+$(1).synth: $(BUILD)/$(1)/synth.v
+$(1).floorplan: $(BUILD)/$(1)/floorplan.odb
+$(1).place: $(BUILD)/$(1)/place.odb
+$(1).check: $(BUILD)/$(1)/check.ok
+$(1).picture: $(BUILD)/$(1)/place.png
+
+# start a stage again whatever its inputs say
+.PHONY: $(1).redo-synth $(1).redo-floorplan $(1).redo-place
+$(1).redo-synth $(1).redo-floorplan $(1).redo-place: $(1).redo-%:
+	rm -f $(BUILD)/$(1)/$$*.sha256
+	$$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(1).$$*
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# abstracts of the partitions for the top: LEF, and Liberty at each corner from its own session
+define abstract_rules
+$(BUILD)/$(1)/abstract.sha256: FORCE $(BUILD)/$(1)/place.odb
+	@$(stage_hash) $$@ $(BUILD)/$(1)/place.odb $$($(1)_SDC) flow/setup.tcl flow/scripts/load.tcl \
+	  flow/scripts/abstract.tcl flow/$(1)/setup.tcl --value "tool=$$(shell $(PNR_VERSION))"
+
+$(BUILD)/$(1)/views/$(1).lef $(foreach corner,slow fast typical,$(BUILD)/$(1)/views/$(1)_$(corner).lib) &: \
+    $(BUILD)/$(1)/abstract.sha256
+	@mkdir -p $(BUILD)/$(1)/views $(BUILD)/$(1)/logs
+	$$($(1)_PNR_ENV) CORNER=slow \
+	  $(PNR_RUN) flow/scripts/abstract.tcl 2>&1 | tee $(BUILD)/$(1)/logs/abstract_slow.log
+	$$($(1)_PNR_ENV) LIBERTY="$(FF_LIBS) $(call macro_libs,$(1),fast)" CORNER=fast \
+	  $(PNR_RUN) flow/scripts/abstract.tcl 2>&1 | tee $(BUILD)/$(1)/logs/abstract_fast.log
+	$$($(1)_PNR_ENV) LIBERTY="$(TT_LIBS) $(call macro_libs,$(1),typical)" CORNER=typical \
+	  $(PNR_RUN) flow/scripts/abstract.tcl 2>&1 | tee $(BUILD)/$(1)/logs/abstract_typical.log
+
+.PHONY: $(1).abstract
+$(1).abstract: $(BUILD)/$(1)/views/$(1).lef
+endef
+
+$(foreach partition,$(PARTITIONS),$(eval $(call abstract_rules,$(partition))))
+
+# equivalence of the placed netlist with the RTL, scan held off and scan outputs removed
+define equiv_rules
+$(BUILD)/$(1)/equiv.sha256: FORCE $(BUILD)/$(1)/place.v $(BUILD)/$(1)/synth.v
+	@$(stage_hash) $$@ $(BUILD)/$(1)/place.v $(RTL_FILES) $$($(1)_RTL) $(EQUIV_SCRIPT) \
+	  flow/scripts/remove_ports.py --value "tool=$$(shell $(EQUIV_VERSION))"
+
+$(BUILD)/$(1)/equiv.ok: $(BUILD)/$(1)/equiv.sha256
+	@mkdir -p $(BUILD)/$(1)/logs
+	THREADS=$(THREADS) PYTHON=$(PYTHON) EQUIV_TOP=$(1) EQUIV_DIR=$(BUILD)/$(1)/equiv \
+	EQUIV_NETLIST=$(BUILD)/$(1)/place.v EQUIV_STAGES=$(BUILD)/$(1)/synth/stages \
+	EQUIV_LIBERTY="$(SS_LIBS) $(call macro_libs,$(1),slow)" EQUIV_BLACKBOXES="$($(1)_BLOCKS)" \
+	EQUIV_SOURCES="rtl/rl_pkg.sv $$($(1)_RTL)" EQUIV_RTL_DIR=rtl EQUIV_CLOCKS="$(CLOCKS_$(1))" \
+	EQUIV_REMOVE_PORTS="$(SCAN_OUTPUTS)" EQUIV_HELD="scan_en=0" \
+	bash $(EQUIV_SCRIPT) 2>&1 | tee $(BUILD)/$(1)/logs/equiv.log
+	touch $$@
+
+.PHONY: $(1).equiv
+$(1).equiv: $(BUILD)/$(1)/equiv.ok
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level))))
+
+# CI: the bank through global placement with its checks, then its netlist against the RTL
+.PHONY: flow-ci flow-ci-equiv
+flow-ci: lookup_bank.check
+flow-ci-equiv: lookup_bank.equiv
+
+flow-versions:
+	@$(SYNTH_VERSION); $(PNR_VERSION); $(SIM_VERSION); $(EQUIV_VERSION)
+
+# an include leaves the including Makefile's default goal as it was
+.DEFAULT_GOAL := $(flow_default_goal)

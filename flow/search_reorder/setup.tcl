@@ -1,0 +1,35 @@
+# outline: rows that both partitions share (2:1 die, channels of about 10 um) and the width
+# for the utilization target after routing, as flow/scripts/outline.py derives them
+set core_rows 632
+set core_sites 1024
+set core_margins {0 0 0.216 0.216}
+set target_utilization 54
+
+# routing
+set signal_layers M2-M6
+set top_routing_layer M6
+set supply_pin_layer M6
+
+# pins: keys and dispatch low, results high; banks 0 and 1 lie west, banks 2 and 3 east and
+# the result output stages beyond them
+set pin_layers {M4 M6}
+set clock_pin {bottom clk_core M5}
+set pin_groups {
+  {left low {key0_* key1_* key_credit* bank0_dispatch* bank0_queue_credit* bank1_dispatch*
+             bank1_queue_credit* rst_core_n test_mode scan_*}}
+  {left high {bank0_result* bank1_result* cfg_* imbalance}}
+  {right low {bank2_dispatch* bank2_queue_credit* bank3_dispatch* bank3_queue_credit*}}
+  {right high {bank2_result* bank3_result* out0_* out1_* out_credit*}}
+}
+
+# reorder buffers at the north end, stream 0 west and stream 1 east
+set regfile_master fakeregfile_64x64
+set sram_hard_keepout 1.5
+set sram_soft_keepout 5.0
+
+# straps
+set strap_pitch 5.4
+set strap_offset 1.0
+
+# placement
+set place_density 0.65
