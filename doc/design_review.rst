@@ -25,9 +25,9 @@ Runs named ``test=...`` are runs of the top-level testbench. ``slack``, ``clocks
        stages 3 and 4. The key has compared two old boundaries and then meets two new ones, lands in
        a range that neither set gives, and returns another trie's leaf as a hit.
      - serious
-     - The search stages never stall. A key enters stage 1 only when the stream's dispatch buffer,
-       after the range-table stage, has an entry free for every key inside the search.
-     - ``test=updates`` (commit while one stream is held by a full queue, every key checked against
+     - The search stages never stall. A key enters stage 1 only when the stream's dispatch buffer
+       has space for it, so every key inside the search has an entry reserved behind it.
+     - ``test=commit`` (commits while one stream is held by a full queue, every key checked against
        the reference model), and the admission model under ``make model``
    * - 2
      - The east result FIFO has 4 entries and a credit loop of 5 cycles (buffer read, output
@@ -36,8 +36,8 @@ Runs named ``test=...`` are runs of the top-level testbench. ``slack``, ``clocks
      - serious
      - 8 entries per stream. Every credit loop is derived in the specification with the stages that
        closure may add.
-     - ``test=workload`` (2000 keys per thousand cycles), ``test=stress`` (single stream at one key
-       per cycle)
+     - ``test=workload`` (2000 keys per thousand cycles), ``test=backpressure`` (one stream alone at
+       one key per cycle)
    * - 3
      - The reset synchronizer's output falls at any point of the cycle and drives synchronous resets
        in five partitions. Asserted 20 ps before an edge, it leaves ``key0_ready`` metastable and
@@ -66,7 +66,8 @@ Runs named ``test=...`` are runs of the top-level testbench. ``slack``, ``clocks
      - moderate
      - 4 landing slots per bank and stream. Even load means each stream spread evenly over the
        banks. The loop is derived in the specification.
-     - ``test=workload``, ``test=stress`` (two-bank alternation at one key per cycle per stream)
+     - ``test=workload``, ``test=backpressure`` (two-bank alternation at one key per cycle per
+       stream)
    * - 6
      - Under full load a level-5 node write reaches its SRAM about 28 cycles after it arrives. A
        second node command one AHB transfer later overwrites the staged data, and a range-table
@@ -74,7 +75,7 @@ Runs named ``test=...`` are runs of the top-level testbench. ``slack``, ``clocks
      - moderate
      - Each bank answers every write with a done pulse, and the decoder takes the next node command
        only after it. A ``NODE_COMMAND`` transfer ends when its node is in the SRAM.
-     - ``test=updates`` (back-to-back node writes under full load, each followed by lookups that
+     - ``test=commit`` (back-to-back node writes under full load, each followed by lookups that
        need the new node)
    * - 7
      - ``search_reorder`` holds about 4,000 flops at 16 ranges, 1,920 of them in the two boundary
@@ -82,7 +83,7 @@ Runs named ``test=...`` are runs of the top-level testbench. ``slack``, ``clocks
      - moderate
      - Chain counts follow from the synthesized flop counts at the chosen ``RANGE_COUNT``, at most
        about 400 flops a chain, with ``scan_in`` and ``scan_out`` sized to match.
-     - ``scripts/check_floorplan.py`` (chain lengths), ``scripts/scan_shift`` (every chain)
+     - ``scripts/check_floorplan.py`` (chain lengths, once the chains are stitched)
    * - 8
      - An SRAM clock advance of 40 ps built from buffers is only about 20 ps at FF, where the
        derated 55 ps hold and 8 ps uncertainty still apply. The write-data pins need about 43 ps of
@@ -98,9 +99,9 @@ Runs named ``test=...`` are runs of the top-level testbench. ``slack``, ``clocks
        instead of 54%. 12 + 177 + 12 um makes 201 um of height, and 177 um is not a whole number of
        rows.
      - moderate
-     - Outlines are set from the trial synthesis and the utilization targets (``u_search`` about
-       32 um wide at 16 ranges), 655 rows tall. The die is exactly 2:1, and channels of 8 to 12 um
-       take up the difference.
+     - Outlines are derived from the trial areas and the utilization targets (``u_search`` 55.7 um
+       wide at 16 ranges), on one row count for every partition (632 rows). The die is exactly 2:1,
+       and channels of 8 to 12 um take up the difference.
      - ``scripts/check_floorplan.py`` (utilization, channels), the top's die-area goal
    * - 10
      - ``key0_ready`` leaves a flop whose clock is balanced to the partitions (250 to 370 ps of
@@ -116,7 +117,7 @@ Runs named ``test=...`` are runs of the top-level testbench. ``slack``, ``clocks
        logic leave the first reset cycle in different states.
      - serious
      - Two plain flops follow each asynchronously cleared synchronizer, and only the second drives
-       logic. Each minimum length gains one cycle.
+       logic. The minimum lengths are derived with both plain flops counted.
      - ``test=resets`` (each reset at its minimum length, alone and together, from a random start
        state), ``crossings``, ``slack``
    * - 12

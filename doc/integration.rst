@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``route_lookup`` is delivered as a hard block of 401.76 x 200.88 um *(planning)* with two clocks, a
+``route_lookup`` is delivered as a hard block of 389.472 x 194.736 um *(trial)* with two clocks, a
 key interface on the west edge, a result interface on the east edge, an AHB-Lite slave and an
 interrupt on the north edge, and the clock, reset and scan ports of the core domain on the south
 edge. The chip places eight of them, one for each pair of ingress pipelines. The formats and the
@@ -71,10 +71,10 @@ be balanced to the block's clock latency (see `Clock latency`_).
      -
      -
    * - South
-     - ``scan_in[49:0]``, ``scan_out[49:0]``
+     - ``scan_in[50:0]``, ``scan_out[50:0]``
      - in, out
      - both
-     - core chains in [48:0], the fabric chain in [49]
+     - core chains in [49:0], the fabric chain in [50]
 
 The constraints assume a ``BUFx4_ASAP7_75t_L`` driver and a 10 fF load on every signal port. Keys
 come from the parser's last match stage, and the ingress pipeline has no free stage in which to
@@ -145,14 +145,14 @@ in cycles of a running clock.
    * - ``rst_core_n``
      - 16 ``clk_core`` cycles
      - The top's core logic leaves reset on the fourth rising edge with the pin high, the
-       partitions on the fifth and the port stages on the sixth. Key ready can rise from then on.
-       AHB accesses get ERROR until the fabric side has seen the release, a few fabric cycles
-       later.
+       partitions on the fifth and the port stages on the sixth. Key ready can first be high after
+       the seventh edge. AHB accesses get ERROR until the fabric side has seen the release, at the
+       fourth ``clk_fabric`` edge with the pin high.
    * - ``rst_fabric_n``
      - 8 ``clk_fabric`` cycles
-     - The slave leaves reset on the fourth rising edge of ``clk_fabric`` with the pin high.
-       ``ahb_hreadyout`` is low until then, so a transfer started earlier waits in its address phase.
-       ``IRQ_ENABLE`` is 0.
+     - The slave leaves reset on the fourth rising edge of ``clk_fabric`` with the pin high, and
+       ``ahb_hreadyout`` rises after the fifth. A transfer started earlier waits in its address
+       phase. ``IRQ_ENABLE`` and ``IRQ_STATUS`` are 0.
 
 For power-up both resets are asserted with both clocks running and held for their lengths. The
 release order is free. A core reset clears the range table and the boundaries but keeps the node

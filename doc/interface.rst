@@ -271,8 +271,9 @@ Registers
 
 Registers are 32 bits wide at word addresses of ``ahb_haddr``. Only word transfers
 (``hsize = 2``) to aligned addresses are served; any other size or an unaligned address gets an
-ERROR response and changes nothing. Unlisted addresses read as 0 and ignore writes. Every register
-listed is reset by the core reset, except ``IRQ_ENABLE`` and ``IRQ_STATUS``, which the fabric reset clears.
+ERROR response and changes nothing. Unlisted addresses read as 0, and writes to them or to read-only
+registers are ignored. Every register listed is reset by the core reset, except ``IRQ_ENABLE`` and
+``IRQ_STATUS``, which the fabric reset clears.
 
 .. list-table::
    :header-rows: 1
@@ -364,9 +365,12 @@ listed is reset by the core reset, except ``IRQ_ENABLE`` and ``IRQ_STATUS``, whi
 A node write generates the check bits from ``NODE_DATA`` unless ``raw`` is set, in which case the
 64 bits of ``NODE_DATA`` are stored as they are, to inject errors.
 
-At the end of each window, ``LOAD[b]`` takes the window's count for bank ``b`` and the imbalance flag
-is set when the largest ``LOAD`` minus the smallest is greater than ``IMBALANCE_THRESHOLD``, and
-cleared otherwise. The flag therefore changes only at window ends.
+A window lasts ``max(LOAD_WINDOW, 16)`` core cycles. The first window starts when the core reset
+ends, and a new ``LOAD_WINDOW`` takes effect at the next window start. A key counts in the window in
+which ``search_reorder`` dispatches it to its bank. At the end of each window ``LOAD[b]`` takes the
+window's count for bank ``b``. One core cycle later the imbalance flag is set when the largest
+``LOAD`` minus the smallest is greater than ``IMBALANCE_THRESHOLD``, and cleared otherwise. The flag
+therefore changes only once per window.
 
 Where requests meet
 -------------------
@@ -401,7 +405,9 @@ Where requests meet
        on it.
    * - AHB access during a core reset
      - Answered with ERROR, with no effect, from the time the fabric side sees the core reset until
-       it sees its end. A transfer in flight when the core reset starts ends with ERROR.
+       it sees its end. A transfer in flight when the core reset starts ends with ERROR unless its
+       acknowledge has reached the fabric side before the fabric side sees the reset, in which case
+       it ends OKAY.
    * - Fabric reset during a node write
      - The write that has been handed to the core domain is completed in its SRAM. No later transfer
        is completed by its acknowledge.
@@ -411,7 +417,8 @@ Resets
 
 Each reset pin is synchronized in its own domain by two flops with an asynchronous clear, followed by
 two plain flops; only the second plain flop drives logic. The core reset is also passed to the fabric
-domain. Every other flop takes a synchronous reset. SRAM contents are kept through any reset.
+domain. Every other flop that needs a reset takes a synchronous one. SRAM contents are kept through
+any reset.
 
 .. list-table::
    :header-rows: 1
@@ -423,27 +430,33 @@ domain. Every other flop takes a synchronous reset. SRAM contents are kept throu
    * - ``rst_core_n`` alone
      - 16 core cycles
      - Clears every core-domain register: queues, walks, buffers, tags, range table, boundaries,
-       counters and the core side of the crossing. Keys and results in flight are lost. Key ready and
-       result valid are low. The fabric side answers ERROR until it sees the end of the reset.
+       counters and the core side of the crossing. Keys and results in flight are lost, a key taken
+       at the edge that clears the port stage included. Key ready and result valid are low. The
+       fabric side answers ERROR until it sees the end of the reset.
    * - ``rst_fabric_n`` alone
      - 8 fabric cycles
-     - Clears the AHB slave, ``IRQ_ENABLE`` and ``irq``. ``ahb_hreadyout`` is low while the fabric
-       logic is in reset. A node write already handed to the core is still completed. The core domain
-       and the lookups go on.
+     - Clears the AHB slave, ``IRQ_ENABLE``, ``IRQ_STATUS`` and ``irq``. ``ahb_hreadyout`` is low
+       while the fabric logic is in reset. A node write already handed to the core is still
+       completed. The core domain and the lookups go on.
    * - Both
      - both lengths
      - As both above.
 
 The fabric logic leaves reset on the fourth rising edge of ``clk_fabric`` at which ``rst_fabric_n``
-is high, and the core logic on the fourth of ``clk_core``. An AHB transfer that starts before that
-waits in its address phase, since ``ahb_hreadyout`` is low.
+is high, and ``ahb_hreadyout`` rises after the fifth. An AHB transfer that starts before that waits
+in its address phase. The core logic of the top leaves reset on the fourth rising edge of
+``clk_core`` at which ``rst_core_n`` is high, and ``keyN_ready`` can first be high after the seventh.
 
 Partition ports
 ---------------
 
 Both partitions take ``clk_core``, ``rst_core_n`` (already synchronized, synchronous, active low),
 ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out``. All their other ports are registered at
-the partition edge on one side or the other, and the top adds one flop on each bus between them.
+the partition edge on one side or the other. The top adds one flop on the dispatch buses, the queue
+credits, the bank result buses, the landing credits, ``out_valid`` and ``out_data``, ``node_done``,
+``cfg_done``, ``cfg_rdata`` and ``imbalance``. The keys, ``node_valid`` and ``cfg_valid`` leave flops
+of the top directly. The node and register-bus fields come from registers of the top that hold them
+until the request is answered, and ``key_credit`` and ``out_credit`` pass no flop in the top.
 
 Dispatch bus (search-and-reorder to bank), ``DISPATCH_WIDTH = 46``:
 
@@ -462,18 +475,23 @@ Dispatch bus (search-and-reorder to bank), ``DISPATCH_WIDTH = 46``:
    * - [45:38]
      - Root node index.
 
+A stream drives the same fields on the dispatch buses of all four banks, and only the valid selects
+the bank. A dispatch to a full queue is a protocol error, and the bank drops the key.
+
 Bank result bus (bank to search-and-reorder), ``BANK_RESULT_WIDTH = 36``: [29:0] result word bits
 [29:0], [35:30] tag.
 
 Node bus (top to bank): ``node_valid`` (one-cycle pulse), ``node_level[2:0]``, ``node_index[7:0]``,
-``node_raw``, ``node_data[63:0]`` (the node in [56:0] unless raw). The bank answers each write
-with a one-cycle ``node_done`` pulse after the word is in its SRAM. The top sends a bank no new
-write before that bank's done.
+``node_raw``, ``node_data[63:0]`` (the node in [56:0] unless raw, bits [63:57] then ignored). The
+fields must be valid in the cycle of ``node_valid``. The bank answers each write with a one-cycle
+``node_done`` pulse after the word is in its SRAM, and a write to level 6 or 7, which writes nothing,
+two cycles after ``node_valid``. The top sends a bank no new write before that bank's done.
 
 Register bus (top to search-and-reorder): ``cfg_valid`` (one-cycle pulse), ``cfg_write``,
 ``cfg_addr[9:0]`` (``ahb_haddr[11:2]`` of the 0x1000 page), ``cfg_wdata[31:0]``. The partition answers
-each request with a one-cycle ``cfg_done`` pulse and ``cfg_rdata[31:0]``, which holds until the
-next request. A commit answers after its copy has reached the last search stage.
+each request with a one-cycle ``cfg_done`` pulse and ``cfg_rdata[31:0]``, which changes only on
+reads. The top sends one request at a time and the next only after ``cfg_done``. A commit answers
+after its copy has reached the last search stage.
 
 .. list-table::
    :header-rows: 1
@@ -500,7 +518,7 @@ next request. A commit answers after its copy has reached the last search stage.
    * - ``result_credit0``, ``result_credit1``
      - in
      - One-cycle pulse for each landing slot freed; the bank starts with ``LANDING_SLOTS`` (4)
-       credits a stream.
+       credits a stream. A credit may arrive in the same cycle as a send.
    * - ``node_valid``, ``node_level``, ``node_index``, ``node_raw``, ``node_data``, ``node_done``
      - in, out
      - Node bus.

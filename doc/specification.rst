@@ -13,18 +13,18 @@ The block is built in ASAP7 for a 1.0 GHz core clock and a 500 MHz fabric clock.
 top level and two hardened partition types: ``lookup_bank``, placed four times (``u_bank0`` to
 ``u_bank3``), which holds six node SRAMs each, and ``search_reorder``, placed once (``u_search``),
 which holds the range search, the dispatch to the banks and the two reorder buffers. The top holds
-the port stages, the bus pipeline flops between partitions, the AHB-Lite slave, the clock crossing,
-the register decoder and the reset synchronizers.
+the port stages, the bus flops between partitions, the AHB-Lite slave, the clock crossing, the
+register decoder and the reset synchronizers.
 
-``RANGE_COUNT`` is 16 in this revision. The design accepts 8 to 32, and the figures below are given
-at 16 ranges, with 32 where they differ. Port formats, the register map, the reset lengths and every
-case in which requests meet are defined in the Interface chapter, which is the reference for the
-testbench.
+``RANGE_COUNT`` is 16 in this revision and may be 8, 16 or 32. The figures below are given at 16
+ranges, with 32 where they differ. ``S`` is the number of search stages, ``log2(RANGE_COUNT)``. Port
+formats, the register map, the reset lengths and every case in which requests meet are defined in the
+Interface chapter, which is the reference for the testbench.
 
-Figures marked *(planning)* are derived here from the planning figures of the cell counts and cell
-areas and are replaced by the results of synthesis, layout and sign-off runs when these have been
-made. Figures marked *(estimate)* rest on the SRAMs' timing views, which exist for the typical corner
-only and are used at every corner with a 10% derate.
+Figures marked *(trial)* come from trial synthesis or from the floorplan stage of the flow and will
+be replaced by the results of the final layout and sign-off. Figures marked *(planning)* are
+projections that no run has checked yet. Figures marked *(estimate)* rest on the SRAMs' timing views,
+which exist for the typical corner only and are used at every corner with a 10% derate.
 
 Function
 --------
@@ -33,10 +33,11 @@ Range search
 ~~~~~~~~~~~~
 
 Both streams share one active set of ``RANGE_COUNT - 1`` 64-bit boundary registers. The search is a
-binary search with one comparison per stage, most significant range bit first. Stage ``k`` compares
-the key with the single boundary that the bits found in stages 1 to ``k - 1`` select, so 16 ranges
-take four stages and 32 ranges take five. Each stage has one comparator per stream and a multiplexer
-that grows with ``k``.
+binary search with one comparison per stage, most significant range bit first, so 16 ranges take four
+stages and 32 ranges take five. Stage 1 compares the key at the head of the stream's key buffer.
+Stages 2 to ``S`` compare the keys held in the stage registers, each against the single boundary that
+the bits found so far select. Each stage has one comparator per stream and a multiplexer that grows
+with the stage.
 
 Software writes a shadow boundary set and then ``COMMIT``. The commit copies the shadow set into the
 active set one stage per cycle, stage 1 first, so the new values move down the pipeline together
@@ -47,28 +48,43 @@ ones in later stages.
 Range table and dispatch
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The range table holds one 32-bit register per range with the bank, the 8-bit root node index and the
-walk start. It is written directly, one entry per write. The stage after the search reads the entry
-and forms the 24 walk bits, key bits ``start`` to ``start + 23``, reading zero beyond key bit 63.
+The range table holds one 16-bit entry per range with the bank, the 8-bit root node index and the
+walk start, and a write replaces one whole entry. The last comparison, the range-table read, the
+extraction of the 24 walk bits (key bits ``start`` to ``start + 23``, zero beyond key bit 63) and the
+dispatch decision share one cycle, which ends at the dispatch register.
 
-A key is admitted to search stage 1 only when its stream has a free reorder-buffer tag and the
-stream's dispatch buffer has a free entry for every key that is then inside the search, this one
-included. The dispatch buffer follows
-the range-table stage and has 6 entries per stream at 16 ranges (7 at 32). Tags are 6 bits wide and
-are allocated per stream in arrival order. Because admission reserves space ahead, a key that enters
-the search always finds room behind it, and the search can run without a stall signal.
+A key is admitted to stage 1 when it stands at the head of the key buffer, the stream has a free
+reorder-buffer tag and the stream's dispatch buffer has space for it. The space is taken at
+admission and given back when the key is dispatched, so every key inside the search has an entry
+reserved behind it and the search needs no stall signal. An admitted key leaves the key buffer, and
+``key_credit`` pulses one cycle later. Tags are 6 bits wide and are allocated per stream in arrival
+order.
 
-From the dispatch buffer the key, its tag, its context, its walk bits and its root go to the target
-bank's queue for that stream. Each bank has one 8-entry queue per stream, so both streams can enqueue
-to the same bank in the same cycle. ``search_reorder`` tracks the space in each queue by credits. A
-stream waits at its dispatch buffer only while its own target queue is full, and the other stream is
-not affected.
+The dispatch buffer has ``S`` entries per stream (3 at 8 ranges, 4 at 16, 5 at 32). A key admitted in
+cycle ``t`` is dispatched at the earliest at the edge that ends cycle ``t + S - 1``, and its space
+comes back at that edge, so ``S`` entries keep one key per cycle. With ``S - 1`` entries a stream
+would carry ``(S - 1) / S`` keys per cycle, 0.75 at 16 ranges. A key passes the buffer when it is
+empty.
+
+Keys leave the dispatch buffer in order per stream. Each bank has one 8-entry queue per stream, so
+both streams can enqueue to the same bank in the same cycle, and ``search_reorder`` tracks the space
+in each queue by credits. A stream waits only while the queue of its head key is full, and the other
+stream is not affected. A queue credit that arrives at the partition port in cycle ``c`` allows a
+dispatch that is visible at the port in cycle ``c + 2``. A stream drives the same key fields on the
+dispatch buses of all four banks, and only the valid selects the bank.
 
 Walk
 ~~~~
 
-A bank admits one key per cycle from its two queues in round-robin order. The walk has six levels of
-two cycles each, one 256x64 SRAM per level.
+Each queue entry holds one key from its dispatch until it is admitted to the walk. A dispatch to a
+full queue is a protocol error, which an assertion reports, and the key is dropped.
+
+A bank admits at most one key per cycle. A stream may be admitted while its occupancy, the keys of
+that stream in the walk plus its results in the result buffer, is below 8. When both streams can go,
+the stream that was not admitted last goes, and this choice changes only on an admission. No key is
+admitted in a cycle that a node write takes as its bubble (see `Node writes`_).
+
+The walk has six levels of two cycles each, one 256x64 SRAM per level.
 
 * In the first cycle of a level the SRAM is read and the 64-bit codeword is corrected by the SEC-DED
   decoder into a registered 57-bit node.
@@ -79,91 +95,186 @@ two cycles each, one 256x64 SRAM per level.
   directly.
 
 A key whose child is absent passes the remaining levels without a read, so the walk always takes 12
-cycles. A corrected single-bit error sets the ``corrected`` status bit. In the base revision an
-uncorrectable error gives a miss with ``uncorrectable`` set. Node format, code and result word are
-given in the Interface chapter, sections Node format, SEC-DED code and Result word.
+cycles. A dispatched key is sampled into its queue entry, the level-0 SRAM samples its root address
+one edge later, and after the 12 walk cycles the result is loaded into the bank's result register. A
+result therefore leaves the bank 14 cycles after its dispatch at the earliest.
+
+A corrected single-bit error sets the ``corrected`` status bit. In the base revision an uncorrectable
+error gives a miss with ``uncorrectable`` set. The ``partial`` bit is carried through the levels and
+tied to 0 in the base revision. Node format, code and result word are given in the Interface
+chapter, sections Node format, SEC-DED code and Result word.
 
 Node writes
 ~~~~~~~~~~~
 
 A node write carries the bank, level and index and either 57 node bits, for which the check bits are
-generated, or 64 raw bits for error injection. It uses a cycle in which no key reads that level. The
-bank's dispatcher inserts one bubble for a write that has waited 16 cycles, so a write cannot be
-starved by lookups. The bank answers every write with a ``node_done`` pulse once the word is in its
-SRAM, and the register decoder accepts the next node command only after that pulse. A
-``NODE_COMMAND`` transfer therefore ends when its node can be read.
+generated, or 64 raw bits for error injection. Bits [63:57] are ignored unless the write is raw. The
+bank captures the node bus in every cycle in which it has no write pending, and holds the captured
+write until it lands. The top sends a bank nothing new before that bank's ``node_done``.
+
+The write lands in any cycle in which the key in the level's address slot does not read that level.
+That includes an empty slot and a key whose walk has already ended. Once the write has waited 16
+cycles, in the 17th cycle after ``node_valid``, the bank admits no key for one cycle. This bubble
+reaches level ``L`` after ``2L`` more cycles, so the write lands then at the latest, and each write
+asks for at most one bubble. ``node_done`` pulses one cycle after the write lands. It follows
+``node_valid`` by 2 cycles at the earliest and by ``18 + 2L`` cycles at the latest, 28 for level 5
+under full load. A write to level 6 or 7 writes nothing and is answered 2 cycles after
+``node_valid``, although the register decoder never sends one. In test mode the SRAM write is
+blocked, but ``node_done`` still pulses.
+
+The register decoder accepts the next node command only after ``node_done``, so a ``NODE_COMMAND``
+transfer ends when its node can be read.
 
 Results and order
 ~~~~~~~~~~~~~~~~~
 
-Each bank has an 8-entry result buffer per stream. A key is admitted to the walk only while the keys
-of its stream in the walk and the results in the buffer together number fewer than 8, so the buffer
-cannot overflow. The bank sends a result to ``search_reorder`` only against a landing credit. There
-are 4 landing slots per bank and stream.
+Each bank has an 8-entry result buffer per stream in front of a result register. A result counts as
+gone from the stream's occupancy from the cycle in which it is loaded into the result register, and
+its room can be used from the next cycle, so the buffer cannot overflow. The oldest buffered result
+goes first, and a result from the walk goes straight to the register when the buffer is empty. At
+most one result per stream leaves in a cycle, and only against a landing credit. A bank starts with 4
+landing credits per stream, so at most 4 results of a stream are outstanding. A credit may arrive in
+the same cycle as a send.
 
-For each stream a round-robin arbiter grants one landing slot per cycle. A waiting bank is granted
-within 3 cycles. The granted result is written into the stream's reorder buffer at its tag, and the
-bank's landing credit is returned in the same registered cycle. The reorder buffer is a 64x64
-two-clock register file used with ``clk_core`` on both ports through separate clock gates. Its head
-entry is read when valid, one per cycle, into the output register, which sends it to the top's
-result output FIFO against credits.
+For each stream a round-robin arbiter grants one landing slot per cycle, starting from the bank after
+the last grant, so a waiting bank is granted within 3 cycles. The granted result is written into the
+stream's reorder buffer at its tag in the grant cycle, and the landing credit is registered at the
+same edge. A result at the partition port in cycle ``c`` thus gives its landing credit in cycle
+``c + 2`` at the earliest.
+
+The reorder buffer is a 64x64 two-clock register file used with ``clk_core`` on both ports through
+separate clock gates. The 32-bit result word is written into bits [31:0], and bits [63:32] are
+written 0. A valid bit per tag marks each written entry. The head entry is read when it is valid and
+the stream holds an output credit, at most one per cycle, and leaves through the output register with
+``out_valid`` as a one-cycle pulse per word. The output credits start at 8, the depth of the top's
+result FIFO. An ``out_credit`` pulse in cycle ``c`` allows ``out_valid`` in cycle ``c + 3`` at the
+earliest. In test mode the SRAM write is blocked, but the valid bits are still set, so the buffer
+returns whatever its SRAM holds at that tag.
+
+Under random load at one key per cycle the reorder buffer is written and read at exactly one word per
+cycle. A head result that arrives late therefore delays every later word by the same amount, and the
+lag is not recovered while keys keep arriving. Simulation of 40,000 keys showed lags of up to about
+18 cycles, which the 64 tags absorb (see `Throughput and credit loops`_).
 
 Load counters
 ~~~~~~~~~~~~~
 
-``search_reorder`` counts the keys dispatched to each bank from both streams over a window of
-``LOAD_WINDOW`` core cycles. At each window end the counts move to ``LOAD[0]`` to ``LOAD[3]`` and the
-imbalance flag is set when the largest count exceeds the smallest by more than
-``IMBALANCE_THRESHOLD``. The flag is synchronized into the fabric domain, where it drives ``irq``.
+``search_reorder`` counts the keys dispatched to each bank from both streams over a window. A key
+counts in the window that contains the cycle in which its dispatch valid is high at the partition
+port. The window counter starts at ``max(LOAD_WINDOW, 16) - 1`` and counts down to 0. The first window
+starts when the core reset ends, and a new ``LOAD_WINDOW`` takes effect at the next window start. At
+each window end the counts move to ``LOAD[0]`` to ``LOAD[3]``. One cycle later the imbalance flag is
+set when the largest count exceeds the smallest by more than ``IMBALANCE_THRESHOLD``, with the
+threshold of that cycle, and cleared otherwise.
+
+Register bus
+~~~~~~~~~~~~
+
+The register bus of ``search_reorder`` carries one request at a time. With ``cfg_valid`` in cycle
+``c`` the request is registered and decoded in cycle ``c + 1``. Range-table, shadow and control
+writes take effect at the end of cycle ``c + 1``, and ``cfg_done`` follows in cycle ``c + 2``. A
+commit copies the boundaries of stage ``k`` at the end of cycle ``c + k`` and answers with
+``cfg_done`` in cycle ``c + S + 1``. ``cfg_rdata`` changes only on reads. ``COMMIT`` and unlisted
+addresses read 0, and writes to read-only or unlisted addresses are ignored.
+
+Port stages
+~~~~~~~~~~~
+
+Each stream's key stage in the top holds the west port register, a 2-entry FIFO and the key bus
+register toward ``u_search``. ``keyN_ready`` is registered. It is set only when the FIFO count after
+the edge plus the present ``keyN_ready`` is below 2, because two more keys can arrive after it is
+computed. The stage starts with 8 credits for the stream's key buffer and sends a key whenever it
+holds one and a credit, straight from the port register when the FIFO is empty.
+
+Each stream's result stage takes the words from ``u_search`` through a bus flop into an 8-entry FIFO
+in front of the east port register. A word that finds the FIFO empty and the port free goes straight
+to the port register. The stage returns ``out_credit`` one cycle after a word leaves the FIFO for the
+port register. ``key_credit`` and ``out_credit`` pass no bus flop in the top.
+
+Register access
+~~~~~~~~~~~~~~~
+
+The AHB-Lite slave answers ``IRQ_ENABLE`` and ``IRQ_STATUS`` itself, in the fabric domain, with one
+wait state. Every other address, unlisted ones included, goes to the core side through the crossing.
+An ERROR response takes two cycles. It is given to a transfer that is not a word transfer to an
+aligned address, and to every access while the fabric side sees the core in reset. Bursts are served
+as single transfers.
+
+The crossing is a four-phase handshake. The fabric side holds the address and the write data in
+clock-gated registers that no reset clears, and raises its request only while its synchronized
+acknowledge is low. The core side hands a request to the register decoder when it sees the request
+while it is idle, and that command always completes. The acknowledge rises when the command is done
+and falls when the request is seen low. A request that is withdrawn while its command runs gets no
+acknowledge, and the core side takes a new request only after that command has finished. A transfer
+whose acknowledge reaches the fabric side before the fabric side sees a core reset ends OKAY.
+
+The register decoder holds ``ID``, ``NODE_DATA_LO`` and ``NODE_DATA_HI`` and sends the other
+requests on. A node command pulses ``node_valid`` to its bank and ends on the bank's ``node_done``.
+A request to the 0x1000 page pulses ``cfg_valid`` and ends on ``cfg_done``. The node fields
+(``node_level``, ``node_index``, ``node_raw``, ``node_data``) and the register-bus fields
+(``cfg_write``, ``cfg_addr``, ``cfg_wdata``) come straight from the registers of the decoder and the
+crossing, which hold them until the command is done. ``node_valid`` and ``cfg_valid`` leave flops,
+and ``node_done``, ``cfg_done``, ``cfg_rdata`` and the imbalance flag pass a bus flop.
+
+``IRQ_STATUS`` is a flop on the fabric reset behind a two-flop synchronizer of the imbalance flag, and
+``irq`` follows ``IRQ_STATUS`` and ``IRQ_ENABLE`` one fabric cycle later.
+
+The top has 27 clock gates, on the FIFO entries of the port stages, the held address and data,
+``ahb_hrdata``, the command and response registers of the crossing, and ``NODE_DATA``.
 
 Pipeline and latency
 --------------------
 
 Latency is counted from the rising edge of ``clk_core`` at which a key is taken at the west port to
 the edge at which its result is taken at the east port, with ``resultN_ready`` held high and no other
-traffic. Empty FIFOs and buffers on the way (the key buffer, the dispatch buffer, the result buffer
-and the output FIFO) are passed in the cycle in which the key reaches them and add no stage.
+traffic. The top's key FIFO, the dispatch buffer, the bank's result buffer and the top's result FIFO
+are passed in the cycle in which the key reaches them when they are empty. The key buffer and the
+bank queue always take one stage.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 24 12 12
+   :widths: 48 18 12 12
 
    * - Stage
-     - Placed in
+     - Level
      - 16 ranges
      - 32 ranges
-   * - West key register
-     - top, west strip
+   * - West port register
+     - top
      - 1
      - 1
-   * - Transport to the partition
-     - top, south strip
+   * - Key bus register
+     - top
      - 1
      - 1
-   * - Search stages
+   * - Key buffer
      - ``u_search``
+     - 1
+     - 1
+   * - Search stage registers (stages 2 to ``S``)
+     - ``u_search``
+     - 3
      - 4
-     - 5
-   * - Range table and dispatch register
+   * - Last comparison, range table and dispatch register
      - ``u_search``
      - 1
      - 1
-   * - Top bus flop
-     - top, south strip
+   * - Bus flop
+     - top
      - 1
      - 1
-   * - Bank queue
-     - bank, south band
-     - 1
-     - 1
-   * - Walk, six levels of two cycles
+   * - Queue entry, walk and result register
      - bank
-     - 12
-     - 12
-   * - Top bus flop and landing slot
-     - top, north strip, and ``u_search``
-     - 2
-     - 2
+     - 14
+     - 14
+   * - Bus flop
+     - top
+     - 1
+     - 1
+   * - Landing slot
+     - ``u_search``
+     - 1
+     - 1
    * - Arbiter and reorder-buffer write
      - ``u_search``
      - 1
@@ -172,22 +283,30 @@ and the output FIFO) are passed in the cycle in which the key reaches them and a
      - ``u_search``
      - 1
      - 1
-   * - Output register and east result register
-     - ``u_search`` and top, east strip
-     - 2
-     - 2
+   * - Output register
+     - ``u_search``
+     - 1
+     - 1
+   * - Bus flop
+     - top
+     - 1
+     - 1
+   * - East port register
+     - top
+     - 1
+     - 1
    * - **Total**
      -
-     - **27**
-     - **28**
+     - **29**
+     - **30**
    * - Bound
      -
      - 32
      - 33
    * - Left for stages that timing closure may add
      -
-     - 5
-     - 5
+     - 3
+     - 3
 
 The testbench measures the figure in the run ``test=latency`` (``FIGURE latency_cycles``).
 
@@ -199,17 +318,18 @@ cycle, so each stream sustains one key per cycle while its results are taken. Un
 which each stream spreads its keys evenly over the four banks, each bank receives 0.5 keys per cycle,
 0.25 from each stream. A bank walks one key per cycle. The harder case is a stream that alternates
 between two banks while the other stream uses the other two. Each of those banks then needs 0.5
-results per cycle on one stream. The workload run (``test=workload``) must measure 2000 keys per
-thousand cycles for both streams together.
+results per cycle on one stream. A stream alone in a bank is held by its occupancy limit to 8 keys
+per 13-cycle loop, 615 results per 1000 cycles, which covers both cases. The workload run
+(``test=workload``) must measure 2000 keys per thousand cycles for both streams together.
 
 Every buffer that is refilled through a credit or a count must cover its loop. A buffer of ``D``
 entries in a loop of ``L`` cycles carries at most ``D / L`` items per cycle. The table gives each loop
-as planned and the number of stages that timing closure may add to it before the needed rate is no
+as built and the number of stages that timing closure may add to it before the needed rate is no
 longer met.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 8 26 12 14 14
+   :widths: 24 8 32 10 14 12
 
    * - Loop
      - Depth
@@ -217,51 +337,84 @@ longer met.
      - Rate needed
      - Rate at depth
      - Stages tolerated
-   * - Key input credits, top west stage to the stream's key buffer
+   * - Key credits, top key stage to the stream's key buffer
      - 8
-     - about 5 (transport flop, buffer, credit register, top flop, counter)
+     - 4 (key bus register, key buffer, credit register, credit count)
      - 1
      - 1
-     - 3
+     - 4
+   * - Dispatch-buffer space, per stream
+     - ``S``
+     - ``S`` (admission to the dispatch register)
+     - 1
+     - 1
+     - 0, each stage needs one more entry
    * - Bank queue credits, per bank and stream
      - 8
-     - about 5 (dispatch register, top flop, queue, credit register, top flop)
+     - 6 (dispatch register, bus flop, queue entry, credit register, bus flop, credit input register)
      - 1
      - 1
-     - 3
-   * - Result buffer, walk admission count per bank and stream
-     - 8
-     - about 14 (walk 12, buffer, count update)
-     - 0.5
-     - 0.57
      - 2
+   * - Occupancy limit, per bank and stream
+     - 8
+     - 13 (12 from admission to the result register, one before the freed room is used)
+     - 0.5
+     - 0.62
+     - 3
    * - Landing slots, per bank and stream
      - 4
-     - about 5 (result register, top flop, slot, grant with credit, top flop), plus the wait for a
-       grant
+     - 6 (result register, bus flop, landing slot, grant and credit register, bus flop, credit count),
+       plus the wait for a grant
      - 0.5
-     - 0.8 without wait, 0.67 with one cycle of wait
-     - 2
-   * - Output FIFO, per stream
+     - 0.67 without wait, 0.57 with one cycle of wait
+     - 1
+   * - Output credits, per stream
      - 8
-     - about 5 (buffer read, output register, east register, pop, credit register)
+     - 5 (buffer read, output register, bus flop, FIFO and credit register, credit input register)
      - 1
      - 1
      - 3
    * - Reorder-buffer tags, per stream
      - 64
-     - about 23 from stage 1 to the buffer read (24 at 32 ranges)
+     - 23 from admission to the release of the tag (24 at 32 ranges), plus the reorder lag
      - 1
      - 1
-     - 40
+     - 41 (40 at 32 ranges), less the lag
 
-The queue loop is sized for one key per cycle, the walk rate of a bank, because one stream may send
-all its keys to one bank for a while.
-The landing loop tolerates 2 stages at two-bank alternation, where a result waits at most one cycle
-for its grant because only two banks compete for the stream's arbiter. Under even load the wait can
-reach the arbiter's bound of 3 cycles, but each bank then needs only 0.25. The planned figure of
-about 0.6 results per cycle per bank and stream lies between these two cases. Each node write takes
-one admission cycle from its bank. The workload run has no node writes.
+The queue loop is sized for one key per cycle, the walk rate of a bank. The landing loop tolerates 1
+stage at two-bank alternation, where a result waits at most one cycle for its grant because only two
+banks compete for the stream's arbiter. Under even load the wait can reach the arbiter's bound of 3
+cycles, 4 results in 9 cycles, but each bank then needs only 0.25. A node write takes at most one
+admission cycle from its bank. The workload run has no node writes.
+
+Sizing
+------
+
+``RANGE_COUNT`` is the only sizing parameter. It changes only ``search_reorder`` and the value of
+``ID``, and 16 ranges bring ``search_reorder`` nearest its planned 20,000 cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Level
+     - Planned cells
+     - Cells *(trial)*
+   * - ``lookup_bank``
+     - about 22,000 after layout
+     - 8,654, 6 macros included
+   * - ``search_reorder``, 16 ranges
+     - about 20,000
+     - 21,485
+   * - ``search_reorder``, 32 ranges
+     -
+     - 30,257
+   * - Top, own logic
+     - about 10,000
+     - 4,758
+
+The bank comes to about 40% of its planned cells and the top's own logic to about half. No logic is
+added to reach a planned size, and the outlines below follow the trial areas.
 
 Floorplan
 ---------
@@ -270,87 +423,94 @@ Die and partitions
 ~~~~~~~~~~~~~~~~~~
 
 The die is a 2:1 rectangle. The five partitions stand in one row, west to east ``u_bank0``,
-``u_bank1``, ``u_search``, ``u_bank2``, ``u_bank3``, each 655 rows of 0.27 um (176.85 um) tall.
-Strips of the top run along the die edges: about 12 um on the south and north edges and 8 um on the
+``u_bank1``, ``u_search``, ``u_bank2``, ``u_bank3``, each 632 rows of 0.27 um (170.64 um) tall.
+Strips of the top run along the die edges, about 12 um on the south and north edges and 8 um on the
 west and east edges. Channels between the partitions take up the rest of the width and must stay
 between 8 and 12 um.
 
 Each partition outline is set so that standard cells, taps and macros fill 52% (bank) or 54%
-(``search_reorder``) of it in the final layout. The table gives the planning figures at 16 ranges,
-with cells at the planning average of 0.13 um2, taps (0.108 x 0.27 um) at both row ends and about
-every 50 um along each row, staggered by 25 um between rows, and outlines rounded up to whole sites of
-0.054 um.
+(``search_reorder``) of its core after routing. The standard-cell area is taken at the floorplan
+stage, after the swap to scan flops, and grown by 15% for the clock tree, hold buffers and timing
+repair. The row count is the one at which a 2:1 die with channels of about 10 um holds the five
+outlines (``flow/scripts/outline.py``). Cores are whole sites of 0.054 um, with 0.216 um margins on
+the west and east sides.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 22 22
+   :widths: 36 32 32
 
-   * - Item (planning)
+   * - Item *(trial)*
      - ``lookup_bank``
      - ``search_reorder``
-   * - Standard cells
-     - 22,000, 2,860 um2
-     - 20,000, 2,600 um2
+   * - Standard cells at the floorplan stage
+     - 1,620 um2
+     - 3,959 um2
+   * - Standard cells after routing, 1.15 times
+     - 1,863 um2
+     - 4,553 um2
    * - Macros
      - 6 x ``fakeram_256x64`` (16.72 x 42.0 um), 4,213 um2
      - 2 x ``fakeregfile_64x64`` (8.36 x 28.0 um), 468 um2
    * - Taps
-     - about 76 um2
-     - about 57 um2
-   * - Placed area
-     - 7,150 um2
-     - 3,125 um2
+     - 50 um2
+     - 54 um2
    * - Target utilization
      - 52%
      - 54%
+   * - Core
+     - 1,279 sites, 69.066 x 170.64 um
+     - 1,024 sites, 55.296 x 170.64 um
    * - Outline
-     - 77.76 x 176.85 um
-     - 32.78 x 176.85 um
-   * - Utilization at that outline
+     - 69.498 x 170.64 um
+     - 55.728 x 170.64 um
+   * - Utilization after routing
      - 52.0%
-     - 53.9%
+     - 53.8%
 
-The height of 12 + 176.85 + 12 um is not a whole number of rows. The die is therefore set to 744
-rows (200.88 um) by 401.76 um, exactly 2:1, with the south strip 44 rows (11.88 um) and the north
-strip 45 rows (12.15 um), so the partitions lie on the top's row grid. Across the width, 2 x 8 um of
-strips, 4 x 77.76 um of banks and 32.78 um of ``u_search`` leave 41.94 um for the four channels,
-about 10.5 um each.
+``u_search`` is 55.7 um wide instead of the planned 32.8 um, because its cells with scan flops and
+growth take 4,553 um2 against the 2,600 um2 of the plan. The south strip is rounded up to 12.096 um
+so that the partitions lie on the top's track grid, and the die is 194.736 um tall and 389.472 um
+wide, exactly 2:1. Across the width, 2 x 8 um of strips, 4 x 69.498 um of banks and 55.728 um of
+``u_search`` leave 39.75 um for the four channels. With the partitions snapped to the 0.432 um pin
+grid the channels are 9.6 to 10 um wide.
 
-The channels can narrow by about 2.5 um each, 10 um in all, before they reach 8 um. Each 1,000 cells
-more in every bank widens the row by 5.7 um, and 1,000 cells more in ``u_search`` widen it by
-1.4 um. The banks can thus grow by about 1,750 cells each, or ``u_search`` by about 7,000 cells,
-before the die must grow. At 32 ranges ``u_search`` gains about 2,560 flops (2,048 of them in the
-two boundary sets) and one search stage, about 1,150 um2 and 12 um of width *(planning)*. That is
-more than the channels can absorb, so at 32 ranges the die grows by about 2 um in width and 1 um in
-height, unless the trial synthesis comes out smaller.
+The channels can narrow by about 1.9 um each, 7.75 um in all, before they reach 8 um. Every 100 um2
+of standard-cell area added to each bank widens the row by 5.2 um, and 100 um2 added to ``u_search``
+widens it by 1.25 um. The banks can thus grow by about 150 um2 of cells each (9%), or ``u_search`` by
+about 620 um2 (16%), before the die must grow. At 32 ranges the trial synthesis of ``u_search`` has
+41% more cells. With its cell area scaled by that ratio it needs a core about 75 um wide, 20 um more,
+which the channels cannot absorb. The die then grows to about 651 rows and about 400 x 200 um, some
+10 um wider and 5 um taller *(planning)*.
 
 Bank partition
 ~~~~~~~~~~~~~~
 
 The six SRAMs stand in two columns against the west and east edges with their pin edges facing a
 central logic strip. Levels 0, 2 and 4 are on the west, mirrored so that their pins face east, and
-levels 1, 3 and 5 on the east, rising from south to north. The columns take 126 um of the height and
-leave about 50 um for the south band (queues, admission) and the north band (result buffers, node
-write staging). Between the columns 44.3 um remain, about 41 um after the hard keep-outs. Each
-level's correction and decode logic sits in the strip at the height of its SRAM, so the read bus
-crosses the strip in one direction and the next address crosses it in the other. A hard placement
-keep-out of 1.5 um and a soft one of 5 um in front of every pin edge leave room for pin access and
-hold buffers.
+levels 1, 3 and 5 on the east. Each level stands 23 um north of the one before, so the levels climb
+the partition alternately west and east. The columns span 157 um of the height and leave about 7 um
+at the south and north edges. Between the columns 35.6 um remain, 32.6 um after the hard keep-outs.
+Each level's correction and decode logic sits in the strip beside its SRAM, so the read bus crosses
+the strip in one direction and the next address crosses it in the other. A hard placement keep-out
+of 1.5 um and a soft one of 5 um in front of every pin edge leave room for pin access and hold
+buffers.
 
 Search-and-reorder partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Keys arrive low on the west edge from the south strip, the search and dispatch stages occupy the
-south half, and the dispatch buses leave low on both side edges toward the banks' south edges. Bank
-results arrive high on both side edges from the north strip. The reorder buffers sit at the north
-end, and the output and register buses leave high on the east edge.
+Keys arrive low on the west edge. The dispatch buses of banks 0 and 1 leave low on the west edge and
+those of banks 2 and 3 low on the east edge, toward the banks' south edges. Bank results arrive high
+on both side edges from the north strip. The register bus and the imbalance flag sit high on the west
+edge and the output buses high on the east edge. The two reorder buffers stand at the north end,
+stream 0 against the west edge and stream 1 against the east edge, with their pin edges toward each
+other.
 
 Partition pins
 ~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 18 42 18
+   :widths: 22 14 46 18
 
    * - Partition and edge
      - Layers
@@ -366,15 +526,16 @@ Partition pins
      - about 155
    * - ``u_search``, west
      - M4, M6
-     - keys and key credits (low), banks 0 and 1 dispatch (low) and results (high)
-     - about 490
+     - keys and key credits, banks 0 and 1 dispatch (low) and results (high), register bus,
+       ``imbalance``, reset, scan, test mode
+     - about 605
    * - ``u_search``, east
      - M4, M6
-     - banks 2 and 3 dispatch (low) and results (high), output buses, register bus, ``imbalance``
-     - about 490
+     - banks 2 and 3 dispatch (low) and results (high), output buses and output credits
+     - about 410
 
-A bank edge of 77.76 um has about 1,600 M5 tracks, and a side edge of ``u_search`` has about 3,700
-M4 and 2,700 M6 tracks, so pins can be spread at four tracks or more.
+A bank edge of 69.5 um has about 1,450 M5 tracks, and a side edge of ``u_search`` has about 3,550
+M4 and 2,650 M6 tracks, so pins can be spread at four tracks or more.
 
 Clocking
 --------
@@ -472,12 +633,13 @@ Shift mode
 ~~~~~~~~~~
 
 In shift mode both clock ports run at 100 MHz from the tester. ``test_mode`` bypasses the reset
-synchronizers and blocks SRAM writes.
+synchronizers and blocks SRAM writes. The handshakes around the writes still run, as described under
+`Node writes`_ and `Results and order`_.
 
 Power grid
 ----------
 
-The top carries an M8/M9 mesh over the die, with M7 and M6 straps down to the partitions' supply
+The top carries an M8/M9 mesh over the die, with M5 to M7 straps down to the partitions' supply
 pins (M5 on a bank, M6 on ``u_search``). The partitions use M1/M2 rails and M5 straps, with M6 as
 well in ``u_search``, crossing the SRAMs' M4 supply stripes.
 
@@ -514,50 +676,41 @@ at most 25% of a level's cells.
 Scan
 ----
 
-Scan is full. Flops are SDFH scan flops (inverting output) with synchronous resets. Only the flops
-of the reset synchronizers keep an asynchronous reset, and they stay off the chains. Chains never mix
-clocks, hold at most about 400 flops and never end on the first stage of a synchronizer. The number
-of chains per level follows from the flop count of the synthesized netlist at the chosen
-``RANGE_COUNT``. ``scan_in`` and ``scan_out`` are sized to match. The counts below are planning
-figures for 16 ranges.
+Scan is full. Flops are SDFH scan flops (inverting output). Only the first two flops of each reset
+synchronizer keep an asynchronous clear, and they stay off the chains. Chains never mix clocks, hold
+at most about 400 flops and never end on the first stage of a synchronizer. The number of chains per
+level follows from the trial flop count at the chosen ``RANGE_COUNT``, and ``scan_in`` and
+``scan_out`` are sized to match, 51 ports at 16 ranges.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 50 10 10 10
+   :widths: 30 20 20 30
 
    * - Level
-     - Main flop groups (planning)
-     - Flops
-     - Chains of 400
-     - Chains now
+     - Flops *(trial)*
+     - Chains
+     - Flops per chain
    * - ``lookup_bank``
-     - queues 736, result buffers 576, walk stages about 720, node registers 342, writes and
-       control about 150
-     - 2,500
+     - 2,390
      - 7
-     - 8
+     - about 340
    * - ``search_reorder``
-     - boundaries 1,920, key buffers 1,152, landing slots 1,152, search stages about 640, dispatch
-       buffers about 600, range table 256, counters and control about 300
-     - 6,000
-     - 15
-     - 12
+     - 6,102
+     - 16
+     - about 380
    * - Top, core
-     - key stages and transport about 590, partition bus flops about 690, output FIFOs and east
-       registers 590, node and register buses about 390, decoder and crossing about 150
-     - 2,400
+     - 2,148
      - 6
-     - 5
+     - about 360
    * - Top, fabric
-     - AHB slave, held address and data, ``IRQ_ENABLE``
-     - 120
+     - about 100
      - 1
-     - 1
+     - all
 
-"Chains now" are the values of ``BANK_SCAN_CHAINS``, ``SEARCH_SCAN_CHAINS`` and the top's chain
-counts in the design package. The bank has room for the ECO's flops. The planning counts of the other
-two levels exceed 400 flops a chain at the present values, which are therefore set again from the
-first synthesized flop counts. At 32 ranges ``u_search`` needs about 22 chains.
+The chain counts are ``BANK_SCAN_CHAINS``, ``SEARCH_SCAN_CHAINS``, ``TOP_CORE_SCAN_CHAINS`` and
+``TOP_FABRIC_SCAN_CHAINS`` in the design package. The seventh bank chain leaves room for the ECO's
+flops. At 32 ranges ``u_search`` needs 22 chains for its 8,673 flops, so ``SEARCH_SCAN_CHAINS`` and
+the scan ports must then be set again.
 
 Resets
 ------
@@ -566,8 +719,9 @@ Each reset pin is synchronized in its own domain by two flops with an asynchrono
 two plain flops. Only the second plain flop drives logic, because the asynchronous clear can change
 the synchronizer's output at any point of the cycle and the first plain flop may go metastable.
 Assertion and release both reach the logic on clock edges, and the reset tree is timed as data. The
-top registers the core reset once more before it leaves for the partitions. Every other flop has a
-synchronous reset. SRAM contents are kept through any reset.
+top registers the core reset once more for the partitions and once more for the port stages. Control
+flops have a synchronous reset, and registers whose contents a valid bit qualifies have none. SRAM
+contents are kept through any reset.
 
 The core reset pin also clears a third synchronizer of the same kind, clocked by ``clk_fabric``,
 which tells the fabric side that the core is in reset. While it is asserted the AHB slave withdraws
@@ -585,89 +739,105 @@ Behaviour
    * - ``rst_core_n`` alone
      - Every core register is cleared: key buffers, search stages, dispatch buffers, queues, walks,
        result buffers, landing slots, tags, reorder-buffer pointers, output FIFOs, range table,
-       boundaries, load counters and the core side of the crossing. Keys and results in flight are
-       lost, and key ready and result valid are low. A node write in progress either reaches its SRAM
-       whole, at its own address, or not at all. The fabric side answers ERROR from the time it sees
-       the reset until it sees its end, and a transfer in flight when the reset starts ends with
-       ERROR.
+       boundaries, load counters, ``NODE_DATA`` and the core side of the crossing. Keys and results in
+       flight are lost, and key ready and result valid are low. A node write in progress either
+       reaches its SRAM whole, at its own address, or not at all. The fabric side answers ERROR from
+       the time it sees the reset until it sees its end. A transfer in flight ends with ERROR unless
+       its acknowledge has reached the fabric side before the fabric side sees the reset, in which
+       case it ends OKAY.
    * - ``rst_fabric_n`` alone
-     - The AHB slave, ``IRQ_ENABLE`` and ``irq`` are cleared, and ``ahb_hreadyout`` is low. Lookups
-       go on. A command that the core side has already captured is completed, a node write in its
-       SRAM, but it is not acknowledged. The core side accepts no new request before that command has
-       finished and the request line has been seen low.
+     - The AHB slave, ``IRQ_ENABLE``, ``IRQ_STATUS`` and ``irq`` are cleared, and ``ahb_hreadyout``
+       is low. Lookups go on. A command that the core side has already taken is completed, a node
+       write in its SRAM, but it is not acknowledged. The core side takes no new request before that
+       command has finished.
    * - Both
      - Both of the above. Each pin must be held for its own minimum length, and the two may be
        released in either order.
 
-The top's core logic leaves reset on the fourth rising edge of ``clk_core`` at which ``rst_core_n``
-is high, the partitions on the fifth, through the top's reset flop, and the key and result port
-stages on the sixth, so key ready rises only when every stage behind it runs. The port stages enter
-reset together with the rest of the top. The fabric logic leaves reset on the fourth rising edge of
-``clk_fabric`` at which ``rst_fabric_n`` is high.
+Release and assertion
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Event
+     - Edge
+   * - Top's core logic leaves reset
+     - 4th ``clk_core`` edge with ``rst_core_n`` high
+   * - Partitions leave reset, through the top's reset flop
+     - 5th
+   * - Key and result port stages leave reset
+     - 6th
+   * - ``keyN_ready`` can first be high
+     - after the 7th
+   * - Fabric side sees the end of a core reset
+     - 4th ``clk_fabric`` edge with ``rst_core_n`` high
+   * - First address phase served after a core reset
+     - 5th
+   * - Fabric logic leaves reset
+     - 4th ``clk_fabric`` edge with ``rst_fabric_n`` high
+   * - ``ahb_hreadyout`` rises
+     - after the 5th
+   * - Top's logic and both port stages cleared
+     - 3rd ``clk_core`` edge after ``rst_core_n`` falls, 4th when the first plain flop resolves late
+   * - Partitions cleared
+     - one edge after the top
+
+``keyN_ready`` thus rises only when every stage behind it runs. A key taken at the edge that clears
+the port stage is discarded.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
 
-A reset must be held until every path that it must clear has been cleared, counted from the
-assertion of the pin in cycles of the clock that keeps running. The release adds four more edges in
-each domain, which is left as margin. A path through two flops after an asynchronous change is
-counted as two cycles of their clock. That covers both the wait for the first edge and a first
-stage that resolves late, because a late resolution can only follow a change just before that edge.
-The edge at which logic acts on the output is counted separately.
+The Interface chapter specifies 16 core cycles for ``rst_core_n`` and 8 fabric cycles for
+``rst_fabric_n``. The design needs 7 and 3, and the difference is margin. A change through two flops
+after an asynchronous event is counted as three edges of their clock, which covers a first stage
+that resolves late.
+
+The core reset must last until the fabric side has seen it and dropped its request, or the core side
+would take the request of a transfer that the fabric side has already ended with ERROR.
 
 .. list-table::
    :header-rows: 1
    :widths: 76 24
 
-   * - ``rst_core_n``, in core cycles
-     - Cycles
-   * - Detection in the fabric domain, through the two plain flops after the asynchronous clear,
-       two fabric cycles
-     - 4
-   * - Slave withdraws its request, one fabric cycle
-     - 2
-   * - Withdrawn request through the core-side synchronizer
-     - 2
-   * - First edge at which the core side may leave reset
-     - 1
+   * - ``rst_core_n``
+     - Time
+   * - Core reset through the fabric-side synchronizer and the request dropped, three fabric edges
+     - 6 ns
+   * - Phase between the clocks
+     - 1 core cycle
    * - **Needed**
-     - **9**
-   * - In parallel: two plain flops to the top's logic (2) with the reset pipeline flop to the
-       partitions and their clearing edge (2), and the acknowledge cleared (3) and seen low through
-       the fabric-side synchronizer and used (6)
-     - 4 and 9, not added
-   * - **Minimum length**
-     - **16**
+     - **7 core cycles**
+
+The core-side request synchronizer shows the drop within three core edges. The core side's first
+active edge after release reads that synchronizer as it stood after the fourth edge with
+``rst_core_n`` high, so the drop is seen in time when it comes before the release.
+
+The fabric reset must last until the core side has seen the request fall and the fabric side holds a
+true copy of the acknowledge. An acknowledge for an abandoned command can then never complete a new
+transfer.
 
 .. list-table::
    :header-rows: 1
    :widths: 76 24
 
-   * - ``rst_fabric_n``, in fabric cycles
-     - Cycles
-   * - Assertion through the two plain flops to the slave
-     - 2
-   * - Slave registers cleared, request low
-     - 1
-   * - Request drop through the core-side synchronizer and the acknowledge register, three core
-       cycles and the phase between the clocks
-     - 2
-   * - Acknowledge through the fabric-side synchronizer
-     - 2
-   * - First edge at which the slave may act on it
-     - 1
-   * - **Minimum length**
-     - **8**
-
-The core reset must be long enough for the core side to see the withdrawn request before it leaves
-reset. Otherwise it would take the request of a transfer that the fabric side has already ended
-with ERROR. The fabric reset must be long enough for the core side to see the request fall, so that
-a new request cannot be taken for the old one, and for the fabric side to hold a true copy of the
-acknowledge when it leaves reset. Since the fabric side raises a request only when it sees the
-acknowledge low, an acknowledge for an abandoned command can never complete a new transfer.
-
-The core length leaves seven cycles beyond the count and the fabric length none, besides the
-release edges in both.
+   * - ``rst_fabric_n``
+     - Time
+   * - Request falls, three fabric edges
+     - 6 ns
+   * - Core side sees the fall, and an acknowledge raised just before it is gone, four core edges
+     - 4 ns
+   * - Fabric-side acknowledge synchronizer clean, three fabric edges
+     - 6 ns
+   * - Total from the assertion
+     - 16 ns
+   * - Less the time from release to the sixth fabric edge, from whose state the slave raises its
+       first new request at the seventh
+     - -10 ns
+   * - **Needed**
+     - **6 ns, 3 fabric cycles**
 
 The ECO
 -------
