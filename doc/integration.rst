@@ -159,8 +159,7 @@ release order is free. A core reset clears the range table and the boundaries bu
 SRAMs. Until software has programmed the range table and the boundaries again, every key walks
 bank 0 from node 0, so the chip should hold ``key0_valid`` and ``key1_valid`` low until software
 reports the tables ready. After any core reset, software should also rewrite a node whose
-``NODE_COMMAND`` transfer did not end with OKAY. In ``test_mode`` the reset synchronizers are
-bypassed and SRAM writes are blocked.
+``NODE_COMMAND`` transfer did not end with OKAY. In ``test_mode`` SRAM writes are blocked.
 
 Hand-off views
 --------------

@@ -93,7 +93,7 @@ Top-level ports
      - in
      - 1
      - 
-     - Test mode: reset synchronizers are bypassed and SRAM writes are blocked.
+     - Test mode: SRAM writes are blocked, so that scan capture leaves the tables intact.
    * - ``scan_in``, ``scan_out``
      - in, out
      - 51

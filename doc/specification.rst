@@ -632,8 +632,10 @@ the 320 ps leave room for no logic after it.
 Shift mode
 ~~~~~~~~~~
 
-In shift mode both clock ports run at 100 MHz from the tester. ``test_mode`` bypasses the reset
-synchronizers and blocks SRAM writes. The handshakes around the writes still run, as described under
+In shift mode both clock ports run at 100 MHz from the tester. ``test_mode`` blocks SRAM writes. The
+reset synchronizers are not bypassed: their plain flops stand on the chains, so the tester
+controls the synchronous reset of every other flop through them, and the two flops with an
+asynchronous clear stay off the chains. The handshakes around the writes still run, as described under
 `Node writes`_ and `Results and order`_.
 
 Power grid

@@ -1,7 +1,6 @@
 module reset_sync (
   input  logic clk,
   input  logic rst_n_async,
-  input  logic test_mode,
   output logic rst_n
 );
 
@@ -28,6 +27,6 @@ module reset_sync (
     timed_stage <= settle_stage;
   end
 
-  assign rst_n = test_mode ? rst_n_async : timed_stage;
+  assign rst_n = timed_stage;
 
 endmodule

@@ -118,21 +118,18 @@ module route_lookup
   reset_sync u_core_reset_sync (
     .clk         (clk_core),
     .rst_n_async (rst_core_n),
-    .test_mode   (test_mode),
     .rst_n       (core_reset_n)
   );
 
   reset_sync u_fabric_reset_sync (
     .clk         (clk_fabric),
     .rst_n_async (rst_fabric_n),
-    .test_mode   (test_mode),
     .rst_n       (fabric_reset_n)
   );
 
   reset_sync u_core_reset_fabric_sync (
     .clk         (clk_fabric),
     .rst_n_async (rst_core_n),
-    .test_mode   (test_mode),
     .rst_n       (core_running)
   );
 
