@@ -85,8 +85,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "flow/constraints/lookup_bank_func.sdc",
-      "flow/constraints/lookup_bank_shift.sdc"
+      "flow/constraints/lookup_bank_func.sdc"
     ]
   },
   "goal": {

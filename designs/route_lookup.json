@@ -92,8 +92,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "flow/constraints/route_lookup_func.sdc",
-      "flow/constraints/route_lookup_shift.sdc"
+      "flow/constraints/route_lookup_func.sdc"
     ]
   },
   "goal": {

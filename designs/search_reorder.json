@@ -85,8 +85,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "flow/constraints/search_reorder_func.sdc",
-      "flow/constraints/search_reorder_shift.sdc"
+      "flow/constraints/search_reorder_func.sdc"
     ]
   },
   "goal": {

@@ -39,3 +39,64 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched after placement"
+
+# ports outside the locked function-mode budgets
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "key*"
+modes = ["shift"]
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = "result*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 0.9]
+output_ns = [0.0, 0.9]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_fabric_n"]
+reason = "each reset enters two-flop synchronizers with an asynchronous clear, the core reset in both domains"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.request", "u_fabric_crossing.acknowledge"]
+reason = "four-phase handshake of the register crossing"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_pipeline.control_out[1]"]
+reason = "imbalance flag, a level that changes only at the end of a load window"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fabric_crossing.held_address", "u_fabric_crossing.held_write", "u_fabric_crossing.held_data"]
+reason = "held by the fabric side from before the request until the acknowledge, and taken by the core only through the clock gate that the synchronized request opens"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fabric_crossing.response_data"]
+reason = "held by the core side from before the acknowledge, and read by the fabric only once the synchronized acknowledge is seen"
