@@ -1,0 +1,41 @@
+.DEFAULT_GOAL := help
+JOBS ?= 4
+
+include flow/flow.mk
+-include model/model.mk
+
+SIGNOFF = signoff run
+
+.PHONY: help ci bench early floorplan-selftest route_lookup.floorplan-check
+
+help:
+	@echo "make ci                  the checks that run on every landing"
+	@echo "make bench               the testbench on the RTL, every run"
+	@echo "make early               early sign-off of every placed level"
+	@echo "make model               the protocol models (outside CI)"
+	@echo "make LEVEL.STAGE         a level through a stage (see flow/README.rst)"
+
+ci:
+	python3 scripts/run_checks.py ci --jobs $(JOBS)
+
+bench:
+	$(SIGNOFF) signoff/route_lookup.toml --only design,bench -j $(JOBS) --out build/signoff/bench_route_lookup
+
+early: lookup_bank.place search_reorder.place route_lookup.place
+	$(SIGNOFF) signoff/lookup_bank.toml --early build/lookup_bank/place.def -j $(JOBS)
+	$(SIGNOFF) signoff/search_reorder.toml --early build/search_reorder/place.def -j $(JOBS)
+	$(SIGNOFF) signoff/route_lookup.toml --early build/route_lookup/place.def -j $(JOBS)
+
+# the floorplan check must reject its failing case
+floorplan-selftest:
+	! python3 scripts/check_floorplan.py --level lookup_bank \
+	  --def tests/cases/check_floorplan/bad_bank.def \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(LEF_DIR)/fakeram_256x64.lef \
+	  --settings flow/setup.tcl flow/lookup_bank/setup.tcl | tee build/floorplan_selftest.log
+	grep -q '^7 failed' build/floorplan_selftest.log
+
+# the top's own floorplan and settings; its stage check waits for stitched partition chains
+route_lookup.floorplan-check: route_lookup.place
+	python3 scripts/check_floorplan.py --level route_lookup --def $(BUILD)/route_lookup/place.def \
+	  --stage place --lef $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,route_lookup) \
+	  --settings flow/setup.tcl flow/route_lookup/setup.tcl

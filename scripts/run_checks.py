@@ -1,0 +1,64 @@
+#!/usr/bin/env python3
+"""Run a named list of project checks, each a command with the exit status it must give."""
+
+import argparse
+import subprocess
+import sys
+import time
+
+SIGNOFF = "signoff run"
+
+# name, command, expected exit status
+SUITES = {
+    "ci": [
+        ("model self-test", "python3 model/test_route_lookup_model.py", 0),
+        ("floorplan check rejects its failing case", "make floorplan-selftest", 0),
+        ("function of the top", f"{SIGNOFF} signoff/route_lookup.toml --only lock,design,bench,mutants "
+         "-j $(JOBS) --out build/signoff/ci_route_lookup", 0),
+        ("function of the bank", f"{SIGNOFF} signoff/lookup_bank.toml --only lock,design,bench "
+         "-j $(JOBS) --out build/signoff/ci_lookup_bank", 0),
+        ("function of the search-and-reorder partition", f"{SIGNOFF} signoff/search_reorder.toml "
+         "--only lock,design,bench -j $(JOBS) --out build/signoff/ci_search_reorder", 0),
+        ("bank through placement", "make flow-ci", 0),
+        ("bank placed netlist against the RTL", "make flow-ci-equiv", 0),
+        ("search-and-reorder through placement", "make search_reorder.check", 0),
+        ("top through placement", "make route_lookup.place route_lookup.floorplan-check", 0),
+        ("early sign-off of the bank", f"{SIGNOFF} signoff/lookup_bank.toml --early "
+         "build/lookup_bank/place.def -j $(JOBS)", 0),
+        ("early sign-off of the search-and-reorder partition", f"{SIGNOFF} signoff/search_reorder.toml "
+         "--early build/search_reorder/place.def -j $(JOBS)", 0),
+        ("early sign-off of the top", f"{SIGNOFF} signoff/route_lookup.toml --early "
+         "build/route_lookup/place.def -j $(JOBS)", 0),
+    ],
+}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("suite", choices=sorted(SUITES))
+    parser.add_argument("--jobs", default="4")
+    parser.add_argument("--keep-going", action="store_true")
+    arguments = parser.parse_args()
+
+    passed = failed = 0
+    for name, command, expected in SUITES[arguments.suite]:
+        command = command.replace("$(JOBS)", arguments.jobs)
+        print(f"=== {name}: {command}", flush=True)
+        start = time.time()
+        status = subprocess.run(command, shell=True).returncode
+        seconds = time.time() - start
+        if status == expected:
+            passed += 1
+            print(f"PASS {name} ({seconds:.0f} s)", flush=True)
+        else:
+            failed += 1
+            print(f"FAIL {name}: exit {status}, expected {expected} ({seconds:.0f} s)", flush=True)
+            if not arguments.keep_going:
+                break
+
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
