@@ -55,8 +55,9 @@
       "rtl/register_decoder.sv",
       "rtl/node_write_bus.sv",
       "rtl/route_lookup.sv",
+      "tb/route_lookup_tb_if.sv",
       "tb/lookup_model_pkg.sv",
-      "tb/ahb_master.sv",
+      "tb/route_lookup_env_pkg.sv",
       "tb/route_lookup_tb.sv"
     ],
     "inc": [],
@@ -66,14 +67,15 @@
     "seconds": 40,
     "instance": "dut.u_bank0",
     "plusargs": [
-      "+test=workload",
-      "+test=latency",
-      "+test=backpressure",
-      "+test=resets",
-      "+test=errors",
-      "+test=commit",
-      "+test=registers",
-      "+test=directed"
+      "+test=workload +seed=1",
+      "+test=latency +seed=2",
+      "+test=backpressure +seed=3",
+      "+test=resets +seed=4 +verilator+rand+reset+2",
+      "+test=resets +seed=5 +fabric_period_ns=2.0137 +verilator+rand+reset+2",
+      "+test=errors +seed=6",
+      "+test=commit +seed=7",
+      "+test=registers +seed=8",
+      "+test=directed +seed=9"
     ]
   },
   "spec": "doc/specification.rst",

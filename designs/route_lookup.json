@@ -60,8 +60,9 @@
   "bench": {
     "top": "route_lookup_tb",
     "files": [
+      "tb/route_lookup_tb_if.sv",
       "tb/lookup_model_pkg.sv",
-      "tb/ahb_master.sv",
+      "tb/route_lookup_env_pkg.sv",
       "tb/route_lookup_tb.sv"
     ],
     "inc": [],
@@ -70,14 +71,15 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=latency",
-      "+test=backpressure",
-      "+test=resets",
-      "+test=errors",
-      "+test=commit",
-      "+test=registers",
-      "+test=directed"
+      "+test=workload +seed=1",
+      "+test=latency +seed=2",
+      "+test=backpressure +seed=3",
+      "+test=resets +seed=4 +verilator+rand+reset+2",
+      "+test=resets +seed=5 +fabric_period_ns=2.0137 +verilator+rand+reset+2",
+      "+test=errors +seed=6",
+      "+test=commit +seed=7",
+      "+test=registers +seed=8",
+      "+test=directed +seed=9"
     ]
   },
   "spec": "doc/specification.rst",

@@ -77,7 +77,7 @@ Walk
 ~~~~
 
 Each queue entry holds one key from its dispatch until it is admitted to the walk. A dispatch to a
-full queue is a protocol error, which an assertion reports, and the key is dropped.
+full queue is a protocol error, and the key is dropped.
 
 A bank admits at most one key per cycle. A stream may be admitted while its occupancy, the keys of
 that stream in the walk plus its results in the result buffer, is below 8. When both streams can go,

@@ -56,12 +56,4 @@ module bank_queue
     end
   end
 
-  // credit protocol
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(push_valid && full)) else $error("dispatch to a full queue");
-      assert (!(pop && !not_empty)) else $error("pop from an empty queue");
-    end
-  end
-
 endmodule

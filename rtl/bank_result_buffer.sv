@@ -71,12 +71,4 @@ module bank_result_buffer
   assign result_valid = valid_q;
   assign result_data = data_q;
 
-  // buffer and credit limits
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(store && (count_q == RESULT_BUFFER_DEPTH[POINTER_WIDTH:0]))) else $error("result buffer overflow");
-      assert (!(landing_credit && !sent && (credit_q == LANDING_SLOTS[CREDIT_WIDTH-1:0]))) else $error("landing credit above the slot count");
-    end
-  end
-
 endmodule

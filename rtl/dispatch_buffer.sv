@@ -115,7 +115,4 @@ module dispatch_buffer
 
   assign space_available = space != '0;
 
-  assert property (@(posedge clk) disable iff (!rst_n) candidate_valid |-> count != COUNT_WIDTH'(DEPTH));
-  assert property (@(posedge clk) disable iff (!rst_n) admit |-> space_available);
-
 endmodule

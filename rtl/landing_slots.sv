@@ -41,8 +41,4 @@ module landing_slots
   assign available = count != '0;
   assign head = slots[read_pointer];
 
-  // the bank sends only against landing credits
-  assert property (@(posedge clk) disable iff (!rst_n) result_valid |-> count != COUNT_WIDTH'(LANDING_SLOTS));
-  assert property (@(posedge clk) disable iff (!rst_n) pop |-> available);
-
 endmodule

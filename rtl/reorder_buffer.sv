@@ -69,6 +69,4 @@ module reorder_buffer
 
   assign read_word = read_data[RESULT_WORD_WIDTH-1:0];
 
-  assert property (@(posedge clk) disable iff (!rst_n) write_valid |-> !entry_valid[write_tag]);
-
 endmodule

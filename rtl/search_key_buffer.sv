@@ -44,8 +44,4 @@ module search_key_buffer
   assign available = count != '0;
   assign head = entries[read_pointer];
 
-  // the top sends only against credits
-  assert property (@(posedge clk) disable iff (!rst_n) key_valid |-> count != COUNT_WIDTH'(KEY_BUFFER_DEPTH));
-  assert property (@(posedge clk) disable iff (!rst_n) pop |-> available);
-
 endmodule

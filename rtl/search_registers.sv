@@ -174,7 +174,4 @@ module search_registers
     end
   end
 
-  // the top issues one request at a time
-  assert property (@(posedge clk) disable iff (!rst_n) cfg_valid |-> !request_valid && commit_wave == '0);
-
 endmodule

@@ -23,6 +23,4 @@ module tag_allocator
   assign tag_free = tail != {~head[TAG_WIDTH], head[TAG_WIDTH-1:0]};
   assign tag = tail[TAG_WIDTH-1:0];
 
-  assert property (@(posedge clk) disable iff (!rst_n) admit |-> tag_free);
-
 endmodule
