@@ -13,7 +13,7 @@ SUITES = {
     "ci": [
         ("model self-test", "python3 model/test_route_lookup_model.py", 0),
         ("floorplan check rejects its failing case", "make floorplan-selftest", 0),
-        ("function of the top", f"{SIGNOFF} signoff/route_lookup.toml --only lock,design,bench,mutants "
+        ("function of the top", f"{SIGNOFF} signoff/route_lookup.toml --only lock,design,bench,coverage,mutants "
          "-j $(JOBS) --out build/signoff/ci_route_lookup", 0),
         ("function of the bank", f"{SIGNOFF} signoff/lookup_bank.toml --only lock,design,bench "
          "-j $(JOBS) --out build/signoff/ci_lookup_bank", 0),

@@ -1,0 +1,78 @@
+Runs
+====
+
+One row for each run that decided something. Slack is setup at SS in function mode unless the
+row says otherwise; placement rows use ideal clocks. The records beside this file give the
+failing paths, the cause and the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 12 10 10 10 10 8 10 10
+
+   * - Run
+     - Level
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - r01
+     - lookup_bank
+     - floorplan
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `r01_outlines.rst`_
+   * - r02
+     - route_lookup
+     - place
+     - -86.9
+     - -561.5
+     - 
+     - 
+     - 
+     - 
+     - `r02_reset_bypass.rst`_
+   * - r03
+     - lookup_bank
+     - place
+     - +55.0
+     - 0
+     - 
+     - 
+     - 
+     - 5,935
+     - 
+   * - r03
+     - search_reorder
+     - place
+     - +76.4
+     - 0
+     - 
+     - 
+     - 
+     - 4,611
+     - 
+   * - r03
+     - route_lookup
+     - place
+     - +132.7
+     - 0
+     - 
+     - 
+     - 
+     - 58,851
+     - `r02_reset_bypass.rst`_
+
+Run r03 is the placement of commit "Remove the RTL assertions that judge state before reset" and
+its successors up to the first clock-tree stage, with 4 threads. Area is the design area that the
+placer reports (cells and macros; the top counts the partitions as macros).
+
+.. _r01_outlines.rst: r01_outlines.rst
+.. _r02_reset_bypass.rst: r02_reset_bypass.rst
