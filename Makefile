@@ -3,6 +3,7 @@ JOBS ?= 4
 
 include flow/flow.mk
 -include model/model.mk
+include flow/checks.mk
 
 SIGNOFF = signoff run
 
@@ -28,11 +29,12 @@ early: lookup_bank.place search_reorder.place route_lookup.place
 
 # the floorplan check must reject its failing case
 floorplan-selftest:
+	@mkdir -p $(BUILD)
 	! python3 scripts/check_floorplan.py --level lookup_bank \
 	  --def tests/cases/check_floorplan/bad_bank.def \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(LEF_DIR)/fakeram_256x64.lef \
-	  --settings flow/setup.tcl flow/lookup_bank/setup.tcl | tee build/floorplan_selftest.log
-	grep -q '^7 failed' build/floorplan_selftest.log
+	  --settings flow/setup.tcl flow/lookup_bank/setup.tcl | tee $(BUILD)/floorplan_selftest.log
+	grep -q '^7 failed' $(BUILD)/floorplan_selftest.log
 
 # the top's own floorplan and settings; its stage check waits for stitched partition chains
 route_lookup.floorplan-check: route_lookup.place
