@@ -24,3 +24,12 @@ PNR_UNCONSTRAINED = There (is|are) [0-9]+ unconstrained endpoint
 
 # equivalence of a netlist with the RTL, by tools/equiv.sh
 EQUIV_SCRIPT = tools/equiv.sh
+
+# a testbench run: SIM_RUN TOP FILES; a failed assertion or $error ends it with 1
+SIM_RUN = $(SIM) sim --seed 1 --timescale 1ns/1ps --top
+
+# the four-state check after reset: registers, memories and resets start unknown, so no
+# two-state or register-initialization option may be added; $error or $fatal ends it with 1
+XCHECK_RUN = $(SIM) sim --seed 1 --timescale 1ns/1ps --threads 2 --build-threads 2 --top reset_xcheck_tb
+# cell models on a netlist run without their timing
+XCHECK_NETLIST_RUN = $(XCHECK_RUN) -nospecify
