@@ -1,0 +1,69 @@
+# the project's own checks of the targets that sign-off does not judge; included after
+# flow/flow.mk, whose kit views and levels they use
+
+CHECKS_BUILD = $(BUILD)/checks
+TARGET_LEFS = $(TECH_LEF) $(CELL_LEFS) \
+  $(foreach level,$(PARTITIONS),$(foreach macro,$($(level)_MACROS),$(LEF_DIR)/$(macro).lef))
+
+.PHONY: targets xcheck check-selftests targets-selftest xcheck-selftest
+
+# utilization, channels and Vt mix of the final layouts, and the IR drop of each level as its
+# sign-off run reports it, so this runs after sign-off
+targets:
+	$(PYTHON) scripts/check_targets.py --all --build $(BUILD) --lef $(TARGET_LEFS)
+
+# four-state run after reset, on the RTL, or with NETLIST=STAGE (synth, place, final) on the
+# netlists of that stage; PARTITION_NETLIST takes the partitions from another stage
+NETLIST ?=
+PARTITION_NETLIST ?= $(NETLIST)
+XCHECK_TESTBENCH = tb/reset_xcheck_tb.sv
+XCHECK_MODELS = $(wildcard macros/*.v) $(wildcard tb/cells/*.v)
+xcheck_rtl = $(1)/rl_pkg.sv $(filter-out $(1)/rl_pkg.sv,$(patsubst rtl/%,$(1)/%,$(RTL_FILES)))
+
+ifeq ($(NETLIST),)
+xcheck:
+	@mkdir -p $(CHECKS_BUILD)
+	$(XCHECK_RUN) $(call xcheck_rtl,rtl) $(XCHECK_MODELS) $(XCHECK_TESTBENCH) 2>&1 | \
+	  tee $(CHECKS_BUILD)/xcheck_rtl.log
+	grep -q '^reset xcheck: PASS' $(CHECKS_BUILD)/xcheck_rtl.log
+else
+XCHECK_NETLISTS = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(PARTITION_NETLIST).v) \
+  $(BUILD)/route_lookup/$(NETLIST).v
+
+# cells from Liberty, so that LVT and SLVT names resolve; the clock gate keeps its own model
+xcheck: $(BUILD)/sim/cells.v
+	@mkdir -p $(CHECKS_BUILD)
+	$(XCHECK_NETLIST_RUN) rtl/rl_pkg.sv $(BUILD)/sim/cells.v $(XCHECK_MODELS) $(XCHECK_NETLISTS) \
+	  $(XCHECK_TESTBENCH) 2>&1 | tee $(CHECKS_BUILD)/xcheck_$(NETLIST).log
+	grep -q '^reset xcheck: PASS' $(CHECKS_BUILD)/xcheck_$(NETLIST).log
+endif
+
+# each check must fail on its bad input
+check-selftests: targets-selftest xcheck-selftest
+
+TARGETS_CASE = tests/cases/check_targets
+
+targets-selftest:
+	@mkdir -p $(CHECKS_BUILD)
+	! $(PYTHON) scripts/check_targets.py --all --build $(TARGETS_CASE)/tree --lef $(TARGET_LEFS) | \
+	  tee $(CHECKS_BUILD)/targets_selftest.log
+	grep -E ' (PASS|FAIL)$$' $(CHECKS_BUILD)/targets_selftest.log | awk '{print $$1, $$2, $$NF}' | \
+	  diff - $(TARGETS_CASE)/expected.txt
+	! $(PYTHON) scripts/check_targets.py --level route_lookup --build $(TARGETS_CASE)/tree \
+	  --run search_reorder=ir_error --run lookup_bank=absent --lef $(TARGET_LEFS) | \
+	  tee $(CHECKS_BUILD)/targets_missing_selftest.log
+	grep -E ' (PASS|FAIL)$$' $(CHECKS_BUILD)/targets_missing_selftest.log | awk '{print $$1, $$2, $$NF}' | \
+	  diff - $(TARGETS_CASE)/expected_missing.txt
+
+# the RTL with the reset taken off the result valid flop of the output stage
+XCHECK_BAD_RTL = $(CHECKS_BUILD)/xcheck_bad_rtl
+
+xcheck-selftest:
+	rm -rf $(XCHECK_BAD_RTL)
+	mkdir -p $(XCHECK_BAD_RTL)
+	cp $(RTL_FILES) $(XCHECK_BAD_RTL)/
+	patch -s -p2 -d $(XCHECK_BAD_RTL) < tests/cases/reset_xcheck/result_valid_no_reset.patch
+	! $(XCHECK_RUN) $(call xcheck_rtl,$(XCHECK_BAD_RTL)) $(XCHECK_MODELS) $(XCHECK_TESTBENCH) 2>&1 | \
+	  tee $(CHECKS_BUILD)/xcheck_selftest.log
+	grep -q 'reset xcheck: FAIL' $(CHECKS_BUILD)/xcheck_selftest.log
+	grep -q 'unknown control output .* result0_valid result1_valid' $(CHECKS_BUILD)/xcheck_selftest.log
