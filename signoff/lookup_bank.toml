@@ -18,6 +18,11 @@ sdc = ["flow/constraints/lookup_bank_shift.sdc"]
 name = "fakeram_256x64"
 model = ["macros/fakeram_256x64.v"]
 
+# simulated by the top's testbench, in which the bank stands
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.v"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
