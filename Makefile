@@ -4,6 +4,7 @@ JOBS ?= 4
 include flow/flow.mk
 -include model/model.mk
 include flow/checks.mk
+include flow/flat.mk
 
 SIGNOFF = signoff run
 
