@@ -56,3 +56,8 @@ output_ns = [0.0, 5.0]
 name = "*"
 input_ns = [0.0, 0.32]
 output_ns = [-0.035, 0.23]
+
+[[allow]]
+what = "unread_input"
+names = ["dispatch0_data[14]", "dispatch1_data[14]"]
+reason = "the last walk bit selects only a child of level 5, and level 5 has none; internal prefixes use at most three bits of a nibble"
