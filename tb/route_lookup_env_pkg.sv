@@ -7,6 +7,7 @@ package route_lookup_env_pkg;
   localparam int PATTERN_PAIR = 1;
   localparam int PATTERN_BANK = 2;
   localparam int PATTERN_ANY = 3;
+  localparam int PATTERN_SEQUENCE = 4;
 
   typedef struct {
     logic [71:0] data;
@@ -187,6 +188,7 @@ package route_lookup_env_pkg;
     int pattern_banks [2][2] = '{'{0, 1}, '{2, 3}};
     int pattern_count [2] = '{0, 0};
     int bank_order [2][4] = '{'{0, 1, 2, 3}, '{0, 1, 2, 3}};
+    int bank_sequence [2][16];
     bit key_fickle [2] = '{1'b0, 1'b0};
     bit offered_injected [2] = '{1'b0, 1'b0};
     logic [71:0] injected [2][$];
@@ -963,6 +965,7 @@ package route_lookup_env_pkg;
         end
         PATTERN_PAIR: bank = pattern_banks[s][pattern_count[s] % 2];
         PATTERN_BANK: bank = pattern_banks[s][0];
+        PATTERN_SEQUENCE: bank = bank_sequence[s][pattern_count[s] % 16];
         default: bank = rng.below(BANKS);
       endcase
       pattern_count[s]++;
@@ -1575,6 +1578,102 @@ package route_lookup_env_pkg;
       core_cycles(800);
       expect_imbalance(1'b0, "no traffic");
       expect_load('{0, 0, 0, 0}, "no traffic");
+      drain();
+
+      uneven_loads();
+      threshold_at_window_end();
+    endtask
+
+    // Spreads each stream's share of 16 keys over its sequence, so that no bank gets a burst, and
+    // moves every share on by rotation banks.
+    function void set_sequence(int shares [2][BANKS], int rotation);
+      for (int s = 0; s < 2; s++) begin
+        int used [BANKS];
+        foreach (used[share])
+          used[share] = 0;
+        for (int slot = 0; slot < 16; slot++) begin
+          int best = 0;
+          for (int share = 1; share < BANKS; share++)
+            if (shares[s][share] * (slot + 1) - 16 * used[share] > shares[s][best] * (slot + 1) - 16 * used[best])
+              best = share;
+          used[best]++;
+          bank_sequence[s][slot] = (best + rotation) % BANKS;
+        end
+      end
+    endfunction
+
+    // Both streams offer a key every other cycle and repeat their sequence every 32 cycles, so a
+    // 32-cycle window sees 9, 10, 8 and 5 keys. The largest count has bit 3 set, its neighbours
+    // lie 1 and 2 below it with bit 1 clear, and each rotation moves every count to another bank.
+    task uneven_loads();
+      int shares [2][BANKS] = '{'{5, 5, 4, 2}, '{4, 5, 4, 3}};
+      logic [31:0] expected [BANKS];
+      int spread = 10 - 5;
+
+      reg_write(REG_IMBALANCE_THRESHOLD, 32'h3FFFF);
+      reg_write(REG_LOAD_WINDOW, 32'd32);
+      for (int rotation = 0; rotation < BANKS; rotation++) begin
+        set_sequence(shares, rotation);
+        for (int share = 0; share < BANKS; share++)
+          expected[(share + rotation) % BANKS] = 32'(shares[0][share] + shares[1][share]);
+        set_stream(0, 2, PATTERN_SEQUENCE);
+        set_stream(1, 2, PATTERN_SEQUENCE);
+        core_cycles(300);
+        expect_load(expected, $sformatf("uneven loads, rotation %0d", rotation));
+        reg_write(REG_IMBALANCE_THRESHOLD, 32'(spread - 1));
+        core_cycles(100);
+        expect_imbalance(1'b1, $sformatf("spread %0d, threshold %0d, rotation %0d", spread, spread - 1, rotation));
+        reg_write(REG_IMBALANCE_THRESHOLD, 32'(spread));
+        core_cycles(100);
+        expect_imbalance(1'b0, $sformatf("spread %0d, threshold %0d, rotation %0d", spread, spread, rotation));
+        expect_load(expected, $sformatf("uneven loads again, rotation %0d", rotation));
+      end
+    endtask
+
+    // A threshold written inside a window must leave the flag alone until that window ends. The
+    // flag's first rise after a lower threshold marks a window end, and the checks then fall
+    // well inside the windows of 2048 cycles that follow it.
+    task threshold_at_window_end();
+      int shares [2][BANKS] = '{'{5, 5, 4, 2}, '{4, 5, 4, 3}};
+      int spread = 64 * (10 - 5);
+      logic [31:0] value;
+      longint start_cycle;
+      longint rise_cycle;
+
+      set_sequence(shares, 0);
+      reg_write(REG_IMBALANCE_THRESHOLD, 32'h3FFFF);
+      reg_write(REG_LOAD_WINDOW, 32'd2048);
+      core_cycles(2 * 2048 + 100);
+      expect_imbalance(1'b0, "threshold above every spread");
+      expect_load('{576, 640, 512, 320}, "windows of 2048 cycles");
+
+      reg_write(REG_IMBALANCE_THRESHOLD, 32'(spread - 1));
+      start_cycle = core_cycle;
+      do begin
+        reg_read(REG_IRQ_STATUS, value);
+      end while (value !== 32'h1 && core_cycle - start_cycle < 2048 + 400);
+      rise_cycle = core_cycle;
+      if (value !== 32'h1) begin
+        fail($sformatf("the flag did not rise within %0d cycles of a lower threshold", rise_cycle - start_cycle));
+        return;
+      end
+
+      reg_write(REG_IMBALANCE_THRESHOLD, 32'(spread));
+      expect_imbalance(1'b1, "threshold raised inside the window");
+      if (core_cycle - rise_cycle > 1500)
+        fail($sformatf("the check inside the window came %0d cycles after the flag rose", core_cycle - rise_cycle));
+      core_cycles(int'(rise_cycle + 2048 + 300 - core_cycle));
+      expect_imbalance(1'b0, "raised threshold after the window end");
+
+      reg_write(REG_IMBALANCE_THRESHOLD, 32'(spread - 1));
+      expect_imbalance(1'b0, "threshold lowered inside the window");
+      if (core_cycle - rise_cycle > 2048 + 1500)
+        fail($sformatf("the check inside the window came %0d cycles after the flag rose", core_cycle - rise_cycle));
+      core_cycles(int'(rise_cycle + 2 * 2048 + 300 - core_cycle));
+      expect_imbalance(1'b1, "lowered threshold after the window end");
+      expect_load('{576, 640, 512, 320}, "windows of 2048 cycles");
+
+      stop_keys();
       drain();
     endtask
 
