@@ -32,3 +32,33 @@ listed weaknesses of the testbench rather than as missed behaviour.
 
 The proof harness and the hand-made mutants were scratch work and are not kept in the
 repository.
+
+Search-and-reorder partition
+----------------------------
+
+The partition's own draw (``signoff run signoff/search_reorder.toml --only mutants``) first caught
+25 of 30, under the bar of 26. Three survivors in the load monitor (the spread subtraction, one
+load comparison and the window-end strobe) showed that the registers run never gave the banks
+distinct loads. The run now drives a repeating bank sequence that gives every bank the largest and
+the smallest count in turn, checks the imbalance flag with the spread just above and at the
+threshold, and moves the threshold inside a window. The draw then caught 27 of 30 and 19 of 20 in
+control logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Survivor
+     - Why no test at the ports can catch it
+   * - Lost reset of ``out_credit_in`` in the output stage, and of ``request_valid`` of the
+       register bus
+     - Both inputs come from top flops that the core reset clears one edge before the partition's
+       own reset, so the flop loads 0 at every reset edge, as its reset would.
+   * - Lost reset of ``stage[1].valid`` in the search pipeline
+     - It loads the admission strobe, which is 0 from the second reset edge on. Showing it would need
+       a one-cycle partition reset, which the top's synchronizer never gives.
+   * - ``request_valid`` stuck at 1 where ``cfg_rdata`` loads
+     - The top takes ``cfg_rdata`` only with ``cfg_done`` of a read, where both versions hold the same
+       value.
+
+The bank's draw caught 27 of 30 and 17 of 20 in control logic, above both bars.
