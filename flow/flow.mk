@@ -29,6 +29,12 @@ TT_LIBS = $(call cell_libs,$(LOGIC_GROUPS) SEQ,LVT_TT) $(call cell_libs,$(LOGIC_
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* SDF* ICG*
 SCAN_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* ICG*
 
+# layouts of the cells for the GDS; the fake memories have LEF abstracts only
+KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+GDS_ALLOW_EMPTY = fake.*
+VIA_LAYERS = 21/0 25/0 35/0 45/0
+
 LEVELS = lookup_bank search_reorder route_lookup
 PARTITIONS = lookup_bank search_reorder
 RTL_FILES = $(wildcard rtl/*.sv)
@@ -41,6 +47,12 @@ route_lookup_BLOCKS = $(PARTITIONS)
 CLOCKS_lookup_bank = clk_core
 CLOCKS_search_reorder = clk_core
 CLOCKS_route_lookup = clk_core clk_fabric
+MODELS_lookup_bank = macros/fakeram_256x64.v
+MODELS_search_reorder = macros/fakeregfile_64x64.v
+# the partitions' stage check looks at their stitched chains, the top's at its placement
+CHECKED_lookup_bank = scan
+CHECKED_search_reorder = scan
+CHECKED_route_lookup = place
 SCAN_OUTPUTS = scan_out
 PICTURE_RESOLUTION_lookup_bank = 0.12
 PICTURE_RESOLUTION_search_reorder = 0.12
@@ -108,22 +120,25 @@ $(BUILD)/$(1)/place.odb $(BUILD)/$(1)/place.def $(BUILD)/$(1)/place.v &: $(BUILD
 	@mkdir -p $(BUILD)/$(1)/reports $(BUILD)/$(1)/logs
 	$$($(1)_PNR_ENV) $(PNR_RUN) flow/scripts/place.tcl 2>&1 | tee $(BUILD)/$(1)/logs/place.log
 
-# constraints, macros and supplies of the placed design
-$(BUILD)/$(1)/check.sha256: FORCE $(BUILD)/$(1)/place.odb
-	@$(stage_hash) $$@ $(BUILD)/$(1)/place.odb $$($(1)_SDC) $(call macro_libs,$(1),slow) \
+# constraints, macros, supplies and scan chains of the placed design
+$(BUILD)/$(1)/check.sha256: FORCE $(BUILD)/$(1)/$(CHECKED_$(1)).odb
+	@$(stage_hash) $$@ $(BUILD)/$(1)/$(CHECKED_$(1)).odb $(BUILD)/$(1)/$(CHECKED_$(1)).def \
+	  $$($(1)_SDC) $(call macro_libs,$(1),slow) \
 	  flow/setup.tcl flow/scripts/load.tcl flow/scripts/check.tcl flow/$(1)/setup.tcl \
 	  scripts/check_floorplan.py tools/tools.mk
 
 $(BUILD)/$(1)/check.ok: $(BUILD)/$(1)/check.sha256
 	@mkdir -p $(BUILD)/$(1)/logs
-	$$($(1)_PNR_ENV) $(PNR_RUN) flow/scripts/check.tcl 2>&1 | tee $(BUILD)/$(1)/logs/check.log
+	$$($(1)_PNR_ENV) CHECKED=$(CHECKED_$(1)) $(PNR_RUN) flow/scripts/check.tcl 2>&1 | \
+	  tee $(BUILD)/$(1)/logs/check.log
 	@if grep -E '$(PNR_UNMATCHED)' $(BUILD)/$(1)/logs/check.log; then \
 	  echo "check: a constraint matches nothing"; exit 1; fi
 	@if grep -E '$(PNR_UNCONSTRAINED)' $(BUILD)/$(1)/logs/check.log; then \
 	  echo "check: unconstrained endpoints"; exit 1; fi
 	grep -q '^check: pass' $(BUILD)/$(1)/logs/check.log
-	$(PYTHON) scripts/check_floorplan.py --level $(1) --def $(BUILD)/$(1)/place.def --stage place \
-	  --lef $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(1)) --settings flow/setup.tcl flow/$(1)/setup.tcl
+	$(PYTHON) scripts/check_floorplan.py --level $(1) --def $(BUILD)/$(1)/$(CHECKED_$(1)).def \
+	  --stage $(CHECKED_$(1)) --lef $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(1)) \
+	  --settings flow/setup.tcl flow/$(1)/setup.tcl
 	touch $$@
 
 # pictures of a stage's DEF
@@ -148,11 +163,64 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# abstracts of the partitions for the top: LEF, and Liberty at each corner from its own session
-define abstract_rules
-$(BUILD)/$(1)/abstract.sha256: FORCE $(BUILD)/$(1)/place.odb
-	@$(stage_hash) $$@ $(BUILD)/$(1)/place.odb $$($(1)_SDC) flow/setup.tcl flow/scripts/load.tcl \
-	  flow/scripts/abstract.tcl flow/$(1)/setup.tcl --value "tool=$$(shell $(PNR_VERSION))"
+# partitions from placement to GDS and views
+define partition_rules
+$(1)_FAST_ENV = FAST_LIBERTY="$(FF_LIBS) $(call macro_libs,$(1),fast)"
+
+# scan chains by location after the first global placement, then incremental placement
+$(BUILD)/$(1)/scan.sha256: FORCE $(BUILD)/$(1)/place.odb
+	@$(stage_hash) $$@ $(BUILD)/$(1)/place.odb $$($(1)_SDC) $(call macro_libs,$(1),slow) \
+	  flow/setup.tcl flow/scripts/load.tcl flow/scripts/scan.tcl flow/scripts/scan_stitch.tcl \
+	  flow/$(1)/setup.tcl --value "libs=$(SS_LIBS)" --value "tool=$$(shell $(PNR_VERSION))"
+
+$(BUILD)/$(1)/scan.odb $(BUILD)/$(1)/scan.def $(BUILD)/$(1)/scan.v $(BUILD)/$(1)/reports/scan_chains.txt &: \
+    $(BUILD)/$(1)/scan.sha256
+	@mkdir -p $(BUILD)/$(1)/reports $(BUILD)/$(1)/logs
+	$$($(1)_PNR_ENV) $(PNR_RUN) flow/scripts/scan.tcl 2>&1 | tee $(BUILD)/$(1)/logs/scan.log
+
+# clock tree with the macros on a branch of their own, then repair at SS and FF
+$(BUILD)/$(1)/cts.sha256: FORCE $(BUILD)/$(1)/scan.odb
+	@$(stage_hash) $$@ $(BUILD)/$(1)/scan.odb $$($(1)_SDC) $(call macro_libs,$(1),slow) \
+	  $(call macro_libs,$(1),fast) flow/setup.tcl flow/scripts/load.tcl flow/scripts/cts.tcl \
+	  flow/scripts/macro_clock.tcl flow/$(1)/setup.tcl --value "libs=$(SS_LIBS) $(FF_LIBS)" \
+	  --value "tool=$$(shell $(PNR_VERSION))"
+
+$(BUILD)/$(1)/cts.odb $(BUILD)/$(1)/cts.def &: $(BUILD)/$(1)/cts.sha256
+	@mkdir -p $(BUILD)/$(1)/reports $(BUILD)/$(1)/logs
+	$$($(1)_PNR_ENV) $$($(1)_FAST_ENV) $(PNR_RUN) flow/scripts/cts.tcl 2>&1 | tee $(BUILD)/$(1)/logs/cts.log
+
+# global route with repair, detailed route, fillers, and the final database, DEF, netlist
+# and parasitics
+$(BUILD)/$(1)/route.sha256: FORCE $(BUILD)/$(1)/cts.odb
+	@$(stage_hash) $$@ $(BUILD)/$(1)/cts.odb $$($(1)_SDC) $(call macro_libs,$(1),slow) \
+	  $(call macro_libs,$(1),fast) flow/setup.tcl flow/scripts/load.tcl flow/scripts/route.tcl \
+	  flow/scripts/macro_clock.tcl flow/$(1)/setup.tcl --value "libs=$(SS_LIBS) $(FF_LIBS)" \
+	  --value "tool=$$(shell $(PNR_VERSION))"
+
+$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef &: \
+    $(BUILD)/$(1)/route.sha256
+	@mkdir -p $(BUILD)/$(1)/reports $(BUILD)/$(1)/logs
+	$$($(1)_PNR_ENV) $$($(1)_FAST_ENV) $(PNR_RUN) flow/scripts/route.tcl 2>&1 | \
+	  tee $(BUILD)/$(1)/logs/route.log
+
+# GDS: the cells' layouts merged into the routed DEF
+$(BUILD)/$(1)/gds.sha256: FORCE $(BUILD)/$(1)/final.def
+	@$(stage_hash) $$@ $(BUILD)/$(1)/final.def flow/scripts/gds.py $(KLAYOUT_TECH) $(CELL_GDS) \
+	  $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(1)) --value "empty=$(GDS_ALLOW_EMPTY)"
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.sha256
+	$(PYTHON) flow/scripts/gds.py --def $(BUILD)/$(1)/final.def --top $(1) --tech $(KLAYOUT_TECH) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(1)) --gds $(CELL_GDS) \
+	  --allow-empty '$(GDS_ALLOW_EMPTY)' --via-layers $(VIA_LAYERS) --out $$@.tmp.gds 2>&1 | \
+	  tee $(BUILD)/$(1)/logs/gds.log
+	mv $$@.tmp.gds $$@
+
+# abstract and timing models for the top: LEF, and Liberty at each corner from a session
+# of its own on the routed wires
+$(BUILD)/$(1)/abstract.sha256: FORCE $(BUILD)/$(1)/final.odb
+	@$(stage_hash) $$@ $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef $$($(1)_SDC) flow/setup.tcl \
+	  flow/scripts/load.tcl flow/scripts/abstract.tcl flow/$(1)/setup.tcl \
+	  --value "tool=$$(shell $(PNR_VERSION))"
 
 $(BUILD)/$(1)/views/$(1).lef $(foreach corner,slow fast typical,$(BUILD)/$(1)/views/$(1)_$(corner).lib) &: \
     $(BUILD)/$(1)/abstract.sha256
@@ -164,11 +232,81 @@ $(BUILD)/$(1)/views/$(1).lef $(foreach corner,slow fast typical,$(BUILD)/$(1)/vi
 	$$($(1)_PNR_ENV) LIBERTY="$(TT_LIBS) $(call macro_libs,$(1),typical)" CORNER=typical \
 	  $(PNR_RUN) flow/scripts/abstract.tcl 2>&1 | tee $(BUILD)/$(1)/logs/abstract_typical.log
 
-.PHONY: $(1).abstract
+# scan shift through every chain of the final netlist
+$(BUILD)/$(1)/scan_sim.sha256: FORCE $(BUILD)/$(1)/final.v $(BUILD)/sim/cells.v
+	@$(stage_hash) $$@ $(BUILD)/$(1)/final.v $(BUILD)/$(1)/reports/scan_chains.txt \
+	  flow/scripts/scan_sim.py $(BUILD)/sim/cells.v $(MODELS_$(1)) tools/tools.mk \
+	  --value "tool=$$(shell $(SIM_VERSION))"
+
+$(BUILD)/$(1)/scan_sim.ok: $(BUILD)/$(1)/scan_sim.sha256 $(BUILD)/sim/cells.v
+	@mkdir -p $(BUILD)/$(1)/scan_sim $(BUILD)/$(1)/logs
+	$(PYTHON) flow/scripts/scan_sim.py --netlist $(BUILD)/$(1)/final.v \
+	  --chains $(BUILD)/$(1)/reports/scan_chains.txt --top $(1) --clocks $(CLOCKS_$(1)) \
+	  --testbench $(BUILD)/$(1)/scan_sim/scan_tb.sv --models $(BUILD)/$(1)/scan_sim/gates.v \
+	  --break $(BUILD)/$(1)/scan_sim/broken.v
+	$(SIM_RUN) scan_tb $(BUILD)/sim/cells.v $(BUILD)/$(1)/scan_sim/gates.v $(MODELS_$(1)) \
+	  $(BUILD)/$(1)/final.v $(BUILD)/$(1)/scan_sim/scan_tb.sv 2>&1 | tee $(BUILD)/$(1)/logs/scan_sim.log
+	grep -q '^scan shift: all [0-9]* chains passed' $(BUILD)/$(1)/logs/scan_sim.log
+	touch $$@
+
+# the shift simulation must fail where one chain takes a constant
+.PHONY: $(1).scan-sim-selftest
+$(1).scan-sim-selftest: $(BUILD)/$(1)/scan_sim.ok
+	! $(SIM_RUN) scan_tb $(BUILD)/sim/cells.v $(BUILD)/$(1)/scan_sim/gates.v $(MODELS_$(1)) \
+	  $(BUILD)/$(1)/scan_sim/broken.v $(BUILD)/$(1)/scan_sim/scan_tb.sv 2>&1 | \
+	  tee $(BUILD)/$(1)/logs/scan_sim_broken.log
+	grep -q '^scan chain 0 .* [1-9][0-9]* wrong$$$$' $(BUILD)/$(1)/logs/scan_sim_broken.log
+
+# the chain check must fail where two scan outputs are swapped
+.PHONY: $(1).scan-check-selftest
+$(1).scan-check-selftest: $(BUILD)/$(1)/scan.def
+	sed -e 's/( PIN scan_out\[0\] )/( PIN scan_out[swap] )/' -e 's/( PIN scan_out\[1\] )/( PIN scan_out[0] )/' \
+	  -e 's/( PIN scan_out\[swap\] )/( PIN scan_out[1] )/' $$< > $(BUILD)/$(1)/scan_swapped.def
+	! $(PYTHON) scripts/check_floorplan.py --level $(1) --def $(BUILD)/$(1)/scan_swapped.def --stage scan \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(1)) --settings flow/setup.tcl flow/$(1)/setup.tcl | \
+	  tee $(BUILD)/$(1)/logs/scan_check_swapped.log
+	grep -q 'scan chain from scan_in\[0\] ends at scan_out\[1\], not scan_out\[0\]' \
+	  $(BUILD)/$(1)/logs/scan_check_swapped.log
+
+# congestion map of the global routes over the placed tree, drawn by OpenROAD
+$(BUILD)/$(1)/congestion.png: $(BUILD)/$(1)/cts.def flow/scripts/congestion.tcl flow/$(1)/setup.tcl
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	MACRO_LEFS="$(call macro_lefs,$(1))" DEF=$$< LEVEL=$(1) \
+	RESOLUTION=$(PICTURE_RESOLUTION_$(1)) IMAGE=$$@ \
+	openroad -no_init -threads 2 -exit flow/scripts/congestion.tcl > $(BUILD)/$(1)/logs/congestion.log 2>&1
+
+# floorplan and scan targets on the routed layout
+.PHONY: $(1).final-check
+$(1).final-check: $(BUILD)/$(1)/final.def
+	$(PYTHON) scripts/check_floorplan.py --level $(1) --def $$< --stage route \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(1)) --settings flow/setup.tcl flow/$(1)/setup.tcl
+
+.PHONY: $(1).scan $(1).cts $(1).route $(1).gds $(1).abstract $(1).scan-sim $(1).final-picture $(1).final \
+  $(1).congestion-picture
+$(1).scan: $(BUILD)/$(1)/scan.odb
+$(1).cts: $(BUILD)/$(1)/cts.odb
+$(1).route: $(BUILD)/$(1)/final.odb
+$(1).gds: $(BUILD)/$(1)/final.gds
 $(1).abstract: $(BUILD)/$(1)/views/$(1).lef
+$(1).scan-sim: $(BUILD)/$(1)/scan_sim.ok
+$(1).final-picture: $(BUILD)/$(1)/final.png
+$(1).congestion-picture: $(BUILD)/$(1)/congestion.png
+$(1).final: $(1).gds $(1).abstract $(1).scan-sim $(1).final-picture $(1).congestion-picture
+
+.PHONY: $(1).redo-scan $(1).redo-cts $(1).redo-route
+$(1).redo-scan $(1).redo-cts $(1).redo-route: $(1).redo-%:
+	rm -f $(BUILD)/$(1)/$$*.sha256
+	$$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(1).$$*
 endef
 
-$(foreach partition,$(PARTITIONS),$(eval $(call abstract_rules,$(partition))))
+$(foreach partition,$(PARTITIONS),$(eval $(call partition_rules,$(partition))))
+
+# cell models for simulation, from Liberty; clock gates are left out and written per netlist
+$(BUILD)/sim/cells.v: $(TT_LIBS)
+	@mkdir -p $(BUILD)/sim
+	TMPDIR=/tmp yosys -q -p "$(foreach library,$(TT_LIBS),read_liberty -ignore_miss_func -ignore_miss_dir $(library);) \
+	  write_verilog -noattr $@.tmp.v"
+	mv $@.tmp.v $@
 
 # equivalence of the placed netlist with the RTL, scan held off and scan outputs removed
 define equiv_rules

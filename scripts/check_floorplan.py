@@ -300,7 +300,7 @@ class Checker:
         x0, y0, x1, y1 = self.layout.die
         core = (x1 - x0) * (y1 - y0)
         areas = self.area_by_kind()
-        growth = float(self.settings["cell_growth"]) if self.args.stage == "place" else 1.0
+        growth = float(self.settings["placed_cell_growth"]) if self.args.stage != "route" else 1.0
         tolerance = float(self.settings["utilization_tolerance"])
         now = 100.0 * sum(areas.values()) / core
         expected = 100.0 * (areas["cells"] * growth + areas["taps"] + areas["macros"]) / core
@@ -367,7 +367,9 @@ class Checker:
                 continue
             edge = x1 if side == "right" else x0
             step = 1 if side == "right" else -1
-            for depth, is_soft in ((hard, False), (soft, True)):
+            # a routed DEF keeps no soft keep-outs
+            keepouts = ((hard, False), (soft, True)) if self.args.stage != "route" else ((hard, False),)
+            for depth, is_soft in keepouts:
                 xs = sorted((edge, edge + step * depth))
                 if not self.covered((xs[0], y0, xs[1], y1), is_soft):
                     kind = "soft" if is_soft else "hard"
@@ -477,7 +479,10 @@ class Checker:
             previous[flop] = source
         loops = [flop for flop in scan if previous[flop] and previous[flop][0] == flop]
         if len(loops) == len(scan):
-            self.note("chains: not stitched yet")
+            if self.args.stage == "place":
+                self.note("chains: not stitched yet")
+            else:
+                self.fail("scan chains are not stitched")
             return
         if loops:
             self.fail(f"{len(loops)} scan flops left off the chains")
@@ -487,19 +492,73 @@ class Checker:
                 following[source[0]] = flop
         heads = [flop for flop, source in previous.items() if source and source[0] == "PIN"]
         limit = int(self.settings["scan_chain_limit"])
+        end_exempt = self.settings.get("scan_end_exempt", [])
         lengths = []
-        for head in heads:
-            length, flop = 1, head
-            while flop in following and length <= len(scan):
-                flop = following[flop]
-                length += 1
-            lengths.append(length)
-            if length > limit:
-                self.fail(f"scan chain from {previous[head][1]} holds {length} flops, over {limit}")
+        for head in sorted(heads, key=lambda flop: previous[flop][1]):
+            scan_input = previous[head][1]
+            chain = [head]
+            while chain[-1] in following and len(chain) <= len(scan):
+                chain.append(following[chain[-1]])
+            lengths.append(len(chain))
+            if len(chain) > limit:
+                self.fail(f"scan chain from {scan_input} holds {len(chain)} flops, over {limit}")
+            clocks = sorted({self.clock_root(flop, driver) for flop in chain})
+            if len(clocks) > 1:
+                self.fail(f"scan chain from {scan_input} mixes the clocks {' '.join(map(str, clocks))}")
+            if any(fnmatch.fnmatchcase(chain[-1], pattern) for pattern in end_exempt):
+                self.fail(f"scan chain from {scan_input} ends on the synchronizer stage {chain[-1]}")
+            outputs = self.reached_outputs(chain[-1])
+            wanted = scan_input.replace("scan_in", "scan_out")
+            if wanted not in outputs:
+                self.fail(f"scan chain from {scan_input} ends at {' '.join(outputs) or 'no port'}, "
+                          f"not {wanted}")
         on_chains = sum(lengths)
         if on_chains + len(loops) != len(scan):
             self.fail(f"{len(scan) - on_chains - len(loops)} scan flops on no chain from a scan input")
+        if self.args.stage != "place":
+            used = {previous[head][1] for head in heads}
+            for name, pin in sorted(self.layout.pins.items()):
+                if name.startswith("scan_in[") and name not in used and \
+                        len(self.layout.nets.get(name, [])) <= 1:
+                    self.fail(f"{name} drives no chain")
         self.note(f"chains: {len(heads)}, longest {max(lengths) if lengths else 0}")
+
+    def clock_root(self, flop, driver):
+        """The port behind a flop's clock pin, through buffers, inverters and clock gates."""
+        net = next((net for net, pin in self.nets_of(flop) if pin == "CLK"), None)
+        for _ in range(64):
+            source = driver.get(net)
+            if source is None:
+                return None
+            if source[0] == "PIN":
+                return source[1]
+            master = self.layout.components[source[0]][0]
+            if not master.startswith(("BUF", "INV", "HB", "ICG", "CKINV")):
+                return f"{source[0]}/{source[1]}"
+            wanted = "CLK" if master.startswith("ICG") else "A"
+            net = next((net for net, pin in self.nets_of(source[0]) if pin == wanted), None)
+        return None
+
+    def reached_outputs(self, flop):
+        """Output ports that a flop's QN reaches through buffers and inverters."""
+        nets = [net for net, pin in self.nets_of(flop) if pin == "QN"]
+        reached, seen = set(), set()
+        while nets:
+            net = nets.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for inst, pin in self.layout.nets.get(net, []):
+                if inst == "PIN":
+                    if self.layout.pins.get(pin, {}).get("direction") == "OUTPUT":
+                        reached.add(pin)
+                    continue
+                master = self.layout.components.get(inst, (None, None))[0] or ""
+                if master.startswith(("BUF", "INV", "HB")) and \
+                        self.lef.directions.get(master, {}).get(pin) == "INPUT":
+                    nets += [out for out, out_pin in self.nets_of(inst)
+                             if self.lef.directions.get(master, {}).get(out_pin) == "OUTPUT"]
+        return sorted(reached)
 
     def nets_of(self, inst):
         if not hasattr(self, "_pins_of"):
@@ -516,7 +575,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--settings", nargs="+", required=True)
-    parser.add_argument("--stage", choices=("place", "route"), default="place")
+    parser.add_argument("--stage", choices=("place", "scan", "route"), default="place",
+                        help="chains must be stitched from scan on; cell growth counts before route")
     args = parser.parse_args()
     sys.exit(Checker(args).run())
 

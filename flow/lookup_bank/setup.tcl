@@ -1,7 +1,7 @@
 # outline: rows that both partitions share (2:1 die, channels of about 10 um) and the width
 # for the utilization target after routing, as flow/scripts/outline.py derives them
-set core_rows 632
-set core_sites 1279
+set core_rows 627
+set core_sites 1272
 set core_margins {0 0 0.216 0.216}
 set target_utilization 52
 
@@ -24,8 +24,12 @@ set sram_level_step 23.0
 set sram_hard_keepout 1.5
 set sram_soft_keepout 5.0
 
-# straps
-set strap_pitch 5.4
+# node SRAMs clocked at least 50 ps ahead of the flops at FF, with 5 ps for routing
+set macro_clock_advance 55
+
+# straps; the rows beside the SRAM keep-outs end between two straps, and at a pitch of
+# 5.4 um the SRAM clock buffers at those row ends dropped 0.57% of the supply (limit 0.5%)
+set strap_pitch 2.7
 set strap_offset 1.0
 
 # placement

@@ -1,6 +1,6 @@
 source flow/scripts/load.tcl
 
-read_db $::env(BUILD_DIR)/place.odb
+read_db $::env(BUILD_DIR)/$::env(CHECKED).odb
 read_constraints
 check_setup -verbose -unconstrained_endpoints
 

@@ -5,6 +5,9 @@ read_constraints
 set_routing_layers -signal $signal_layers
 
 global_placement -timing_driven -density $place_density
+
+# a buffer at each port that switches
+buffer_ports
 estimate_parasitics -placement
 repair_design
 

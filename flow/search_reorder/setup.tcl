@@ -1,7 +1,7 @@
 # outline: rows that both partitions share (2:1 die, channels of about 10 um) and the width
 # for the utilization target after routing, as flow/scripts/outline.py derives them
-set core_rows 632
-set core_sites 1024
+set core_rows 627
+set core_sites 988
 set core_margins {0 0 0.216 0.216}
 set target_utilization 54
 
@@ -27,8 +27,16 @@ set regfile_master fakeregfile_64x64
 set sram_hard_keepout 1.5
 set sram_soft_keepout 5.0
 
-# straps
-set strap_pitch 5.4
+# The reorder buffers lie at the north end, 170 um from the clock pin, behind their clock
+# gates, so each 10 ps of advance at their pins costs a delay cell in front of all 6,100
+# flops. Hold repair covers the rest of their 55 ps hold, and the register latency stays
+# close to the bank's.
+set macro_clock_advance 30
+
+# straps: M5 at half the M6 pitch, as at 5.4 um each reorder buffer's supply current met
+# too few M5 straps on its M4 stripes and dropped 0.74% of the supply (limit 0.5%)
+set strap_pitch 2.7
+set upper_strap_pitch 5.4
 set strap_offset 1.0
 
 # placement
