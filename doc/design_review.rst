@@ -9,7 +9,10 @@ a wrong result or a missed target in normal operation, and moderate when it cost
 case or adds area that the plan does not hold.
 
 Runs named ``test=...`` are runs of the top-level testbench. ``slack``, ``clocks`` and
-``crossings`` are checks of the sign-off command.
+``crossings`` are checks of the sign-off command, and ``full_lookup_bank`` and
+``full_search_reorder`` its runs on the routed partitions. ``LEVEL.final-check`` and
+``LEVEL.scan-sim`` are flow targets on a routed partition. The admission model and the result-credit
+model are the protocol models, run by ``make model``.
 
 .. list-table::
    :header-rows: 1
@@ -27,8 +30,10 @@ Runs named ``test=...`` are runs of the top-level testbench. ``slack``, ``clocks
      - serious
      - The search stages never stall. A key enters stage 1 only when the stream's dispatch buffer
        has space for it, so every key inside the search has an entry reserved behind it.
-     - ``test=commit`` (commits while one stream is held by a full queue, every key checked against
-       the reference model), and the admission model under ``make model``
+     - ``test=commit`` (commit waves that reach keys in the search stages, every key checked
+       against the reference model), ``test=resets`` (commit waves that pass keys in the search
+       while the stream waits for a queue credit), and the admission model (a commit that copies
+       every stage at once, and search stages that stall)
    * - 2
      - The east result FIFO has 4 entries and a credit loop of 5 cycles (buffer read, output
        register, east register, pop, credit register). A stream delivers four results in five
@@ -37,7 +42,8 @@ Runs named ``test=...`` are runs of the top-level testbench. ``slack``, ``clocks
      - 8 entries per stream. Every credit loop is derived in the specification with the stages that
        closure may add.
      - ``test=workload`` (2000 keys per thousand cycles), ``test=backpressure`` (one stream alone at
-       one key per cycle)
+       one key per cycle). The result-credit model checks the output credit loop for overflow and
+       deadlock but not for rate.
    * - 3
      - The reset synchronizer's output falls at any point of the cycle and drives synchronous resets
        in five partitions. Asserted 20 ps before an edge, it leaves ``key0_ready`` metastable and
@@ -67,7 +73,8 @@ Runs named ``test=...`` are runs of the top-level testbench. ``slack``, ``clocks
      - 4 landing slots per bank and stream. Even load means each stream spread evenly over the
        banks. The loop is derived in the specification.
      - ``test=workload``, ``test=backpressure`` (two-bank alternation at one key per cycle per
-       stream)
+       stream). The result-credit model checks the landing slots for overflow and deadlock but not
+       for rate.
    * - 6
      - Under full load a level-5 node write reaches its SRAM about 28 cycles after it arrives. A
        second node command one AHB transfer later overwrites the staged data, and a range-table
@@ -83,26 +90,31 @@ Runs named ``test=...`` are runs of the top-level testbench. ``slack``, ``clocks
      - moderate
      - Chain counts follow from the synthesized flop counts at the chosen ``RANGE_COUNT``, at most
        about 400 flops a chain, with ``scan_in`` and ``scan_out`` sized to match.
-     - ``scripts/check_floorplan.py`` (chain lengths, once the chains are stitched)
+     - ``LEVEL.final-check`` on both routed partitions (chain count and length), ``LEVEL.scan-sim``
+       on both (random bits through every chain of the routed netlist)
    * - 8
      - An SRAM clock advance of 40 ps built from buffers is only about 20 ps at FF, where the
        derated 55 ps hold and 8 ps uncertainty still apply. The write-data pins need about 43 ps of
        data delay and get 25 to 35 ps, so about 1,200 hold cells per bank appear that the area plan
        does not hold.
      - moderate
-     - The advance is at least 50 ps at FF and about 100 ps at SS, and the decode-to-address path
-       keeps about 250 ps at SS with it. Remaining hold cells count in the bank's area.
-     - ``slack`` (hold at FF on the SRAM pins of the bank), ``scripts/check_floorplan.py`` (bank
-       utilization)
+     - The SRAM clock pins get a tree of their own, and delay cells at the root of the register
+       tree clock each node SRAM at least 50 ps ahead of its level's flops at FF. Remaining hold
+       cells count in the bank's area.
+     - The flow's clock-tree stage (advance at FF and SS), ``full_lookup_bank`` and
+       ``full_search_reorder`` (``slack``: hold at FF on the SRAM pins), ``LEVEL.final-check``
+       (bank utilization)
    * - 9
      - 20,000 cells of 0.13 um2 and two 64x64 macros fill 3,068 um2, 48% of a 36 x 177 um outline
        instead of 54%. 12 + 177 + 12 um makes 201 um of height, and 177 um is not a whole number of
        rows.
      - moderate
-     - Outlines are derived from the trial areas and the utilization targets (``u_search`` 55.7 um
-       wide at 16 ranges), on one row count for every partition (632 rows). The die is exactly 2:1,
-       and channels of 8 to 12 um take up the difference.
-     - ``scripts/check_floorplan.py`` (utilization, channels), the top's die-area goal
+     - Outlines are derived from the synthesized areas and the utilization targets, on one row
+       count for every partition. The die is exactly 2:1, and channels of 8 to 12 um take up the
+       difference.
+     - ``full_lookup_bank`` and ``full_search_reorder`` (utilization after routing),
+       ``LEVEL.final-check`` (utilization), the top's floorplan stage (channels), the top's die-area
+       goal
    * - 10
      - ``key0_ready`` leaves a flop whose clock is balanced to the partitions (250 to 370 ps of
        insertion), so a budget of 320 ps counted from the clock edge at the pin is missed.

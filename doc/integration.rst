@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``route_lookup`` is delivered as a hard block of 389.472 x 194.736 um *(trial)* with two clocks, a
+``route_lookup`` is delivered as a hard block of 386.772 x 193.386 um *(trial)* with two clocks, a
 key interface on the west edge, a result interface on the east edge, an AHB-Lite slave and an
 interrupt on the north edge, and the clock, reset and scan ports of the core domain on the south
 edge. The chip places eight of them, one for each pair of ingress pipelines. The formats and the
@@ -127,6 +127,10 @@ result links to the same arrival.
      - to be filled
      - to be filled
      - *(planned)*, from the clock-tree run
+
+The top's clock tree is not built yet, so both figures remain planned. The partitions' own register
+latency, which the top's tree is balanced against, is given in the specification, section Core
+clock tree.
 
 Resets
 ------

@@ -22,9 +22,11 @@ formats, the register map, the reset lengths and every case in which requests me
 Interface chapter, which is the reference for the testbench.
 
 Figures marked *(trial)* come from trial synthesis or from the floorplan stage of the flow and will
-be replaced by the results of the final layout and sign-off. Figures marked *(planning)* are
-projections that no run has checked yet. Figures marked *(estimate)* rest on the SRAMs' timing views,
-which exist for the typical corner only and are used at every corner with a 10% derate.
+be replaced by the results of the final layout and sign-off. Figures of the routed partitions come
+from their sign-off runs, ``full_lookup_bank`` and ``full_search_reorder``, and each names its run.
+Figures marked *(planning)* are projections that no run has checked yet. Figures marked *(estimate)*
+rest on the SRAMs' timing views, which exist for the typical corner only and are used at every
+corner with a 10% derate.
 
 Function
 --------
@@ -387,6 +389,152 @@ banks compete for the stream's arbiter. Under even load the wait can reach the a
 cycles, 4 results in 9 cycles, but each bank then needs only 0.25. A node write takes at most one
 admission cycle from its bank. The workload run has no node writes.
 
+Protocol models
+---------------
+
+Two models in the Murphi language check the credit and ordering rules of one stream, and the rumur
+model checker explores every state of them under ``make model``. The result-credit model follows
+results from the banks through the landing slots, the arbiter and the reorder buffer to the top's
+result FIFO, as messages on bounded links. The admission model follows keys cycle by cycle from the
+key port through tag allocation, the search stages, the range table and the dispatch buffer to the
+bank queues, together with the boundary commit. The models report a buffer written while full, a
+credit returned twice, a tag reused while live, a result out of order, a key searched with a mixed
+boundary set and a register request during a commit. From every reachable state they must be able
+to reach one with no key inside and every credit home. The admission model must also reach seven
+covers, among them keys back to back from stage 1 to the dispatch register.
+
+The models run at the smallest sizes at which requests collide.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Size
+     - Result-credit model
+     - Admission model
+   * - Banks
+     - 2
+     - 2
+   * - Landing slots per bank
+     - 2
+     -
+   * - Walk and result buffer per bank
+     - 2
+     -
+   * - Bank queue
+     - 1
+     - 1
+   * - Tags
+     - 4
+     - 5
+   * - Result FIFO of the top
+     - 2
+     -
+   * - Search stages
+     -
+     - 2
+   * - Dispatch buffer
+     -
+     - 4
+   * - Key FIFO of the top
+     -
+     - 2
+   * - Key buffer and key credits
+     -
+     - 4
+   * - States explored
+     - 1,871,232
+     - 483,780
+
+``make model`` runs the admission model with two search stages, within its limit of 300 s. With
+three stages the model passed every check once in 398 s, and with four it passed every check but
+liveness in 477 s.
+
+The models leave out the second stream and the design's sizes. Most of their credit depths lie below
+the loops that they serve, so they check safety and progress but not throughput. The result-credit
+model has no cycle timing, and two events of one cycle appear in it in either order. The admission
+model takes a register request in the cycle in which the decoder sends it, with no latency of the
+register bus. Neither model holds key or boundary values, the range-table contents, the walk, node
+writes, error status, resets or scan.
+
+Three structures of the admission model are abstractions of the RTL. The model holds a key in a
+range-table register of its own between the last comparison and the dispatch decision, and so needs
+a dispatch buffer of ``S + 2`` entries. The RTL makes the last comparison and the range-table read
+in one cycle and has ``S`` entries. The model's key stage has no west port register, so its
+``key_ready`` counts only the FIFO, where the RTL counts the present ``key_ready`` as well (see
+`Port stages`_). Its key credits return through a bus flop that the top does not have, which makes
+its credit loop one cycle longer than the one in `Throughput and credit loops`_.
+
+Each rule below was chosen in the models and holds in the RTL. A broken variant of a model breaks
+one rule and must fail with its own counterexample, as the protocol models' notes list in section
+Broken variants. The last column names the testbench run that drives the sequence of that
+counterexample.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 22 38
+
+   * - Rule
+     - Variant
+     - Run with the same sequence
+   * - A bank starts with as many landing credits as it has landing slots.
+     - ``EXTRA_CREDIT``
+     - None, a gap. ``test=workload`` and ``test=backpressure`` make banks wait for the arbiter
+       together, but no run fills the landing slots of a bank.
+   * - A landing credit returns only with the grant that frees its slot.
+     - ``DOUBLE_CREDIT``
+     - ``test=latency`` (one key at a time)
+   * - A tag is freed when its word is read from the reorder buffer, not when it is written.
+     - ``FREE_AT_WRITE``
+     - ``test=backpressure``, ``test=commit`` (every tag live, with written words unread)
+   * - The reorder buffer reads only its head entry.
+     - ``READ_ANY``
+     - ``test=workload``, ``test=backpressure`` (later keys' results written first)
+   * - Reset loads the landing credits.
+     - ``NO_CREDIT_AT_RESET``
+     - Every run, and ``test=resets`` after each core reset
+   * - A grant writes the head of the granted bank.
+     - ``TAG_FROM_OTHER_BANK``
+     - ``test=workload`` (several banks waiting for the arbiter in one cycle)
+   * - The reorder buffer reads only against an output credit.
+     - ``NO_OUTPUT_CREDIT``
+     - ``test=backpressure``, ``test=commit`` (result ready held until the output credits run out)
+   * - A commit copies one stage a cycle, stage 1 first.
+     - ``COMMIT_AT_ONCE``
+     - ``test=commit``, ``test=resets`` (commit waves that reach keys in the search stages)
+   * - The search stages never stall, and admission reserves the key's dispatch-buffer entry.
+     - ``STALL_SEARCH``
+     - ``test=resets`` (commit waves that pass keys in the search while the stream waits for a
+       queue credit, after a core reset has sent every key to bank 0). In ``test=commit`` stream 0
+       is held by its untaken results, not by a queue.
+   * - The dispatch buffer has an entry for every key that admission counts.
+     - ``SHORT_BUFFER``
+     - None, a gap. No run fills a dispatch buffer.
+   * - ``key_ready`` is computed from the FIFO count after the edge.
+     - ``READY_FROM_OLD_COUNT``
+     - ``test=commit``, ``test=backpressure`` (key FIFO full while keys are offered)
+   * - Admission stops while every tag is live.
+     - ``TAG_OFF_BY_ONE``
+     - ``test=commit``, ``test=backpressure`` (every tag live)
+   * - Queue credits from several banks in one cycle all count.
+     - ``LOST_QUEUE_CREDIT``
+     - ``test=workload`` (two banks returning queue credits in one cycle)
+   * - The dispatch buffer has ``S`` entries.
+     - ``SHALLOW_BUFFER``
+     - ``test=workload``, ``test=backpressure`` (one key a cycle on each stream, rate checked)
+   * - The register decoder sends the next request only after ``cfg_done``.
+     - ``NO_DONE_WAIT``
+     - ``test=commit`` (a shadow write right behind a ``COMMIT``)
+   * - A key credit returns when its key leaves the key buffer.
+     - ``KEY_CREDIT_ON_ARRIVAL``
+     - ``test=commit``, ``test=backpressure`` (key buffer full)
+   * - Queue credits start at the queue depth.
+     - ``EXTRA_QUEUE_CREDIT``
+     - None, a gap. No run fills a bank queue.
+
+No run fills a bank queue, the landing slots of a bank or a dispatch buffer, so a credit count one
+too high at any of them would pass every run of the testbench.
+
 Sizing
 ------
 
@@ -395,26 +543,32 @@ Sizing
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 28 24 22 26
 
    * - Level
      - Planned cells
      - Cells *(trial)*
+     - Cells after routing
    * - ``lookup_bank``
      - about 22,000 after layout
      - 8,654, 6 macros included
+     - 11,424 and 6 macros (``full_lookup_bank``)
    * - ``search_reorder``, 16 ranges
      - about 20,000
      - 21,485
+     - 28,748 and 2 macros (``full_search_reorder``)
    * - ``search_reorder``, 32 ranges
      -
      - 30,257
+     -
    * - Top, own logic
      - about 10,000
      - 4,758
+     - not routed yet
 
-The bank comes to about 40% of its planned cells and the top's own logic to about half. No logic is
-added to reach a planned size, and the outlines below follow the trial areas.
+After routing the bank holds about half of its planned cells and ``u_search`` about 1.4 times its
+plan. The top's own logic came to about half of its plan in trial synthesis. No logic is added to
+reach a planned size, and the outlines below follow the synthesized areas.
 
 Floorplan
 ---------
@@ -423,64 +577,69 @@ Die and partitions
 ~~~~~~~~~~~~~~~~~~
 
 The die is a 2:1 rectangle. The five partitions stand in one row, west to east ``u_bank0``,
-``u_bank1``, ``u_search``, ``u_bank2``, ``u_bank3``, each 632 rows of 0.27 um (170.64 um) tall.
+``u_bank1``, ``u_search``, ``u_bank2``, ``u_bank3``, each 627 rows of 0.27 um (169.29 um) tall.
 Strips of the top run along the die edges, about 12 um on the south and north edges and 8 um on the
 west and east edges. Channels between the partitions take up the rest of the width and must stay
 between 8 and 12 um.
 
 Each partition outline is set so that standard cells, taps and macros fill 52% (bank) or 54%
 (``search_reorder``) of its core after routing. The standard-cell area is taken at the floorplan
-stage, after the swap to scan flops, and grown by 15% for the clock tree, hold buffers and timing
+stage, after the swap to scan flops, and grown by 10% for the clock tree, hold buffers and timing
 repair. The row count is the one at which a 2:1 die with channels of about 10 um holds the five
 outlines (``flow/scripts/outline.py``). Cores are whole sites of 0.054 um, with 0.216 um margins on
-the west and east sides.
+the west and east sides. The routed figures come from ``full_lookup_bank`` and
+``full_search_reorder``, whose utilization counts cells, taps and macros against the core.
 
 .. list-table::
    :header-rows: 1
    :widths: 36 32 32
 
-   * - Item *(trial)*
+   * - Item
      - ``lookup_bank``
      - ``search_reorder``
-   * - Standard cells at the floorplan stage
+   * - Standard cells at the floorplan stage *(trial)*
      - 1,620 um2
      - 3,959 um2
-   * - Standard cells after routing, 1.15 times
-     - 1,863 um2
-     - 4,553 um2
+   * - Standard cells planned after routing, 1.10 times
+     - 1,782 um2
+     - 4,355 um2
+   * - Standard cells after routing
+     - 1,828 um2
+     - 4,394 um2
    * - Macros
      - 6 x ``fakeram_256x64`` (16.72 x 42.0 um), 4,213 um2
      - 2 x ``fakeregfile_64x64`` (8.36 x 28.0 um), 468 um2
    * - Taps
      - 50 um2
-     - 54 um2
+     - 53 um2
    * - Target utilization
      - 52%
      - 54%
    * - Core
-     - 1,279 sites, 69.066 x 170.64 um
-     - 1,024 sites, 55.296 x 170.64 um
+     - 1,272 sites, 68.688 x 169.29 um
+     - 988 sites, 53.352 x 169.29 um
    * - Outline
-     - 69.498 x 170.64 um
-     - 55.728 x 170.64 um
+     - 69.120 x 169.29 um
+     - 53.784 x 169.29 um
    * - Utilization after routing
-     - 52.0%
-     - 53.8%
+     - 52.4%
+     - 54.4%
 
-``u_search`` is 55.7 um wide instead of the planned 32.8 um, because its cells with scan flops and
-growth take 4,553 um2 against the 2,600 um2 of the plan. The south strip is rounded up to 12.096 um
-so that the partitions lie on the top's track grid, and the die is 194.736 um tall and 389.472 um
-wide, exactly 2:1. Across the width, 2 x 8 um of strips, 4 x 69.498 um of banks and 55.728 um of
-``u_search`` leave 39.75 um for the four channels. With the partitions snapped to the 0.432 um pin
-grid the channels are 9.6 to 10 um wide.
+``u_search`` is 53.8 um wide instead of the planned 32.8 um, because its cells with scan flops and
+growth take 4,355 um2 against the 2,600 um2 of the plan. The south strip is rounded up to 12.096 um
+so that the partitions lie on the top's track grid, and the die is 193.386 um tall and 386.772 um
+wide, exactly 2:1 (the top's floorplan stage). Across the width, 2 x 8 um of strips,
+4 x 69.120 um of banks and 53.784 um of ``u_search`` leave 40.508 um, 10.13 um for each of the four
+channels. With the partitions snapped to the 0.432 um pin grid the channels are 9.94 to 10.37 um
+wide.
 
-The channels can narrow by about 1.9 um each, 7.75 um in all, before they reach 8 um. Every 100 um2
-of standard-cell area added to each bank widens the row by 5.2 um, and 100 um2 added to ``u_search``
-widens it by 1.25 um. The banks can thus grow by about 150 um2 of cells each (9%), or ``u_search`` by
-about 620 um2 (16%), before the die must grow. At 32 ranges the trial synthesis of ``u_search`` has
-41% more cells. With its cell area scaled by that ratio it needs a core about 75 um wide, 20 um more,
-which the channels cannot absorb. The die then grows to about 651 rows and about 400 x 200 um, some
-10 um wider and 5 um taller *(planning)*.
+The channels can narrow by 8.5 um in all before they reach 8 um. Every 100 um2 of standard-cell area
+added to each bank widens the row by 5.0 um, and 100 um2 added to ``u_search`` widens it by 1.2 um.
+The banks can thus grow by about 170 um2 of cells each (10%), or ``u_search`` by about 700 um2
+(18%), before the die must grow. At 32 ranges the trial synthesis of ``u_search`` has 41% more
+cells. With its cell area scaled by that ratio it needs a core about 73 um wide, 20 um more, which
+the channels cannot absorb. The die then grows to about 645 rows and about 397 x 198 um, some 10 um
+wider and 5 um taller *(planning)*.
 
 Bank partition
 ~~~~~~~~~~~~~~
@@ -488,8 +647,8 @@ Bank partition
 The six SRAMs stand in two columns against the west and east edges with their pin edges facing a
 central logic strip. Levels 0, 2 and 4 are on the west, mirrored so that their pins face east, and
 levels 1, 3 and 5 on the east. Each level stands 23 um north of the one before, so the levels climb
-the partition alternately west and east. The columns span 157 um of the height and leave about 7 um
-at the south and north edges. Between the columns 35.6 um remain, 32.6 um after the hard keep-outs.
+the partition alternately west and east. The columns span 157 um of the height and leave about 6 um
+at the south and north edges. Between the columns 35.2 um remain, 32.2 um after the hard keep-outs.
 Each level's correction and decode logic sits in the strip beside its SRAM, so the read bus crosses
 the strip in one direction and the next address crosses it in the other. A hard placement keep-out
 of 1.5 um and a soft one of 5 um in front of every pin edge leave room for pin access and hold
@@ -534,7 +693,7 @@ Partition pins
      - banks 2 and 3 dispatch (low) and results (high), output buses and output credits
      - about 410
 
-A bank edge of 69.5 um has about 1,450 M5 tracks, and a side edge of ``u_search`` has about 3,550
+A bank edge of 69.1 um has about 1,440 M5 tracks, and a side edge of ``u_search`` has about 3,530
 M4 and 2,650 M6 tracks, so pins can be spread at four tracks or more.
 
 Clocking
@@ -549,7 +708,30 @@ against the insertion delays that the partitions' timing views give. Every core 
 the port stages included, is balanced to one latency that the partitions' registers also meet. Port
 budgets count from the mean clock arrival at the level's registers, and port registers must lie
 within 30 ps of that mean. A short branch for the port registers would therefore fail the port check
-instead of helping it. The latency is given in the integration notes.
+instead of helping it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 12 12 30
+
+   * - Register latency from the clock pin, ps
+     - SS
+     - TT
+     - FF
+     - Run
+   * - ``lookup_bank``
+     - 272.6
+     - 206.3
+     - 168.3
+     - ``full_lookup_bank``
+   * - ``search_reorder``
+     - 260.6
+     - 194.6
+     - 157.9
+     - ``full_search_reorder``
+
+The top's clock tree is not built yet, so the latency of the block stays planned in the integration
+notes until the routed top gives it.
 
 Clock gates are ICG cells behind the ``clock_gate`` wrapper, with ``scan_en`` on their test enable.
 ``clk_fabric`` enters on the north edge and clocks only the AHB side of the north strip.
@@ -557,12 +739,35 @@ Clock gates are ICG cells behind the ``clock_gate`` wrapper, with ``scan_en`` on
 SRAM clocks
 ~~~~~~~~~~~
 
-SRAM clock pins are on the register tree, but their branch is shorter, so each macro is clocked at
-least 50 ps ahead of the flops of its level at FF, and about 100 ps ahead at SS. The macros' hold
-time of 50 ps becomes 55 ps with the derate *(estimate)*. With the 8 ps hold uncertainty and the
-50 ps advance, a path into the SRAM needs only about 13 ps of delay after the launching clock, which
-a flop's clock-to-output delay provides. No delay chain is needed on the 74 inputs of each macro.
-The advance also returns time to the read-and-correct path.
+The SRAM clock pins, or the clock gates that drive nothing but SRAM clock pins, leave the register
+tree before it is built and get a balanced tree of their own from the partition's clock pin. Delay
+cells then go at the root of the register tree until every macro is clocked at least a set advance
+ahead of the mean register latency at FF. The node SRAMs are set 55 ps ahead, 50 ps and 5 ps for
+routing, which took four delay cells. The reorder buffers lie 170 um from the clock pin behind their
+clock gates, and each 10 ps of advance there costs a delay cell in front of every flop of
+``u_search``. They are set 30 ps ahead, which took six delay cells, and hold repair covers the rest
+of their hold. Their write and read clock gates are ``ICGx4`` cells, because the smallest gate gives
+the 25 fF clock pin of a reorder buffer 150 ps of slew at TT.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Least advance at the clock-tree stage, ps
+     - FF
+     - SS
+   * - Node SRAMs
+     - 64
+     - 114
+   * - Reorder buffers
+     - 36
+     - 61
+
+The macros' hold time of 50 ps becomes 55 ps with the derate *(estimate)*. With the 8 ps hold
+uncertainty and the advance, a flop's clock-to-output delay covers the hold of every node SRAM
+input, so no delay chain is needed on the 74 inputs of each macro. The worst hold slack on an SRAM
+pin at FF is 53 ps in ``full_lookup_bank`` (an address pin) and 25 ps in ``full_search_reorder``
+(a write-data pin) *(estimate)*. The advance also returns time to the read-and-correct path.
 
 .. list-table::
    :header-rows: 1
@@ -578,8 +783,8 @@ The advance also returns time to the read-and-correct path.
      - -30
      - -30
    * - SRAM clock advance
-     - +100 (launch)
-     - -100 (capture)
+     - +114 (launch)
+     - -114 (capture)
    * - SRAM clock to output, 218 ps derated *(estimate)*
      - -240
      -
@@ -593,14 +798,17 @@ The advance also returns time to the read-and-correct path.
      -
      - -55
    * - Left for wire and logic
-     - about 800
-     - about 765
+     - about 815
+     - about 750
    * - Planned use
      - read bus across the strip, SEC-DED correction
      - bitmap select, popcount, base add, strip crossing, about 515
-   * - Planned slack
-     - not critical
-     - about 250 *(estimate)*
+   * - Slack after routing, ``full_lookup_bank`` *(estimate)*
+     - 193
+     - 93
+
+The decode-to-address path takes about 140 ps more than planned, and it is the bank's worst path
+into an SRAM at SS.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -629,6 +837,78 @@ Port budgets
 Key and result ports are registered in the west and east strips. Key ready leaves a flop, because
 the 320 ps leave room for no logic after it.
 
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+Every partition port but the clock and the scan ports is registered at the partition edge, and a
+flop of the top stands at the other end of its wire in the channel. Each partition is signed off
+alone with the budgets below, counted from the mean clock arrival at its own registers. The
+functional ports keep their budgets in shift mode, so that their hold checks stay while the
+registers behind them shift.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 24 24
+
+   * - Ports
+     - Mode
+     - Input delay, min to max
+     - Output delay, min to max
+   * - Every port but the clock and scan
+     - both
+     - 0 to 320 ps
+     - -35 to 230 ps
+   * - ``scan_in``, ``scan_out``
+     - function
+     - 0 to 500 ps
+     - 0 to 500 ps
+   * - ``scan_in``, ``scan_en``, ``scan_out``
+     - shift
+     - 0 to 5,000 ps
+     - 0 to 5,000 ps
+
+The functional budgets are set by the longest wire between a partition port and its top flop,
+240 um of M4 and M5 in three 80 um segments. In a bank that is the node bus from the register
+decoder and the reset from its top flop, and in ``u_search`` the keys and key credits of the west
+key stages, the credits of the east result stages and the reset. At SS a ``BUFx4`` stage takes
+59 ps and its segment 12 ps, and an ``SDFHx2`` driving the first buffer takes 63 ps. The 5% derate
+applies, and a top flop may be clocked 30 ps away from the partition's mean arrival.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 58 22
+
+   * - Budget
+     - Sum, ps
+     - Set to
+   * - Input, max
+     - (63 + 3 x 71) x 1.05 + 30 = 320
+     - 320 ps
+   * - Input, min
+     - 31 x 0.95 - 30 = -0.5, with the top flop beside the pin and its clock to output at FF
+     - 0
+   * - Output, max
+     - (12 + 2 x 71) x 1.05 + 37 (setup at SS) + 30 = 229
+     - 230 ps
+   * - Output, min
+     - 0 (wire) - 3 (hold at FF) - 30 = -33
+     - -35 ps
+
+Nothing outside reads the chains in function mode. The top's quarter cycle for the outside and as
+much again for its own wiring keep the scan ports timed there without a budget that the layout would
+have to work for. In shift mode the tester and the chip's pad and test-mux paths take 4 ns of the
+10 ns cycle on each side, and the top's wiring 1 ns more.
+
+Both partitions meet these budgets in ``full_lookup_bank`` and ``full_search_reorder``, with their
+port registers within 6 ps of the mean arrival at every corner. The flat timing of the top
+(``make flat-estimate``) confirms them across the hierarchy. It reads the placed top with its wires
+estimated from the placement and the routed partitions with their parasitics. As the top has no
+clock tree yet, each of its clock branches is delayed so that its registers are clocked at the
+partitions' mean. Every path from the top into a partition then had at least 194 ps of setup slack
+at SS and 35 ps of hold slack at FF, and every path from a partition out to the top at least 309 ps
+and 37 ps. Paths inside the top alone still fail hold, because the placed top has had no hold
+repair. The crossing figures are estimates until the routed top exists.
+
 Shift mode
 ~~~~~~~~~~
 
@@ -642,8 +922,11 @@ Power grid
 ----------
 
 The top carries an M8/M9 mesh over the die, with M5 to M7 straps down to the partitions' supply
-pins (M5 on a bank, M6 on ``u_search``). The partitions use M1/M2 rails and M5 straps, with M6 as
-well in ``u_search``, crossing the SRAMs' M4 supply stripes.
+pins (M5 on a bank, M6 on ``u_search``). The partitions use M1/M2 rails and M5 straps at a pitch of
+2.7 um, with M6 straps at 5.4 um as well in ``u_search``, crossing the SRAMs' M4 supply stripes.
+The M5 pitch was halved from 5.4 um, because at that pitch the SRAM clock buffers at the row ends
+beside the bank's keep-outs and the reorder buffers drew their current through too few straps, and
+both partitions exceeded their share of the drop.
 
 The static drop allowed is 2% per rail, and the drops of the two levels add. It is split as below,
 at the typical corner (0.70 V) at which the drop is checked.
@@ -670,10 +953,14 @@ at the typical corner (0.70 V) at which the drop is checked.
      - 2.0%
      - 14 mV
 
+The partitions drop 0.21% (``full_lookup_bank``) and 0.36% (``full_search_reorder``) of the supply
+at their worst point.
+
 The SRAMs are taken at 3 mW per 256x64 and 2 mW per 64x64 macro. This gives 18 mW in each bank,
-4 mW in ``u_search`` and 76 mW in the block, about 110 mA. The logic's share follows from the
-workload run's activity and is not yet known. Cells are LVT, with SLVT only on paths that need it,
-at most 25% of a level's cells.
+4 mW in ``u_search`` and 76 mW in the block, about 110 mA. With the workload run's activity at TT
+the logic, clock tree included, takes 5.2 mW in a bank (``full_lookup_bank``) and 12.5 mW in
+``u_search`` (``full_search_reorder``). The top's share is not yet known. Cells are LVT, with SLVT
+only on paths that need it, at most 25% of a level's cells.
 
 Scan
 ----
@@ -689,27 +976,29 @@ level follows from the trial flop count at the chosen ``RANGE_COUNT``, and ``sca
    :widths: 30 20 20 30
 
    * - Level
-     - Flops *(trial)*
+     - Flops
      - Chains
      - Flops per chain
    * - ``lookup_bank``
-     - 2,390
+     - 2,464 (``full_lookup_bank``)
      - 7
-     - about 340
+     - 352
    * - ``search_reorder``
-     - 6,102
+     - 6,110 (``full_search_reorder``)
      - 16
-     - about 380
+     - 381 or 382
    * - Top, core
-     - 2,148
+     - 2,148 *(trial)*
      - 6
      - about 360
    * - Top, fabric
-     - about 100
+     - about 100 *(trial)*
      - 1
      - all
 
-The chain counts are ``BANK_SCAN_CHAINS``, ``SEARCH_SCAN_CHAINS``, ``TOP_CORE_SCAN_CHAINS`` and
+The chain lengths of the partitions are those of their routed netlists, and the shift simulation
+(``LEVEL.scan-sim``) passes random bits through every chain of each. The chain counts are
+``BANK_SCAN_CHAINS``, ``SEARCH_SCAN_CHAINS``, ``TOP_CORE_SCAN_CHAINS`` and
 ``TOP_FABRIC_SCAN_CHAINS`` in the design package. The seventh bank chain leaves room for the ECO's
 flops. At 32 ranges ``u_search`` needs 22 chains for its 8,673 flops, so ``SEARCH_SCAN_CHAINS`` and
 the scan ports must then be set again.

@@ -16,7 +16,7 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # shift mode
-# reset synchronizers are bypassed and SRAM writes are blocked while the chains shift
+# SRAM writes are blocked while the chains shift
 set_case_analysis 1 [get_ports test_mode]
 # Every scan flop takes its scan input and every clock gate is open. A plain OpenSTA
 # session passes no clock edge through a gate whose test enable is held at 1, so it leaves
@@ -87,9 +87,9 @@ set_output_delay {*}$fabric -min 0 $ahb_outputs
 set_max_delay 1000 -ignore_clock_latency -to [get_ports irq]
 
 # resets
-# With test_mode high the resets bypass their synchronizers and reach every register's
-# reset. The tester moves them only while it holds the clocks, so they stay asynchronous
-# and are bounded to half a shift cycle.
+# The reset pins reach only the asynchronous clears of their synchronizers. The tester moves
+# them only while it holds the clocks, so they stay asynchronous and are bounded to half a
+# shift cycle.
 set_max_delay 5000 -ignore_clock_latency -from [get_ports {rst_core_n rst_fabric_n}]
 
 # clock domain crossings
