@@ -69,10 +69,45 @@ failing paths, the cause and the fix.
      - 
      - 58,851
      - `r02_reset_bypass.rst`_
+   * - r04
+     - route_lookup, partitions
+     - RTL mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `r04_mutants.rst`_
+   * - r05
+     - lookup_bank
+     - sign-off
+     - +78.4
+     - 0
+     - +13.1
+     - 0
+     - 0
+     - 1,828
+     - `r05_partitions_routed.rst`_
+   * - r05
+     - search_reorder
+     - sign-off
+     - +65.7
+     - 0
+     - +13.1
+     - 0
+     - 0
+     - 4,394
+     - `r05_partitions_routed.rst`_
 
 Run r03 is the placement of commit "Remove the RTL assertions that judge state before reset" and
 its successors up to the first clock-tree stage, with 4 threads. Area is the design area that the
-placer reports (cells and macros; the top counts the partitions as macros).
+placer reports for placement rows (cells and macros; the top counts the partitions as macros), and
+the standard-cell area for sign-off rows. Sign-off rows give setup at SS and hold at FF from the
+sign-off command's own extraction (runs ``lookup_bank`` and ``search_reorder``, recorded in
+``signoff.csv``); DRC counts the router's markers and the kit deck's non-stock markers.
 
 .. _r01_outlines.rst: r01_outlines.rst
 .. _r02_reset_bypass.rst: r02_reset_bypass.rst
+.. _r04_mutants.rst: r04_mutants.rst
+.. _r05_partitions_routed.rst: r05_partitions_routed.rst
