@@ -881,8 +881,9 @@ package route_lookup_env_pkg;
       return data;
     endfunction
 
-    // a walk field that follows the trie down to one of its nodes
-    function logic [23:0] craft_field(int bank, int root, int number = -1);
+    // A walk field that follows the trie down to one of its nodes. A given nibble replaces the one
+    // chosen for that node, after the same random draws, so callers without one see no change.
+    function logic [23:0] craft_field(int bank, int root, int number = -1, int wanted = -1);
       logic [23:0] field = 24'(rng.next());
       place_t node;
       logic [56:0] data;
@@ -910,6 +911,8 @@ package route_lookup_env_pkg;
           nibble = 4'(rng.next());
         while (!data[nibble]);
       end
+      if (wanted >= 0)
+        nibble = 4'(wanted);
       field[23 - 4 * node.level -: 4] = nibble;
       return field;
     endfunction
@@ -922,14 +925,14 @@ package route_lookup_env_pkg;
       return 64'(low + 65'(value % span[63:0]));
     endfunction
 
-    function logic [63:0] key_for_range(int found, int number = -1);
+    function logic [63:0] key_for_range(int found, int number = -1, int wanted = -1);
       logic [64:0] low = found == 0 ? 65'h0 : {1'b0, model.current_boundary(found - 1)};
       logic [64:0] high = found == range_count - 1 ? 65'h1_0000_0000_0000_0000 : {1'b0, model.current_boundary(found)};
       logic [15:0] entry = model.current_range(found);
       logic [63:0] key = rng.next();
       for (int attempt = 0; attempt < 8; attempt++) begin
         key = random_key_in(low, high);
-        key = place_walk_field(key, int'(entry[15:10]), craft_field(entry[9:8], entry[7:0], number));
+        key = place_walk_field(key, int'(entry[15:10]), craft_field(entry[9:8], entry[7:0], number, wanted));
         if (model.current_range_of(key) == found)
           return key;
       end
@@ -1144,10 +1147,38 @@ package route_lookup_env_pkg;
       set_stream(1, 1, PATTERN_PAIR);
       measure_streams(1500, 1'b1, 1'b1, "banks 3-1 and 0-2");
       drain();
+
+      // both streams into one bank
+      for (int b = 0; b < BANKS; b++)
+        measure_share(b, 1000);
+    endtask
+
+    // A bank walks one key a cycle. Both streams stay eligible at half that rate (occupancy 6.5 of
+    // 8 over the 13-cycle loop), so the round robin alternates and each stream gets 500 results a
+    // kcycle. A stream that always won would take its occupancy limit of 615 and leave 385.
+    task measure_share(int bank, int cycles);
+      longint start [2];
+      int rate [2];
+      pattern_banks = '{'{bank, bank}, '{bank, bank}};
+      set_stream(0, 1, PATTERN_BANK);
+      set_stream(1, 1, PATTERN_BANK);
+      core_cycles(200);
+      start[0] = results_checked[0];
+      start[1] = results_checked[1];
+      core_cycles(cycles);
+      for (int s = 0; s < 2; s++)
+        rate[s] = int'((results_checked[s] - start[s]) * 1000 / cycles);
+      $display("both streams in bank %0d: %0d and %0d results per kcycle", bank, rate[0], rate[1]);
+      if (rate[0] < 460 || rate[1] < 460 || rate[0] - rate[1] > 40 || rate[1] - rate[0] > 40)
+        fail($sformatf("both streams in bank %0d: %0d and %0d results per kcycle, expected 500 each",
+                       bank, rate[0], rate[1]));
+      drain();
     endtask
 
     task test_errors();
       int targets [$];
+      int roots [$];
+      logic [63:0] dense [$];
       logic [63:0] clean [$];
       int touched [$];
       int flagged;
@@ -1172,6 +1203,30 @@ package route_lookup_env_pkg;
       drain();
       if (corrected_seen < 64)
         fail($sformatf("only %0d results report a corrected error", corrected_seen));
+
+      // Every single-bit error in a root of each bank, reached through range b at walk start 32.
+      // The root gets every prefix of length 3, so each internal bit moves the leaf of some nibble.
+      // Nibbles without a child end the walk at level 0.
+      for (int b = 0; b < BANKS; b++) begin
+        int number = places_of_root[b][roots_of_bank[b][0]][0];
+        logic [56:0] data = decoded(clean[number]);
+        data[30:23] = 8'hFF;
+        roots.push_back(number);
+        dense.push_back(secded_encode(data));
+        reg_write(REG_RANGE + 16'(4 * b), range_value(b, places[number].index, 32));
+      end
+      flagged = corrected_seen;
+      for (int position = 0; position < 64; position++) begin
+        int b = position % BANKS;
+        node_write(b, 0, places[roots[b]].index, dense[b] ^ (64'h1 << position), 1'b1);
+        for (int k = 0; k < 4; k++)
+          injected[k % 2].push_back({8'(rng.next()), key_for_range(b, roots[b], (4 * (position / BANKS) + k) % 16)});
+      end
+      drain();
+      if (corrected_seen - flagged < 256)
+        fail($sformatf("only %0d results report a corrected error in a root", corrected_seen - flagged));
+      foreach (roots[b])
+        node_write(b, 0, places[roots[b]].index, clean[roots[b]], 1'b1);
 
       // double errors, with the walk going on as the uncorrected bits direct it
       set_stream(0, 1, PATTERN_ANY, 30);
