@@ -192,6 +192,7 @@ package route_lookup_env_pkg;
     bit key_fickle [2] = '{1'b0, 1'b0};
     bit offered_injected [2] = '{1'b0, 1'b0};
     logic [71:0] injected [2][$];
+    int key_script [2][$];
     longint keys_taken [2] = '{0, 0};
     pending_t pending [2][$];
 
@@ -209,6 +210,8 @@ package route_lookup_env_pkg;
     longint results_checked [2] = '{0, 0};
     longint offered_cycle [2] = '{0, 0};
     int worst_latency = 0;
+    bit log_latency = 1'b0;
+    int latency_log [2][$];
     int stall_cycles [2] = '{0, 0};
     int corrected_seen = 0;
     int uncorrectable_seen = 0;
@@ -357,6 +360,8 @@ package route_lookup_env_pkg;
           int latency = int'(offered_cycle[s] - key.cycle);
           if (latency > worst_latency)
             worst_latency = latency;
+          if (log_latency)
+            latency_log[s].push_back(latency);
           check_result(s, key, vif.result_data[s]);
         end
       end else if (pending[s].size() != 0 && !ready_hold[s] && vif.rst_core_n) begin
@@ -422,6 +427,16 @@ package route_lookup_env_pkg;
           return;
       end
 
+      // a scripted bank of -1 leaves the port idle for one cycle
+      if (injected[s].size() == 0 && key_script[s].size() != 0) begin
+        int bank = key_script[s].pop_front();
+        if (bank < 0) begin
+          drive_key_valid[s] = 1'b0;
+          offered_injected[s] = 1'b0;
+          return;
+        end
+        injected[s].push_back({8'(rng.next()), key_for_bank(bank)});
+      end
       if (injected[s].size() != 0) begin
         drive_key_valid[s] = 1'b1;
         drive_key_data[s] = injected[s][0];
@@ -485,7 +500,8 @@ package route_lookup_env_pkg;
       int waited = 0;
       stop_keys();
       while ((pending[0].size() != 0 || pending[1].size() != 0 || injected[0].size() != 0 ||
-              injected[1].size() != 0 || vif.key_valid[0] || vif.key_valid[1]) && waited < limit) begin
+              injected[1].size() != 0 || key_script[0].size() != 0 || key_script[1].size() != 0 ||
+              vif.key_valid[0] || vif.key_valid[1]) && waited < limit) begin
         @(posedge vif.clk_core);
         waited++;
       end
@@ -1151,6 +1167,11 @@ package route_lookup_env_pkg;
       // both streams into one bank
       for (int b = 0; b < BANKS; b++)
         measure_share(b, 1000);
+
+      // credit-limited buffers filled to their depth
+      for (int s = 0; s < 2; s++)
+        for (int b = 0; b < BANKS; b++)
+          fill_credit_buffers(s, b);
     endtask
 
     // A bank walks one key a cycle. Both streams stay eligible at half that rate (occupancy 6.5 of
@@ -1173,6 +1194,47 @@ package route_lookup_env_pkg;
         fail($sformatf("both streams in bank %0d: %0d and %0d results per kcycle, expected 500 each",
                        bank, rate[0], rate[1]));
       drain();
+    endtask
+
+    // Stream s sends twelve keys to one bank, leaves the port idle for a cycle, sends one key to
+    // each other bank in round-robin order after it and then 24 more keys to the first bank.
+    // The first eight keys fill the bank's walk, so keys 9 to 12 wait 5 cycles for room and their
+    // results land one a cycle just as the three single keys land in the banks that the arbiter
+    // serves first. Key 9 then waits 3 cycles for its grant while keys 10 to 12 land behind it,
+    // which fills the four landing slots. The bank sends nothing for the next 5 cycles and admits
+    // nothing either, so every queue credit comes home and the queue holds 8 keys, and the stream's
+    // next key waits at the head of its dispatch buffer until the keys behind it fill all 4
+    // entries. With results taken every cycle each latency below is exact: keys 9 to 12 take 8
+    // cycles more than an unloaded key, 5 for room in the walk and 3 for the grant.
+    task fill_credit_buffers(int s, int bank);
+      int expected [$] = '{29, 29, 29, 29, 31, 31, 31, 31, 37, 37, 37, 37, 36, 36, 36, 36, 36, 36, 36,
+                           37, 37, 37, 37, 40, 40, 40, 40, 42, 42, 42, 42, 45, 45, 45, 45, 47, 47, 47, 47};
+      longint start = results_checked[s];
+      latency_log[s].delete();
+      log_latency = 1'b1;
+      repeat (12) key_script[s].push_back(bank);
+      key_script[s].push_back(-1);
+      for (int other = 1; other < BANKS; other++)
+        key_script[s].push_back((bank + other) % BANKS);
+      repeat (24) key_script[s].push_back(bank);
+      drain();
+      log_latency = 1'b0;
+
+      if (results_checked[s] - start != expected.size())
+        fail($sformatf("stream %0d bank %0d: %0d results for %0d keys", s, bank, results_checked[s] - start,
+                       expected.size()));
+      else begin
+        string profile = "";
+        foreach (latency_log[s][k])
+          profile = {profile, $sformatf(" %0d", latency_log[s][k])};
+        $display("stream %0d filling bank %0d: latencies%s", s, bank, profile);
+        foreach (expected[k])
+          if (latency_log[s][k] != expected[k]) begin
+            fail($sformatf("stream %0d filling bank %0d: key %0d took %0d cycles, expected %0d", s, bank, k + 1,
+                           latency_log[s][k], expected[k]));
+            break;
+          end
+      end
     endtask
 
     task test_errors();
