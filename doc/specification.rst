@@ -479,8 +479,10 @@ counterexample.
      - Run with the same sequence
    * - A bank starts with as many landing credits as it has landing slots.
      - ``EXTRA_CREDIT``
-     - None, a gap. ``test=workload`` and ``test=backpressure`` make banks wait for the arbiter
-       together, but no run fills the landing slots of a bank.
+     - ``test=backpressure`` (each bank's landing slots filled to 4 on each stream). With one
+       credit more a slot still never overflows, because a granted slot returns its credit within
+       3 cycles and a new result takes 6 to arrive, so the run catches the extra credit by the
+       8-cycle delay that only full slots give.
    * - A landing credit returns only with the grant that frees its slot.
      - ``DOUBLE_CREDIT``
      - ``test=latency`` (one key at a time)
@@ -509,7 +511,7 @@ counterexample.
        is held by its untaken results, not by a queue.
    * - The dispatch buffer has an entry for every key that admission counts.
      - ``SHORT_BUFFER``
-     - None, a gap. No run fills a dispatch buffer.
+     - ``test=backpressure`` (each stream's dispatch buffer filled to 4 behind a full queue)
    * - ``key_ready`` is computed from the FIFO count after the edge.
      - ``READY_FROM_OLD_COUNT``
      - ``test=commit``, ``test=backpressure`` (key FIFO full while keys are offered)
@@ -530,10 +532,12 @@ counterexample.
      - ``test=commit``, ``test=backpressure`` (key buffer full)
    * - Queue credits start at the queue depth.
      - ``EXTRA_QUEUE_CREDIT``
-     - None, a gap. No run fills a bank queue.
+     - ``test=backpressure`` (every bank queue filled to 8 on each stream)
 
-No run fills a bank queue, the landing slots of a bank or a dispatch buffer, so a credit count one
-too high at any of them would pass every run of the testbench.
+The fill sequence of ``test=backpressure`` sends, for each stream and bank, 12 keys to the bank, one
+idle cycle, one key to each other bank and 24 more keys to the bank. It checks every result and the
+exact latency of each key. Copies of the RTL with the queue credits, the dispatch-buffer space or the
+landing credits raised by one fail it.
 
 Sizing
 ------
