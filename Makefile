@@ -8,10 +8,11 @@ include flow/flat.mk
 
 SIGNOFF = signoff run
 
-.PHONY: help ci bench early floorplan-selftest route_lookup.floorplan-check
+.PHONY: help ci signoff bench early floorplan-selftest route_lookup.floorplan-check
 
 help:
 	@echo "make ci                  the checks that run on every landing"
+	@echo "make signoff             every level to GDS, sign-off and the own checks"
 	@echo "make bench               the testbench on the RTL, every run"
 	@echo "make early               early sign-off of every placed level"
 	@echo "make model               the protocol models (outside CI)"
@@ -19,6 +20,10 @@ help:
 
 ci:
 	python3 scripts/run_checks.py ci --jobs $(JOBS)
+
+# every level from RTL to GDS, the sign-off command on each, and the project's own checks
+signoff:
+	python3 scripts/run_checks.py signoff --jobs $(JOBS)
 
 bench:
 	$(SIGNOFF) signoff/route_lookup.toml --only design,bench -j $(JOBS) --out build/signoff/bench_route_lookup

@@ -56,12 +56,21 @@ CHECKED_route_lookup = place
 SCAN_OUTPUTS = scan_out
 PICTURE_RESOLUTION_lookup_bank = 0.12
 PICTURE_RESOLUTION_search_reorder = 0.12
-PICTURE_RESOLUTION_route_lookup = 0.25
+PICTURE_RESOLUTION_route_lookup = 0.5
 
 macro_lefs = $(foreach macro,$($(1)_MACROS),$(LEF_DIR)/$(macro).lef) \
-  $(foreach block,$($(1)_BLOCKS),$(BUILD)/$(block)/views/$(block).lef)
+  $(foreach block,$($(1)_BLOCKS),$(BUILD)/$(1)/blocks/$(block).lef)
 macro_libs = $(foreach macro,$($(1)_MACROS),$(LIB_DIR)/$(macro).lib) \
   $(foreach block,$($(1)_BLOCKS),$(BUILD)/$(block)/views/$(block)_$(2).lib)
+
+# the blocks' abstracts as the top reads them, obstructions cut back to the outline
+define block_lef_rule
+$(BUILD)/$(1)/blocks/$(2).lef: $(BUILD)/$(2)/views/$(2).lef flow/scripts/block_lef.py
+	@mkdir -p $$(@D)
+	$(PYTHON) flow/scripts/block_lef.py --lef $$< --out $$@.tmp
+	mv $$@.tmp $$@
+endef
+$(foreach level,$(LEVELS),$(foreach block,$($(level)_BLOCKS),$(eval $(call block_lef_rule,$(level),$(block)))))
 
 .PHONY: FORCE flow-versions
 FORCE:
@@ -300,6 +309,120 @@ $(1).redo-scan $(1).redo-cts $(1).redo-route: $(1).redo-%:
 endef
 
 $(foreach partition,$(PARTITIONS),$(eval $(call partition_rules,$(partition))))
+
+# the top from placement to GDS, with the partitions as hardened blocks
+TOP = route_lookup
+TOP_FAST_ENV = FAST_LIBERTY="$(FF_LIBS) $(call macro_libs,$(TOP),fast)"
+TOP_BLOCK_GDS = $(foreach block,$($(TOP)_BLOCKS),$(BUILD)/$(block)/final.gds)
+TOP_BLOCK_NETLISTS = $(foreach block,$($(TOP)_BLOCKS),$(BUILD)/$(block)/final.v)
+
+# scan chains of the top's own flops by location; the partitions' chains are wired in the RTL
+$(BUILD)/$(TOP)/scan.sha256: FORCE $(BUILD)/$(TOP)/place.odb
+	@$(stage_hash) $@ $(BUILD)/$(TOP)/place.odb $($(TOP)_SDC) $(call macro_libs,$(TOP),slow) \
+	  flow/setup.tcl flow/scripts/load.tcl flow/scripts/scan.tcl flow/scripts/scan_stitch.tcl \
+	  flow/$(TOP)/setup.tcl --value "libs=$(SS_LIBS)" --value "tool=$(shell $(PNR_VERSION))"
+
+$(BUILD)/$(TOP)/scan.odb $(BUILD)/$(TOP)/scan.def $(BUILD)/$(TOP)/scan.v $(BUILD)/$(TOP)/reports/scan_chains.txt &: \
+    $(BUILD)/$(TOP)/scan.sha256
+	@mkdir -p $(BUILD)/$(TOP)/reports $(BUILD)/$(TOP)/logs
+	$($(TOP)_PNR_ENV) $(PNR_RUN) flow/scripts/scan.tcl 2>&1 | tee $(BUILD)/$(TOP)/logs/scan.log
+
+# clock trees balanced against the partitions' insertion delays, then repair at SS and FF
+$(BUILD)/$(TOP)/cts.sha256: FORCE $(BUILD)/$(TOP)/scan.odb
+	@$(stage_hash) $@ $(BUILD)/$(TOP)/scan.odb $($(TOP)_SDC) $(call macro_libs,$(TOP),slow) \
+	  $(call macro_libs,$(TOP),fast) flow/setup.tcl flow/scripts/load.tcl flow/scripts/top_cts.tcl \
+	  flow/scripts/macro_clock.tcl flow/$(TOP)/setup.tcl --value "libs=$(SS_LIBS) $(FF_LIBS)" \
+	  --value "tool=$(shell $(PNR_VERSION))"
+
+$(BUILD)/$(TOP)/cts.odb $(BUILD)/$(TOP)/cts.def &: $(BUILD)/$(TOP)/cts.sha256
+	@mkdir -p $(BUILD)/$(TOP)/reports $(BUILD)/$(TOP)/logs
+	$($(TOP)_PNR_ENV) $(TOP_FAST_ENV) $(PNR_RUN) flow/scripts/top_cts.tcl 2>&1 | tee $(BUILD)/$(TOP)/logs/cts.log
+
+# global route with repair, detailed route to M7, fillers, extraction and the grid's drop
+$(BUILD)/$(TOP)/route.sha256: FORCE $(BUILD)/$(TOP)/cts.odb
+	@$(stage_hash) $@ $(BUILD)/$(TOP)/cts.odb $($(TOP)_SDC) $(call macro_libs,$(TOP),slow) \
+	  $(call macro_libs,$(TOP),fast) flow/setup.tcl flow/scripts/load.tcl flow/scripts/route.tcl \
+	  flow/scripts/top_route.tcl flow/scripts/macro_clock.tcl flow/scripts/power_sources.py \
+	  flow/$(TOP)/setup.tcl \
+	  --value "libs=$(SS_LIBS) $(FF_LIBS) $(TT_LIBS)" --value "tool=$(shell $(PNR_VERSION))"
+
+$(BUILD)/$(TOP)/final.odb $(BUILD)/$(TOP)/final.def $(BUILD)/$(TOP)/final.v $(BUILD)/$(TOP)/final.spef &: \
+    $(BUILD)/$(TOP)/route.sha256
+	@mkdir -p $(BUILD)/$(TOP)/reports $(BUILD)/$(TOP)/logs $(BUILD)/$(TOP)/power
+	$(PYTHON) flow/scripts/power_sources.py --def $(BUILD)/$(TOP)/cts.def \
+	  --vsrc VDD=$(BUILD)/$(TOP)/power/VDD.vsrc VSS=$(BUILD)/$(TOP)/power/VSS.vsrc
+	$($(TOP)_PNR_ENV) $(TOP_FAST_ENV) $(PNR_RUN) flow/scripts/top_route.tcl 2>&1 | \
+	  tee $(BUILD)/$(TOP)/logs/route.log
+
+# GDS: the cells' layouts and the partitions' own GDS merged into the routed DEF
+$(BUILD)/$(TOP)/gds.sha256: FORCE $(BUILD)/$(TOP)/final.def
+	@$(stage_hash) $@ $(BUILD)/$(TOP)/final.def flow/scripts/top_gds.py flow/scripts/gds.py \
+	  $(KLAYOUT_TECH) $(CELL_GDS) $(TOP_BLOCK_GDS) $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(TOP)) \
+	  --value "empty=$(GDS_ALLOW_EMPTY)"
+
+$(BUILD)/$(TOP)/final.gds: $(BUILD)/$(TOP)/gds.sha256
+	$(PYTHON) flow/scripts/top_gds.py --def $(BUILD)/$(TOP)/final.def --top $(TOP) --tech $(KLAYOUT_TECH) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(TOP)) --gds $(CELL_GDS) \
+	  --blocks $(TOP_BLOCK_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' --via-layers $(VIA_LAYERS) \
+	  --out $@.tmp.gds 2>&1 | tee $(BUILD)/$(TOP)/logs/gds.log
+	mv $@.tmp.gds $@
+
+# scan shift through the top's own chains; the partitions stand as empty modules, as their
+# chains are shifted in their own runs
+$(BUILD)/$(TOP)/scan_sim.sha256: FORCE $(BUILD)/$(TOP)/final.v $(BUILD)/sim/cells.v
+	@$(stage_hash) $@ $(BUILD)/$(TOP)/final.v $(BUILD)/$(TOP)/reports/scan_chains.txt \
+	  flow/scripts/scan_sim.py flow/scripts/block_stubs.py $(TOP_BLOCK_NETLISTS) \
+	  $(BUILD)/sim/cells.v tools/tools.mk --value "tool=$(shell $(SIM_VERSION))"
+
+$(BUILD)/$(TOP)/scan_sim.ok: $(BUILD)/$(TOP)/scan_sim.sha256 $(BUILD)/sim/cells.v
+	@mkdir -p $(BUILD)/$(TOP)/scan_sim $(BUILD)/$(TOP)/logs
+	$(PYTHON) flow/scripts/scan_sim.py --netlist $(BUILD)/$(TOP)/final.v \
+	  --chains $(BUILD)/$(TOP)/reports/scan_chains.txt --top $(TOP) --clocks $(CLOCKS_$(TOP)) \
+	  --testbench $(BUILD)/$(TOP)/scan_sim/scan_tb.sv --models $(BUILD)/$(TOP)/scan_sim/gates.v \
+	  --break $(BUILD)/$(TOP)/scan_sim/broken.v
+	$(PYTHON) flow/scripts/block_stubs.py --netlists $(TOP_BLOCK_NETLISTS) \
+	  --out $(BUILD)/$(TOP)/scan_sim/blocks.v
+	$(SIM_RUN) scan_tb $(BUILD)/sim/cells.v $(BUILD)/$(TOP)/scan_sim/gates.v \
+	  $(BUILD)/$(TOP)/scan_sim/blocks.v $(BUILD)/$(TOP)/final.v $(BUILD)/$(TOP)/scan_sim/scan_tb.sv 2>&1 | \
+	  tee $(BUILD)/$(TOP)/logs/scan_sim.log
+	grep -q '^scan shift: all [0-9]* chains passed' $(BUILD)/$(TOP)/logs/scan_sim.log
+	touch $@
+
+# the shift simulation must fail where one chain takes a constant
+.PHONY: $(TOP).scan-sim-selftest
+$(TOP).scan-sim-selftest: $(BUILD)/$(TOP)/scan_sim.ok
+	! $(SIM_RUN) scan_tb $(BUILD)/sim/cells.v $(BUILD)/$(TOP)/scan_sim/gates.v \
+	  $(BUILD)/$(TOP)/scan_sim/blocks.v $(BUILD)/$(TOP)/scan_sim/broken.v \
+	  $(BUILD)/$(TOP)/scan_sim/scan_tb.sv 2>&1 | tee $(BUILD)/$(TOP)/logs/scan_sim_broken.log
+	grep -q '^scan chain 0 .* [1-9][0-9]* wrong$$' $(BUILD)/$(TOP)/logs/scan_sim_broken.log
+
+# congestion map of the global routes over the placed tree
+$(BUILD)/$(TOP)/congestion.png: $(BUILD)/$(TOP)/cts.def flow/scripts/congestion.tcl flow/$(TOP)/setup.tcl
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	MACRO_LEFS="$(call macro_lefs,$(TOP))" DEF=$< LEVEL=$(TOP) \
+	RESOLUTION=$(PICTURE_RESOLUTION_$(TOP)) IMAGE=$@ \
+	openroad -no_init -threads 2 -exit flow/scripts/congestion.tcl > $(BUILD)/$(TOP)/logs/congestion.log 2>&1
+
+# feed points on the M9 straps for the sign-off drop analysis, written into its settings
+.PHONY: $(TOP).power-sources
+$(TOP).power-sources: $(BUILD)/$(TOP)/final.def
+	$(PYTHON) flow/scripts/power_sources.py --def $< --settings signoff/$(TOP).toml
+
+.PHONY: $(TOP).scan $(TOP).cts $(TOP).route $(TOP).gds $(TOP).scan-sim $(TOP).final-picture \
+  $(TOP).congestion-picture $(TOP).final
+$(TOP).scan: $(BUILD)/$(TOP)/scan.odb
+$(TOP).cts: $(BUILD)/$(TOP)/cts.odb
+$(TOP).route: $(BUILD)/$(TOP)/final.odb
+$(TOP).gds: $(BUILD)/$(TOP)/final.gds
+$(TOP).scan-sim: $(BUILD)/$(TOP)/scan_sim.ok
+$(TOP).final-picture: $(BUILD)/$(TOP)/final.png
+$(TOP).congestion-picture: $(BUILD)/$(TOP)/congestion.png
+$(TOP).final: $(TOP).gds $(TOP).scan-sim $(TOP).final-picture $(TOP).congestion-picture
+
+.PHONY: $(TOP).redo-scan $(TOP).redo-cts $(TOP).redo-route
+$(TOP).redo-scan $(TOP).redo-cts $(TOP).redo-route: $(TOP).redo-%:
+	rm -f $(BUILD)/$(TOP)/$*.sha256
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(TOP).$*
 
 # cell models for simulation, from Liberty; clock gates are left out and written per netlist
 $(BUILD)/sim/cells.v: $(TT_LIBS)

@@ -30,6 +30,19 @@ SUITES = {
         ("early sign-off of the top", f"{SIGNOFF} signoff/route_lookup.toml --early "
          "build/route_lookup/place.def -j $(JOBS)", 0),
     ],
+    "signoff": [
+        ("bank to GDS and views", "make lookup_bank.final lookup_bank.final-check", 0),
+        ("search-and-reorder partition to GDS and views",
+         "make search_reorder.final search_reorder.final-check", 0),
+        ("top to GDS", "make route_lookup.final route_lookup.final-check", 0),
+        ("sign-off of the bank", f"{SIGNOFF} signoff/lookup_bank.toml -j $(JOBS)", 0),
+        ("sign-off of the search-and-reorder partition", f"{SIGNOFF} signoff/search_reorder.toml -j $(JOBS)", 0),
+        ("sign-off of the top", f"{SIGNOFF} signoff/route_lookup.toml -j $(JOBS)", 0),
+        ("flat timing across the hierarchy", "make flat", 0),
+        ("utilization, channels, SLVT share and IR-drop split", "make targets", 0),
+        ("four-state check after reset on the final netlists", "make xcheck NETLIST=final", 0),
+        ("own checks on their failing cases", "make check-selftests flat-selftest", 0),
+    ],
 }
 
 
@@ -53,7 +66,7 @@ def main():
         else:
             failed += 1
             print(f"FAIL {name}: exit {status}, expected {expected} ({seconds:.0f} s)", flush=True)
-            if not arguments.keep_going:
+            if not arguments.keep_going and arguments.suite == "ci":
                 break
 
     print(f"{passed} passed, {failed} failed")

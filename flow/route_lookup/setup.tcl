@@ -23,7 +23,40 @@ set pin_groups {
 # grid: M5 and M6 straps down to the bank pins (M5) and M7 to the search pins (M6), under an
 # M8 and M9 mesh
 set strap_pitch 10.8
-set mesh_pitch 50.0
+# The banks draw their current through the top's M6 and M7 straps. At 0.288 um and 10.8 um
+# apart the M6 straps between the M7 straps and the bank pins dropped most of 38 mV, so M6
+# takes 0.544 um straps every 5.4 um, and M7 every 2.7 um, one pair for each pair of bank pins.
+set upper_strap_pitch 5.4
+set vertical_strap_pitch 2.7
+# Sign-off feeds a partition's current into its pins along the row through its middle, and each
+# 0.1 um of M5 pin between that row and the nearest M6 strap of a rail cost about 1 mV there.
+# The ground and supply straps of a pair stand 0.072 um apart, and at an offset of 4.335 um one
+# pair straddles that row of the banks, the ground strap 0.33 um below it and the supply strap
+# 0.28 um above it, which evens out the two rails' drop. The pairs also stand at least 1.1 um
+# clear of the banks' pin rows, where a pair takes the router's pin vias (shorts at 1 um).
+set horizontal_strap_offset 4.335
+set horizontal_strap_spacing 0.072
+# The M8 and M9 mesh carries the banks' current to bumps 50 um apart for each rail. With two
+# 1.6 um straps per rail every 50 um, M7 ran 25 um between M8 straps and the drop at the banks
+# was 9.7% against 1.5%. Both layers therefore take their widest straps (2 um) at the least
+# spacing for that width (1 um), every 6 um for each rail, and a bump's pad covers two or three
+# straps of its rail.
+set mesh_width 2.0
+set mesh_spacing 1.0
+set mesh_m8_pitch 6.0
+set mesh_m9_pitch 6.0
 
 # placement
 set place_density 0.55
+
+# scan: the core flops on six chains and the fabric flops on one, in port order
+set scan_clock_chains {clk_core 6 clk_fabric 1}
+
+# clock tree: register latency inside each partition from its clock pin (ps, from the
+# partitions' clock-tree runs), and the spread allowed around the mean of the top's core
+# registers
+set block_clock_latency {
+  lookup_bank {slow 272.6 typical 206.3 fast 168.3}
+  search_reorder {slow 260.6 typical 194.6 fast 157.9}
+}
+set block_balance_tolerance 10
