@@ -120,17 +120,17 @@ result links to the same arrival.
      - FF
      - Status
    * - ``clk_core``
-     - to be filled
-     - to be filled
-     - *(planned)*, from the clock-tree run
+     - 446 ps
+     - 266 ps
+     - mean register arrival, sign-off run ``full_route_lookup``
    * - ``clk_fabric``
-     - to be filled
-     - to be filled
-     - *(planned)*, from the clock-tree run
+     - 133 ps
+     - 77 ps
+     - mean register arrival, sign-off run ``full_route_lookup``
 
-The top's clock tree is not built yet, so both figures remain planned. The partitions' own register
-latency, which the top's tree is balanced against, is given in the specification, section Core
-clock tree.
+The port registers lie within 11.4 ps of the mean, and the partitions' flops within 10 ps at SS and
+15 ps at FF of the top's register mean. The latency rests on the SRAMs' and partitions' timing views
+and is an estimate in so far as a path crosses an SRAM.
 
 Resets
 ------

@@ -99,15 +99,26 @@ failing paths, the cause and the fix.
      - 0
      - 4,394
      - `r05_partitions_routed.rst`_
+   * - r06
+     - route_lookup
+     - sign-off
+     - +60.1
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 1,975
+     - `r06_top_routed.rst`_
 
 Run r03 is the placement of commit "Remove the RTL assertions that judge state before reset" and
 its successors up to the first clock-tree stage, with 4 threads. Area is the design area that the
 placer reports for placement rows (cells and macros; the top counts the partitions as macros), and
 the standard-cell area for sign-off rows. Sign-off rows give setup at SS and hold at FF from the
-sign-off command's own extraction (runs ``lookup_bank`` and ``search_reorder``, recorded in
-``signoff.csv``); DRC counts the router's markers and the kit deck's non-stock markers.
+sign-off command's own extraction (runs ``lookup_bank``, ``search_reorder`` and ``route_lookup``,
+recorded in ``signoff.csv``); DRC counts the router's markers and the kit deck's non-stock markers.
 
 .. _r01_outlines.rst: r01_outlines.rst
 .. _r02_reset_bypass.rst: r02_reset_bypass.rst
 .. _r04_mutants.rst: r04_mutants.rst
 .. _r05_partitions_routed.rst: r05_partitions_routed.rst
+.. _r06_top_routed.rst: r06_top_routed.rst

@@ -14,6 +14,22 @@ lookup_bank,setup_slack_ns,0.078386
 lookup_bank,synth_cells,9337
 lookup_bank,timed_endpoints,10862
 lookup_bank,wire_length_um,72806.2
+route_lookup,bench_cycles,15137
+route_lookup,bench_keys_per_kcycle,2000
+route_lookup,bench_latency_cycles,29
+route_lookup,cell_area_um2,1974.92
+route_lookup,core_area_um2,74474
+route_lookup,die_area_um2,74796.3
+route_lookup,excepted_endpoints,342
+route_lookup,exceptions,16
+route_lookup,hold_slack_ns,0.013209
+route_lookup,max_delays_ns,6
+route_lookup,period_ns,1
+route_lookup,power_mw,186.765
+route_lookup,setup_slack_ns,0.060063
+route_lookup,synth_cells,4765
+route_lookup,timed_endpoints,11822
+route_lookup,wire_length_um,216586
 search_reorder,bench_cycles,15137
 search_reorder,bench_keys_per_kcycle,2000
 search_reorder,bench_latency_cycles,29
