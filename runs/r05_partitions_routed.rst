@@ -4,6 +4,15 @@ Partitions through clock tree, routing and sign-off
 Both partitions were taken from the stitched placement through the clock tree, routing and the GDS
 merge, and then through the sign-off command. The runs below decided the flow's settings.
 
+.. image:: images/lookup_bank.png
+   :alt: routed bank, node SRAMs in two facing columns with the logic strip between them
+
+.. image:: images/search_reorder.png
+   :alt: routed search-and-reorder partition with the two reorder buffers at its north end
+
+The pictures are the routed partitions of runs ``lookup_bank`` and ``search_reorder``, drawn by
+``flow/scripts/picture.tcl`` from ``build/LEVEL/final.def`` at 0.25 um a pixel.
+
 SRAM clock advance
 ------------------
 

@@ -5,6 +5,12 @@ The top was taken from placement through scan stitching, its clock tree, the M6 
 routing and the GDS merge with the routed partitions, and then through the sign-off command. The
 partitions' layouts and views were not changed.
 
+.. image:: images/route_lookup.png
+   :alt: routed top level
+
+The picture is the routed top of run ``route_lookup``, drawn by ``flow/scripts/picture.tcl`` from
+``build/route_lookup/final.def`` at 0.5 um a pixel.
+
 Routing at the partition edges
 ------------------------------
 
