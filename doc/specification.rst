@@ -734,8 +734,10 @@ instead of helping it.
      - 157.9
      - ``full_search_reorder``
 
-The top's clock tree is not built yet, so the latency of the block stays planned in the integration
-notes until the routed top gives it.
+The top's tree balances its own registers, the port registers included, to the partitions' flops:
+the mean register arrival of ``clk_core`` is 446 ps at SS and 266 ps at FF, with the partitions' flops
+within 10 ps (SS) and 15 ps (FF) of it and the port registers within 11.4 ps (sign-off run
+``route_lookup``). The integration notes give these figures for the chip.
 
 Clock gates are ICG cells behind the ``clock_gate`` wrapper, with ``scan_en`` on their test enable.
 ``clk_fabric`` enters on the north edge and clocks only the AHB side of the north strip.
@@ -904,14 +906,12 @@ have to work for. In shift mode the tester and the chip's pad and test-mux paths
 10 ns cycle on each side, and the top's wiring 1 ns more.
 
 Both partitions meet these budgets in ``full_lookup_bank`` and ``full_search_reorder``, with their
-port registers within 6 ps of the mean arrival at every corner. The flat timing of the top
-(``make flat-estimate``) confirms them across the hierarchy. It reads the placed top with its wires
-estimated from the placement and the routed partitions with their parasitics. As the top has no
-clock tree yet, each of its clock branches is delayed so that its registers are clocked at the
-partitions' mean. Every path from the top into a partition then had at least 194 ps of setup slack
-at SS and 35 ps of hold slack at FF, and every path from a partition out to the top at least 309 ps
-and 37 ps. Paths inside the top alone still fail hold, because the placed top has had no hold
-repair. The crossing figures are estimates until the routed top exists.
+port registers within 6 ps of the mean arrival at every corner. Flat timing across the hierarchy
+(``make flat``) confirms them on the routed top: it links every level's routed netlist, reads each
+level's parasitics onto each copy, and times both modes at SS and FF, one corner a session. The
+worst setup slack is +32.2 ps at SS, on a path inside the top, and the worst hold slack +6.4 ps at
+FF, on a path from the top into a partition, against the partition's own +13.1 ps; the 15 ps hold
+margin that the partitions keep covers that difference.
 
 Shift mode
 ~~~~~~~~~~
