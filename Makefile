@@ -8,7 +8,7 @@ include flow/flat.mk
 
 SIGNOFF = signoff run
 
-.PHONY: help ci signoff bench early floorplan-selftest route_lookup.floorplan-check
+.PHONY: help ci signoff bench early floorplan-selftest route_lookup.floorplan-check route_lookup.final-check
 
 help:
 	@echo "make ci                  the checks that run on every landing"
@@ -46,4 +46,10 @@ floorplan-selftest:
 route_lookup.floorplan-check: route_lookup.place
 	python3 scripts/check_floorplan.py --level route_lookup --def $(BUILD)/route_lookup/place.def \
 	  --stage place --lef $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,route_lookup) \
+	  --settings flow/setup.tcl flow/route_lookup/setup.tcl
+
+# the routed top against its floorplan, layer and chain targets
+route_lookup.final-check: $(BUILD)/route_lookup/final.def
+	python3 scripts/check_floorplan.py --level route_lookup --def $< --stage route \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,route_lookup) \
 	  --settings flow/setup.tcl flow/route_lookup/setup.tcl
