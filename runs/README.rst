@@ -109,6 +109,16 @@ failing paths, the cause and the fix.
      - 0
      - 1,975
      - `r06_top_routed.rst`_
+   * - r07
+     - every level
+     - make signoff
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `r07_clean_signoff.rst`_
 
 Run r03 is the placement of commit "Remove the RTL assertions that judge state before reset" and
 its successors up to the first clock-tree stage, with 4 threads. Area is the design area that the
@@ -122,3 +132,4 @@ recorded in ``signoff.csv``); DRC counts the router's markers and the kit deck's
 .. _r04_mutants.rst: r04_mutants.rst
 .. _r05_partitions_routed.rst: r05_partitions_routed.rst
 .. _r06_top_routed.rst: r06_top_routed.rst
+.. _r07_clean_signoff.rst: r07_clean_signoff.rst
