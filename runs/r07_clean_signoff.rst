@@ -1,8 +1,8 @@
 Sign-off from a clean checkout
 ==============================
 
-``make signoff JOBS=8`` ran in a fresh clone of commit "Give the top's clock latency and the flat
-timing of the routed hierarchy in the specification", with an empty build folder. It rebuilt every
+``make signoff JOBS=8`` ran in a fresh clone of commit "Record the top's sign-off: every level gives
+SIGNOFF PASS", with an empty build folder. It rebuilt every
 level from RTL to GDS and views, ran the sign-off command on each and then the project's own checks.
 
 .. list-table::
