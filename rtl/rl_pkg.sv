@@ -1,7 +1,7 @@
 package rl_pkg;
 
   // sizing
-  localparam int RANGE_COUNT = 16;
+  localparam int RANGE_COUNT = 32;
   localparam int BOUNDARY_COUNT = RANGE_COUNT - 1;
   localparam int SEARCH_STAGES = $clog2(RANGE_COUNT);
   localparam int RANGE_WIDTH = $clog2(RANGE_COUNT);
@@ -60,7 +60,11 @@ package rl_pkg;
 
   // scan chains
   localparam int BANK_SCAN_CHAINS = 7;
-  localparam int SEARCH_SCAN_CHAINS = 16;
+  // search_reorder chains of at most 400 flops, from the trial flop counts at 16 and 32
+  // ranges (6,110 and 8,673): two boundary sets and the deeper search grow with the ranges
+  localparam int CHAIN_FLOPS = 400;
+  localparam int SEARCH_FLOP_ESTIMATE = 3550 + 160 * RANGE_COUNT;
+  localparam int SEARCH_SCAN_CHAINS = (SEARCH_FLOP_ESTIMATE + CHAIN_FLOPS - 1) / CHAIN_FLOPS;
   localparam int TOP_CORE_SCAN_CHAINS = 6;
   localparam int TOP_FABRIC_SCAN_CHAINS = 1;
   localparam int TOP_SCAN_CHAINS = TOP_CORE_SCAN_CHAINS + TOP_FABRIC_SCAN_CHAINS;
