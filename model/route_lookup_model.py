@@ -3,6 +3,7 @@
 
 import argparse
 import random
+import re
 import sys
 from pathlib import Path
 
@@ -31,6 +32,15 @@ REG_SHADOW = 0x1800
 REG_ACTIVE = 0x1C00
 
 GENERATE_COMMAND = "python3 model/route_lookup_model.py generate --out tests/cases"
+DESIGN_PACKAGE = Path(__file__).resolve().parent.parent / "rtl" / "rl_pkg.sv"
+
+
+def package_range_count(package=DESIGN_PACKAGE):
+    """RANGE_COUNT as the design package sets it."""
+    found = re.search(r"localparam\s+int\s+RANGE_COUNT\s*=\s*(\d+)\s*;", Path(package).read_text())
+    if not found:
+        raise ValueError(f"no RANGE_COUNT in {package}")
+    return int(found.group(1))
 
 
 def popcount(value):
@@ -140,7 +150,9 @@ def result_word(leaf, context, hit, corrected, uncorrectable):
 
 
 class RouteLookupModel:
-    def __init__(self, range_count=16):
+    def __init__(self, range_count=None):
+        if range_count is None:
+            range_count = package_range_count()
         if range_count & (range_count - 1) or not 8 <= range_count <= 32:
             raise ValueError("RANGE_COUNT must be a power of two from 8 to 32")
         self.range_count = range_count
@@ -560,13 +572,15 @@ def main(argv=None):
     generate = commands.add_parser("generate", help="write the directed case files")
     generate.add_argument("--out", default="tests/cases")
     generate.add_argument("--seed", type=int, default=1)
-    generate.add_argument("--ranges", type=int, default=16)
+    generate.add_argument("--ranges", type=int, default=None,
+                          help="range count (default: RANGE_COUNT of the design package)")
     encode = commands.add_parser("encode", help="print the codeword of a 57-bit node")
     encode.add_argument("data", type=lambda text: int(text, 0))
     arguments = parser.parse_args(argv)
 
     if arguments.command == "generate":
-        case = write_directed(arguments.out, arguments.seed, arguments.ranges)
+        ranges = arguments.ranges if arguments.ranges is not None else package_range_count()
+        case = write_directed(arguments.out, arguments.seed, ranges)
         print(f"{len(case['nodes'])} nodes, {len(case['keys'])} keys written to {arguments.out}")
     elif arguments.command == "encode":
         print(f"{secded_encode(arguments.data):016X}")

@@ -129,10 +129,43 @@ def test_registers():
     assert model.imbalance == 0
 
 
+def test_package_range_count():
+    assert rl.package_range_count() in (8, 16, 32)
+    assert rl.RouteLookupModel().range_count == rl.package_range_count()
+    with tempfile.TemporaryDirectory() as scratch:
+        package = Path(scratch) / "rl_pkg.sv"
+        package.write_text("package rl_pkg;\n  localparam int RANGE_COUNT = 8;\nendpackage\n")
+        assert rl.package_range_count(package) == 8
+        package.write_text("package rl_pkg;\nendpackage\n")
+        try:
+            rl.package_range_count(package)
+        except ValueError:
+            pass
+        else:
+            raise AssertionError("a package without RANGE_COUNT was read")
+
+
+def test_registers_at_every_size():
+    for range_count in (8, 16, 32):
+        model = rl.RouteLookupModel(range_count)
+        last = range_count - 1
+        assert model.read(rl.REG_ID) == 0x524C0100 | range_count
+        model.write(rl.REG_RANGE + 4 * last, 0xABCD)
+        model.write(rl.REG_RANGE + 4 * range_count, 0x1234)
+        assert model.read(rl.REG_RANGE + 4 * last) == 0xABCD
+        assert model.read(rl.REG_RANGE + 4 * range_count) == 0
+        model.write(rl.REG_SHADOW + 8 * (last - 1), 0x1111)
+        model.write(rl.REG_SHADOW + 8 * last, 0x2222)
+        model.write(rl.REG_COMMIT, 0)
+        assert model.read(rl.REG_ACTIVE + 8 * (last - 1)) == 0x1111
+        assert model.read(rl.REG_ACTIVE + 8 * last) == 0
+        assert len(model.active) == last
+
+
 def test_directed_case_is_current():
     committed = ROOT / "tests" / "cases"
     with tempfile.TemporaryDirectory() as scratch:
-        rl.write_directed(scratch, 1, 16)
+        rl.write_directed(scratch, 1, rl.package_range_count())
         for made in sorted(Path(scratch).iterdir()):
             assert (committed / made.name).read_text() == made.read_text(), made.name
 

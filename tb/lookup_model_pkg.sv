@@ -359,9 +359,17 @@ package lookup_model_pkg;
     endfunction
 
     function int search(logic [63:0] key, logic [63:0] boundaries[MAX_RANGES]);
+      int compared [$];
+      return search_path(key, boundaries, compared);
+    endfunction
+
+    // the same, listing the boundary compared at each step
+    function int search_path(logic [63:0] key, logic [63:0] boundaries[MAX_RANGES], ref int compared[$]);
       int found = 0;
+      compared.delete();
       for (int step = 1; step <= steps; step++) begin
         int index = found * (1 << (steps - step + 1)) + (1 << (steps - step)) - 1;
+        compared.push_back(index);
         found = found * 2 + int'(key >= boundaries[index]);
       end
       return found;

@@ -9,6 +9,9 @@ package route_lookup_env_pkg;
   localparam int PATTERN_ANY = 3;
   localparam int PATTERN_SEQUENCE = 4;
 
+  // stages that timing closure may add to the pipeline
+  localparam int LATENCY_MARGIN = 3;
+
   typedef struct {
     logic [71:0] data;
     longint t_take;
@@ -176,7 +179,7 @@ package route_lookup_env_pkg;
     real fabric_period_ns = 2.0;
     random_source rng;
     lookup_model model;
-    int range_count = 16;
+    int range_count = rl_pkg::RANGE_COUNT;
     int error_count = 0;
     bit bench_active = 1'b0;
     longint core_cycle = 0;
@@ -219,6 +222,12 @@ package route_lookup_env_pkg;
     bit directed_mode = 1'b0;
     logic [31:0] directed_expected [2][$];
     logic [31:0] allowed [$];
+
+    // search coverage, from keys whose boundary set is certain
+    bit count_search = 1'b0;
+    bit boundary_equal [MAX_RANGES];
+    bit boundary_below [MAX_RANGES];
+    bit range_reached [MAX_RANGES];
 
     // reset monitors
     int core_edges_low = 0;
@@ -406,6 +415,24 @@ package route_lookup_env_pkg;
       corrected_seen += int'(observed[27]);
       uncorrectable_seen += int'(observed[28]);
       hits_seen += int'(observed[26]);
+      if (count_search)
+        note_search(key);
+    endfunction
+
+    function void note_search(pending_t key);
+      version sets [$];
+      int compared [$];
+      logic [63:0] value = key.data[63:0];
+      model.active.candidates(key.t_take, now_ps(), sets);
+      if (sets.size() != 1)
+        return;
+      range_reached[model.search_path(value, sets[0].value, compared)] = 1'b1;
+      foreach (compared[i]) begin
+        if (value == sets[0].value[compared[i]])
+          boundary_equal[compared[i]] = 1'b1;
+        if (value == sets[0].value[compared[i]] - 64'd1)
+          boundary_below[compared[i]] = 1'b1;
+      end
     endfunction
 
     function void source_key(int s);
@@ -718,11 +745,10 @@ package route_lookup_env_pkg;
       if (ops[0].outcome != AHB_OKAY)
         fail("the ID register is not readable after the power-up reset");
       id = ops[0].rdata;
-      range_count = int'(id[7:0]);
-      if (id[31:16] !== 16'h524C || id[15:8] !== 8'd1 || !(range_count inside {8, 16, 32})) begin
-        fail($sformatf("ID reads %h", id));
-        range_count = 16;
-      end
+      if (!(range_count inside {8, 16, 32}))
+        fail($sformatf("the design package sets %0d ranges", range_count));
+      if (id !== {16'h524C, 8'd1, 8'(range_count)})
+        fail($sformatf("ID reads %h, expected %h", id, {16'h524C, 8'd1, 8'(range_count)}));
       model = new(range_count);
       model.core_reset(0);
       bench_active = 1'b1;
@@ -1086,8 +1112,16 @@ package route_lookup_env_pkg;
       drain();
     endtask
 
+    // Cycles from the west port register to the east one without contention: port register, key
+    // bus register, key buffer, search stages 2 to S, dispatch register, bus flop, 14 in the bank,
+    // bus flop, landing slot, reorder write, reorder read, output register, bus flop, port register.
+    function int pipeline_latency();
+      int stages [$] = '{1, 1, 1, model.steps - 1, 1, 1, 14, 1, 1, 1, 1, 1, 1, 1};
+      return stages.sum();
+    endfunction
+
     task test_latency();
-      int bound = range_count > 16 ? 33 : 32;
+      int bound = pipeline_latency() + LATENCY_MARGIN;
       int worst = 0;
       configure(range_count / BANKS);
       for (int k = 0; k < 96; k++) begin
@@ -1102,8 +1136,9 @@ package route_lookup_env_pkg;
           worst = worst_latency;
       end
       $display("FIGURE latency_cycles %0d", worst);
+      $display("pipeline %0d cycles, bound %0d", pipeline_latency(), bound);
       if (worst > bound)
-        fail($sformatf("latency %0d cycles, above %0d", worst, bound));
+        fail($sformatf("latency %0d cycles, above the bound of %0d", worst, bound));
     endtask
 
     task measure_streams(int cycles, bit use0, bit use1, string label);
@@ -1203,13 +1238,17 @@ package route_lookup_env_pkg;
     // serves first. Key 9 then waits 3 cycles for its grant while keys 10 to 12 land behind it,
     // which fills the four landing slots. The bank sends nothing for the next 5 cycles and admits
     // nothing either, so every queue credit comes home and the queue holds 8 keys, and the stream's
-    // next key waits at the head of its dispatch buffer until the keys behind it fill all 4
-    // entries. With results taken every cycle each latency below is exact: keys 9 to 12 take 8
-    // cycles more than an unloaded key, 5 for room in the walk and 3 for the grant.
+    // next key waits at the head of its dispatch buffer until the keys behind it fill all S
+    // entries. With results taken every cycle each delay below, over the unloaded latency, is
+    // exact: keys 9 to 12 take 8 cycles more than an unloaded key, 5 for room in the walk and 3
+    // for the grant.
     task fill_credit_buffers(int s, int bank);
-      int expected [$] = '{29, 29, 29, 29, 31, 31, 31, 31, 37, 37, 37, 37, 36, 36, 36, 36, 36, 36, 36,
-                           37, 37, 37, 37, 40, 40, 40, 40, 42, 42, 42, 42, 45, 45, 45, 45, 47, 47, 47, 47};
+      int delays [$] = '{0, 0, 0, 0, 2, 2, 2, 2, 8, 8, 8, 8, 7, 7, 7, 7, 7, 7, 7,
+                         8, 8, 8, 8, 11, 11, 11, 11, 13, 13, 13, 13, 16, 16, 16, 16, 18, 18, 18, 18};
+      int expected [$];
       longint start = results_checked[s];
+      foreach (delays[k])
+        expected.push_back(pipeline_latency() + delays[k]);
       latency_log[s].delete();
       log_latency = 1'b1;
       repeat (12) key_script[s].push_back(bank);
@@ -1455,9 +1494,22 @@ package route_lookup_env_pkg;
           injected[k % 2].push_back({8'(rng.next()), key_for_range(r)});
       end
 
-      // commits under full load, one with a shadow write right behind it
+      // commits under full load, each followed by keys at and below every boundary and in every
+      // range, then one with a shadow write right behind it
+      foreach (range_reached[r]) begin
+        range_reached[r] = 1'b0;
+        boundary_equal[r] = 1'b0;
+        boundary_below[r] = 1'b0;
+      end
+      count_search = 1'b1;
       for (int commit = 0; commit < 4; commit++) begin
         program_boundaries(1'b1);
+        for (int i = 0; i < range_count - 1; i++) begin
+          injected[i % 2].push_back({8'(rng.next()), model.current_boundary(i) - 64'd1});
+          injected[(i + 1) % 2].push_back({8'(rng.next()), model.current_boundary(i)});
+        end
+        for (int r = 0; r < range_count; r++)
+          injected[r % 2].push_back({8'(rng.next()), key_for_range(r)});
         for (int k = 0; k < 8; k++)
           injected[k % 2].push_back({8'(rng.next()), key_for_bank(rng.below(BANKS))});
       end
@@ -1474,7 +1526,28 @@ package route_lookup_env_pkg;
       end
       core_cycles(200);
       drain();
+      count_search = 1'b0;
+      check_search_coverage();
     endtask
+
+    function void check_search_coverage();
+      int boundaries = 0;
+      int ranges = 0;
+      for (int i = 0; i < range_count - 1; i++) begin
+        if (boundary_equal[i] && boundary_below[i])
+          boundaries++;
+        else
+          fail($sformatf("boundary %0d was not met by keys equal to it and one below it after a commit", i));
+      end
+      for (int r = 0; r < range_count; r++) begin
+        if (range_reached[r])
+          ranges++;
+        else
+          fail($sformatf("no key reached range %0d after a commit", r));
+      end
+      $display("commits under load: %0d of %0d boundaries met on both sides, %0d of %0d ranges reached",
+               boundaries, range_count - 1, ranges, range_count);
+    endfunction
 
     task expect_load(logic [31:0] expected [BANKS], string label);
       logic [31:0] value;
@@ -1798,8 +1871,16 @@ package route_lookup_env_pkg;
 
     task test_directed();
       int count;
-      if (range_count != 16) begin
-        fail($sformatf("the directed case is made for 16 ranges, the design has %0d", range_count));
+      int case_ranges = 0;
+      int case_boundaries = 0;
+      while (case_ranges < $size(range_lines) && range_lines[case_ranges][43:40] == 4'hA)
+        case_ranges++;
+      foreach (boundary_lines[i])
+        if (boundary_lines[i][79:72] == 8'hA0)
+          case_boundaries++;
+      if (case_ranges != range_count || case_boundaries != range_count - 1) begin
+        fail($sformatf("the directed case holds %0d ranges and %0d boundaries, the design has %0d ranges",
+                       case_ranges, case_boundaries, range_count));
         return;
       end
 

@@ -14,7 +14,7 @@ module route_lookup_tb;
   real fabric_phase_ns = 0.0;
   real watchdog_ns = 4000000.0;
   string cases_folder = "tests/cases";
-  logic [50:0] scan_out;
+  logic [rl_pkg::SCAN_PORTS-1:0] scan_out;
   logic other_slave = 1'b0;
 
   // directed case files
@@ -56,7 +56,7 @@ module route_lookup_tb;
     .irq           (bus.irq),
     .scan_en       (1'b0),
     .test_mode     (1'b0),
-    .scan_in       (51'b0),
+    .scan_in       ('0),
     .scan_out      (scan_out)
   );
 
