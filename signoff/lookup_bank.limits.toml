@@ -24,3 +24,8 @@ top_supply_layer = "M5"
 
 [power]
 macro_mw.fakeram_256x64 = 3.0
+
+# outline at 52% utilization: six SRAMs (4,213 um2) and about 1,830 um2 of routed cells
+[[goal]]
+figure = "die_area_um2"
+max = 11800

@@ -64,7 +64,7 @@ top_supply_layer = "M9"
 figure = "bench_keys_per_kcycle"
 min = 2000
 
-# at most 32 cycles without contention (16 ranges)
+# at most 33 cycles without contention at 32 ranges
 [[goal]]
 figure = "bench_latency_cycles"
-max = 32
+max = 33
