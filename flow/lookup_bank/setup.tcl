@@ -1,7 +1,7 @@
 # outline: rows that both partitions share (2:1 die, channels of about 10 um) and the width
 # for the utilization target after routing, as flow/scripts/outline.py derives them
-set core_rows 627
-set core_sites 1272
+set core_rows 646
+set core_sites 1235
 set core_margins {0 0 0.216 0.216}
 set target_utilization 52
 
