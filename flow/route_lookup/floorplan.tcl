@@ -72,7 +72,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114 -max_rows 8 -max_col
 # partition supply pins: the banks' on M5, the search partition's on M6
 define_pdn_grid -name banks -macro -cells lookup_bank -voltage_domains CORE
 add_pdn_connect -grid banks -layers {M5 M6}
-define_pdn_grid -name search -macro -cells search_reorder -voltage_domains CORE
+# The search partition's side pins are on M4 and M6, and a top strap pair that ended at its edge
+# on the level of an M6 pin left the pin no way out (22 shorts at 32 ranges). The top's straps
+# below M7 stop 1 um short of its west and east edges, so every pin can turn there.
+define_pdn_grid -name search -macro -cells search_reorder -voltage_domains CORE -halo {1.0 0.0}
 add_pdn_connect -grid search -layers {M6 M7} -cut_pitch 0.078
 pdngen
 
