@@ -310,6 +310,17 @@ endef
 
 $(foreach partition,$(PARTITIONS),$(eval $(call partition_rules,$(partition))))
 
+# worst path of each search comparison, at placement and on the routed layout
+SEARCH_PATH_STAGES = place final
+$(foreach stage,$(SEARCH_PATH_STAGES),$(BUILD)/search_reorder/reports/search_paths_$(stage).txt): \
+    $(BUILD)/search_reorder/reports/search_paths_%.txt: $(BUILD)/search_reorder/%.odb flow/scripts/search_paths.tcl
+	$(search_reorder_PNR_ENV) STAGE=$* REPORT=$@ $(PNR_RUN) flow/scripts/search_paths.tcl \
+	  > $(BUILD)/search_reorder/logs/search_paths_$*.log 2>&1 || { tail -20 $(BUILD)/search_reorder/logs/search_paths_$*.log; exit 1; }
+	cat $@
+
+.PHONY: search_reorder.search-paths
+search_reorder.search-paths: $(foreach stage,$(SEARCH_PATH_STAGES),$(BUILD)/search_reorder/reports/search_paths_$(stage).txt)
+
 # the top from placement to GDS, with the partitions as hardened blocks
 TOP = route_lookup
 TOP_FAST_ENV = FAST_LIBERTY="$(FF_LIBS) $(call macro_libs,$(TOP),fast)"
