@@ -5,6 +5,7 @@ include flow/flow.mk
 -include model/model.mk
 include flow/checks.mk
 include flow/flat.mk
+include flow/handoff.mk
 
 SIGNOFF = signoff run
 
@@ -16,6 +17,7 @@ help:
 	@echo "make bench               the testbench on the RTL, every run"
 	@echo "make early               early sign-off of every placed level"
 	@echo "make model               the protocol models (outside CI)"
+	@echo "make handoff             the views for chip integration, each revision and level"
 	@echo "make LEVEL.STAGE         a level through a stage (see flow/README.rst)"
 
 ci:

@@ -1,29 +1,101 @@
 Integration notes
 =================
 
-``route_lookup`` is delivered as a hard block of 386.772 x 193.386 um *(trial)* with two clocks, a
-key interface on the west edge, a result interface on the east edge, an AHB-Lite slave and an
-interrupt on the north edge, and the clock, reset and scan ports of the core domain on the south
-edge. The chip places eight of them, one for each pair of ingress pipelines. The formats and the
-register map are defined in the Interface chapter. This chapter gives what the chip needs around
-them.
+``route_lookup`` is delivered to the chip as a hard block with two asynchronous clocks. Keys enter on
+the west edge and results leave on the east edge. The AHB-Lite slave and the interrupt sit on the
+north edge, and the core clock, the core reset and the test ports on the south edge. The chip places
+eight of these blocks, one for each pair of ingress pipelines. At ``RANGE_COUNT`` = 16 the block is
+386.772 x 193.386 um (run r06). The formats and the register map are defined in the Interface
+chapter.
 
-Ports by edge
--------------
+Two revisions are delivered. They share the outline, the pins, the clock tree, ``search_reorder`` and
+the top, and differ only in the match update inside the four banks (see `ECO revision`_).
 
-The external delays are those that the block's constraints assume. They count from the mean arrival
-of the clock at the block's registers, so the chip's registers that drive or take these ports must
-be balanced to the block's clock latency (see `Clock latency`_).
+Unless a figure names another run, the figures in this chapter come from the routed 16-range layouts
+of runs r05 and r06 and from their sign-off runs ``lookup_bank``, ``search_reorder`` and
+``route_lookup``. The design moves to ``RANGE_COUNT`` = 32, and the counts that depend on it are given
+as parameters of the design package (``rtl/rl_pkg.sv``).
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of every level of each revision to
+``build/handoff/REVISION/LEVEL/``. It takes them from the routed databases and runs a flow stage only
+where one of its inputs has changed. A view that cannot be built stops the target. The views are never
+kept in the repository.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 38 7 9 34
+   :widths: 28 72
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - Routed layout with the cells' layouts merged. The top's GDS holds each partition's GDS as
+       the partition's cell. The SRAMs are abstracts without a layout (``fakeram_256x64``,
+       ``fakeregfile_64x64``), so their cells are empty.
+   * - ``LEVEL.lef``
+     - Outline, signal pins, supply pins and obstructions. The obstructions are cut back to the
+       outline, as the top reads the partitions' abstracts (``flow/scripts/block_lef.py``).
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - Function-mode timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C),
+       each written in a session of its own on the routed wires.
+   * - ``LEVEL.v``
+     - Routed netlist with the scan chains stitched, taps and fillers left out.
+   * - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - Parasitics extracted from the routed database, one session a corner.
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - Constraints of the function and shift modes, as signed off.
+   * - ``LEVEL.limits.toml``
+     - The locked limits of the level.
+   * - ``manifest.txt``
+     - Every file above with its size and SHA-256, and the records of the revision.
+
+The chip places and routes the top from ``route_lookup.lef`` and merges ``route_lookup.gds``. It
+times the block from the top's Liberty, or flat from the netlists of all three levels with each
+level's SPEF read onto each of its instances (``u_bank0`` to ``u_bank3``, ``u_search``) and the top's
+SDC. The partitions' views serve flat timing only. The manifest of the base revision names the
+sign-off records, and that of the ``eco`` revision names the ECO folder (``eco/``), the equivalence
+log and the ECO run record.
+
+Note the following about the views:
+
+* The kit's extraction rules hold one RC model, so the three SPEF files of a level are equal. Net by
+  net they have the total capacitance of the parasitics that the flow and flat timing read. The
+  sign-off command extracts its own, with 35.4 pF of wire capacitance at the top against 38.0 pF in
+  these files (run ``route_lookup``).
+* The timing models leave out path exceptions with ``-to`` or ``-through``. At the top these are the
+  bound on ``irq`` and the bounds between the two clocks, and only the first touches a port, so the
+  model is tighter than the SDC at ``irq`` alone.
+* The SDC files source the sign-off command's helper (``/opt/signoff/sdc.tcl``), whose
+  ``at_mean_arrival`` counts the port delays from the register clock pin nearest the mean clock
+  arrival. A tool without the helper must give the port delays relative to the clock with the
+  latencies of `Clock latency`_.
+* The SRAM timing views are typical-only and taken with a 10% derate, so every figure through an
+  SRAM is an estimate.
+
+``HANDOFF_REVISIONS`` names the revisions that ``make handoff`` builds (``base`` unless set).
+``HANDOFF_base`` and ``HANDOFF_eco`` list the levels of each, as ``LEVEL`` or, where the revision
+builds a level in a folder of its own, as ``LEVEL:FOLDER`` (``lookup_bank:lookup_bank_eco``).
+``make handoff HANDOFF_REVISIONS="base eco"`` builds both revisions once the ECO layout exists.
+
+Ports and budgets
+-----------------
+
+The external delays are those of the block's constraints. They count from the mean clock arrival at
+the block's registers, so the chip's registers that drive or take these ports must be balanced to
+that arrival (see `Clock latency`_). The constraints assume a ``BUFx4_ASAP7_75t_L`` driver and a
+10 fF load on every signal port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 39 6 8 38
 
    * - Edge
      - Ports
      - Dir
      - Clock
-     - External delay allowed
+     - External delay
    * - West
      - ``key0_valid``, ``key0_data[71:0]``, ``key1_valid``, ``key1_data[71:0]``
      - in
@@ -59,89 +131,95 @@ be balanced to the block's clock latency (see `Clock latency`_).
      - ``irq``
      - out
      - fabric
-     - level, from a flop
+     - A level from a flop. The receiver synchronizes it.
    * - North
      - ``clk_fabric``, ``rst_fabric_n``
      - in
      -
      -
    * - South
-     - ``clk_core``, ``rst_core_n``, ``scan_en``, ``test_mode``
+     - ``clk_core``, ``rst_core_n``, ``test_mode``, ``scan_en``
      - in
      -
-     -
+     - ``scan_en`` 4 ns after the clock in shift mode
    * - South
-     - ``scan_in[50:0]``, ``scan_out[50:0]``
+     - ``scan_in[SCAN_PORTS-1:0]``, ``scan_out[SCAN_PORTS-1:0]``
      - in, out
      - both
-     - core chains in [49:0], the fabric chain in [50]
+     - 250 ps in function mode, 4 ns in shift mode, each way
 
-The constraints assume a ``BUFx4_ASAP7_75t_L`` driver and a 10 fF load on every signal port. Keys
-come from the parser's last match stage, and the ingress pipeline has no free stage in which to
-register them before the block.
+``SCAN_PORTS`` is ``BANKS * BANK_SCAN_CHAINS + SEARCH_SCAN_CHAINS + TOP_CORE_SCAN_CHAINS +
+TOP_FABRIC_SCAN_CHAINS``, 51 at 16 ranges and 57 at 32. The key link has no slack to give, because
+keys come from the parser's last match stage and the ingress pipeline has no free stage in which to
+register them. Both resets are asserted asynchronously and are released inside the block, so they
+need no timing from the chip. ``test_mode`` and ``scan_en`` must be held at 0 in function mode.
 
 Clocks
 ------
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 18 18 48
+   :widths: 14 14 12 60
 
    * - Clock
      - Function mode
      - Shift mode
-     - Notes
+     - Entry and uncertainty
    * - ``clk_core``
      - 1.0 GHz
      - 100 MHz
-     - Enters at the middle of the south edge. Setup uncertainty 30 ps, hold 8 ps.
+     - M5 pin at the middle of the south edge (x = 193.40 um). Setup uncertainty 30 ps, hold 8 ps.
    * - ``clk_fabric``
      - 500 MHz
      - 100 MHz
-     - Enters on the north edge. Setup uncertainty 60 ps, hold 8 ps.
+     - M5 pin on the north edge (x = 157.07 um). Setup uncertainty 60 ps, hold 8 ps.
 
-The two clocks are asynchronous. Every crossing between them is inside the block and synchronized
-there, so the chip must not time paths between them or require a phase relation. In shift mode both
-clocks come from the tester.
+The two clocks are asynchronous. Every crossing between them lies inside the block and is
+synchronized there, so the chip must not time paths between them or assume a phase relation. In
+shift mode both clocks come from the tester.
 
 Clock latency
 ~~~~~~~~~~~~~
 
 Every core register of the block, the port registers and the partitions' registers included, is
 balanced to one latency from the ``clk_core`` pin. The chip balances its registers on the key and
-result links to the same arrival.
+result links to that arrival, and its AHB-Lite registers to the arrival of ``clk_fabric``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 20 30
+   :widths: 40 15 15 15 15
 
-   * - Clock, from the block pin to the registers
+   * - Mean register arrival from the block pin, ps
      - SS
+     - TT
      - FF
-     - Status
+     - Run
    * - ``clk_core``
-     - 446 ps
-     - 266 ps
-     - mean register arrival, sign-off run ``full_route_lookup``
+     - 446
+     - 332
+     - 266
+     - ``route_lookup``
    * - ``clk_fabric``
-     - 133 ps
-     - 77 ps
-     - mean register arrival, sign-off run ``full_route_lookup``
+     - 133
+     - 97
+     - 77
+     - ``route_lookup``
 
-The port registers lie within 11.4 ps of the mean, and the partitions' flops within 10 ps at SS and
-15 ps at FF of the top's register mean. The latency rests on the SRAMs' and partitions' timing views
-and is an estimate in so far as a path crosses an SRAM.
+The port registers lie within 11.4 ps of the mean (30 ps allowed), and the partitions' flops within
+10 ps at SS and 15 ps at FF. Inside the partitions the register latency from their own clock pin is
+272.6, 206.3 and 168.3 ps in a bank (``full_lookup_bank``) and 260.6, 194.6 and 157.9 ps in
+``search_reorder`` (``full_search_reorder``) at SS, TT and FF.
 
 Resets
 ------
 
 Both resets are active low and may be asserted at any time, in either order and independently of
-each other. Their clocks must run while they are asserted, because the minimum lengths are counted
-in cycles of a running clock.
+each other. Their clocks must run while they are asserted, because the minimum lengths are counted in
+cycles of a running clock.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 22 60
+   :widths: 18 20 62
 
    * - Reset
      - Minimum length
@@ -158,51 +236,163 @@ in cycles of a running clock.
        ``ahb_hreadyout`` rises after the fifth. A transfer started earlier waits in its address
        phase. ``IRQ_ENABLE`` and ``IRQ_STATUS`` are 0.
 
-For power-up both resets are asserted with both clocks running and held for their lengths. The
-release order is free. A core reset clears the range table and the boundaries but keeps the node
-SRAMs. Until software has programmed the range table and the boundaries again, every key walks
-bank 0 from node 0, so the chip should hold ``key0_valid`` and ``key1_valid`` low until software
-reports the tables ready. After any core reset, software should also rewrite a node whose
-``NODE_COMMAND`` transfer did not end with OKAY. In ``test_mode`` SRAM writes are blocked.
+The design needs 7 core and 3 fabric cycles, and the rest of each length is margin. For power-up
+both resets are asserted with both clocks running and held for their lengths, and the release order
+is free. A core reset clears the range table and the boundaries but keeps the node SRAMs. Until
+software has programmed the range table and the boundaries again, every key walks bank 0 from node 0,
+so the chip should hold ``key0_valid`` and ``key1_valid`` low until software reports the tables
+ready. After any core reset, software should also rewrite a node whose ``NODE_COMMAND`` transfer did
+not end with OKAY.
 
-Hand-off views
---------------
+Scan and test mode
+------------------
 
-The Makefile builds every view for the base revision and for the ``eco`` revision, into the build
-folder. None of them is kept in the repository.
+Scan is full, with SDFH scan flops, and no chain mixes clocks. In shift mode (``scan_en`` and
+``test_mode`` at 1) both clocks run at 100 MHz from the tester. ``scan_en`` is also the test enable
+of every clock gate, and ``test_mode`` blocks SRAM writes, so that capture leaves the tables intact.
+The first two flops of each reset synchronizer keep their asynchronous clear and stay off the chains.
+The plain flops behind them are on the chains, so the tester controls every synchronous reset through
+the chains.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 84
+   :widths: 26 38 16 20
 
-   * - View
-     - Contents
-   * - GDS
-     - The routed top with the five partitions and the SRAM macros merged.
-   * - LEF
-     - Outline, signal pins with their layers, supply pins and obstructions.
-   * - Liberty
-     - Timing views at SS (0.63 V, 100 C), FF (0.77 V, 0 C) and TT (0.70 V, 25 C). Figures through
-       the SRAMs rest on their typical-only views with a 10% derate and are estimates.
-   * - Netlist
-     - Verilog of the top and both partition types, with scan chains stitched.
-   * - SPEF
-     - Parasitics of the top and of each partition type, extracted from the final layout, for
-       flat timing across the hierarchy.
-   * - SDC
-     - Constraints for the ``func`` and ``shift`` modes, with a written reason for every exception.
+   * - Chains
+     - Ports
+     - Count
+     - Flops per chain at 16 ranges
+   * - Bank ``b`` (0 to 3)
+     - ``scan_in[b*BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS]``
+     - ``BANK_SCAN_CHAINS`` (7)
+     - 352
+   * - ``search_reorder``
+     - the next ``SEARCH_SCAN_CHAINS``
+     - 16, 22 at 32 ranges
+     - 381 or 382
+   * - Top, ``clk_core``
+     - the next ``TOP_CORE_SCAN_CHAINS``
+     - 6
+     - 358
+   * - Top, ``clk_fabric``
+     - ``scan_in[SCAN_PORTS-1]``
+     - 1
+     - 98
+
+Each ``scan_out`` bit is the end of the chain that starts at the same ``scan_in`` bit. The SDFH
+flops have only an inverting output, so a chain of odd length returns its input inverted. The chain
+lengths are those of the routed
+netlists (``reports/scan_chains.txt`` of each level), and the seventh chain of each bank leaves room
+for the flops of the ECO.
 
 Power
 -----
 
-The supply nets are ``VDD`` and ``VSS``. The block's mesh is on M8 and M9, and its supply pins are
-its M9 straps, every 50 um for each rail. Signals use M1 to M7, and the LEF obstructs them over the
-whole block. The chip grid must feed every M9 strap, because the block's 2% static-drop budget
-(0.5% in the partitions, 1.5% in the top) counts from those feed points. Drop in the chip's own grid
-up to the straps is outside it.
+The supply nets are ``VDD`` and ``VSS``. The block carries an M8 and M9 mesh of 2 um straps, every
+6 um for each rail on both layers, with M5 to M7 straps down to the partitions. Signals use M1 to M7.
+The supply pins are the M9 straps over the full height of the block, and the LEF obstructs every
+layer over the whole outline.
 
-The SRAMs are taken at 76 mW in all *(planning)*. The logic's power follows from the workload run
-and is not yet known.
+The top's drop analysis assumes bumps on a 50 um grid for each rail. Supply bumps stand 25 um and
+every 50 um from the west edge, on the nearest ``VDD`` strap, and ground bumps half a pitch east of
+them. Rows stand 25 um and every 50 um from the south edge. A bump's pad of 16 um covers two or three
+straps of its rail, and the analysis feeds each of them every 2 um under the pad. The feed points are
+listed as ``[power]`` sources in ``signoff/route_lookup.toml`` (``flow/scripts/power_sources.py``).
+The chip must feed the block at least this densely, since sparser bumps move the drop out of the
+budget below.
+
+The static drop allowed is 2% a rail, checked at TT (0.70 V) with the workload's activity. The
+drops of the levels add, so the budget is split between them. Drop in the chip's grid up to the
+bumps is outside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 10 10 20
+
+   * - Level
+     - Measured from
+     - Share
+     - At 0.70 V
+     - Measured
+   * - Each partition
+     - its own supply pins to every cell and macro pin
+     - 0.5%
+     - 3.5 mV
+     - bank 0.21%, ``search_reorder`` 0.36% (r05)
+   * - Top
+     - the bumps to the partitions' supply pins and its own cells
+     - 1.5%
+     - 10.5 mV
+     - ``VDD`` 1.42%, ``VSS`` 1.44% (r06)
+   * - Total
+     -
+     - 2.0%
+     - 14 mV
+     -
+
+The block takes 186.8 mW at TT over the sustained workload (sign-off run ``route_lookup``). That
+figure adds the locked 3 mW for each 256x64 and 2 mW for each 64x64 macro, 76 mW in all, to the SRAM
+views' own figures, and is an estimate there.
+
+ECO revision
+------------
+
+The base revision returns a miss on an uncorrectable node error. The ``eco`` revision returns the
+deepest match found at the levels above the failing one, masks the failing level and every later
+one, and sets ``partial``. The range count has no part in the walk, so the same holds at 32 ranges.
+The Interface chapter, section Result word, gives the result word for every case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 36 44
+
+   * - Field, on an uncorrectable error
+     - Base
+     - ``eco``
+   * - ``hit``, ``leaf``
+     - 0, 0
+     - those of the deepest level above the failing one that matched, else 0, 0
+   * - ``corrected``
+     - set for a corrected error at any level that the walk read
+     - set only for a corrected error above the failing level
+   * - ``uncorrectable``
+     - 1
+     - 1
+   * - ``partial``
+     - 0
+     - 1
+
+A walk that ends before the failing level never reads it, so its result is the same in both
+revisions. Where two levels fail, the first one decides. ``ID`` reads the same in both revisions, so
+software that must know the revision reads it from ``partial``. Software that treats
+``uncorrectable`` as a miss works with both.
+
+The ECO is a script on the routed bank database. Macros, pins, the clock tree, ``search_reorder``
+and the top are frozen, so the revision changes only the banks' cells and wires, and the top's
+views only where they hold the banks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 20 36
+
+   * - ECO figure
+     - Limit
+     - Measured
+   * - Cells added and moved in the bank
+     - at most 200
+     - *open, to be filled in from the ECO run record*
+   * - Setup slack of the ECO bank at SS
+     - 0 or more
+     - *open, to be filled in from the ECO run record*
+   * - Hold slack of the ECO bank at FF
+     - 0 or more
+     - *open, to be filled in from the ECO run record*
+   * - Equivalence of the ECO netlist with the patched RTL
+     - proved
+     - *open, to be filled in from the ECO run record*
+   * - Sign-off of the ECO bank and of the top with it
+     - SIGNOFF PASS
+     - *open, to be filled in from the ECO run record*
 
 Programming
 -----------
@@ -252,3 +442,54 @@ throughout:
    reserved when it enters the search. The wait covers that time with a wide margin *(planned)*.
 
 A range that keeps its span but changes bank needs only steps 2, 3 and 6.
+
+Verification status
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 36 20
+
+   * - Check
+     - Result
+     - Run
+   * - Sign-off of each level, every check of the sign-off command
+     - SIGNOFF PASS at the bank, ``search_reorder`` and the top
+     - r05, r06
+   * - ``make signoff`` from a clean checkout
+     - the three verdicts and the project's own checks reproduced
+     - r07
+   * - Throughput and latency on the RTL and every netlist
+     - 2,000 keys per 1,000 cycles, 29 cycles
+     - sign-off ``bench``, ``gatesim``
+   * - Setup at SS and hold at FF, each level alone
+     - bank +78.4 and +13.1 ps, ``search_reorder`` +65.7 and +13.1 ps, top +60.1 and +13.2 ps
+     - r05, r06
+   * - Flat timing across the hierarchy
+     - setup +32.2 ps at SS, hold +6.4 ps at FF
+     - r06
+   * - Scan shift through every chain of the routed netlists
+     - pass
+     - r07
+   * - Four-state check after reset on the routed netlists
+     - pass
+     - r07
+   * - Hand-off views of the base revision, and the manifest check on a folder that lacks a view
+       and holds another level's netlist and another corner's Liberty
+     - built, and refused as it should be
+     - ``make handoff``, ``make handoff-selftest``
+
+The following were not run or are estimates:
+
+* The ``eco`` revision's views. ``make handoff`` stops on the missing ECO layout until the ECO flow
+  has built it.
+* The design at ``RANGE_COUNT`` = 32. Every figure in this chapter is from the 16-range layouts, and
+  at 32 ranges the block grows to about 397 x 198 um *(planning)*.
+* LVS. The kit has no LVS deck, and the sign-off command traced the GDS's metal and vias to the
+  cells' pins without extracting devices. DRC used the flow's deck and judged only the rules that
+  stock blocks do not break.
+* Antenna checks, because the kit's LEF has no antenna rules, and current density, because it has no
+  current limits.
+* Timing through the SRAMs, which rests on their typical-only views and is an estimate.
+* ATPG patterns and memory test. The scan shift simulation shows only that every chain shifts.
+* Any use of the views by a chip-level tool.
