@@ -119,6 +119,26 @@ failing paths, the cause and the fix.
      - 
      - 
      - `r07_clean_signoff.rst`_
+   * - r08
+     - lookup_bank
+     - sign-off
+     - +51.2
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 1,810
+     - `r08_partitions_32.rst`_
+   * - r08
+     - search_reorder
+     - sign-off
+     - +45.2
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 6,293
+     - `r08_partitions_32.rst`_
 
 Run r03 is the placement of commit "Remove the RTL assertions that judge state before reset" and
 its successors up to the first clock-tree stage, with 4 threads. Area is the design area that the
@@ -133,3 +153,4 @@ recorded in ``signoff.csv``); DRC counts the router's markers and the kit deck's
 .. _r05_partitions_routed.rst: r05_partitions_routed.rst
 .. _r06_top_routed.rst: r06_top_routed.rst
 .. _r07_clean_signoff.rst: r07_clean_signoff.rst
+.. _r08_partitions_32.rst: r08_partitions_32.rst
