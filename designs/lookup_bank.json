@@ -75,7 +75,9 @@
       "+test=errors +seed=6",
       "+test=commit +seed=7",
       "+test=registers +seed=8",
-      "+test=directed +seed=9"
+      "+test=directed +seed=9",
+      "+test=node_errors +seed=10",
+      "+test=node_traffic +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

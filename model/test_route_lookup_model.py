@@ -106,6 +106,38 @@ def test_uncorrectable_node_is_a_miss():
     assert model.lookup(0x12 << 64) == rl.result_word(0, 0x12, False, False, True)
 
 
+def chain_model():
+    """Bank 0 holds one path with nibble 5 at every level, node l at index l. Every level matches:
+    the path gets leaf 100 * (l + 1) + 1 and any other nibble leaf 100 * (l + 1)."""
+    model = rl.RouteLookupModel(16)
+    for level in range(rl.LEVELS):
+        external = 1 << 5 if level < rl.LEVELS - 1 else 0
+        internal = 1 | 1 << (7 + (5 >> 1))
+        data = rl.node_pack(external, internal, level + 1, 100 * (level + 1))
+        model.nodes[(0, level, level)] = rl.secded_encode(data)
+    return model
+
+
+def test_result_table():
+    # two flipped check bits leave the data, and with it the walk, as it was
+    flips = {"single": 1 << 40, "double": 1 << 1 | 1 << 2}
+    cases = [
+        ("no error", {}, 0x555555, (True, 601, False, False)),
+        ("corrected only", {3: "single"}, 0x555555, (True, 601, True, False)),
+        ("uncorrectable at level 0", {0: "double"}, 0x555555, (False, 0, False, True)),
+        ("corrected below level 0", {0: "double", 3: "single"}, 0x555555, (False, 0, True, True)),
+        ("uncorrectable at level 5", {2: "single", 5: "double"}, 0x555555, (False, 0, True, True)),
+        ("two uncorrectable levels", {1: "double", 4: "double"}, 0x555555, (False, 0, False, True)),
+        ("walk ended above", {3: "double"}, 0x5A5555, (True, 200, False, False)),
+    ]
+    for name, errors, field, (hit, leaf, corrected, uncorrectable) in cases:
+        model = chain_model()
+        for level, kind in errors.items():
+            model.nodes[(0, level, level)] ^= flips[kind]
+        word = model.lookup(0x3C << 64 | field << 40)
+        assert word == rl.result_word(leaf, 0x3C, hit, corrected, uncorrectable), name
+
+
 def test_registers():
     model = rl.RouteLookupModel(16)
     assert model.access(rl.REG_ID, False) == (True, 0x524C0110)

@@ -1,7 +1,8 @@
 #!/bin/bash
 # Builds the top-level testbench in Verilator and runs each of its runs.
-# usage: scripts/run_bench.sh [RUN_NAME ...]   (default: every run; names as in the list below)
-#        scripts/run_bench.sh --files             prints the source list, for a simulator's -f option
+# usage: scripts/run_bench.sh [RUN_NAME ...]        (default: every run; names as in the list below)
+#        scripts/run_bench.sh --eco [RUN_NAME ...]  the same on the ECO revision
+#        scripts/run_bench.sh --files               prints the source list, for a simulator's -f option
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -20,6 +21,8 @@ runs=(
   "commit|+test=commit +seed=7"
   "registers|+test=registers +seed=8"
   "directed|+test=directed +seed=9"
+  "node_errors|+test=node_errors +seed=10"
+  "node_traffic|+test=node_traffic +seed=11"
 )
 
 sources=("$root/rtl/rl_pkg.sv")
@@ -33,6 +36,30 @@ sources+=("$root/tb/route_lookup_tb_if.sv" "$root/tb/lookup_model_pkg.sv" "$root
 if [ "${1:-}" = "--files" ]; then
   printf '%s\n' "${sources[@]#$root/}"
   exit 0
+fi
+
+# The ECO revision runs from a copy of the tree with the patches of eco/ applied, and its directed
+# case is made again by the patched model.
+if [ "${1:-}" = "--eco" ]; then
+  shift
+  copy="$folder/eco/tree"
+  rm -rf "$copy"
+  mkdir -p "$copy/tests"
+  cp -r "$root/rtl" "$root/macros" "$root/tb" "$root/model" "$root/scripts" "$copy/"
+  cp -r "$root/tests/cases" "$copy/tests/"
+  for patch in rtl bench model; do
+    if ! patch -p1 -s --no-backup-if-mismatch -d "$copy" -i "$root/eco/$patch.patch"; then
+      echo "eco/$patch.patch does not apply to this tree"
+      echo "0 passed, ${#runs[@]} failed"
+      exit 1
+    fi
+  done
+  if ! python3 "$copy/model/route_lookup_model.py" generate --out "$copy/tests/cases"; then
+    echo "the patched model does not make the directed case"
+    echo "0 passed, ${#runs[@]} failed"
+    exit 1
+  fi
+  BENCH_BUILD="$folder/eco/build" exec bash "$copy/scripts/run_bench.sh" "$@"
 fi
 
 mkdir -p "$folder"

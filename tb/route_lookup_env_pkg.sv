@@ -26,6 +26,33 @@ package route_lookup_env_pkg;
     logic [23:0] path;
   } place_t;
 
+  typedef struct {
+    logic [31:0] word;
+    longint t_take;
+  } logged_t;
+
+  // one node per level along a single path of nibbles
+  typedef struct {
+    int bank;
+    int range;
+    int start;
+    int index [LEVELS];
+    logic [3:0] nibble [LEVELS];
+    logic [56:0] data [LEVELS];
+  } chain_t;
+
+  // what one level that a walk reads contributes to its result
+  typedef struct {
+    bit matched;
+    logic [17:0] leaf;
+    bit corrected;
+    bit uncorrectable;
+  } level_view_t;
+
+  localparam int ERROR_NONE = 0;
+  localparam int ERROR_SINGLE = 1;
+  localparam int ERROR_DOUBLE = 2;
+
   // AHB-Lite master: the testbench top calls step() on each fabric clock edge and drives the
   // bus from the fields below
   class ahb_engine;
@@ -215,6 +242,8 @@ package route_lookup_env_pkg;
     int worst_latency = 0;
     bit log_latency = 1'b0;
     int latency_log [2][$];
+    bit log_results = 1'b0;
+    logged_t result_log [2][$];
     int stall_cycles [2] = '{0, 0};
     int corrected_seen = 0;
     int uncorrectable_seen = 0;
@@ -371,6 +400,8 @@ package route_lookup_env_pkg;
             worst_latency = latency;
           if (log_latency)
             latency_log[s].push_back(latency);
+          if (log_results)
+            result_log[s].push_back('{vif.result_data[s], key.t_take});
           check_result(s, key, vif.result_data[s]);
         end
       end else if (pending[s].size() != 0 && !ready_hold[s] && vif.rst_core_n) begin
@@ -1407,6 +1438,412 @@ package route_lookup_env_pkg;
       end
     endtask
 
+    // node-error walks
+
+    function int data_bit_at(int position);
+      int number = 0;
+      if (is_check_position(position))
+        return -1;
+      for (int p = 3; p < position; p++)
+        if (!is_check_position(p))
+          number++;
+      return number;
+    endfunction
+
+    // A double error flips two codeword bits outside the external bitmap and the child base, so
+    // that the walk keeps its path whatever the decoder makes of the word.
+    function logic [63:0] error_word(logic [56:0] data, int kind);
+      logic [63:0] word = secded_encode(data);
+      int quiet [$];
+      int first;
+      int second;
+      for (int position = 0; position < 64; position++) begin
+        int data_bit = data_bit_at(position);
+        if (data_bit < 0 || (data_bit >= 16 && data_bit < 31) || data_bit >= 39)
+          quiet.push_back(position);
+      end
+      first = rng.below(quiet.size());
+      second = (first + 1 + rng.below(quiet.size() - 1)) % quiet.size();
+      if (kind == ERROR_SINGLE)
+        word ^= 64'h1 << rng.below(64);
+      else if (kind == ERROR_DOUBLE)
+        word ^= (64'h1 << quiet[first]) ^ (64'h1 << quiet[second]);
+      return word;
+    endfunction
+
+    // Matching levels hold the full-length prefix of the path nibble and the empty prefix, the
+    // others only the full-length prefix beside it. Children are written before their parents.
+    task build_chain(int bank, bit match [LEVELS], output chain_t chain);
+      logic [23:0] path = '0;
+      chain.bank = bank;
+      chain.range = bank;
+      chain.start = rng.between(16, 40);
+      for (int l = 0; l < LEVELS; l++) begin
+        chain.index[l] = allocate(bank, l, 1);
+        chain.nibble[l] = 4'(rng.next());
+        if (chain.index[l] < 0)
+          fail($sformatf("no free node in bank %0d level %0d for an error chain", bank, l));
+      end
+      for (int l = LEVELS - 1; l >= 0; l--) begin
+        logic [15:0] external = l < LEVELS - 1 ? 16'h1 << chain.nibble[l] : 16'(rng.next());
+        logic [7:0] child_base = l < LEVELS - 1 ? 8'(chain.index[l + 1]) : 8'(rng.next());
+        logic [14:0] internal = '0;
+        if (match[l]) begin
+          internal[0] = 1'b1;
+          internal[7 + int'(chain.nibble[l] >> 1)] = 1'b1;
+        end else begin
+          internal[7 + int'((chain.nibble[l] >> 1) ^ 4'h1)] = 1'b1;
+        end
+        chain.data[l] = node_pack(external, internal, child_base, random_leaf_base());
+        node_write_data(bank, l, chain.index[l], chain.data[l]);
+      end
+      for (int l = 0; l < LEVELS; l++) begin
+        add_place(bank, l, chain.index[l], chain.index[0], path);
+        path[23 - 4 * l -: 4] = chain.nibble[l];
+      end
+      reg_write(REG_RANGE + 16'(4 * chain.range), range_value(bank, chain.index[0], chain.start));
+    endtask
+
+    // bank 0 matches at every level, bank 1 at none, bank 2 at even levels, bank 3 at random ones
+    task build_chains(output chain_t chains [BANKS]);
+      configure(1);
+      for (int b = 0; b < BANKS; b++) begin
+        bit match [LEVELS];
+        foreach (match[l])
+          match[l] = b == 0 || (b == 2 && l % 2 == 0) || (b == 3 && rng.chance(50));
+        build_chain(b, match, chains[b]);
+      end
+    endtask
+
+    // the chain's path, leaving it at level turn when turn is 0 or more
+    function logic [23:0] chain_field(chain_t chain, int turn);
+      logic [23:0] field = 24'(rng.next());
+      for (int l = 0; l < LEVELS; l++)
+        field[23 - 4 * l -: 4] = chain.nibble[l];
+      if (turn >= 0)
+        field[23 - 4 * turn -: 4] = chain.nibble[turn] ^ 4'(rng.between(1, 15));
+      return field;
+    endfunction
+
+    function logic [71:0] chain_key(chain_t chain, int turn = -1);
+      logic [23:0] field = chain_field(chain, turn);
+      logic [63:0] key;
+      for (int attempt = 0; attempt < 64; attempt++) begin
+        key = place_walk_field(key_for_range(chain.range), chain.start, field);
+        if (model.current_range_of(key) == chain.range)
+          return {8'(rng.next()), key};
+      end
+      fail($sformatf("no key in range %0d carries walk field %h", chain.range, field));
+      return {8'(rng.next()), key};
+    endfunction
+
+    // the levels that a key reads, from the chain as it was built and the errors written into it
+    function void chain_views(chain_t chain, logic [63:0] key, int errors [LEVELS], ref level_view_t views[$]);
+      logic [23:0] field = walk_field(key, chain.start);
+      views.delete();
+      for (int l = 0; l < LEVELS; l++) begin
+        logic [3:0] nibble = walk_nibble(field, l);
+        logic [14:0] internal = chain.data[l][30:16];
+        int position = node_match(internal, nibble);
+        level_view_t view;
+        view.matched = position >= 0;
+        view.leaf = '0;
+        if (view.matched)
+          view.leaf = chain.data[l][56:39] + 18'(popcount16(16'(internal & ((15'd1 << position) - 15'd1))));
+        view.corrected = errors[l] == ERROR_SINGLE;
+        view.uncorrectable = errors[l] == ERROR_DOUBLE;
+        views.push_back(view);
+        if (l < LEVELS - 1 && !chain.data[l][nibble])
+          break;
+      end
+    endfunction
+
+    // The base revision's column of the result-word table: an uncorrectable level anywhere turns
+    // the result into a miss, and corrected errors count at every level read.
+    function logic [31:0] table_word(level_view_t views[$], logic [7:0] key_context);
+      bit hit = 1'b0;
+      bit corrected = 1'b0;
+      bit uncorrectable = 1'b0;
+      logic [17:0] leaf = '0;
+      foreach (views[l]) begin
+        corrected |= views[l].corrected;
+        uncorrectable |= views[l].uncorrectable;
+        if (views[l].matched) begin
+          hit = 1'b1;
+          leaf = views[l].leaf;
+        end
+      end
+      if (uncorrectable)
+        return result_word(18'h0, key_context, 1'b0, corrected, 1'b1);
+      return result_word(leaf, key_context, hit, corrected, 1'b0);
+    endfunction
+
+    function logic [31:0] chain_word(chain_t chain, logic [71:0] key_data, int errors [LEVELS]);
+      level_view_t views [$];
+      chain_views(chain, key_data[63:0], errors, views);
+      return table_word(views, key_data[71:64]);
+    endfunction
+
+    task write_chain_errors(chain_t chain, int errors [LEVELS]);
+      for (int l = 0; l < LEVELS; l++)
+        if (errors[l] != ERROR_NONE)
+          node_write(chain.bank, l, chain.index[l], error_word(chain.data[l], errors[l]), 1'b1);
+    endtask
+
+    task clear_chain_errors(chain_t chain, int errors [LEVELS]);
+      for (int l = 0; l < LEVELS; l++)
+        if (errors[l] != ERROR_NONE)
+          node_write_data(chain.bank, l, chain.index[l], chain.data[l]);
+    endtask
+
+    function void no_errors(output int errors [LEVELS]);
+      foreach (errors[l])
+        errors[l] = ERROR_NONE;
+    endfunction
+
+    int case_keys [string];
+    int case_misses [string];
+
+    // one key on each stream through the chain, each result against the table
+    task walk_case(string kind, chain_t chain, int errors [LEVELS], int turn = -1);
+      logic [31:0] expected [2];
+      write_chain_errors(chain, errors);
+      for (int s = 0; s < 2; s++) begin
+        logic [71:0] key = chain_key(chain, turn);
+        expected[s] = chain_word(chain, key, errors);
+        injected[s].push_back(key);
+        result_log[s].delete();
+      end
+      log_results = 1'b1;
+      drain();
+      log_results = 1'b0;
+      if (!case_keys.exists(kind)) begin
+        case_keys[kind] = 0;
+        case_misses[kind] = 0;
+      end
+      for (int s = 0; s < 2; s++) begin
+        case_keys[kind]++;
+        if (result_log[s].size() != 1) begin
+          case_misses[kind]++;
+          fail($sformatf("%s, bank %0d, stream %0d: %0d results for one key", kind, chain.bank, s, result_log[s].size()));
+        end else if (result_log[s][0].word !== expected[s]) begin
+          case_misses[kind]++;
+          fail($sformatf("%s, bank %0d, stream %0d: result %h, the table gives %h", kind, chain.bank, s,
+                         result_log[s][0].word, expected[s]));
+        end
+      end
+      clear_chain_errors(chain, errors);
+    endtask
+
+    // every failing level on every chain, one walk case at a time
+    task test_node_errors();
+      chain_t chains [BANKS];
+      int errors [LEVELS];
+      build_chains(chains);
+
+      for (int b = 0; b < BANKS; b++) begin
+        no_errors(errors);
+        walk_case("no error", chains[b], errors);
+        errors[rng.below(LEVELS)] = ERROR_SINGLE;
+        walk_case("corrected error alone", chains[b], errors);
+
+        for (int failing = 0; failing < LEVELS; failing++) begin
+          no_errors(errors);
+          errors[failing] = ERROR_DOUBLE;
+          if (failing == 0)
+            walk_case("uncorrectable at level 0", chains[b], errors);
+          else if (failing == LEVELS - 1)
+            walk_case("uncorrectable at level 5", chains[b], errors);
+          else
+            walk_case("uncorrectable at levels 1 to 4", chains[b], errors);
+
+          if (failing > 0) begin
+            int turn = rng.below(failing);
+            errors[rng.below(failing)] = ERROR_SINGLE;
+            walk_case("corrected above the failing level", chains[b], errors);
+            no_errors(errors);
+            errors[failing] = ERROR_DOUBLE;
+            if (rng.chance(50))
+              errors[rng.between(0, turn)] = ERROR_SINGLE;
+            walk_case("walk ended above the failing level", chains[b], errors, turn);
+          end
+
+          if (failing < LEVELS - 1) begin
+            errors[rng.between(failing + 1, LEVELS - 1)] = ERROR_SINGLE;
+            walk_case("corrected below the failing level", chains[b], errors);
+            no_errors(errors);
+            errors[failing] = ERROR_DOUBLE;
+            errors[rng.between(failing + 1, LEVELS - 1)] = ERROR_DOUBLE;
+            walk_case("two uncorrectable levels", chains[b], errors);
+          end
+        end
+      end
+
+      foreach (case_keys[kind])
+        $display("node errors, %s: %0d keys, %0d differ from the table", kind, case_keys[kind], case_misses[kind]);
+    endtask
+
+    // Node writes at one level of every chain race chain keys that flow one a cycle on each
+    // stream. Every result is that of the old node or the new one, and some key taken before a
+    // write ended must see the new node.
+    task race_node_writes(chain_t chains [BANKS], int failing, ref int raced);
+      logic [71:0] keys [2][$];
+      int key_bank [2][$];
+      longint ends [BANKS][$];
+      bit broken [BANKS][$];
+      int errors [LEVELS];
+      int clean [LEVELS];
+      bit writing = 1'b1;
+      no_errors(clean);
+      no_errors(errors);
+      errors[failing] = ERROR_DOUBLE;
+      for (int s = 0; s < 2; s++)
+        result_log[s].delete();
+      log_results = 1'b1;
+      fork
+        begin
+          for (int round = 0; round < 2; round++) begin
+            for (int b = 0; b < BANKS; b++) begin
+              ahb_op_t ops [$];
+              logic [63:0] word = round == 0 ? error_word(chains[b].data[failing], ERROR_DOUBLE)
+                                             : secded_encode(chains[b].data[failing]);
+              ops.push_back(ahb_op(1'b1, REG_NODE_DATA_LO, word[31:0]));
+              ops.push_back(ahb_op(1'b1, REG_NODE_DATA_HI, word[63:32]));
+              ops.push_back(ahb_op(1'b1, REG_NODE_COMMAND, node_command(b, failing, chains[b].index[failing], 1'b1)));
+              ahb_run(ops);
+              ends[b].push_back(ops[2].t_end);
+              broken[b].push_back(round == 0);
+              core_cycles(rng.between(0, 20));
+            end
+          end
+          writing = 1'b0;
+        end
+        while (writing) begin
+          for (int s = 0; s < 2; s++) begin
+            if (injected[s].size() < 2) begin
+              int b = rng.below(BANKS);
+              keys[s].push_back(chain_key(chains[b]));
+              key_bank[s].push_back(b);
+              injected[s].push_back(keys[s][$]);
+            end
+          end
+          @(posedge vif.clk_core);
+        end
+      join
+      drain();
+      log_results = 1'b0;
+
+      for (int s = 0; s < 2; s++) begin
+        if (result_log[s].size() != keys[s].size()) begin
+          fail($sformatf("stream %0d: %0d results for %0d keys", s, result_log[s].size(), keys[s].size()));
+          continue;
+        end
+        foreach (result_log[s][k]) begin
+          int b = key_bank[s][k];
+          bit settled = 1'b0;
+          logic [31:0] words [2];
+          words[0] = chain_word(chains[b], keys[s][k], clean);
+          words[1] = chain_word(chains[b], keys[s][k], errors);
+          foreach (ends[b][w])
+            if (ends[b][w] < result_log[s][k].t_take)
+              settled = broken[b][w];
+          if (result_log[s][k].word !== words[0] && result_log[s][k].word !== words[1])
+            fail($sformatf("node write at level %0d, bank %0d, stream %0d: result %h, the table gives %h or %h",
+                           failing, b, s, result_log[s][k].word, words[0], words[1]));
+          else if (result_log[s][k].word !== words[settled])
+            raced++;
+        end
+      end
+    endtask
+
+    // Errors stay at one level of every chain while the results of chain keys and other keys wait
+    // in the reorder buffers and the result FIFOs.
+    task hold_error_results(chain_t chains [BANKS]);
+      int errors [BANKS][LEVELS];
+      logic [71:0] keys [2][$];
+      int key_bank [2][$];
+      int checked [BANKS][2];
+      int partial [BANKS][2];
+      for (int b = 0; b < BANKS; b++) begin
+        no_errors(errors[b]);
+        errors[b][rng.below(LEVELS)] = ERROR_DOUBLE;
+        write_chain_errors(chains[b], errors[b]);
+        for (int s = 0; s < 2; s++) begin
+          checked[b][s] = 0;
+          partial[b][s] = 0;
+        end
+      end
+
+      for (int s = 0; s < 2; s++) begin
+        result_log[s].delete();
+        ready_percent[s] = 40;
+        for (int k = 0; k < 240; k++) begin
+          int b = rng.below(BANKS);
+          if (rng.chance(70)) begin
+            keys[s].push_back(chain_key(chains[b]));
+            key_bank[s].push_back(b);
+          end else begin
+            keys[s].push_back({8'(rng.next()), key_for_bank(b)});
+            key_bank[s].push_back(-1);
+          end
+        end
+        injected[s] = keys[s];
+      end
+      log_results = 1'b1;
+      for (int burst = 0; burst < 4; burst++) begin
+        core_cycles(rng.between(40, 120));
+        ready_hold[burst % 2] = 1'b1;
+        core_cycles(rng.between(30, 80));
+        ready_hold[burst % 2] = 1'b0;
+      end
+      drain();
+      log_results = 1'b0;
+      for (int s = 0; s < 2; s++)
+        ready_percent[s] = 100;
+
+      for (int s = 0; s < 2; s++) begin
+        if (result_log[s].size() != keys[s].size()) begin
+          fail($sformatf("stream %0d: %0d results for %0d keys", s, result_log[s].size(), keys[s].size()));
+          continue;
+        end
+        foreach (result_log[s][k]) begin
+          int b = key_bank[s][k];
+          logic [31:0] expected;
+          if (b < 0)
+            continue;
+          expected = chain_word(chains[b], keys[s][k], errors[b]);
+          checked[b][s]++;
+          partial[b][s] += int'(result_log[s][k].word[29]);
+          if (result_log[s][k].word !== expected)
+            fail($sformatf("held results, bank %0d, stream %0d: result %h, the table gives %h", b, s,
+                           result_log[s][k].word, expected));
+        end
+      end
+      for (int b = 0; b < BANKS; b++) begin
+        for (int s = 0; s < 2; s++) begin
+          $display("held results, bank %0d, stream %0d: %0d chain keys, %0d with partial set", b, s, checked[b][s],
+                   partial[b][s]);
+          if (checked[b][s] < 8)
+            fail($sformatf("held results, bank %0d, stream %0d: only %0d chain keys", b, s, checked[b][s]));
+        end
+        clear_chain_errors(chains[b], errors[b]);
+      end
+    endtask
+
+    task test_node_traffic();
+      chain_t chains [BANKS];
+      int raced = 0;
+      build_chains(chains);
+      for (int failing = 0; failing < LEVELS; failing++)
+        race_node_writes(chains, failing, raced);
+      $display("node writes racing walks: %0d results saw a write that ended after their key was taken", raced);
+      if (raced == 0)
+        fail("no result saw a node write that ended after its key was taken");
+      hold_error_results(chains);
+      sweep_image();
+      drain();
+    endtask
+
     // A node that keeps its children but changes its prefixes and leaves, or a childless node that
     // gains one child, written before the parent that points at it.
     task change_node(output int number);
@@ -2175,6 +2612,8 @@ package route_lookup_env_pkg;
         "commit": test_commit();
         "registers": test_registers();
         "directed": test_directed();
+        "node_errors": test_node_errors();
+        "node_traffic": test_node_traffic();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       finish();
