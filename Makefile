@@ -27,7 +27,7 @@ ci:
 signoff:
 	python3 scripts/run_checks.py signoff --jobs $(JOBS)
 
-bench:
+bench: route_lookup.power-sources
 	$(SIGNOFF) signoff/route_lookup.toml --only design,bench -j $(JOBS) --out build/signoff/bench_route_lookup
 
 early: lookup_bank.place search_reorder.place route_lookup.place

@@ -288,18 +288,19 @@ for the flops of the ECO.
 Power
 -----
 
-The supply nets are ``VDD`` and ``VSS``. The block carries an M8 and M9 mesh of 2 um straps, every
-6 um for each rail on both layers, with M5 to M7 straps down to the partitions. Signals use M1 to M7.
-The supply pins are the M9 straps over the full height of the block, and the LEF obstructs every
-layer over the whole outline.
+The supply nets are ``VDD`` and ``VSS``. The block's mesh is on M8 and M9, and its supply pins are
+its M9 straps, 2 um wide and every 6 um for each rail. Signals use M1 to M7, and the LEF obstructs
+them over the whole block.
 
-The top's drop analysis assumes bumps on a 50 um grid for each rail. Supply bumps stand 25 um and
-every 50 um from the west edge, on the nearest ``VDD`` strap, and ground bumps half a pitch east of
-them. Rows stand 25 um and every 50 um from the south edge. A bump's pad of 16 um covers two or three
-straps of its rail, and the analysis feeds each of them every 2 um under the pad. The feed points are
-listed as ``[power]`` sources in ``signoff/route_lookup.toml`` (``flow/scripts/power_sources.py``).
-The chip must feed the block at least this densely, since sparser bumps move the drop out of the
-budget below.
+Each rail is fed from bumps on a 50 um grid. The first supply bump is centred 25 um from the block's
+south and west edges, and the ground bumps stand 25 um east of the supply bumps, in the same rows.
+A bump's pad is 16 um wide, centred on the rail's M9 strap nearest to its grid point, and covers
+two or three straps of the rail. The block's 2% static-drop budget (0.5% in the partitions, 1.5%
+in the top) counts from the M9 straps under the pads, where the drop analysis feeds each rail every
+2 um along the strap. The chip must place its bumps on this grid, and the drop in the chip's own
+grid up to the straps is outside the budget. The bump pitch and pad are design inputs of the top's
+floorplan (``bump_pitch`` and ``bump_pad`` in ``flow/route_lookup/setup.tcl``), and the flow
+generates the feed points from them and the die.
 
 The static drop allowed is 2% a rail, checked at TT (0.70 V) with the workload's activity. The
 drops of the levels add, so the budget is split between them. Drop in the chip's grid up to the

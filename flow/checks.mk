@@ -39,7 +39,7 @@ xcheck: $(BUILD)/sim/cells.v
 endif
 
 # each check must fail on its bad input
-check-selftests: targets-selftest xcheck-selftest
+check-selftests: targets-selftest xcheck-selftest $(TOP).power-sources-selftest
 
 TARGETS_CASE = tests/cases/check_targets
 

@@ -53,6 +53,10 @@ MODELS_search_reorder = macros/fakeregfile_64x64.v
 CHECKED_lookup_bank = scan
 CHECKED_search_reorder = scan
 CHECKED_route_lookup = place
+# the partitions share one floorplan script, and the top places the partitions
+FLOORPLAN_lookup_bank = flow/scripts/partition_floorplan.tcl
+FLOORPLAN_search_reorder = flow/scripts/partition_floorplan.tcl
+FLOORPLAN_route_lookup = flow/route_lookup/floorplan.tcl
 SCAN_OUTPUTS = scan_out
 PICTURE_RESOLUTION_lookup_bank = 0.12
 PICTURE_RESOLUTION_search_reorder = 0.12
@@ -111,12 +115,12 @@ $(1)_VIEWS = $(call macro_lefs,$(1)) $(call macro_libs,$(1),slow)
 $(BUILD)/$(1)/floorplan.sha256: FORCE $(BUILD)/$(1)/synth.v $$($(1)_VIEWS)
 	@$(stage_hash) $$@ $(BUILD)/$(1)/synth.v $$($(1)_SDC) $$($(1)_VIEWS) flow/setup.tcl \
 	  flow/scripts/load.tcl flow/scripts/floorplan.tcl flow/scripts/pins.tcl flow/scripts/macros.tcl \
-	  flow/scripts/scan_swap.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl \
+	  flow/scripts/grid.tcl flow/scripts/scan_swap.tcl flow/$(1)/setup.tcl $(FLOORPLAN_$(1)) \
 	  --value "libs=$(SS_LIBS)" --value "tool=$$(shell $(PNR_VERSION))"
 
 $(BUILD)/$(1)/floorplan.odb $(BUILD)/$(1)/floorplan.def &: $(BUILD)/$(1)/floorplan.sha256
 	@mkdir -p $(BUILD)/$(1)/reports $(BUILD)/$(1)/logs
-	$$($(1)_PNR_ENV) NETLIST=$(BUILD)/$(1)/synth.v \
+	$$($(1)_PNR_ENV) NETLIST=$(BUILD)/$(1)/synth.v FLOORPLAN=$(FLOORPLAN_$(1)) \
 	$(PNR_RUN) flow/scripts/floorplan.tcl 2>&1 | tee $(BUILD)/$(1)/logs/floorplan.log
 
 # global placement, design repair and the first timing
@@ -326,6 +330,16 @@ TOP = route_lookup
 TOP_FAST_ENV = FAST_LIBERTY="$(FF_LIBS) $(call macro_libs,$(TOP),fast)"
 TOP_BLOCK_GDS = $(foreach block,$($(TOP)_BLOCKS),$(BUILD)/$(block)/final.gds)
 TOP_BLOCK_NETLISTS = $(foreach block,$($(TOP)_BLOCKS),$(BUILD)/$(block)/final.v)
+TOP_POWER = $(BUILD)/$(TOP)/power
+
+# feed points under the bumps, from the floorplan's die and M9 straps: a [power] table that the
+# sign-off settings include, and a source file for each rail for the route stage's drop analysis
+$(TOP_POWER)/sources.toml $(TOP_POWER)/VDD.vsrc $(TOP_POWER)/VSS.vsrc &: $(BUILD)/$(TOP)/floorplan.def \
+    flow/scripts/power_sources.py flow/$(TOP)/setup.tcl
+	@mkdir -p $(TOP_POWER)
+	$(PYTHON) flow/scripts/power_sources.py --def $(BUILD)/$(TOP)/floorplan.def \
+	  --settings flow/$(TOP)/setup.tcl --toml $(TOP_POWER)/sources.toml \
+	  --vsrc VDD=$(TOP_POWER)/VDD.vsrc VSS=$(TOP_POWER)/VSS.vsrc
 
 # scan chains of the top's own flops by location; the partitions' chains are wired in the RTL
 $(BUILD)/$(TOP)/scan.sha256: FORCE $(BUILD)/$(TOP)/place.odb
@@ -350,29 +364,27 @@ $(BUILD)/$(TOP)/cts.odb $(BUILD)/$(TOP)/cts.def &: $(BUILD)/$(TOP)/cts.sha256
 	$($(TOP)_PNR_ENV) $(TOP_FAST_ENV) $(PNR_RUN) flow/scripts/top_cts.tcl 2>&1 | tee $(BUILD)/$(TOP)/logs/cts.log
 
 # global route with repair, detailed route to M7, fillers, extraction and the grid's drop
-$(BUILD)/$(TOP)/route.sha256: FORCE $(BUILD)/$(TOP)/cts.odb
+$(BUILD)/$(TOP)/route.sha256: FORCE $(BUILD)/$(TOP)/cts.odb $(TOP_POWER)/VDD.vsrc $(TOP_POWER)/VSS.vsrc
 	@$(stage_hash) $@ $(BUILD)/$(TOP)/cts.odb $($(TOP)_SDC) $(call macro_libs,$(TOP),slow) \
 	  $(call macro_libs,$(TOP),fast) flow/setup.tcl flow/scripts/load.tcl flow/scripts/route.tcl \
-	  flow/scripts/top_route.tcl flow/scripts/macro_clock.tcl flow/scripts/power_sources.py \
+	  flow/scripts/top_route.tcl flow/scripts/macro_clock.tcl $(TOP_POWER)/VDD.vsrc $(TOP_POWER)/VSS.vsrc \
 	  flow/$(TOP)/setup.tcl \
 	  --value "libs=$(SS_LIBS) $(FF_LIBS) $(TT_LIBS)" --value "tool=$(shell $(PNR_VERSION))"
 
 $(BUILD)/$(TOP)/final.odb $(BUILD)/$(TOP)/final.def $(BUILD)/$(TOP)/final.v $(BUILD)/$(TOP)/final.spef &: \
     $(BUILD)/$(TOP)/route.sha256
-	@mkdir -p $(BUILD)/$(TOP)/reports $(BUILD)/$(TOP)/logs $(BUILD)/$(TOP)/power
-	$(PYTHON) flow/scripts/power_sources.py --def $(BUILD)/$(TOP)/cts.def \
-	  --vsrc VDD=$(BUILD)/$(TOP)/power/VDD.vsrc VSS=$(BUILD)/$(TOP)/power/VSS.vsrc
+	@mkdir -p $(BUILD)/$(TOP)/reports $(BUILD)/$(TOP)/logs
 	$($(TOP)_PNR_ENV) $(TOP_FAST_ENV) $(PNR_RUN) flow/scripts/top_route.tcl 2>&1 | \
 	  tee $(BUILD)/$(TOP)/logs/route.log
 
 # GDS: the cells' layouts and the partitions' own GDS merged into the routed DEF
 $(BUILD)/$(TOP)/gds.sha256: FORCE $(BUILD)/$(TOP)/final.def
-	@$(stage_hash) $@ $(BUILD)/$(TOP)/final.def flow/scripts/top_gds.py flow/scripts/gds.py \
+	@$(stage_hash) $@ $(BUILD)/$(TOP)/final.def flow/scripts/gds.py \
 	  $(KLAYOUT_TECH) $(CELL_GDS) $(TOP_BLOCK_GDS) $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(TOP)) \
 	  --value "empty=$(GDS_ALLOW_EMPTY)"
 
 $(BUILD)/$(TOP)/final.gds: $(BUILD)/$(TOP)/gds.sha256
-	$(PYTHON) flow/scripts/top_gds.py --def $(BUILD)/$(TOP)/final.def --top $(TOP) --tech $(KLAYOUT_TECH) \
+	$(PYTHON) flow/scripts/gds.py --def $(BUILD)/$(TOP)/final.def --top $(TOP) --tech $(KLAYOUT_TECH) \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(TOP)) --gds $(CELL_GDS) \
 	  --blocks $(TOP_BLOCK_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' --via-layers $(VIA_LAYERS) \
 	  --out $@.tmp.gds 2>&1 | tee $(BUILD)/$(TOP)/logs/gds.log
@@ -414,10 +426,24 @@ $(BUILD)/$(TOP)/congestion.png: $(BUILD)/$(TOP)/cts.def flow/scripts/congestion.
 	RESOLUTION=$(PICTURE_RESOLUTION_$(TOP)) IMAGE=$@ \
 	openroad -no_init -threads 2 -exit flow/scripts/congestion.tcl > $(BUILD)/$(TOP)/logs/congestion.log 2>&1
 
-# feed points on the M9 straps for the sign-off drop analysis, written into its settings
-.PHONY: $(TOP).power-sources
-$(TOP).power-sources: $(BUILD)/$(TOP)/final.def
-	$(PYTHON) flow/scripts/power_sources.py --def $< --settings signoff/$(TOP).toml
+# The sign-off settings read the feed points from the build, so every top target from
+# placement on makes them, and the routed DEF must give the same points.
+.PHONY: $(TOP).power-sources $(TOP).power-sources-check $(TOP).power-sources-selftest
+$(TOP).power-sources: $(TOP_POWER)/sources.toml
+$(TOP).place: $(TOP_POWER)/sources.toml
+
+$(TOP).power-sources-check: $(BUILD)/$(TOP)/final.def $(TOP_POWER)/sources.toml
+	$(PYTHON) flow/scripts/power_sources.py --def $< --settings flow/$(TOP)/setup.tcl \
+	  --check $(TOP_POWER)/sources.toml
+
+# the check must fail on the routed DEF with its die cut 50 um short
+$(TOP).power-sources-selftest: $(BUILD)/$(TOP)/final.def $(TOP_POWER)/sources.toml
+	awk '/^DIEAREA / {$$7 -= 50000} {print}' $< > $(TOP_POWER)/short_die.def
+	! $(PYTHON) flow/scripts/power_sources.py --def $(TOP_POWER)/short_die.def \
+	  --settings flow/$(TOP)/setup.tcl --check $(TOP_POWER)/sources.toml 2>&1 | \
+	  tee $(BUILD)/$(TOP)/logs/power_sources_selftest.log
+	grep -q 'does not hold the feed points' $(BUILD)/$(TOP)/logs/power_sources_selftest.log
+	rm $(TOP_POWER)/short_die.def
 
 .PHONY: $(TOP).scan $(TOP).cts $(TOP).route $(TOP).gds $(TOP).scan-sim $(TOP).final-picture \
   $(TOP).congestion-picture $(TOP).final
@@ -428,7 +454,8 @@ $(TOP).gds: $(BUILD)/$(TOP)/final.gds
 $(TOP).scan-sim: $(BUILD)/$(TOP)/scan_sim.ok
 $(TOP).final-picture: $(BUILD)/$(TOP)/final.png
 $(TOP).congestion-picture: $(BUILD)/$(TOP)/congestion.png
-$(TOP).final: $(TOP).gds $(TOP).scan-sim $(TOP).final-picture $(TOP).congestion-picture
+$(TOP).final: $(TOP).gds $(TOP).scan-sim $(TOP).final-picture $(TOP).congestion-picture \
+  $(TOP).power-sources-check
 
 .PHONY: $(TOP).redo-scan $(TOP).redo-cts $(TOP).redo-route
 $(TOP).redo-scan $(TOP).redo-cts $(TOP).redo-route: $(TOP).redo-%:

@@ -13,8 +13,6 @@ SUITES = {
     "ci": [
         ("model self-test", "python3 model/test_route_lookup_model.py", 0),
         ("floorplan check rejects its failing case", "make floorplan-selftest", 0),
-        ("function of the top", f"{SIGNOFF} signoff/route_lookup.toml --only lock,design,bench,coverage,mutants "
-         "-j $(JOBS) --out build/signoff/ci_route_lookup", 0),
         ("function of the bank", f"{SIGNOFF} signoff/lookup_bank.toml --only lock,design,bench "
          "-j $(JOBS) --out build/signoff/ci_lookup_bank", 0),
         ("function of the search-and-reorder partition", f"{SIGNOFF} signoff/search_reorder.toml "
@@ -23,6 +21,8 @@ SUITES = {
         ("bank placed netlist against the RTL", "make flow-ci-equiv", 0),
         ("search-and-reorder through placement", "make search_reorder.check", 0),
         ("top through placement", "make route_lookup.place route_lookup.floorplan-check", 0),
+        ("function of the top", f"{SIGNOFF} signoff/route_lookup.toml --only lock,design,bench,coverage,mutants "
+         "-j $(JOBS) --out build/signoff/ci_route_lookup", 0),
         ("early sign-off of the bank", f"{SIGNOFF} signoff/lookup_bank.toml --early "
          "build/lookup_bank/place.def -j $(JOBS)", 0),
         ("early sign-off of the search-and-reorder partition", f"{SIGNOFF} signoff/search_reorder.toml "

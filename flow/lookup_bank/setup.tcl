@@ -19,8 +19,13 @@ set pin_groups {
 }
 
 # SRAM columns
+# Each level's correction and decode logic sits in the strip beside its SRAM, so the levels
+# climb north in steps of half a column pitch, even ones west and odd ones east, and the
+# column is centred in the die.
 set sram_master fakeram_256x64
+set sram_count 6
 set sram_level_step 23.0
+set sram_column_align middle
 set sram_hard_keepout 1.5
 set sram_soft_keepout 5.0
 

@@ -41,22 +41,93 @@ foreach inst $partitions {
 }
 puts [format "floorplan: die %.3f x %.3f um, channels %.2f um" $die_width $die_height $channel]
 
+# M6 offset from the banks' middle row, where sign-off feeds their current
+set bank_middles {}
+foreach inst $partitions {
+  if {[[$inst getMaster] getName] eq $middle_row_block} {
+    set box [$inst getBBox]
+    lappend bank_middles [expr {[ord::dbu_to_microns [expr {[$box yMin] + [$box yMax]}]] / 2.0}]
+  }
+}
+if {[llength [lsort -unique $bank_middles]] != 1} {
+  error "floorplan: the $middle_row_block partitions have no common middle row ($bank_middles)"
+}
+set middle_row [lindex $bank_middles 0]
+set core_bottom [ord::dbu_to_microns [[$block getCoreArea] yMin]]
+set pair_pitch [expr {$horizontal_strap_width + $horizontal_strap_spacing}]
+set ground_centre [expr {$middle_row + $middle_row_supply_gap - $pair_pitch}]
+
+# The pair at the middle row fixes the offset, so a row count can bring a strap onto a bank pin
+# row. The pitch then steps down from upper_strap_pitch until every strap clears the pin rows.
+set pin_rows {}
+foreach inst $partitions {
+  set master [$inst getMaster]
+  if {[$master getName] ne $middle_row_block} {
+    continue
+  }
+  set bank_bottom [ord::dbu_to_microns [[$inst getBBox] yMin]]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend pin_rows [list [expr {$bank_bottom + [ord::dbu_to_microns [$box yMin]]}] \
+          [expr {$bank_bottom + [ord::dbu_to_microns [$box yMax]]}]]
+      }
+    }
+  }
+}
+set pin_rows [lsort -unique $pin_rows]
+
+proc strap_clearance {pitch} {
+  global ground_centre pair_pitch horizontal_strap_width pin_rows
+  set half [expr {$horizontal_strap_width / 2.0}]
+  set closest ""
+  foreach row $pin_rows {
+    lassign $row low high
+    foreach centre [list $ground_centre [expr {$ground_centre + $pair_pitch}]] {
+      set k [expr {round((($low + $high) / 2.0 - $centre) / $pitch)}]
+      foreach step [list [expr {$k - 1}] $k [expr {$k + 1}]] {
+        set y [expr {$centre + $step * $pitch}]
+        set distance [expr {max($low - ($y + $half), ($y - $half) - $high)}]
+        if {$closest eq "" || $distance < $closest} {
+          set closest $distance
+        }
+      }
+    }
+  }
+  return $closest
+}
+
+set chosen_pitch ""
+for {set step 0} {$step <= 8} {incr step} {
+  set pitch [expr {$upper_strap_pitch - 0.05 * $step}]
+  if {[strap_clearance $pitch] >= $pin_row_clearance} {
+    set chosen_pitch $pitch
+    break
+  }
+}
+if {$chosen_pitch eq ""} {
+  error "floorplan: no M6 strap pitch from $upper_strap_pitch um down to 5.0 um clears the bank pin rows"
+}
+set upper_strap_pitch [format %.2f $chosen_pitch]
+set horizontal_strap_offset [format %.3f [expr {fmod($ground_centre - $core_bottom, $upper_strap_pitch)}]]
+puts [format "floorplan: M6 strap pitch %s um, %.3f um clear of the bank pin rows" $upper_strap_pitch \
+  [strap_clearance $upper_strap_pitch]]
+puts [format "floorplan: banks' middle row at %.3f um, M6 strap offset %s um" $middle_row \
+  $horizontal_strap_offset]
+
 # taps
 tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_distance \
   -halo_width_x 1.0 -halo_width_y 1.0
 
 # power grid
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-set_voltage_domain -name CORE -power VDD -ground VSS
-
-define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
-add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+source flow/scripts/grid.tcl
+define_core_grid $supply_pin_layer
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 1.0
-add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing $horizontal_strap_spacing -pitch $upper_strap_pitch \
-  -offset $horizontal_strap_offset
+add_pdn_stripe -grid core -layer M6 -width $horizontal_strap_width -spacing $horizontal_strap_spacing \
+  -pitch $upper_strap_pitch -offset $horizontal_strap_offset
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch $vertical_strap_pitch -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_m8_pitch \
   -offset 2.0
@@ -79,6 +150,79 @@ define_pdn_grid -name search -macro -cells search_reorder -voltage_domains CORE 
 add_pdn_connect -grid search -layers {M6 M7} -cut_pitch 0.078
 pdngen
 
+# the pair at the middle row and the clearance to the pin rows, on the straps as built
+set m6_straps {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M6"} {
+        lappend m6_straps [list $net [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+foreach net {VSS VDD} target [list [expr {$middle_row_supply_gap - $pair_pitch}] $middle_row_supply_gap] {
+  set nearest ""
+  foreach strap $m6_straps {
+    lassign $strap strap_net x_low y_low x_high y_high
+    set gap [expr {[ord::dbu_to_microns [expr {$y_low + $y_high}]] / 2.0 - $middle_row}]
+    if {$strap_net eq $net && ($nearest eq "" || abs($gap - $target) < abs($nearest - $target))} {
+      set nearest $gap
+    }
+  }
+  if {$nearest eq "" || abs($nearest - $target) > 0.0015} {
+    error [format "floorplan: nearest %s M6 strap %s um from the banks' middle row, not %.3f um" \
+      $net $nearest $target]
+  }
+}
+
+set pin_spans {}
+foreach inst $partitions {
+  set master [$inst getMaster]
+  if {[$master getName] ne $middle_row_block} {
+    continue
+  }
+  set bank_box [$inst getBBox]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend pin_spans [list [$bank_box xMin] [expr {[$bank_box yMin] + [$box yMin]}] \
+          [$bank_box xMax] [expr {[$bank_box yMin] + [$box yMax]}]]
+      }
+    }
+  }
+}
+set clearance [ord::microns_to_dbu $pin_row_clearance]
+set closest ""
+foreach span [lsort -unique $pin_spans] {
+  lassign $span bank_low pin_low bank_high pin_high
+  foreach strap $m6_straps {
+    lassign $strap net x_low y_low x_high y_high
+    if {$x_high <= $bank_low || $x_low >= $bank_high} {
+      continue
+    }
+    set distance [expr {max($pin_low - $y_high, $y_low - $pin_high)}]
+    if {$closest eq "" || $distance < [lindex $closest 0]} {
+      set closest [list $distance $net $y_low $y_high $pin_low $pin_high]
+    }
+  }
+}
+if {$closest eq ""} {
+  error "floorplan: no M6 strap crosses a $middle_row_block partition"
+}
+lassign $closest distance net y_low y_high pin_low pin_high
+puts [format "floorplan: M6 straps at least %.3f um from the banks' pin rows" [ord::dbu_to_microns $distance]]
+if {$distance < $clearance} {
+  error [format "floorplan: with an M6 offset of %s um a %s strap (%.3f to %.3f um) comes %.3f um\
+    from the bank pins at %.3f to %.3f um, under the %s um clearance, so this row count needs\
+    another strap pitch" $horizontal_strap_offset $net [ord::dbu_to_microns $y_low] \
+    [ord::dbu_to_microns $y_high] [ord::dbu_to_microns $distance] [ord::dbu_to_microns $pin_low] \
+    [ord::dbu_to_microns $pin_high] $pin_row_clearance]
+}
+
 # pins
 source flow/scripts/pins.tcl
 place_level_pins
@@ -86,18 +230,12 @@ place_level_pins
 # The M6 strap pairs end 0.8 um inside the west and east die edges. A pin on those edges level
 # with a strap has no way out on M6, and the router left a short M5 stub there (min area), so
 # such pins move to the nearest free M6 track beside the pair.
-set block [ord::get_db_block]
 set die [$block getDieArea]
 set track [ord::microns_to_dbu 0.064]
 set strap_spans {}
-foreach net {VDD VSS} {
-  foreach swire [[$block findNet $net] getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getName] eq "M6"} {
-        lappend strap_spans [list [expr {[$box yMin] - $track}] [expr {[$box yMax] + $track}]]
-      }
-    }
-  }
+foreach strap $m6_straps {
+  lassign $strap net x_low y_low x_high y_high
+  lappend strap_spans [list [expr {$y_low - $track}] [expr {$y_high + $track}]]
 }
 proc strap_level {y spans} {
   foreach span $spans {

@@ -30,12 +30,17 @@ set upper_strap_pitch 5.4
 set vertical_strap_pitch 2.7
 # Sign-off feeds a partition's current into its pins along the row through its middle, and each
 # 0.1 um of M5 pin between that row and the nearest M6 strap of a rail cost about 1 mV there.
-# The ground and supply straps of a pair stand 0.072 um apart, and at an offset of 4.335 um one
-# pair straddles that row of the banks, the ground strap 0.33 um below it and the supply strap
-# 0.28 um above it, which evens out the two rails' drop. The pairs also stand at least 1.1 um
-# clear of the banks' pin rows, where a pair takes the router's pin vias (shorts at 1 um).
-set horizontal_strap_offset 4.335
+# The floorplan sets the M6 offset from the placed banks so that one pair straddles that row,
+# the supply strap's centre 0.28 um above it and the ground strap's 0.336 um below it, which
+# evens out the two rails' drop. Every pair must also stand at least 1.1 um clear of the
+# banks' pin rows, where a pair takes the router's pin vias (shorts at 1 um). Where a row count
+# brings a strap onto a pin row, the floorplan takes the M6 pitch down in steps of 0.05 um until
+# both rules hold (646 rows: 5.3 um).
+set horizontal_strap_width 0.544
 set horizontal_strap_spacing 0.072
+set middle_row_block lookup_bank
+set middle_row_supply_gap 0.28
+set pin_row_clearance 1.1
 # The M8 and M9 mesh carries the banks' current to bumps 50 um apart for each rail. With two
 # 1.6 um straps per rail every 50 um, M7 ran 25 um between M8 straps and the drop at the banks
 # was 9.7% against 1.5%. Both layers therefore take their widest straps (2 um) at the least
@@ -45,6 +50,10 @@ set mesh_width 2.0
 set mesh_spacing 1.0
 set mesh_m8_pitch 6.0
 set mesh_m9_pitch 6.0
+# bumps of each rail on a square grid, the ground bumps half a pitch east of the supply bumps,
+# and sign-off feeds a rail at its M9 straps under each pad
+set bump_pitch 50.0
+set bump_pad 16.0
 
 # placement
 set place_density 0.55

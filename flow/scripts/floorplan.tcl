@@ -4,7 +4,7 @@ read_verilog $::env(NETLIST)
 link_design $::env(LEVEL)
 read_constraints
 
-source flow/$::env(LEVEL)/floorplan.tcl
+source $::env(FLOORPLAN)
 source flow/scripts/scan_swap.tcl
 
 # utilization after routing, and the core width that would meet the target

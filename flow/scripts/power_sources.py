@@ -1,20 +1,22 @@
 #!/usr/bin/env python3
-"""List the feed points of each supply rail on its M9 straps, under bumps 50 um apart.
+"""Feed points of each supply rail on its M9 straps under the bumps, from a DEF of the top.
 
-The bumps of a rail stand on a 50 um grid, the ground bumps half a pitch east of the supply
-bumps. A bump is a pad of about 16 um, and the thin M9 carries its current in from the whole
-pad, so each bump gives points every 2 um along the rail's straps under its pad. The list
-goes into the sign-off settings as [power] sources, and optionally into one source file for
-each rail for the router's own drop analysis.
+The bumps of a rail stand on a square grid of the bump pitch, the ground bumps half a pitch
+east of the supply bumps. The thin M9 carries a bump's current in from its whole pad, so each
+bump gives points every 2 um along the rail's straps under its pad. The points go into a
+[power] table that the sign-off settings include, and into one source file for each rail for
+the router's own drop analysis.
 """
 
 import argparse
 import re
 import sys
+import tomllib
+
+sys.path.insert(0, "scripts")
+from check_floorplan import read_settings  # noqa: E402
 
 NETS = ("VDD", "VSS")
-BEGIN = "# feed points every 2 um on the M9 straps under 16 um bumps, 50 um apart for each rail,"
-NOTE = "# written by flow/scripts/power_sources.py from the routed DEF"
 
 
 def read_straps(path):
@@ -65,45 +67,57 @@ def bump_points(straps, height, width, pitch, pad, step):
     return points
 
 
-def settings_block(points):
-    lines = [BEGIN, NOTE, "[power]"]
+def power_table(points, source, width, height, pitch, pad, step):
+    lines = [
+        f"# feed points every {step:g} um on the M9 straps under {pad:g} um bumps, {pitch:g} um apart",
+        f"# for each rail, on the {width:.3f} x {height:.3f} um die of {source}",
+        "[power]",
+    ]
     for net in NETS:
         entries = ", ".join(f'["M9", {x}, {y}]' for x, y in points[net])
         lines.append(f"sources.{net} = [{entries}]")
     return "\n".join(lines) + "\n"
 
 
-def write_settings(path, block):
-    text = open(path).read()
-    if BEGIN in text:
-        start = text.index(BEGIN)
-        end = text.index("\n", text.index("sources.VSS", start)) + 1
-        text = text[:start] + block + text[end:]
-    else:
-        if re.search(r"^\[power\]", text, re.M):
-            sys.exit(f"power_sources: {path} has a [power] table of its own")
-        text = text.rstrip("\n") + "\n\n" + block
-    with open(path, "w") as handle:
-        handle.write(text)
+def compare(path, points, width, height):
+    with open(path, "rb") as handle:
+        sources = tomllib.load(handle).get("power", {}).get("sources", {})
+    differ = 0
+    for net in NETS:
+        written = sorted((x, y) for _, x, y in sources.get(net, []))
+        if written != points[net]:
+            print(f"power_sources: {net} has {len(written)} points in {path}, and the "
+                  f"{width:.3f} x {height:.3f} um die gives {len(points[net])}, "
+                  f"{len(set(written) ^ set(points[net]))} of them different")
+            differ += 1
+    return differ
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--settings", help="sign-off settings to write the sources into")
+    parser.add_argument("--settings", nargs="+", required=True, help="flow settings with bump_pitch and bump_pad")
+    parser.add_argument("--toml", help="sign-off [power] table to write")
     parser.add_argument("--vsrc", nargs="*", default=[], help="NET=FILE source files for the router")
+    parser.add_argument("--check", help="sign-off [power] table that must hold the points of this DEF")
     parser.add_argument("--volts", type=float, default=0.7)
-    parser.add_argument("--pitch", type=float, default=50.0, help="bump pitch of each rail, um")
-    parser.add_argument("--pad", type=float, default=16.0, help="bump pad width, um")
     parser.add_argument("--step", type=float, default=2.0, help="feed point spacing under a pad, um")
     args = parser.parse_args()
 
+    settings = read_settings(args.settings)
+    pitch, pad = float(settings["bump_pitch"]), float(settings["bump_pad"])
     straps, width, height = read_straps(args.def_file)
-    points = bump_points(straps, height, width, args.pitch, args.pad, args.step)
+    points = bump_points(straps, height, width, pitch, pad, args.step)
     for net in NETS:
         print(f"power_sources: {net} fed at {len(points[net])} points")
-    if args.settings:
-        write_settings(args.settings, settings_block(points))
+
+    if args.check:
+        if compare(args.check, points, width, height):
+            sys.exit(f"power_sources: {args.check} does not hold the feed points of {args.def_file}")
+        print(f"power_sources: {args.check} holds the feed points of {args.def_file}")
+    if args.toml:
+        with open(args.toml, "w") as handle:
+            handle.write(power_table(points, args.def_file, width, height, pitch, pad, args.step))
     for spec in args.vsrc:
         net, path = spec.split("=", 1)
         volts = args.volts if net == "VDD" else 0.0

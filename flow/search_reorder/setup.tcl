@@ -22,8 +22,12 @@ set pin_groups {
   {right high {bank2_result* bank3_result* out0_* out1_* out_credit*}}
 }
 
-# reorder buffers at the north end, stream 0 west and stream 1 east
-set regfile_master fakeregfile_64x64
+# reorder buffers: results land at the north end, so both stand there level with their pin
+# edges toward each other, stream 0 west and stream 1 east
+set sram_master fakeregfile_64x64
+set sram_count 2
+set sram_level_step 0.0
+set sram_column_align top
 set sram_hard_keepout 1.5
 set sram_soft_keepout 5.0
 
