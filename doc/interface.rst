@@ -96,10 +96,10 @@ Top-level ports
      - Test mode: SRAM writes are blocked, so that scan capture leaves the tables intact.
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 51
+     - 57
      - 
-     - Scan chains: bits [27:0] are the banks' (seven per bank, bank 0 lowest), [43:28] the
-       search-and-reorder partition's, [49:44] the top's core chains and [50] its fabric chain.
+     - Scan chains: bits [27:0] are the banks' (seven per bank, bank 0 lowest), [49:28] the
+       search-and-reorder partition's, [55:50] the top's core chains and [56] its fabric chain.
 
 ``ahb_hburst`` and ``ahb_hprot`` are read by no logic. Bursts are served as sequences of single
 transfers.
@@ -564,6 +564,6 @@ after its copy has reached the last search stage.
    * - ``imbalance``
      - out
      - Imbalance flag, from a flop.
-   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+   * - ``scan_in[21:0]``, ``scan_out[21:0]``
      - in, out
      - Scan chains.

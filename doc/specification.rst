@@ -16,8 +16,8 @@ which holds the range search, the dispatch to the banks and the two reorder buff
 the port stages, the bus flops between partitions, the AHB-Lite slave, the clock crossing, the
 register decoder and the reset synchronizers.
 
-``RANGE_COUNT`` is 16 in this revision and may be 8, 16 or 32. The figures below are given at 16
-ranges, with 32 where they differ. ``S`` is the number of search stages, ``log2(RANGE_COUNT)``. Port
+``RANGE_COUNT`` is 32 in this revision and may be 8, 16 or 32. The figures below are given at 32
+ranges, with 16 where a table compares them. ``S`` is the number of search stages, ``log2(RANGE_COUNT)``. Port
 formats, the register map, the reset lengths and every case in which requests meet are defined in the
 Interface chapter, which is the reference for the testbench.
 
@@ -65,7 +65,7 @@ order.
 The dispatch buffer has ``S`` entries per stream (3 at 8 ranges, 4 at 16, 5 at 32). A key admitted in
 cycle ``t`` is dispatched at the earliest at the edge that ends cycle ``t + S - 1``, and its space
 comes back at that edge, so ``S`` entries keep one key per cycle. With ``S - 1`` entries a stream
-would carry ``(S - 1) / S`` keys per cycle, 0.75 at 16 ranges. A key passes the buffer when it is
+would carry ``(S - 1) / S`` keys per cycle, 0.8 at 32 ranges. A key passes the buffer when it is
 empty.
 
 Keys leave the dispatch buffer in order per stream. Each bank has one 8-entry queue per stream, so
@@ -542,37 +542,72 @@ landing credits raised by one fail it.
 Sizing
 ------
 
-``RANGE_COUNT`` is the only sizing parameter. It changes only ``search_reorder`` and the value of
-``ID``, and 16 ranges bring ``search_reorder`` nearest its planned 20,000 cells.
+``RANGE_COUNT`` is the only sizing parameter of the RTL. It sets the size of ``search_reorder``
+(two boundary sets of ``RANGE_COUNT - 1`` registers, ``S`` search stages per stream), the value of
+``ID`` and ``SEARCH_SCAN_CHAINS``, and through them the top's scan ports. It does not change the
+bank's logic. The requirements give the whole block about 118,000 placed cells, and 32 ranges bring
+it nearest that size.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 24 22 26
+   :widths: 30 18 16 18 18
 
    * - Level
      - Planned cells
-     - Cells *(trial)*
-     - Cells after routing
-   * - ``lookup_bank``
-     - about 22,000 after layout
-     - 8,654, 6 macros included
-     - 11,424 and 6 macros (``full_lookup_bank``)
-   * - ``search_reorder``, 16 ranges
+     - Ceiling (``cells`` limit)
+     - Synthesized, 32 ranges
+     - Placed after routing, 32 ranges
+   * - ``lookup_bank``, each of four
+     - about 22,000
+     - 44,000
+     - 9,337
+     - 11,282
+   * - ``search_reorder``
      - about 20,000
-     - 21,485
-     - 28,748 and 2 macros (``full_search_reorder``)
-   * - ``search_reorder``, 32 ranges
-     -
-     - 30,257
-     -
+     - 40,000
+     - 35,325
+     - 41,203
    * - Top, own logic
      - about 10,000
-     - 4,758
-     - not routed yet
+     - 20,000
+     - 4,770
+     - 15,544
+   * - Whole block
+     - about 118,000
+     -
+     -
+     - 101,875
 
-After routing the bank holds about half of its planned cells and ``u_search`` about 1.4 times its
-plan. The top's own logic came to about half of its plan in trial synthesis. No logic is added to
-reach a planned size, and the outlines below follow the synthesized areas.
+Placed counts leave out taps and fill, and come from the routed levels of run r08 and r09
+(``make targets``). The ``cells`` limit of each level is the ceiling, twice its planned size,
+because synthesis settings alone move a count by about half. The bank holds about half its
+planned size and carries no logic added to reach it. The top's placed count includes the hold and
+repair buffers of the top's channels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Whole block, placed cells
+     - 16 ranges (runs r05, r06)
+     - 32 ranges (runs r08, r09)
+   * - Four banks
+     - 45,696
+     - 45,128
+   * - ``search_reorder``
+     - 28,748
+     - 41,203
+   * - Top, own logic
+     - 16,004
+     - 15,544
+   * - Total, against about 118,000
+     - 90,448 (77%)
+     - 101,875 (86%)
+
+At 32 ranges the wider ``search_reorder`` no longer fits between the banks at the 16-range row
+count, so every partition takes more rows, each bank is laid out again on its new outline, and the
+22 search chains take the top's scan ports from 51 to 57. The range count is therefore settled
+before the ECO's start database is frozen.
 
 Floorplan
 ---------
@@ -581,7 +616,7 @@ Die and partitions
 ~~~~~~~~~~~~~~~~~~
 
 The die is a 2:1 rectangle. The five partitions stand in one row, west to east ``u_bank0``,
-``u_bank1``, ``u_search``, ``u_bank2``, ``u_bank3``, each 627 rows of 0.27 um (169.29 um) tall.
+``u_bank1``, ``u_search``, ``u_bank2``, ``u_bank3``, each 646 rows of 0.27 um (174.42 um) tall.
 Strips of the top run along the die edges, about 12 um on the south and north edges and 8 um on the
 west and east edges. Channels between the partitions take up the rest of the width and must stay
 between 8 and 12 um.
@@ -591,8 +626,8 @@ Each partition outline is set so that standard cells, taps and macros fill 52% (
 stage, after the swap to scan flops, and grown by 10% for the clock tree, hold buffers and timing
 repair. The row count is the one at which a 2:1 die with channels of about 10 um holds the five
 outlines (``flow/scripts/outline.py``). Cores are whole sites of 0.054 um, with 0.216 um margins on
-the west and east sides. The routed figures come from ``full_lookup_bank`` and
-``full_search_reorder``, whose utilization counts cells, taps and macros against the core.
+the west and east sides. The routed figures come from the sign-off runs ``lookup_bank`` and
+``search_reorder`` of run r08, whose utilization counts cells, taps and macros against the core.
 
 .. list-table::
    :header-rows: 1
@@ -601,49 +636,45 @@ the west and east sides. The routed figures come from ``full_lookup_bank`` and
    * - Item
      - ``lookup_bank``
      - ``search_reorder``
-   * - Standard cells at the floorplan stage *(trial)*
+   * - Standard cells at the floorplan stage
      - 1,620 um2
-     - 3,959 um2
+     - 5,732 um2
    * - Standard cells planned after routing, 1.10 times
      - 1,782 um2
-     - 4,355 um2
+     - 6,305 um2
    * - Standard cells after routing
-     - 1,828 um2
-     - 4,394 um2
+     - 1,810 um2
+     - 6,293 um2
    * - Macros
      - 6 x ``fakeram_256x64`` (16.72 x 42.0 um), 4,213 um2
      - 2 x ``fakeregfile_64x64`` (8.36 x 28.0 um), 468 um2
    * - Taps
-     - 50 um2
-     - 53 um2
+     - 48 um2
+     - 57 um2
    * - Target utilization
      - 52%
      - 54%
    * - Core
-     - 1,272 sites, 68.688 x 169.29 um
-     - 988 sites, 53.352 x 169.29 um
+     - 1,235 sites, 66.690 x 174.42 um
+     - 1,343 sites, 72.522 x 174.42 um
    * - Outline
-     - 69.120 x 169.29 um
-     - 53.784 x 169.29 um
+     - 67.122 x 174.42 um (11,707 um2)
+     - 72.954 x 174.42 um
    * - Utilization after routing
-     - 52.4%
-     - 54.4%
+     - 52.2%
+     - 53.9%
 
-``u_search`` is 53.8 um wide instead of the planned 32.8 um, because its cells with scan flops and
-growth take 4,355 um2 against the 2,600 um2 of the plan. The south strip is rounded up to 12.096 um
-so that the partitions lie on the top's track grid, and the die is 193.386 um tall and 386.772 um
+The bank's die area stays under its goal of 11,800 um2. The south strip is rounded up to 12.096 um
+so that the partitions lie on the top's track grid, and the die is 198.516 um tall and 397.032 um
 wide, exactly 2:1 (the top's floorplan stage). Across the width, 2 x 8 um of strips,
-4 x 69.120 um of banks and 53.784 um of ``u_search`` leave 40.508 um, 10.13 um for each of the four
-channels. With the partitions snapped to the 0.432 um pin grid the channels are 9.94 to 10.37 um
+4 x 67.122 um of banks and 72.954 um of ``u_search`` leave 39.590 um, 9.90 um for each of the four
+channels. With the partitions snapped to the 0.432 um pin grid the channels are 9.77 to 9.99 um
 wide.
 
-The channels can narrow by 8.5 um in all before they reach 8 um. Every 100 um2 of standard-cell area
-added to each bank widens the row by 5.0 um, and 100 um2 added to ``u_search`` widens it by 1.2 um.
-The banks can thus grow by about 170 um2 of cells each (10%), or ``u_search`` by about 700 um2
-(18%), before the die must grow. At 32 ranges the trial synthesis of ``u_search`` has 41% more
-cells. With its cell area scaled by that ratio it needs a core about 73 um wide, 20 um more, which
-the channels cannot absorb. The die then grows to about 645 rows and about 397 x 198 um, some 10 um
-wider and 5 um taller *(planning)*.
+The channels can narrow by 7.6 um in all before they reach 8 um. Every 100 um2 of standard-cell area
+added to each bank widens the row by 4.9 um, and 100 um2 added to ``u_search`` widens it by 1.2 um.
+The banks can thus grow by about 155 um2 of cells each (10%), or ``u_search`` by about 650 um2
+(11%), before the die must grow.
 
 Bank partition
 ~~~~~~~~~~~~~~
@@ -651,8 +682,9 @@ Bank partition
 The six SRAMs stand in two columns against the west and east edges with their pin edges facing a
 central logic strip. Levels 0, 2 and 4 are on the west, mirrored so that their pins face east, and
 levels 1, 3 and 5 on the east. Each level stands 23 um north of the one before, so the levels climb
-the partition alternately west and east. The columns span 157 um of the height and leave about 6 um
-at the south and north edges. Between the columns 35.2 um remain, 32.2 um after the hard keep-outs.
+the partition alternately west and east. The columns span 157 um of the height and are centred in
+it, 8.7 um from the south and north edges. Between the columns 33.2 um remain, 30.2 um after the
+hard keep-outs.
 Each level's correction and decode logic sits in the strip beside its SRAM, so the read bus crosses
 the strip in one direction and the next address crosses it in the other. A hard placement keep-out
 of 1.5 um and a soft one of 5 um in front of every pin edge leave room for pin access and hold
@@ -971,9 +1003,10 @@ Scan
 
 Scan is full. Flops are SDFH scan flops (inverting output). Only the first two flops of each reset
 synchronizer keep an asynchronous clear, and they stay off the chains. Chains never mix clocks, hold
-at most about 400 flops and never end on the first stage of a synchronizer. The number of chains per
-level follows from the trial flop count at the chosen ``RANGE_COUNT``, and ``scan_in`` and
-``scan_out`` are sized to match, 51 ports at 16 ranges.
+at most about 400 flops and never end on the first stage of a synchronizer. ``SEARCH_SCAN_CHAINS``
+follows from the range count in the design package, by a flop estimate of ``search_reorder`` fitted
+to its synthesized flop counts at 16 and 32 ranges (6,110 and 8,673) and chains of at most 400
+flops. ``scan_in`` and ``scan_out`` are sized to match, 57 ports at 32 ranges (51 at 16).
 
 .. list-table::
    :header-rows: 1
@@ -984,28 +1017,27 @@ level follows from the trial flop count at the chosen ``RANGE_COUNT``, and ``sca
      - Chains
      - Flops per chain
    * - ``lookup_bank``
-     - 2,464 (``full_lookup_bank``)
+     - 2,464
      - 7
      - 352
    * - ``search_reorder``
-     - 6,110 (``full_search_reorder``)
-     - 16
-     - 381 or 382
+     - 8,681
+     - 22
+     - 394 or 395
    * - Top, core
-     - 2,148 *(trial)*
+     - 2,148
      - 6
-     - about 360
+     - 358
    * - Top, fabric
-     - about 100 *(trial)*
+     - 98
      - 1
-     - all
+     - 98
 
-The chain lengths of the partitions are those of their routed netlists, and the shift simulation
-(``LEVEL.scan-sim``) passes random bits through every chain of each. The chain counts are
+The chain lengths are those of the routed netlists of run r08 and r09, and the shift simulation
+(``LEVEL.scan-sim``) passes random bits through every chain of each partition. The chain counts are
 ``BANK_SCAN_CHAINS``, ``SEARCH_SCAN_CHAINS``, ``TOP_CORE_SCAN_CHAINS`` and
-``TOP_FABRIC_SCAN_CHAINS`` in the design package. The seventh bank chain leaves room for the ECO's
-flops. At 32 ranges ``u_search`` needs 22 chains for its 8,673 flops, so ``SEARCH_SCAN_CHAINS`` and
-the scan ports must then be set again.
+``TOP_FABRIC_SCAN_CHAINS`` in the design package. The bank's seven chains hold 352 flops each, so
+none is left short, and the ECO adds no flop.
 
 Resets
 ------
