@@ -33,3 +33,6 @@ SIM_RUN = $(SIM) sim --seed 1 --timescale 1ns/1ps --top
 XCHECK_RUN = $(SIM) sim --seed 1 --timescale 1ns/1ps --threads 2 --build-threads 2 --top reset_xcheck_tb
 # cell models on a netlist run without their timing
 XCHECK_NETLIST_RUN = $(XCHECK_RUN) -nospecify
+
+# equivalence of the ECO netlist with the patched RTL, and the lines of its result
+EQUIV_ECO_SCRIPT = tools/eco_equiv.sh
