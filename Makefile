@@ -2,6 +2,7 @@
 JOBS ?= 4
 
 include flow/flow.mk
+include flow/eco.mk
 -include model/model.mk
 include flow/checks.mk
 include flow/flat.mk

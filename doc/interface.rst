@@ -136,7 +136,7 @@ Result word
      - Meaning
    * - [17:0]
      - ``leaf``
-     - Leaf pointer of the longest match. 0 when ``hit`` is 0.
+     - Leaf pointer of the deepest level that matched and was not masked. 0 when ``hit`` is 0.
    * - [25:18]
      - ``context``
      - The context of the key, as it was taken.
@@ -151,10 +151,63 @@ Result word
      - A node that the walk read had an uncorrectable error.
    * - [29]
      - ``partial``
-     - The ECO revision's partial-match flag. Always 0 in the base revision.
+     - ECO revision: set with ``uncorrectable``, as ``hit`` and ``leaf`` then come from the levels
+       above the failing one. Always 0 in the base revision.
    * - [31:30]
      - 
      - 0.
+
+The two revisions give the same word for every walk that reads no node with an uncorrectable error.
+Once the walk reads such a node, the first level that does so (``F``) decides. The base revision
+turns the result into a miss. The ECO revision masks level ``F`` and every later level, which then
+neither match nor report a corrected error, and returns the deepest match of levels 0 to ``F - 1``.
+In both revisions the walk goes on as the uncorrected data bits of level ``F`` direct it, so the
+levels read, and with them the cycles in which node writes can land, do not depend on the revision.
+
+In the table, ``R`` is the set of levels that the walk read. Over a set of levels, ``h`` is 1 when one
+of them matched, ``c`` is 1 when one of them had a corrected error, and ``leaf`` is the leaf pointer of
+the deepest one that matched, or 0 when none did. An empty set gives 0 for all three. A level with an
+uncorrectable error never reports a corrected one, as the two are exclusive in the code.
+Each entry lists ``hit``, ``corrected``, ``uncorrectable``, ``partial`` and ``leaf``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - Walk
+     - Base revision
+     - ECO revision
+   * - No level read has an uncorrectable error, corrected errors anywhere
+     - ``h(R)``, ``c(R)``, 0, 0, ``leaf(R)``
+     - ``h(R)``, ``c(R)``, 0, 0, ``leaf(R)``
+   * - First uncorrectable error at level ``F``
+     - 0, ``c(R)``, 1, 0, 0
+     - ``h(0..F-1)``, ``c(0..F-1)``, 1, 1, ``leaf(0..F-1)``
+   * - Uncorrectable error at level 0, so nothing above it
+     - 0, ``c(R)``, 1, 0, 0
+     - 0, 0, 1, 1, 0
+   * - Uncorrectable error at level 5, levels 0 to 4 read above it
+     - 0, ``c(0..4)``, 1, 0, 0
+     - ``h(0..4)``, ``c(0..4)``, 1, 1, ``leaf(0..4)``
+   * - Uncorrectable errors at levels ``F`` and ``G``, ``F < G``
+     - 0, ``c(R)``, 1, 0, 0
+     - ``h(0..F-1)``, ``c(0..F-1)``, 1, 1, ``leaf(0..F-1)``, as with ``F`` alone
+   * - Uncorrectable error at level ``F``, corrected error at a level ``G > F`` that is read,
+       none above ``F``
+     - 0, 1, 1, 0, 0
+     - ``h(0..F-1)``, 0, 1, 1, ``leaf(0..F-1)``
+   * - The walk ends at a level above ``F`` (no child), so the node at ``F`` is never read
+     - ``h(R)``, ``c(R)``, 0, 0, ``leaf(R)``
+     - ``h(R)``, ``c(R)``, 0, 0, ``leaf(R)``
+   * - A node write to a level that the key reads, landing in the cycles around that read
+     - Per the rows above, with the node that the SRAM held in the read cycle
+     - Per the rows above, with the node that the SRAM held in the read cycle
+
+A write lands only in a cycle in which the key in the level's address slot does not read that level,
+so a read sees the whole node from before the write or the whole node after it. A write that lands
+in an earlier cycle than the read is seen, and one that is still waiting when the read takes the
+cycle is not. A write that replaces a node with an uncorrectable error therefore changes the result
+only for keys that read the level after the write has landed.
 
 Lookup function
 ---------------
@@ -264,7 +317,8 @@ the XOR of all 64 bits.
 
 In the base revision a key that reads an uncorrectable node returns ``hit`` 0 and ``leaf`` 0 with
 ``uncorrectable`` set. Its walk goes on as the uncorrected data bits direct it, and ``corrected``
-reports every level that the walk read.
+reports every level that the walk read. The ECO revision's result for such a key is given in section
+`Result word`_.
 
 Registers
 ---------

@@ -1036,8 +1036,8 @@ flops. ``scan_in`` and ``scan_out`` are sized to match, 57 ports at 32 ranges (5
 The chain lengths are those of the routed netlists of run r08 and r09, and the shift simulation
 (``LEVEL.scan-sim``) passes random bits through every chain of each partition. The chain counts are
 ``BANK_SCAN_CHAINS``, ``SEARCH_SCAN_CHAINS``, ``TOP_CORE_SCAN_CHAINS`` and
-``TOP_FABRIC_SCAN_CHAINS`` in the design package. The bank's seven chains hold 352 flops each, so
-none is left short, and the ECO adds no flop.
+``TOP_FABRIC_SCAN_CHAINS`` in the design package. The seven bank chains hold 352 flops each, so
+none is left short, and the ECO adds no flop to them (section The ECO).
 
 Resets
 ------
@@ -1173,15 +1173,65 @@ The base revision returns a miss on an uncorrectable node error. The ECO revisio
 deepest match found at the levels above the failing one, masks the failing level and every later
 level, and sets the ``partial`` status bit, which the base revision drives to 0. The result then has
 ``uncorrectable`` and ``partial`` set, and ``hit`` and ``leaf`` from the levels above. Masked levels
-neither match nor report a corrected error.
+neither match nor report a corrected error. The result word of both revisions for every error case
+is given in the Interface chapter, section Result word.
 
-The change is limited to the match-update terms on the read-to-register path beside each SRAM,
-about 70 gates and a dozen flops per bank *(planning)*, about 12 gates and 2 flops at each level. It
-is applied as a script on the routed bank database. The frozen items are the macros, the pins, the
-clock tree, ``search_reorder`` and the top. At most 200 cells may be added or moved, and new flops
-join existing clock leaves and scan chains. Whitespace in the central strip beside each level, spare
-load on clock leaf nets and scan segments that can take a flop locally are kept for it from the first
-floorplan.
+The change is confined to ``bank_match_update``, which each level instantiates as ``u_match``. As
+built, the match update does not sit on the read-to-register path beside the SRAM. The SRAM read
+data pass only the SEC-DED decoder into the node register (``node_q`` with its two error flags),
+and that path is unchanged. The match update sits on the decode path of the second cycle of a
+level, from the node register through ``bank_node_decode`` to the next level's stage A registers
+(``a_best_leaf_q``, ``a_hit_q``, ``a_corrected_q``, ``a_partial_q``) and, after level 5, to the
+entries and result registers of both result buffers. The ``partial`` flops of every level already
+exist in the base revision, where they pass a constant 0 from level to level, so the ECO needs no
+new flop.
+
+The change is applied as a script on the routed bank database. The frozen items are the macros,
+the pins, the clock tree, ``search_reorder`` and the top. At most 200 cells may be added or moved.
+Because the level-5 result feeds both result buffers, 483 register inputs change in all, although
+the buffers' own logic is unchanged. The netlist is therefore patched where the old and new
+functions part (the cut), not at each register input. At each level one rewired gate input
+(two at level 3) corrects all 18 leaf bits, and after level 5 a single input corrects the leaf
+bits of every entry and result register of both buffers. The ``hit`` selection is also a rewired input, while the
+masked ``corrected`` term and the ``partial`` term take three new gates at each level.
+The counts as built on the 16-range database are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20
+
+   * - Item
+     - Count
+   * - Gates added
+     - 18
+   * - Gates moved
+     - 0
+   * - Gates removed
+     - 10
+   * - Gate inputs rewired
+     - 27
+   * - Flops added
+     - 0
+   * - Register inputs with a new function
+     - 483
+
+The seven bank scan chains hold 352 flops each in both revisions. A new flop would join an
+existing clock leaf and scan chain, but this ECO has none, so the clock tree and the chains are
+left as routed. The new gates leave the bank's worst slack where it was:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Worst slack at sign-off (16-range database)
+     - Base
+     - ECO
+   * - Setup, SS corner
+     - 78.4 ps
+     - 78.3 ps
+   * - Hold, FF corner
+     - 13.1 ps
+     - 13.2 ps
 
 The patched RTL is kept as a patch in the ECO folder, and the ECO netlist is proved equivalent to it.
 The bank and the top are signed off again as the ``eco`` revision, with the same limits and a

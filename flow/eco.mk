@@ -1,0 +1,154 @@
+eco_default_goal := $(.DEFAULT_GOAL)
+
+ECO_BASE = lookup_bank
+ECO = lookup_bank_eco
+ECO_TOP = route_lookup_eco
+ECO_DIR = $(BUILD)/$(ECO)
+ECO_TOP_DIR = $(BUILD)/$(ECO_TOP)
+ECO_RTL = $(ECO_DIR)/src/rtl
+ECO_PNR_ENV = $(subst BUILD_DIR=$(BUILD)/$(ECO_BASE),BUILD_DIR=$(ECO_DIR),$($(ECO_BASE)_PNR_ENV))
+ECO_FAST_ENV = $($(ECO_BASE)_FAST_ENV)
+
+# patched copy of the RTL, the bench and the model; rtl/, tb/ and model/ stay the base revision,
+# and the directed case is made again by the patched model
+ECO_PATCHES = eco/rtl.patch eco/bench.patch eco/model.patch
+ECO_SOURCES = $(RTL_FILES) $(wildcard tb/*.sv) model/route_lookup_model.py model/test_route_lookup_model.py
+
+$(ECO_DIR)/rtl.sha256: FORCE
+	@mkdir -p $(@D)
+	@$(stage_hash) $@ $(ECO_SOURCES) $(ECO_PATCHES)
+
+$(ECO_DIR)/src/patched: $(ECO_DIR)/rtl.sha256
+	rm -rf $(ECO_DIR)/src
+	mkdir -p $(ECO_DIR)/src/tests
+	cp -r rtl tb model $(ECO_DIR)/src/
+	cp -r tests/cases $(ECO_DIR)/src/tests/
+	for patch in $(ECO_PATCHES); do \
+	  patch -p1 --no-backup-if-mismatch -d $(ECO_DIR)/src < $$patch || exit 1; \
+	done
+	$(PYTHON) $(ECO_DIR)/src/model/route_lookup_model.py generate --out $(ECO_DIR)/src/tests/cases
+	touch $@
+
+# synthesis of the patched RTL, with the base's script and settings
+$(ECO_DIR)/synth.sha256: FORCE $(ECO_DIR)/src/patched
+	@$(stage_hash) $@ $(wildcard $(ECO_RTL)/*.sv) $($(ECO_BASE)_SDC) $(SYNTH_SCRIPT) \
+	  --value "libs=$(SS_LIBS) $(foreach macro,$($(ECO_BASE)_MACROS),$(LIB_DIR)/$(macro).lib)" \
+	  --value "dont_use=$(DONT_USE)" --value "tool=$(shell $(SYNTH_VERSION))"
+
+$(ECO_DIR)/synth.v: $(ECO_DIR)/synth.sha256
+	@mkdir -p $(ECO_DIR)/synth/reports $(ECO_DIR)/logs
+	rm -rf $(ECO_DIR)/synth/stages
+	THREADS=$(THREADS) SYNTH_TOP=$(ECO_BASE) SYNTH_RTL_DIR=$(ECO_RTL) \
+	SYNTH_SOURCES="$(ECO_RTL)/rl_pkg.sv $(ECO_RTL)/$(ECO_BASE).sv" SYNTH_BLACKBOXES="" \
+	SYNTH_SDC=$($(ECO_BASE)_SDC) SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_LIBERTY="$(SS_LIBS) $(foreach macro,$($(ECO_BASE)_MACROS),$(LIB_DIR)/$(macro).lib)" \
+	SYNTH_DONT_USE="$(DONT_USE)" \
+	SYNTH_STAGES=$(ECO_DIR)/synth/stages SYNTH_REPORTS=$(ECO_DIR)/synth/reports \
+	SYNTH_NETLIST=$@.tmp \
+	$(SYNTH) $(SYNTH_SCRIPT) 2>&1 | tee $(ECO_DIR)/logs/synth.log
+	mv $@.tmp $@
+
+# the ECO on the routed bank: netlist edits found by query, new cells legalized beside their
+# logic, changed nets routed again, fillers, extraction and the final netlist
+ECO_LIBERTY = $(SS_LIBS) $(call macro_libs,$(ECO_BASE),slow)
+ECO_MAX_CELLS = 200
+
+$(ECO_DIR)/eco.sha256: FORCE $(BUILD)/$(ECO_BASE)/final.odb $(ECO_DIR)/synth.v
+	@$(stage_hash) $@ $(BUILD)/$(ECO_BASE)/final.odb $(ECO_DIR)/synth.v $($(ECO_BASE)_SDC) \
+	  $(call macro_libs,$(ECO_BASE),slow) $(call macro_libs,$(ECO_BASE),fast) flow/setup.tcl \
+	  flow/scripts/load.tcl flow/scripts/eco_dump.tcl flow/scripts/eco_patch.py flow/scripts/eco.tcl \
+	  flow/scripts/macro_clock.tcl flow/$(ECO_BASE)/setup.tcl --value "libs=$(SS_LIBS) $(FF_LIBS)" \
+	  --value "max=$(ECO_MAX_CELLS)" --value "tool=$(shell $(PNR_VERSION))"
+
+$(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.spef &: $(ECO_DIR)/eco.sha256
+	@mkdir -p $(ECO_DIR)/reports $(ECO_DIR)/logs
+	$(ECO_PNR_ENV) ECO_START=$(BUILD)/$(ECO_BASE)/final.odb ECO_DUMP=$(ECO_DIR)/start_cells.txt \
+	  $(PNR_RUN) flow/scripts/eco_dump.tcl 2>&1 | tee $(ECO_DIR)/logs/eco_dump.log
+	$(PYTHON) flow/scripts/eco_patch.py --dump $(ECO_DIR)/start_cells.txt --netlist $(ECO_DIR)/synth.v \
+	  --liberty $(ECO_LIBERTY) --held scan_en=0 --skip '$(SCAN_OUTPUTS)*' --work $(ECO_DIR)/proof \
+	  --max-cells $(ECO_MAX_CELLS) --edits $(ECO_DIR)/edits.txt --report $(ECO_DIR)/reports/eco_patch.txt \
+	  2>&1 | tee $(ECO_DIR)/logs/eco_patch.log
+	$(ECO_PNR_ENV) $(ECO_FAST_ENV) ECO_START=$(BUILD)/$(ECO_BASE)/final.odb ECO_EDITS=$(ECO_DIR)/edits.txt \
+	  ECO_MAX_CELLS=$(ECO_MAX_CELLS) $(PNR_RUN) flow/scripts/eco.tcl 2>&1 | tee $(ECO_DIR)/logs/eco.log
+
+# GDS, and the abstract and timing views in one session a corner, by the base flow's scripts
+$(ECO_DIR)/gds.sha256: FORCE $(ECO_DIR)/final.def
+	@$(stage_hash) $@ $(ECO_DIR)/final.def flow/scripts/gds.py $(KLAYOUT_TECH) $(CELL_GDS) \
+	  $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(ECO_BASE)) --value "empty=$(GDS_ALLOW_EMPTY)"
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/gds.sha256
+	$(PYTHON) flow/scripts/gds.py --def $(ECO_DIR)/final.def --top $(ECO_BASE) --tech $(KLAYOUT_TECH) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(ECO_BASE)) --gds $(CELL_GDS) \
+	  --allow-empty '$(GDS_ALLOW_EMPTY)' --via-layers $(VIA_LAYERS) --out $@.tmp.gds 2>&1 | \
+	  tee $(ECO_DIR)/logs/gds.log
+	mv $@.tmp.gds $@
+
+$(ECO_DIR)/abstract.sha256: FORCE $(ECO_DIR)/final.odb
+	@$(stage_hash) $@ $(ECO_DIR)/final.odb $(ECO_DIR)/final.spef $($(ECO_BASE)_SDC) flow/setup.tcl \
+	  flow/scripts/load.tcl flow/scripts/abstract.tcl flow/$(ECO_BASE)/setup.tcl \
+	  --value "tool=$(shell $(PNR_VERSION))"
+
+$(ECO_DIR)/views/$(ECO_BASE).lef $(foreach corner,slow fast typical,$(ECO_DIR)/views/$(ECO_BASE)_$(corner).lib) &: \
+    $(ECO_DIR)/abstract.sha256
+	@mkdir -p $(ECO_DIR)/views $(ECO_DIR)/logs
+	$(ECO_PNR_ENV) CORNER=slow \
+	  $(PNR_RUN) flow/scripts/abstract.tcl 2>&1 | tee $(ECO_DIR)/logs/abstract_slow.log
+	$(ECO_PNR_ENV) LIBERTY="$(FF_LIBS) $(call macro_libs,$(ECO_BASE),fast)" CORNER=fast \
+	  $(PNR_RUN) flow/scripts/abstract.tcl 2>&1 | tee $(ECO_DIR)/logs/abstract_fast.log
+	$(ECO_PNR_ENV) LIBERTY="$(TT_LIBS) $(call macro_libs,$(ECO_BASE),typical)" CORNER=typical \
+	  $(PNR_RUN) flow/scripts/abstract.tcl 2>&1 | tee $(ECO_DIR)/logs/abstract_typical.log
+
+# the bank's abstract is frozen, so the ECO's must equal the base's
+$(ECO_DIR)/lef.ok: $(ECO_DIR)/views/$(ECO_BASE).lef $(BUILD)/$(ECO_BASE)/views/$(ECO_BASE).lef
+	cmp $^
+	touch $@
+
+# the ECO netlist against the patched RTL, scan held off and scan outputs removed
+$(ECO_DIR)/equiv.sha256: FORCE $(ECO_DIR)/final.v $(ECO_DIR)/synth.v
+	@$(stage_hash) $@ $(ECO_DIR)/final.v $(wildcard $(ECO_RTL)/*.sv) $(EQUIV_SCRIPT) $(EQUIV_ECO_SCRIPT) \
+	  flow/scripts/remove_ports.py --value "tool=$(shell $(EQUIV_VERSION))"
+
+$(ECO_DIR)/equiv.ok: $(ECO_DIR)/equiv.sha256
+	@mkdir -p $(ECO_DIR)/logs
+	THREADS=$(THREADS) PYTHON=$(PYTHON) EQUIV_TOP=$(ECO_BASE) EQUIV_DIR=$(ECO_DIR)/equiv \
+	EQUIV_NETLIST=$(ECO_DIR)/final.v EQUIV_STAGES=$(ECO_DIR)/synth/stages \
+	EQUIV_LIBERTY="$(SS_LIBS) $(call macro_libs,$(ECO_BASE),slow)" EQUIV_BLACKBOXES="" \
+	EQUIV_SOURCES="$(ECO_RTL)/rl_pkg.sv $(ECO_RTL)/$(ECO_BASE).sv" EQUIV_RTL_DIR=$(ECO_RTL) \
+	EQUIV_CLOCKS="$(CLOCKS_$(ECO_BASE))" EQUIV_REMOVE_PORTS="$(SCAN_OUTPUTS)" EQUIV_HELD="scan_en=0" \
+	EQUIV_EXCERPT=$(ECO_DIR)/reports/equiv_result.txt \
+	bash $(EQUIV_ECO_SCRIPT) 2>&1 | tee $(ECO_DIR)/logs/equiv.log
+	touch $@
+
+# The top keeps its routed database, netlist and parasitics, as the bank's abstract is frozen.
+# Only the GDS is merged again, with the ECO bank's layout in place of the base bank's.
+ECO_TOP_BLOCK_GDS = $(subst $(BUILD)/$(ECO_BASE)/,$(ECO_DIR)/,$(TOP_BLOCK_GDS))
+
+$(ECO_TOP_DIR)/gds.sha256: FORCE $(BUILD)/$(TOP)/final.def $(ECO_DIR)/final.gds $(ECO_DIR)/lef.ok
+	@mkdir -p $(@D)
+	@$(stage_hash) $@ $(BUILD)/$(TOP)/final.def flow/scripts/gds.py \
+	  $(KLAYOUT_TECH) $(CELL_GDS) $(ECO_TOP_BLOCK_GDS) $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(TOP)) \
+	  --value "empty=$(GDS_ALLOW_EMPTY)"
+
+$(ECO_TOP_DIR)/final.gds: $(ECO_TOP_DIR)/gds.sha256
+	@mkdir -p $(ECO_TOP_DIR)/logs
+	$(PYTHON) flow/scripts/gds.py --def $(BUILD)/$(TOP)/final.def --top $(TOP) --tech $(KLAYOUT_TECH) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(TOP)) --gds $(CELL_GDS) \
+	  --blocks $(ECO_TOP_BLOCK_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' --via-layers $(VIA_LAYERS) \
+	  --out $@.tmp.gds 2>&1 | tee $(ECO_TOP_DIR)/logs/gds.log
+	mv $@.tmp.gds $@
+
+# the whole ECO revision from the routed base bank: patch, synthesis, ECO, views and the top
+.PHONY: eco $(ECO_TOP).final
+$(ECO_TOP).final: $(ECO_TOP_DIR)/final.gds $(BUILD)/$(TOP)/final.odb
+eco: $(ECO).final $(ECO_TOP).final
+
+.PHONY: $(ECO).rtl $(ECO).synth $(ECO).route $(ECO).gds $(ECO).abstract $(ECO).equiv $(ECO).final
+$(ECO).rtl: $(ECO_DIR)/src/patched
+$(ECO).synth: $(ECO_DIR)/synth.v
+$(ECO).route: $(ECO_DIR)/final.odb
+$(ECO).gds: $(ECO_DIR)/final.gds
+$(ECO).abstract: $(ECO_DIR)/lef.ok
+$(ECO).equiv: $(ECO_DIR)/equiv.ok
+$(ECO).final: $(ECO).gds $(ECO).abstract $(ECO).equiv
+
+.DEFAULT_GOAL := $(eco_default_goal)

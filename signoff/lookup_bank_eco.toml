@@ -1,0 +1,75 @@
+include = "signoff/lookup_bank.limits.toml"
+name = "lookup_bank-eco"
+design = "designs/lookup_bank_eco.json"
+
+[files]
+synth = "build/lookup_bank_eco/synth.v"
+def = "build/lookup_bank_eco/final.def"
+gds = "build/lookup_bank_eco/final.gds"
+
+# the ECO revision starts from the routed base bank, whose abstract the top has placed
+[frozen]
+start = "build/lookup_bank/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+reason = "functional ECO on the routed bank: the top places the bank by its frozen abstract, and new flops must join the existing clock leaves"
+
+[[goal]]
+figure = "eco_cells"
+value = "cells_added + cells_moved"
+max = 200
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/lookup_bank_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/lookup_bank_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.v"]
+
+# simulated by the top's testbench, in which the bank stands
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains are stitched after placement"
+
+# channel budgets of the partition: a top pipeline flop in the channel on the other side
+# of every port (derivation in the specification, section Partition budgets)
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.32]
+output_ns = [-0.035, 0.23]
+
+[[allow]]
+what = "unread_input"
+names = ["dispatch0_data[14]", "dispatch1_data[14]"]
+reason = "the last walk bit selects only a child of level 5, and level 5 has none; internal prefixes use at most three bits of a nibble"
