@@ -69,3 +69,10 @@ set block_clock_latency {
   search_reorder {slow 260.6 typical 194.6 fast 157.9}
 }
 set block_balance_tolerance 10
+
+# repair
+# The key and result inputs are timed from the mean clock arrival of the level's registers. Flat
+# timing takes that mean over every register of the block and read the key inputs' hold 27 ps
+# worse at SS than the top alone (-5.4 ps on key1_data[37] at a margin of 25 ps, -1.3 ps at FF at
+# 15 ps), as the partitions' registers pull the mean early. The top repairs hold to 40 ps.
+set hold_margin 40
