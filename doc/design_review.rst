@@ -4,7 +4,9 @@ Design review
 The architecture was checked by working concrete cases through it: area and pins against the
 floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's
 own hazards. Rows 1 to 10 are the faults found in the plan before design work began. Rows 11 to 13
-are the faults found when the fixed architecture was checked again. A fault is serious when it gives
+are the faults found when the fixed architecture was checked again. Rows 14 to 20 were found by
+reading the 32-range change and the routed base revision, and rows 21 to 23 by reading the ECO plan
+against the RTL. A fault is serious when it gives
 a wrong result or a missed target in normal operation, and moderate when it costs a target in one
 case or adds area that the plan does not hold.
 
@@ -149,3 +151,84 @@ model are the protocol models, run by ``make model``.
      - moderate
      - Walk bits past key bit 63 read as zero, and every start from 0 to 63 is legal.
      - ``test=directed`` (generated cases with /64 routes and starts above 40)
+   * - 14
+     - At 16 ranges the routed block holds about 90,400 placed cells, 77% of the 118,000 that the
+       requirements give it. The range count is the sizing parameter, and the bank cannot be
+       changed by it.
+     - moderate
+     - ``RANGE_COUNT`` is 32. The whole block then holds 105,281 placed cells (89%). No logic is added
+       to reach a size.
+     - runs r08 and r09 (placed cells of every routed level, ``make targets``), section Sizing of
+       the specification
+   * - 15
+     - The top's M6 strap pair is placed by a fixed offset fitted so that it straddles the banks'
+       middle row at 627 rows. At 32 ranges the partitions take 646 rows, the middle row moves, and
+       the pair stands 2 um from it, where sign-off feeds the banks' current.
+     - serious
+     - The top floorplan derives the offset from the placed banks' middle row, and steps the M6
+       pitch down from 5.4 um until every strap clears the bank pin rows by 1.1 um (5.3 um at 646
+       rows). The floorplan checks both on the straps as built.
+     - ``ir`` of the top at 32 ranges: 2.67% and 2.79% with the fixed offset (run r09, failing),
+       passing with the derived one
+   * - 16
+     - The feed points of the top's drop analysis were generated once from a routed DEF and
+       committed, so a rebuilt die of another size is judged against stale points.
+     - serious
+     - The flow generates them from the bump pitch and pad (design inputs) and the die, and the
+       sign-off settings include the generated file. The routed DEF must give the same points.
+     - ``route_lookup.power-sources-check`` on every routed top,
+       ``route_lookup.power-sources-selftest`` (a die cut 50 um short fails)
+   * - 17
+     - The specification said that the range count changes only ``search_reorder``. At 32 ranges the
+       wider partition leaves channels of about 5 um at 627 rows, so every partition takes more
+       rows and each bank is laid out again, and 22 search chains take the scan ports from 51 to 57.
+     - moderate
+     - The specification says so, ``SEARCH_SCAN_CHAINS`` follows from the range count in the design
+       package, and the range count was settled before the ECO's start database.
+     - ``LEVEL.final-check`` (chains and lengths), ``LEVEL.scan-sim`` on both routed partitions,
+       the top's floorplan stage (channels 9.77 to 9.99 um)
+   * - 18
+     - The 64-bit comparison of each search stage at 1.0 GHz had no recorded path breakdown.
+     - moderate
+     - None needed: the worst routed comparison has +43.7 ps, 641 ps of it in the 64-bit compare.
+     - ``make search_reorder.search-paths`` at placement and after routing (run r08)
+   * - 19
+     - At 32 ranges the first top route left 73 violations where the top's M6 strap pairs ended at
+       the search partition's edge on the level of its M6 side pins, which then had no way out.
+     - serious
+     - The top's straps below M7 stop 1 um short of the search partition's west and east edges.
+     - the top's detailed route (run r09: 73 violations before, none after)
+   * - 20
+     - Flat timing takes the port budgets from the mean clock arrival of every register of the
+       block, which the partitions' registers pull early. The key inputs' hold read 27 ps worse at
+       SS than at the top alone, and missed by 5.4 ps.
+     - moderate
+     - The top repairs hold to 40 ps.
+     - ``make flat`` on the routed hierarchy (run r09)
+   * - 21
+     - The ECO's cases were worked through the RTL: an error at level 0 with nothing above, at the
+       last level, two errors on one walk, a corrected error below a masked level, a walk that ended
+       above the failing level, a node write racing the walk, ``partial`` through the frozen
+       ``search_reorder`` and top, and the base netlist keeping the ``partial`` flops. No fault was
+       found.
+     - none
+     - None needed. Each case has a directed test in both revisions.
+     - ``test=node_errors`` and ``test=node_traffic`` on the base RTL (``partial`` held at 0) and on
+       the ECO revision (``run_bench.sh --eco``), and the ECO bench in the ECO sign-off runs
+   * - 22
+     - The plan puts the match update on the read-to-register path beside each SRAM. As built it sits
+       on the decode path from the node register into the next level's stage registers, and after
+       level 5 into both result buffers, so 483 register inputs change.
+     - moderate
+     - The specification states the path as built. The ECO script patches the netlist where the old
+       and new functions part, not at each register input, and proves every reused net.
+     - the ECO stage's own proof of each reused net, the equivalence of the ECO netlist with the
+       patched RTL (equivalence tool and sign-off ``equiv``)
+   * - 23
+     - The plan expects about a dozen new flops and a seventh bank chain left short for them. The
+       ``partial`` flops already exist in the base revision, so the ECO needs none, and every bank
+       chain holds 352 flops.
+     - none
+     - The specification gives the counts as built (no flop added).
+     - ``lookup_bank.final-check`` (chain lengths), the ECO run's cell counts and the ``frozen``
+       check of the ECO sign-off (clock tree kept)

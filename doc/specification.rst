@@ -571,18 +571,19 @@ it nearest that size.
      - about 10,000
      - 20,000
      - 4,770
-     - 15,544
+     - 18,950
    * - Whole block
      - about 118,000
      -
      -
-     - 101,875
+     - 105,281
 
 Placed counts leave out taps and fill, and come from the routed levels of run r08 and r09
 (``make targets``). The ``cells`` limit of each level is the ceiling, twice its planned size,
 because synthesis settings alone move a count by about half. The bank holds about half its
 planned size and carries no logic added to reach it. The top's placed count includes the hold and
-repair buffers of the top's channels.
+repair buffers of the top's channels, most of them hold buffers of the top's 40 ps hold
+margin (run r09).
 
 .. list-table::
    :header-rows: 1
@@ -599,10 +600,10 @@ repair buffers of the top's channels.
      - 41,203
    * - Top, own logic
      - 16,004
-     - 15,544
+     - 18,950
    * - Total, against about 118,000
      - 90,448 (77%)
-     - 101,875 (86%)
+     - 105,281 (89%)
 
 At 32 ranges the wider ``search_reorder`` no longer fits between the banks at the 16-range row
 count, so every partition takes more rows, each bank is laid out again on its new outline, and the
@@ -1194,7 +1195,7 @@ functions part (the cut), not at each register input. At each level one rewired 
 (two at level 3) corrects all 18 leaf bits, and after level 5 a single input corrects the leaf
 bits of every entry and result register of both buffers. The ``hit`` selection is also a rewired input, while the
 masked ``corrected`` term and the ``partial`` term take three new gates at each level.
-The counts as built on the 16-range database are:
+The counts as built on the routed 32-range base bank (run r10) are:
 
 .. list-table::
    :header-rows: 1
@@ -1209,7 +1210,9 @@ The counts as built on the 16-range database are:
    * - Gates removed
      - 10
    * - Gate inputs rewired
-     - 27
+     - 26
+   * - Nets routed again
+     - 77
    * - Flops added
      - 0
    * - Register inputs with a new function
@@ -1217,21 +1220,7 @@ The counts as built on the 16-range database are:
 
 The seven bank scan chains hold 352 flops each in both revisions. A new flop would join an
 existing clock leaf and scan chain, but this ECO has none, so the clock tree and the chains are
-left as routed. The new gates leave the bank's worst slack where it was:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 20
-
-   * - Worst slack at sign-off (16-range database)
-     - Base
-     - ECO
-   * - Setup, SS corner
-     - 78.4 ps
-     - 78.3 ps
-   * - Hold, FF corner
-     - 13.1 ps
-     - 13.2 ps
+left as routed. The slack of both revisions is given in run r10.
 
 The patched RTL is kept as a patch in the ECO folder, and the ECO netlist is proved equivalent to it.
 The bank and the top are signed off again as the ``eco`` revision, with the same limits and a

@@ -139,6 +139,36 @@ failing paths, the cause and the fix.
      - 0
      - 6,293
      - `r08_partitions_32.rst`_
+   * - r09
+     - route_lookup
+     - route
+     - 
+     - 
+     - 
+     - 0
+     - 73
+     - 
+     - `r09_top_32.rst`_
+   * - r09
+     - route_lookup
+     - sign-off, fixed M6 offset
+     - +34.8
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 1,949
+     - `r09_top_32.rst`_
+   * - r09
+     - route_lookup
+     - sign-off
+     - +58.5
+     - 0
+     - +19.9
+     - 0
+     - 0
+     - 2,284
+     - `r09_top_32.rst`_
 
 Run r03 is the placement of commit "Remove the RTL assertions that judge state before reset" and
 its successors up to the first clock-tree stage, with 4 threads. Area is the design area that the
@@ -154,3 +184,4 @@ recorded in ``signoff.csv``); DRC counts the router's markers and the kit deck's
 .. _r06_top_routed.rst: r06_top_routed.rst
 .. _r07_clean_signoff.rst: r07_clean_signoff.rst
 .. _r08_partitions_32.rst: r08_partitions_32.rst
+.. _r09_top_32.rst: r09_top_32.rst

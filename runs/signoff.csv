@@ -14,22 +14,38 @@ lookup_bank,setup_slack_ns,0.051185
 lookup_bank,synth_cells,9337
 lookup_bank,timed_endpoints,10862
 lookup_bank,wire_length_um,73320.8
-route_lookup,bench_cycles,15137
+lookup_bank-eco,bench_cycles,25510
+lookup_bank-eco,bench_keys_per_kcycle,2000
+lookup_bank-eco,bench_latency_cycles,30
+lookup_bank-eco,cell_area_um2,1811.42
+lookup_bank-eco,core_area_um2,11632.1
+lookup_bank-eco,die_area_um2,11707.4
+lookup_bank-eco,eco_cells,18
+lookup_bank-eco,excepted_endpoints,0
+lookup_bank-eco,exceptions,4
+lookup_bank-eco,hold_slack_ns,0.012706
+lookup_bank-eco,period_ns,1
+lookup_bank-eco,power_mw,39.9704
+lookup_bank-eco,setup_slack_ns,0.050899
+lookup_bank-eco,synth_cells,9543
+lookup_bank-eco,timed_endpoints,10862
+lookup_bank-eco,wire_length_um,73793.6
+route_lookup,bench_cycles,25510
 route_lookup,bench_keys_per_kcycle,2000
-route_lookup,bench_latency_cycles,29
-route_lookup,cell_area_um2,1974.92
-route_lookup,core_area_um2,74474
-route_lookup,die_area_um2,74796.3
+route_lookup,bench_latency_cycles,30
+route_lookup,cell_area_um2,2283.8
+route_lookup,core_area_um2,78486.4
+route_lookup,die_area_um2,78817.2
 route_lookup,excepted_endpoints,342
 route_lookup,exceptions,16
-route_lookup,hold_slack_ns,0.013209
+route_lookup,hold_slack_ns,0.019921
 route_lookup,max_delays_ns,6
 route_lookup,period_ns,1
-route_lookup,power_mw,186.765
-route_lookup,setup_slack_ns,0.060063
+route_lookup,power_mw,188.694
+route_lookup,setup_slack_ns,0.058452
 route_lookup,synth_cells,4765
-route_lookup,timed_endpoints,11822
-route_lookup,wire_length_um,216586
+route_lookup,timed_endpoints,11846
+route_lookup,wire_length_um,218022
 search_reorder,bench_cycles,25510
 search_reorder,bench_keys_per_kcycle,2000
 search_reorder,bench_latency_cycles,30
