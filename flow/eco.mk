@@ -137,18 +137,58 @@ $(ECO_TOP_DIR)/final.gds: $(ECO_TOP_DIR)/gds.sha256
 	  --out $@.tmp.gds 2>&1 | tee $(ECO_TOP_DIR)/logs/gds.log
 	mv $@.tmp.gds $@
 
+# scan shift through every chain of the ECO netlist; the chains are the base bank's
+$(ECO_DIR)/scan_sim.sha256: FORCE $(ECO_DIR)/final.v $(BUILD)/sim/cells.v
+	@$(stage_hash) $@ $(ECO_DIR)/final.v $(BUILD)/$(ECO_BASE)/reports/scan_chains.txt \
+	  flow/scripts/scan_sim.py $(BUILD)/sim/cells.v $(MODELS_$(ECO_BASE)) tools/tools.mk \
+	  --value "tool=$(shell $(SIM_VERSION))"
+
+$(ECO_DIR)/scan_sim.ok: $(ECO_DIR)/scan_sim.sha256 $(BUILD)/sim/cells.v
+	@mkdir -p $(ECO_DIR)/scan_sim $(ECO_DIR)/logs
+	$(PYTHON) flow/scripts/scan_sim.py --netlist $(ECO_DIR)/final.v \
+	  --chains $(BUILD)/$(ECO_BASE)/reports/scan_chains.txt --top $(ECO_BASE) --clocks $(CLOCKS_$(ECO_BASE)) \
+	  --testbench $(ECO_DIR)/scan_sim/scan_tb.sv --models $(ECO_DIR)/scan_sim/gates.v \
+	  --break $(ECO_DIR)/scan_sim/broken.v
+	$(SIM_RUN) scan_tb $(BUILD)/sim/cells.v $(ECO_DIR)/scan_sim/gates.v $(MODELS_$(ECO_BASE)) \
+	  $(ECO_DIR)/final.v $(ECO_DIR)/scan_sim/scan_tb.sv 2>&1 | tee $(ECO_DIR)/logs/scan_sim.log
+	grep -q '^scan shift: all [0-9]* chains passed' $(ECO_DIR)/logs/scan_sim.log
+	touch $@
+
+# four-state check after reset on the final netlists with the ECO banks
+.PHONY: eco-xcheck eco-flat
+eco-xcheck: $(BUILD)/sim/cells.v $(ECO_DIR)/final.v
+	@mkdir -p $(CHECKS_BUILD)
+	$(XCHECK_NETLIST_RUN) rtl/rl_pkg.sv $(BUILD)/sim/cells.v $(XCHECK_MODELS) $(ECO_DIR)/final.v \
+	  $(BUILD)/search_reorder/final.v $(BUILD)/$(TOP)/final.v $(XCHECK_TESTBENCH) 2>&1 | \
+	  tee $(CHECKS_BUILD)/xcheck_eco.log
+	grep -q '^reset xcheck: PASS' $(CHECKS_BUILD)/xcheck_eco.log
+
+# flat timing of the top with the ECO banks
+eco-flat: $(ECO_DIR)/final.v
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flat FLAT_DIR=$(BUILD)/flat_eco \
+	  FLAT_BLOCK_VIEWS="$(ECO_BASE) $(ECO_DIR)/final.v $(ECO_DIR)/final.spef \
+	  search_reorder $(BUILD)/search_reorder/final.v $(BUILD)/search_reorder/final.spef"
+
+# the ECO top's database, netlist and parasitics are copies of the base top's, for the hand-off
+ECO_TOP_COPIES = $(foreach file,final.odb final.def final.v final.spef,$(ECO_TOP_DIR)/$(file))
+$(ECO_TOP_COPIES): $(ECO_TOP_DIR)/%: $(BUILD)/$(TOP)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
 # the whole ECO revision from the routed base bank: patch, synthesis, ECO, views and the top
 .PHONY: eco $(ECO_TOP).final
-$(ECO_TOP).final: $(ECO_TOP_DIR)/final.gds $(BUILD)/$(TOP)/final.odb
+$(ECO_TOP).final: $(ECO_TOP_DIR)/final.gds $(ECO_TOP_COPIES)
 eco: $(ECO).final $(ECO_TOP).final
 
-.PHONY: $(ECO).rtl $(ECO).synth $(ECO).route $(ECO).gds $(ECO).abstract $(ECO).equiv $(ECO).final
+.PHONY: $(ECO).rtl $(ECO).synth $(ECO).route $(ECO).gds $(ECO).abstract $(ECO).equiv $(ECO).scan-sim \
+  $(ECO).final
 $(ECO).rtl: $(ECO_DIR)/src/patched
 $(ECO).synth: $(ECO_DIR)/synth.v
 $(ECO).route: $(ECO_DIR)/final.odb
 $(ECO).gds: $(ECO_DIR)/final.gds
 $(ECO).abstract: $(ECO_DIR)/lef.ok
 $(ECO).equiv: $(ECO_DIR)/equiv.ok
-$(ECO).final: $(ECO).gds $(ECO).abstract $(ECO).equiv
+$(ECO).scan-sim: $(ECO_DIR)/scan_sim.ok
+$(ECO).final: $(ECO).gds $(ECO).abstract $(ECO).equiv $(ECO).scan-sim
 
 .DEFAULT_GOAL := $(eco_default_goal)

@@ -38,10 +38,19 @@ SUITES = {
         ("sign-off of the bank", f"{SIGNOFF} signoff/lookup_bank.toml -j $(JOBS)", 0),
         ("sign-off of the search-and-reorder partition", f"{SIGNOFF} signoff/search_reorder.toml -j $(JOBS)", 0),
         ("sign-off of the top", f"{SIGNOFF} signoff/route_lookup.toml -j $(JOBS)", 0),
+        ("ECO revision from the routed base bank: patch, layout, views, equivalence, shift",
+         "make eco", 0),
+        ("sign-off of the ECO bank", f"{SIGNOFF} signoff/lookup_bank_eco.toml -j $(JOBS) "
+         "--out build/signoff/lookup_bank_eco", 0),
+        ("sign-off of the ECO top", f"{SIGNOFF} signoff/route_lookup_eco.toml -j $(JOBS) "
+         "--out build/signoff/route_lookup_eco", 0),
         ("flat timing across the hierarchy", "make flat", 0),
+        ("flat timing with the ECO banks", "make eco-flat", 0),
         ("utilization, channels, SLVT share and IR-drop split", "make targets", 0),
         ("four-state check after reset on the final netlists", "make xcheck NETLIST=final", 0),
-        ("own checks on their failing cases", "make check-selftests flat-selftest", 0),
+        ("four-state check after reset with the ECO banks", "make eco-xcheck", 0),
+        ("own checks on their failing cases", "make check-selftests flat-selftest handoff-selftest", 0),
+        ("hand-off views of both revisions", "make handoff HANDOFF_REVISIONS='base eco'", 0),
     ],
 }
 
