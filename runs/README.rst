@@ -169,6 +169,26 @@ failing paths, the cause and the fix.
      - 0
      - 2,284
      - `r09_top_32.rst`_
+   * - r10
+     - lookup_bank, ECO
+     - sign-off
+     - +50.9
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 1,811
+     - `r10_eco.rst`_
+   * - r10
+     - route_lookup, ECO
+     - sign-off
+     - +58.5
+     - 0
+     - +19.9
+     - 0
+     - 0
+     - 2,284
+     - `r10_eco.rst`_
 
 Run r03 is the placement of commit "Remove the RTL assertions that judge state before reset" and
 its successors up to the first clock-tree stage, with 4 threads. Area is the design area that the
@@ -185,3 +205,4 @@ recorded in ``signoff.csv``); DRC counts the router's markers and the kit deck's
 .. _r07_clean_signoff.rst: r07_clean_signoff.rst
 .. _r08_partitions_32.rst: r08_partitions_32.rst
 .. _r09_top_32.rst: r09_top_32.rst
+.. _r10_eco.rst: r10_eco.rst
