@@ -4,17 +4,17 @@ Integration notes
 ``route_lookup`` is delivered to the chip as a hard block with two asynchronous clocks. Keys enter on
 the west edge and results leave on the east edge. The AHB-Lite slave and the interrupt sit on the
 north edge, and the core clock, the core reset and the test ports on the south edge. The chip places
-eight of these blocks, one for each pair of ingress pipelines. At ``RANGE_COUNT`` = 16 the block is
-386.772 x 193.386 um (run r06). The formats and the register map are defined in the Interface
+eight of these blocks, one for each pair of ingress pipelines. At ``RANGE_COUNT`` = 32 the block is
+397.032 x 198.516 um (run r09). The formats and the register map are defined in the Interface
 chapter.
 
 Two revisions are delivered. They share the outline, the pins, the clock tree, ``search_reorder`` and
 the top, and differ only in the match update inside the four banks (see `ECO revision`_).
 
-Unless a figure names another run, the figures in this chapter come from the routed 16-range layouts
-of runs r05 and r06 and from their sign-off runs ``lookup_bank``, ``search_reorder`` and
-``route_lookup``. The design moves to ``RANGE_COUNT`` = 32, and the counts that depend on it are given
-as parameters of the design package (``rtl/rl_pkg.sv``).
+Unless a figure names another run, the figures in this chapter come from the routed 32-range layouts
+of runs r08 to r10 and from their sign-off runs ``lookup_bank``, ``search_reorder``,
+``route_lookup``, ``lookup_bank-eco`` and ``route_lookup-eco``. The counts that depend on the range
+count are given as parameters of the design package (``rtl/rl_pkg.sv``).
 
 Hand-off views
 --------------
@@ -168,11 +168,11 @@ Clocks
    * - ``clk_core``
      - 1.0 GHz
      - 100 MHz
-     - M5 pin at the middle of the south edge (x = 193.40 um). Setup uncertainty 30 ps, hold 8 ps.
+     - M5 pin at the middle of the south edge (x = 198.54 um). Setup uncertainty 30 ps, hold 8 ps.
    * - ``clk_fabric``
      - 500 MHz
      - 100 MHz
-     - M5 pin on the north edge (x = 157.07 um). Setup uncertainty 60 ps, hold 8 ps.
+     - M5 pin on the north edge (x = 153.04 um). Setup uncertainty 60 ps, hold 8 ps.
 
 The two clocks are asynchronous. Every crossing between them lies inside the block and is
 synchronized there, so the chip must not time paths between them or assume a phase relation. In
@@ -195,20 +195,20 @@ result links to that arrival, and its AHB-Lite registers to the arrival of ``clk
      - FF
      - Run
    * - ``clk_core``
-     - 446
-     - 332
-     - 266
+     - 385
+     - 286
+     - 229
      - ``route_lookup``
    * - ``clk_fabric``
-     - 133
-     - 97
-     - 77
+     - 98
+     - 72
+     - 57
      - ``route_lookup``
 
-The port registers lie within 11.4 ps of the mean (30 ps allowed), and the partitions' flops within
-10 ps at SS and 15 ps at FF. Inside the partitions the register latency from their own clock pin is
-272.6, 206.3 and 168.3 ps in a bank (``full_lookup_bank``) and 260.6, 194.6 and 157.9 ps in
-``search_reorder`` (``full_search_reorder``) at SS, TT and FF.
+The port registers lie within 18.6 ps of the mean (30 ps allowed, sign-off run ``route_lookup``).
+The partitions' registers, whose latency from their own clock pin their timing views carry, are
+balanced into the same mean, and flat timing (run r09) gives their mean arrivals within 10 ps of the
+top's at SS and FF.
 
 Resets
 ------
@@ -261,15 +261,15 @@ the chains.
    * - Chains
      - Ports
      - Count
-     - Flops per chain at 16 ranges
+     - Flops per chain
    * - Bank ``b`` (0 to 3)
      - ``scan_in[b*BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS]``
      - ``BANK_SCAN_CHAINS`` (7)
      - 352
    * - ``search_reorder``
      - the next ``SEARCH_SCAN_CHAINS``
-     - 16, 22 at 32 ranges
-     - 381 or 382
+     - 22
+     - 394 or 395
    * - Top, ``clk_core``
      - the next ``TOP_CORE_SCAN_CHAINS``
      - 6
@@ -319,19 +319,19 @@ bumps is outside it.
      - its own supply pins to every cell and macro pin
      - 0.5%
      - 3.5 mV
-     - bank 0.21%, ``search_reorder`` 0.36% (r05)
+     - bank 0.18%, ``search_reorder`` 0.27% (r08)
    * - Top
      - the bumps to the partitions' supply pins and its own cells
      - 1.5%
      - 10.5 mV
-     - ``VDD`` 1.42%, ``VSS`` 1.44% (r06)
+     - ``VDD`` 1.40%, ``VSS`` 1.44% (r09)
    * - Total
      -
      - 2.0%
      - 14 mV
      -
 
-The block takes 186.8 mW at TT over the sustained workload (sign-off run ``route_lookup``). That
+The block takes 188.7 mW at TT over the sustained workload (sign-off run ``route_lookup``). That
 figure adds the locked 3 mW for each 256x64 and 2 mW for each 64x64 macro, 76 mW in all, to the SRAM
 views' own figures, and is an estimate there.
 
@@ -381,19 +381,19 @@ views only where they hold the banks.
      - Measured
    * - Cells added and moved in the bank
      - at most 200
-     - *open, to be filled in from the ECO run record*
+     - 18 added, none moved (r10)
    * - Setup slack of the ECO bank at SS
      - 0 or more
-     - *open, to be filled in from the ECO run record*
+     - +50.9 ps (r10)
    * - Hold slack of the ECO bank at FF
      - 0 or more
-     - *open, to be filled in from the ECO run record*
+     - +12.7 ps (r10)
    * - Equivalence of the ECO netlist with the patched RTL
      - proved
-     - *open, to be filled in from the ECO run record*
+     - equivalent, by the equivalence tool and the sign-off command's ``equiv`` (r10)
    * - Sign-off of the ECO bank and of the top with it
      - SIGNOFF PASS
-     - *open, to be filled in from the ECO run record*
+     - bank: SIGNOFF PASS. Top: see the open item below (r10)
 
 Programming
 -----------
@@ -455,37 +455,37 @@ Verification status
      - Result
      - Run
    * - Sign-off of each level, every check of the sign-off command
-     - SIGNOFF PASS at the bank, ``search_reorder`` and the top
-     - r05, r06
+     - SIGNOFF PASS at the bank, ``search_reorder`` and the top, and at the ECO bank and top
+     - r08, r09, r10
    * - ``make signoff`` from a clean checkout
-     - the three verdicts and the project's own checks reproduced
-     - r07
+     - the five verdicts and the project's own checks of both revisions reproduced
+     - r11
    * - Throughput and latency on the RTL and every netlist
-     - 2,000 keys per 1,000 cycles, 29 cycles
+     - 2,000 keys per 1,000 cycles, 30 cycles, in both revisions
      - sign-off ``bench``, ``gatesim``
    * - Setup at SS and hold at FF, each level alone
-     - bank +78.4 and +13.1 ps, ``search_reorder`` +65.7 and +13.1 ps, top +60.1 and +13.2 ps
-     - r05, r06
+     - bank +51.2 and +12.6 ps, ``search_reorder`` +45.2 and +4.6 ps, top +58.5 and +19.9 ps,
+       ECO bank +50.9 and +12.7 ps
+     - r08, r09, r10
    * - Flat timing across the hierarchy
-     - setup +32.2 ps at SS, hold +6.4 ps at FF
-     - r06
-   * - Scan shift through every chain of the routed netlists
+     - setup +33.7 ps at SS, hold +11.1 ps at FF, with base and with ECO banks
+     - r09, r10
+   * - Scan shift through every chain of the routed netlists, both revisions
      - pass
-     - r07
-   * - Four-state check after reset on the routed netlists
+     - r08, r10, r11
+   * - Four-state check after reset on the routed netlists, both revisions
      - pass
-     - r07
-   * - Hand-off views of the base revision, and the manifest check on a folder that lacks a view
+     - r10, r11
+   * - Hand-off views of both revisions, and the manifest check on a folder that lacks a view
        and holds another level's netlist and another corner's Liberty
      - built, and refused as it should be
      - ``make handoff``, ``make handoff-selftest``
 
 The following were not run or are estimates:
 
-* The ``eco`` revision's views. ``make handoff`` stops on the missing ECO layout until the ECO flow
-  has built it.
-* The design at ``RANGE_COUNT`` = 32. Every figure in this chapter is from the 16-range layouts, and
-  at 32 ranges the block grows to about 397 x 198 um *(planning)*.
+* The ECO top's placement, wires, pins and outline under the sign-off command's ``frozen`` check,
+  which refuses a start equal to the final layout (``signoff/pending``). They are the base top's own
+  database, and the bank's abstract is compared byte for byte.
 * LVS. The kit has no LVS deck, and the sign-off command traced the GDS's metal and vias to the
   cells' pins without extracting devices. DRC used the flow's deck and judged only the rules that
   stock blocks do not break.

@@ -10,9 +10,10 @@ HANDOFF_base = lookup_bank search_reorder route_lookup
 HANDOFF_eco = lookup_bank:lookup_bank_eco search_reorder route_lookup:route_lookup_eco
 
 # files named in each manifest with their hashes, not copied
-HANDOFF_RECORDS_base = runs/signoff.csv runs/r05_partitions_routed.rst runs/r06_top_routed.rst \
-  runs/r07_clean_signoff.rst
-HANDOFF_RECORDS_eco = eco $(BUILD)/lookup_bank_eco/logs/equiv.log runs/r08_eco.rst
+HANDOFF_RECORDS_base = runs/signoff.csv runs/r08_partitions_32.rst runs/r09_top_32.rst
+HANDOFF_RECORDS_eco = eco flow/eco.mk flow/scripts/eco_dump.tcl flow/scripts/eco_patch.py \
+  flow/scripts/eco.tcl $(BUILD)/lookup_bank_eco/reports/equiv_result.txt runs/signoff.csv \
+  runs/r10_eco.rst
 
 handoff_level = $(firstword $(subst :, ,$(1)))
 handoff_folder = $(lastword $(subst :, ,$(1)))
