@@ -4,6 +4,7 @@ JOBS ?= 4
 include flow/flow.mk
 include flow/eco.mk
 -include model/model.mk
+include formal/formal.mk
 include flow/checks.mk
 include flow/flat.mk
 include flow/handoff.mk
@@ -18,6 +19,7 @@ help:
 	@echo "make bench               the testbench on the RTL, every run"
 	@echo "make early               early sign-off of every placed level"
 	@echo "make model               the protocol models (outside CI)"
+	@echo "make formal              the result-buffer bound by k-induction (formal-selftest: its failing case)"
 	@echo "make handoff             the views for chip integration, each revision and level"
 	@echo "make LEVEL.STAGE         a level through a stage (see flow/README.rst)"
 

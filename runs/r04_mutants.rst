@@ -21,17 +21,43 @@ listed weaknesses of the testbench rather than as missed behaviour.
    * - ``bank_result_buffer`` of bank 0 stream 1: the entry write stuck on
      - The change shows only when the 8-entry buffer is full and sends nothing. A landing credit
        always comes back within about 9 cycles of a send, and admission keeps walk plus buffer
-       below 8, so the buffer never fills. A k-induction proof in a reduced harness (real
-       admission, buffer, landing slots and arbiter; walk as a 12-stage valid pipeline) shows at
-       most 7 entries, and a fill monitor over every run and a stress run saw at most 4.
+       below 8, so the buffer never fills. ``make formal`` proves by k-induction that neither
+       stream's buffer holds more than 7 results, and a fill monitor over every run and a stress
+       run saw at most 4.
    * - ``bank_node_writer`` of bank 3: the held write data follows the bus while a write waits
      - The node bus comes from the decoder's ``NODE_DATA`` registers, which change only by a later
        AHB command, accepted only after ``node_done``, or by a core reset, which clears the waiting
-       write at the same edge. Shown by reasoning and by a hand-made copy of the mutant that passes
-       every run.
+       write at the same edge. Shown by reasoning and by a hand-made copy of the mutant in all four
+       banks that passes every run of the testbench (``make node-writer-mutant``).
 
-The proof harness and the hand-made mutants were scratch work and are not kept in the
-repository.
+The proof is kept in ``formal/``. Its harness holds the bank's real admission and both result
+buffers, the top's bus flops, and each stream's landing slots and arbiter. The walk is a 12-stage
+pipeline of the valid and stream bits, and the queues, the node-write bubble and the requests of
+the other three banks are free inputs. Besides the bound, the harness asserts that each occupancy
+counter equals the stream's keys in the walk plus its buffered results, and that each stream's
+four landing credits are always held, in flight or in a slot. These two invariants let the
+induction close within 14 steps. A cover shows that the buffer reaches 6 results, at step 30.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Target
+     - Run
+     - Result
+   * - ``make formal``
+     - proof (32 steps of base case, then induction), cover
+     - PASS in 7 s and 1 s
+   * - ``make formal-selftest``
+     - the same proof with stream 0 admitting up to 10 keys (``formal/occupancy_plus_two.patch``)
+     - FAIL, 8 results at step 30, in 6 s
+   * - ``make node-writer-mutant``
+     - every run of the testbench on ``tests/cases/node_writer_mutant``
+     - all 11 runs pass, in 8 s
+
+A bound of 6 also proves, so 6 is the exact peak of the harness. With one key more (9) the bound
+of 7 still holds, which is why the failing case admits two more. The mutant copy also passed all
+11 runs when the testbench was built with Verilator through ``scripts/run_bench.sh``.
 
 Search-and-reorder partition
 ----------------------------

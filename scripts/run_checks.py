@@ -13,6 +13,7 @@ SUITES = {
     "ci": [
         ("model self-test", "python3 model/test_route_lookup_model.py", 0),
         ("floorplan check rejects its failing case", "make floorplan-selftest", 0),
+        ("result-buffer bound and its failing case", "make formal formal-selftest", 0),
         ("function of the bank", f"{SIGNOFF} signoff/lookup_bank.toml --only lock,design,bench "
          "-j $(JOBS) --out build/signoff/ci_lookup_bank", 0),
         ("function of the search-and-reorder partition", f"{SIGNOFF} signoff/search_reorder.toml "

@@ -1,0 +1,56 @@
+# proofs and mutant runs behind the survivors of the mutant check
+
+FORMAL_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+FORMAL_BUILD ?= build/formal
+FORMAL_RTL = rl_pkg bank_admit bank_result_buffer bus_pipeline landing_slots result_arbiter
+
+.PHONY: formal formal-selftest node-writer-mutant
+
+# the result-buffer bound by k-induction, and a cover that the buffer fills to one entry below it
+formal:
+	@mkdir -p $(FORMAL_BUILD)
+	cd $(FORMAL_DIR) && sby -f -d $(abspath $(FORMAL_BUILD))/proof result_buffer_bound.sby proof | \
+	  tee $(abspath $(FORMAL_BUILD))/proof.log
+	grep -q 'DONE (PASS, rc=0)' $(FORMAL_BUILD)/proof.log
+	cd $(FORMAL_DIR) && sby -f -d $(abspath $(FORMAL_BUILD))/cover result_buffer_bound.sby cover | \
+	  tee $(abspath $(FORMAL_BUILD))/cover.log
+	grep -q 'DONE (PASS, rc=0)' $(FORMAL_BUILD)/cover.log
+
+# the same proof on a copy whose stream 0 admits two keys past its occupancy limit must fail
+FORMAL_BAD = $(FORMAL_BUILD)/occupancy_plus_two
+
+formal-selftest:
+	rm -rf $(FORMAL_BAD)
+	mkdir -p $(FORMAL_BAD)/rtl $(FORMAL_BAD)/formal
+	cp $(FORMAL_RTL:%=rtl/%.sv) $(FORMAL_BAD)/rtl/
+	cp $(FORMAL_DIR)/result_buffer_bound.sv $(FORMAL_DIR)/result_buffer_bound.sby $(FORMAL_BAD)/formal/
+	patch -s -p2 -d $(FORMAL_BAD)/rtl < $(FORMAL_DIR)/occupancy_plus_two.patch
+	cd $(FORMAL_BAD)/formal && ! sby -f -d ../proof result_buffer_bound.sby proof | \
+	  tee $(abspath $(FORMAL_BUILD))/selftest.log
+	grep -q 'DONE (FAIL, rc=2)' $(FORMAL_BUILD)/selftest.log
+	grep -q 'failed assertion result_buffer_bound.\\stream\[0\].buffer_bound' $(FORMAL_BUILD)/selftest.log
+
+# the node writer whose held data follows the bus, through every run of the testbench; each
+# run must pass, which shows that no run catches the mutant
+MUTANT_PATCH ?= tests/cases/node_writer_mutant/held_data_follows_bus.patch
+MUTANT_BUILD = $(FORMAL_BUILD)/node_writer_mutant
+
+node-writer-mutant:
+	rm -rf $(MUTANT_BUILD)
+	mkdir -p $(MUTANT_BUILD)/rtl
+	cp rtl/*.sv $(MUTANT_BUILD)/rtl/
+	patch -s -p2 -d $(MUTANT_BUILD)/rtl < $(MUTANT_PATCH)
+	bash scripts/run_bench.sh --files | sed 's|^rtl/|$(MUTANT_BUILD)/rtl/|' > $(MUTANT_BUILD)/sources.f
+	$(PYTHON) -c 'import json; print("\n".join(json.load(open("designs/route_lookup.json"))["bench"]["plusargs"]))' \
+	  > $(MUTANT_BUILD)/runs.txt
+	test -s $(MUTANT_BUILD)/runs.txt
+	run=0; while read -r plusargs; do \
+	  run=$$((run + 1)); \
+	  log=$(MUTANT_BUILD)/run$$run.log; \
+	  if $(SIM_RUN) route_lookup_tb -f $(MUTANT_BUILD)/sources.f $$plusargs < /dev/null > $$log 2>&1 \
+	     && grep -q '^BENCH PASS' $$log; then echo "survives $$plusargs"; \
+	  elif grep -q '^BENCH FAIL' $$log; then echo "caught by $$plusargs"; \
+	  else echo "no verdict from $$plusargs (see $$log)"; fi; \
+	done < $(MUTANT_BUILD)/runs.txt | tee $(MUTANT_BUILD)/summary.txt
+	test $$(wc -l < $(MUTANT_BUILD)/summary.txt) -eq $$(wc -l < $(MUTANT_BUILD)/runs.txt)
+	! grep -v -q '^survives' $(MUTANT_BUILD)/summary.txt
