@@ -400,7 +400,9 @@ key port through tag allocation, the search stages, the range table and the disp
 bank queues, together with the boundary commit. The models report a buffer written while full, a
 credit returned twice, a tag reused while live, a result out of order, a key searched with a mixed
 boundary set and a register request during a commit. From every reachable state they must be able
-to reach one with no key inside and every credit home. The admission model must also reach seven
+to reach one with no key inside and every credit home. The admission model shows this by a drain
+check inside the search: in a cycle with no new key or request, a weighted count of the work left
+must fall in every state that is not idle. The admission model must also reach seven
 covers, among them keys back to back from stage 1 to the dispatch register.
 
 The models run at the smallest sizes at which requests collide.
@@ -446,9 +448,12 @@ The models run at the smallest sizes at which requests collide.
      - 1,871,232
      - 483,780
 
-``make model`` runs the admission model with two search stages, within its limit of 300 s. With
-three stages the model passed every check once in 398 s, and with four it passed every check but
-liveness in 477 s.
+``make model`` runs the admission model with two search stages, within its limit of 300 s (129 s
+for both models and their broken variants). With three stages every check passed in 107 s, and with
+four every check, the drain check included, in 582 s (12,718,640 states). Five stages, the design's
+size at 32 ranges, did not finish within 900 s. The stages after the first repeat one rule, and
+the drain argument does not depend on their number, but a fault that needs more keys in the search
+than four stages hold is left to the testbench at 32 ranges. The model's notes give the details.
 
 The models leave out the second stream and the design's sizes. Most of their credit depths lie below
 the loops that they serve, so they check safety and progress but not throughput. The result-credit

@@ -10,7 +10,7 @@ const
   SHORT_BUFFER: 3;  -- dispatch buffer written while full
   READY_FROM_OLD_COUNT: 4;  -- key input FIFO written while full
   TAG_OFF_BY_ONE: 5;  -- tag reused while live
-  LOST_QUEUE_CREDIT: 6;  -- liveness property "every key taken leaves" violated
+  LOST_QUEUE_CREDIT: 6;  -- the stream stops draining
   SHALLOW_BUFFER: 7;  -- cover "keys back to back from stage 1 to the dispatch register" not hit
   NO_DONE_WAIT: 8;  -- during a commit
   KEY_CREDIT_ON_ARRIVAL: 9;  -- key buffer written while full
@@ -25,8 +25,10 @@ const
   QUEUE_DEPTH: 1;
   BANKS: 2;
   TAGS: DISPATCH_DEPTH + QUEUE_DEPTH;
+  QUEUE_CREDITS: (FAULT = EXTRA_QUEUE_CREDIT) ? QUEUE_DEPTH + 1 : QUEUE_DEPTH;
 
   BUFFER_SIZE: (FAULT = SHORT_BUFFER) ? DISPATCH_DEPTH - 1 : DISPATCH_DEPTH;
+  BACKLOG_LIMIT: 4095;
 
 type
   Stage: 1..STAGES;
@@ -175,7 +177,7 @@ begin
     end;
   end;
   for b: Bank do
-    if queue[b].count != 0 | queue_credits[b] != QUEUE_DEPTH
+    if queue[b].count != 0 | queue_credits[b] != QUEUE_CREDITS
        | queue_credit_out[b] | queue_credit_bus[b] then
       return false;
     end;
@@ -184,6 +186,62 @@ begin
          & !key_credit_bus & key_buffer = 0 & !key_credit_out & live = 0
          & !table.valid & buffer_count = 0 & !dispatch.valid & !dispatch_bus.valid
          & wave = 0 & !decoder_busy & !cfg_done;
+end;
+
+-- work left before the stream is idle: a key counts three per step to go, so that each
+-- step outweighs the credit it releases, and a credit counts one per flop to go
+function backlog(): 0..BACKLOG_LIMIT;
+var n: 0..BACKLOG_LIMIT;
+begin
+  n := 3 * (9 + STAGES) * key_fifo + 3 * (7 + STAGES) * key_buffer;
+  if key_bus then
+    n := n + 3 * (8 + STAGES);
+  end;
+  for k: Stage do
+    if search[k].valid then
+      n := n + 3 * (7 + STAGES - k);
+    end;
+  end;
+  if table.valid then
+    n := n + 18;
+  end;
+  n := n + 15 * buffer_count;
+  if dispatch.valid then
+    n := n + 12;
+  end;
+  if dispatch_bus.valid then
+    n := n + 9;
+  end;
+  for b: Bank do
+    n := n + 6 * queue[b].count;
+    if queue_credit_out[b] then
+      n := n + 2;
+    end;
+    if queue_credit_bus[b] then
+      n := n + 1;
+    end;
+  end;
+  for t: Tag do
+    if tag_state[t] = TAKEN then
+      n := n + 3;
+    end;
+  end;
+  if key_credit_out then
+    n := n + 2;
+  end;
+  if key_credit_bus then
+    n := n + 1;
+  end;
+  if wave != 0 then
+    n := n + STAGES - wave + 3;
+  end;
+  if cfg_done then
+    n := n + 2;
+  end;
+  if decoder_busy then
+    n := n + 1;
+  end;
+  return n;
 end;
 
 startstate "reset"
@@ -215,7 +273,7 @@ begin
   undefine dispatch.tag;
   undefine dispatch.bank;
   for b: Bank do
-    queue_credits[b] := (FAULT = EXTRA_QUEUE_CREDIT) ? QUEUE_DEPTH + 1 : QUEUE_DEPTH;
+    queue_credits[b] := QUEUE_CREDITS;
   end;
 
   shadow := false;
@@ -272,10 +330,20 @@ var
   queue_next: 0..QUEUE_DEPTH + 1;
   copying: boolean;
   done_seen: boolean;
+  draining: boolean;
+  was_idle: boolean;
+  backlog_before: 0..BACKLOG_LIMIT;
 begin
   take[0] := take_0;
   take[1] := take_1;
   done_seen := cfg_done;
+
+  -- the drain cycle: no new key or request, every bank takes, the oldest result is read
+  draining := !key_valid & bank_of_key = 0
+              & take_0 = (queue[0].count > 0) & take_1 = (queue[1].count > 0)
+              & read_oldest = (tag_state[0] = TAKEN) & request = IDLE;
+  was_idle := idle();
+  backlog_before := backlog();
 
   -- decisions, all from the current state
 
@@ -500,11 +568,13 @@ begin
   if active[STAGES] then
     flip_sets();
   end;
-end;
-end;
 
-liveness "every key taken leaves"
-  idle();
+  -- a drain cycle must lower the backlog, so that draining reaches idle from every state
+  if draining & !was_idle & backlog() >= backlog_before then
+    error "the stream stops draining";
+  end;
+end;
+end;
 
 -- collisions that the run must reach
 

@@ -8,6 +8,7 @@ build=$1
 shift
 threads=${MODEL_THREADS:-2}
 limit=${MODEL_TIME_LIMIT:-300}
+stages=${MODEL_STAGES:-}
 passed=0
 failed=0
 
@@ -24,6 +25,11 @@ check() {
     echo "FAIL $name: no FAULT line to set"
     failed=$((failed + 1))
     return
+  fi
+
+  # search stages of the admission model, for runs beyond the size that make model checks
+  if [ -n "$stages" ] && grep -q "^  STAGES: [0-9]*;" "$source"; then
+    sed -i "s/^  STAGES: [0-9]*;/  STAGES: $stages;/" "$source"
   fi
 
   if ! rumur --threads "$threads" --colour off --output "$build/$name.c" "$source" > "$build/$name.rumur.log" 2>&1 \
