@@ -4,9 +4,9 @@ Design review
 The architecture was checked by working concrete cases through it: area and pins against the
 floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's
 own hazards. Rows 1 to 10 are the faults found in the plan before design work began. Rows 11 to 13
-are the faults found when the fixed architecture was checked again. Rows 14 to 20 were found by
-reading the 32-range change and the routed base revision, and rows 21 to 23 by reading the ECO plan
-against the RTL. A fault is serious when it gives
+are the faults found when the fixed architecture was checked again. Rows 14 to 20, 24 and 25 were
+found by reading the 32-range change and the routed base revision, and rows 21 to 23 by reading the
+ECO plan against the RTL. A fault is serious when it gives
 a wrong result or a missed target in normal operation, and moderate when it costs a target in one
 case or adds area that the plan does not hold.
 
@@ -232,3 +232,20 @@ model are the protocol models, run by ``make model``.
      - The specification gives the counts as built (no flop added).
      - ``lookup_bank.final-check`` (chain lengths), the ECO run's cell counts and the ``frozen``
        check of the ECO sign-off (clock tree kept)
+   * - 24
+     - Two survivors of the mutant check rested on a k-induction proof (a result buffer never holds
+       more than 7 results) and on a hand-made mutant, and neither was kept.
+     - moderate
+     - The proof is kept with its harness and runs in CI, with a failing case. The mutant is kept as
+       a patch with the run that shows every bench run passing on it.
+     - ``make formal`` (at most 6 results), ``make formal-selftest`` (a stream admitting two keys past
+       its limit fails), ``make node-writer-mutant``
+   * - 25
+     - The protocol models' notes said that four search stages passed every check but liveness,
+       which left open whether liveness failed. It had not finished: the model checker's separate
+       liveness pass would take over a day at four stages.
+     - moderate
+     - A drain check inside the state search stands in for the liveness property, and fails on the
+       lost-queue-credit variant. Four stages pass every check. Five were not finished, and the
+       specification says what two stages in ``make model`` leave out.
+     - the admission model at four stages (582 s) and its broken variants, ``make model``
