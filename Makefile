@@ -15,7 +15,7 @@ SIGNOFF = signoff run
 
 help:
 	@echo "make ci                  the checks that run on every landing"
-	@echo "make signoff             every level to GDS, sign-off and the own checks"
+	@echo "make signoff             every level to GDS, sign-off and the own checks (RELEASE=1: release bars)"
 	@echo "make bench               the testbench on the RTL, every run"
 	@echo "make early               early sign-off of every placed level"
 	@echo "make model               the protocol models (outside CI)"
@@ -28,7 +28,7 @@ ci:
 
 # every level from RTL to GDS, the sign-off command on each, and the project's own checks
 signoff:
-	python3 scripts/run_checks.py signoff --jobs $(JOBS)
+	python3 scripts/run_checks.py signoff --jobs $(JOBS) $(if $(RELEASE),--release)
 
 bench: route_lookup.power-sources
 	$(SIGNOFF) signoff/route_lookup.toml --only design,bench -j $(JOBS) --out build/signoff/bench_route_lookup

@@ -61,11 +61,15 @@ def main():
     parser.add_argument("suite", choices=sorted(SUITES))
     parser.add_argument("--jobs", default="4")
     parser.add_argument("--keep-going", action="store_true")
+    parser.add_argument("--release", action="store_true", help="sign-off runs with the release bars")
     arguments = parser.parse_args()
 
     passed = failed = 0
     for name, command, expected in SUITES[arguments.suite]:
         command = command.replace("$(JOBS)", arguments.jobs)
+        if arguments.release and command.startswith(SIGNOFF) and "--only" not in command \
+                and "--early" not in command:
+            command += " --release"
         print(f"=== {name}: {command}", flush=True)
         start = time.time()
         status = subprocess.run(command, shell=True).returncode
