@@ -23,7 +23,7 @@ Interface chapter, which is the reference for the testbench.
 
 Figures marked *(trial)* come from trial synthesis or from the floorplan stage of the flow and will
 be replaced by the results of the final layout and sign-off. Figures of the routed partitions come
-from their sign-off runs, ``full_lookup_bank`` and ``full_search_reorder``, and each names its run.
+from their sign-off runs ``lookup_bank`` and ``search_reorder`` (run r08), and each names its run.
 Figures marked *(planning)* are projections that no run has checked yet. Figures marked *(estimate)*
 rest on the SRAMs' timing views, which exist for the typical corner only and are used at every
 corner with a 10% derate.
@@ -762,20 +762,19 @@ instead of helping it.
      - FF
      - Run
    * - ``lookup_bank``
-     - 272.6
-     - 206.3
-     - 168.3
-     - ``full_lookup_bank``
+     - 262.9
+     - 199.8
+     - 164.2
+     - ``lookup_bank`` (r08)
    * - ``search_reorder``
-     - 260.6
-     - 194.6
-     - 157.9
-     - ``full_search_reorder``
+     - 259.6
+     - 193.7
+     - 157.1
+     - ``search_reorder`` (r08)
 
 The top's tree balances its own registers, the port registers included, to the partitions' flops:
-the mean register arrival of ``clk_core`` is 446 ps at SS and 266 ps at FF, with the partitions' flops
-within 10 ps (SS) and 15 ps (FF) of it and the port registers within 11.4 ps (sign-off run
-``route_lookup``). The integration notes give these figures for the chip.
+the mean register arrival of ``clk_core`` is 385 ps at SS and 229 ps at FF, with the partitions' flops
+within 10 ps of it and the port registers within 18.6 ps (sign-off run ``route_lookup``, run r09). The integration notes give these figures for the chip.
 
 Clock gates are ICG cells behind the ``clock_gate`` wrapper, with ``scan_en`` on their test enable.
 ``clk_fabric`` enters on the north edge and clocks only the AHB side of the north strip.
@@ -810,8 +809,8 @@ the 25 fF clock pin of a reorder buffer 150 ps of slew at TT.
 The macros' hold time of 50 ps becomes 55 ps with the derate *(estimate)*. With the 8 ps hold
 uncertainty and the advance, a flop's clock-to-output delay covers the hold of every node SRAM
 input, so no delay chain is needed on the 74 inputs of each macro. The worst hold slack on an SRAM
-pin at FF is 53 ps in ``full_lookup_bank`` (an address pin) and 25 ps in ``full_search_reorder``
-(a write-data pin) *(estimate)*. The advance also returns time to the read-and-correct path.
+pin at FF is 56.7 ps in the bank (a write-data pin) and 24.0 ps in ``search_reorder`` (a write-data
+pin), in the flow's reports of run r08 *(estimate)*. The advance also returns time to the read-and-correct path.
 
 .. list-table::
    :header-rows: 1
@@ -847,9 +846,9 @@ pin at FF is 53 ps in ``full_lookup_bank`` (an address pin) and 25 ps in ``full_
    * - Planned use
      - read bus across the strip, SEC-DED correction
      - bitmap select, popcount, base add, strip crossing, about 515
-   * - Slack after routing, ``full_lookup_bank`` *(estimate)*
-     - 193
-     - 93
+   * - Slack after routing, bank of run r08 *(estimate)*
+     - 194.6
+     - 71.0
 
 The decode-to-address path takes about 140 ps more than planned, and it is the bank's worst path
 into an SRAM at SS.
@@ -943,13 +942,14 @@ much again for its own wiring keep the scan ports timed there without a budget t
 have to work for. In shift mode the tester and the chip's pad and test-mux paths take 4 ns of the
 10 ns cycle on each side, and the top's wiring 1 ns more.
 
-Both partitions meet these budgets in ``full_lookup_bank`` and ``full_search_reorder``, with their
-port registers within 6 ps of the mean arrival at every corner. Flat timing across the hierarchy
+Both partitions meet these budgets in their sign-off runs ``lookup_bank`` and ``search_reorder``
+(run r08), with their port registers within 7 ps of the mean arrival at every corner. Flat timing across the hierarchy
 (``make flat``) confirms them on the routed top: it links every level's routed netlist, reads each
 level's parasitics onto each copy, and times both modes at SS and FF, one corner a session. The
-worst setup slack is +32.2 ps at SS, on a path inside the top, and the worst hold slack +6.4 ps at
-FF, on a path from the top into a partition, against the partition's own +13.1 ps; the 15 ps hold
-margin that the partitions keep covers that difference.
+worst setup slack is +33.7 ps at SS and the worst hold slack +11.1 ps at FF, both on paths inside
+``u_search`` (run r09). The key inputs' port budgets count there from the mean arrival of every
+register of the block, which the partitions' registers pull early, so the top repairs hold to 40 ps
+(design review, row 20).
 
 Shift mode
 ~~~~~~~~~~
@@ -995,13 +995,15 @@ at the typical corner (0.70 V) at which the drop is checked.
      - 2.0%
      - 14 mV
 
-The partitions drop 0.21% (``full_lookup_bank``) and 0.36% (``full_search_reorder``) of the supply
-at their worst point.
+The partitions drop 0.18% (``lookup_bank``) and 0.27% (``search_reorder``) of the supply at their
+worst point, and the top 1.40% on ``VDD`` and 1.44% on ``VSS`` (runs r08 and r09). The top's M6 strap
+pair at the banks' middle row, where the drop analysis feeds the banks' current, is placed from
+the banks' placed outline (``flow/README.rst``).
 
 The SRAMs are taken at 3 mW per 256x64 and 2 mW per 64x64 macro. This gives 18 mW in each bank,
 4 mW in ``u_search`` and 76 mW in the block, about 110 mA. With the workload run's activity at TT
-the logic, clock tree included, takes 5.2 mW in a bank (``full_lookup_bank``) and 12.5 mW in
-``u_search`` (``full_search_reorder``). The top's share is not yet known. Cells are LVT, with SLVT
+the logic, clock tree included, takes 5.0 mW in a bank and 16.8 mW in ``u_search``, and the top's own
+logic 5.8 mW, of 188.7 mW in all (sign-off runs of r08 and r09). Cells are LVT, with SLVT
 only on paths that need it, at most 25% of a level's cells.
 
 Scan
