@@ -189,6 +189,16 @@ failing paths, the cause and the fix.
      - 0
      - 2,284
      - `r10_eco.rst`_
+   * - r11
+     - every level, both revisions
+     - make signoff, release
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `r11_release.rst`_
 
 Run r03 is the placement of commit "Remove the RTL assertions that judge state before reset" and
 its successors up to the first clock-tree stage, with 4 threads. Area is the design area that the
@@ -206,3 +216,4 @@ recorded in ``signoff.csv``); DRC counts the router's markers and the kit deck's
 .. _r08_partitions_32.rst: r08_partitions_32.rst
 .. _r09_top_32.rst: r09_top_32.rst
 .. _r10_eco.rst: r10_eco.rst
+.. _r11_release.rst: r11_release.rst
