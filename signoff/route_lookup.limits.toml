@@ -68,3 +68,9 @@ min = 2000
 [[goal]]
 figure = "bench_latency_cycles"
 max = 33
+
+# 2:1 outline around four banks and the search partition with channels of at most 12 um
+# (397.032 x 198.516 um = 78,817 um2 as routed at 32 ranges), with 1% for rounding
+[[goal]]
+figure = "die_area_um2"
+max = 79600

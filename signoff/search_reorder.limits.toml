@@ -24,3 +24,9 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeregfile_64x64 = 2.0
+
+# outline at 54% utilization: two register files and about 6,290 um2 of routed cells in
+# 1,343 sites by 646 rows (12,725 um2 as routed at 32 ranges), with 1% for rounding
+[[goal]]
+figure = "die_area_um2"
+max = 12850
