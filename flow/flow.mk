@@ -49,10 +49,10 @@ CLOCKS_search_reorder = clk_core
 CLOCKS_route_lookup = clk_core clk_fabric
 MODELS_lookup_bank = macros/fakeram_256x64.v
 MODELS_search_reorder = macros/fakeregfile_64x64.v
-# the partitions' stage check looks at their stitched chains, the top's at its placement
+# the partitions' stage check looks at their stitched chains, the top's at its placement with spares
 CHECKED_lookup_bank = scan
 CHECKED_search_reorder = scan
-CHECKED_route_lookup = place
+CHECKED_route_lookup = spares
 # the partitions share one floorplan script, and the top places the partitions
 FLOORPLAN_lookup_bank = flow/scripts/partition_floorplan.tcl
 FLOORPLAN_search_reorder = flow/scripts/partition_floorplan.tcl
@@ -133,6 +133,16 @@ $(BUILD)/$(1)/place.odb $(BUILD)/$(1)/place.def $(BUILD)/$(1)/place.v &: $(BUILD
 	@mkdir -p $(BUILD)/$(1)/reports $(BUILD)/$(1)/logs
 	$$($(1)_PNR_ENV) $(PNR_RUN) flow/scripts/place.tcl 2>&1 | tee $(BUILD)/$(1)/logs/place.log
 
+# spare clusters by query, legalized and fixed before the scan chains and the clock tree
+$(BUILD)/$(1)/spares.sha256: FORCE $(BUILD)/$(1)/place.odb
+	@$(stage_hash) $$@ $(BUILD)/$(1)/place.odb $$($(1)_SDC) $(call macro_libs,$(1),slow) \
+	  flow/setup.tcl flow/scripts/load.tcl flow/scripts/spares.tcl flow/$(1)/setup.tcl \
+	  --value "libs=$(SS_LIBS)" --value "tool=$$(shell $(PNR_VERSION))"
+
+$(BUILD)/$(1)/spares.odb $(BUILD)/$(1)/spares.def $(BUILD)/$(1)/spares.v &: $(BUILD)/$(1)/spares.sha256
+	@mkdir -p $(BUILD)/$(1)/reports $(BUILD)/$(1)/logs
+	$$($(1)_PNR_ENV) $(PNR_RUN) flow/scripts/spares.tcl 2>&1 | tee $(BUILD)/$(1)/logs/spares.log
+
 # constraints, macros, supplies and scan chains of the placed design
 $(BUILD)/$(1)/check.sha256: FORCE $(BUILD)/$(1)/$(CHECKED_$(1)).odb
 	@$(stage_hash) $$@ $(BUILD)/$(1)/$(CHECKED_$(1)).odb $(BUILD)/$(1)/$(CHECKED_$(1)).def \
@@ -160,16 +170,17 @@ $(BUILD)/$(1)/%.png: $(BUILD)/$(1)/%.def flow/scripts/picture.tcl
 	MACRO_LEFS="$(call macro_lefs,$(1))" DEF=$$< RESOLUTION=$(PICTURE_RESOLUTION_$(1)) IMAGE=$$@ \
 	openroad -no_init -exit flow/scripts/picture.tcl > $(BUILD)/$(1)/logs/picture.log 2>&1
 
-.PHONY: $(1).synth $(1).floorplan $(1).place $(1).check $(1).picture
+.PHONY: $(1).synth $(1).floorplan $(1).place $(1).spares $(1).check $(1).picture
 $(1).synth: $(BUILD)/$(1)/synth.v
 $(1).floorplan: $(BUILD)/$(1)/floorplan.odb
 $(1).place: $(BUILD)/$(1)/place.odb
+$(1).spares: $(BUILD)/$(1)/spares.odb
 $(1).check: $(BUILD)/$(1)/check.ok
 $(1).picture: $(BUILD)/$(1)/place.png
 
 # start a stage again whatever its inputs say
-.PHONY: $(1).redo-synth $(1).redo-floorplan $(1).redo-place
-$(1).redo-synth $(1).redo-floorplan $(1).redo-place: $(1).redo-%:
+.PHONY: $(1).redo-synth $(1).redo-floorplan $(1).redo-place $(1).redo-spares
+$(1).redo-synth $(1).redo-floorplan $(1).redo-place $(1).redo-spares: $(1).redo-%:
 	rm -f $(BUILD)/$(1)/$$*.sha256
 	$$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(1).$$*
 endef
@@ -181,8 +192,8 @@ define partition_rules
 $(1)_FAST_ENV = FAST_LIBERTY="$(FF_LIBS) $(call macro_libs,$(1),fast)"
 
 # scan chains by location after the first global placement, then incremental placement
-$(BUILD)/$(1)/scan.sha256: FORCE $(BUILD)/$(1)/place.odb
-	@$(stage_hash) $$@ $(BUILD)/$(1)/place.odb $$($(1)_SDC) $(call macro_libs,$(1),slow) \
+$(BUILD)/$(1)/scan.sha256: FORCE $(BUILD)/$(1)/spares.odb
+	@$(stage_hash) $$@ $(BUILD)/$(1)/spares.odb $$($(1)_SDC) $(call macro_libs,$(1),slow) \
 	  flow/setup.tcl flow/scripts/load.tcl flow/scripts/scan.tcl flow/scripts/scan_stitch.tcl \
 	  flow/$(1)/setup.tcl --value "libs=$(SS_LIBS)" --value "tool=$$(shell $(PNR_VERSION))"
 
@@ -342,8 +353,8 @@ $(TOP_POWER)/sources.toml $(TOP_POWER)/VDD.vsrc $(TOP_POWER)/VSS.vsrc &: $(BUILD
 	  --vsrc VDD=$(TOP_POWER)/VDD.vsrc VSS=$(TOP_POWER)/VSS.vsrc
 
 # scan chains of the top's own flops by location; the partitions' chains are wired in the RTL
-$(BUILD)/$(TOP)/scan.sha256: FORCE $(BUILD)/$(TOP)/place.odb
-	@$(stage_hash) $@ $(BUILD)/$(TOP)/place.odb $($(TOP)_SDC) $(call macro_libs,$(TOP),slow) \
+$(BUILD)/$(TOP)/scan.sha256: FORCE $(BUILD)/$(TOP)/spares.odb
+	@$(stage_hash) $@ $(BUILD)/$(TOP)/spares.odb $($(TOP)_SDC) $(call macro_libs,$(TOP),slow) \
 	  flow/setup.tcl flow/scripts/load.tcl flow/scripts/scan.tcl flow/scripts/scan_stitch.tcl \
 	  flow/$(TOP)/setup.tcl --value "libs=$(SS_LIBS)" --value "tool=$(shell $(PNR_VERSION))"
 
@@ -469,16 +480,17 @@ $(BUILD)/sim/cells.v: $(TT_LIBS)
 	  write_verilog -noattr $@.tmp.v"
 	mv $@.tmp.v $@
 
-# equivalence of the placed netlist with the RTL, scan held off and scan outputs removed
+# equivalence of the placed netlist with its spares and the RTL, scan held off and scan
+# outputs removed
 define equiv_rules
-$(BUILD)/$(1)/equiv.sha256: FORCE $(BUILD)/$(1)/place.v $(BUILD)/$(1)/synth.v
-	@$(stage_hash) $$@ $(BUILD)/$(1)/place.v $(RTL_FILES) $$($(1)_RTL) $(EQUIV_SCRIPT) \
+$(BUILD)/$(1)/equiv.sha256: FORCE $(BUILD)/$(1)/spares.v $(BUILD)/$(1)/synth.v
+	@$(stage_hash) $$@ $(BUILD)/$(1)/spares.v $(RTL_FILES) $$($(1)_RTL) $(EQUIV_SCRIPT) \
 	  flow/scripts/remove_ports.py --value "tool=$$(shell $(EQUIV_VERSION))"
 
 $(BUILD)/$(1)/equiv.ok: $(BUILD)/$(1)/equiv.sha256
 	@mkdir -p $(BUILD)/$(1)/logs
 	THREADS=$(THREADS) PYTHON=$(PYTHON) EQUIV_TOP=$(1) EQUIV_DIR=$(BUILD)/$(1)/equiv \
-	EQUIV_NETLIST=$(BUILD)/$(1)/place.v EQUIV_STAGES=$(BUILD)/$(1)/synth/stages \
+	EQUIV_NETLIST=$(BUILD)/$(1)/spares.v EQUIV_STAGES=$(BUILD)/$(1)/synth/stages \
 	EQUIV_LIBERTY="$(SS_LIBS) $(call macro_libs,$(1),slow)" EQUIV_BLACKBOXES="$($(1)_BLOCKS)" \
 	EQUIV_SOURCES="rtl/rl_pkg.sv $$($(1)_RTL)" EQUIV_RTL_DIR=rtl EQUIV_CLOCKS="$(CLOCKS_$(1))" \
 	EQUIV_REMOVE_PORTS="$(SCAN_OUTPUTS)" EQUIV_HELD="scan_en=0" \

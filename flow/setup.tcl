@@ -29,5 +29,22 @@ set clock_max_skew 20
 set setup_margin 20
 set hold_margin 15
 
+# spare cells: a cluster's mix, its tie cell and the spare flop of the decode strips
+# The kit has no MUX2, so AO22 stands for a multiplexer, and BUFx4 drives a byte-wide load.
+set spare_cells {
+  INVx1_ASAP7_75t_L INVx1_ASAP7_75t_L INVx3_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L
+  NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L
+  AOI21x1_ASAP7_75t_L OAI21x1_ASAP7_75t_L AOI22x1_ASAP7_75t_L OAI22x1_ASAP7_75t_L
+  XOR2x1_ASAP7_75t_L AO22x1_ASAP7_75t_L OR2x2_ASAP7_75t_L OA21x2_ASAP7_75t_L
+}
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_flop SDFHx1_ASAP7_75t_L
+set spare_cluster_width 3.0
+set spare_cluster_spacing 6.0
+set spare_halo 1.0
+set spare_step 1.08
+set spare_strip_clusters 0
+set spare_strip_flops 0
+
 # filler cells, widest first
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -39,3 +39,9 @@ set strap_offset 1.0
 
 # placement
 set place_density 0.60
+
+# spare clusters: three along each decode strip, two of them with a spare flop, and two more
+# in the middle of the die
+set spare_strip_clusters 3
+set spare_strip_flops 2
+set spare_grid {1 2}

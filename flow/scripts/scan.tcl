@@ -1,6 +1,6 @@
 source flow/scripts/load.tcl
 
-read_db $::env(BUILD_DIR)/place.odb
+read_db $::env(BUILD_DIR)/spares.odb
 read_constraints
 set_routing_layers -signal $signal_layers
 

@@ -45,3 +45,6 @@ set strap_offset 1.0
 
 # placement
 set place_density 0.65
+
+# spare clusters on a grid over the die
+set spare_grid {3 8}
