@@ -479,7 +479,7 @@ class Checker:
             previous[flop] = source
         loops = [flop for flop in scan if previous[flop] and previous[flop][0] == flop]
         if len(loops) == len(scan):
-            if self.args.stage == "place":
+            if self.args.stage in ("place", "spares"):
                 self.note("chains: not stitched yet")
             else:
                 self.fail("scan chains are not stitched")
@@ -515,7 +515,7 @@ class Checker:
         on_chains = sum(lengths)
         if on_chains + len(loops) != len(scan):
             self.fail(f"{len(scan) - on_chains - len(loops)} scan flops on no chain from a scan input")
-        if self.args.stage != "place":
+        if self.args.stage not in ("place", "spares"):
             used = {previous[head][1] for head in heads}
             for name, pin in sorted(self.layout.pins.items()):
                 if name.startswith("scan_in[") and name not in used and \
@@ -575,7 +575,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--settings", nargs="+", required=True)
-    parser.add_argument("--stage", choices=("place", "scan", "route"), default="place",
+    parser.add_argument("--stage", choices=("place", "spares", "scan", "route"), default="place",
                         help="chains must be stitched from scan on; cell growth counts before route")
     args = parser.parse_args()
     sys.exit(Checker(args).run())
