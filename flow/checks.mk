@@ -5,12 +5,32 @@ CHECKS_BUILD = $(BUILD)/checks
 TARGET_LEFS = $(TECH_LEF) $(CELL_LEFS) \
   $(foreach level,$(PARTITIONS),$(foreach macro,$($(level)_MACROS),$(LEF_DIR)/$(macro).lef))
 
-.PHONY: targets xcheck check-selftests targets-selftest xcheck-selftest
+.PHONY: targets xcheck check-selftests targets-selftest xcheck-selftest cell-causes cell-causes-selftest
 
 # utilization, channels and Vt mix of the final layouts, and the IR drop of each level as its
 # sign-off run reports it, so this runs after sign-off
 targets:
 	$(PYTHON) scripts/check_targets.py --all --build $(BUILD) --lef $(TARGET_LEFS)
+
+# placed cells of each level by the step that added them, from the routed DEF or from
+# CELL_CAUSES_STAGE (place, scan, cts, groute)
+CELL_CAUSES_STAGE ?= final
+
+cell-causes:
+	@mkdir -p $(CHECKS_BUILD)
+	$(foreach level,$(LEVELS),$(PYTHON) flow/scripts/cell_causes.py \
+	  --def $(BUILD)/$(level)/$(CELL_CAUSES_STAGE).def --netlist $(BUILD)/$(level)/synth.v \
+	  --settings flow/setup.tcl flow/$(level)/setup.tcl --scan-ports $(SCAN_OUTPUTS) | \
+	  tee $(CHECKS_BUILD)/cell_causes_$(level)_$(CELL_CAUSES_STAGE).txt;)
+
+# the count must fail on a routed DEF cut short inside its COMPONENTS section
+cell-causes-selftest: $(BUILD)/$(TOP)/final.def
+	@mkdir -p $(CHECKS_BUILD)
+	head -n 20000 $< > $(CHECKS_BUILD)/cut_components.def
+	! $(PYTHON) flow/scripts/cell_causes.py --def $(CHECKS_BUILD)/cut_components.def \
+	  --netlist $(BUILD)/$(TOP)/synth.v --settings flow/setup.tcl flow/$(TOP)/setup.tcl | \
+	  tee $(CHECKS_BUILD)/cell_causes_selftest.log
+	grep -q '^cell causes: FAIL, COMPONENTS declares' $(CHECKS_BUILD)/cell_causes_selftest.log
 
 # four-state run after reset, on the RTL, or with NETLIST=STAGE (synth, place, final) on the
 # netlists of that stage; PARTITION_NETLIST takes the partitions from another stage
@@ -39,7 +59,7 @@ xcheck: $(BUILD)/sim/cells.v
 endif
 
 # each check must fail on its bad input
-check-selftests: targets-selftest xcheck-selftest $(TOP).power-sources-selftest
+check-selftests: targets-selftest xcheck-selftest $(TOP).power-sources-selftest cell-causes-selftest
 
 TARGETS_CASE = tests/cases/check_targets
 

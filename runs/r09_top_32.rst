@@ -80,13 +80,16 @@ to 40 ps.
      - +79.7 ps
      - +47.5 ps
    * - Flat hold at SS / FF
-     - pass / -1.3 ps
+     - not measured / -1.3 ps
      - -5.4 / +4.2 ps
      - +20.1 / +11.1 ps
    * - Flat setup at SS
      - +33.7 ps
      - +33.7 ps
      - +33.7 ps
+
+The flat run at 15 ps stopped on the FF miss, so this record had no SS figure for it at first.
+Run r12 measured -16.3 ps there.
 
 Result
 ------
