@@ -58,8 +58,9 @@ set bump_pad 16.0
 # placement
 set place_density 0.55
 
-# spare clusters: the grid's columns fall in the six channels beside the partitions
-set spare_grid {6 2}
+# spare clusters: the grid's four columns fall in the four channels between the partitions,
+# so that the west and east strips keep their room for the key and result port buffers
+set spare_grid {4 3}
 
 # scan: the core flops on six chains and the fabric flops on one, in port order
 set scan_clock_chains {clk_core 6 clk_fabric 1}
