@@ -45,7 +45,10 @@ kept in the repository.
    * - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
      - Parasitics extracted from the routed database, one session a corner.
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-     - Constraints of the function and shift modes, as signed off.
+     - Constraints of the function and shift modes, the signed-off ones with the reference pin of
+       each clock written out, so that they stand alone.
+   * - ``LEVEL_spares.txt``
+     - Every spare cell of the level with its cell, cluster, place and use (section `Spare cells`_).
    * - ``LEVEL.limits.toml``
      - The locked limits of the level.
    * - ``manifest.txt``
@@ -67,10 +70,12 @@ Note the following about the views:
 * The timing models leave out path exceptions with ``-to`` or ``-through``. At the top these are the
   bound on ``irq`` and the bounds between the two clocks, and only the first touches a port, so the
   model is tighter than the SDC at ``irq`` alone.
-* The SDC files source the sign-off command's helper (``/opt/signoff/sdc.tcl``), whose
-  ``at_mean_arrival`` counts the port delays from the register clock pin nearest the mean clock
-  arrival. A tool without the helper must give the port delays relative to the clock with the
-  latencies of `Clock latency`_.
+* The SDC files stand alone. Each counts the port delays from the register clock pin that the
+  sign-off command's helper finds nearest the mean arrival of the routed tree at SS and FF together,
+  and propagates the clocks once ``clock_tree_built`` is set to 1. ``make handoff`` times every port
+  under these files and under the signed-off ones, one corner a session, and stops when a slack
+  without CRPR differs by more than 1.5 ps (``sdc_check_MODE.txt``), as the helper takes another
+  register at each corner and the slacks with CRPR differ by up to 21.2 ps.
 * The SRAM timing views are typical-only and taken with a 10% derate, so every figure through an
   SRAM is an estimate.
 
@@ -394,6 +399,30 @@ views only where they hold the banks.
    * - Sign-off of the ECO bank and of the top with it
      - SIGNOFF PASS
      - bank: SIGNOFF PASS. Top: see the open item below (r10)
+
+Spare cells
+-----------
+
+Every level carries clusters of spare cells for metal-only changes (specification, section Spare
+cells). Cluster
+``NN`` holds gates and scan flops named ``spare_cNN_KIND_I`` (``spare_c07_nand2x1_1``) and one
+``TIELOx1`` cell, ``spare_cNN_tie``, whose net ``spare_cNN_tie_lo`` ties every spare input. A spare
+flop has its clock, scan enable and scan input on the clock, the scan enable and the scan chain.
+``LEVEL_spares.txt`` lists every spare of a level with its cell, cluster, origin in um and
+orientation, and marks it ``used`` once an input leaves the tie nets or its output drives a load
+other than a scan input. It ends with the used and free count of each cell, and the manifest check
+refuses a list whose lines and counts disagree. Release 1.0 has no spares, so its lists hold the
+header and a total of 0.
+
+A metal-only change maps each new gate onto the nearest free spare of its kind, or builds it from
+the general gates, and moves the spare's inputs off the tie net. A retired cell stays in place with
+its inputs on a tie net and its output open. No cell is added, moved, removed or resized, and the
+fill stays as it is.
+
+The sign-off of such a change keeps the checks of the ECO revision. The ECO level's frozen check
+holds ``base_layers``, the ports, pins, pin order, outline and clock tree to the base, and its goals
+allow at most 200 cells added and moved together and no cell removed or resized. The abstract of a
+partition must stay byte for byte equal to the base's, so that the top keeps its routing.
 
 Programming
 -----------

@@ -28,7 +28,7 @@ revision_block_libs = $(foreach block,$($(2)_BLOCKS),\
 
 handoff_views = $(1).gds $(1).lef $(1).v \
   $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc) $(1).limits.toml
+  $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc) $(1).limits.toml $(1)_spares.txt
 
 # every LEVEL:FOLDER pair once, and the tops among them with their revision
 handoff_pairs = $(sort $(foreach revision,$(HANDOFF_REVISIONS),$(foreach entry,$(HANDOFF_$(revision)),\
@@ -82,6 +82,74 @@ $(BUILD)/$(3)/views/$(2).lef $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(3)/v
 	  $(PNR_RUN) flow/scripts/abstract.tcl 2>&1 | tee $(BUILD)/$(3)/logs/abstract_typical.log
 endef
 
+# stand-alone constraints, with each reference pin of the sign-off command's helper written out
+HANDOFF_SDC_CORNERS = slow fast
+HANDOFF_LIBS_slow = $(SS_LIBS)
+HANDOFF_LIBS_fast = $(FF_LIBS)
+
+# The check compares port slack without CRPR, which moves only with the reference pin's
+# arrival. With CRPR the slack also depends on how much clock path a port's register shares
+# with the reference pin, and the helper picks another register in an SS session than in an FF
+# one, so no single pin can match both. On release 1.0 the hand-off pins came within 1.15 ps of
+# the helper's without CRPR (top, SS) and within 21.2 ps with it, and the bank's latest
+# register as reference pin moved its ports by up to 3.4 ps at SS and 3.8 ps at FF.
+HANDOFF_SDC_TOLERANCE = 1.5
+
+# the revision whose partition views time a LEVEL:FOLDER pair
+pair_revision = $(firstword $(foreach revision,$(HANDOFF_REVISIONS),$(if $(filter $(1),\
+  $(foreach entry,$(HANDOFF_$(revision)),$(call handoff_level,$(entry)):$(call handoff_folder,$(entry)))),$(revision))))
+
+# sessions on a routed level: revision, level, folder, corner
+handoff_env = LEVEL=$(2) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD)/$(3) \
+  TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(call macro_lefs,$(2))" DONT_USE="$(SCAN_DONT_USE)"
+handoff_liberty = $(HANDOFF_LIBS_$(4)) $(foreach macro,$($(2)_MACROS),$(LIB_DIR)/$(macro).lib) \
+  $(call revision_block_libs,$(1),$(2),$(4))
+handoff_inputs = $(BUILD)/$(3)/final.odb $(call macro_lefs,$(2)) flow/setup.tcl flow/$(2)/setup.tcl \
+  flow/scripts/load.tcl $(foreach corner,$(HANDOFF_SDC_CORNERS),$(BUILD)/$(3)/views/$(2)_$(corner).spef \
+  $(call revision_block_libs,$(1),$(2),$(corner)))
+
+# port slacks of one session: revision, level, folder, corner, SDC, report
+handoff_port_slack = $(call handoff_env,$(1),$(2),$(3)) LIBERTY="$(call handoff_liberty,$(1),$(2),$(3),$(4))" \
+  SPEF=$(BUILD)/$(3)/views/$(2)_$(4).spef SDC=$(5) PORT_REPORT=$(6) \
+  $(PNR_RUN) flow/scripts/port_slack.tcl 2>&1 | tee $(basename $(6)).log
+
+# the spare list of a routed level: level, folder
+define spare_rules
+$(BUILD)/$(2)/views/$(1)_spares.txt: $(BUILD)/$(2)/final.def flow/scripts/spare_list.py
+	@mkdir -p $$(@D)
+	$(PYTHON) flow/scripts/spare_list.py --def $$< --lef $(CELL_LEFS) --out $$@
+endef
+
+# the hand-off SDC of a mode and the port slacks under it and under the signed-off SDC, one
+# corner a session: revision, level, folder, mode
+define handoff_sdc_rules
+$(BUILD)/$(3)/handoff_sdc_$(4).sha256: FORCE $(call handoff_inputs,$(1),$(2),$(3))
+	@$(stage_hash) $$@ $(call handoff_inputs,$(1),$(2),$(3)) flow/constraints/$(2)_$(4).sdc \
+	  flow/scripts/handoff_sdc.tcl --value "libs=$(SS_LIBS) $(FF_LIBS)" --value "tool=$$(shell $(PNR_VERSION))"
+
+$(BUILD)/$(3)/views/$(2)_$(4).sdc $(BUILD)/$(3)/reports/handoff_sdc_$(4).txt &: $(BUILD)/$(3)/handoff_sdc_$(4).sha256
+	@mkdir -p $(BUILD)/$(3)/views $(BUILD)/$(3)/reports $(BUILD)/$(3)/logs
+	$(call handoff_env,$(1),$(2),$(3)) LIBERTY="$(call handoff_liberty,$(1),$(2),$(3),slow)" \
+	  FAST_LIBERTY="$(call handoff_liberty,$(1),$(2),$(3),fast)" SDC=flow/constraints/$(2)_$(4).sdc \
+	  SLOW_SPEF=$(BUILD)/$(3)/views/$(2)_slow.spef FAST_SPEF=$(BUILD)/$(3)/views/$(2)_fast.spef \
+	  HANDOFF_SDC=$(BUILD)/$(3)/views/$(2)_$(4).sdc REFERENCE_REPORT=$(BUILD)/$(3)/reports/handoff_sdc_$(4).txt \
+	  $(PNR_RUN) flow/scripts/handoff_sdc.tcl 2>&1 | tee $(BUILD)/$(3)/logs/handoff_sdc_$(4).log
+
+$(BUILD)/$(3)/sdc_check/$(4).sha256: FORCE $(call handoff_inputs,$(1),$(2),$(3)) $(BUILD)/$(3)/views/$(2)_$(4).sdc
+	@$(stage_hash) $$@ $(call handoff_inputs,$(1),$(2),$(3)) $(BUILD)/$(3)/views/$(2)_$(4).sdc \
+	  flow/constraints/$(2)_$(4).sdc flow/scripts/port_slack.tcl tools/tools.mk \
+	  --value "libs=$(SS_LIBS) $(FF_LIBS)" --value "tool=$$(shell $(PNR_VERSION))"
+
+$(foreach corner,$(HANDOFF_SDC_CORNERS),$(BUILD)/$(3)/sdc_check/$(4)_signed_off_$(corner).txt \
+    $(BUILD)/$(3)/sdc_check/$(4)_handoff_$(corner).txt) &: $(BUILD)/$(3)/sdc_check/$(4).sha256
+	rm -f $$(@D)/$(4)_*.txt $$(@D)/$(4)_*.log
+	$(foreach corner,$(HANDOFF_SDC_CORNERS),
+	$(call handoff_port_slack,$(1),$(2),$(3),$(corner),flow/constraints/$(2)_$(4).sdc,$$(@D)/$(4)_signed_off_$(corner).txt)
+	$(call handoff_port_slack,$(1),$(2),$(3),$(corner),$(BUILD)/$(3)/views/$(2)_$(4).sdc,$$(@D)/$(4)_handoff_$(corner).txt))
+	@if grep -E '$(PNR_UNMATCHED)' $$(@D)/$(4)_*.log; then \
+	  echo "hand-off SDC check: a constraint of $(2) $(4) matches nothing"; exit 1; fi
+endef
+
 # copies of one level's views and their manifest: revision, level, folder
 define handoff_rules
 handoff_files_$(1)_$(2) = $(addprefix $(HANDOFF)/$(1)/$(2)/,$(call handoff_views,$(2)))
@@ -92,8 +160,9 @@ $(foreach corner,$(HANDOFF_CORNERS),
 $(HANDOFF)/$(1)/$(2)/$(2)_$(corner).lib: $(BUILD)/$(3)/views/$(2)_$(corner).lib
 $(HANDOFF)/$(1)/$(2)/$(2)_$(corner).spef: $(BUILD)/$(3)/views/$(2)_$(corner).spef)
 $(foreach mode,$(HANDOFF_MODES),
-$(HANDOFF)/$(1)/$(2)/$(2)_$(mode).sdc: flow/constraints/$(2)_$(mode).sdc)
+$(HANDOFF)/$(1)/$(2)/$(2)_$(mode).sdc: $(BUILD)/$(3)/views/$(2)_$(mode).sdc)
 $(HANDOFF)/$(1)/$(2)/$(2).limits.toml: signoff/$(2).limits.toml
+$(HANDOFF)/$(1)/$(2)/$(2)_spares.txt: $(BUILD)/$(3)/views/$(2)_spares.txt
 
 $$(filter-out %.lef,$$(handoff_files_$(1)_$(2))):
 	@mkdir -p $$(@D)
@@ -106,26 +175,42 @@ $(HANDOFF)/$(1)/$(2)/$(2).lef: $(BUILD)/$(3)/views/$(2).lef flow/scripts/block_l
 	$(PYTHON) flow/scripts/block_lef.py --lef $$< --out $$@.tmp
 	mv $$@.tmp $$@
 
-$(HANDOFF)/$(1)/$(2)/manifest.txt: FORCE $$(handoff_files_$(1)_$(2)) flow/scripts/handoff_manifest.py
+# the largest port slack differences of each mode, hand-off SDC against signed-off SDC
+handoff_checks_$(1)_$(2) = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(2)/sdc_check_$(mode).txt)
+$(foreach mode,$(HANDOFF_MODES),
+$(HANDOFF)/$(1)/$(2)/sdc_check_$(mode).txt: flow/scripts/sdc_compare.py \
+    $(foreach corner,$(HANDOFF_SDC_CORNERS),$(BUILD)/$(3)/sdc_check/$(mode)_handoff_$(corner).txt)
+	@mkdir -p $$(@D)
+	$(PYTHON) flow/scripts/sdc_compare.py --level $(2) --mode $(mode) --tolerance $(HANDOFF_SDC_TOLERANCE) \
+	  $(foreach corner,$(HANDOFF_SDC_CORNERS),--corner $(corner) $(BUILD)/$(3)/sdc_check/$(mode)_signed_off_$(corner).txt \
+	  $(BUILD)/$(3)/sdc_check/$(mode)_handoff_$(corner).txt) --out $$@)
+
+$(HANDOFF)/$(1)/$(2)/manifest.txt: FORCE $$(handoff_files_$(1)_$(2)) $$(handoff_checks_$(1)_$(2)) \
+    flow/scripts/handoff_manifest.py flow/scripts/spare_list.py
 	$(PYTHON) flow/scripts/handoff_manifest.py --level $(2) --revision $(1) --folder $$(@D) \
 	  --views $(call handoff_views,$(2)) --records $(HANDOFF_RECORDS_$(1)) --out $$@
 endef
 
 top_views = $(call top_views_rules,$(call handoff_field,1,$(1)),$(call handoff_field,2,$(1)),$(call handoff_field,3,$(1)))
+pair_sdc_rules = $(call handoff_sdc_rules,$(call pair_revision,$(1)),$(call handoff_level,$(1)),$(call handoff_folder,$(1)),$(2))
 
 $(foreach pair,$(handoff_pairs),\
   $(eval $(call parasitics_rules,$(call handoff_level,$(pair)),$(call handoff_folder,$(pair)))))
 $(foreach top,$(handoff_tops),$(eval $(call top_views,$(top))))
+$(foreach pair,$(handoff_pairs),\
+  $(eval $(call spare_rules,$(call handoff_level,$(pair)),$(call handoff_folder,$(pair)))))
+$(foreach pair,$(handoff_pairs),$(foreach mode,$(HANDOFF_MODES),$(eval $(call pair_sdc_rules,$(pair),$(mode)))))
 $(foreach revision,$(HANDOFF_REVISIONS),$(foreach entry,$(HANDOFF_$(revision)),\
   $(eval $(call handoff_rules,$(revision),$(call handoff_level,$(entry)),$(call handoff_folder,$(entry))))))
 
 HANDOFF_MANIFESTS = $(foreach revision,$(HANDOFF_REVISIONS),$(foreach entry,$(HANDOFF_$(revision)),\
   $(HANDOFF)/$(revision)/$(call handoff_level,$(entry))/manifest.txt))
 
-.PHONY: handoff handoff-selftest
+.PHONY: handoff handoff-selftest handoff-sdc-selftest
 handoff: $(HANDOFF_MANIFESTS)
 
-# the manifest must refuse a folder that lacks a view or holds another level's or corner's view
+# the manifest must refuse a folder that lacks a view, holds another level's or corner's view
+# or a spare list with its second line removed, which is the total line where there are no spares
 HANDOFF_SELFTEST = $(BUILD)/handoff_selftest
 
 handoff-selftest: $(HANDOFF)/base/lookup_bank/manifest.txt $(HANDOFF)/base/search_reorder/manifest.txt
@@ -136,6 +221,8 @@ handoff-selftest: $(HANDOFF)/base/lookup_bank/manifest.txt $(HANDOFF)/base/searc
 	  $(HANDOFF_SELFTEST)/lookup_bank_slow.lib
 	ln -s $(abspath $(HANDOFF)/base/search_reorder/search_reorder.v) $(HANDOFF_SELFTEST)/lookup_bank.v
 	ln -s $(abspath $(HANDOFF)/base/lookup_bank/lookup_bank_fast.lib) $(HANDOFF_SELFTEST)/lookup_bank_slow.lib
+	rm $(HANDOFF_SELFTEST)/lookup_bank_spares.txt
+	sed 2d $(HANDOFF)/base/lookup_bank/lookup_bank_spares.txt > $(HANDOFF_SELFTEST)/lookup_bank_spares.txt
 	! $(PYTHON) flow/scripts/handoff_manifest.py --level lookup_bank --revision base --folder $(HANDOFF_SELFTEST) \
 	  --views $(call handoff_views,lookup_bank) --records $(HANDOFF_SELFTEST)/absent.rst \
 	  --out $(HANDOFF_SELFTEST)/manifest.txt 2>&1 | tee $(HANDOFF_SELFTEST)/manifest.log
@@ -143,6 +230,36 @@ handoff-selftest: $(HANDOFF)/base/lookup_bank/manifest.txt $(HANDOFF)/base/searc
 	grep -q 'lookup_bank.v has no module lookup_bank' $(HANDOFF_SELFTEST)/manifest.log
 	grep -q 'lookup_bank_slow.lib is not the library lookup_bank_slow' $(HANDOFF_SELFTEST)/manifest.log
 	grep -q 'record .*absent.rst is missing' $(HANDOFF_SELFTEST)/manifest.log
+	grep -E -q 'lookup_bank_spares.txt (counts|has no total line)' $(HANDOFF_SELFTEST)/manifest.log
 	test ! -e $(HANDOFF_SELFTEST)/manifest.txt
+
+# The SDC check must refuse a hand-off SDC of the bank whose reference pin is the register
+# with the latest clock arrival, and a hand-off session that has the helper.
+HANDOFF_SDC_SELFTEST = $(BUILD)/handoff_sdc_selftest
+sdc_selftest_sdc = $(HANDOFF_SDC_SELFTEST)/lookup_bank_func.sdc
+sdc_selftest_signed_off = $(BUILD)/lookup_bank/sdc_check/func_signed_off_$(1).txt
+
+handoff-sdc-selftest: $(BUILD)/lookup_bank/sdc_check/func_handoff_slow.txt
+	rm -rf $(HANDOFF_SDC_SELFTEST)
+	mkdir -p $(HANDOFF_SDC_SELFTEST)
+	latest=$$(awk '$$1 == "latest" && $$2 == "clk_core" { print $$3 }' \
+	  $(BUILD)/lookup_bank/reports/handoff_sdc_func.txt); \
+	test -n "$$latest"; \
+	awk -v pin="$$latest" '/-reference_pin/ { sub(/[{][^}]*[}]/, "{" pin "}") } { print }' \
+	  $(BUILD)/lookup_bank/views/lookup_bank_func.sdc > $(sdc_selftest_sdc); \
+	grep -F "{$$latest}" $(sdc_selftest_sdc)
+	$(call handoff_port_slack,base,lookup_bank,lookup_bank,slow,$(sdc_selftest_sdc),$(HANDOFF_SDC_SELFTEST)/far_slow.txt)
+	$(call handoff_port_slack,base,lookup_bank,lookup_bank,fast,$(sdc_selftest_sdc),$(HANDOFF_SDC_SELFTEST)/far_fast.txt)
+	! $(PYTHON) flow/scripts/sdc_compare.py --level lookup_bank --mode func --tolerance $(HANDOFF_SDC_TOLERANCE) \
+	  --corner slow $(call sdc_selftest_signed_off,slow) $(HANDOFF_SDC_SELFTEST)/far_slow.txt \
+	  --corner fast $(call sdc_selftest_signed_off,fast) $(HANDOFF_SDC_SELFTEST)/far_fast.txt \
+	  --out $(HANDOFF_SDC_SELFTEST)/far.txt 2>&1 | tee $(HANDOFF_SDC_SELFTEST)/far.log
+	grep -q 'ps apart (tolerance' $(HANDOFF_SDC_SELFTEST)/far.log
+	test ! -e $(HANDOFF_SDC_SELFTEST)/far.txt
+	! $(PYTHON) flow/scripts/sdc_compare.py --level lookup_bank --mode func --tolerance $(HANDOFF_SDC_TOLERANCE) \
+	  --corner slow $(call sdc_selftest_signed_off,slow) $(call sdc_selftest_signed_off,slow) \
+	  --out $(HANDOFF_SDC_SELFTEST)/helper.txt 2>&1 | tee $(HANDOFF_SDC_SELFTEST)/helper.log
+	grep -q "the hand-off session has the helper's procs" $(HANDOFF_SDC_SELFTEST)/helper.log
+	test ! -e $(HANDOFF_SDC_SELFTEST)/helper.txt
 
 .DEFAULT_GOAL := $(handoff_default_goal)

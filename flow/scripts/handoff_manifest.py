@@ -9,6 +9,10 @@ import re
 import struct
 import sys
 
+from spare_list import HEADER as SPARE_HEADER, SPARE_NAME
+
+ORIENTATIONS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
+
 
 def file_hash(path):
     digest = hashlib.sha256()
@@ -37,6 +41,57 @@ def find_in_text(path, pattern):
         return re.search(pattern.encode(), data, re.M) is not None
 
 
+def count_pair(used, free):
+    used = re.fullmatch(r"used (\d+)", used)
+    free = re.fullmatch(r"free (\d+)", free)
+    return (int(used[1]), int(free[1])) if used and free else None
+
+
+def spare_list_fault(path):
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    if not lines or lines[0] != SPARE_HEADER:
+        return "has no header line"
+    listed = {}
+    counted = {}
+    total = None
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if total is not None:
+            return f"has line {number} after the total"
+        if fields[0] == "count" and len(fields) == 4 and count_pair(*fields[2:]):
+            counted[fields[1]] = count_pair(*fields[2:])
+        elif fields[0] == "total" and len(fields) == 3 and count_pair(*fields[1:]):
+            total = count_pair(*fields[1:])
+        elif len(fields) == 7 and not counted and spare_line_parses(fields) and fields[0] not in listed:
+            listed[fields[0]] = (fields[1], fields[6])
+        else:
+            return f"has line {number} that does not parse"
+    if total is None:
+        return "has no total line"
+
+    tally = {}
+    for master, state in listed.values():
+        used, free = tally.get(master, (0, 0))
+        tally[master] = (used + (state == "used"), free + (state == "free"))
+    for master in sorted(set(tally) | set(counted)):
+        if tally.get(master, (0, 0)) != counted.get(master):
+            return f"counts {counted.get(master)} (used, free) of {master} where it lists {tally.get(master, (0, 0))}"
+    listed_total = tuple(map(sum, zip((0, 0), *tally.values())))
+    if total != listed_total:
+        return f"totals {total} (used, free) where it lists {listed_total}"
+    return None
+
+
+def spare_line_parses(fields):
+    name, _, cluster, x, y, orientation, state = fields
+    match = SPARE_NAME.match(name)
+    number = r"-?\d+\.\d+"
+    return (match is not None and match[1] == cluster and re.fullmatch(number, x) is not None
+            and re.fullmatch(number, y) is not None and orientation in ORIENTATIONS
+            and state in ("used", "free"))
+
+
 def view_fault(path, level):
     name = os.path.basename(path)
     quoted = re.escape(level)
@@ -58,6 +113,8 @@ def view_fault(path, level):
     elif name.endswith(".v"):
         if not find_in_text(path, rf"^module {quoted}\b"):
             return f"has no module {level}"
+    elif name.endswith("_spares.txt"):
+        return spare_list_fault(path)
     elif name.endswith(".sdc"):
         if not find_in_text(path, r"^create_clock "):
             return "creates no clock"
