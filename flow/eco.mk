@@ -48,28 +48,90 @@ $(ECO_DIR)/synth.v: $(ECO_DIR)/synth.sha256
 	$(SYNTH) $(SYNTH_SCRIPT) 2>&1 | tee $(ECO_DIR)/logs/synth.log
 	mv $@.tmp $@
 
-# the ECO on the routed bank: netlist edits found by query, new cells legalized beside their
-# logic, changed nets routed again, fillers, extraction and the final netlist
+# the ECO on the routed bank, in metal only: netlist edits found by query, each new function on
+# a spare cell of the base, changed nets routed again, extraction and the final netlist
 ECO_LIBERTY = $(SS_LIBS) $(call macro_libs,$(ECO_BASE),slow)
 ECO_MAX_CELLS = 200
+# A function lands within a few um of the nearest strip cluster, and the next cluster along the
+# strip is about 14 um further on, so 20 um reaches a second spare of each kind.
+ECO_SPARE_DISTANCE = 20
+ECO_PATCH_ARGS = --netlist $(ECO_DIR)/synth.v --liberty $(ECO_LIBERTY) --held scan_en=0 \
+  --skip '$(SCAN_OUTPUTS)*' --max-distance $(ECO_SPARE_DISTANCE) --max-cells $(ECO_MAX_CELLS)
 
 $(ECO_DIR)/eco.sha256: FORCE $(BUILD)/$(ECO_BASE)/final.odb $(ECO_DIR)/synth.v
 	@$(stage_hash) $@ $(BUILD)/$(ECO_BASE)/final.odb $(ECO_DIR)/synth.v $($(ECO_BASE)_SDC) \
 	  $(call macro_libs,$(ECO_BASE),slow) $(call macro_libs,$(ECO_BASE),fast) flow/setup.tcl \
 	  flow/scripts/load.tcl flow/scripts/eco_dump.tcl flow/scripts/eco_patch.py flow/scripts/eco.tcl \
 	  flow/scripts/macro_clock.tcl flow/$(ECO_BASE)/setup.tcl --value "libs=$(SS_LIBS) $(FF_LIBS)" \
-	  --value "max=$(ECO_MAX_CELLS)" --value "tool=$(shell $(PNR_VERSION))"
+	  --value "max=$(ECO_MAX_CELLS)" --value "distance=$(ECO_SPARE_DISTANCE)" \
+	  --value "tool=$(shell $(PNR_VERSION))"
 
 $(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.spef &: $(ECO_DIR)/eco.sha256
 	@mkdir -p $(ECO_DIR)/reports $(ECO_DIR)/logs
 	$(ECO_PNR_ENV) ECO_START=$(BUILD)/$(ECO_BASE)/final.odb ECO_DUMP=$(ECO_DIR)/start_cells.txt \
 	  $(PNR_RUN) flow/scripts/eco_dump.tcl 2>&1 | tee $(ECO_DIR)/logs/eco_dump.log
-	$(PYTHON) flow/scripts/eco_patch.py --dump $(ECO_DIR)/start_cells.txt --netlist $(ECO_DIR)/synth.v \
-	  --liberty $(ECO_LIBERTY) --held scan_en=0 --skip '$(SCAN_OUTPUTS)*' --work $(ECO_DIR)/proof \
-	  --max-cells $(ECO_MAX_CELLS) --edits $(ECO_DIR)/edits.txt --report $(ECO_DIR)/reports/eco_patch.txt \
+	$(PYTHON) flow/scripts/eco_patch.py --dump $(ECO_DIR)/start_cells.txt $(ECO_PATCH_ARGS) \
+	  --work $(ECO_DIR)/proof --edits $(ECO_DIR)/edits.txt --report $(ECO_DIR)/reports/eco_patch.txt \
+	  --spare-map $(ECO_DIR)/reports/spare_map.txt --spare-pins $(ECO_DIR)/spare_pins.txt \
 	  2>&1 | tee $(ECO_DIR)/logs/eco_patch.log
 	$(ECO_PNR_ENV) $(ECO_FAST_ENV) ECO_START=$(BUILD)/$(ECO_BASE)/final.odb ECO_EDITS=$(ECO_DIR)/edits.txt \
-	  ECO_MAX_CELLS=$(ECO_MAX_CELLS) $(PNR_RUN) flow/scripts/eco.tcl 2>&1 | tee $(ECO_DIR)/logs/eco.log
+	  ECO_SPARE_PINS=$(ECO_DIR)/spare_pins.txt $(PNR_RUN) flow/scripts/eco.tcl 2>&1 | \
+	  tee $(ECO_DIR)/logs/eco.log
+
+# The base bank's spares against this ECO's functions, on the routed database and, for the
+# record, on the placement: the dry run fails where a level lacks a free spare of the kind it
+# needs within ECO_SPARE_DISTANCE.
+SPARE_MAP_DIR = $(BUILD)/$(ECO_BASE)/spare_map
+SPARE_MAP_REPORTS = $(BUILD)/$(ECO_BASE)/reports
+
+define spare_map
+	@mkdir -p $(SPARE_MAP_DIR) $(SPARE_MAP_REPORTS)
+	$($(ECO_BASE)_PNR_ENV) ECO_START=$(BUILD)/$(ECO_BASE)/$(1).odb ECO_DUMP=$(SPARE_MAP_DIR)/$(1)_cells.txt \
+	  $(PNR_RUN) flow/scripts/eco_dump.tcl > $(SPARE_MAP_DIR)/$(1)_dump.log 2>&1
+	$(PYTHON) flow/scripts/eco_patch.py --dry-run --dump $(SPARE_MAP_DIR)/$(1)_cells.txt $(ECO_PATCH_ARGS) \
+	  --work $(SPARE_MAP_DIR)/proof_$(1) --spare-map $(SPARE_MAP_REPORTS)/$(2) \
+	  --spare-pins $(SPARE_MAP_DIR)/$(1)_pins.txt 2>&1 | tee $(SPARE_MAP_DIR)/$(1).log
+endef
+
+SPARE_MAP_INPUTS = $(ECO_DIR)/synth.v flow/scripts/eco_dump.tcl flow/scripts/eco_patch.py \
+  $(call macro_libs,$(ECO_BASE),slow)
+
+$(BUILD)/$(ECO_BASE)/spare_map.sha256: FORCE $(BUILD)/$(ECO_BASE)/final.odb $(ECO_DIR)/synth.v
+	@$(stage_hash) $@ $(BUILD)/$(ECO_BASE)/final.odb $(SPARE_MAP_INPUTS) --value "libs=$(SS_LIBS)" \
+	  --value "distance=$(ECO_SPARE_DISTANCE)"
+
+$(BUILD)/$(ECO_BASE)/spare_map.ok: $(BUILD)/$(ECO_BASE)/spare_map.sha256
+	$(call spare_map,final,spare_map.txt)
+	touch $@
+
+# the routed base bank is built only with spares for this ECO
+$(ECO_BASE).final: $(ECO_BASE).spare-map
+
+.PHONY: $(ECO_BASE).spare-map $(ECO_BASE).spare-map-place $(ECO_BASE).spare-map-selftest
+$(ECO_BASE).spare-map: $(BUILD)/$(ECO_BASE)/spare_map.ok
+
+$(ECO_BASE).spare-map-place: $(BUILD)/$(ECO_BASE)/spares.odb $(ECO_DIR)/synth.v
+	$(call spare_map,spares,spare_map_place.txt)
+
+# The clusters that the dry run used for the level with the most of them are taken out of the
+# dump, and the dry run must then fail for want of spares.
+$(ECO_BASE).spare-map-selftest: $(ECO_BASE).spare-map
+	read count level clusters <<< "$$(awk '!seen[$$1 FS $$4]++ {count[$$1]++; list[$$1] = list[$$1] "|" $$4} \
+	  END {for (level in count) print count[level], level, substr(list[level], 2)}' \
+	  $(SPARE_MAP_DIR)/final_pins.txt | sort -k1,1nr -k2,2 | head -1)"; \
+	echo "spare-map selftest: $$level without $$clusters" | tee $(SPARE_MAP_REPORTS)/spare_map_selftest.txt; \
+	grep -v -E "^(inst|pin) \{?($$clusters)_" $(SPARE_MAP_DIR)/final_cells.txt > $(SPARE_MAP_DIR)/selftest_cells.txt; \
+	if $(PYTHON) flow/scripts/eco_patch.py --dry-run --dump $(SPARE_MAP_DIR)/selftest_cells.txt $(ECO_PATCH_ARGS) \
+	    --work $(SPARE_MAP_DIR)/proof_selftest --spare-map $(SPARE_MAP_DIR)/selftest_map.txt \
+	    > $(SPARE_MAP_DIR)/selftest.log 2>&1; then \
+	  echo "spare-map selftest: FAIL, the dry run passed without $$clusters" | \
+	    tee -a $(SPARE_MAP_REPORTS)/spare_map_selftest.txt; \
+	  exit 1; \
+	fi; \
+	grep '^eco_patch: .*\(has no free\|without a free spare\)' $(SPARE_MAP_DIR)/selftest.log | \
+	  tee -a $(SPARE_MAP_REPORTS)/spare_map_selftest.txt; \
+	echo "spare-map selftest: PASS, the dry run failed without $$clusters" | \
+	  tee -a $(SPARE_MAP_REPORTS)/spare_map_selftest.txt
 
 # GDS, and the abstract and timing views in one session a corner, by the base flow's scripts
 $(ECO_DIR)/gds.sha256: FORCE $(ECO_DIR)/final.def

@@ -50,7 +50,7 @@ SUITES = {
         ("utilization, channels, SLVT share and IR-drop split", "make targets", 0),
         ("four-state check after reset on the final netlists", "make xcheck NETLIST=final", 0),
         ("four-state check after reset with the ECO banks", "make eco-xcheck", 0),
-        ("own checks on their failing cases", "make check-selftests flat-selftest handoff-selftest handoff-sdc-selftest", 0),
+        ("own checks on their failing cases", "make check-selftests flat-selftest handoff-selftest handoff-sdc-selftest lookup_bank.spare-map-selftest", 0),
         ("hand-off views of both revisions", "make handoff HANDOFF_REVISIONS='base eco'", 0),
     ],
 }

@@ -10,13 +10,18 @@ gds = "build/lookup_bank_eco/final.gds"
 # the ECO revision starts from the routed base bank, whose abstract the top has placed
 [frozen]
 start = "build/lookup_bank/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "functional ECO on the routed bank: the top places the bank by its frozen abstract, and new flops must join the existing clock leaves"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
+reason = "metal-only functional ECO on the routed bank: the new functions take spare cells of the base, so its cells, fill and base layers stay and only the metal masks change; the top places the bank by its frozen abstract"
 
 [[goal]]
 figure = "eco_cells"
 value = "cells_added + cells_moved"
 max = 200
+
+[[goal]]
+figure = "eco_base_cells"
+value = "cells_removed + cells_resized"
+max = 0
 
 [[mode]]
 name = "func"

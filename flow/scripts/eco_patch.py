@@ -27,6 +27,8 @@ class Cell:
         self.clock = None
         self.sequential = False
         self.area = 0.0
+        self.capacitance = {}
+        self.max_capacitance = {}
 
     def combinational(self):
         return not self.sequential and all(code is not None for code in self.compiled.values())
@@ -79,6 +81,12 @@ def read_liberty(paths):
                     elif match.group(1) == "output":
                         cell.outputs.setdefault(pin, None)
                     continue
+                match = re.match(r"\s*(max_capacitance|capacitance)\s*:\s*([\d.]+)", line)
+                if match and pin is not None:
+                    table = cell.max_capacitance if match.group(1) == "max_capacitance" \
+                        else cell.capacitance
+                    table.setdefault(pin, float(match.group(2)))
+                    continue
                 match = re.match(r"\s*function\s*:\s*\"([^\"]*)\"", line)
                 if match and pin is not None and pin in cell.outputs:
                     cell.outputs[pin] = match.group(1)
@@ -109,6 +117,7 @@ class Netlist:
         self.places = {}         # name -> (status, x, y)
         self.pins = {}           # (inst, pin) -> net
         self.ports = {}          # name -> (direction, net)
+        self.units = 1000
 
     def build(self):
         self.driver = {}
@@ -165,7 +174,9 @@ def read_dump(path, cells):
             fields = tcl_list(line)
             if not fields:
                 continue
-            if fields[0] == "inst":
+            if fields[0] == "units":
+                netlist.units = int(fields[1])
+            elif fields[0] == "inst":
                 netlist.insts[fields[1]] = fields[2]
                 netlist.places[fields[1]] = (fields[3], int(fields[4]), int(fields[5]))
             elif fields[0] == "pin":
@@ -383,9 +394,10 @@ def cell_table(cells):
 # patch
 
 class Patch:
-    def __init__(self, base, new, values, skip, banned):
+    def __init__(self, base, new, values, skip, banned, spares):
         self.base = base
         self.banned = banned
+        self.spares = spares
         self.new = new
         self.base_values = dict(values[0])
         self.new_values = values[1]
@@ -395,8 +407,10 @@ class Patch:
         self.connections = []    # (inst, pin, net) in the order made
         self.claims = []         # (base net, new net, inverted, choice) for the proof
         self.serial = 0
+        self.origin = {}         # new cell -> changed inputs of its cut
+        self.group = ()
 
-        base_sinks = sinks(base)
+        base_sinks = {key: value for key, value in sinks(base).items() if value[0] not in spares}
         new_sinks = sinks(new)
         missing = sorted(set(new_sinks) - set(base_sinks))
         extra = sorted(set(base_sinks) - set(new_sinks))
@@ -438,6 +452,7 @@ class Patch:
         net = self.name("net")
         self.base.insts[name] = master
         self.created.append((name, master))
+        self.origin[name] = self.group
         self.new_nets.append(net)
         self.base.pins[(name, output_pin)] = net
         self.base.driver[net] = (name, output_pin)
@@ -705,13 +720,14 @@ class Patch:
         self.tainted = set()
         self.by_value = defaultdict(list)
         for net, value in self.base_values.items():
-            if net in self.base.driver:
+            if net in self.base.driver and self.base.driver[net][0] not in self.spares:
                 self.by_value[value].append(net)
         cuts = self.find_cuts()
         for net, _, _, _ in cuts:
             self.tainted |= fanout(self.base, net)
         report = []
         for net, new_net, inverted, group in cuts:
+            self.group = group
             how = self.carry(net, new_net, inverted)
             report.append((net, new_net, inverted, group, how))
         return report
@@ -862,6 +878,359 @@ def place(base, created):
     return {inst: places.get(inst, (0, 0)) for inst in created}
 
 
+# spares
+
+# signal wire capacitance of the kit's RC settings (fF/um)
+WIRE_CAPACITANCE = 0.173
+
+# Functions of the patch built from the spare mix. A step is a master and its pins, each on an
+# input of the function, on the output of an earlier step (@0, @1, ...) or left on the tie net.
+DECOMPOSITIONS = {
+    "OAI21": [
+        [("OAI22x1", {"A1": "A1", "A2": "A2", "B1": "B", "B2": "B"})],
+        [("AOI22x1", {"A1": "A1", "A2": "B", "B1": "A2", "B2": "B"})],
+        [("NOR2x1", {"A": "A1", "B": "A2"}), ("INVx1", {"A": "@0"}),
+         ("NAND2x1", {"A": "@1", "B": "B"})],
+    ],
+    "OR2": [
+        [("AO22x1", {"A1": "A", "A2": "A", "B1": "B", "B2": "B"})],
+        [("NOR2x1", {"A": "A", "B": "B"}), ("INVx1", {"A": "@0"})],
+        [("INVx1", {"A": "A"}), ("INVx1", {"A": "B"}), ("NAND2x1", {"A": "@0", "B": "@1"})],
+    ],
+    "OA21": [
+        [("AO22x1", {"A1": "A1", "A2": "B", "B1": "A2", "B2": "B"})],
+        [("OAI21x1", {"A1": "A1", "A2": "A2", "B": "B"}), ("INVx1", {"A": "@0"})],
+        [("OAI22x1", {"A1": "A1", "A2": "A2", "B1": "B", "B2": "B"}), ("INVx1", {"A": "@0"})],
+        [("NOR2x1", {"A": "A1", "B": "A2"}), ("INVx1", {"A": "B"}),
+         ("NOR2x1", {"A": "@0", "B": "@1"})],
+    ],
+    "AND2": [
+        [("AO22x1", {"A1": "A", "A2": "B"})],
+        [("NAND2x1", {"A": "A", "B": "B"}), ("INVx1", {"A": "@0"})],
+    ],
+    "NAND2": [
+        [("AOI21x1", {"A1": "A", "A2": "B"})],
+        [("OAI22x1", {"A1": "A", "B1": "B"})],
+    ],
+    "NOR2": [
+        [("AOI22x1", {"A1": "A", "A2": "A", "B1": "B", "B2": "B"})],
+        [("AO22x1", {"A1": "A", "A2": "A", "B1": "B", "B2": "B"}), ("INVx1", {"A": "@0"})],
+    ],
+    "INV": [
+        [("NOR2x1", {"A": "A"})],
+        [("AOI21x1", {"B": "A"})],
+    ],
+    "BUF": [
+        [("AO22x1", {"A1": "A", "A2": "A"})],
+        [("XOR2x1", {"A": "A"})],
+    ],
+}
+BUFFERS = ("BUFx4", "BUFx2")
+
+
+def function_kind(master):
+    match = re.match(r"([A-Z]+\d*)x", master)
+    return match.group(1) if match else master
+
+
+def full_master(cells, short, like):
+    """The kit's name of a spare kind, with the suffix of a cell of the same library."""
+    suffix = like[like.index("_"):] if "_" in like else ""
+    name = short + suffix
+    if name not in cells:
+        sys.exit(f"eco_patch: no cell {name} in the Liberty files")
+    return name
+
+
+def truth_rows(count):
+    return [[(row >> index) & 1 for index in range(count)] for row in range(1 << count)]
+
+
+def decomposition_fits(cells, master, steps):
+    """Checks a table entry against the Liberty function of the cell that it stands for."""
+    cell = cells[master]
+    output = next(iter(cell.outputs))
+    for row in truth_rows(len(cell.inputs)):
+        local = dict(zip(cell.inputs, row))
+        wanted = eval(cell.compiled[output], {}, {"v": local}) & 1
+        results = []
+        for short, pins in steps:
+            step = cells[full_master(cells, short, master)]
+            values = {pin: 0 for pin in step.inputs}
+            for pin, source in pins.items():
+                values[pin] = results[int(source[1:])] if source.startswith("@") else local[source]
+            results.append(eval(step.compiled[next(iter(step.outputs))], {}, {"v": values}) & 1)
+        if results[-1] != wanted:
+            return False
+    return True
+
+
+class SpareMap:
+    """New functions of the patch on free spare cells, and removed gates held with tied inputs."""
+
+    def __init__(self, base, spares, max_distance, decompose):
+        self.base = base
+        self.limit = max_distance
+        self.decompose = decompose
+        self.tie_net = {}
+        for name in spares:
+            if name.endswith("_tie"):
+                output = next(iter(base.cell(name).outputs))
+                self.tie_net[name[:-len("_tie")]] = base.pins[(name, output)]
+        self.cluster = {}
+        for name in spares:
+            for cluster in self.tie_net:
+                if name.startswith(cluster + "_"):
+                    self.cluster[name] = cluster
+        members = defaultdict(list)
+        for name, cluster in self.cluster.items():
+            members[cluster].append(self.point(name))
+        self.centre = {cluster: (sum(x for x, _ in points) / len(points),
+                                 sum(y for _, y in points) / len(points))
+                       for cluster, points in members.items()}
+        self.start_free = [name for name in sorted(self.cluster) if self.is_free(name)]
+        self.free = list(self.start_free)
+        self.rows = []
+        self.failures = []
+        self.held = []
+        self.planned = {}
+
+    def point(self, inst):
+        if inst not in self.base.places:
+            return self.planned[inst]
+        _, x, y = self.base.places[inst]
+        return x / self.base.units, y / self.base.units
+
+    def is_free(self, name):
+        base = self.base
+        cell = base.cell(name)
+        if not cell.combinational() or not cell.inputs:
+            return False
+        tie = self.tie_net[self.cluster[name]]
+        if any(base.pins.get((name, pin)) not in (None, tie) for pin in cell.inputs):
+            return False
+        return not any(base.loads.get(base.pins.get((name, pin))) for pin in cell.outputs)
+
+    def nearest(self, point, master, cluster=None):
+        best = None
+        for name in self.free:
+            if self.base.insts[name] != master or (cluster and self.cluster[name] != cluster):
+                continue
+            x, y = self.point(name)
+            distance = abs(x - point[0]) + abs(y - point[1])
+            if best is None or distance < best[0]:
+                best = (distance, name)
+        return best
+
+    def take(self, spare, pins):
+        """Puts the spare's pins on the nets given; the others stay on the tie net."""
+        self.free.remove(spare)
+        for pin, net in pins.items():
+            self.base.pins[(spare, pin)] = net
+
+    def drop(self, inst):
+        for key in [key for key in self.base.pins if key[0] == inst]:
+            del self.base.pins[key]
+        del self.base.insts[inst]
+
+    def run(self, created, places, levels, removed, start):
+        base = self.base
+        cells = base.cells
+        self.planned = places
+        pending = list(created)
+        while pending:
+            best = None
+            for inst in pending:
+                found = self.nearest(places[inst], base.insts[inst])
+                if found and found[0] <= self.limit and (best is None or found[0] < best[0]):
+                    best = (found[0], inst, found[1])
+            if best is None:
+                break
+            distance, inst, spare = best
+            pending.remove(inst)
+            pins = {pin: net for (owner, pin), net in base.pins.items() if owner == inst}
+            output = pins[next(iter(base.cell(inst).outputs))]
+            self.rows.append({"net": output, "master": base.insts[inst], "level": levels[inst],
+                              "place": places[inst], "spares": [spare], "driver": spare,
+                              "distance": distance,
+                              "decomposition": "", "buffer": ""})
+            self.drop(inst)
+            self.take(spare, pins)
+
+        for inst in pending:
+            master = base.insts[inst]
+            point = places[inst]
+            if not self.decompose:
+                self.failures.append(
+                    f"level {levels[inst]} has no free {master} within {self.limit:g} um of "
+                    f"({point[0]:.1f}, {point[1]:.1f}) for {inst}")
+                continue
+            choice = self.decomposition(master, point)
+            if choice is None:
+                self.failures.append(
+                    f"no free {master} and no decomposition of it within {self.limit:g} um of "
+                    f"({point[0]:.1f}, {point[1]:.1f}) for {inst} (level {levels[inst]})")
+                continue
+            _, cluster, steps = choice
+            cell = base.cell(inst)
+            inputs = {pin: base.pins.get((inst, pin)) for pin in cell.inputs}
+            output = base.pins[(inst, next(iter(cell.outputs)))]
+            self.drop(inst)
+            used = []
+            outputs = []
+            for index, (short, pins) in enumerate(steps):
+                step_master = full_master(cells, short, master)
+                _, spare = self.nearest(point, step_master, cluster)
+                step_output = output if index == len(steps) - 1 else f"{output}_{index}"
+                connections = {pin: outputs[int(source[1:])] if source.startswith("@")
+                               else inputs[source] for pin, source in pins.items()}
+                connections[next(iter(cells[step_master].outputs))] = step_output
+                self.take(spare, connections)
+                used.append(spare)
+                outputs.append(step_output)
+            x, y = self.point(used[-1])
+            distance = abs(x - point[0]) + abs(y - point[1])
+            text = " + ".join(f"{short}({', '.join(f'{pin}={source}' for pin, source in pins.items())})"
+                              for short, pins in steps)
+            self.rows.append({"net": output, "master": master, "level": levels[inst],
+                              "place": point, "spares": used, "driver": used[-1],
+                              "distance": distance,
+                              "decomposition": text, "buffer": ""})
+        base.build()
+
+        for row in self.rows:
+            self.buffer(row)
+
+        for inst in removed:
+            point = (start.places[inst][1] / base.units, start.places[inst][2] / base.units)
+            cluster = min(self.centre, key=lambda name: abs(self.centre[name][0] - point[0]) +
+                          abs(self.centre[name][1] - point[1]))
+            base.insts[inst] = start.insts[inst]
+            for pin in base.cell(inst).inputs:
+                if (inst, pin) in start.pins:
+                    base.pins[(inst, pin)] = self.tie_net[cluster]
+            self.held.append((inst, cluster))
+        base.build()
+
+    def decomposition(self, master, point):
+        base = self.base
+        best = None
+        for steps in DECOMPOSITIONS.get(function_kind(master), []):
+            if not decomposition_fits(base.cells, master, steps):
+                sys.exit(f"eco_patch: the decomposition {steps} is not {master}")
+            wanted = defaultdict(int)
+            for short, _ in steps:
+                wanted[full_master(base.cells, short, master)] += 1
+            for cluster, (x, y) in self.centre.items():
+                distance = abs(x - point[0]) + abs(y - point[1])
+                if distance > self.limit:
+                    continue
+                have = defaultdict(int)
+                for name in self.free:
+                    if self.cluster[name] == cluster:
+                        have[base.insts[name]] += 1
+                if all(have[kind] >= count for kind, count in wanted.items()):
+                    key = (distance, len(steps))
+                    if best is None or key < best[0]:
+                        best = (key, cluster, steps)
+        if best is None:
+            return None
+        return best[0][0], best[1], best[2]
+
+    def buffer(self, row):
+        """A spare buffer after the function's spare where the load is more than it may drive."""
+        base = self.base
+        net = row["net"]
+        driver, pin = base.driver[net]
+        points = [self.point(driver)]
+        load = 0.0
+        for inst, load_pin in base.loads[net]:
+            if inst:
+                load += base.cell(inst).capacitance.get(load_pin, 0.0)
+                points.append(self.point(inst))
+        xs = [x for x, _ in points]
+        ys = [y for _, y in points]
+        load += WIRE_CAPACITANCE * (max(xs) - min(xs) + max(ys) - min(ys))
+        row["load"] = load
+        # Spares are placed at their smallest size and can't be resized in a metal-only ECO, so
+        # one whose pins and wire pass the output's max_capacitance drives its loads through a
+        # spare buffer instead.
+        if load <= base.cell(driver).max_capacitance.get(pin, float("inf")):
+            return
+        for short in BUFFERS:
+            master = full_master(base.cells, short, base.insts[driver])
+            found = self.nearest(self.point(driver), master)
+            if found and load <= base.cells[master].max_capacitance.get("Y", float("inf")):
+                _, spare = found
+                drive = f"{net}_drive"
+                base.pins[(driver, pin)] = drive
+                self.take(spare, {"A": drive, "Y": net})
+                row["buffer"] = spare
+                base.build()
+                return
+        self.failures.append(f"{net} needs a buffer for {load:.1f} fF and no spare buffer is free")
+
+    def write(self, path):
+        base = self.base
+        with open(path, "w") as handle:
+            handle.write(f"functions {len(self.rows)}, max distance {self.limit:g} um\n\n")
+            handle.write(f"{'net':14} {'function':22} {'feeds':20} {'place':14} {'spare':24} "
+                         f"{'master':22} {'cluster':10} {'um':>6} {'load fF':>8}  "
+                         f"buffer; decomposition\n")
+            for row in self.rows:
+                for index, spare in enumerate(row["spares"]):
+                    first = index == 0
+                    place = f"{row['place'][0]:.1f} {row['place'][1]:.1f}" if first else ""
+                    handle.write(
+                        f"{row['net'] if first else '':14} {row['master'] if first else '':22} "
+                        f"{row['level'] if first else '':20} {place:14} {spare:24} "
+                        f"{base.insts[spare]:22} "
+                        f"{self.cluster[spare]:10} "
+                        f"{format(row['distance'], '6.1f') if first else '':>6} "
+                        f"{format(row.get('load', 0.0), '8.1f') if first else '':>8}  "
+                        f"{(row['buffer'] or 'no buffer') if first else ''}"
+                        f"{'; ' + row['decomposition'] if first and row['decomposition'] else ''}\n")
+            for message in self.failures:
+                handle.write(f"failed: {message}\n")
+            handle.write("\nclusters\n")
+            used = {spare for row in self.rows for spare in row["spares"] + [row["buffer"]] if spare}
+            for cluster in sorted(self.centre):
+                taken = sorted(name for name in used if self.cluster[name] == cluster)
+                left = sorted(name for name in self.free if self.cluster[name] == cluster)
+                x, y = self.centre[cluster]
+                handle.write(f"  {cluster} at ({x:.1f}, {y:.1f}): used {len(taken)}, "
+                             f"free {len(left)}\n")
+                if taken:
+                    handle.write(f"    used: {' '.join(taken)}\n")
+                handle.write(f"    free: {' '.join(name[len(cluster) + 1:] for name in left)}\n")
+            handle.write("\nheld in place, inputs tied, output open\n")
+            for inst, cluster in self.held:
+                handle.write(f"  {inst} {base.insts[inst]} on {self.tie_net[cluster]}\n")
+            same = sum(1 for row in self.rows if not row["decomposition"])
+            handle.write(
+                f"\ntotals: functions {len(self.rows)}, on a spare of their own kind {same}, "
+                f"decomposed {len(self.rows) - same}, buffers "
+                f"{sum(1 for row in self.rows if row['buffer'])}, spares used {len(used)} of "
+                f"{len(self.start_free)}, gates held {len(self.held)}, "
+                f"failed {len(self.failures)}\n")
+
+
+def spare_edits(start, base, path):
+    """Net creation, connect and disconnect lines that turn the start database into base."""
+    known = set(start.driver) | set(start.loads)
+    nets = sorted({net for net in base.pins.values() if net not in known})
+    with open(path, "w") as handle:
+        for net in nets:
+            handle.write(f"net {{{net}}}\n")
+        for key in sorted(set(start.pins) - set(base.pins)):
+            handle.write(f"disconnect {{{key[0]}}} {key[1]}\n")
+        for key in sorted(base.pins):
+            if start.pins.get(key) != base.pins[key]:
+                if key[0] not in start.insts:
+                    sys.exit(f"eco_patch: {key[0]} is not in the database")
+                handle.write(f"connect {{{key[0]}}} {key[1]} {{{base.pins[key]}}}\n")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--dump", required=True, help="cells and connections of the database")
@@ -870,31 +1239,63 @@ def main():
     parser.add_argument("--held", nargs="*", default=[], help="PORT=VALUE held in function mode")
     parser.add_argument("--skip", nargs="*", default=[],
                         help="ports that the layout wires itself (scan outputs)")
-    parser.add_argument("--edits", required=True)
-    parser.add_argument("--report", required=True)
+    parser.add_argument("--spares", default="spare_c*", help="names of the spare cells")
+    parser.add_argument("--max-distance", type=float, required=True,
+                        help="um from the place of a function to its spare")
+    parser.add_argument("--dry-run", action="store_true",
+                        help="check that free spares of the right kinds are near, and edit nothing")
+    parser.add_argument("--edits")
+    parser.add_argument("--report")
+    parser.add_argument("--spare-map", required=True, help="report of the functions on spares")
+    parser.add_argument("--spare-pins", help="level, spare, output pin and cluster of each function")
     parser.add_argument("--work", required=True, help="folder for the proof")
     parser.add_argument("--max-cells", type=int, default=200)
     args = parser.parse_args()
+    if not args.dry_run and not (args.edits and args.report):
+        parser.error("--edits and --report are needed unless --dry-run")
 
     cells = read_liberty(args.liberty)
+    for kind, options in DECOMPOSITIONS.items():
+        for master in sorted(name for name in cells
+                             if function_kind(name) == kind and name.endswith("_L")):
+            for steps in options:
+                if not decomposition_fits(cells, master, steps):
+                    sys.exit(f"eco_patch: the decomposition {steps} is not {master}")
     held = {}
     for item in args.held:
         port, value = item.split("=")
         held[port] = MASK if int(value) else 0
     os.makedirs(args.work, exist_ok=True)
 
-    # A choice that the proof refutes is barred and the patch is made again from the start.
     new = read_verilog(args.netlist, cells)
-    values = (signatures(read_dump(args.dump, cells), held), signatures(new, held))
+    start = read_dump(args.dump, cells)
+    spares = {inst for inst in start.insts
+              if fnmatch.fnmatchcase(inst, args.spares) and inst not in new.insts}
+    if not spares:
+        sys.exit(f"eco_patch: no spare cell matches {args.spares} in {args.dump}")
+
+    # A choice that the proof refutes is barred and the patch is made again from the start. The
+    # claims are proved on the netlist with the functions on their spares.
+    values = (signatures(start, held), signatures(new, held))
     banned = set()
     for attempt in range(1, 21):
         base = read_dump(args.dump, cells)
         live = live_gates(base)
-        patch = Patch(base, new, values, args.skip, banned)
+        patch = Patch(base, new, values, args.skip, banned, spares)
         cuts = patch.run()
         removed = patch.sweep(live)
         created = [inst for inst, _ in patch.created if inst in base.insts]
         base.build()
+        masters = {inst: base.insts[inst] for inst in created}
+
+        levels = {}
+        for inst in created:
+            names = sorted({key[0].split(".")[0] for key in patch.origin[inst]})
+            levels[inst] = "+".join(names) or "-"
+        mapping = SpareMap(base, spares, args.max_distance, decompose=not args.dry_run)
+        places = {inst: (x / base.units, y / base.units)
+                  for inst, (x, y) in place(base, created).items()}
+        mapping.run(created, places, levels, removed, start)
 
         claims = list(patch.claims)
         for net, new_net, inverted, group, _ in cuts:
@@ -905,7 +1306,7 @@ def main():
         failed = prove(base, new, [claim[:3] for claim in claims], held, args.work)
         failed_claims = [claim for claim in claims if claim[:3] in failed]
         print(f"eco_patch: attempt {attempt}, {len(patch.changed)} inputs change, "
-              f"{len(cuts)} cuts, {len(created)} cells added, {len(failed)} claims refuted")
+              f"{len(cuts)} cuts, {len(created)} new functions, {len(failed)} claims refuted")
         if not failed:
             break
         # a refuted carrier explains the inputs behind it; otherwise the cut itself was wrong
@@ -926,49 +1327,52 @@ def main():
                 wrong.append(key)
     wrong = sorted(set(wrong))
 
-    with open(args.edits, "w") as handle:
-        for net in patch.new_nets:
-            if net in base.driver or base.loads.get(net):
-                handle.write(f"net {{{net}}}\n")
-        locations = place(base, created)
-        for inst in created:
-            x, y = locations[inst]
-            handle.write(f"cell {{{inst}}} {base.insts[inst]} {x} {y}\n")
-        for inst in removed:
-            handle.write(f"remove {{{inst}}}\n")
-        for inst, pin, net in patch.connections:
-            if inst in base.insts and base.pins.get((inst, pin)) == net:
-                handle.write(f"connect {{{inst}}} {pin} {{{net}}}\n")
+    mapping.write(args.spare_map)
+    print(open(args.spare_map).read())
+    if args.spare_pins:
+        with open(args.spare_pins, "w") as handle:
+            for row in mapping.rows:
+                pin = next(iter(base.cell(row["driver"]).outputs))
+                handle.write(f"{row['level']} {row['driver']} {pin} "
+                             f"{mapping.cluster[row['driver']]}\n")
+    if failed or wrong:
+        sys.exit("eco_patch: the edited netlist differs from the new revision")
+    if mapping.failures:
+        for message in mapping.failures:
+            print(f"eco_patch: {message}")
+        if args.dry_run:
+            sys.exit(f"eco_patch: functions without a free spare of their own kind within "
+                     f"{args.max_distance:g} um: {len(mapping.failures)}")
+        sys.exit("eco_patch: functions left without a spare")
+    if len(created) > args.max_cells:
+        sys.exit(f"eco_patch: {len(created)} new functions, more than {args.max_cells}")
+    if args.dry_run:
+        print(f"eco_patch: every function has a free spare of its own kind within "
+              f"{args.max_distance:g} um")
+        return
 
-    rewired = {(inst, pin) for inst, pin, _ in patch.connections if inst in base.places}
+    spare_edits(start, base, args.edits)
+
+    rewired = {(inst, pin) for inst, pin, _ in patch.connections if inst in start.insts}
     by_master = defaultdict(int)
     for inst in created:
-        by_master[base.insts[inst]] += 1
+        by_master[masters[inst]] += 1
     with open(args.report, "w") as handle:
         handle.write(f"changed register and port inputs {len(patch.changed)}\n")
         handle.write(f"cuts {len(cuts)}\n")
         for net, new_net, inverted, group, how in cuts:
             sign = "not " if inverted else ""
             handle.write(f"  {net} <- {sign}{new_net}, {len(group)} inputs, {how}\n")
-        handle.write(f"cells added {len(created)}\n")
+        handle.write(f"new functions {len(created)}, on spare cells\n")
         for master, count in sorted(by_master.items()):
             handle.write(f"  {master} {count}\n")
-        handle.write(f"cells removed {len(removed)}\n")
+        handle.write(f"gates without load {len(removed)}, held in place with tied inputs\n")
         for inst in removed:
             handle.write(f"  {inst}\n")
         handle.write(f"pins rewired {len(rewired)}\n")
         handle.write(f"claims proved {len(claims) - len(failed)} of {len(claims)}\n")
-        for base_net, new_net, inverted in failed[:50]:
-            handle.write(f"  failed {base_net} = {'not ' if inverted else ''}{new_net}\n")
         handle.write(f"inputs that differ under other values {len(wrong)}\n")
-        for key in wrong[:50]:
-            handle.write(f"  {key[0]}/{key[1]}\n")
     print(open(args.report).read())
-    if failed or wrong:
-        sys.exit("eco_patch: the edited netlist differs from the new revision")
-    if len(created) > args.max_cells:
-        sys.exit(f"eco_patch: {len(created)} cells added, more than {args.max_cells}")
-
 
 if __name__ == "__main__":
     main()
