@@ -25,9 +25,12 @@ set clock_delay_cell BUFx12f_ASAP7_75t_L
 set macro_clock_gate_cell ICGx4_ASAP7_75t_L
 set clock_max_skew 20
 
-# timing repair margins (ps)
+# timing repair margins (ps), the slew margin of design repair (percent of each pin's limit),
+# and the input ports that design repair takes with their case analysis released
 set setup_margin 20
 set hold_margin 15
+set slew_margin 0
+set repair_constant_ports {}
 
 # spare cells: a cluster's mix, its tie cell and the spare flop of the decode strips
 # The kit has no MUX2, so AO22 stands for a multiplexer, and BUFx4 drives a byte-wide load.

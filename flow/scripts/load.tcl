@@ -39,6 +39,19 @@ proc release_scan_enable {} {
   unset_case_analysis [get_ports scan_en]
 }
 
+# Design repair leaves a net under a constant alone, while sign-off reads the slew of every
+# net, so the ports that the settings name are repaired with their case analysis released.
+proc repair_every_net {} {
+  foreach port $::repair_constant_ports {
+    unset_case_analysis [get_ports $port]
+  }
+  repair_design -slew_margin $::slew_margin
+  if {[llength $::repair_constant_ports] > 0} {
+    read_constraints
+    release_scan_enable
+  }
+}
+
 proc write_stage {stage} {
   write_db $::env(BUILD_DIR)/$stage.odb
   write_def $::env(BUILD_DIR)/$stage.def

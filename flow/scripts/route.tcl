@@ -15,7 +15,7 @@ estimate_parasitics -global_routing
 report_corners $reports/groute_before_repair.txt
 
 global_route -start_incremental
-repair_design
+repair_every_net
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

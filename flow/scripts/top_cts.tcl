@@ -177,7 +177,7 @@ report_block_balance $reports/cts_balance.txt
 report_corners $reports/cts_before_repair.txt
 
 # timing repair at SS and FF
-repair_design
+repair_every_net
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
