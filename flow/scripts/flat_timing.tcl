@@ -245,7 +245,9 @@ foreach line [split $annotation "\n"] {
     lappend bare $name
     continue
   }
-  if {![llength [sta::net_load_pins [get_nets -of_objects $driver]]]} {
+  # an open output (a spare cell's) has no net to annotate
+  set net [get_nets -quiet -of_objects $driver]
+  if {$net eq "" || ![llength [sta::net_load_pins $net]]} {
     continue
   }
   if {!$port} {
