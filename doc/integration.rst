@@ -70,12 +70,13 @@ Note the following about the views:
 * The timing models leave out path exceptions with ``-to`` or ``-through``. At the top these are the
   bound on ``irq`` and the bounds between the two clocks, and only the first touches a port, so the
   model is tighter than the SDC at ``irq`` alone.
-* The SDC files stand alone. Each counts the port delays from the register clock pin that the
-  sign-off command's helper finds nearest the mean arrival of the routed tree at SS and FF together,
-  and propagates the clocks once ``clock_tree_built`` is set to 1. ``make handoff`` times every port
-  under these files and under the signed-off ones, one corner a session, and stops when a slack
-  without CRPR differs by more than 1.5 ps (``sdc_check_MODE.txt``), as the helper takes another
-  register at each corner and the slacks with CRPR differ by up to 21.2 ps.
+* The SDC files stand alone. Each counts the port delays from one register clock pin, the one
+  whose early and late arrivals lie nearest those of the pins that the sign-off command's helper
+  takes in an SS and an FF session, and propagates the clocks once ``clock_tree_built`` is set to
+  1. ``make handoff`` times every port under these files and under the signed-off ones, one corner
+  a session, and stops when a slack without CRPR differs by more than 1.5 ps
+  (``sdc_check_MODE.txt``). The largest difference was 1.48 ps (top, FF). With CRPR single ports
+  differ by up to 15.5 ps, as the helper takes another register at each corner.
 * The SRAM timing views are typical-only and taken with a 10% derate, so every figure through an
   SRAM is an estimate.
 

@@ -87,12 +87,12 @@ HANDOFF_SDC_CORNERS = slow fast
 HANDOFF_LIBS_slow = $(SS_LIBS)
 HANDOFF_LIBS_fast = $(FF_LIBS)
 
-# The check compares port slack without CRPR, which moves only with the reference pin's
-# arrival. With CRPR the slack also depends on how much clock path a port's register shares
-# with the reference pin, and the helper picks another register in an SS session than in an FF
-# one, so no single pin can match both. On release 1.0 the hand-off pins came within 1.15 ps of
-# the helper's without CRPR (top, SS) and within 21.2 ps with it, and the bank's latest
-# register as reference pin moved its ports by up to 3.4 ps at SS and 3.8 ps at FF.
+# The check compares port slack without CRPR, which moves only with the reference pin's early
+# and late arrival. With CRPR the slack also depends on how much clock path a port's register
+# shares with the reference pin, and the helper picks another register in an SS session than in
+# an FF one, so no single pin can match both. On release 1.1 the hand-off pins came within
+# 1.48 ps of the helper's without CRPR (top, FF) and within 15.5 ps with it, and the bank's
+# latest register as reference pin moved its ports by up to 3.4 ps at SS and 3.8 ps at FF.
 HANDOFF_SDC_TOLERANCE = 1.5
 
 # the revision whose partition views time a LEVEL:FOLDER pair
@@ -125,15 +125,18 @@ endef
 define handoff_sdc_rules
 $(BUILD)/$(3)/handoff_sdc_$(4).sha256: FORCE $(call handoff_inputs,$(1),$(2),$(3))
 	@$(stage_hash) $$@ $(call handoff_inputs,$(1),$(2),$(3)) flow/constraints/$(2)_$(4).sdc \
-	  flow/scripts/handoff_sdc.tcl --value "libs=$(SS_LIBS) $(FF_LIBS)" --value "tool=$$(shell $(PNR_VERSION))"
+	  flow/scripts/handoff_sdc.tcl flow/scripts/sdc_reference.py --value "libs=$(SS_LIBS) $(FF_LIBS)" --value "tool=$$(shell $(PNR_VERSION))"
 
 $(BUILD)/$(3)/views/$(2)_$(4).sdc $(BUILD)/$(3)/reports/handoff_sdc_$(4).txt &: $(BUILD)/$(3)/handoff_sdc_$(4).sha256
 	@mkdir -p $(BUILD)/$(3)/views $(BUILD)/$(3)/reports $(BUILD)/$(3)/logs
-	$(call handoff_env,$(1),$(2),$(3)) LIBERTY="$(call handoff_liberty,$(1),$(2),$(3),slow)" \
-	  FAST_LIBERTY="$(call handoff_liberty,$(1),$(2),$(3),fast)" SDC=flow/constraints/$(2)_$(4).sdc \
-	  SLOW_SPEF=$(BUILD)/$(3)/views/$(2)_slow.spef FAST_SPEF=$(BUILD)/$(3)/views/$(2)_fast.spef \
-	  HANDOFF_SDC=$(BUILD)/$(3)/views/$(2)_$(4).sdc REFERENCE_REPORT=$(BUILD)/$(3)/reports/handoff_sdc_$(4).txt \
-	  $(PNR_RUN) flow/scripts/handoff_sdc.tcl 2>&1 | tee $(BUILD)/$(3)/logs/handoff_sdc_$(4).log
+	$(foreach corner,$(HANDOFF_SDC_CORNERS),
+	$(call handoff_env,$(1),$(2),$(3)) LIBERTY="$(call handoff_liberty,$(1),$(2),$(3),$(corner))" \
+	  SPEF=$(BUILD)/$(3)/views/$(2)_$(corner).spef SDC=flow/constraints/$(2)_$(4).sdc \
+	  ARRIVALS=$(BUILD)/$(3)/reports/clock_arrivals_$(4)_$(corner).txt \
+	  $(PNR_RUN) flow/scripts/handoff_sdc.tcl 2>&1 | tee $(BUILD)/$(3)/logs/handoff_sdc_$(4)_$(corner).log)
+	$(PYTHON) flow/scripts/sdc_reference.py --sdc flow/constraints/$(2)_$(4).sdc \
+	  --arrivals $(foreach corner,$(HANDOFF_SDC_CORNERS),$(corner)=$(BUILD)/$(3)/reports/clock_arrivals_$(4)_$(corner).txt) \
+	  --out $(BUILD)/$(3)/views/$(2)_$(4).sdc --report $(BUILD)/$(3)/reports/handoff_sdc_$(4).txt
 
 $(BUILD)/$(3)/sdc_check/$(4).sha256: FORCE $(call handoff_inputs,$(1),$(2),$(3)) $(BUILD)/$(3)/views/$(2)_$(4).sdc
 	@$(stage_hash) $$@ $(call handoff_inputs,$(1),$(2),$(3)) $(BUILD)/$(3)/views/$(2)_$(4).sdc \
