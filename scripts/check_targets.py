@@ -31,6 +31,10 @@ UTILIZATION_TOLERANCE = 1.5
 
 NON_LOGIC_PREFIXES = ("FILLER", "DECAP", "TAPCELL")
 
+# The utilization targets size an outline for the function's cells, so the spare clusters,
+# which sit fixed in the whitespace that the target leaves, are given beside the figure.
+SPARE_PREFIX = "spare_"
+
 
 class Targets:
     def __init__(self, args):
@@ -99,8 +103,9 @@ class Targets:
             return
         layout = Def(path)
         areas = {"cells": 0.0, "taps": 0.0, "macros": 0.0}
+        spares = 0.0
         missing = set()
-        for master, _ in layout.components.values():
+        for name, (master, _) in layout.components.items():
             if master not in lef.size:
                 missing.add(master)
                 continue
@@ -112,6 +117,8 @@ class Targets:
                 areas["taps"] += width * height
             elif "SPACER" in kind or master.startswith(("FILLER", "DECAP")):
                 continue
+            elif name.startswith(SPARE_PREFIX):
+                spares += width * height
             else:
                 areas["cells"] += width * height
         if missing:
@@ -120,10 +127,11 @@ class Targets:
             return
         core = (x1 - x0) * (y1 - y0)
         utilization = 100.0 * sum(areas.values()) / core
+        with_spares = 100.0 * (sum(areas.values()) + spares) / core
         self.result("utilization", level,
                     f"{utilization:.1f}% of {core:.0f} um2 (cells {areas['cells']:.0f}, taps "
-                    f"{areas['taps']:.0f}, macros {areas['macros']:.0f} um2), target {target:.0f}% "
-                    f"+-{UTILIZATION_TOLERANCE}",
+                    f"{areas['taps']:.0f}, macros {areas['macros']:.0f} um2), {with_spares:.1f}% "
+                    f"with {spares:.0f} um2 of spares, target {target:.0f}% +-{UTILIZATION_TOLERANCE}",
                     abs(utilization - target) <= UTILIZATION_TOLERANCE)
 
     # channels between the partitions

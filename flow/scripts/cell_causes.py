@@ -25,7 +25,7 @@ CAUSES = [
 NAME_CAUSES = [
     (re.compile(r"hold\d+"), "hold"),
     (re.compile(r"(input|output)\d+"), "port"),
-    (re.compile(r"(rebuffer|load_slew|max_length)\d+"), "repair"),
+    (re.compile(r"(rebuffer|load_slew|max_length|wire)\d+"), "repair"),
     (re.compile(r"remap\d+"), "rebuilt"),
     (re.compile(r"clkbuf_.*"), "clock"),
     (re.compile(r".*clock_delay_[0-9_]+"), "clock"),
@@ -98,10 +98,10 @@ def classify(layout, synthesized, scan_buffer, tap_masters, filler_masters):
         if not ROW_CELL.fullmatch(master):
             others["blocks"] += 1
             continue
-        if TIE_CELL.fullmatch(master):
-            cause = "tie"
-        elif SPARE_CELL.fullmatch(name):
+        if SPARE_CELL.fullmatch(name):
             cause = "spare"
+        elif TIE_CELL.fullmatch(master):
+            cause = "tie"
         elif name in synthesized:
             cause = "synthesis"
         elif scan_buffer.fullmatch(name):
