@@ -6,7 +6,8 @@ floorplan, timing budgets across boundaries and corners, the clock and power pla
 own hazards. Rows 1 to 10 are the faults found in the plan before design work began. Rows 11 to 13
 are the faults found when the fixed architecture was checked again. Rows 14 to 20, 24 and 25 were
 found by reading the 32-range change and the routed base revision, and rows 21 to 23 by reading the
-ECO plan against the RTL. A fault is serious when it gives
+ECO plan against the RTL. Rows 26 to 30 were found by reading the plan of release 1.1 (spare cells
+and a metal-only ECO), and rows 31 to 33 by reading the files of release 1.0. A fault is serious when it gives
 a wrong result or a missed target in normal operation, and moderate when it costs a target in one
 case or adds area that the plan does not hold.
 
@@ -249,3 +250,77 @@ model are the protocol models, run by ``make model``.
        lost-queue-credit variant. Four stages pass every check. Five were not finished, and the
        specification says what two stages in ``make model`` leave out.
      - the admission model at four stages (582 s) and its broken variants, ``make model``
+   * - 26
+     - Spares sized to the 1.0 patch (1 to 2% on a grid over the bank) miss the planned change of
+       about 70 gates and a dozen flops a bank, 12 gates of unknown kinds a level. Without a clocked
+       spare flop a flop change can't be made in metal, because a new clock sink breaks the frozen
+       clock tree.
+     - serious
+     - The bank's count follows from the planned change with a margin for kind: three clusters of
+       17 gates along each decode strip, two in the middle, 3.3% of its placed cells. Twelve spare
+       flops sit on clock leaves and chains from the start, and were tried first on a placed bank
+       against the sign-off command's ``equiv``, ``rtl`` and ``structure``. ``search_reorder`` and
+       the top carry about 1%.
+     - the placed trial and the counts of run r13, ``lookup_bank.spare-map``, the ECO bank's
+       ``frozen`` check (clock tree kept)
+   * - 27
+     - Scan stitching and the repairs of the clock tree and routing resize, clone and swap gates
+       after placement, so a mapping judged on the placed bank does not prove the routed one, and a
+       shortfall would show only at the ECO, after the base is signed off.
+     - serious
+     - The clusters are sized at placement by the ECO's mapping (``lookup_bank.spare-map-place``),
+       and the same mapping runs as a dry run on the routed base bank as a step of its build. It
+       fails when a changed level lacks a free spare of the needed kind within the stated distance.
+     - ``lookup_bank.spare-map`` in ``lookup_bank.final``, ``lookup_bank.spare-map-selftest`` (a
+       level's clusters taken out)
+   * - 28
+     - The kit has no MUX2 cell, OR2 and OA21 start at x2 and OAI21 ends at x1. The ECO stage of
+       release 1.0 sized its new cells by timing repair and refilled the fill, which a frozen
+       ``base_layers`` forbids, while its goal counted only added and moved cells.
+     - serious
+     - The specification names the kit's exact cells (AO22 for a multiplexer, a BUFx4 in every
+       cluster for a byte-wide load). The metal-only stage neither sizes nor refills, and a goal
+       bounds removed and resized cells at 0.
+     - the ECO bank's ``frozen`` (``base_layers``) and ``goals`` checks
+   * - 29
+     - The hand-off SDC sourced the sign-off command's helper by its installed path. Port delays
+       resolved to numbers can't hold at every corner in one file, as the core clock's mean register
+       arrival is 385 ps at SS and 229 ps at FF.
+     - moderate
+     - ``make handoff`` writes each mode's SDC with ``-reference_pin`` on the register clock pin
+       whose arrivals lie nearest those of the helper's pins in the SS and FF sessions. A check
+       times every port under both files, one corner a session, and fails above 1.5 ps without CRPR
+       (1.48 ps at most on release 1.1). With CRPR single ports differ by up to 15.5 ps, as the
+       sign-off sessions take another register at each corner.
+     - the SDC check of ``make handoff``, ``make handoff-sdc-selftest``
+   * - 30
+     - The release review put the hold margin's cost at about 2,950 cells by comparing the 32-range
+       top at 40 ps with the 16-range top at 15 ps, and its setup cost at 32 ps. The specification
+       called the ``cells`` limit a ceiling on the placed count, which the command does not bar.
+     - moderate
+     - Run r12 rebuilds the 32-range top at 15 ps: 4,227 fewer placed cells, all hold buffers, and
+       39.0 ps more setup slack. The specification describes the ``size`` bar as the command applies
+       it.
+     - run r12, the specification, section Sizing
+   * - 31
+     - The top repairs hold to 40 ps on every path to cover the key inputs, whose budget counts from
+       the mean arrival of the top's own registers at the level and of the whole block's in flat
+       timing, 26.6 ps apart. The blanket margin costs 39.0 ps of the top's setup and 4,227 hold
+       buffers, most of them on the top's own scan shift paths, and leaves the cause in place.
+     - moderate
+     - None in release 1.1. A later release puts the margin where the cause is. Listed as an open
+       item.
+     - run r12 (cells and timing at 15 and 40 ps), flat timing (``make flat``)
+   * - 32
+     - The top places about four times its synthesized cells and twice its planned size, and no
+       record broke the difference down by cause.
+     - moderate
+     - ``make cell-causes`` counts each level's placed cells by the step that added them, and the
+       specification gives the breakdown.
+     - ``make cell-causes``, ``make cell-causes-selftest``, the specification, section Sizing
+   * - 33
+     - The search comparisons close at +43.7 ps with 641 ps in 24 levels of AO and OA cells for a
+       64-bit compare, which bounds any faster grade.
+     - moderate
+     - None in release 1.1. Listed as an open item.
+     - ``search_reorder.search-paths`` (run r08)

@@ -559,36 +559,91 @@ it nearest that size.
 
    * - Level
      - Planned cells
-     - Ceiling (``cells`` limit)
+     - ``cells`` setting
      - Synthesized, 32 ranges
-     - Placed after routing, 32 ranges
+     - Placed after routing, release 1.1
    * - ``lookup_bank``, each of four
      - about 22,000
      - 44,000
      - 9,337
-     - 11,282
+     - 11,418
    * - ``search_reorder``
      - about 20,000
      - 40,000
      - 35,325
-     - 41,203
+     - 41,505
    * - Top, own logic
      - about 10,000
      - 20,000
-     - 4,770
-     - 18,950
+     - 4,765
+     - 19,019
    * - Whole block
      - about 118,000
      -
      -
-     - 105,281
+     - 106,196
 
-Placed counts leave out taps and fill, and come from the routed levels of run r08 and r09
-(``make targets``). The ``cells`` limit of each level is the ceiling, twice its planned size,
-because synthesis settings alone move a count by about half. The bank holds about half its
-planned size and carries no logic added to reach it. The top's placed count includes the hold and
-repair buffers of the top's channels, most of them hold buffers of the top's 40 ps hold
-margin (run r09).
+Synthesized counts are row cells of the kit. Placed counts leave out taps and fill, include the
+spare cells (section Spare cells), and come from the routed levels of run r13 (``make
+cell-causes``). The bank holds about half its planned size and carries no logic added to reach it.
+
+The ``cells`` setting of each level is twice its planned size. The sign-off command's ``size``
+check takes it as the planned size and passes a synthesized netlist that holds at most 1.5 times
+that many cells, buffers and tie cells aside, so synthesis may reach 66,000, 60,000 and 30,000
+logic cells. No placed count is barred. The command reports the placed count as a figure only, so
+the 41,505 placed cells of ``search_reorder`` pass although they exceed its setting of 40,000.
+
+The top places 19,019 cells against 4,765 synthesized and about 10,000 planned. Hold repair adds
+the largest share, at the top's hold margin of 40 ps, and the repair of slew, load and long wires
+on the channel nets, which run into and over the partitions, the next. Timing-driven global
+placement adds most of those repair buffers. At a margin of 15 ps the release-1.0 top placed 4,227
+fewer cells, all of them hold buffers and most of them on the top's own scan shift paths rather
+than on the key inputs that the margin is for (run r12).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Placed cells by cause (run r13)
+     - Top
+     - ``lookup_bank``, each
+     - ``search_reorder``
+   * - Synthesis, scan flops included
+     - 4,729
+     - 9,307
+     - 34,954
+   * - Port buffers
+     - 253
+     - 249
+     - 983
+   * - Repair buffers
+     - 6,550
+     - 425
+     - 1,771
+   * - Logic rebuilt by timing repair
+     - 29
+     - 0
+     - 64
+   * - Hold buffers
+     - 7,045
+     - 944
+     - 2,766
+   * - Clock tree
+     - 193
+     - 99
+     - 339
+   * - Tie cells
+     - 4
+     - 22
+     - 196
+   * - Spare cells
+     - 216
+     - 372
+     - 432
+   * - Total
+     - 19,019
+     - 11,418
+     - 41,505
 
 .. list-table::
    :header-rows: 1
@@ -632,8 +687,9 @@ Each partition outline is set so that standard cells, taps and macros fill 52% (
 stage, after the swap to scan flops, and grown by 10% for the clock tree, hold buffers and timing
 repair. The row count is the one at which a 2:1 die with channels of about 10 um holds the five
 outlines (``flow/scripts/outline.py``). Cores are whole sites of 0.054 um, with 0.216 um margins on
-the west and east sides. The routed figures come from the sign-off runs ``lookup_bank`` and
-``search_reorder`` of run r08, whose utilization counts cells, taps and macros against the core.
+the west and east sides. The outlines were set at release 1.0 (run r08). The routed figures come
+from run r13 (``make targets``), whose utilization counts cells, taps and macros against the core
+and gives the spare cells apart (section Spare cells).
 
 .. list-table::
    :header-rows: 1
@@ -648,9 +704,12 @@ the west and east sides. The routed figures come from the sign-off runs ``lookup
    * - Standard cells planned after routing, 1.10 times
      - 1,782 um2
      - 6,305 um2
-   * - Standard cells after routing
-     - 1,810 um2
-     - 6,293 um2
+   * - Standard cells after routing, spares aside
+     - 1,795 um2
+     - 6,303 um2
+   * - Spare cells
+     - 39 um2
+     - 42 um2
    * - Macros
      - 6 x ``fakeram_256x64`` (16.72 x 42.0 um), 4,213 um2
      - 2 x ``fakeregfile_64x64`` (8.36 x 28.0 um), 468 um2
@@ -666,9 +725,9 @@ the west and east sides. The routed figures come from the sign-off runs ``lookup
    * - Outline
      - 67.122 x 174.42 um (11,707 um2)
      - 72.954 x 174.42 um
-   * - Utilization after routing
-     - 52.2%
-     - 53.9%
+   * - Utilization after routing, spares aside (with them)
+     - 52.1% (52.4%)
+     - 54.0% (54.3%)
 
 The bank's die area stays under its goal of 11,800 um2. The south strip is rounded up to 12.096 um
 so that the partitions lie on the top's track grid, and the die is 198.516 um tall and 397.032 um
@@ -1025,9 +1084,9 @@ flops. ``scan_in`` and ``scan_out`` are sized to match, 57 ports at 32 ranges (5
      - Chains
      - Flops per chain
    * - ``lookup_bank``
-     - 2,464
+     - 2,476
      - 7
-     - 352
+     - 353 or 354
    * - ``search_reorder``
      - 8,681
      - 22
@@ -1041,11 +1100,11 @@ flops. ``scan_in`` and ``scan_out`` are sized to match, 57 ports at 32 ranges (5
      - 1
      - 98
 
-The chain lengths are those of the routed netlists of run r08 and r09, and the shift simulation
+The chain lengths are those of the routed netlists of run r13, and the shift simulation
 (``LEVEL.scan-sim``) passes random bits through every chain of each partition. The chain counts are
 ``BANK_SCAN_CHAINS``, ``SEARCH_SCAN_CHAINS``, ``TOP_CORE_SCAN_CHAINS`` and
-``TOP_FABRIC_SCAN_CHAINS`` in the design package. The seven bank chains hold 352 flops each, so
-none is left short, and the ECO adds no flop to them (section The ECO).
+``TOP_FABRIC_SCAN_CHAINS`` in the design package. The bank's flops include its twelve spare flops
+(section Spare cells), and the ECO adds no flop to the chains (section The ECO).
 
 Resets
 ------
@@ -1174,6 +1233,175 @@ transfer.
    * - **Needed**
      - **6 ns, 3 fabric cycles**
 
+Spare cells
+-----------
+
+Every level carries clusters of spare cells, so that a functional change after the base layers
+(the layers below the first metal, which fix every cell and its place) can be made in metal alone.
+Both revisions then share every base layer, and a change that is not yet known can follow the
+base layers without a new mask set for them.
+
+A cluster holds 17 gates of the kinds that a change of the match update, a register enable or a
+multiplexer needs, a tie cell and, in twelve clusters of the bank, a spare flop. All are LVT cells
+of the kit. The kit has no MUX2 cell, so AO22 stands for a two-input multiplexer with its select
+and its inverse. OR2 and OA21 start at x2 in the kit, and OAI21 ends at x1 outside the sizes that
+the flow bars.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - Cell
+     - In a cluster
+     - Use
+   * - ``INVx1_ASAP7_75t_L``
+     - 2
+     - inversion, and with NAND2 and NOR2 any function that has no spare of its own kind
+   * - ``INVx3_ASAP7_75t_L``
+     - 1
+     - inversion of a wider load
+   * - ``BUFx2_ASAP7_75t_L``
+     - 1
+     - a load that the gate's own size can't drive
+   * - ``BUFx4_ASAP7_75t_L``
+     - 1
+     - a load a byte wide
+   * - ``NAND2x1_ASAP7_75t_L``, ``NOR2x1_ASAP7_75t_L``
+     - 2 each
+     - general logic
+   * - ``AOI21x1_ASAP7_75t_L``, ``OAI21x1_ASAP7_75t_L``, ``AOI22x1_ASAP7_75t_L``,
+       ``OAI22x1_ASAP7_75t_L``
+     - 1 each
+     - enables, masks and selects in one stage
+   * - ``XOR2x1_ASAP7_75t_L``
+     - 1
+     - compare and parity
+   * - ``AO22x1_ASAP7_75t_L``
+     - 1
+     - two-input multiplexer
+   * - ``OR2x2_ASAP7_75t_L``, ``OA21x2_ASAP7_75t_L``
+     - 1 each
+     - the kinds of the ECO patch (section The ECO)
+   * - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - holds every spare input of the cluster low
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 1 in twelve bank clusters
+     - a spare register on the clock tree and a scan chain
+
+Count
+~~~~~
+
+The requirements plan a change of this kind at about 70 gates and a dozen flops a bank, about 12
+gates at each of the six levels beside the SRAMs. Three clusters along each level's decode strip
+give that level 51 gates, at least three of every kind and six NAND2, NOR2 and INVx1. Twelve new
+gates then fit at a level even where their own kinds run out and each is built from about three
+general gates. Two more clusters on a grid over the core serve the logic between the strips, such
+as the result buffers and the node writer. Twelve spare
+flops, two a level, hold the planned flop change. ``search_reorder`` and the top carry spares for
+a change whose size is not planned, about 1% of their placed cells, and no spare flop, because a
+change of the requirements' kind touches only the bank.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Level
+     - Clusters
+     - Gates
+     - Flops
+     - Tie cells
+     - Placed cells
+     - Share
+   * - ``lookup_bank``
+     - 20
+     - 340
+     - 12
+     - 20
+     - 11,418
+     - 3.3%
+   * - ``search_reorder``
+     - 24
+     - 408
+     - 0
+     - 24
+     - 41,505
+     - 1.0%
+   * - Top
+     - 12
+     - 204
+     - 0
+     - 12
+     - 19,019
+     - 1.1%
+
+Placed cells count every spare and come from the routed levels of run r13 (``make cell-causes``).
+
+Places
+~~~~~~
+
+The spares stage runs after global placement in every level, before the scan chains and the clock
+tree (``flow/scripts/spares.tcl``). It finds its places by query. In the bank, each SRAM's level
+prefix names that level's registers, and their median x marks the decode strip. Three clusters
+stand in the strip at one sixth, one half and five sixths of the SRAM's height, and the first two
+carry the spare flops. A grid over the core adds the rest: 1 x 2 in the bank, 3 x 8 in
+``search_reorder`` and 4 x 3 at the top, where the points fall in the four channels between the
+partitions and in the south and north strips. The west and east strips of the top are left to the
+key and result port buffers (run r13). Each wanted point moves to the nearest place where the
+cluster, in rows at most 3 um long, stays 1 um clear of macros, partitions and placement
+keep-outs and 6 um from every other cluster.
+
+The cells are legalized and then fixed, and every spare gate and tie cell is ``dont_touch``, so
+that repair never sizes, buffers or removes them. Every input sits on the cluster's own tie net
+and every output is open. Instances are named ``spare_cNN_KIND_I`` (``spare_c07_oai21x1_0``), the
+tie cell ``spare_cNN_tie`` and its net ``spare_cNN_tie_lo``. A spare flop joins the level's clock
+net and ``scan_en`` before the clock tree is built and has its D input on the tie net. The tree
+builder thus takes it as a sink of an existing leaf, and the scan stitch puts it on a chain by
+its place, so a later flop change adds no clock sink and no chain. The flops are not
+``dont_touch``, because the tree builder stops at a flop under it.
+
+A later change uses a spare gate by moving its inputs from the tie net to the new logic and
+connecting its output. A spare flop takes the new function on D and drives its loads from QN,
+which also feeds the next flop's scan input. In function mode ``scan_en`` is 0, so the chain does
+not load the new function.
+
+Proofs and checks with spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Spare gates have no path to a port or a register, so the equivalence tool and the sign-off
+command's ``equiv`` and ``rtl`` leave them out of every compare point. The equivalence run of each
+level (``LEVEL.equiv``) reads the placed netlist with its spares, and the bank's passes. A placed
+trial of the bank with the spare flops on the chains gave ``equiv``, ``rtl`` and ``structure``
+passes with the same notes as without them, and an empty list of unproved points in ``equiv``
+(run r13). The spare flops shift through their chains in the shift simulation, and the bank's
+seven chains hold 353 or 354 flops.
+
+Utilization
+~~~~~~~~~~~
+
+The 52% and 54% targets are judged without the spare cells. The targets size an outline for the
+function's cells and the routing they need, and the spares are a fixed reserve in the whitespace
+that the target leaves, with open outputs and a short tie net. Counting them would make the outline
+follow the ECO reserve, which is set for each level by a different rule. ``make targets`` gives
+both figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Routed layout (run r13)
+     - ``lookup_bank``
+     - ``search_reorder``
+   * - Utilization without spares (target)
+     - 52.1% (52%)
+     - 54.0% (54%)
+   * - Spare cells
+     - 39 um2
+     - 42 um2
+   * - Utilization with spares
+     - 52.4%
+     - 54.3%
+
 The ECO
 -------
 
@@ -1194,15 +1422,23 @@ entries and result registers of both result buffers. The ``partial`` flops of ev
 exist in the base revision, where they pass a constant 0 from level to level, so the ECO needs no
 new flop.
 
-The change is applied as a script on the routed bank database. The frozen items are the macros,
-the pins, the clock tree, ``search_reorder`` and the top. At most 200 cells may be added or moved.
-Because the level-5 result feeds both result buffers, 483 register inputs change in all, although
-the buffers' own logic is unchanged. The netlist is therefore patched where the old and new
-functions part (the cut), not at each register input. At each level one rewired gate input
-(two at level 3) corrects all 18 leaf bits, and after level 5 a single input corrects the leaf
-bits of every entry and result register of both buffers. The ``hit`` selection is also a rewired input, while the
-masked ``corrected`` term and the ``partial`` term take three new gates at each level.
-The counts as built on the routed 32-range base bank (run r10) are:
+The change is applied as a script on the routed bank database, in metal alone. The frozen items
+are the base layers (every cell, fill included, with its master, place and orientation), the
+macros, the pins, the clock tree, ``search_reorder`` and the top. No cell may be added, moved,
+removed or resized, where the requirements allow 200 cells added or moved. Because the level-5
+result feeds both result buffers, 483 register inputs
+change in all, although the buffers' own logic is unchanged. The netlist is therefore patched
+where the old and new functions part (the cut), not at each register input. At each level one
+rewired gate input (two at level 3) corrects all 18 leaf bits, and after level 5 a single input
+corrects the leaf bits of every entry and result register of both buffers. The ``hit`` selection
+is also a rewired input, while the masked ``corrected`` term and the ``partial`` term take three
+new functions at each level.
+
+Each new function takes the nearest free spare of its own cell (section Spare cells). Where none is
+within 20 um it is built from the general spares, and a load beyond the spare's capacitance limit
+takes a spare buffer. A gate that the patch retires stays in place with its inputs moved to a
+cluster's tie net and its output open. The counts as built on the routed base bank with spares
+(run r14) are:
 
 .. list-table::
    :header-rows: 1
@@ -1210,24 +1446,26 @@ The counts as built on the routed 32-range base bank (run r10) are:
 
    * - Item
      - Count
-   * - Gates added
+   * - New functions, each on a spare of its own cell (OAI21x1 10, OR2x2 6, OA21x2 2)
      - 18
-   * - Gates moved
+   * - Spare buffers and decompositions
      - 0
-   * - Gates removed
+   * - Cells added, moved, removed or resized
+     - 0
+   * - Gates retired in place (inputs tied, output open)
      - 10
    * - Gate inputs rewired
      - 26
-   * - Nets routed again
-     - 77
+   * - Nets routed again (sign-off ``frozen``)
+     - 97
    * - Flops added
      - 0
    * - Register inputs with a new function
      - 483
 
-The seven bank scan chains hold 352 flops each in both revisions. A new flop would join an
-existing clock leaf and scan chain, but this ECO has none, so the clock tree and the chains are
-left as routed. The slack of both revisions is given in run r10.
+The spares lie 0.3 to 11.0 um from the places that the patch's logic gives each function. The
+seven bank scan chains are the base's, and the ECO uses no spare flop, so the clock tree and the
+chains are left as routed. The slack through each changed level is given in run r14.
 
 The patched RTL is kept as a patch in the ECO folder, and the ECO netlist is proved equivalent to it.
 The bank and the top are signed off again as the ``eco`` revision, with the same limits and a

@@ -199,6 +199,86 @@ failing paths, the cause and the fix.
      - 
      - 
      - `r11_release.rst`_
+   * - r12
+     - route_lookup
+     - route, hold margin 15 ps
+     - +86.5
+     - 0
+     - +4.6 (flat -16.3 at SS)
+     - 
+     - 0
+     - 
+     - `r12_top_sizing.rst`_
+   * - r13
+     - route_lookup
+     - route, 6 x 2 spare grid
+     - +6.8 (flow)
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - `r13_spares.rst`_
+   * - r13
+     - route_lookup
+     - sign-off, test_mode slew
+     - +54.3
+     - 0
+     - +22.1
+     - 0
+     - 0
+     - 2,280
+     - `r13_spares.rst`_
+   * - r13
+     - lookup_bank
+     - sign-off, spares
+     - +66.4
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 1,835
+     - `r13_spares.rst`_
+   * - r13
+     - search_reorder
+     - sign-off, spares
+     - +67.9
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 6,345
+     - `r13_spares.rst`_
+   * - r13
+     - route_lookup
+     - sign-off, spares
+     - +20.5
+     - 0
+     - +23.0
+     - 0
+     - 0
+     - 2,221
+     - `r13_spares.rst`_
+   * - r14
+     - lookup_bank, ECO
+     - sign-off, metal only
+     - +66.2
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 1,835
+     - `r14_metal_eco.rst`_
+   * - r14
+     - route_lookup, ECO
+     - sign-off
+     - +20.5
+     - 0
+     - +23.0
+     - 0
+     - 0
+     - 2,221
+     - `r14_metal_eco.rst`_
 
 Run r03 is the placement of commit "Remove the RTL assertions that judge state before reset" and
 its successors up to the first clock-tree stage, with 4 threads. Area is the design area that the
@@ -217,3 +297,6 @@ recorded in ``signoff.csv``); DRC counts the router's markers and the kit deck's
 .. _r09_top_32.rst: r09_top_32.rst
 .. _r10_eco.rst: r10_eco.rst
 .. _r11_release.rst: r11_release.rst
+.. _r12_top_sizing.rst: r12_top_sizing.rst
+.. _r13_spares.rst: r13_spares.rst
+.. _r14_metal_eco.rst: r14_metal_eco.rst
