@@ -118,7 +118,8 @@ def spare_states(components, connections, directions):
                             if directions[master].get(pin) == "OUTPUT")
 
     # A spare is used once an input leaves the tie nets or its output has a load. A flop's
-    # clock, scan enable and scan input stay on their nets, and its output feeds a scan input.
+    # clock, scan enable and scan input stay on their nets, and its output drives the chain, often
+    # through the hold buffers of the shift path, so a flop is used once its D leaves the tie net.
     states = {}
     for name, (master, _) in components.items():
         if SPARE_NAME.match(name).group(2):
@@ -131,7 +132,7 @@ def spare_states(components, connections, directions):
             if pins.get(pin) == "INPUT":
                 if not (scan and pin in SCAN_PINS) and net not in tie_nets:
                     used = True
-            elif pins.get(pin) == "OUTPUT":
+            elif pins.get(pin) == "OUTPUT" and not scan:
                 if any((instance, load) != (name, pin) and load != "SI" for instance, load in connections[net]):
                     used = True
         states[name] = "used" if used else "free"
