@@ -61,7 +61,98 @@ inputs on the nearest cluster's tie net and their outputs open.
 
 The paths through the spares keep hundreds of ps of setup slack, so the longer wires to the spares
 cost nothing that the bank's slack shows. Of the 340 spare gates, 18 are used and 322 stay free, at
-most two in one cluster (``LEVEL_spares.txt`` of the hand-off marks them).
+most two in one cluster, and no spare flop is used (``LEVEL_spares.txt`` of the hand-off marks
+them).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 20 20
+
+   * - Cluster
+     - Centre (um)
+     - Gates used
+     - Gates free
+   * - ``spare_c00``
+     - 27.1, 15.3
+     - 0
+     - 17
+   * - ``spare_c01``
+     - 27.1, 29.3
+     - 1
+     - 16
+   * - ``spare_c02``
+     - 27.0, 43.4
+     - 2
+     - 15
+   * - ``spare_c03``
+     - 35.7, 38.0
+     - 0
+     - 17
+   * - ``spare_c04``
+     - 35.7, 51.9
+     - 2
+     - 15
+   * - ``spare_c05``
+     - 35.7, 66.0
+     - 1
+     - 16
+   * - ``spare_c06``
+     - 31.4, 59.5
+     - 1
+     - 16
+   * - ``spare_c07``
+     - 31.4, 75.8
+     - 1
+     - 16
+   * - ``spare_c08``
+     - 31.3, 89.8
+     - 1
+     - 16
+   * - ``spare_c09``
+     - 33.5, 83.3
+     - 1
+     - 16
+   * - ``spare_c10``
+     - 33.5, 98.5
+     - 1
+     - 16
+   * - ``spare_c11``
+     - 33.4, 112.4
+     - 2
+     - 15
+   * - ``spare_c12``
+     - 30.2, 106.0
+     - 1
+     - 16
+   * - ``spare_c13``
+     - 30.3, 121.1
+     - 0
+     - 17
+   * - ``spare_c14``
+     - 30.3, 135.2
+     - 1
+     - 16
+   * - ``spare_c15``
+     - 36.8, 130.8
+     - 1
+     - 16
+   * - ``spare_c16``
+     - 35.7, 144.9
+     - 1
+     - 16
+   * - ``spare_c17``
+     - 35.7, 157.8
+     - 0
+     - 17
+   * - ``spare_c18``
+     - 33.4, 44.3
+     - 1
+     - 16
+   * - ``spare_c19``
+     - 30.3, 128.6
+     - 0
+     - 17
+
 
 Layout
 ------
