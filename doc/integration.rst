@@ -405,15 +405,16 @@ Spare cells
 -----------
 
 Every level carries clusters of spare cells for metal-only changes (specification, section Spare
-cells). Cluster
-``NN`` holds gates and scan flops named ``spare_cNN_KIND_I`` (``spare_c07_nand2x1_1``) and one
-``TIELOx1`` cell, ``spare_cNN_tie``, whose net ``spare_cNN_tie_lo`` ties every spare input. A spare
+cells). Cluster ``NN`` holds gates and scan flops named ``spare_cNN_KIND_I``
+(``spare_c07_nand2x1_1``) and one ``TIELOx1`` cell, ``spare_cNN_tie``, whose net
+``spare_cNN_tie_lo`` ties every spare input. A spare
 flop has its clock, scan enable and scan input on the clock, the scan enable and the scan chain.
 ``LEVEL_spares.txt`` lists every spare of a level with its cell, cluster, origin in um and
-orientation, and marks it ``used`` once an input leaves the tie nets or its output drives a load
-other than a scan input. It ends with the used and free count of each cell, and the manifest check
-refuses a list whose lines and counts disagree. Release 1.0 has no spares, so its lists hold the
-header and a total of 0.
+orientation, and marks it ``used`` once an input leaves the tie nets or its output drives a load.
+A spare flop counts as used once its D input leaves the tie net, as its output always drives the
+scan chain. The list ends with the used and free count of each cell, and the manifest check
+refuses a list whose lines and counts disagree. The ECO bank's list marks the 18 spares of its
+change (run r14). Release 1.0 has no spares, so its lists hold the header and a total of 0.
 
 A metal-only change maps each new gate onto the nearest free spare of its kind, or builds it from
 the general gates, and moves the spare's inputs off the tie net. A retired cell stays in place with
