@@ -279,6 +279,16 @@ failing paths, the cause and the fix.
      - 0
      - 2,221
      - `r14_metal_eco.rst`_
+   * - r15
+     - every level, both revisions
+     - make signoff, release 1.1
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `r15_release_1_1.rst`_
 
 Run r03 is the placement of commit "Remove the RTL assertions that judge state before reset" and
 its successors up to the first clock-tree stage, with 4 threads. Area is the design area that the
@@ -300,3 +310,4 @@ recorded in ``signoff.csv``); DRC counts the router's markers and the kit deck's
 .. _r12_top_sizing.rst: r12_top_sizing.rst
 .. _r13_spares.rst: r13_spares.rst
 .. _r14_metal_eco.rst: r14_metal_eco.rst
+.. _r15_release_1_1.rst: r15_release_1_1.rst
