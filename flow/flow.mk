@@ -352,6 +352,29 @@ $(TOP_POWER)/sources.toml $(TOP_POWER)/VDD.vsrc $(TOP_POWER)/VSS.vsrc &: $(BUILD
 	  --settings flow/$(TOP)/setup.tcl --toml $(TOP_POWER)/sources.toml \
 	  --vsrc VDD=$(TOP_POWER)/VDD.vsrc VSS=$(TOP_POWER)/VSS.vsrc
 
+# each partition's mean register latency behind its clock pin, read from its routed tree with
+# the timing model's constraints, one corner a session; the top's tree balances against these
+TOP_LATENCY_CORNERS = slow fast
+TOP_BLOCK_LATENCY = $(BUILD)/$(TOP)/blocks/clock_latency.txt
+latency_liberty_slow = $(SS_LIBS) $(call macro_libs,$(1),slow)
+latency_liberty_fast = $(FF_LIBS) $(call macro_libs,$(1),fast)
+
+define block_latency_rules
+$(BUILD)/$(TOP)/blocks/$(1)_$(2).latency: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef \
+    $(BUILD)/$(1)/views/$(1).lef flow/scripts/block_latency.tcl flow/scripts/macro_clock.tcl
+	@mkdir -p $$(@D) $(BUILD)/$(1)/logs
+	$$($(1)_PNR_ENV) LIBERTY="$$(call latency_liberty_$(2),$(1))" CORNER=$(2) LATENCY_REPORT=$$@ \
+	  $(PNR_RUN) flow/scripts/block_latency.tcl 2>&1 | tee $(BUILD)/$(1)/logs/block_latency_$(2).log
+	test -s $$@
+endef
+$(foreach block,$($(TOP)_BLOCKS),$(foreach corner,$(TOP_LATENCY_CORNERS),\
+  $(eval $(call block_latency_rules,$(block),$(corner)))))
+
+$(TOP_BLOCK_LATENCY): $(foreach block,$($(TOP)_BLOCKS),$(foreach corner,$(TOP_LATENCY_CORNERS),\
+    $(BUILD)/$(TOP)/blocks/$(block)_$(corner).latency))
+	cat $^ > $@.tmp
+	mv $@.tmp $@
+
 # scan chains of the top's own flops by location; the partitions' chains are wired in the RTL
 $(BUILD)/$(TOP)/scan.sha256: FORCE $(BUILD)/$(TOP)/spares.odb
 	@$(stage_hash) $@ $(BUILD)/$(TOP)/spares.odb $($(TOP)_SDC) $(call macro_libs,$(TOP),slow) \
@@ -364,15 +387,15 @@ $(BUILD)/$(TOP)/scan.odb $(BUILD)/$(TOP)/scan.def $(BUILD)/$(TOP)/scan.v $(BUILD
 	$($(TOP)_PNR_ENV) $(PNR_RUN) flow/scripts/scan.tcl 2>&1 | tee $(BUILD)/$(TOP)/logs/scan.log
 
 # clock trees balanced against the partitions' insertion delays, then repair at SS and FF
-$(BUILD)/$(TOP)/cts.sha256: FORCE $(BUILD)/$(TOP)/scan.odb
-	@$(stage_hash) $@ $(BUILD)/$(TOP)/scan.odb $($(TOP)_SDC) $(call macro_libs,$(TOP),slow) \
+$(BUILD)/$(TOP)/cts.sha256: FORCE $(BUILD)/$(TOP)/scan.odb $(TOP_BLOCK_LATENCY)
+	@$(stage_hash) $@ $(BUILD)/$(TOP)/scan.odb $(TOP_BLOCK_LATENCY) $($(TOP)_SDC) $(call macro_libs,$(TOP),slow) \
 	  $(call macro_libs,$(TOP),fast) flow/setup.tcl flow/scripts/load.tcl flow/scripts/top_cts.tcl \
 	  flow/scripts/macro_clock.tcl flow/$(TOP)/setup.tcl --value "libs=$(SS_LIBS) $(FF_LIBS)" \
 	  --value "tool=$(shell $(PNR_VERSION))"
 
 $(BUILD)/$(TOP)/cts.odb $(BUILD)/$(TOP)/cts.def &: $(BUILD)/$(TOP)/cts.sha256
 	@mkdir -p $(BUILD)/$(TOP)/reports $(BUILD)/$(TOP)/logs
-	$($(TOP)_PNR_ENV) $(TOP_FAST_ENV) $(PNR_RUN) flow/scripts/top_cts.tcl 2>&1 | tee $(BUILD)/$(TOP)/logs/cts.log
+	$($(TOP)_PNR_ENV) $(TOP_FAST_ENV) BLOCK_LATENCY=$(TOP_BLOCK_LATENCY) $(PNR_RUN) flow/scripts/top_cts.tcl 2>&1 | tee $(BUILD)/$(TOP)/logs/cts.log
 
 # global route with repair, detailed route to M7, fillers, extraction and the grid's drop
 $(BUILD)/$(TOP)/route.sha256: FORCE $(BUILD)/$(TOP)/cts.odb $(TOP_POWER)/VDD.vsrc $(TOP_POWER)/VSS.vsrc

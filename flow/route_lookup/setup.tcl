@@ -65,13 +65,8 @@ set spare_grid {4 3}
 # scan: the core flops on six chains and the fabric flops on one, in port order
 set scan_clock_chains {clk_core 6 clk_fabric 1}
 
-# clock tree: register latency inside each partition from its clock pin (ps, from the
-# partitions' clock-tree runs), and the spread allowed around the mean of the top's core
+# clock tree: the spread allowed between the partitions' flops and the mean of the top's core
 # registers
-set block_clock_latency {
-  lookup_bank {slow 272.6 typical 206.3 fast 168.3}
-  search_reorder {slow 260.6 typical 194.6 fast 157.9}
-}
 set block_balance_tolerance 10
 
 # repair

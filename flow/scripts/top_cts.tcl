@@ -2,6 +2,26 @@ source flow/scripts/load.tcl
 source flow/scripts/macro_clock.tcl
 
 read_db $::env(BUILD_DIR)/scan.odb
+
+# each partition's register latency behind its clock pin, from its routed tree
+set block_clock_latency {}
+set channel [open $::env(BLOCK_LATENCY)]
+foreach line [split [string trim [read $channel]] "\n"] {
+  if {[scan $line "%s %s %f %d" block scene latency registers] != 4} {
+    error "cts: unreadable line in $::env(BLOCK_LATENCY): $line"
+  }
+  dict set block_clock_latency $block $scene $latency
+}
+close $channel
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isBlock]} {
+    foreach scene $corners {
+      if {![dict exists $block_clock_latency [[$inst getMaster] getName] $scene]} {
+        error "cts: no register latency of [[$inst getMaster] getName] at $scene in $::env(BLOCK_LATENCY)"
+      }
+    }
+  }
+}
 read_constraints
 release_scan_enable
 set_routing_layers -signal $signal_layers
