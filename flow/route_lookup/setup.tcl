@@ -70,12 +70,6 @@ set scan_clock_chains {clk_core 6 clk_fabric 1}
 set block_balance_tolerance 10
 
 # repair
-# The key and result inputs are timed from the mean clock arrival of the level's registers. Flat
-# timing takes that mean over every register of the block and read the key inputs' hold 27 ps
-# worse at SS than the top alone (-5.4 ps on key1_data[37] at a margin of 25 ps, -1.3 ps at FF at
-# 15 ps), as the partitions' registers pull the mean early. The top repairs hold to 40 ps.
-set hold_margin 40
-
 # Both modes hold test_mode constant, so design repair passed over its net, which runs over the
 # partitions to their unbuffered test_mode pins (26 fF each), and sign-off read u_bank1/test_mode
 # at 214.3 ps against its 214 ps limit. The top repairs it with the constant released, and keeps
