@@ -103,7 +103,7 @@ repair alone separates the two margins.
      - 18,950
      - 14,723
 
-Most of the 4,225 further hold buffers of the 40 ps margin pad the top's own scan shift paths,
+Most of the 4,225 further hold buffers of the 40 ps margin on the release 1.0 top pad the top's own scan shift paths,
 and few of them sit on the key inputs, which the margin is there for. The count below traces each
 hold buffer through the buffers after it to its loads in the routed DEF (a count made once, not
 kept in the repository).
@@ -112,7 +112,7 @@ kept in the repository).
    :header-rows: 1
    :widths: 50 25 25
 
-   * - Hold buffers of the top
+   * - Hold buffers of the release 1.0 top
      - 40 ps
      - 15 ps
    * - Between the key input ports and their port flops
@@ -179,8 +179,9 @@ three are key inputs. Both modes give the same paths::
      -1.3  key0_data[31] -> u_key_input0.port_data[31]$_DFF_P_/D      (FF)
 
 On the worst SS path the input delay counts from a clock arrival of 332.3 ps, and the port flop is
-clocked at 404.9 ps. Run r09 gives the flat hold at SS of the 15 ps top as a pass, and this run
-finds -16.3 ps there with the same flow figures. The cause of that difference was not looked into.
+clocked at 404.9 ps. Run r09 did not measure the flat hold at SS of the 15 ps top (its flat run
+stopped on the FF miss), so the -16.3 ps here is the first figure for it. An earlier version of
+this record said that r09 passed there, which was wrong. Run r16 traces the miss to its causes.
 
 Not run
 -------
