@@ -939,6 +939,39 @@ Port budgets
 Key and result ports are registered in the west and east strips. Key ready leaves a flop, because
 the 320 ps leave room for no logic after it.
 
+The external delays count from the clock arrival at one register clock pin of the top, the
+reference pin. Each analysis takes it as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 26 46
+
+   * - Analysis
+     - Constraints
+     - Reference pin
+   * - Top sign-off
+     - Signed-off SDC
+     - The top register nearest the mean clock arrival of the top's own registers, chosen by the
+       sign-off command's helper in each session, so it can differ between SS and FF
+   * - Flat timing (``make flat``, ``make eco-flat``)
+     - Hand-off SDC of the top
+     - The register written into that SDC, the same at SS and FF
+   * - Chip integration
+     - Hand-off SDC of the top
+     - The same register
+
+Flat timing reads the hand-off SDC because the helper, given the whole hierarchy, averages over
+every register of every level. About nine in ten of them belong to the partitions, so it picks a
+partition register, whose clock path shares only the trunk of the tree with the key port flops. The
+timer gives an input delay that counts from a reference pin no reconvergence credit, so the spread
+between that pin's early arrival and the port flop's late arrival counts in full. On release 1.1 the
+partition register cost every key input 16.5 ps of hold at SS and 3.6 ps at FF against top sign-off,
+and gave their setup at SS 15.4 ps that top sign-off does not see. With the hand-off SDC's pin the
+key inputs' flat hold lies 0.5 to 0.6 ps below that of top sign-off. ``make reference-table``
+measures the reference pin, its arrivals, the clock path it shares with the key and result port
+flops and the hold slack of every key input, result output and scan input, at the top alone and
+flat, under each of the two SDCs.
+
 Partition budgets
 ~~~~~~~~~~~~~~~~~
 
@@ -1006,9 +1039,10 @@ Both partitions meet these budgets in their sign-off runs ``lookup_bank`` and ``
 (``make flat``) confirms them on the routed top: it links every level's routed netlist, reads each
 level's parasitics onto each copy, and times both modes at SS and FF, one corner a session. The
 worst setup slack is +33.7 ps at SS and the worst hold slack +11.1 ps at FF, both on paths inside
-``u_search`` (run r09). The key inputs' port budgets count there from the mean arrival of every
-register of the block, which the partitions' registers pull early, so the top repairs hold to 40 ps
-(design review, row 20).
+``u_search`` (run r09). In that run the key inputs' port budgets counted from the mean arrival of
+every register of the block, which the partitions' registers pull early, and the top's hold repair
+to 40 ps was set for it (design review, row 20). Flat timing now counts them from the top's own
+reference pin, as described under `Port budgets`_.
 
 Shift mode
 ~~~~~~~~~~

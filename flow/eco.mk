@@ -225,9 +225,10 @@ eco-xcheck: $(BUILD)/sim/cells.v $(ECO_DIR)/final.v
 	  tee $(CHECKS_BUILD)/xcheck_eco.log
 	grep -q '^reset xcheck: PASS' $(CHECKS_BUILD)/xcheck_eco.log
 
-# flat timing of the top with the ECO banks
+# flat timing of the top with the ECO banks, under the ECO top's hand-off SDCs
 eco-flat: $(ECO_DIR)/final.v
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flat FLAT_DIR=$(BUILD)/flat_eco \
+	  FLAT_HANDOFF_SDC_DIR=$(ECO_TOP_DIR)/views HANDOFF_REVISIONS="base eco" \
 	  FLAT_BLOCK_VIEWS="$(ECO_BASE) $(ECO_DIR)/final.v $(ECO_DIR)/final.spef \
 	  search_reorder $(BUILD)/search_reorder/final.v $(BUILD)/search_reorder/final.spef"
 

@@ -115,6 +115,11 @@ foreach memory $::env(TYPICAL_ONLY) {
   set_timing_derate -late 1.10 -cell_check $cells
 }
 
+# the reference table reads the hierarchy from here and times it in its own way
+if {[info exists ::flat_load_only] && $::flat_load_only} {
+  return
+}
+
 # mean of a pin property over the pins that have a finite value
 proc mean_property {pins properties} {
   set values {}
