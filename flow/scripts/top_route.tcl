@@ -32,3 +32,9 @@ foreach net {VDD VSS} {
   analyze_power_grid -net $net -corner slow -vsrc $::env(BUILD_DIR)/power/$net.vsrc \
     -voltage_file $::env(BUILD_DIR)/power/$net.voltage.csv
 }
+
+# the key inputs' worst paths, which must not move with the placement
+report_checks -path_delay max -scenes slow -from [get_ports {key0_* key1_*}] -digits 1 \
+  > $reports/route_key_paths.txt
+report_checks -path_delay min -scenes fast -from [get_ports {key0_* key1_*}] -digits 1 \
+  >> $reports/route_key_paths.txt
