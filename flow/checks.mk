@@ -5,7 +5,8 @@ CHECKS_BUILD = $(BUILD)/checks
 TARGET_LEFS = $(TECH_LEF) $(CELL_LEFS) \
   $(foreach level,$(PARTITIONS),$(foreach macro,$($(level)_MACROS),$(LEF_DIR)/$(macro).lef))
 
-.PHONY: targets xcheck check-selftests targets-selftest xcheck-selftest cell-causes cell-causes-selftest
+.PHONY: targets xcheck check-selftests targets-selftest xcheck-selftest cell-causes cell-causes-selftest \
+  repeater-table repeater-table-selftest hold-buffers hold-buffers-selftest
 
 # utilization, channels and Vt mix of the final layouts, and the IR drop of each level as its
 # sign-off run reports it, so this runs after sign-off
@@ -31,6 +32,54 @@ cell-causes-selftest: $(BUILD)/$(TOP)/final.def
 	  --netlist $(BUILD)/$(TOP)/synth.v --settings flow/setup.tcl flow/$(TOP)/setup.tcl | \
 	  tee $(CHECKS_BUILD)/cell_causes_selftest.log
 	grep -q '^cell causes: FAIL, COMPONENTS declares' $(CHECKS_BUILD)/cell_causes_selftest.log
+
+TOP_LEFS = $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(TOP))
+
+# repair and port buffers of the top by the bus that they serve, from the placement (lengths
+# as half perimeters) and from the routed wires
+REPEATER_STAGES ?= place final
+
+repeater-table:
+	@mkdir -p $(CHECKS_BUILD)
+	$(foreach stage,$(REPEATER_STAGES),$(PYTHON) flow/scripts/repeater_table.py \
+	  --def $(BUILD)/$(TOP)/$(stage).def --lef $(TOP_LEFS) | \
+	  tee $(CHECKS_BUILD)/repeater_table_$(stage).txt;)
+
+# the table must fail on a routed DEF cut short inside its NETS section and on a net with a
+# key that it does not know
+repeater-table-selftest: $(BUILD)/$(TOP)/final.def
+	@mkdir -p $(CHECKS_BUILD)
+	awk '/^NETS / {start = NR} !start || NR < start + 20000' $< > $(CHECKS_BUILD)/cut_nets.def
+	! $(PYTHON) flow/scripts/repeater_table.py --def $(CHECKS_BUILD)/cut_nets.def --lef $(TOP_LEFS) | \
+	  tee $(CHECKS_BUILD)/repeater_table_selftest.log
+	grep -q '^repeater table: FAIL, .*file ends inside NETS' $(CHECKS_BUILD)/repeater_table_selftest.log
+	awk '/^NETS / {inside = 1} inside && !done && sub(/\+ USE SIGNAL/, "+ USAGE SIGNAL") {done = 1} {print}' \
+	  $< > $(CHECKS_BUILD)/bad_key.def
+	! $(PYTHON) flow/scripts/repeater_table.py --def $(CHECKS_BUILD)/bad_key.def --lef $(TOP_LEFS) | \
+	  tee $(CHECKS_BUILD)/repeater_table_selftest.log
+	grep -q '^repeater table: FAIL, .*unread NETS statement (unknown key USAGE)' \
+	  $(CHECKS_BUILD)/repeater_table_selftest.log
+
+# hold buffers of the routed top ahead of a scan input, against the release's limit
+HOLD_SI_LIMIT ?= 300
+
+hold-buffers:
+	@mkdir -p $(CHECKS_BUILD)
+	$(PYTHON) flow/scripts/hold_buffers.py --def $(BUILD)/$(TOP)/final.def --lef $(TOP_LEFS) \
+	  --si-limit $(HOLD_SI_LIMIT) | tee $(CHECKS_BUILD)/hold_buffers.txt
+
+# the count must fail on a routed DEF with its hold buffers renamed and on one cut short
+# inside its COMPONENTS section
+hold-buffers-selftest: $(BUILD)/$(TOP)/final.def
+	@mkdir -p $(CHECKS_BUILD)
+	sed -E 's/\<hold([0-9]+)\>/delay\1/g' $< > $(CHECKS_BUILD)/renamed_holds.def
+	! $(PYTHON) flow/scripts/hold_buffers.py --def $(CHECKS_BUILD)/renamed_holds.def --lef $(TOP_LEFS) | \
+	  tee $(CHECKS_BUILD)/hold_buffers_selftest.log
+	grep -q '^hold buffers: FAIL, .* holds no cell named hold<N>' $(CHECKS_BUILD)/hold_buffers_selftest.log
+	head -n 20000 $< > $(CHECKS_BUILD)/hold_cut_components.def
+	! $(PYTHON) flow/scripts/hold_buffers.py --def $(CHECKS_BUILD)/hold_cut_components.def --lef $(TOP_LEFS) | \
+	  tee $(CHECKS_BUILD)/hold_buffers_selftest.log
+	grep -q '^hold buffers: FAIL, .*file ends inside COMPONENTS' $(CHECKS_BUILD)/hold_buffers_selftest.log
 
 # four-state run after reset, on the RTL, or with NETLIST=STAGE (synth, place, final) on the
 # netlists of that stage; PARTITION_NETLIST takes the partitions from another stage
@@ -59,7 +108,8 @@ xcheck: $(BUILD)/sim/cells.v
 endif
 
 # each check must fail on its bad input
-check-selftests: targets-selftest xcheck-selftest $(TOP).power-sources-selftest cell-causes-selftest
+check-selftests: targets-selftest xcheck-selftest $(TOP).power-sources-selftest cell-causes-selftest \
+  repeater-table-selftest hold-buffers-selftest
 
 TARGETS_CASE = tests/cases/check_targets
 

@@ -14,8 +14,11 @@ CAUSES = [
     ("repair", "repair buffers"),
     ("rebuilt", "rebuilt logic"),
     ("hold", "hold buffers"),
+    ("hold_delay", "hold delay cells"),
     ("scan", "scan-out buffers"),
+    ("latch", "lockup latches"),
     ("clock", "clock tree"),
+    ("clock_delay", "clock delay cells"),
     ("tie", "tie cells"),
     ("spare", "spare cells"),
     ("unknown", "unclassified"),
@@ -28,13 +31,17 @@ NAME_CAUSES = [
     (re.compile(r"(rebuffer|load_slew|max_length|wire)\d+"), "repair"),
     (re.compile(r"remap\d+"), "rebuilt"),
     (re.compile(r"clkbuf_.*"), "clock"),
-    (re.compile(r".*clock_delay_[0-9_]+"), "clock"),
+    (re.compile(r".*clock_delay_[0-9_]+"), "clock_delay"),
     (re.compile(r".*_macro_root"), "clock"),
 ]
 
 # a row cell of the kit; any other master is a macro or a hardened partition
 ROW_CELL = re.compile(r".*_ASAP7_75t_[A-Z]+")
 TIE_CELL = re.compile(r"TIE(HI|LO).*")
+LATCH_CELL = re.compile(r"(DLL|DHL).*")
+DELAY_CELL = re.compile(r"HB\d.*")
+# delay cells that hold repair or the clock tree place count apart from their buffers
+DELAY_CAUSES = {"hold": "hold_delay", "clock": "clock_delay"}
 SPARE_CELL = re.compile(r"spare_.*")
 INSTANCE = re.compile(r"\s*([A-Za-z_][A-Za-z0-9_$]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$.\[\]]*)\s*\(")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "reg"}
@@ -106,8 +113,12 @@ def classify(layout, synthesized, scan_buffer, tap_masters, filler_masters):
             cause = "synthesis"
         elif scan_buffer.fullmatch(name):
             cause = "scan"
+        elif LATCH_CELL.fullmatch(master):
+            cause = "latch"
         else:
             cause = next((cause for pattern, cause in NAME_CAUSES if pattern.fullmatch(name)), "unknown")
+            if cause in DELAY_CAUSES and DELAY_CELL.fullmatch(master):
+                cause = DELAY_CAUSES[cause]
         counts[cause] += 1
         if cause == "unknown":
             unknown.append(f"{name} {master}")
