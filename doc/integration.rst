@@ -70,13 +70,8 @@ Note the following about the views:
 * The timing models leave out path exceptions with ``-to`` or ``-through``. At the top these are the
   bound on ``irq`` and the bounds between the two clocks, and only the first touches a port, so the
   model is tighter than the SDC at ``irq`` alone.
-* The SDC files stand alone. Each counts the port delays from one register clock pin, the one
-  whose early and late arrivals lie nearest those of the pins that the sign-off command's helper
-  takes in an SS and an FF session, and propagates the clocks once ``clock_tree_built`` is set to
-  1. ``make handoff`` times every port under these files and under the signed-off ones, one corner
-  a session, and stops when a slack without CRPR differs by more than 1.5 ps
-  (``sdc_check_MODE.txt``). The largest difference was 1.48 ps (top, FF). With CRPR single ports
-  differ by up to 15.5 ps, as the helper takes another register at each corner.
+* The SDC files stand alone. Each counts the port delays of a clock from one register clock pin
+  (see `Stand-alone constraints`_).
 * The SRAM timing views are typical-only and taken with a 10% derate, so every figure through an
   SRAM is an estimate.
 
@@ -84,6 +79,103 @@ Note the following about the views:
 ``HANDOFF_base`` and ``HANDOFF_eco`` list the levels of each, as ``LEVEL`` or, where the revision
 builds a level in a folder of its own, as ``LEVEL:FOLDER`` (``lookup_bank:lookup_bank_eco``).
 ``make handoff HANDOFF_REVISIONS="base eco"`` builds both revisions once the ECO layout exists.
+
+Stand-alone constraints
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each hand-off SDC is the signed-off SDC of its mode with the sign-off command's helper replaced by
+a fixed ``-reference_pin`` for each clock, and it propagates the clocks once ``clock_tree_built``
+is set to 1. Sign-off counts the port delays from the register that the helper takes in each
+corner's own session, the one nearest the mean arrival, and that register is not the same in the
+SS and the FF session. One file names one register for both corners.
+
+The register is chosen among those that no clock gate drives, as shift mode holds the gates'
+enables and a timer may then pass no rising edge through a gate, which leaves the ports untimed.
+It must also lie with its early and late arrivals within
+``HANDOFF_SDC_TOLERANCE`` (2 ps) of those of the helper's registers at SS and at FF. The tolerance
+is a quarter of the 8 ps hold uncertainty of every clock, which is the share of that margin that
+one reference register for both corners may take. Among these, the register is taken that loses
+the least reconvergence credit against the helper's register of either corner on any register
+that drives an output port. Registers that lose equally are ranked by how near their arrivals lie.
+
+With CRPR, the difference between a port's slack under the hand-off SDC and under sign-off
+depends on the port's direction:
+
+* A port with an input delay has the same slack with and without CRPR, whichever register is
+  the reference, because the timer gives a path that starts at an input delay no reconvergence
+  credit. The key inputs and every other input therefore differ from sign-off by the reference's
+  arrival alone, within the tolerance and in either direction.
+* An output port is credited with the late minus the early arrival at the last clock buffer that
+  its register shares with the reference register. Where the hand-off register shares less of the
+  tree with the port's register than the helper's register of that corner does, the hand-off
+  slack is the lower one. Where it shares more, the hand-off slack is the higher one, by up to
+  15.9 ps on the top's AHB outputs at SS. Note that the chip's receiving register shares none of
+  the block's clock tree, so the lower of the two figures is the safer one.
+
+``reports/handoff_sdc_MODE.txt`` of each level names the chosen registers, says whether their
+credit is at least the helper's on every output port register, and gives the slack that each
+class of port may lose against sign-off. The table gives, for each class of port, the largest
+amount by which a slack with CRPR under the hand-off SDC falls below the signed-off one, and the
+lowest hand-off slack of the level, on the release 1.1 layouts in function mode. Shift mode
+agrees within 0.01 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 16 16 16 18
+
+   * - Level
+     - Credit at least the helper's
+     - Loss, key inputs (ps)
+     - Loss, result outputs (ps)
+     - Loss, other ports (ps)
+     - Lowest slack (ps)
+   * - ``route_lookup``
+     - yes
+     - 1.48, setup at FF
+     - 1.48, hold at FF
+     - 1.48 at FF
+     - 21.9, hold of ``scan_in[16]`` at FF
+   * - ``lookup_bank``
+     - no
+     -
+     - 11.28, hold at FF
+     - 5.33 at FF
+     - 11.9, hold of ``node_data[16]`` at FF
+   * - ``search_reorder``
+     - no
+     - 0.13, setup at FF
+     -
+     - 9.50, hold at FF
+     - 11.3, hold of ``scan_in[15]`` at FF
+   * - ``lookup_bank``, ``eco``
+     - no
+     -
+     - 3.58, setup at FF
+     - 5.36, hold at SS
+     - 11.6, hold of ``node_data[16]`` at FF
+
+``make handoff`` times every port under the hand-off SDC and under the signed-off SDC, one corner
+a session, and writes two files for each mode beside the views:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - File
+     - Contents
+   * - ``sdc_check_MODE.txt``
+     - The largest slack difference of a port at SS and FF, with and without CRPR. The target
+       stops when a slack without CRPR differs by more than the tolerance.
+   * - ``port_slack_MODE.txt``
+     - Every port's setup and hold slack with CRPR under the hand-off SDC at SS and FF, and for
+       each class of port the lowest slack and the largest loss against sign-off. The target stops
+       when a slack is negative, and names the port, the mode and the corner.
+
+Together the two files guarantee that every port of a delivered level has a setup and a hold
+slack of 0 or more with CRPR under its hand-off SDC at SS and FF, as the flow's timer computes
+them, and that no port's slack without CRPR lies further than the tolerance from sign-off. They
+cover neither the typical corner nor paths outside the block, and a timer that credits an input
+delay's reference path with reconvergence would read the inputs differently.
 
 Ports and budgets
 -----------------
@@ -511,6 +603,10 @@ Verification status
        and holds another level's netlist and another corner's Liberty
      - built, and refused as it should be
      - ``make handoff``, ``make handoff-selftest``
+   * - Port slack with CRPR under the hand-off SDCs at SS and FF, and its check on the bank's
+       hand-off SDC with a 100 ps hold uncertainty
+     - no negative slack, and refused as it should be
+     - ``make handoff``, ``make handoff-sdc-selftest``
 
 The following were not run or are estimates:
 

@@ -87,13 +87,13 @@ HANDOFF_SDC_CORNERS = slow fast
 HANDOFF_LIBS_slow = $(SS_LIBS)
 HANDOFF_LIBS_fast = $(FF_LIBS)
 
-# The check compares port slack without CRPR, which moves only with the reference pin's early
-# and late arrival. With CRPR the slack also depends on how much clock path a port's register
-# shares with the reference pin, and the helper picks another register in an SS session than in
-# an FF one, so no single pin can match both. On release 1.1 the hand-off pins came within
-# 1.48 ps of the helper's without CRPR (top, FF) and within 15.5 ps with it, and the bank's
-# latest register as reference pin moved its ports by up to 3.4 ps at SS and 3.8 ps at FF.
-HANDOFF_SDC_TOLERANCE = 1.5
+# A port's slack without CRPR may move by a quarter of the 8 ps hold uncertainty of every clock,
+# which is the share of that margin that one reference pin for both corners may take.
+HANDOFF_SDC_TOLERANCE = 2
+
+# port classes of the residue and slack tables
+HANDOFF_PORT_CLASSES = --class key_inputs input 'key*_valid' 'key*_data[*]' \
+  --class result_outputs output 'result*_valid' 'result*_data[*]'
 
 # the revision whose partition views time a LEVEL:FOLDER pair
 pair_revision = $(firstword $(foreach revision,$(HANDOFF_REVISIONS),$(if $(filter $(1),\
@@ -125,7 +125,9 @@ endef
 define handoff_sdc_rules
 $(BUILD)/$(3)/handoff_sdc_$(4).sha256: FORCE $(call handoff_inputs,$(1),$(2),$(3))
 	@$(stage_hash) $$@ $(call handoff_inputs,$(1),$(2),$(3)) flow/constraints/$(2)_$(4).sdc \
-	  flow/scripts/handoff_sdc.tcl flow/scripts/sdc_reference.py --value "libs=$(SS_LIBS) $(FF_LIBS)" --value "tool=$$(shell $(PNR_VERSION))"
+	  flow/scripts/handoff_sdc.tcl flow/scripts/sdc_reference.py --value "libs=$(SS_LIBS) $(FF_LIBS)" \
+	  --value "tolerance=$(HANDOFF_SDC_TOLERANCE)" --value "classes=$(HANDOFF_PORT_CLASSES)" \
+	  --value "tool=$$(shell $(PNR_VERSION))"
 
 $(BUILD)/$(3)/views/$(2)_$(4).sdc $(BUILD)/$(3)/reports/handoff_sdc_$(4).txt &: $(BUILD)/$(3)/handoff_sdc_$(4).sha256
 	@mkdir -p $(BUILD)/$(3)/views $(BUILD)/$(3)/reports $(BUILD)/$(3)/logs
@@ -136,6 +138,7 @@ $(BUILD)/$(3)/views/$(2)_$(4).sdc $(BUILD)/$(3)/reports/handoff_sdc_$(4).txt &: 
 	  $(PNR_RUN) flow/scripts/handoff_sdc.tcl 2>&1 | tee $(BUILD)/$(3)/logs/handoff_sdc_$(4)_$(corner).log)
 	$(PYTHON) flow/scripts/sdc_reference.py --sdc flow/constraints/$(2)_$(4).sdc \
 	  --arrivals $(foreach corner,$(HANDOFF_SDC_CORNERS),$(corner)=$(BUILD)/$(3)/reports/clock_arrivals_$(4)_$(corner).txt) \
+	  --tolerance $(HANDOFF_SDC_TOLERANCE) $(HANDOFF_PORT_CLASSES) \
 	  --out $(BUILD)/$(3)/views/$(2)_$(4).sdc --report $(BUILD)/$(3)/reports/handoff_sdc_$(4).txt
 
 $(BUILD)/$(3)/sdc_check/$(4).sha256: FORCE $(call handoff_inputs,$(1),$(2),$(3)) $(BUILD)/$(3)/views/$(2)_$(4).sdc
@@ -178,13 +181,22 @@ $(HANDOFF)/$(1)/$(2)/$(2).lef: $(BUILD)/$(3)/views/$(2).lef flow/scripts/block_l
 	$(PYTHON) flow/scripts/block_lef.py --lef $$< --out $$@.tmp
 	mv $$@.tmp $$@
 
-# the largest port slack differences of each mode, hand-off SDC against signed-off SDC
-handoff_checks_$(1)_$(2) = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(2)/sdc_check_$(mode).txt)
+# the largest port slack differences of each mode, hand-off SDC against signed-off SDC, and
+# every port's slack with CRPR under the hand-off SDC
+handoff_checks_$(1)_$(2) = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(2)/sdc_check_$(mode).txt \
+  $(HANDOFF)/$(1)/$(2)/port_slack_$(mode).txt)
 $(foreach mode,$(HANDOFF_MODES),
 $(HANDOFF)/$(1)/$(2)/sdc_check_$(mode).txt: flow/scripts/sdc_compare.py \
     $(foreach corner,$(HANDOFF_SDC_CORNERS),$(BUILD)/$(3)/sdc_check/$(mode)_handoff_$(corner).txt)
 	@mkdir -p $$(@D)
 	$(PYTHON) flow/scripts/sdc_compare.py --level $(2) --mode $(mode) --tolerance $(HANDOFF_SDC_TOLERANCE) \
+	  $(foreach corner,$(HANDOFF_SDC_CORNERS),--corner $(corner) $(BUILD)/$(3)/sdc_check/$(mode)_signed_off_$(corner).txt \
+	  $(BUILD)/$(3)/sdc_check/$(mode)_handoff_$(corner).txt) --out $$@
+
+$(HANDOFF)/$(1)/$(2)/port_slack_$(mode).txt: flow/scripts/handoff_slack.py flow/scripts/sdc_compare.py \
+    flow/scripts/sdc_reference.py $(foreach corner,$(HANDOFF_SDC_CORNERS),$(BUILD)/$(3)/sdc_check/$(mode)_handoff_$(corner).txt)
+	@mkdir -p $$(@D)
+	$(PYTHON) flow/scripts/handoff_slack.py --level $(2) --mode $(mode) $(HANDOFF_PORT_CLASSES) \
 	  $(foreach corner,$(HANDOFF_SDC_CORNERS),--corner $(corner) $(BUILD)/$(3)/sdc_check/$(mode)_signed_off_$(corner).txt \
 	  $(BUILD)/$(3)/sdc_check/$(mode)_handoff_$(corner).txt) --out $$@)
 
@@ -237,7 +249,8 @@ handoff-selftest: $(HANDOFF)/base/lookup_bank/manifest.txt $(HANDOFF)/base/searc
 	test ! -e $(HANDOFF_SELFTEST)/manifest.txt
 
 # The SDC check must refuse a hand-off SDC of the bank whose reference pin is the register
-# with the latest clock arrival, and a hand-off session that has the helper.
+# with the latest clock arrival, and a hand-off session that has the helper. The slack check
+# must refuse the bank's hand-off SDC with a hold uncertainty that no port register meets.
 HANDOFF_SDC_SELFTEST = $(BUILD)/handoff_sdc_selftest
 sdc_selftest_sdc = $(HANDOFF_SDC_SELFTEST)/lookup_bank_func.sdc
 sdc_selftest_signed_off = $(BUILD)/lookup_bank/sdc_check/func_signed_off_$(1).txt
@@ -264,5 +277,14 @@ handoff-sdc-selftest: $(BUILD)/lookup_bank/sdc_check/func_handoff_slow.txt
 	  --out $(HANDOFF_SDC_SELFTEST)/helper.txt 2>&1 | tee $(HANDOFF_SDC_SELFTEST)/helper.log
 	grep -q "the hand-off session has the helper's procs" $(HANDOFF_SDC_SELFTEST)/helper.log
 	test ! -e $(HANDOFF_SDC_SELFTEST)/helper.txt
+	sed '$$a set_clock_uncertainty -hold 100 [get_clocks clk_core]' $(BUILD)/lookup_bank/views/lookup_bank_func.sdc \
+	  > $(HANDOFF_SDC_SELFTEST)/hold_func.sdc
+	$(call handoff_port_slack,base,lookup_bank,lookup_bank,fast,$(HANDOFF_SDC_SELFTEST)/hold_func.sdc,$(HANDOFF_SDC_SELFTEST)/hold_fast.txt)
+	! $(PYTHON) flow/scripts/handoff_slack.py --level lookup_bank --mode func $(HANDOFF_PORT_CLASSES) \
+	  --corner fast $(call sdc_selftest_signed_off,fast) $(HANDOFF_SDC_SELFTEST)/hold_fast.txt \
+	  --out $(HANDOFF_SDC_SELFTEST)/hold.txt 2>&1 | tee $(HANDOFF_SDC_SELFTEST)/hold.log
+	grep -E -q '^handoff_slack lookup_bank func: fast: port \S+ hold slack is -[0-9.]+ ps with CRPR' \
+	  $(HANDOFF_SDC_SELFTEST)/hold.log
+	test ! -e $(HANDOFF_SDC_SELFTEST)/hold.txt
 
 .DEFAULT_GOAL := $(handoff_default_goal)
