@@ -49,6 +49,9 @@ kept in the repository.
        each clock written out, so that they stand alone.
    * - ``LEVEL_spares.txt``
      - Every spare cell of the level with its cell, cluster, place and use (section `Spare cells`_).
+   * - ``LEVEL_scan_chains.txt``
+     - Every scan chain of the level, one a line: scan input, scan output, clock, flop count and the
+       flops from the scan input on (section `Scan and test mode`_).
    * - ``LEVEL.limits.toml``
      - The locked limits of the level.
    * - ``manifest.txt``
@@ -379,9 +382,16 @@ the chains.
 
 Each ``scan_out`` bit is the end of the chain that starts at the same ``scan_in`` bit. The SDFH
 flops have only an inverting output, so a chain of odd length returns its input inverted. The chain
-lengths are those of the routed
-netlists (``reports/scan_chains.txt`` of each level), and the seventh chain of each bank leaves room
-for the flops of the ECO.
+lengths are those of the routed netlists, and the seventh chain of each bank leaves room for the
+flops of the ECO.
+
+The order of the flops on each chain is given in ``LEVEL_scan_chains.txt`` of the hand-off, which is
+the list that the shift simulation uses. The manifest check traces every chain of the list through
+``LEVEL.v`` from its scan input to its scan output and refuses a list that differs from the netlist.
+The top's chains are ordered along its clock tree after the tree is built, so the flops of a top
+chain and their order follow the layout and can change with any new layout of the top. The ports,
+the clock and the length of each chain stay as in the table. The ``eco`` revision keeps the chains
+of the base revision.
 
 Power
 -----
@@ -607,6 +617,10 @@ Verification status
        hand-off SDC with a 100 ps hold uncertainty
      - no negative slack, and refused as it should be
      - ``make handoff``, ``make handoff-sdc-selftest``
+   * - Every chain of each level's routed netlist traced from its scan input to its scan output
+       against the chain list, and the same check on a list with two neighbours swapped
+     - every chain as listed, and the swapped list refused
+     - ``make LEVEL.chain-check``, ``LEVEL.chain-check-selftest``
 
 The following were not run or are estimates:
 

@@ -1140,6 +1140,18 @@ The chain lengths are those of the routed netlists of run r13, and the shift sim
 ``TOP_FABRIC_SCAN_CHAINS`` in the design package. The bank's flops include its twelve spare flops
 (section Spare cells), and the ECO adds no flop to the chains (section The ECO).
 
+Every level stitches its chains by place before its clock tree is built. The partitions keep that
+order. The top orders its chains again once its tree is built and before hold repair, because a
+shift path between flops on two leaves takes hold buffers for the derated clock paths below the
+point where the leaves part. Each clock's flops are taken leaf by leaf in a depth-first walk of the
+tree and cut into chains of the stitched lengths on the same ports, so a flop may move to another
+chain of its clock. Within a leaf, each next flop is the nearest one at least
+``scan_reorder_hop`` away, because shift paths between closer neighbours came out just short of
+the hold margin. Consecutive leaves part low in the tree, and their clock arrivals differ by a few
+picoseconds, so no lockup latch is needed. The chain check (``LEVEL.chain-check``) traces every
+chain of the routed netlist from its scan input to its scan output and holds the flops met to the
+level's chain list.
+
 Resets
 ------
 

@@ -375,25 +375,30 @@ $(TOP_BLOCK_LATENCY): $(foreach block,$($(TOP)_BLOCKS),$(foreach corner,$(TOP_LA
 	cat $^ > $@.tmp
 	mv $@.tmp $@
 
-# scan chains of the top's own flops by location; the partitions' chains are wired in the RTL
+# scan chains of the top's own flops by location; the partitions' chains are wired in the RTL.
+# The stitched list is kept apart, as the clock tree stage orders the chains again.
 $(BUILD)/$(TOP)/scan.sha256: FORCE $(BUILD)/$(TOP)/spares.odb
 	@$(stage_hash) $@ $(BUILD)/$(TOP)/spares.odb $($(TOP)_SDC) $(call macro_libs,$(TOP),slow) \
 	  flow/setup.tcl flow/scripts/load.tcl flow/scripts/scan.tcl flow/scripts/scan_stitch.tcl \
 	  flow/$(TOP)/setup.tcl --value "libs=$(SS_LIBS)" --value "tool=$(shell $(PNR_VERSION))"
 
-$(BUILD)/$(TOP)/scan.odb $(BUILD)/$(TOP)/scan.def $(BUILD)/$(TOP)/scan.v $(BUILD)/$(TOP)/reports/scan_chains.txt &: \
-    $(BUILD)/$(TOP)/scan.sha256
+$(BUILD)/$(TOP)/scan.odb $(BUILD)/$(TOP)/scan.def $(BUILD)/$(TOP)/scan.v \
+    $(BUILD)/$(TOP)/reports/scan_chains_stitched.txt &: $(BUILD)/$(TOP)/scan.sha256
 	@mkdir -p $(BUILD)/$(TOP)/reports $(BUILD)/$(TOP)/logs
 	$($(TOP)_PNR_ENV) $(PNR_RUN) flow/scripts/scan.tcl 2>&1 | tee $(BUILD)/$(TOP)/logs/scan.log
+	mv $(BUILD)/$(TOP)/reports/scan_chains.txt $(BUILD)/$(TOP)/reports/scan_chains_stitched.txt
 
-# clock trees balanced against the partitions' insertion delays, then repair at SS and FF
+# clock trees balanced against the partitions' insertion delays, the chains ordered along the
+# trees, then repair at SS and FF
 $(BUILD)/$(TOP)/cts.sha256: FORCE $(BUILD)/$(TOP)/scan.odb $(TOP_BLOCK_LATENCY)
-	@$(stage_hash) $@ $(BUILD)/$(TOP)/scan.odb $(TOP_BLOCK_LATENCY) $($(TOP)_SDC) $(call macro_libs,$(TOP),slow) \
-	  $(call macro_libs,$(TOP),fast) flow/setup.tcl flow/scripts/load.tcl flow/scripts/top_cts.tcl \
+	@$(stage_hash) $@ $(BUILD)/$(TOP)/scan.odb $(BUILD)/$(TOP)/reports/scan_chains_stitched.txt \
+	  $(TOP_BLOCK_LATENCY) $($(TOP)_SDC) $(call macro_libs,$(TOP),slow) $(call macro_libs,$(TOP),fast) \
+	  flow/setup.tcl flow/scripts/load.tcl flow/scripts/top_cts.tcl flow/scripts/scan_reorder.tcl \
 	  flow/scripts/macro_clock.tcl flow/$(TOP)/setup.tcl --value "libs=$(SS_LIBS) $(FF_LIBS)" \
 	  --value "tool=$(shell $(PNR_VERSION))"
 
-$(BUILD)/$(TOP)/cts.odb $(BUILD)/$(TOP)/cts.def &: $(BUILD)/$(TOP)/cts.sha256
+$(BUILD)/$(TOP)/cts.odb $(BUILD)/$(TOP)/cts.def $(BUILD)/$(TOP)/reports/scan_chains.txt &: \
+    $(BUILD)/$(TOP)/cts.sha256
 	@mkdir -p $(BUILD)/$(TOP)/reports $(BUILD)/$(TOP)/logs
 	$($(TOP)_PNR_ENV) $(TOP_FAST_ENV) BLOCK_LATENCY=$(TOP_BLOCK_LATENCY) $(PNR_RUN) flow/scripts/top_cts.tcl 2>&1 | tee $(BUILD)/$(TOP)/logs/cts.log
 
@@ -495,6 +500,35 @@ $(TOP).final: $(TOP).gds $(TOP).scan-sim $(TOP).final-picture $(TOP).congestion-
 $(TOP).redo-scan $(TOP).redo-cts $(TOP).redo-route: $(TOP).redo-%:
 	rm -f $(BUILD)/$(TOP)/$*.sha256
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(TOP).$*
+
+# every chain of the final netlist traced from its scan input to its scan output and held to
+# the chain list
+define chain_check_rules
+$(BUILD)/$(1)/chain_check.sha256: FORCE $(BUILD)/$(1)/final.v
+	@$(stage_hash) $$@ $(BUILD)/$(1)/final.v $(BUILD)/$(1)/reports/scan_chains.txt flow/scripts/chain_check.py
+
+$(BUILD)/$(1)/chain_check.ok: $(BUILD)/$(1)/chain_check.sha256
+	@mkdir -p $(BUILD)/$(1)/logs
+	$(PYTHON) flow/scripts/chain_check.py --netlist $(BUILD)/$(1)/final.v --top $(1) \
+	  --chains $(BUILD)/$(1)/reports/scan_chains.txt 2>&1 | tee $(BUILD)/$(1)/logs/chain_check.log
+	grep -q '^chain check: all [0-9]* chains match' $(BUILD)/$(1)/logs/chain_check.log
+	touch $$@
+
+.PHONY: $(1).chain-check $(1).chain-check-selftest
+$(1).chain-check: $(BUILD)/$(1)/chain_check.ok
+$(1).final: $(1).chain-check
+
+# the check must fail where the second and third flops of the first chain trade places in a
+# copy of the list
+$(1).chain-check-selftest: $(BUILD)/$(1)/chain_check.ok
+	awk 'NR == 1 { flop = $$$$6; $$$$6 = $$$$7; $$$$7 = flop } { print }' \
+	  $(BUILD)/$(1)/reports/scan_chains.txt > $(BUILD)/$(1)/chain_check_swapped.txt
+	! $(PYTHON) flow/scripts/chain_check.py --netlist $(BUILD)/$(1)/final.v --top $(1) \
+	  --chains $(BUILD)/$(1)/chain_check_swapped.txt 2>&1 | tee $(BUILD)/$(1)/logs/chain_check_swapped.log
+	grep -q ': flop 2 is .* in the netlist where the list has ' $(BUILD)/$(1)/logs/chain_check_swapped.log
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call chain_check_rules,$(level))))
 
 # cell models for simulation, from Liberty; clock gates are left out and written per netlist
 $(BUILD)/sim/cells.v: $(TT_LIBS)

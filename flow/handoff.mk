@@ -28,7 +28,7 @@ revision_block_libs = $(foreach block,$($(2)_BLOCKS),\
 
 handoff_views = $(1).gds $(1).lef $(1).v \
   $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc) $(1).limits.toml $(1)_spares.txt
+  $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc) $(1).limits.toml $(1)_spares.txt $(1)_scan_chains.txt
 
 # every LEVEL:FOLDER pair once, and the tops among them with their revision
 handoff_pairs = $(sort $(foreach revision,$(HANDOFF_REVISIONS),$(foreach entry,$(HANDOFF_$(revision)),\
@@ -169,6 +169,8 @@ $(foreach mode,$(HANDOFF_MODES),
 $(HANDOFF)/$(1)/$(2)/$(2)_$(mode).sdc: $(BUILD)/$(3)/views/$(2)_$(mode).sdc)
 $(HANDOFF)/$(1)/$(2)/$(2).limits.toml: signoff/$(2).limits.toml
 $(HANDOFF)/$(1)/$(2)/$(2)_spares.txt: $(BUILD)/$(3)/views/$(2)_spares.txt
+# an ECO leaves the chains as they are, so every revision takes the level's own chain list
+$(HANDOFF)/$(1)/$(2)/$(2)_scan_chains.txt: $(BUILD)/$(2)/reports/scan_chains.txt
 
 $$(filter-out %.lef,$$(handoff_files_$(1)_$(2))):
 	@mkdir -p $$(@D)
@@ -201,7 +203,7 @@ $(HANDOFF)/$(1)/$(2)/port_slack_$(mode).txt: flow/scripts/handoff_slack.py flow/
 	  $(BUILD)/$(3)/sdc_check/$(mode)_handoff_$(corner).txt) --out $$@)
 
 $(HANDOFF)/$(1)/$(2)/manifest.txt: FORCE $$(handoff_files_$(1)_$(2)) $$(handoff_checks_$(1)_$(2)) \
-    flow/scripts/handoff_manifest.py flow/scripts/spare_list.py
+    flow/scripts/handoff_manifest.py flow/scripts/spare_list.py flow/scripts/chain_check.py
 	$(PYTHON) flow/scripts/handoff_manifest.py --level $(2) --revision $(1) --folder $$(@D) \
 	  --views $(call handoff_views,$(2)) --records $(HANDOFF_RECORDS_$(1)) --out $$@
 endef
@@ -224,8 +226,9 @@ HANDOFF_MANIFESTS = $(foreach revision,$(HANDOFF_REVISIONS),$(foreach entry,$(HA
 .PHONY: handoff handoff-selftest handoff-sdc-selftest
 handoff: $(HANDOFF_MANIFESTS)
 
-# the manifest must refuse a folder that lacks a view, holds another level's or corner's view
-# or a spare list with its second line removed, which is the total line where there are no spares
+# the manifest must refuse a folder that lacks a view, holds another level's or corner's view,
+# a spare list with its second line removed, which is the total line where there are no spares,
+# or a chain list with a line that does not parse
 HANDOFF_SELFTEST = $(BUILD)/handoff_selftest
 
 handoff-selftest: $(HANDOFF)/base/lookup_bank/manifest.txt $(HANDOFF)/base/search_reorder/manifest.txt
@@ -236,8 +239,10 @@ handoff-selftest: $(HANDOFF)/base/lookup_bank/manifest.txt $(HANDOFF)/base/searc
 	  $(HANDOFF_SELFTEST)/lookup_bank_slow.lib
 	ln -s $(abspath $(HANDOFF)/base/search_reorder/search_reorder.v) $(HANDOFF_SELFTEST)/lookup_bank.v
 	ln -s $(abspath $(HANDOFF)/base/lookup_bank/lookup_bank_fast.lib) $(HANDOFF_SELFTEST)/lookup_bank_slow.lib
-	rm $(HANDOFF_SELFTEST)/lookup_bank_spares.txt
+	rm $(HANDOFF_SELFTEST)/lookup_bank_spares.txt $(HANDOFF_SELFTEST)/lookup_bank_scan_chains.txt
 	sed 2d $(HANDOFF)/base/lookup_bank/lookup_bank_spares.txt > $(HANDOFF_SELFTEST)/lookup_bank_spares.txt
+	awk 'NR == 1 { $$4 = "many" } { print }' $(HANDOFF)/base/lookup_bank/lookup_bank_scan_chains.txt \
+	  > $(HANDOFF_SELFTEST)/lookup_bank_scan_chains.txt
 	! $(PYTHON) flow/scripts/handoff_manifest.py --level lookup_bank --revision base --folder $(HANDOFF_SELFTEST) \
 	  --views $(call handoff_views,lookup_bank) --records $(HANDOFF_SELFTEST)/absent.rst \
 	  --out $(HANDOFF_SELFTEST)/manifest.txt 2>&1 | tee $(HANDOFF_SELFTEST)/manifest.log
@@ -246,6 +251,7 @@ handoff-selftest: $(HANDOFF)/base/lookup_bank/manifest.txt $(HANDOFF)/base/searc
 	grep -q 'lookup_bank_slow.lib is not the library lookup_bank_slow' $(HANDOFF_SELFTEST)/manifest.log
 	grep -q 'record .*absent.rst is missing' $(HANDOFF_SELFTEST)/manifest.log
 	grep -E -q 'lookup_bank_spares.txt (counts|has no total line)' $(HANDOFF_SELFTEST)/manifest.log
+	grep -q 'lookup_bank_scan_chains.txt does not parse' $(HANDOFF_SELFTEST)/manifest.log
 	test ! -e $(HANDOFF_SELFTEST)/manifest.txt
 
 # The SDC check must refuse a hand-off SDC of the bank whose reference pin is the register

@@ -65,6 +65,11 @@ set spare_grid {4 3}
 # scan: the core flops on six chains and the fabric flops on one, in port order
 set scan_clock_chains {clk_core 6 clk_fabric 1}
 
+# The chains are ordered again along the clock tree, and within a leaf the next flop is the
+# nearest at least this far away (um). Shift paths between closer neighbours came out just under
+# the hold margin.
+set scan_reorder_hop 3.5
+
 # clock tree: the spread allowed between the partitions' flops and the mean of the top's core
 # registers
 set block_balance_tolerance 10

@@ -9,6 +9,7 @@ import re
 import struct
 import sys
 
+from chain_check import NetlistError, check as check_chains, read_chains
 from spare_list import HEADER as SPARE_HEADER, SPARE_NAME
 
 ORIENTATIONS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
@@ -92,6 +93,23 @@ def spare_line_parses(fields):
             and state in ("used", "free"))
 
 
+def chain_list_fault(path, level):
+    try:
+        read_chains(path)
+    except NetlistError as error:
+        return f"does not parse ({error})"
+    netlist = os.path.join(os.path.dirname(path), f"{level}.v")
+    try:
+        _, faults = check_chains(netlist, level, path)
+    except (OSError, NetlistError) as error:
+        return f"cannot be traced in {level}.v ({error})"
+    if len(faults) > 1:
+        return f"differs from {level}.v at {faults[0]}, and {len(faults) - 1} more"
+    if faults:
+        return f"differs from {level}.v at {faults[0]}"
+    return None
+
+
 def view_fault(path, level):
     name = os.path.basename(path)
     quoted = re.escape(level)
@@ -115,6 +133,8 @@ def view_fault(path, level):
             return f"has no module {level}"
     elif name.endswith("_spares.txt"):
         return spare_list_fault(path)
+    elif name.endswith("_scan_chains.txt"):
+        return chain_list_fault(path, level)
     elif name.endswith(".sdc"):
         if not find_in_text(path, r"^create_clock "):
             return "creates no clock"

@@ -188,6 +188,9 @@ foreach entry [block_clock_pins] {
     [lindex [dict get [block_offsets slow] $name] 2]]
 }
 
+# scan chains along the finished trees, ahead of hold repair
+source flow/scripts/scan_reorder.tcl
+
 # port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1
 read_constraints
