@@ -47,10 +47,15 @@ SUITES = {
          "--out build/signoff/route_lookup_eco", 0),
         ("flat timing across the hierarchy", "make flat", 0),
         ("flat timing with the ECO banks", "make eco-flat", 0),
+        ("reference pins of the top's port budgets in every analysis", "make reference-table", 0),
         ("utilization, channels, SLVT share and IR-drop split", "make targets", 0),
+        ("placed cells by cause, the top's buffers by bus and its hold buffers ahead of scan inputs",
+         "make cell-causes repeater-table hold-buffers", 0),
         ("four-state check after reset on the final netlists", "make xcheck NETLIST=final", 0),
         ("four-state check after reset with the ECO banks", "make eco-xcheck", 0),
-        ("own checks on their failing cases", "make check-selftests flat-selftest handoff-selftest handoff-sdc-selftest lookup_bank.spare-map-selftest", 0),
+        ("own checks on their failing cases", "make check-selftests flat-selftest handoff-selftest handoff-sdc-selftest lookup_bank.spare-map-selftest "
+         "reference-table-selftest lookup_bank.chain-check-selftest search_reorder.chain-check-selftest "
+         "route_lookup.chain-check-selftest", 0),
         ("hand-off views of both revisions", "make handoff HANDOFF_REVISIONS='base eco'", 0),
     ],
 }
