@@ -34,19 +34,19 @@ lookup_bank-eco,wire_length_um,74024.6
 route_lookup,bench_cycles,25510
 route_lookup,bench_keys_per_kcycle,2000
 route_lookup,bench_latency_cycles,30
-route_lookup,cell_area_um2,2221.23
+route_lookup,cell_area_um2,1651.08
 route_lookup,core_area_um2,78486.4
 route_lookup,die_area_um2,78817.2
 route_lookup,excepted_endpoints,342
 route_lookup,exceptions,16
-route_lookup,hold_slack_ns,0.023049
+route_lookup,hold_slack_ns,0.007615
 route_lookup,max_delays_ns,6
 route_lookup,period_ns,1
-route_lookup,power_mw,188.927
-route_lookup,setup_slack_ns,0.020486
+route_lookup,power_mw,188.236
+route_lookup,setup_slack_ns,0.08202
 route_lookup,synth_cells,4765
 route_lookup,timed_endpoints,11846
-route_lookup,wire_length_um,218021
+route_lookup,wire_length_um,217412
 route_lookup-eco,bench_cycles,25510
 route_lookup-eco,bench_keys_per_kcycle,2000
 route_lookup-eco,bench_latency_cycles,30
