@@ -50,20 +50,20 @@ route_lookup,wire_length_um,217412
 route_lookup-eco,bench_cycles,25510
 route_lookup-eco,bench_keys_per_kcycle,2000
 route_lookup-eco,bench_latency_cycles,30
-route_lookup-eco,cell_area_um2,2221.23
+route_lookup-eco,cell_area_um2,1651.08
 route_lookup-eco,core_area_um2,78486.4
 route_lookup-eco,die_area_um2,78817.2
 route_lookup-eco,eco_cells,0
 route_lookup-eco,excepted_endpoints,342
 route_lookup-eco,exceptions,16
-route_lookup-eco,hold_slack_ns,0.022992
+route_lookup-eco,hold_slack_ns,0.007553
 route_lookup-eco,max_delays_ns,6
 route_lookup-eco,period_ns,1
-route_lookup-eco,power_mw,188.932
-route_lookup-eco,setup_slack_ns,0.020486
+route_lookup-eco,power_mw,188.241
+route_lookup-eco,setup_slack_ns,0.08202
 route_lookup-eco,synth_cells,4765
 route_lookup-eco,timed_endpoints,11846
-route_lookup-eco,wire_length_um,218021
+route_lookup-eco,wire_length_um,217412
 search_reorder,bench_cycles,25510
 search_reorder,bench_keys_per_kcycle,2000
 search_reorder,bench_latency_cycles,30
