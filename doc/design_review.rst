@@ -7,7 +7,9 @@ own hazards. Rows 1 to 10 are the faults found in the plan before design work be
 are the faults found when the fixed architecture was checked again. Rows 14 to 20, 24 and 25 were
 found by reading the 32-range change and the routed base revision, and rows 21 to 23 by reading the
 ECO plan against the RTL. Rows 26 to 30 were found by reading the plan of release 1.1 (spare cells
-and a metal-only ECO), and rows 31 to 33 by reading the files of release 1.0. A fault is serious when it gives
+and a metal-only ECO), and rows 31 to 33 by reading the files of release 1.0. Rows 34 to 38 were
+found by reading the plan of release 1.2 (area recovery at the top), and rows 39 to 42 by reading
+the files of release 1.1 and the runs of release 1.2. A fault is serious when it gives
 a wrong result or a missed target in normal operation, and moderate when it costs a target in one
 case or adds area that the plan does not hold.
 
@@ -289,9 +291,8 @@ model are the protocol models, run by ``make model``.
      - moderate
      - ``make handoff`` writes each mode's SDC with ``-reference_pin`` on the register clock pin
        whose arrivals lie nearest those of the helper's pins in the SS and FF sessions. A check
-       times every port under both files, one corner a session, and fails above 1.5 ps without CRPR
-       (1.48 ps at most on release 1.1). With CRPR single ports differ by up to 15.5 ps, as the
-       sign-off sessions take another register at each corner.
+       times every port under both files, one corner a session. Release 1.2 chooses the pin by its
+       reconvergence credit and checks every port's slack with CRPR (row 39).
      - the SDC check of ``make handoff``, ``make handoff-sdc-selftest``
    * - 30
      - The release review put the hold margin's cost at about 2,950 cells by comparing the 32-range
@@ -308,19 +309,113 @@ model are the protocol models, run by ``make model``.
        timing, 26.6 ps apart. The blanket margin costs 39.0 ps of the top's setup and 4,227 hold
        buffers, most of them on the top's own scan shift paths, and leaves the cause in place.
      - moderate
-     - None in release 1.1. A later release puts the margin where the cause is. Listed as an open
-       item.
-     - run r12 (cells and timing at 15 and 40 ps), flat timing (``make flat``)
+     - Release 1.2 removes the causes: flat timing counts the top's port budgets from the top's own
+       reference pin (row 34), the clock-tree stage reads the partitions' register latency from
+       their routed trees, and the top repairs hold to the project's 15 ps. The routed top keeps at
+       least +27.6 ps of hold at FF on the key inputs, alone and flat, and +82.0 ps of setup at
+       sign-off.
+     - runs r12 and r16, ``make reference-table``, flat timing (``make flat``)
    * - 32
      - The top places about four times its synthesized cells and twice its planned size, and no
        record broke the difference down by cause.
      - moderate
      - ``make cell-causes`` counts each level's placed cells by the step that added them, and the
-       specification gives the breakdown.
-     - ``make cell-causes``, ``make cell-causes-selftest``, the specification, section Sizing
+       specification gives the breakdown. Release 1.2 places 11,732 cells at the top against
+       18,119 in release 1.1. The repair buffers (5,255) are classed by bus in
+       ``make repeater-table`` and are needed where they stand (row 38).
+     - ``make cell-causes``, ``make cell-causes-selftest``, ``make repeater-table``, the
+       specification, section Sizing, run r16
    * - 33
      - The search comparisons close at +43.7 ps with 641 ps in 24 levels of AO and OA cells for a
        64-bit compare, which bounds any faster grade.
      - moderate
      - None in release 1.1. Listed as an open item.
      - ``search_reorder.search-paths`` (run r08)
+   * - 34
+     - The port budgets count from the register nearest the mean arrival of each session's
+       registers. In flat timing nine in ten of them are the partitions', so the pin is a partition
+       register that shares only the trunk with the key port flops, and no tree balance gives the
+       key inputs one reference alone and flat.
+     - serious
+     - The specification names the pin of each analysis. ``make flat`` reads the top's hand-off
+       SDC, whose pin is a top register. The timer gives an input delay no reconvergence credit,
+       so the key inputs differ by the pins' early arrival alone: 16.5 ps of hold at SS on release
+       1.1, now within 1.8 ps of top sign-off. The routed flat latency table puts the partitions'
+       registers 21 to 29 ps after the top's at SS, and the paths between them keep at least
+       +163.9 ps of setup and +47.6 ps of hold at SS, so the tree was not balanced again.
+     - ``make reference-table`` before and after (run r16), ``make flat``
+   * - 35
+     - The top's scan chains would be ordered again after the tree, and no check could see the
+       order: the shift simulation took each chain's ports and length from a list written before the
+       tree, and the hand-off had no chain list.
+     - serious
+     - The clock-tree stage rewrites ``reports/scan_chains.txt``, and ``LEVEL.chain-check`` walks
+       every chain of the routed netlist against it. No crossing between leaves needed a lockup
+       latch (worst +2.7 ps before repair), so none stands and ``structure`` lists none. The
+       hand-off carries every level's chain list.
+     - ``LEVEL.chain-check``, ``LEVEL.chain-check-selftest``, ``route_lookup.scan-sim`` on the
+       rewritten list
+   * - 36
+     - A check that every port's hand-off slack with CRPR is at least 0 was expected to fail on a key
+       input at a 15 ps margin, as one hand-off pin differed from the helper's by up to 15.5 ps
+       with CRPR.
+     - serious
+     - Measured on a 15 ps trial top: the 15.5 ps lie on output ports, as inputs get no
+       reconvergence credit and move with the pin's arrival alone (0.74 ps of setup at SS, none of
+       hold, on release 1.2). The pin is chosen by the credit that it loses on the registers of the
+       output ports, and the key inputs need no margin of their own.
+     - the port-slack check of ``make handoff``, ``make handoff-sdc-selftest``
+   * - 37
+     - The plan quoted run r09 for a flat hold figure that it never measured, the release 1.0 top's
+       hold-buffer counts as if they were release 1.1's, and set the scan-hold target against a
+       count that the margin change alone reduces.
+     - moderate
+     - Run r12 is corrected, counts name their top, and the target (at most 300 ahead of a scan
+       input) stands against the 15 ps top. The count is kept as ``make hold-buffers``: 1,212 on a
+       15 ps trial of release 1.1, 106 on release 1.2.
+     - the corrected run r12, ``make hold-buffers``, ``make hold-buffers-selftest``
+   * - 38
+     - Over the banks the top's only horizontal layer is M6, shared with the supply strap pairs, so
+       the plan's choice of M6 or M7 for the long buses did not exist, and no figure explained why
+       placement rebuffered 3,418 nets of a 4,721-cell top.
+     - serious
+     - ``make repeater-table`` classes every repair buffer by bus. Default M6 meets the slew limit
+       on every bus up to about 300 um, which only the configuration bus exceeds. The placement's
+       rebuffers come from timing-driven placement's own repair of weak drivers, not from the wire
+       estimate (a signal RC of M5 removed 7 to 11% of them and added hold buffers), and the later
+       stages put back what placement leaves out. A double-width M6 rule is barred by the kit's
+       deck, and repair does not see a spaced rule, so no rule was added and the grid is unchanged.
+     - ``make repeater-table`` (run r16), ``ir`` at sign-off
+   * - 39
+     - The hand-off SDC check's 1.5 ps tolerance sat just above the 1.48 ps it measured, and the
+       integrator's figure, every port's slack with CRPR, went unchecked.
+     - moderate
+     - The tolerance is 2 ps, a quarter of the 8 ps hold uncertainty, and ``make handoff`` writes
+       every port's slack with CRPR at SS and FF and stops on a negative one. The hand-off pin is
+       never a register behind a clock gate, as shift mode holds the gates' enables and a timer
+       without the sign-off command's handling then times the key inputs from no edge.
+     - ``make handoff``, ``make handoff-sdc-selftest``
+   * - 40
+     - The hand-off named run r09 as the base top's record.
+     - moderate
+     - ``HANDOFF_RECORDS_base`` names the records of the layouts handed off, runs r13 (partitions)
+       and r16 (top), and the ECO revision's names run r14 in place of r10.
+     - the manifest of ``make handoff``
+   * - 41
+     - The records gave the release 1.1 top 19,019 placed cells, with 6,550 repair and 7,045 hold
+       buffers, from an earlier top of run r13. The released top has 18,119 (5,414 and 7,281), as
+       the sign-off command's ``placed_cells`` gives.
+     - moderate
+     - Run r13 and the specification are corrected, and the release 1.2 figures come from
+       ``make cell-causes`` on the released layout.
+     - ``make cell-causes`` on the release 1.1 build, ``signoff.csv``
+   * - 42
+     - The key inputs' setup in the flow still moves with the placement density: +75.3 ps at 0.55 and
+       +48.9 ps at 0.50, where two more placement rebuffers stand on the worst key net. Across spare
+       grids it moved 6.7 ps.
+     - moderate
+     - None in release 1.2. Every key net needs about 70 ps of delay at FF for its hold, four hold
+       buffers of 120 to 140 ps at SS, and the buffers that placement adds ahead of them vary. A
+       region that kept the key port registers beside their pins cut the spread to 20.5 ps only,
+       at 1,247 more cells, and was not kept. Listed as an open item.
+     - run r16 (three tops, and two with the region)

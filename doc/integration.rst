@@ -112,49 +112,51 @@ depends on the port's direction:
   its register shares with the reference register. Where the hand-off register shares less of the
   tree with the port's register than the helper's register of that corner does, the hand-off
   slack is the lower one. Where it shares more, the hand-off slack is the higher one, by up to
-  15.9 ps on the top's AHB outputs at SS. Note that the chip's receiving register shares none of
+  15.9 ps on the release 1.1 top's AHB outputs at SS. Note that the chip's receiving register shares none of
   the block's clock tree, so the lower of the two figures is the safer one.
 
 ``reports/handoff_sdc_MODE.txt`` of each level names the chosen registers, says whether their
 credit is at least the helper's on every output port register, and gives the slack that each
 class of port may lose against sign-off. The table gives, for each class of port, the largest
 amount by which a slack with CRPR under the hand-off SDC falls below the signed-off one, and the
-lowest hand-off slack of the level, on the release 1.1 layouts in function mode. Shift mode
-agrees within 0.01 ps.
+lowest hand-off slack of the level, on the release 1.2 layouts in function mode (run r16). In shift
+mode the losses and the lowest hold slacks are the same within 0.01 ps. No level has a register whose credit is at least the helper's of both
+corners on every output port register, as the helper's registers of the two corners stand in
+different parts of the tree.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 14 16 16 16 18
+   :widths: 20 16 16 16 14 18
 
    * - Level
-     - Credit at least the helper's
      - Loss, key inputs (ps)
      - Loss, result outputs (ps)
      - Loss, other ports (ps)
+     - Credit lost (ps)
      - Lowest slack (ps)
    * - ``route_lookup``
-     - yes
-     - 1.48, setup at FF
-     - 1.48, hold at FF
-     - 1.48 at FF
-     - 21.9, hold of ``scan_in[16]`` at FF
+     - 1.00, setup at FF
+     - 1.00, hold at FF
+     - 14.32, hold of ``scan_out[50]`` at SS
+     - 16.15
+     - 7.9, hold of ``scan_in[20]`` at FF
    * - ``lookup_bank``
-     - no
      -
      - 11.28, hold at FF
      - 5.33 at FF
+     - 11.07
      - 11.9, hold of ``node_data[16]`` at FF
    * - ``search_reorder``
-     - no
      - 0.13, setup at FF
      -
      - 9.50, hold at FF
+     - 9.36
      - 11.3, hold of ``scan_in[15]`` at FF
    * - ``lookup_bank``, ``eco``
-     - no
      -
      - 3.58, setup at FF
      - 5.36, hold at SS
+     - 4.36
      - 11.6, hold of ``node_data[16]`` at FF
 
 ``make handoff`` times every port under the hand-off SDC and under the signed-off SDC, one corner
@@ -296,20 +298,23 @@ result links to that arrival, and its AHB-Lite registers to the arrival of ``clk
      - FF
      - Run
    * - ``clk_core``
-     - 385
-     - 286
-     - 229
-     - ``route_lookup``
+     - 344
+     - 256
+     - 206
+     - r16
    * - ``clk_fabric``
-     - 98
-     - 72
-     - 57
-     - ``route_lookup``
+     - 102
+     - 75
+     - 60
+     - r16
 
-The port registers lie within 18.6 ps of the mean (30 ps allowed, sign-off run ``route_lookup``).
+The means are those of the top's own registers in the hand-off sessions, one corner a session.
+The port registers lie within 10.8 ps of the mean (30 ps allowed, sign-off run ``route_lookup``).
 The partitions' registers, whose latency from their own clock pin their timing views carry, are
-balanced into the same mean, and flat timing (run r09) gives their mean arrivals within 10 ps of the
-top's at SS and FF.
+balanced against the top's registers by the clock-tree stage, and on the routed hierarchy flat
+timing gives their mean arrivals 21 to 29 ps after the top's at SS and 20 to 27 ps at FF (run r16).
+The paths between the top's registers and the partitions keep at least +163.9 ps of setup and
++47.6 ps of hold at SS there.
 
 Resets
 ------
@@ -432,7 +437,7 @@ bumps is outside it.
      - the bumps to the partitions' supply pins and its own cells
      - 1.5%
      - 10.5 mV
-     - ``VDD`` 1.40%, ``VSS`` 1.44% (r09)
+     - ``VDD`` 1.40%, ``VSS`` 1.44% (r16)
    * - Total
      -
      - 2.0%
@@ -589,20 +594,20 @@ Verification status
      - Run
    * - Sign-off of each level, every check of the sign-off command
      - SIGNOFF PASS at the bank, ``search_reorder`` and the top, and at the ECO bank and top
-     - r08, r09, r10
+     - r13, r14, r16
    * - ``make signoff`` from a clean checkout
      - the five verdicts and the project's own checks of both revisions reproduced
-     - r11
+     - r11, r15, r17
    * - Throughput and latency on the RTL and every netlist
      - 2,000 keys per 1,000 cycles, 30 cycles, in both revisions
      - sign-off ``bench``, ``gatesim``
    * - Setup at SS and hold at FF, each level alone
-     - bank +51.2 and +12.6 ps, ``search_reorder`` +45.2 and +4.6 ps, top +58.5 and +19.9 ps,
-       ECO bank +50.9 and +12.7 ps
-     - r08, r09, r10
-   * - Flat timing across the hierarchy
-     - setup +33.7 ps at SS, hold +11.1 ps at FF, with base and with ECO banks
-     - r09, r10
+     - bank +66.4 and +11.2 ps, ``search_reorder`` +67.9 and +11.6 ps, top +82.0 and +7.6 ps,
+       ECO bank +66.2 and +11.4 ps
+     - r13, r14, r16
+   * - Flat timing across the hierarchy, under the top's hand-off SDC
+     - setup +53.6 ps at SS, hold +8.5 ps at FF, with base and with ECO banks
+     - r16
    * - Scan shift through every chain of the routed netlists, both revisions
      - pass
      - r08, r10, r11

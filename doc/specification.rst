@@ -561,7 +561,7 @@ it nearest that size.
      - Planned cells
      - ``cells`` setting
      - Synthesized, 32 ranges
-     - Placed after routing, release 1.1
+     - Placed after routing, release 1.2
    * - ``lookup_bank``, each of four
      - about 22,000
      - 44,000
@@ -576,16 +576,16 @@ it nearest that size.
      - about 10,000
      - 20,000
      - 4,765
-     - 19,019
+     - 11,732
    * - Whole block
      - about 118,000
      -
      -
-     - 106,196
+     - 98,909
 
 Synthesized counts are row cells of the kit. Placed counts leave out taps and fill, include the
-spare cells (section Spare cells), and come from the routed levels of run r13 (``make
-cell-causes``). The bank holds about half its planned size and carries no logic added to reach it.
+spare cells (section Spare cells), and come from the routed partitions of run r13 and the routed
+top of run r16 (``make cell-causes``). The bank holds about half its planned size and carries no logic added to reach it.
 
 The ``cells`` setting of each level is twice its planned size. The sign-off command's ``size``
 check takes it as the planned size and passes a synthesized netlist that holds at most 1.5 times
@@ -593,23 +593,24 @@ that many cells, buffers and tie cells aside, so synthesis may reach 66,000, 60,
 logic cells. No placed count is barred. The command reports the placed count as a figure only, so
 the 41,505 placed cells of ``search_reorder`` pass although they exceed its setting of 40,000.
 
-The top places 19,019 cells against 4,765 synthesized and about 10,000 planned. Hold repair adds
-the largest share, at the top's hold margin of 40 ps, and the repair of slew, load and long wires
-on the channel nets, which run into and over the partitions, the next. Timing-driven global
-placement adds most of those repair buffers. At a margin of 15 ps the release-1.0 top placed 4,227
-fewer cells, all of them hold buffers and most of them on the top's own scan shift paths rather
-than on the key inputs that the margin is for (run r12).
+The top places 11,732 cells against 4,765 synthesized and about 10,000 planned (run r16). Repair of
+slew, load and long wires on the channel nets, which run into and over the partitions, adds the
+largest share, and timing-driven global placement adds most of those buffers. ``make
+repeater-table`` classes them by bus. Hold repair at the project's 15 ps adds 1,053 cells, 299 of
+them on the key inputs, whose budget leaves them about 70 ps short of hold at FF, and 106 on the
+top's scan shift paths, which the clock-tree stage orders along the tree. Release 1.1 placed 18,119
+cells at a 40 ps margin, 7,281 of them hold buffers.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Placed cells by cause (run r13)
+   * - Placed cells by cause (top run r16, partitions run r13)
      - Top
      - ``lookup_bank``, each
      - ``search_reorder``
    * - Synthesis, scan flops included
-     - 4,729
+     - 4,762
      - 9,307
      - 34,954
    * - Port buffers
@@ -617,19 +618,19 @@ than on the key inputs that the margin is for (run r12).
      - 249
      - 983
    * - Repair buffers
-     - 6,550
+     - 5,255
      - 425
      - 1,771
    * - Logic rebuilt by timing repair
-     - 29
+     - 0
      - 0
      - 64
    * - Hold buffers
-     - 7,045
+     - 1,053
      - 944
      - 2,766
-   * - Clock tree
-     - 193
+   * - Clock tree, delay cells included
+     - 189
      - 99
      - 339
    * - Tie cells
@@ -640,8 +641,12 @@ than on the key inputs that the margin is for (run r12).
      - 216
      - 372
      - 432
+   * - Lockup latches
+     - 0
+     - 0
+     - 0
    * - Total
-     - 19,019
+     - 11,732
      - 11,418
      - 41,505
 
@@ -936,8 +941,11 @@ Port budgets
      - 60 ps
      - 1040 ps
 
-Key and result ports are registered in the west and east strips. Key ready leaves a flop, because
-the 320 ps leave room for no logic after it.
+Every key and result port is registered at the top, and key ready leaves a flop, because the
+320 ps leave room for no logic after it. The placer puts the key ready and valid registers in the
+west strip, and the key data registers in the first channel and the south strip, 60 to 150 um of
+wire from their pins, beside the logic that they feed. Keeping them in the strip shortens the key
+nets but adds more hold buffers than it saves (run r16).
 
 The external delays count from the clock arrival at one register clock pin of the top, the
 reference pin. Each analysis takes it as follows.
@@ -967,7 +975,7 @@ timer gives an input delay that counts from a reference pin no reconvergence cre
 between that pin's early arrival and the port flop's late arrival counts in full. On release 1.1 the
 partition register cost every key input 16.5 ps of hold at SS and 3.6 ps at FF against top sign-off,
 and gave their setup at SS 15.4 ps that top sign-off does not see. With the hand-off SDC's pin the
-key inputs' flat hold lies 0.5 to 0.6 ps below that of top sign-off. ``make reference-table``
+key inputs' flat hold lies within 1.8 ps of that of the top alone (run r16). ``make reference-table``
 measures the reference pin, its arrivals, the clock path it shares with the key and result port
 flops and the hold slack of every key input, result output and scan input, at the top alone and
 flat, under each of the two SDCs.
@@ -1089,14 +1097,14 @@ at the typical corner (0.70 V) at which the drop is checked.
      - 14 mV
 
 The partitions drop 0.18% (``lookup_bank``) and 0.27% (``search_reorder``) of the supply at their
-worst point, and the top 1.40% on ``VDD`` and 1.44% on ``VSS`` (runs r08 and r09). The top's M6 strap
+worst point, and the top 1.40% on ``VDD`` and 1.44% on ``VSS`` (runs r08, r09 and r16). The top's M6 strap
 pair at the banks' middle row, where the drop analysis feeds the banks' current, is placed from
 the banks' placed outline (``flow/README.rst``).
 
 The SRAMs are taken at 3 mW per 256x64 and 2 mW per 64x64 macro. This gives 18 mW in each bank,
 4 mW in ``u_search`` and 76 mW in the block, about 110 mA. With the workload run's activity at TT
-the logic, clock tree included, takes 5.0 mW in a bank and 16.8 mW in ``u_search``, and the top's own
-logic 5.8 mW, of 188.7 mW in all (sign-off runs of r08 and r09). Cells are LVT, with SLVT
+the logic, clock tree included, takes 5.0 mW in a bank and 16.8 mW in ``u_search`` (sign-off runs of
+r08), and the top's own logic 5.1 mW, of 188.2 mW in all (sign-off run of r16). Cells are LVT, with SLVT
 only on paths that need it, at most 25% of a level's cells.
 
 Scan
@@ -1378,10 +1386,11 @@ change of the requirements' kind touches only the bank.
      - 204
      - 0
      - 12
-     - 19,019
-     - 1.1%
+     - 11,732
+     - 1.8%
 
-Placed cells count every spare and come from the routed levels of run r13 (``make cell-causes``).
+Placed cells count every spare and come from the routed partitions of run r13 and the routed top of
+run r16 (``make cell-causes``).
 
 Places
 ~~~~~~

@@ -9,11 +9,12 @@ HANDOFF_REVISIONS ?= base
 HANDOFF_base = lookup_bank search_reorder route_lookup
 HANDOFF_eco = lookup_bank:lookup_bank_eco search_reorder route_lookup:route_lookup_eco
 
-# files named in each manifest with their hashes, not copied
-HANDOFF_RECORDS_base = runs/signoff.csv runs/r08_partitions_32.rst runs/r09_top_32.rst
+# files named in each manifest with their hashes, not copied: the records of the layouts handed
+# off (partitions run r13, top run r16, ECO bank run r14)
+HANDOFF_RECORDS_base = runs/signoff.csv runs/r13_spares.rst runs/r16_top_area.rst
 HANDOFF_RECORDS_eco = eco flow/eco.mk flow/scripts/eco_dump.tcl flow/scripts/eco_patch.py \
   flow/scripts/eco.tcl $(BUILD)/lookup_bank_eco/reports/equiv_result.txt runs/signoff.csv \
-  runs/r10_eco.rst
+  runs/r14_metal_eco.rst
 
 handoff_level = $(firstword $(subst :, ,$(1)))
 handoff_folder = $(lastword $(subst :, ,$(1)))

@@ -289,6 +289,46 @@ failing paths, the cause and the fix.
      - 
      - 
      - `r15_release_1_1.rst`_
+   * - r16
+     - route_lookup
+     - route, 15 ps, typed latency
+     - +65.2 (flow)
+     - 0
+     - +13.5
+     - 
+     - 
+     - 
+     - `r16_top_area.rst`_
+   * - r16
+     - route_lookup
+     - route, placement density 0.50
+     - +48.9 (flow)
+     - 0
+     - +6.1
+     - 
+     - 
+     - 
+     - `r16_top_area.rst`_
+   * - r16
+     - route_lookup
+     - sign-off, release 1.2 top
+     - +82.0
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 1,651
+     - `r16_top_area.rst`_
+   * - r16
+     - route_lookup, ECO
+     - sign-off
+     - +82.0
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 1,651
+     - `r16_top_area.rst`_
 
 Run r03 is the placement of commit "Remove the RTL assertions that judge state before reset" and
 its successors up to the first clock-tree stage, with 4 threads. Area is the design area that the
@@ -311,3 +351,4 @@ recorded in ``signoff.csv``); DRC counts the router's markers and the kit deck's
 .. _r13_spares.rst: r13_spares.rst
 .. _r14_metal_eco.rst: r14_metal_eco.rst
 .. _r15_release_1_1.rst: r15_release_1_1.rst
+.. _r16_top_area.rst: r16_top_area.rst

@@ -73,7 +73,7 @@ partitions name no port and keep no margin, and their layouts came out byte-iden
    * - Placed cells, spares included
      - 11,418
      - 41,505
-     - 19,019
+     - 18,119
    * - Utilization without / with spares
      - 52.1% / 52.4%
      - 54.0% / 54.3%
@@ -82,6 +82,10 @@ partitions name no port and keep no margin, and their layouts came out byte-iden
      - 11,707 um2 (11,800)
      - 12,725 um2 (12,850)
      - 78,817 um2 (79,600)
+
+An earlier version of this table gave the top 19,019 placed cells, a count taken from an earlier
+top of this record. The released top has 18,119, as the sign-off command's ``placed_cells`` and
+``make cell-causes`` on the release build give (5,414 repair and 7,281 hold buffers).
 
 Sign-off
 --------
