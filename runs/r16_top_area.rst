@@ -63,8 +63,11 @@ top sign-off reads it, though with the router's own timer), flat timing under th
      - 22.2
      - 21.9
 
-Shift mode gave the same pins and slacks, to 0.1 ps: the registers that each session's mean
-counts are the same in both modes. Three findings follow from the table.
+The result port flops share only ``clkbuf_0_clk_core/Y`` (28.5/33.5 ps at SS, 16.0/18.6 ps at FF)
+with the reference in every session but flat at FF, where they share ``clkbuf_1_1__f_clk_core/Y``
+(37.2/42.7 ps), and their hold checks take 5.0, 2.6 and 5.5 ps of reconvergence credit. Shift mode
+gave the same pins and slacks, to 0.1 ps: the registers that each session's mean counts are the
+same in both modes. Three findings follow from the table.
 
 * Flat timing took a partition register as its reference, and every key input lost exactly the
   difference of the two pins' early arrivals, 16.5 ps at SS and 3.6 ps at FF. The timer gives a
@@ -279,6 +282,11 @@ they stand. ``ir`` ran at sign-off on the new top.
 Sign-off
 --------
 
+.. image:: images/route_lookup.png
+   :alt: routed top of release 1.2
+
+The routed top, drawn from ``build/route_lookup/final.def`` by ``make route_lookup.final-picture``.
+
 ``signoff run --record`` on the new top and the ECO top::
 
     SIGNOFF PASS route_lookup: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
@@ -466,5 +474,8 @@ Not run, and open
   command's timer took ``u_key_input0.search_data[15]``). Its figures are the flow's, not
   sign-off's.
 * No router run with a non-default M6 rule was made.
+* No lockup latch was needed, so ``scripts/check_floorplan.py`` traces no chain through one and
+  the top's configurations list none under ``[[allow]]``. The routed chain check
+  (``flow/scripts/chain_check.py``) passes buffers, inverters and latches.
 * The variant tops of the stability table were built to GDS and their flow reports read; they were
   not signed off.
