@@ -329,6 +329,16 @@ failing paths, the cause and the fix.
      - 0
      - 1,651
      - `r16_top_area.rst`_
+   * - r17
+     - every level, both revisions
+     - make signoff, release 1.2
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `r17_release_1_2.rst`_
 
 Run r03 is the placement of commit "Remove the RTL assertions that judge state before reset" and
 its successors up to the first clock-tree stage, with 4 threads. Area is the design area that the
@@ -352,3 +362,4 @@ recorded in ``signoff.csv``); DRC counts the router's markers and the kit deck's
 .. _r14_metal_eco.rst: r14_metal_eco.rst
 .. _r15_release_1_1.rst: r15_release_1_1.rst
 .. _r16_top_area.rst: r16_top_area.rst
+.. _r17_release_1_2.rst: r17_release_1_2.rst
