@@ -206,8 +206,9 @@ model are the protocol models, run by ``make model``.
        block, which the partitions' registers pull early. The key inputs' hold read 27 ps worse at
        SS than at the top alone, and missed by 5.4 ps.
      - moderate
-     - The top repairs hold to 40 ps.
-     - ``make flat`` on the routed hierarchy (run r09)
+     - The top repaired hold to 40 ps in releases 1.0 and 1.1. Release 1.2 removes the cause and
+       goes back to 15 ps (rows 31 and 34).
+     - ``make flat`` on the routed hierarchy (runs r09 and r16)
    * - 21
      - The ECO's cases were worked through the RTL: an error at level 0 with nothing above, at the
        last level, two errors on one walk, a corrected error below a masked level, a walk that ended
