@@ -101,7 +101,8 @@ Each fix stands in the top's own files or in new files, so no partition stage ra
    * - Partition latency
      - ``flow/scripts/block_latency.tcl`` reads each partition's mean register latency at SS and
        FF from its routed tree into ``build/route_lookup/blocks/clock_latency.txt``, and the
-       clock-tree stage hashes and reads it and stops when one is missing.
+       clock-tree stage hashes and reads it and stops when one is missing (seen on a table
+       without ``search_reorder``: "no register latency of search_reorder at slow").
    * - Hold margin
      - The top takes the project's 15 ps from ``flow/setup.tcl``. No path class needed a margin of
        its own (see Hand-off below).
