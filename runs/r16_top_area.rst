@@ -1,5 +1,5 @@
 Top area recovery: reference pins, partition latency, hold margin and scan order
-===============================================================================
+================================================================================
 
 The release 1.1 top placed 18,119 cells against 4,765 from synthesis and a plan of about 10,000.
 It repaired hold to 40 ps on every path, 7,281 of its cells were hold buffers, and 5,193 of those
