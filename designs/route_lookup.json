@@ -43,8 +43,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 1.0,
-      "target_ns": 1.0
+      "period_ns": 0.909,
+      "target_ns": 0.909
     },
     {
       "port": "clk_fabric",

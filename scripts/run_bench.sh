@@ -8,7 +8,7 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 folder=${BENCH_BUILD:-$root/build/bench}
 jobs=${BENCH_JOBS:-3}
-period_ns=${BENCH_PERIOD_NS:-1}
+period_ns=${BENCH_PERIOD_NS:-0.909}
 
 # name and plusargs of each run
 runs=(

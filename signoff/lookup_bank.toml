@@ -6,6 +6,12 @@ synth = "build/lookup_bank/synth.v"
 def = "build/lookup_bank/final.def"
 gds = "build/lookup_bank/final.gds"
 
+
+# the 1.1 GHz grade: clk_core at 909 ps in function mode, so that a run at 1,000 ps fails
+[[goal]]
+figure = "period_ns"
+max = 0.909
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/lookup_bank_func.sdc"]

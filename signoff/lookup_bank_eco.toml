@@ -23,6 +23,12 @@ figure = "eco_base_cells"
 value = "cells_removed + cells_resized"
 max = 0
 
+
+# the 1.1 GHz grade: clk_core at 909 ps in function mode, so that a run at 1,000 ps fails
+[[goal]]
+figure = "period_ns"
+max = 0.909
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/lookup_bank_func.sdc"]

@@ -10,6 +10,12 @@ synth = "build/route_lookup/synth.v"
 def = "build/route_lookup/final.def"
 gds = "build/route_lookup/final.gds"
 
+
+# the 1.1 GHz grade: clk_core at 909 ps in function mode, so that a run at 1,000 ps fails
+[[goal]]
+figure = "period_ns"
+max = 0.909
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/route_lookup_func.sdc"]

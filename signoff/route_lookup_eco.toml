@@ -28,6 +28,12 @@ figure = "eco_cells"
 value = "cells_added"
 max = 200
 
+
+# the 1.1 GHz grade: clk_core at 909 ps in function mode, so that a run at 1,000 ps fails
+[[goal]]
+figure = "period_ns"
+max = 0.909
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/route_lookup_func.sdc"]

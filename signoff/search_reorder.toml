@@ -6,6 +6,12 @@ synth = "build/search_reorder/synth.v"
 def = "build/search_reorder/final.def"
 gds = "build/search_reorder/final.gds"
 
+
+# the 1.1 GHz grade: clk_core at 909 ps in function mode, so that a run at 1,000 ps fails
+[[goal]]
+figure = "period_ns"
+max = 0.909
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/search_reorder_func.sdc"]

@@ -1,5 +1,5 @@
 # clocks
-create_clock -name clk_core -period 1000 [get_ports clk_core]
+create_clock -name clk_core -period 909 [get_ports clk_core]
 create_clock -name clk_fabric -period 2000 [get_ports clk_fabric]
 set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -setup 60 [get_clocks clk_fabric]
@@ -85,17 +85,17 @@ set_max_delay 1000 -ignore_clock_latency -to [get_ports irq]
 
 # resets
 # Both resets are asserted asynchronously and, with test_mode low, reach only the clear
-# pins of their synchronizers. They are bounded to one core cycle, so that every
+# pins of their synchronizers. They are bounded to one core cycle (909 ps), so that every
 # synchronizer sees an assertion within one cycle of the others.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_fabric_n}]
+set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_core_n rst_fabric_n}]
 
 # clock domain crossings
 # The clocks are asynchronous. Core to fabric carries the acknowledge, the held read data
 # and the imbalance flag, each into a synchronizer or behind one. The bound of one core
-# cycle keeps the held data ahead of its synchronized qualifier.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
+# cycle (909 ps) keeps the held data ahead of its synchronized qualifier.
+set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
 # fabric to core carries the request and the held address and write data, bounded alike
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 # no hold relation exists between asynchronous clocks
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]
 # no hold relation exists between asynchronous clocks

@@ -94,10 +94,10 @@ set_max_delay 5000 -ignore_clock_latency -from [get_ports {rst_core_n rst_fabric
 
 # clock domain crossings
 # The tester's two clocks are not related. The crossings keep their function-mode bound of
-# one core cycle, which the same wires meet in both modes.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
+# one core cycle (909 ps), which the same wires meet in both modes.
+set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
 # fabric to core, bounded alike
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 # no hold relation exists between asynchronous clocks
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]
 # no hold relation exists between asynchronous clocks
