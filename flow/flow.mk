@@ -336,6 +336,35 @@ $(foreach stage,$(SEARCH_PATH_STAGES),$(BUILD)/search_reorder/reports/search_pat
 .PHONY: search_reorder.search-paths
 search_reorder.search-paths: $(foreach stage,$(SEARCH_PATH_STAGES),$(BUILD)/search_reorder/reports/search_paths_$(stage).txt)
 
+# Period table: the endpoints of a routed level below PATH_TABLE_SLACK ps, in the classes of
+# flow/path_classes.txt, with the parts of each class's worst path; setup at SS and hold at FF,
+# each corner in a session of its own. It times the layout in build/ as it stands, under the
+# level's SDC or PATH_TABLE_SDC, and builds nothing.
+PATH_TABLE_SLACK ?= 25
+PATH_TABLE_DIR ?= $(BUILD)/path_table
+define path_table_rules
+.PHONY: $(1).path-table
+$(1).path-table:
+	@for file in $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef; do \
+	  test -s $$$$file || { echo "path table: $$$$file is missing"; exit 1; }; done
+	@mkdir -p $(PATH_TABLE_DIR)/$(1)
+	rm -f $(PATH_TABLE_DIR)/$(1)/setup_slow* $(PATH_TABLE_DIR)/$(1)/hold_fast*
+	$$($(1)_PNR_ENV) SDC=$$(or $$(PATH_TABLE_SDC),$$($(1)_SDC)) CLASSES=flow/path_classes.txt \
+	  CHECK=setup CORNER=slow SLACK_MAX=$(PATH_TABLE_SLACK) OUT=$(PATH_TABLE_DIR)/$(1)/setup_slow \
+	  $(PNR_RUN) flow/scripts/path_table.tcl > $(PATH_TABLE_DIR)/$(1)/setup_slow.log 2>&1 || \
+	  { tail -20 $(PATH_TABLE_DIR)/$(1)/setup_slow.log; exit 1; }
+	$$($(1)_PNR_ENV) LIBERTY="$(FF_LIBS) $$(call macro_libs,$(1),fast)" \
+	  SDC=$$(or $$(PATH_TABLE_SDC),$$($(1)_SDC)) CLASSES=flow/path_classes.txt \
+	  CHECK=hold CORNER=fast SLACK_MAX=$(PATH_TABLE_SLACK) OUT=$(PATH_TABLE_DIR)/$(1)/hold_fast \
+	  $(PNR_RUN) flow/scripts/path_table.tcl > $(PATH_TABLE_DIR)/$(1)/hold_fast.log 2>&1 || \
+	  { tail -20 $(PATH_TABLE_DIR)/$(1)/hold_fast.log; exit 1; }
+	$(PYTHON) flow/scripts/path_table.py --level $(1) --check setup --corner slow \
+	  --prefix $(PATH_TABLE_DIR)/$(1)/setup_slow --out $(PATH_TABLE_DIR)/$(1)/setup_slow.table
+	$(PYTHON) flow/scripts/path_table.py --level $(1) --check hold --corner fast \
+	  --prefix $(PATH_TABLE_DIR)/$(1)/hold_fast --out $(PATH_TABLE_DIR)/$(1)/hold_fast.table
+endef
+$(foreach level,$(LEVELS),$(eval $(call path_table_rules,$(level))))
+
 # the top from placement to GDS, with the partitions as hardened blocks
 TOP = route_lookup
 TOP_FAST_ENV = FAST_LIBERTY="$(FF_LIBS) $(call macro_libs,$(TOP),fast)"
