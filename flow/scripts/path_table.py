@@ -21,13 +21,14 @@ BUFFER_CELL = re.compile(r"^(BUF|INV|HB)")
 
 def parts(check):
     """Clock, data and check parts of one path, in ps."""
-    launch_clock = check["source_clock_path"]
-    capture_clock = check["target_clock_path"]
+    # a port or an unclocked check has no clock path on its side
+    launch_clock = check.get("source_clock_path", [])
+    capture_clock = check.get("target_clock_path", [])
     data = check["source_path"]
-    if not launch_clock or not capture_clock or len(data) < 2:
+    if len(data) < 2:
         raise ValueError(f"incomplete path {check['startpoint']} -> {check['endpoint']}")
-    launch = launch_clock[-1]["arrival"] * PS
-    capture = capture_clock[-1]["arrival"] * PS
+    launch = launch_clock[-1]["arrival"] * PS if launch_clock else 0.0
+    capture = capture_clock[-1]["arrival"] * PS if capture_clock else 0.0
     first = data[0]["arrival"] * PS
     cells = wire = 0.0
     instances = []
