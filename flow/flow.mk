@@ -435,7 +435,8 @@ $(BUILD)/$(TOP)/cts.odb $(BUILD)/$(TOP)/cts.def $(BUILD)/$(TOP)/reports/scan_cha
 $(BUILD)/$(TOP)/route.sha256: FORCE $(BUILD)/$(TOP)/cts.odb $(TOP_POWER)/VDD.vsrc $(TOP_POWER)/VSS.vsrc
 	@$(stage_hash) $@ $(BUILD)/$(TOP)/cts.odb $($(TOP)_SDC) $(call macro_libs,$(TOP),slow) \
 	  $(call macro_libs,$(TOP),fast) flow/setup.tcl flow/scripts/load.tcl flow/scripts/route.tcl \
-	  flow/scripts/top_route.tcl flow/scripts/macro_clock.tcl $(TOP_POWER)/VDD.vsrc $(TOP_POWER)/VSS.vsrc \
+	  flow/scripts/top_route.tcl flow/scripts/key_hold_trim.tcl flow/scripts/macro_clock.tcl \
+	  $(TOP_POWER)/VDD.vsrc $(TOP_POWER)/VSS.vsrc \
 	  flow/$(TOP)/setup.tcl \
 	  --value "libs=$(SS_LIBS) $(FF_LIBS) $(TT_LIBS)" --value "tool=$(shell $(PNR_VERSION))"
 
@@ -444,6 +445,8 @@ $(BUILD)/$(TOP)/final.odb $(BUILD)/$(TOP)/final.def $(BUILD)/$(TOP)/final.v $(BU
 	@mkdir -p $(BUILD)/$(TOP)/reports $(BUILD)/$(TOP)/logs
 	$($(TOP)_PNR_ENV) $(TOP_FAST_ENV) $(PNR_RUN) flow/scripts/top_route.tcl 2>&1 | \
 	  tee $(BUILD)/$(TOP)/logs/route.log
+	$($(TOP)_PNR_ENV) $(TOP_FAST_ENV) $(PNR_RUN) flow/scripts/key_hold_trim.tcl 2>&1 | \
+	  tee $(BUILD)/$(TOP)/logs/key_hold_trim.log
 
 # GDS: the cells' layouts and the partitions' own GDS merged into the routed DEF
 $(BUILD)/$(TOP)/gds.sha256: FORCE $(BUILD)/$(TOP)/final.def

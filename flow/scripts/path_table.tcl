@@ -2,9 +2,11 @@
 # whose start and end patterns match, with the worst path of each class as JSON for the causes.
 source flow/scripts/load.tcl
 read_db $::env(BUILD_DIR)/final.odb
+# parasitics ahead of the constraints, so that the port budgets' reference register is chosen
+# on the extracted wires, as at sign-off
+read_spef $::env(BUILD_DIR)/final.spef
 set ::clock_tree_built 1
 read_constraints
-read_spef $::env(BUILD_DIR)/final.spef
 
 set rules {}
 set source [open $::env(CLASSES)]

@@ -33,8 +33,3 @@ foreach net {VDD VSS} {
     -voltage_file $::env(BUILD_DIR)/power/$net.voltage.csv
 }
 
-# the key inputs' worst paths, which must not move with the placement
-report_checks -path_delay max -scenes slow -from [get_ports {key0_* key1_*}] -digits 1 \
-  > $reports/route_key_paths.txt
-report_checks -path_delay min -scenes fast -from [get_ports {key0_* key1_*}] -digits 1 \
-  >> $reports/route_key_paths.txt
