@@ -693,7 +693,7 @@ class Patch:
         base = self.base
         value = self.new_values[new_net] ^ (MASK if inverted else 0)
         region = fanout(base, cut)
-        if self.rewire(cut, value, region):
+        if not self.reaches_scan_input(cut) and self.rewire(cut, value, region):
             self.claims.append((cut, new_net, inverted, self.choice))
             return "rewired"
         carrier = self.existing(cut, value, region)
@@ -710,11 +710,44 @@ class Patch:
             how = "copied"
             choice = None
         self.claims.append((carrier, new_net, inverted, choice))
-        for inst, pin in sorted(base.loads[cut]):
-            if inst == "" or pin in ("SI", "SE") or inst == base.driver[carrier][0]:
+        for inst, pin in self.functional_loads(cut):
+            if inst == base.driver[carrier][0]:
                 continue
             self.connect(inst, pin, carrier)
         return how
+
+    def functional_loads(self, net):
+        """Loads of net that the function reads. A scan input shifts the base value whatever
+        the change does, so a repair buffer that also feeds a scan input keeps its input, and
+        its other loads move instead."""
+        base = self.base
+        loads = []
+        for inst, pin in sorted(base.loads[net]):
+            if inst == "" or pin in ("SI", "SE"):
+                continue
+            cell = base.cell(inst)
+            output = None
+            if cell.name.startswith("BUF") and len(cell.outputs) == 1:
+                output = base.pins.get((inst, next(iter(cell.outputs))))
+            if output is not None and self.reaches_scan_input(output):
+                loads.extend(self.functional_loads(output))
+            else:
+                loads.append((inst, pin))
+        return loads
+
+    def reaches_scan_input(self, net):
+        base = self.base
+        for inst, pin in base.loads.get(net, ()):
+            if pin == "SI":
+                return True
+            if inst == "":
+                continue
+            cell = base.cell(inst)
+            if cell.name.startswith("BUF") and len(cell.outputs) == 1:
+                output = base.pins.get((inst, next(iter(cell.outputs))))
+                if output is not None and self.reaches_scan_input(output):
+                    return True
+        return False
 
     def run(self):
         self.tainted = set()
