@@ -60,6 +60,19 @@ flat_routed_top = $(BUILD)/$(FLAT_TOP)/final
 flat: $(FLAT_HANDOFF_SDCS)
 	$(call flat_sessions,$(FLAT_DIR),$(flat_routed_top).v,$(flat_routed_top).spef,0,$(FLAT_HANDOFF_SDC_DIR))
 
+# The 1.0 GHz part uses the same layouts: flat timing under the hand-off SDCs with clk_core at
+# 1,000 ps in function mode, the bounds of one cycle left at 909 ps. This is the project's own
+# run for that part, not a sign-off.
+FLAT_1000_DIR ?= $(BUILD)/flat_1000
+.PHONY: flat-1000
+flat-1000: $(FLAT_HANDOFF_SDCS)
+	@mkdir -p $(FLAT_1000_DIR)/sdc
+	for mode in $(FLAT_MODES); do \
+	  sed -E 's/^(create_clock -name clk_core -period) 909 /\1 1000 /' \
+	    $(FLAT_HANDOFF_SDC_DIR)/$(FLAT_TOP)_$$mode.sdc > $(FLAT_1000_DIR)/sdc/$(FLAT_TOP)_$$mode.sdc; done
+	grep -q '^create_clock -name clk_core -period 1000 ' $(FLAT_1000_DIR)/sdc/$(FLAT_TOP)_func.sdc
+	$(call flat_sessions,$(FLAT_1000_DIR),$(flat_routed_top).v,$(flat_routed_top).spef,0,$(FLAT_1000_DIR)/sdc)
+
 # the placed top, with its wires estimated and no clock tree, under the signed-off SDCs, as no
 # routed tree has chosen a reference pin yet
 # The estimate is made afresh on every call and never through the flow's own rules, so that
