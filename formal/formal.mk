@@ -6,7 +6,8 @@ FORMAL_RTL = rl_pkg bank_admit bank_result_buffer bus_pipeline landing_slots res
 
 .PHONY: formal formal-selftest node-writer-mutant
 
-# the result-buffer bound by k-induction, and a cover that the buffer fills to one entry below it
+# the result-buffer bound by k-induction, a cover that the buffer fills to one entry below it,
+# and the search's tree compare against the >= operator for every key and boundary
 formal:
 	@mkdir -p $(FORMAL_BUILD)
 	cd $(FORMAL_DIR) && sby -f -d $(abspath $(FORMAL_BUILD))/proof result_buffer_bound.sby proof | \
@@ -15,9 +16,16 @@ formal:
 	cd $(FORMAL_DIR) && sby -f -d $(abspath $(FORMAL_BUILD))/cover result_buffer_bound.sby cover | \
 	  tee $(abspath $(FORMAL_BUILD))/cover.log
 	grep -q 'DONE (PASS, rc=0)' $(FORMAL_BUILD)/cover.log
+	cd $(FORMAL_DIR) && sby -f -d $(abspath $(FORMAL_BUILD))/key_compare key_compare.sby | \
+	  tee $(abspath $(FORMAL_BUILD))/key_compare.log
+	grep -q 'DONE (PASS, rc=0)' $(FORMAL_BUILD)/key_compare.log
 
-# the same proof on a copy whose stream 0 admits two keys past its occupancy limit must fail
+# the bound on a copy whose stream 0 admits two keys past its occupancy limit must fail
 FORMAL_BAD = $(FORMAL_BUILD)/occupancy_plus_two
+
+# the key compare whose tree takes the low field of each pair as the more significant must fail
+COMPARE_PATCH = tests/cases/key_compare/low_field_first.patch
+COMPARE_BAD = $(FORMAL_BUILD)/low_field_first
 
 formal-selftest:
 	rm -rf $(FORMAL_BAD)
@@ -29,6 +37,15 @@ formal-selftest:
 	  tee $(abspath $(FORMAL_BUILD))/selftest.log
 	grep -q 'DONE (FAIL, rc=2)' $(FORMAL_BUILD)/selftest.log
 	grep -q 'failed assertion result_buffer_bound.\\stream\[0\].buffer_bound' $(FORMAL_BUILD)/selftest.log
+	rm -rf $(COMPARE_BAD)
+	mkdir -p $(COMPARE_BAD)/rtl $(COMPARE_BAD)/formal
+	cp rtl/rl_pkg.sv $(COMPARE_BAD)/rtl/
+	cp $(FORMAL_DIR)/key_compare.sv $(FORMAL_DIR)/key_compare.sby $(COMPARE_BAD)/formal/
+	patch -s -p1 -d $(COMPARE_BAD) < $(COMPARE_PATCH)
+	cd $(COMPARE_BAD)/formal && ! sby -f -d ../proof key_compare.sby | \
+	  tee $(abspath $(FORMAL_BUILD))/key_compare_selftest.log
+	grep -q 'DONE (FAIL, rc=2)' $(FORMAL_BUILD)/key_compare_selftest.log
+	grep -q 'failed assertion key_compare\.' $(FORMAL_BUILD)/key_compare_selftest.log
 
 # the node writer whose held data follows the bus, through every run of the testbench; each
 # run must pass, which shows that no run catches the mutant

@@ -70,4 +70,32 @@ package rl_pkg;
   localparam int TOP_SCAN_CHAINS = TOP_CORE_SCAN_CHAINS + TOP_FABRIC_SCAN_CHAINS;
   localparam int SCAN_PORTS = BANKS * BANK_SCAN_CHAINS + SEARCH_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
+  // key >= boundary in 4-bit fields, whose greater and equal flags merge in a balanced tree
+  // with the most significant field on the left. As one operator the 64-bit compare came out
+  // as a carry chain of 24 AO and OA levels.
+  localparam int COMPARE_FIELD = 4;
+  localparam int COMPARE_FIELDS = KEY_WIDTH / COMPARE_FIELD;
+
+  function automatic logic key_at_least(input logic [KEY_WIDTH-1:0] key,
+                                        input logic [KEY_WIDTH-1:0] boundary);
+    logic [COMPARE_FIELDS-1:0] greater;
+    logic [COMPARE_FIELDS-1:0] equal;
+
+    for (int field = 0; field < COMPARE_FIELDS; field++) begin
+      greater[field] = key[field * COMPARE_FIELD +: COMPARE_FIELD] >
+                       boundary[field * COMPARE_FIELD +: COMPARE_FIELD];
+      equal[field] = key[field * COMPARE_FIELD +: COMPARE_FIELD] ==
+                     boundary[field * COMPARE_FIELD +: COMPARE_FIELD];
+    end
+
+    for (int width = COMPARE_FIELDS; width > 1; width = width / 2) begin
+      for (int node = 0; node < width / 2; node++) begin
+        greater[node] = greater[2 * node + 1] | (equal[2 * node + 1] & greater[2 * node]);
+        equal[node] = equal[2 * node + 1] & equal[2 * node];
+      end
+    end
+
+    return greater[0] | equal[0];
+  endfunction
+
 endpackage

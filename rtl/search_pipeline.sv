@@ -32,7 +32,7 @@ module search_pipeline
   logic                 head_above;
 
   assign head_key = key_head[KEY_WIDTH-1:0];
-  assign head_above = head_key >= boundaries[(1 << (STAGES - 1)) - 1];
+  assign head_above = key_at_least(head_key, boundaries[(1 << (STAGES - 1)) - 1]);
 
   // stage[k] holds a key after k comparisons and makes comparison k+1. These registers never
   // stall, so the commit wave, which moves one stage a cycle, meets every key with one whole set.
@@ -84,7 +84,7 @@ module search_pipeline
     end
 
     assign boundary = candidates[range_bits];
-    assign above = key >= boundary;
+    assign above = key_at_least(key, boundary);
   end
 
   // range table and walk field, in the cycle of the last comparison
