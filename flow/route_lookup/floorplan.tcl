@@ -138,7 +138,9 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114 -max_rows 8 -max_columns 8
+# Every M8 and M9 crossing takes as many cuts as it holds. Arrays of at most 8 x 8 cuts left the
+# banks' ground 1.51% down at 909 ps against the top's 1.5% share, and full arrays 1.40%.
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # partition supply pins: the banks' on M5, the search partition's on M6
 define_pdn_grid -name banks -macro -cells lookup_bank -voltage_domains CORE
