@@ -29,6 +29,18 @@ set_routing_layers -signal $signal_layers
 # The platform prices clock wires at 51 ohm/um, while the tree is routed on M5 at 19.
 set_wire_rc -clock -layer M5
 
+# fabric clock gates
+foreach inst [[ord::get_db_block] getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {![string match ICG* [[$inst getMaster] getName]] || $clock_pin eq "NULL"} {
+    continue
+  }
+  set clock_net [$clock_pin getNet]
+  if {$clock_net ne "NULL" && [$clock_net getName] eq "clk_fabric"} {
+    $inst swapMaster [[ord::get_db] findMaster $fabric_clock_gate_cell]
+  }
+}
+
 # One tree for each clock. The partitions' clock pins are sinks whose views carry their own
 # insertion delay, so the tree clocks them early by about that much.
 clock_tree_synthesis -max_skew $clock_max_skew -root_buf $clock_root_cell
