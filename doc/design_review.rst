@@ -9,7 +9,10 @@ found by reading the 32-range change and the routed base revision, and rows 21 t
 ECO plan against the RTL. Rows 26 to 30 were found by reading the plan of release 1.1 (spare cells
 and a metal-only ECO), and rows 31 to 33 by reading the files of release 1.0. Rows 34 to 38 were
 found by reading the plan of release 1.2 (area recovery at the top), and rows 39 to 42 by reading
-the files of release 1.1 and the runs of release 1.2. A fault is serious when it gives
+the files of release 1.1 and the runs of release 1.2. Rows 43 to 47 were found by reading the plan
+of release 2.0 (the 909 ps grade), rows 48 and 49 by reading release 1.2 against it, row 50 by
+the ECO's scan simulation on the rebuilt bank, and row 51 by the hand-off of the first release 2.0
+top. A fault is serious when it gives
 a wrong result or a missed target in normal operation, and moderate when it costs a target in one
 case or adds area that the plan does not hold.
 
@@ -418,5 +421,95 @@ model are the protocol models, run by ``make model``.
      - None in release 1.2. Every key net needs about 70 ps of delay at FF for its hold, four hold
        buffers of 120 to 140 ps at SS, and the buffers that placement adds ahead of them vary. A
        region that kept the key port registers beside their pins cut the spread to 20.5 ps only,
-       at 1,247 more cells, and was not kept. Listed as an open item.
-     - run r16 (three tops, and two with the region)
+       at 1,247 more cells, and was not kept. In release 2.0, the second attempt, the routed top
+       removes each key net's surplus hold buffers down to the 15 ps margin and then swaps the rest
+       to SLVT while hold allows (``flow/scripts/key_hold_trim.tcl``), so the count no longer
+       follows the placement. The worst key input's setup in the flow was +23.7 ps at 0.55 and
+       +17.3 ps at 0.50, 6.4 ps apart against the 10 ps target. After the fabric clock gates were
+       upsized (row 51) the top at 0.55 gives +15.5 ps, and the top at 0.50 leaves eight key nets
+       under the hold margin (9.8 ps at worst), which hold repair cannot pad without losing setup.
+       Open after two attempts, with 6.4 ps as the best figure.
+     - run r16 (three tops, and two with the region), run r18 (four tops)
+   * - 43
+     - Balancing the key port registers to the reference pin removes at most 16 ps of the 43 ps
+       that FF hold must cover, moves their capture clock at SS by about 27 ps, and frees hold
+       buffers worth 28 to 33 ps at SS, a net gain of 5 ps or less against the 9 ps that the key
+       inputs lacked at 909 ps. Hold repair left every key input at least +27.6 ps of hold at FF
+       against the 15 ps margin, about 25 ps of SS delay from whole-buffer steps.
+     - serious
+     - Each lever's SS gain is stated from the key link's derivation before a top is built, and
+       only the hold overshoot was taken: the routed top trims each key net's hold buffers to the
+       margin and swaps the rest to SLVT. No balancing was built. The key inputs went from -11.2 ps
+       on the release 1.2 top at 909 ps to +15.5 ps in the flow and +16.4 ps at sign-off.
+     - the key link's derivation (specification, section Port budgets), the key-input rows of the
+       first table of run r18 and the top's sign-off there
+   * - 44
+     - Logic and the SRAM views' own power scale with the clock and the locked macro figures do not,
+       so the top's ``VSS`` drop rises from 1.44% to about 1.52% at 909 ps against its 1.5% share,
+       and a grid change after routing would move the M6 tracks that the repeater table counts.
+     - serious
+     - Measured with the partitions' 909 ps sign-off power on the first release 2.0 top, ``VSS``
+       dropped 1.5137% and ``VDD`` 1.4689%. Every M8 and M9 crossing now takes a full via array in
+       place of at most 8 x 8 cuts, which gives 1.3967% and 1.3257% with nothing changed below M8.
+     - ``ir`` before and after (run r18), ``ir`` of every level at sign-off
+   * - 45
+     - The period stood in the five design descriptions as well as the constraints, and the
+       ``power`` check wants the workload at the SDC's period. The top's one-cycle bounds on both
+       resets and both crossings kept 1,000 ps with the reason "one core cycle".
+     - serious
+     - The constraints, the design descriptions, the bench script's default and a goal of each
+       configuration on ``period_ns`` (at most 0.909) changed in one landing, and the one-cycle
+       bounds moved to 909 ps.
+     - ``power`` (workload period item), ``sdc`` and ``goals`` in every sign-off of run r18
+   * - 46
+     - An added search stage without its matching commit-wave stage would let a key compare with
+       two boundary sets and return another trie's leaf as a hit.
+     - serious
+     - No stage was added. The compare became 4-bit fields merged by a balanced tree, proved equal
+       to the ``>=`` operator, and every comparison closes at 909 ps in the existing stages, so the
+       wave, ``cfg_done``, the latency table and the dispatch buffer are unchanged.
+     - ``make formal`` and ``make formal-selftest`` (the compare proof), the bench's commit runs,
+       the search partition's sign-off in run r18
+   * - 47
+     - A period of 909 ps in the lock would stop release 1.2 from signing off again from its commit,
+       and an open release 2.0 would leave the 1.0 GHz part with only a flat run at 1,000 ps.
+     - serious
+     - The lock keeps 1.0 GHz and the 909 ps stand in the project's own files. Release 1.2 stays
+       the 1.0 GHz part's hand-off until release 2.0 gives SIGNOFF PASS at 909 ps, as the README
+       and the integration notes say.
+     - the README, the integration notes
+   * - 48
+     - The specification's section Core clock tree still gave the partitions' latency of run r08,
+       a top balanced against the views' insertion delays and a mean arrival of 385 ps at SS,
+       where the flow reads the routed trees and leaves the partitions' registers some 20 to 30 ps
+       after the top's.
+     - moderate
+     - The section is rewritten from the release 2.0 layouts, with the reason for the offset that
+       stays.
+     - the register latency table of ``make flat`` and the partitions' routed latency in run r18
+   * - 49
+     - The router's timer reads each level's worst setup 6 to 14 ps below sign-off, which at
+       909 ps decides between over-fixing a level and sending it to sign-off short.
+     - moderate
+     - The gap was taken apart on the worst paths of every level: the flow's extraction gives
+       about 8% more capacitance, and its timer switches the inputs of a gate on one net together.
+       The flow's closing target takes the extraction floor as credit (flow/README.rst, Closing
+       target).
+     - run r18 (the release 1.2 layouts at 909 ps under both timers)
+   * - 50
+     - The metal-only ECO rewired a repair buffer that fed both changed logic and a scan input,
+       which cut the scan chain through it on the rebuilt bank (chain 3, 37 of 201 bits wrong).
+     - serious
+     - A net that reaches a scan input keeps its buffer's input, and the ECO's new loads take a
+       branch of their own (``flow/scripts/eco_patch.py``).
+     - the ECO's scan shift simulation in ``make eco``, run r18
+   * - 51
+     - On the first release 2.0 top no register of ``clk_fabric`` outside its clock gates lay within
+       the hand-off SDC's 2 ps of the mean arrival at both edges (2.72 ps at best), so ``make
+       handoff`` stopped with 91 AHB ports 2.72 ps off their signed-off slack. The gates were
+       ``ICGx1`` cells, behind which the early-to-late spread at SS was 4.2 ps wider than on the
+       ungated branches. Release 1.2 had passed at 1.98 ps.
+     - moderate
+     - The top's three ``clk_fabric`` gates are ``ICGx4`` cells (``fabric_clock_gate_cell``), which
+       put an ungated register within 1.34 ps of the mean at both edges. The tolerance stays.
+     - ``make handoff`` (run r18)

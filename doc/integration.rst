@@ -11,8 +11,8 @@ chapter.
 Two revisions are delivered. They share the outline, the pins, the clock tree, ``search_reorder`` and
 the top, and differ only in the match update inside the four banks (see `ECO revision`_).
 
-Unless a figure names another run, the figures in this chapter come from the routed 32-range layouts
-of runs r08 to r10 and from their sign-off runs ``lookup_bank``, ``search_reorder``,
+Unless a figure names another run, the figures in this chapter come from the routed layouts of
+release 2.0 (run r18) and from their sign-off runs ``lookup_bank``, ``search_reorder``,
 ``route_lookup``, ``lookup_bank-eco`` and ``route_lookup-eco``. The counts that depend on the range
 count are given as parameters of the design package (``rtl/rl_pkg.sv``).
 
@@ -93,7 +93,10 @@ corner's own session, the one nearest the mean arrival, and that register is not
 SS and the FF session. One file names one register for both corners.
 
 The register is chosen among those that no clock gate drives, as shift mode holds the gates'
-enables and a timer may then pass no rising edge through a gate, which leaves the ports untimed.
+enables and a timer may then pass no rising edge through a gate, which leaves the ports untimed. Most
+registers of ``clk_fabric`` stand behind its three clock gates, so these are ``ICGx4`` cells,
+whose narrower spread between early and late arrival lets an ungated register stand near the mean
+at both edges (1.34 ps, run r18). With ``ICGx1`` gates the best lay 2.72 ps off.
 It must also lie with its early and late arrivals within
 ``HANDOFF_SDC_TOLERANCE`` (2 ps) of those of the helper's registers at SS and at FF. The tolerance
 is a quarter of the 8 ps hold uncertainty of every clock, which is the share of that margin that
@@ -119,7 +122,7 @@ depends on the port's direction:
 credit is at least the helper's on every output port register, and gives the slack that each
 class of port may lose against sign-off. The table gives, for each class of port, the largest
 amount by which a slack with CRPR under the hand-off SDC falls below the signed-off one, and the
-lowest hand-off slack of the level, on the release 1.2 layouts in function mode (run r16). In shift
+lowest hand-off slack of the level, on the release 2.0 layouts in function mode (run r18). In shift
 mode the losses and the lowest hold slacks are the same within 0.01 ps. No level has a register whose credit is at least the helper's of both
 corners on every output port register, as the helper's registers of the two corners stand in
 different parts of the tree.
@@ -135,29 +138,29 @@ different parts of the tree.
      - Credit lost (ps)
      - Lowest slack (ps)
    * - ``route_lookup``
-     - 1.00, setup at FF
-     - 1.00, hold at FF
-     - 14.32, hold of ``scan_out[50]`` at SS
-     - 16.15
-     - 7.9, hold of ``scan_in[20]`` at FF
+     - 0.77, hold at SS
+     - 0.77, setup at SS
+     - 20.25, hold of ``scan_out[50]`` at FF
+     - 20.42
+     - 8.7, hold at FF
    * - ``lookup_bank``
      -
-     - 11.28, hold at FF
-     - 5.33 at FF
-     - 11.07
-     - 11.9, hold of ``node_data[16]`` at FF
+     - 0.15, hold at SS
+     - 2.10 at FF
+     - 2.07
+     - 13.1, hold of ``node_index[4]`` at FF
    * - ``search_reorder``
-     - 0.13, setup at FF
+     - 0.08, hold at SS
      -
-     - 9.50, hold at FF
-     - 9.36
-     - 11.3, hold of ``scan_in[15]`` at FF
+     - 8.97, hold at FF
+     - 9.07
+     - 11.2, hold of ``scan_in[14]`` at FF
    * - ``lookup_bank``, ``eco``
      -
-     - 3.58, setup at FF
-     - 5.36, hold at SS
-     - 4.36
-     - 11.6, hold of ``node_data[16]`` at FF
+     - 0.16, hold at SS
+     - 0.16 at SS
+     - 0
+     - 12.9, hold of ``node_index[4]`` at FF
 
 ``make handoff`` times every port under the hand-off SDC and under the signed-off SDC, one corner
 a session, and writes two files for each mode beside the views:
@@ -269,7 +272,7 @@ Clocks
      - Shift mode
      - Entry and uncertainty
    * - ``clk_core``
-     - 1.0 GHz
+     - 1.1 GHz (909 ps), or 1.0 GHz in the 1.0 GHz part
      - 100 MHz
      - M5 pin at the middle of the south edge (x = 198.54 um). Setup uncertainty 30 ps, hold 8 ps.
    * - ``clk_fabric``
@@ -281,6 +284,24 @@ The two clocks are asynchronous. Every crossing between them lies inside the blo
 synchronized there, so the chip must not time paths between them or assume a phase relation. In
 shift mode both clocks come from the tester.
 
+Speed grades
+~~~~~~~~~~~~
+
+The router comes in two speed grades, whose forwarding pipelines run at 1.1 GHz and 1.0 GHz. Both
+take the same layout, netlist and views of release 2.0, which is closed and signed off with
+``clk_core`` at 909 ps in function mode (runs r18 and r19). The hand-off SDCs give ``clk_core`` a
+period of 909 ps. A chip of the 1.0 GHz part sets that period to 1,000 ps in its copy
+(``create_clock -name clk_core -period 1000``) and keeps every other line. The port delays are the
+same at both grades, so every single-cycle path then has 91 ps more setup, and hold does not depend
+on the period. The bounds of one core cycle on the resets and the clock crossings stay at 909 ps in
+that copy, which is the tighter of the two. The timing views of each level do not depend on the
+period.
+
+The project's own flat run at 1,000 ps (``make flat-1000``, not a sign-off) gives +106.9 ps of
+setup at SS and the same hold as at 909 ps, +23.5 ps at SS and +8.7 ps at FF (run r18). Until
+release 2.0 gave SIGNOFF PASS at 909 ps, release 1.2 (commit ``2cdece4``, signed off at 1,000 ps)
+was the 1.0 GHz part's hand-off, and it stays buildable from its commit.
+
 Clock latency
 ~~~~~~~~~~~~~
 
@@ -290,31 +311,27 @@ result links to that arrival, and its AHB-Lite registers to the arrival of ``clk
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 15 15 15 15
+   :widths: 40 20 20 20
 
    * - Mean register arrival from the block pin, ps
      - SS
-     - TT
      - FF
      - Run
    * - ``clk_core``
-     - 344
-     - 256
-     - 206
-     - r16
+     - 385
+     - 230
+     - r18
    * - ``clk_fabric``
-     - 102
-     - 75
-     - 60
-     - r16
+     - 109
+     - 64
+     - r18
 
-The means are those of the top's own registers in the hand-off sessions, one corner a session.
-The port registers lie within 10.8 ps of the mean (30 ps allowed, sign-off run ``route_lookup``).
-The partitions' registers, whose latency from their own clock pin their timing views carry, are
-balanced against the top's registers by the clock-tree stage, and on the routed hierarchy flat
-timing gives their mean arrivals 21 to 29 ps after the top's at SS and 20 to 27 ps at FF (run r16).
-The paths between the top's registers and the partitions keep at least +163.9 ps of setup and
-+47.6 ps of hold at SS there.
+The means are those of the top's own registers in the hand-off sessions, one corner a session. The port registers lie within 9.7 ps of the top's mean (30 ps allowed, sign-off run
+``route_lookup``). The partitions' registers, whose latency from their own clock pin their timing
+views carry, are balanced against the top's registers by the clock-tree stage, and on the routed
+hierarchy flat timing gives their mean arrivals 12.8 to 23.0 ps after the top's at SS and 16.1 to
+22.9 ps at FF (run r18). The paths between the top's registers and the partitions keep at least
++142.6 ps of setup and +54.5 ps of hold at SS there.
 
 Resets
 ------
@@ -432,20 +449,21 @@ bumps is outside it.
      - its own supply pins to every cell and macro pin
      - 0.5%
      - 3.5 mV
-     - bank 0.18%, ``search_reorder`` 0.27% (r08)
+     - bank 0.20%, ``search_reorder`` 0.27% (r18)
    * - Top
      - the bumps to the partitions' supply pins and its own cells
      - 1.5%
      - 10.5 mV
-     - ``VDD`` 1.40%, ``VSS`` 1.44% (r16)
+     - ``VDD`` 1.33%, ``VSS`` 1.40% (r18)
    * - Total
      -
      - 2.0%
      - 14 mV
      -
 
-The block takes 188.7 mW at TT over the sustained workload (sign-off run ``route_lookup``). That
-figure adds the locked 3 mW for each 256x64 and 2 mW for each 64x64 macro, 76 mW in all, to the SRAM
+The block takes 199.0 mW at TT over the sustained workload at 909 ps (sign-off run
+``route_lookup``, run r18), and 188.7 mW at 1,000 ps (run r16). The drop above is that of the
+909 ps power, so it covers the 1.0 GHz part too. The figure adds the locked 3 mW for each 256x64 and 2 mW for each 64x64 macro, 76 mW in all, to the SRAM
 views' own figures, and is an estimate there.
 
 ECO revision
@@ -592,22 +610,25 @@ Verification status
    * - Check
      - Result
      - Run
-   * - Sign-off of each level, every check of the sign-off command
+   * - Sign-off of each level at 909 ps, every check of the sign-off command
      - SIGNOFF PASS at the bank, ``search_reorder`` and the top, and at the ECO bank and top
-     - r13, r14, r16
+     - r18
    * - ``make signoff`` from a clean checkout
      - the five verdicts and the project's own checks of both revisions reproduced
-     - r11, r15, r17
+     - r11, r15, r17, r19
    * - Throughput and latency on the RTL and every netlist
      - 2,000 keys per 1,000 cycles, 30 cycles, in both revisions
      - sign-off ``bench``, ``gatesim``
-   * - Setup at SS and hold at FF, each level alone
-     - bank +66.4 and +11.2 ps, ``search_reorder`` +67.9 and +11.6 ps, top +82.0 and +7.6 ps,
-       ECO bank +66.2 and +11.4 ps
-     - r13, r14, r16
-   * - Flat timing across the hierarchy, under the top's hand-off SDC
-     - setup +53.6 ps at SS, hold +8.5 ps at FF, with base and with ECO banks
-     - r16
+   * - Setup at SS and hold at FF, each level alone, at 909 ps
+     - bank +55.2 and +12.6 ps, ``search_reorder`` +44.6 and +11.4 ps, top +16.4 and +10.8 ps,
+       ECO bank +55.0 and +12.4 ps
+     - r18
+   * - Flat timing across the hierarchy, under the top's hand-off SDC, at 909 ps
+     - setup +15.9 ps at SS, hold +23.5 ps at SS and +8.7 ps at FF, with base and with ECO banks
+     - r18
+   * - Flat timing at 1,000 ps for the 1.0 GHz part (project's own run, not a sign-off)
+     - setup +106.9 ps at SS, hold as at 909 ps
+     - r18 (``make flat-1000``)
    * - Scan shift through every chain of the routed netlists, both revisions
      - pass
      - r08, r10, r11

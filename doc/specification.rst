@@ -9,7 +9,9 @@ pointer into the chip's leaf store on the east edge, in the order in which the s
 keys. Software programs the tries, the range table and the boundaries through an AHB-Lite slave on the
 fabric clock.
 
-The block is built in ASAP7 for a 1.0 GHz core clock and a 500 MHz fabric clock. It consists of a
+The block is built in ASAP7 for a 500 MHz fabric clock and a core clock of 1.0 GHz, the
+requirements' figure, which release 2.0 closes at 909 ps (1.1 GHz) for the router's faster part.
+Limits given per cycle hold at both periods. It consists of a
 top level and two hardened partition types: ``lookup_bank``, placed four times (``u_bank0`` to
 ``u_bank3``), which holds six node SRAMs each, and ``search_reorder``, placed once (``u_search``),
 which holds the range search, the dispatch to the banks and the two reorder buffers. The top holds
@@ -39,7 +41,9 @@ binary search with one comparison per stage, most significant range bit first, s
 stages and 32 ranges take five. Stage 1 compares the key at the head of the stream's key buffer.
 Stages 2 to ``S`` compare the keys held in the stage registers, each against the single boundary that
 the bits found so far select. Each stage has one comparator per stream and a multiplexer that grows
-with the stage.
+with the stage. A comparator splits the key and the boundary into sixteen 4-bit fields and merges
+the fields' greater and equal flags in a balanced four-level tree, most significant field first,
+which keeps the compare at logarithmic depth (``key_at_least`` in the design package).
 
 Software writes a shadow boundary set and then ``COMMIT``. The commit copies the shadow set into the
 active set one stage per cycle, stage 1 first, so the new values move down the pipeline together
@@ -808,40 +812,73 @@ Clocking
 Core clock tree
 ~~~~~~~~~~~~~~~
 
-``clk_core`` enters at the middle of the south edge. The top builds its tree to the five partition
-clock pins, at the middle of each partition's south edge, and to its own flops. It is balanced
-against the insertion delays that the partitions' timing views give. Every core register of the top,
-the port stages included, is balanced to one latency that the partitions' registers also meet. Port
-budgets count from the mean clock arrival at the level's registers, and port registers must lie
-within 30 ps of that mean. A short branch for the port registers would therefore fail the port check
-instead of helping it.
+``clk_core`` enters at the middle of the south edge. The top builds one tree to the five partition
+clock pins, at the middle of each partition's south edge, and to its own flops. The partitions'
+trees are routed before the top is built, and the top reads each partition's register latency
+behind its clock pin from that routed tree, one corner a session.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 12 12 12 30
+   :widths: 46 18 18 18
 
-   * - Register latency from the clock pin, ps
+   * - Register latency behind the clock pin, release 2.0 (run r18), ps
      - SS
-     - TT
      - FF
-     - Run
+     - Registers
    * - ``lookup_bank``
-     - 262.9
-     - 199.8
-     - 164.2
-     - ``lookup_bank`` (r08)
+     - 244.4
+     - 153.3
+     - 2,476
    * - ``search_reorder``
-     - 259.6
-     - 193.7
-     - 157.1
-     - ``search_reorder`` (r08)
+     - 248.8
+     - 155.8
+     - 8,681
 
-The top's tree balances its own registers, the port registers included, to the partitions' flops:
-the mean register arrival of ``clk_core`` is 385 ps at SS and 229 ps at FF, with the partitions' flops
-within 10 ps of it and the port registers within 18.6 ps (sign-off run ``route_lookup``, run r09). The integration notes give these figures for the chip.
+The top balances the partitions' registers against the mean latency of its own core registers at
+SS, on the placement's wire estimate. Where the partitions come late, every register branch off
+their trunk gets a delay cell, and a partition that comes early gets delay cells in front of its
+clock pin, until each lies within 10 ps (``block_balance_tolerance``). The release 2.0 top needed
+neither, and its partitions lay 2.5 ps ahead to 2.8 ps behind the top's registers at that stage.
+
+Port budgets count from the arrival at one reference register of the top (section
+`Port budgets`_), and the port registers stand on the top's tree with the rest of its core
+registers. On the routed layouts of release 2.0, flat timing gives the mean register arrivals
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Mean register arrival of ``clk_core``, routed (``make flat``, run r18), ps
+     - SS
+     - FF
+     - Registers
+   * - Top
+     - 372.9
+     - 222.3
+     - 2,252
+   * - ``u_bank0`` to ``u_bank3``
+     - 388.1 to 395.9
+     - 241.0 to 245.2
+     - 2,476 each
+   * - ``u_search``
+     - 385.7
+     - 238.4
+     - 8,681
+
+The partitions' registers come 12.8 to 23.0 ps after the top's at SS, and 16.1 to 22.9 ps at FF.
+The offset appears after the tree stage, once the wires are routed and hold is repaired, and
+was not taken apart further. It stays within the 30 ps that the partition budgets allow between a
+partition's mean arrival and the top flop at the other end of its wire (section
+`Partition budgets`_), so the routed top is not balanced again. The integration notes give these
+figures for the chip.
 
 Clock gates are ICG cells behind the ``clock_gate`` wrapper, with ``scan_en`` on their test enable.
-``clk_fabric`` enters on the north edge and clocks only the AHB side of the north strip.
+``clk_fabric`` enters on the north edge and clocks only the AHB side of the north strip. Its three
+clock gates at the top are ``ICGx4`` cells. Behind the smallest gate the registers' early and late
+arrivals at SS spread 4.2 ps wider than on the ungated branches, so on the first release 2.0 top no
+ungated register, which the hand-off SDC needs as its reference, lay within 2 ps of the mean at
+both edges (integration notes, section Stand-alone constraints).
 
 SRAM clocks
 ~~~~~~~~~~~
@@ -860,21 +897,22 @@ the 25 fF clock pin of a reorder buffer 150 ps of slew at TT.
    :header-rows: 1
    :widths: 52 24 24
 
-   * - Least advance at the clock-tree stage, ps
+   * - Least advance at the clock-tree stage, release 2.0 (run r18), ps
      - FF
      - SS
    * - Node SRAMs
-     - 64
-     - 114
+     - 60
+     - 107
    * - Reorder buffers
-     - 36
-     - 61
+     - 33
+     - 60
 
 The macros' hold time of 50 ps becomes 55 ps with the derate *(estimate)*. With the 8 ps hold
 uncertainty and the advance, a flop's clock-to-output delay covers the hold of every node SRAM
 input, so no delay chain is needed on the 74 inputs of each macro. The worst hold slack on an SRAM
-pin at FF is 56.7 ps in the bank (a write-data pin) and 24.0 ps in ``search_reorder`` (a write-data
-pin), in the flow's reports of run r08 *(estimate)*. The advance also returns time to the read-and-correct path.
+pin at FF is 45.5 ps in the bank (an address pin) and 27.9 ps in ``search_reorder`` (a write-data
+pin), in the flow's timer on the release 2.0 layouts (run r18) *(estimate)*. The advance also
+returns time to the read-and-correct path. The budget below is at 909 ps, the release 2.0 period.
 
 .. list-table::
    :header-rows: 1
@@ -884,14 +922,14 @@ pin), in the flow's reports of run r08 *(estimate)*. The advance also returns ti
      - Read and correct
      - Decode to address
    * - Period
-     - 1000
-     - 1000
+     - 909
+     - 909
    * - Setup uncertainty
      - -30
      - -30
    * - SRAM clock advance
-     - +114 (launch)
-     - -114 (capture)
+     - +107 (launch)
+     - -107 (capture)
    * - SRAM clock to output, 218 ps derated *(estimate)*
      - -240
      -
@@ -905,17 +943,21 @@ pin), in the flow's reports of run r08 *(estimate)*. The advance also returns ti
      -
      - -55
    * - Left for wire and logic
-     - about 815
-     - about 750
+     - about 716
+     - about 667
    * - Planned use
      - read bus across the strip, SEC-DED correction
      - bitmap select, popcount, base add, strip crossing, about 515
-   * - Slack after routing, bank of run r08 *(estimate)*
-     - 194.6
-     - 71.0
+   * - Slack after routing at 909 ps, release 2.0 bank in the flow's timer (run r18)
+     - 162.1
+     - 73.7
 
-The decode-to-address path takes about 140 ps more than planned, and it is the bank's worst path
-into an SRAM at SS.
+At 1,000 ps the bank of run r08 gave 194.6 and 71.0 ps. The release 1.2 bank timed at 909 ps
+failed the decode-to-address path by 1.3 ps, and synthesis at 909 ps took it to +73.7 ps. Neither
+path limits the bank: its worst path is a level-to-level walk at +51.6 ps. Moving the advance to
+even out the two SRAM paths would gain nothing on the bank's worst slack and would take hold
+margin from the SRAM inputs, whose worst is +45.5 ps at FF (an address pin, run r18), so the
+advance stays as in the table above.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -931,21 +973,67 @@ Port budgets
    * - Key valid and data in, key ready out
      - 650 ps each way
      - 30 ps
-     - 320 ps
+     - 229 ps at 909 ps (320 ps at 1,000 ps)
    * - Result valid and data out, result ready in
      - 450 ps each way
      - 30 ps
-     - 520 ps
+     - 429 ps at 909 ps (520 ps at 1,000 ps)
    * - AHB-Lite
      - 900 ps each way
      - 60 ps
      - 1040 ps
 
-Every key and result port is registered at the top, and key ready leaves a flop, because the
-320 ps leave room for no logic after it. The placer puts the key ready and valid registers in the
+The external delays are the requirements' and stay the same at 909 ps, so the cycle that the
+1.1 GHz grade takes away comes out of the time left inside the block. Every key and result port
+is registered at the top, and key ready leaves a flop, because the 229 ps leave room for no logic
+after it. The placer puts the key ready and valid registers in the
 west strip, and the key data registers in the first channel and the south strip, 60 to 150 um of
 wire from their pins, beside the logic that they feed. Keeping them in the strip shortens the key
 nets but adds more hold buffers than it saves (run r16).
+
+The key inputs are the grade's limit, because their minimum input delay is 0 ps, so a key net
+must be slow enough at FF for the port register's hold and fast enough at SS for its setup. The
+figures below are the worst key input of the released top in the flow's timer (run r18).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 18 18
+
+   * - Key link at 909 ps
+     - SS, setup
+     - FF, hold
+   * - Period less the 650 ps input delay and 30 ps uncertainty
+     - 229.0
+     -
+   * - Reference pin's late arrival less the port register's early arrival
+     - -51.4
+     -
+   * - Port register's late arrival less the reference pin's early arrival
+     -
+     - 27.9
+   * - Register setup, or hold uncertainty, hold time and the project's 15 ps margin
+     - -21.5
+     - 8.0 + 6.0 + 15.0
+   * - Longest key net at SS, and shortest at FF
+     - 156.1
+     - 56.9
+
+Buffers that give 56.9 ps at FF take about twice as long at SS, so every key net needs about
+114 ps at SS for its hold alone, and about 42 ps are left between the two bounds for the key nets'
+wire, port buffers and repair. The worst key net, ``key1_valid``, takes 140.6 ps at SS. With no
+wire and no repair at all the link closes at a period of about 650 + 30 + 51.4 + 21.5 + 114 =
+867 ps, so a grade above about 1.15 GHz cannot close it with the parser's minimum input delay of
+0 ps, whatever the layout, and would need that delay raised. 1.1 GHz leaves the 42 ps that the
+west strip's 60 to 150 um of key wire and its port buffers take.
+
+Before the release 2.0 top was built, each lever's gain at SS was weighed on this link. Balancing
+the key port registers to the reference pin moves their capture clock at SS by as much as it
+takes from the FF spread, and the hold buffers that it frees give back less than they cost, so it
+gains 5 ps or less (design review, row 43). Hold repair in whole buffers left every key input at
+least 27.6 ps of FF hold against the 15 ps margin, about 25 ps at SS. The routed top therefore
+removes each key net's surplus hold buffers down to the margin and then swaps the remaining
+buffers to SLVT while the hold allows (``flow/scripts/key_hold_trim.tcl``). On the released top
+that took the worst key input from +3.8 to +15.5 ps at SS in the flow (+16.4 ps at sign-off).
 
 The external delays count from the clock arrival at one register clock pin of the top, the
 reference pin. Each analysis takes it as follows.
@@ -1042,12 +1130,19 @@ much again for its own wiring keep the scan ports timed there without a budget t
 have to work for. In shift mode the tester and the chip's pad and test-mux paths take 4 ns of the
 10 ns cycle on each side, and the top's wiring 1 ns more.
 
+The budgets are absolute and set by wire, so they stand unchanged at 909 ps, and the cycle that
+the period loses comes out of the paths inside the partitions and the top. At 909 ps a partition
+keeps 559 ps behind an input port (649 ps behind an output port) for its own logic. The top's flops
+lie 12.8 to 23.0 ps ahead of the partitions' mean arrival at SS on the release 2.0 layouts, within
+the 30 ps assumed above (section `Core clock tree`_).
+
 Both partitions meet these budgets in their sign-off runs ``lookup_bank`` and ``search_reorder``
-(run r08), with their port registers within 7 ps of the mean arrival at every corner. Flat timing across the hierarchy
+at 909 ps (run r18), as they did at 1,000 ps (run r08). Flat timing across the hierarchy
 (``make flat``) confirms them on the routed top: it links every level's routed netlist, reads each
-level's parasitics onto each copy, and times both modes at SS and FF, one corner a session. The
-worst setup slack is +33.7 ps at SS and the worst hold slack +11.1 ps at FF, both on paths inside
-``u_search`` (run r09). In that run the key inputs' port budgets counted from the mean arrival of
+level's parasitics onto each copy, and times both modes at SS and FF, one corner a session. At
+909 ps the worst setup slack is +15.9 ps at SS, on a key input of the top, and the worst hold
+slack +8.7 ps at FF, on a scan shift path of the top (run r18). At 1,000 ps it gave +33.7 ps and +11.1 ps,
+both inside ``u_search`` (run r09). In that run the key inputs' port budgets counted from the mean arrival of
 every register of the block, which the partitions' registers pull early, and the top's hold repair
 to 40 ps was set for it (design review, row 20). Flat timing now counts them from the top's own
 reference pin, as described under `Port budgets`_.
@@ -1096,16 +1191,44 @@ at the typical corner (0.70 V) at which the drop is checked.
      - 2.0%
      - 14 mV
 
-The partitions drop 0.18% (``lookup_bank``) and 0.27% (``search_reorder``) of the supply at their
-worst point, and the top 1.40% on ``VDD`` and 1.44% on ``VSS`` (runs r08, r09 and r16). The top's M6 strap
-pair at the banks' middle row, where the drop analysis feeds the banks' current, is placed from
-the banks' placed outline (``flow/README.rst``).
+At the workload's power at 909 ps the partitions drop 0.20% (``lookup_bank``) and 0.27%
+(``search_reorder``) of the supply at their worst point, and the top 1.33% on ``VDD`` and 1.40% on
+``VSS`` (run r18). At 1,000 ps the top dropped 1.40% and 1.44% (run r16), and at 909 ps, with the
+M8 to M9 vias capped at 8 x 8 cuts, 1.47% and 1.51%. Every crossing of the top's M8 and M9 straps
+therefore takes as many cuts as it holds. The top's M6 strap pair at the banks' middle row, where
+the drop analysis feeds the banks' current, is placed from the banks' placed outline
+(``flow/README.rst``).
 
 The SRAMs are taken at 3 mW per 256x64 and 2 mW per 64x64 macro. This gives 18 mW in each bank,
-4 mW in ``u_search`` and 76 mW in the block, about 110 mA. With the workload run's activity at TT
-the logic, clock tree included, takes 5.0 mW in a bank and 16.8 mW in ``u_search`` (sign-off runs of
-r08), and the top's own logic 5.1 mW, of 188.2 mW in all (sign-off run of r16). Cells are LVT, with SLVT
-only on paths that need it, at most 25% of a level's cells.
+4 mW in ``u_search`` and 76 mW in the block, about 110 mA. These figures do not scale with the
+clock, while the logic and the SRAM views' own power do.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Power at TT, workload, sign-off runs
+     - 1,000 ps (r13, r16)
+     - 909 ps (r18)
+     - SLVT share at 909 ps
+   * - ``lookup_bank``
+     - 40.0 mW
+     - 42.1 mW
+     - 2.1%
+   * - ``search_reorder``
+     - 23.1 mW
+     - 24.9 mW
+     - 6.0%
+   * - The top's own cells
+     - 5.1 mW
+     - 5.8 mW
+     - 9.1%
+   * - Block
+     - 188.2 mW
+     - 199.0 mW
+     -
+
+Cells are LVT, with SLVT only on paths that need it, at most 25% of a level's cells.
 
 Scan
 ----

@@ -1,8 +1,8 @@
 Runs
 ====
 
-One row for each run that decided something. Slack is setup at SS in function mode unless the
-row says otherwise; placement rows use ideal clocks. The records beside this file give the
+One row for each run that decided something. Slack is setup at SS in function mode, at 1,000 ps
+up to run r17 and at 909 ps from run r18, unless the row says otherwise; placement rows use ideal clocks. The records beside this file give the
 failing paths, the cause and the fix.
 
 .. list-table::
@@ -339,6 +339,86 @@ failing paths, the cause and the fix.
      - 
      - 
      - `r17_release_1_2.rst`_
+   * - r18
+     - every level, release 1.2 layouts
+     - timing at 909 ps
+     - -37.4 (flow)
+     - -7,100.9 (flat)
+     - +8.5 (flat)
+     - 
+     - 
+     - 
+     - `r18_release_2_0.rst`_
+   * - r18
+     - lookup_bank
+     - sign-off at 909 ps
+     - +55.2
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 1,870
+     - `r18_release_2_0.rst`_
+   * - r18
+     - search_reorder
+     - sign-off at 909 ps, field-tree compare
+     - +44.6
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 6,448
+     - `r18_release_2_0.rst`_
+   * - r18
+     - route_lookup
+     - sign-off at 909 ps, 8 x 8 M8-M9 vias, ICGx1 fabric gates
+     - +23.7
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 1,709
+     - `r18_release_2_0.rst`_
+   * - r18
+     - route_lookup
+     - route, placement density 0.50, ICGx1 fabric gates
+     - +17.3 (flow)
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - `r18_release_2_0.rst`_
+   * - r18
+     - route_lookup
+     - sign-off at 909 ps, release 2.0 top
+     - +16.4
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 1,694
+     - `r18_release_2_0.rst`_
+   * - r18
+     - lookup_bank, ECO
+     - sign-off at 909 ps
+     - +55.0
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 1,870
+     - `r18_release_2_0.rst`_
+   * - r18
+     - route_lookup, ECO
+     - sign-off at 909 ps
+     - +16.4
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 1,694
+     - `r18_release_2_0.rst`_
 
 Run r03 is the placement of commit "Remove the RTL assertions that judge state before reset" and
 its successors up to the first clock-tree stage, with 4 threads. Area is the design area that the
@@ -363,3 +443,4 @@ recorded in ``signoff.csv``); DRC counts the router's markers and the kit deck's
 .. _r15_release_1_1.rst: r15_release_1_1.rst
 .. _r16_top_area.rst: r16_top_area.rst
 .. _r17_release_1_2.rst: r17_release_1_2.rst
+.. _r18_release_2_0.rst: r18_release_2_0.rst
