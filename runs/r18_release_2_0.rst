@@ -239,8 +239,8 @@ Top grid. The first release 2.0 top, with the partitions' 909 ps power from thei
 runs (42.09 mW per bank, 24.89 mW in ``u_search``), failed ``ir``::
 
     FAIL  ir           1 of 2 items passed
+            drop/VDD: 1.4689 % (at most 1.5), 10.3 mV at u_bank0 (42.016, 99.306)
             fail drop/VSS: 1.5137 % (at most 1.5), 10.6 mV at u_bank0 (41.824, 99.306)
-    (drop/VDD 1.4689 %, 10.3 mV at u_bank0)
 
 The M8 to M9 vias had been capped at 8 x 8 cuts on 2 um crossings that hold about 17 x 17. With full
 arrays, and nothing else changed, the same top gives::
