@@ -631,10 +631,10 @@ Verification status
      - r18 (``make flat-1000``)
    * - Scan shift through every chain of the routed netlists, both revisions
      - pass
-     - r08, r10, r11
+     - r08, r10, r11, r18, r19
    * - Four-state check after reset on the routed netlists, both revisions
      - pass
-     - r10, r11
+     - r10, r11, r19
    * - Hand-off views of both revisions, and the manifest check on a folder that lacks a view
        and holds another level's netlist and another corner's Liberty
      - built, and refused as it should be

@@ -419,6 +419,16 @@ failing paths, the cause and the fix.
      - 0
      - 1,694
      - `r18_release_2_0.rst`_
+   * - r19
+     - every level, both revisions
+     - make signoff, release 2.0
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `r19_release_2_0_clean.rst`_
 
 Run r03 is the placement of commit "Remove the RTL assertions that judge state before reset" and
 its successors up to the first clock-tree stage, with 4 threads. Area is the design area that the
@@ -444,3 +454,4 @@ recorded in ``signoff.csv``); DRC counts the router's markers and the kit deck's
 .. _r16_top_area.rst: r16_top_area.rst
 .. _r17_release_1_2.rst: r17_release_1_2.rst
 .. _r18_release_2_0.rst: r18_release_2_0.rst
+.. _r19_release_2_0_clean.rst: r19_release_2_0_clean.rst
