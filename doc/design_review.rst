@@ -493,8 +493,8 @@ model are the protocol models, run by ``make model``.
      - moderate
      - The gap was taken apart on the worst paths of every level: the flow's extraction gives
        about 8% more capacitance, and its timer switches the inputs of a gate on one net together.
-       The flow's closing target takes the extraction floor as credit (flow/README.rst, Closing
-       target).
+       The flow's closing target takes the extraction floor as credit (Implementation flow, section
+       Closing target).
      - run r18 (the release 1.2 layouts at 909 ps under both timers)
    * - 50
      - The metal-only ECO rewired a repair buffer that fed both changed logic and a scan input,

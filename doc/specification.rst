@@ -1197,7 +1197,7 @@ At the workload's power at 909 ps the partitions drop 0.20% (``lookup_bank``) an
 M8 to M9 vias capped at 8 x 8 cuts, 1.47% and 1.51%. Every crossing of the top's M8 and M9 straps
 therefore takes as many cuts as it holds. The top's M6 strap pair at the banks' middle row, where
 the drop analysis feeds the banks' current, is placed from the banks' placed outline
-(``flow/README.rst``).
+(Implementation flow).
 
 The SRAMs are taken at 3 mW per 256x64 and 2 mW per 64x64 macro. This gives 18 mW in each bank,
 4 mW in ``u_search`` and 76 mW in the block, about 110 mA. These figures do not scale with the

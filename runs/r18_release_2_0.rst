@@ -391,7 +391,7 @@ Excerpts of the top's run::
 
 The flow's timer read the partitions' worst setup below sign-off, by 3.6 ps in the bank (+51.6
 against +55.2 ps) and 12.2 ps in ``search_reorder`` (+32.4 against +44.6 ps), and the top's at
-+15.5 against +16.4 ps, inside the closing targets of flow/README.rst. The causes were taken apart
++15.5 against +16.4 ps, inside the closing targets of the Implementation flow notes. The causes were taken apart
 on the release 1.2 layouts at 909 ps, on the worst path of every level under both timers, as that
 section gives.
 
