@@ -226,9 +226,7 @@ trim stage stopped on them as it should::
 
     key hold trim: under the hold margin after the removals: {key1_data[67] 14.9} {key1_data[64] 12.6}
       ... {key1_data[39] 11.4} {key1_data[38] 14.6} {key1_data[25] 14.6} {key1_data[20] 9.9}
-    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
-    Error: key_hold_trim.tcl, 158 key hold trim: under the hold margin after repair: ...
-      {key1_data[39] 11.2} {key1_data[20] 9.8}
+    key hold trim: under the hold margin after repair: ... {key1_data[39] 11.2} {key1_data[20] 9.8}
 
 A placement change far from the key nets thus moves them by about 8 ps, and at 0.50 the key link's
 window between hold at FF and setup at SS (specification, section Port budgets) no longer holds
