@@ -71,3 +71,39 @@ node-writer-mutant:
 	done < $(MUTANT_BUILD)/runs.txt | tee $(MUTANT_BUILD)/summary.txt
 	test $$(wc -l < $(MUTANT_BUILD)/summary.txt) -eq $$(wc -l < $(MUTANT_BUILD)/runs.txt)
 	! grep -v -q '^survives' $(MUTANT_BUILD)/summary.txt
+
+# clock-gating proofs: every formal/gating/NAME.sby must pass, and every
+# tests/cases/gating/NAME.MUTATION.patch, applied to a copy of rtl/, must make proof NAME fail
+GATING_DIR = $(FORMAL_DIR)/gating
+GATING_BUILD = $(FORMAL_BUILD)/gating
+GATING_PROOFS = $(basename $(notdir $(wildcard $(GATING_DIR)/*.sby)))
+GATING_CASES = $(basename $(notdir $(wildcard tests/cases/gating/*.patch)))
+
+.PHONY: formal-gating formal-gating-selftest
+
+formal-gating: $(GATING_PROOFS:%=$(GATING_BUILD)/%.pass)
+
+$(GATING_BUILD)/%.pass: $(GATING_DIR)/%.sby $(GATING_DIR)/%.sv $(GATING_DIR)/clock_gate.sv \
+    $(wildcard $(GATING_DIR)/frozen/*.sv) $(wildcard rtl/*.sv)
+	@mkdir -p $(GATING_BUILD)
+	rm -f $@
+	cd $(GATING_DIR) && sby -f -d $(abspath $(GATING_BUILD))/$* $*.sby > $(abspath $(GATING_BUILD))/$*.log 2>&1 || true
+	tail -3 $(GATING_BUILD)/$*.log
+	grep -q 'DONE (PASS, rc=0)' $(GATING_BUILD)/$*.log
+	touch $@
+
+formal-gating-selftest: $(GATING_CASES:%=$(GATING_BUILD)/cases/%.fails)
+
+$(GATING_BUILD)/cases/%.fails: tests/cases/gating/%.patch $(wildcard $(GATING_DIR)/*) $(wildcard rtl/*.sv)
+	test -n "$(GATING_PROOFS)"
+	rm -rf $(GATING_BUILD)/cases/$* $@
+	mkdir -p $(GATING_BUILD)/cases/$*/formal
+	cp -r rtl $(GATING_BUILD)/cases/$*/
+	cp -r $(GATING_DIR) $(GATING_BUILD)/cases/$*/formal/
+	patch -s -p1 -d $(GATING_BUILD)/cases/$* < $<
+	cd $(GATING_BUILD)/cases/$*/formal/gating && \
+	  sby -f -d ../../proof $(firstword $(subst ., ,$*)).sby > ../../proof.log 2>&1 || true
+	tail -3 $(GATING_BUILD)/cases/$*/proof.log
+	grep -q 'DONE (FAIL, rc=2)' $(GATING_BUILD)/cases/$*/proof.log
+	grep -q 'failed assertion' $(GATING_BUILD)/cases/$*/proof.log
+	touch $@
