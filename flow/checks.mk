@@ -6,7 +6,8 @@ TARGET_LEFS = $(TECH_LEF) $(CELL_LEFS) \
   $(foreach level,$(PARTITIONS),$(foreach macro,$($(level)_MACROS),$(LEF_DIR)/$(macro).lef))
 
 .PHONY: targets xcheck check-selftests targets-selftest xcheck-selftest cell-causes cell-causes-selftest \
-  repeater-table repeater-table-selftest hold-buffers hold-buffers-selftest
+  repeater-table repeater-table-selftest hold-buffers hold-buffers-selftest power-window \
+  power-window-selftest
 
 # utilization, channels and Vt mix of the final layouts, and the IR drop of each level as its
 # sign-off run reports it, so this runs after sign-off
@@ -81,6 +82,34 @@ hold-buffers-selftest: $(BUILD)/$(TOP)/final.def
 	  tee $(CHECKS_BUILD)/hold_buffers_selftest.log
 	grep -q '^hold buffers: FAIL, .*file ends inside COMPONENTS' $(CHECKS_BUILD)/hold_buffers_selftest.log
 
+# the workload's key window, traced on the RTL at the design's period, against the power settings
+# of every level and the time base of their sign-off runs (POWER_WINDOW_REPORTS= leaves that out)
+WINDOW_BUILD = $(CHECKS_BUILD)/power_window
+WINDOW_CONFIGS = $(foreach config,$(LEVELS) lookup_bank_eco route_lookup_eco,signoff/$(config).toml)
+POWER_WINDOW_REPORTS ?= $(foreach config,$(LEVELS) lookup_bank_eco route_lookup_eco,\
+  $(BUILD)/signoff/$(config)/report.json)
+design_value = $(shell $(PYTHON) -c 'import json; design = json.load(open("designs/route_lookup.json")); print($(1))')
+WORKLOAD_PLUSARGS = $(call design_value,next(run for run in design["bench"]["plusargs"] if "test=workload" in run))
+CORE_PERIOD_NS = $(call design_value,next(clock["period_ns"] for clock in design["clocks"] if clock["port"] == "clk_core"))
+
+$(WINDOW_BUILD)/workload.vcd: $(RTL_FILES) $(wildcard tb/*.sv) designs/route_lookup.json
+	@mkdir -p $(WINDOW_BUILD)
+	bash scripts/run_bench.sh --files > $(WINDOW_BUILD)/sources.f
+	$(call SIM_TRACE_RUN,$@.tmp) route_lookup_tb -f $(WINDOW_BUILD)/sources.f $(WORKLOAD_PLUSARGS) \
+	  +period_ns=$(CORE_PERIOD_NS) < /dev/null > $(WINDOW_BUILD)/workload.log 2>&1
+	mv $@.tmp $@
+
+power-window: $(WINDOW_BUILD)/workload.vcd
+	$(PYTHON) scripts/power_window.py --vcd $< --log $(WINDOW_BUILD)/workload.log \
+	  --config $(WINDOW_CONFIGS) --report $(POWER_WINDOW_REPORTS) | tee $(WINDOW_BUILD)/window.txt
+
+# the window must fail on a configuration whose window is taken at the constraints' period
+power-window-selftest: $(WINDOW_BUILD)/workload.vcd
+	! $(PYTHON) scripts/power_window.py --vcd $< --log $(WINDOW_BUILD)/workload.log \
+	  --config tests/cases/power_window/route_lookup_sdc_period.toml | tee $(WINDOW_BUILD)/selftest.log
+	grep -q '^power window: FAIL, tests/cases/power_window/route_lookup_sdc_period.toml sets .* cycles off' \
+	  $(WINDOW_BUILD)/selftest.log
+
 # four-state run after reset, on the RTL, or with NETLIST=STAGE (synth, place, final) on the
 # netlists of that stage; PARTITION_NETLIST takes the partitions from another stage
 NETLIST ?=
@@ -109,7 +138,7 @@ endif
 
 # each check must fail on its bad input
 check-selftests: targets-selftest xcheck-selftest $(TOP).power-sources-selftest cell-causes-selftest \
-  repeater-table-selftest hold-buffers-selftest
+  repeater-table-selftest hold-buffers-selftest power-window-selftest
 
 TARGETS_CASE = tests/cases/check_targets
 

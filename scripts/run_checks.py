@@ -18,6 +18,8 @@ SUITES = {
          "-j $(JOBS) --out build/signoff/ci_lookup_bank", 0),
         ("function of the search-and-reorder partition", f"{SIGNOFF} signoff/search_reorder.toml "
          "--only lock,design,bench -j $(JOBS) --out build/signoff/ci_search_reorder", 0),
+        ("power window of every level against a traced RTL run, and its failing case",
+         "make power-window power-window-selftest POWER_WINDOW_REPORTS=", 0),
         ("bank through placement", "make flow-ci", 0),
         ("bank placed netlist against the RTL", "make flow-ci-equiv", 0),
         ("search-and-reorder through placement", "make search_reorder.check", 0),
@@ -45,6 +47,8 @@ SUITES = {
          "--out build/signoff/lookup_bank_eco", 0),
         ("sign-off of the ECO top", f"{SIGNOFF} signoff/route_lookup_eco.toml -j $(JOBS) "
          "--out build/signoff/route_lookup_eco", 0),
+        ("power window of every level against the RTL and the sign-off runs' time base",
+         "make power-window", 0),
         ("flat timing across the hierarchy", "make flat", 0),
         ("flat timing with the ECO banks", "make eco-flat", 0),
         ("reference pins of the top's port budgets in every analysis", "make reference-table", 0),

@@ -7,6 +7,14 @@ def = "build/search_reorder/final.def"
 gds = "build/search_reorder/final.gds"
 
 
+# key window of the workload, 4,000 core cycles from the 600th edge after the keys start at
+# 20,346.235 ns, counted at the simulated 0.910 ns because the testbench rounds the half period
+# to 1 ps (make power-window derives it again from a traced RTL run)
+[power]
+from_ns = 20891.325
+to_ns = 24531.325
+
+
 # the 1.1 GHz grade: clk_core at 909 ps in function mode, so that a run at 1,000 ps fails
 [[goal]]
 figure = "period_ns"
