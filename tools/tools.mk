@@ -28,8 +28,8 @@ EQUIV_SCRIPT = tools/equiv.sh
 # a testbench run: SIM_RUN TOP FILES; a failed assertion or $error ends it with 1
 SIM_RUN = $(SIM) sim --seed 1 --timescale 1ns/1ps --top
 
-# the same run with every signal dumped: $(call SIM_TRACE_RUN,FILE.vcd) TOP FILES
-SIM_TRACE_RUN = $(SIM) sim --seed 1 --timescale 1ns/1ps --threads 2 --build-threads 4 -vcd $(1) --top
+# the same run with every signal and memory word dumped: $(call SIM_TRACE_RUN,FILE.vcd) TOP FILES
+SIM_TRACE_RUN = $(SIM) sim --seed 1 --timescale 1ns/1ps --threads 2 --build-threads 4 -vcd $(1) +vcd_arrays --top
 
 # the four-state check after reset: registers, memories and resets start unknown, so no
 # two-state or register-initialization option may be added; $error or $fatal ends it with 1
