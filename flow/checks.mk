@@ -7,7 +7,7 @@ TARGET_LEFS = $(TECH_LEF) $(CELL_LEFS) \
 
 .PHONY: targets xcheck check-selftests targets-selftest xcheck-selftest cell-causes cell-causes-selftest \
   repeater-table repeater-table-selftest hold-buffers hold-buffers-selftest power-window \
-  power-window-selftest
+  power-window-selftest register-groups
 
 # utilization, channels and Vt mix of the final layouts, and the IR drop of each level as its
 # sign-off run reports it, so this runs after sign-off
@@ -92,7 +92,7 @@ design_value = $(shell $(PYTHON) -c 'import json; design = json.load(open("desig
 WORKLOAD_PLUSARGS = $(call design_value,next(run for run in design["bench"]["plusargs"] if "test=workload" in run))
 CORE_PERIOD_NS = $(call design_value,next(clock["period_ns"] for clock in design["clocks"] if clock["port"] == "clk_core"))
 
-$(WINDOW_BUILD)/workload.vcd: $(RTL_FILES) $(wildcard tb/*.sv) designs/route_lookup.json
+$(WINDOW_BUILD)/workload.vcd: $(RTL_FILES) $(wildcard tb/*.sv) designs/route_lookup.json tools/tools.mk
 	@mkdir -p $(WINDOW_BUILD)
 	bash scripts/run_bench.sh --files > $(WINDOW_BUILD)/sources.f
 	$(call SIM_TRACE_RUN,$@.tmp) route_lookup_tb -f $(WINDOW_BUILD)/sources.f $(WORKLOAD_PLUSARGS) \
@@ -109,6 +109,28 @@ power-window-selftest: $(WINDOW_BUILD)/workload.vcd
 	  --config tests/cases/power_window/route_lookup_sdc_period.toml | tee $(WINDOW_BUILD)/selftest.log
 	grep -q '^power window: FAIL, tests/cases/power_window/route_lookup_sdc_period.toml sets .* cycles off' \
 	  $(WINDOW_BUILD)/selftest.log
+
+# Flops of each level by unit and register, with their power and load duty in the key window of
+# the sign-off power runs POWER_RUN_LEVEL, and the clock tree's and hold buffers' power. This is a
+# report, which fails only when it cannot be made. The top goes first, because the partitions have
+# no clock gate and take the cost of one from the top's.
+POWER_RUN ?= window
+GROUPS_BUILD = $(CHECKS_BUILD)/register_groups
+GROUP_SCOPE_lookup_bank = route_lookup_tb.dut.u_bank0
+GROUP_SCOPE_search_reorder = route_lookup_tb.dut.u_search
+GROUP_SCOPE_route_lookup = route_lookup_tb.dut
+GROUP_CLOCKS_route_lookup = clk_core clk_fabric
+level_lefs = $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(1))
+register_groups = $(PYTHON) flow/scripts/register_groups.py --def $(BUILD)/$(1)/final.def \
+  --lef $(call level_lefs,$(1)) --instances $(BUILD)/signoff/$(POWER_RUN)_$(1)/power/instances.tsv \
+  --vcd $(WINDOW_BUILD)/workload.vcd --scope $(GROUP_SCOPE_$(1)) --config signoff/$(1).toml \
+  --clocks $(or $(GROUP_CLOCKS_$(1)),clk_core) --tsv $(GROUPS_BUILD)/$(1).tsv
+
+register-groups: $(WINDOW_BUILD)/workload.vcd
+	@mkdir -p $(GROUPS_BUILD)
+	$(call register_groups,$(TOP)) --gate-out $(GROUPS_BUILD)/gate_uw.txt | tee $(GROUPS_BUILD)/$(TOP).txt
+	$(foreach level,$(PARTITIONS),$(call register_groups,$(level)) \
+	  --gate-uw $$(cat $(GROUPS_BUILD)/gate_uw.txt) | tee $(GROUPS_BUILD)/$(level).txt;)
 
 # four-state run after reset, on the RTL, or with NETLIST=STAGE (synth, place, final) on the
 # netlists of that stage; PARTITION_NETLIST takes the partitions from another stage
