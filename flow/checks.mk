@@ -7,7 +7,7 @@ TARGET_LEFS = $(TECH_LEF) $(CELL_LEFS) \
 
 .PHONY: targets xcheck check-selftests targets-selftest xcheck-selftest cell-causes cell-causes-selftest \
   repeater-table repeater-table-selftest hold-buffers hold-buffers-selftest power-window \
-  power-window-selftest register-groups
+  power-window-selftest register-groups hold-classes
 
 # utilization, channels and Vt mix of the final layouts, and the IR drop of each level as its
 # sign-off run reports it, so this runs after sign-off
@@ -131,6 +131,22 @@ register-groups: $(WINDOW_BUILD)/workload.vcd
 	$(call register_groups,$(TOP)) --gate-out $(GROUPS_BUILD)/gate_uw.txt | tee $(GROUPS_BUILD)/$(TOP).txt
 	$(foreach level,$(PARTITIONS),$(call register_groups,$(level)) \
 	  --gate-uw $$(cat $(GROUPS_BUILD)/gate_uw.txt) | tee $(GROUPS_BUILD)/$(level).txt;)
+
+# Hold buffers of each level by the paths that they pad, from the worst hold path through each at
+# FF with the scan enable released, and their power in the runs POWER_RUN_LEVEL. This is a report
+# too, and fails only on a buffer that lies on no timed path or lacks a figure.
+HOLD_BUILD = $(CHECKS_BUILD)/hold_classes
+
+hold-classes:
+	@mkdir -p $(HOLD_BUILD)
+	$(foreach level,$(LEVELS),$($(level)_PNR_ENV) LIBERTY="$(FF_LIBS) $(call macro_libs,$(level),fast)" \
+	  OUT=$(HOLD_BUILD)/$(level)_paths.txt $(PNR_RUN) flow/scripts/hold_paths.tcl > $(HOLD_BUILD)/$(level).log 2>&1 || \
+	  { tail -20 $(HOLD_BUILD)/$(level).log; exit 1; }; \
+	  $(PYTHON) flow/scripts/hold_classes.py --paths $(HOLD_BUILD)/$(level)_paths.txt \
+	  --def $(BUILD)/$(level)/final.def --lef $(call level_lefs,$(level)) \
+	  --instances $(BUILD)/signoff/$(POWER_RUN)_$(level)/power/instances.tsv --tsv $(HOLD_BUILD)/$(level).tsv \
+	  --block-latency $(foreach block,$($(level)_BLOCKS),$(BUILD)/$(level)/blocks/$(block)_fast.latency) | \
+	  tee $(HOLD_BUILD)/$(level).txt;)
 
 # four-state run after reset, on the RTL, or with NETLIST=STAGE (synth, place, final) on the
 # netlists of that stage; PARTITION_NETLIST takes the partitions from another stage
