@@ -31,7 +31,7 @@ def main():
                                  "clock": row["clock"], "flops": int(row["flops"]), "gated": int(row["gated"]),
                                  "power": float(row["power_uw"]), "duty": number(row["duty"]),
                                  "word_duty": number(row["word_duty"]) if int(row["words"]) > 1 else None,
-                                 "saving": best[0], "how": best[1]})
+                                 "saving": best[0], "how": best[1], "enable": row["enable"]})
         except (OSError, KeyError, ValueError) as error:
             print(f"group table: FAIL, {entry}: {error}")
             return 1
@@ -41,13 +41,14 @@ def main():
     print("   :header-rows: 1")
     print()
     print("   * - Level\n     - Unit and register\n     - Flops\n     - Power (uW)\n     - Duty"
-          "\n     - Saving (uW)\n     - Gating")
+          "\n     - Saving (uW)\n     - Gating\n     - RTL enable")
     for row in ranked[:args.count]:
         duty = f"{row['duty']:.3f}"
         if row["word_duty"] is not None:
             duty += f" ({row['word_duty']:.3f} a word)"
         print(f"   * - {row['level']}\n     - ``{row['unit']}.{row['register']}``\n     - {row['flops']}"
-              f"\n     - {row['power']:.1f}\n     - {duty}\n     - {row['saving']:.1f}\n     - {row['how']}")
+              f"\n     - {row['power']:.1f}\n     - {duty}\n     - {row['saving']:.1f}\n     - {row['how']}"
+              f"\n     - {row['enable']}")
     print()
 
     for level in dict.fromkeys(row["level"] for row in rows):

@@ -280,8 +280,11 @@ def main():
                 saving = clock_power * (1 - duty) - gate * rate[clock]
                 if words > 1:
                     word_saving = clock_power * (1 - word_duty) - words * gate * rate[clock]
+        # synthesis names a flop that the RTL loads under a condition ..DFFE.. or ..SDFFE..
+        enables = sum(1 for name in members if re.search(r"\$_S?DFFC?E_", name))
+        enable = "yes" if enables == len(members) else "no" if enables == 0 else "some"
         rows.append((key, clock, len(members), gated, total, clock_power, duty, saving, words, word_duty,
-                     word_saving))
+                     word_saving, enable))
 
     def best(row):
         savings = [value for value in (row[7], row[10]) if value is not None]
@@ -298,12 +301,13 @@ def main():
         return "" if value is None else f"{value * scale:.{digits}f}"
 
     print(f"{'unit':<40}{'register':<22}{'clock':<11}{'flops':>6}{'gated':>6}{'power uW':>10}"
-          f"{'clock pin':>10}{'duty':>7}{'saving uW':>10}{'words':>6}{'word duty':>10}{'saving uW':>10}")
-    for key, clock, count, gated, total, clock_power, duty, saving, words, word_duty, word_saving in rows:
+          f"{'clock pin':>10}{'duty':>7}{'saving uW':>10}{'words':>6}{'word duty':>10}{'saving uW':>10}"
+          f"{'enable':>8}")
+    for key, clock, count, gated, total, clock_power, duty, saving, words, word_duty, word_saving, enable in rows:
         print(f"{key[0] or '(top)':<40}{key[1]:<22}{clock:<11}{count:>6}{gated:>6}{total * 1e6:>10.2f}"
               f"{clock_power * 1e6:>10.2f}{figure(duty, 1, 3):>7}{figure(saving, 1e6, 2):>10}"
               f"{words if words > 1 else '':>6}{figure(word_duty if words > 1 else None, 1, 3):>10}"
-              f"{figure(word_saving, 1e6, 2):>10}")
+              f"{figure(word_saving, 1e6, 2):>10}{enable:>8}")
 
     flop_power = sum(row[4] for row in rows)
     tree_power = sum(power[name][4] for name in tree.cells)
@@ -323,11 +327,11 @@ def main():
     if args.tsv:
         with open(args.tsv, "w") as table:
             table.write("unit\tregister\tclock\tflops\tgated\tpower_uw\tclock_pin_uw\tduty\tsaving_uw\t"
-                        "words\tword_duty\tword_saving_uw\n")
-            for key, clock, count, gated, total, clock_power, duty, saving, words, word_duty, word_saving in rows:
+                        "words\tword_duty\tword_saving_uw\tenable\n")
+            for key, clock, count, gated, total, clock_power, duty, saving, words, word_duty, word_saving, enable in rows:
                 table.write(f"{key[0]}\t{key[1]}\t{clock}\t{count}\t{gated}\t{total * 1e6:.3f}\t"
                             f"{clock_power * 1e6:.3f}\t{figure(duty, 1, 4)}\t{figure(saving, 1e6, 3)}\t"
-                            f"{words}\t{figure(word_duty, 1, 4)}\t{figure(word_saving, 1e6, 3)}\n")
+                            f"{words}\t{figure(word_duty, 1, 4)}\t{figure(word_saving, 1e6, 3)}\t{enable}\n")
 
     if unmatched:
         print(f"register groups: FAIL, {len(unmatched)} groups have no register in the trace, "
