@@ -112,8 +112,8 @@ power-window-selftest: $(WINDOW_BUILD)/workload.vcd
 
 # Flops of each level by unit and register, with their power and load duty in the key window of
 # the sign-off power runs POWER_RUN_LEVEL, and the clock tree's and hold buffers' power. This is a
-# report, which fails only when it cannot be made. The top goes first, because the partitions have
-# no clock gate and take the cost of one from the top's.
+# report, which fails only when it cannot be made. The top goes first, because the partitions hold
+# no gate of the RTL's gate cell and take the cost of one from the top's.
 POWER_RUN ?= window
 GROUPS_BUILD = $(CHECKS_BUILD)/register_groups
 GROUP_SCOPE_lookup_bank = route_lookup_tb.dut.u_bank0
