@@ -6,7 +6,8 @@ TARGET_LEFS = $(TECH_LEF) $(CELL_LEFS) \
   $(foreach level,$(PARTITIONS),$(foreach macro,$($(level)_MACROS),$(LEF_DIR)/$(macro).lef))
 
 .PHONY: targets xcheck check-selftests targets-selftest xcheck-selftest cell-causes cell-causes-selftest \
-  repeater-table repeater-table-selftest hold-buffers hold-buffers-selftest
+  repeater-table repeater-table-selftest hold-buffers hold-buffers-selftest power-window \
+  power-window-selftest register-groups hold-classes
 
 # utilization, channels and Vt mix of the final layouts, and the IR drop of each level as its
 # sign-off run reports it, so this runs after sign-off
@@ -81,6 +82,72 @@ hold-buffers-selftest: $(BUILD)/$(TOP)/final.def
 	  tee $(CHECKS_BUILD)/hold_buffers_selftest.log
 	grep -q '^hold buffers: FAIL, .*file ends inside COMPONENTS' $(CHECKS_BUILD)/hold_buffers_selftest.log
 
+# the workload's key window, traced on the RTL at the design's period, against the power settings
+# of every level and the time base of their sign-off runs (POWER_WINDOW_REPORTS= leaves that out)
+WINDOW_BUILD = $(CHECKS_BUILD)/power_window
+WINDOW_CONFIGS = $(foreach config,$(LEVELS) lookup_bank_eco route_lookup_eco,signoff/$(config).toml)
+POWER_WINDOW_REPORTS ?= $(foreach config,$(LEVELS) lookup_bank_eco route_lookup_eco,\
+  $(BUILD)/signoff/$(config)/report.json)
+design_value = $(shell $(PYTHON) -c 'import json; design = json.load(open("designs/route_lookup.json")); print($(1))')
+WORKLOAD_PLUSARGS = $(call design_value,next(run for run in design["bench"]["plusargs"] if "test=workload" in run))
+CORE_PERIOD_NS = $(call design_value,next(clock["period_ns"] for clock in design["clocks"] if clock["port"] == "clk_core"))
+
+$(WINDOW_BUILD)/workload.vcd: $(RTL_FILES) $(wildcard tb/*.sv) designs/route_lookup.json tools/tools.mk
+	@mkdir -p $(WINDOW_BUILD)
+	bash scripts/run_bench.sh --files > $(WINDOW_BUILD)/sources.f
+	$(call SIM_TRACE_RUN,$@.tmp) route_lookup_tb -f $(WINDOW_BUILD)/sources.f $(WORKLOAD_PLUSARGS) \
+	  +period_ns=$(CORE_PERIOD_NS) < /dev/null > $(WINDOW_BUILD)/workload.log 2>&1
+	mv $@.tmp $@
+
+power-window: $(WINDOW_BUILD)/workload.vcd
+	$(PYTHON) scripts/power_window.py --vcd $< --log $(WINDOW_BUILD)/workload.log \
+	  --config $(WINDOW_CONFIGS) --report $(POWER_WINDOW_REPORTS) | tee $(WINDOW_BUILD)/window.txt
+
+# the window must fail on a configuration whose window is taken at the constraints' period
+power-window-selftest: $(WINDOW_BUILD)/workload.vcd
+	! $(PYTHON) scripts/power_window.py --vcd $< --log $(WINDOW_BUILD)/workload.log \
+	  --config tests/cases/power_window/route_lookup_sdc_period.toml | tee $(WINDOW_BUILD)/selftest.log
+	grep -q '^power window: FAIL, tests/cases/power_window/route_lookup_sdc_period.toml sets .* cycles off' \
+	  $(WINDOW_BUILD)/selftest.log
+
+# Flops of each level by unit and register, with their power and load duty in the key window of
+# the sign-off power runs POWER_RUN_LEVEL, and the clock tree's and hold buffers' power. This is a
+# report, which fails only when it cannot be made. The top goes first, because the partitions hold
+# no gate of the RTL's gate cell and take the cost of one from the top's.
+POWER_RUN ?= window
+GROUPS_BUILD = $(CHECKS_BUILD)/register_groups
+GROUP_SCOPE_lookup_bank = route_lookup_tb.dut.u_bank0
+GROUP_SCOPE_search_reorder = route_lookup_tb.dut.u_search
+GROUP_SCOPE_route_lookup = route_lookup_tb.dut
+GROUP_CLOCKS_route_lookup = clk_core clk_fabric
+level_lefs = $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(1))
+register_groups = $(PYTHON) flow/scripts/register_groups.py --def $(BUILD)/$(1)/final.def \
+  --lef $(call level_lefs,$(1)) --instances $(BUILD)/signoff/$(POWER_RUN)_$(1)/power/instances.tsv \
+  --vcd $(WINDOW_BUILD)/workload.vcd --scope $(GROUP_SCOPE_$(1)) --config signoff/$(1).toml \
+  --clocks $(or $(GROUP_CLOCKS_$(1)),clk_core) --tsv $(GROUPS_BUILD)/$(1).tsv
+
+register-groups: $(WINDOW_BUILD)/workload.vcd
+	@mkdir -p $(GROUPS_BUILD)
+	$(call register_groups,$(TOP)) --gate-out $(GROUPS_BUILD)/gate_uw.txt | tee $(GROUPS_BUILD)/$(TOP).txt
+	$(foreach level,$(PARTITIONS),$(call register_groups,$(level)) \
+	  --gate-uw $$(cat $(GROUPS_BUILD)/gate_uw.txt) | tee $(GROUPS_BUILD)/$(level).txt;)
+
+# Hold buffers of each level by the paths that they pad, from the worst hold path through each at
+# FF with the scan enable released, and their power in the runs POWER_RUN_LEVEL. This is a report
+# too, and fails only on a buffer that lies on no timed path or lacks a figure.
+HOLD_BUILD = $(CHECKS_BUILD)/hold_classes
+
+hold-classes:
+	@mkdir -p $(HOLD_BUILD)
+	$(foreach level,$(LEVELS),$($(level)_PNR_ENV) LIBERTY="$(FF_LIBS) $(call macro_libs,$(level),fast)" \
+	  OUT=$(HOLD_BUILD)/$(level)_paths.txt $(PNR_RUN) flow/scripts/hold_paths.tcl > $(HOLD_BUILD)/$(level).log 2>&1 || \
+	  { tail -20 $(HOLD_BUILD)/$(level).log; exit 1; }; \
+	  $(PYTHON) flow/scripts/hold_classes.py --paths $(HOLD_BUILD)/$(level)_paths.txt \
+	  --def $(BUILD)/$(level)/final.def --lef $(call level_lefs,$(level)) \
+	  --instances $(BUILD)/signoff/$(POWER_RUN)_$(level)/power/instances.tsv --tsv $(HOLD_BUILD)/$(level).tsv \
+	  --block-latency $(foreach block,$($(level)_BLOCKS),$(BUILD)/$(level)/blocks/$(block)_fast.latency) | \
+	  tee $(HOLD_BUILD)/$(level).txt;)
+
 # four-state run after reset, on the RTL, or with NETLIST=STAGE (synth, place, final) on the
 # netlists of that stage; PARTITION_NETLIST takes the partitions from another stage
 NETLIST ?=
@@ -109,7 +176,7 @@ endif
 
 # each check must fail on its bad input
 check-selftests: targets-selftest xcheck-selftest $(TOP).power-sources-selftest cell-causes-selftest \
-  repeater-table-selftest hold-buffers-selftest
+  repeater-table-selftest hold-buffers-selftest power-window-selftest
 
 TARGETS_CASE = tests/cases/check_targets
 
