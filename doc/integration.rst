@@ -534,8 +534,10 @@ cells). Cluster ``NN`` holds gates and scan flops named ``spare_cNN_KIND_I``
 (``spare_c07_nand2x1_1``) and one ``TIELOx1`` cell, ``spare_cNN_tie``, whose net
 ``spare_cNN_tie_lo`` ties every spare input. A spare
 flop has its clock, scan enable and scan input on the clock, the scan enable and the scan chain.
-``LEVEL_spares.txt`` lists every spare of a level with its cell, cluster, origin in um and
-orientation, and marks it ``used`` once an input leaves the tie nets or its output drives a load.
+``LEVEL_spares.txt`` lists every spare of a level with its cell, cluster, origin in um,
+orientation and, for a flop, the clock net at its pin, and marks it ``used`` once an input leaves
+the tie nets or its output drives a load. The list is not written when a spare flop's clock,
+traced back through buffers and inverters, does not come from the level's clock port.
 A spare flop counts as used once its D input leaves the tie net, as its output always drives the
 scan chain. The list ends with the used and free count of each cell, and the manifest check
 refuses a list whose lines and counts disagree. The ECO bank's list marks the 18 spares of its

@@ -1532,8 +1532,9 @@ keep-outs and 6 um from every other cluster.
 The cells are legalized and then fixed, and every spare gate and tie cell is ``dont_touch``, so
 that repair never sizes, buffers or removes them. Every input sits on the cluster's own tie net
 and every output is open. Instances are named ``spare_cNN_KIND_I`` (``spare_c07_oai21x1_0``), the
-tie cell ``spare_cNN_tie`` and its net ``spare_cNN_tie_lo``. A spare flop joins the level's clock
-net and ``scan_en`` before the clock tree is built and has its D input on the tie net. The tree
+tie cell ``spare_cNN_tie`` and its net ``spare_cNN_tie_lo``. A spare flop joins the net of the
+level's clock port and ``scan_en`` before the clock tree is built and has its D input on the tie
+net. It never hangs behind a clock gate, whose branch stops while its own group is idle. The tree
 builder thus takes it as a sink of an existing leaf, and the scan stitch puts it on a chain by
 its place, so a later flop change adds no clock sink and no chain. The flops are not
 ``dont_touch``, because the tree builder stops at a flop under it.

@@ -6,7 +6,7 @@ TARGET_LEFS = $(TECH_LEF) $(CELL_LEFS) \
   $(foreach level,$(PARTITIONS),$(foreach macro,$($(level)_MACROS),$(LEF_DIR)/$(macro).lef))
 
 .PHONY: targets xcheck check-selftests targets-selftest xcheck-selftest cell-causes cell-causes-selftest \
-  repeater-table repeater-table-selftest hold-buffers hold-buffers-selftest
+  repeater-table repeater-table-selftest hold-buffers hold-buffers-selftest spare-list-selftest
 
 # utilization, channels and Vt mix of the final layouts, and the IR drop of each level as its
 # sign-off run reports it, so this runs after sign-off
@@ -81,6 +81,19 @@ hold-buffers-selftest: $(BUILD)/$(TOP)/final.def
 	  tee $(CHECKS_BUILD)/hold_buffers_selftest.log
 	grep -q '^hold buffers: FAIL, .*file ends inside COMPONENTS' $(CHECKS_BUILD)/hold_buffers_selftest.log
 
+# the spare list must refuse a bank whose spare flop is clocked behind a clock gate
+SPARE_LIST_CASE = tests/cases/spare_list/gated_spare_flop.def
+
+spare-list-selftest:
+	@mkdir -p $(CHECKS_BUILD)
+	rm -f $(CHECKS_BUILD)/gated_spares.txt
+	! $(PYTHON) flow/scripts/spare_list.py --def $(SPARE_LIST_CASE) --lef $(CELL_LEFS) \
+	  --settings flow/setup.tcl flow/lookup_bank/setup.tcl --out $(CHECKS_BUILD)/gated_spares.txt 2>&1 | \
+	  tee $(CHECKS_BUILD)/spare_list_selftest.log
+	grep -q '^spare_list: spare_c00_sdfhx1_0 is clocked from u_queue0.u_gate.u_cell (ICGx1_ASAP7_75t_L), not from the port clk_core' \
+	  $(CHECKS_BUILD)/spare_list_selftest.log
+	test ! -e $(CHECKS_BUILD)/gated_spares.txt
+
 # four-state run after reset, on the RTL, or with NETLIST=STAGE (synth, place, final) on the
 # netlists of that stage; PARTITION_NETLIST takes the partitions from another stage
 NETLIST ?=
@@ -109,7 +122,7 @@ endif
 
 # each check must fail on its bad input
 check-selftests: targets-selftest xcheck-selftest $(TOP).power-sources-selftest cell-causes-selftest \
-  repeater-table-selftest hold-buffers-selftest
+  repeater-table-selftest hold-buffers-selftest spare-list-selftest
 
 TARGETS_CASE = tests/cases/check_targets
 

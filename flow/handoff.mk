@@ -118,7 +118,8 @@ handoff_port_slack = $(call handoff_env,$(1),$(2),$(3)) LIBERTY="$(call handoff_
 define spare_rules
 $(BUILD)/$(2)/views/$(1)_spares.txt: $(BUILD)/$(2)/final.def flow/scripts/spare_list.py
 	@mkdir -p $$(@D)
-	$(PYTHON) flow/scripts/spare_list.py --def $$< --lef $(CELL_LEFS) --out $$@
+	$(PYTHON) flow/scripts/spare_list.py --def $$< --lef $(CELL_LEFS) \
+	  --settings flow/setup.tcl flow/$(1)/setup.tcl --out $$@
 endef
 
 # the hand-off SDC of a mode and the port slacks under it and under the signed-off SDC, one

@@ -64,8 +64,8 @@ def spare_list_fault(path):
             counted[fields[1]] = count_pair(*fields[2:])
         elif fields[0] == "total" and len(fields) == 3 and count_pair(*fields[1:]):
             total = count_pair(*fields[1:])
-        elif len(fields) == 7 and not counted and spare_line_parses(fields) and fields[0] not in listed:
-            listed[fields[0]] = (fields[1], fields[6])
+        elif len(fields) == 8 and not counted and spare_line_parses(fields) and fields[0] not in listed:
+            listed[fields[0]] = (fields[1], fields[7])
         else:
             return f"has line {number} that does not parse"
     if total is None:
@@ -85,12 +85,12 @@ def spare_list_fault(path):
 
 
 def spare_line_parses(fields):
-    name, _, cluster, x, y, orientation, state = fields
+    name, _, cluster, x, y, orientation, clock, state = fields
     match = SPARE_NAME.match(name)
     number = r"-?\d+\.\d+"
     return (match is not None and match[1] == cluster and re.fullmatch(number, x) is not None
             and re.fullmatch(number, y) is not None and orientation in ORIENTATIONS
-            and state in ("used", "free"))
+            and re.fullmatch(r"\S+", clock) is not None and state in ("used", "free"))
 
 
 def chain_list_fault(path, level):

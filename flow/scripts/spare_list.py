@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""List the spare cells of a routed level with their place and whether an ECO has used them."""
+"""List the spare cells of a routed level with their place, their clock and whether an ECO has used them."""
 
 import argparse
 import collections
@@ -7,10 +7,13 @@ import os
 import re
 import sys
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
+from check_floorplan import read_settings  # noqa: E402
+
 SPARE_NAME = re.compile(r"spare_c(\d+)_(?:(tie)|([a-z0-9]+)_(\d+))$")
 PLACEMENTS = ("PLACED", "FIXED", "COVER")
 SCAN_PINS = {"CLK", "SE", "SI"}
-HEADER = "name\tcell\tcluster\tx_um\ty_um\torientation\tstate"
+HEADER = "name\tcell\tcluster\tx_um\ty_um\torientation\tclock\tstate"
 
 
 def pin_directions(lef_paths):
@@ -33,8 +36,9 @@ def pin_directions(lef_paths):
     return directions
 
 
-def add_component(words, components):
+def add_component(words, components, masters):
     name, master = words[1], words[2]
+    masters[name] = master
     if not name.startswith("spare_"):
         return
     place = None
@@ -50,15 +54,16 @@ def add_net(words, connections):
         if words[index] != "(" or words[index + 3] != ")":
             break
         pairs.append((words[index + 1], words[index + 2]))
-    if any(instance.startswith("spare_") for instance, _ in pairs):
-        connections[words[1]] = pairs
+    connections[words[1]] = pairs
 
 
 def read_def(path):
-    """Spare components and the nets that touch them, streamed; routing is skipped."""
+    """Spare components, the master of every component and every net's pins, streamed; routing
+    is skipped."""
     units = None
     found = set()
     components = {}
+    masters = {}
     connections = {}
     section = None
     words = None
@@ -90,7 +95,7 @@ def read_def(path):
                     words.append(word)
             if stripped.endswith(";"):
                 if section == "COMPONENTS":
-                    add_component(words, components)
+                    add_component(words, components, masters)
                 else:
                     add_net(words, connections)
                 words = None
@@ -101,15 +106,41 @@ def read_def(path):
             raise ValueError(f"{path} has no {name} section")
     if units is None:
         raise ValueError(f"{path} has no UNITS DISTANCE MICRONS")
-    return units, components, connections
+    return units, components, masters, connections
 
 
-def spare_states(components, connections, directions):
+def clock_source(flop, pins_of, connections, masters, directions):
+    """The port or the cell that a flop's clock comes from, back through buffers and inverters."""
+    net = pins_of[flop].get("CLK")
+    if net is None:
+        return "no clock net"
+    seen = set()
+    while net not in seen:
+        seen.add(net)
+        drivers = [(instance, pin) for instance, pin in connections[net]
+                   if instance != "PIN" and directions[masters[instance]].get(pin) == "OUTPUT"]
+        if not drivers:
+            ports = [pin for instance, pin in connections[net] if instance == "PIN"]
+            return f"port {ports[0]}" if len(ports) == 1 else f"net {net}, which no cell or single port drives"
+        instance, _ = drivers[0]
+        pins = directions[masters[instance]]
+        inputs = [pin for pin, direction in pins.items() if direction == "INPUT"]
+        outputs = [pin for pin, direction in pins.items() if direction == "OUTPUT"]
+        if len(inputs) != 1 or len(outputs) != 1 or inputs[0] not in pins_of[instance]:
+            return f"{instance} ({masters[instance]})"
+        net = pins_of[instance][inputs[0]]
+    return f"a loop through net {net}"
+
+
+def pins_by_instance(connections):
     nets_of = collections.defaultdict(dict)
     for net, pairs in connections.items():
         for instance, pin in pairs:
-            if instance in components:
-                nets_of[instance][pin] = net
+            nets_of[instance][pin] = net
+    return nets_of
+
+
+def spare_states(components, connections, directions, nets_of):
 
     tie_nets = set()
     for name, (master, _) in components.items():
@@ -147,14 +178,18 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True, help="routed DEF of the level")
     parser.add_argument("--lef", nargs="+", required=True, help="cell LEFs, for the pin directions")
+    parser.add_argument("--settings", nargs="+", required=True,
+                        help="the flow's settings and the level's, for its clock port (clock_pin)")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     try:
-        units, components, connections = read_def(args.def_path)
-    except (OSError, ValueError) as error:
+        units, components, masters, connections = read_def(args.def_path)
+        clock_port = read_settings(args.settings)["clock_pin"][1]
+    except (OSError, ValueError, KeyError, IndexError) as error:
         sys.exit(f"spare_list: {error}")
     directions = pin_directions(args.lef)
+    nets_of = pins_by_instance(connections)
 
     faults = []
     for name, (master, place) in sorted(components.items()):
@@ -169,12 +204,18 @@ def main():
             faults.append(f"{name}: no cell {master} in the LEF files")
         if place is None:
             faults.append(f"{name} is not placed")
+        # A spare flop must stay on the level's own clock, as a gated branch stops whenever
+        # its group is idle.
+        if master in directions and "CLK" in directions[master]:
+            source = clock_source(name, nets_of, connections, masters, directions)
+            if source != f"port {clock_port}":
+                faults.append(f"{name} is clocked from {source}, not from the port {clock_port}")
     if faults:
         for fault in faults:
             print(f"spare_list: {fault}")
         sys.exit(f"spare_list: {len(faults)} faults in {args.def_path}, no list written")
 
-    states = spare_states(components, connections, directions)
+    states = spare_states(components, connections, directions, nets_of)
 
     def order(name):
         match = SPARE_NAME.match(name)
@@ -185,8 +226,9 @@ def main():
     for name in sorted(components, key=order):
         master, (x, y, orientation) = components[name]
         cluster = SPARE_NAME.match(name).group(1)
+        clock = nets_of[name].get("CLK", "-") if "CLK" in directions[master] else "-"
         lines.append("\t".join([name, master, cluster, micrometres(x, units), micrometres(y, units),
-                                orientation, states[name]]))
+                                orientation, clock, states[name]]))
         counts[master][states[name]] += 1
     for master in sorted(counts):
         lines.append(f"count\t{master}\tused {counts[master]['used']}\tfree {counts[master]['free']}")

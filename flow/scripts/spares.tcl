@@ -139,14 +139,14 @@ for {set row 0} {$row < $rows} {incr row} {
   }
 }
 
-# the flops join the level's clock and scan enable; the chains are stitched in the next stage
-set clock_net "NULL"
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    set clock_net [[$inst findITerm CLK] getNet]
-    break
-  }
+# The flops join the net of the level's clock port and scan_en, and the chains are stitched in
+# the next stage. The clock of a flop nearby may come through a clock gate, which stops the
+# spare whenever that group idles.
+set clock_port [$block findBTerm [lindex $clock_pin 1]]
+if {$clock_port eq "NULL" || [$clock_port getNet] eq "NULL"} {
+  error "spares: no net on the clock port [lindex $clock_pin 1]"
 }
+set clock_net [$clock_port getNet]
 set scan_enable [$block findNet scan_en]
 
 # cells of each cluster in rows from its corner; detailed placement legalizes them
@@ -205,9 +205,6 @@ foreach entry $wanted {
     incr cursor $cell_width
   }
   lappend spares {*}$cells
-}
-if {$clock_net eq "NULL" && [llength [lsearch -all -glob [lmap inst $spares {[$inst getMaster] getName}] SDF*]] > 0} {
-  error "spares: no scan flop gives the clock for the spare flops"
 }
 global_connect
 
