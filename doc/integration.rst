@@ -95,8 +95,9 @@ SS and the FF session. One file names one register for both corners.
 The register is chosen among those that no clock gate drives, as shift mode holds the gates'
 enables and a timer may then pass no rising edge through a gate, which leaves the ports untimed. Most
 registers of ``clk_fabric`` stand behind its three clock gates, so these are ``ICGx4`` cells,
-whose narrower spread between early and late arrival lets an ungated register stand near the mean
-at both edges (1.34 ps, run r18). With ``ICGx1`` gates the best lay 2.72 ps off.
+as is every gate of more than 8 registers, whose narrower spread between early and late arrival
+lets an ungated register stand near the mean at both edges (1.34 ps, run r18). With ``ICGx1``
+gates the best lay 2.72 ps off.
 It must also lie with its early and late arrivals within
 ``HANDOFF_SDC_TOLERANCE`` (2 ps) of those of the helper's registers at SS and at FF. The tolerance
 is a quarter of the 8 ps hold uncertainty of every clock, which is the share of that margin that

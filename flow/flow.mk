@@ -206,8 +206,8 @@ $(BUILD)/$(1)/scan.odb $(BUILD)/$(1)/scan.def $(BUILD)/$(1)/scan.v $(BUILD)/$(1)
 $(BUILD)/$(1)/cts.sha256: FORCE $(BUILD)/$(1)/scan.odb
 	@$(stage_hash) $$@ $(BUILD)/$(1)/scan.odb $$($(1)_SDC) $(call macro_libs,$(1),slow) \
 	  $(call macro_libs,$(1),fast) flow/setup.tcl flow/scripts/load.tcl flow/scripts/cts.tcl \
-	  flow/scripts/macro_clock.tcl flow/$(1)/setup.tcl --value "libs=$(SS_LIBS) $(FF_LIBS)" \
-	  --value "tool=$$(shell $(PNR_VERSION))"
+	  flow/scripts/macro_clock.tcl flow/scripts/clock_gates.tcl flow/$(1)/setup.tcl \
+	  --value "libs=$(SS_LIBS) $(FF_LIBS)" --value "tool=$$(shell $(PNR_VERSION))"
 
 $(BUILD)/$(1)/cts.odb $(BUILD)/$(1)/cts.def &: $(BUILD)/$(1)/cts.sha256
 	@mkdir -p $(BUILD)/$(1)/reports $(BUILD)/$(1)/logs
@@ -423,8 +423,8 @@ $(BUILD)/$(TOP)/cts.sha256: FORCE $(BUILD)/$(TOP)/scan.odb $(TOP_BLOCK_LATENCY)
 	@$(stage_hash) $@ $(BUILD)/$(TOP)/scan.odb $(BUILD)/$(TOP)/reports/scan_chains_stitched.txt \
 	  $(TOP_BLOCK_LATENCY) $($(TOP)_SDC) $(call macro_libs,$(TOP),slow) $(call macro_libs,$(TOP),fast) \
 	  flow/setup.tcl flow/scripts/load.tcl flow/scripts/top_cts.tcl flow/scripts/scan_reorder.tcl \
-	  flow/scripts/macro_clock.tcl flow/$(TOP)/setup.tcl --value "libs=$(SS_LIBS) $(FF_LIBS)" \
-	  --value "tool=$(shell $(PNR_VERSION))"
+	  flow/scripts/macro_clock.tcl flow/scripts/clock_gates.tcl flow/$(TOP)/setup.tcl \
+	  --value "libs=$(SS_LIBS) $(FF_LIBS)" --value "tool=$(shell $(PNR_VERSION))"
 
 $(BUILD)/$(TOP)/cts.odb $(BUILD)/$(TOP)/cts.def $(BUILD)/$(TOP)/reports/scan_chains.txt &: \
     $(BUILD)/$(TOP)/cts.sha256

@@ -25,6 +25,15 @@ set clock_delay_cell BUFx12f_ASAP7_75t_L
 set macro_clock_gate_cell ICGx4_ASAP7_75t_L
 set clock_max_skew 20
 
+# Register clock gates take a cell by the registers behind them: ICGx1 up to 8, where the gate
+# drives one leaf cluster, and ICGx4 above, where it drives a subtree in place of a tree buffer.
+# Behind ICGx1 the early-to-late spread of the top's clk_fabric groups (15 to 32 registers) came
+# out 4.2 ps wider at SS than on the ungated branches (design review, row 51). After the tree,
+# a group whose mean arrival at SS lies more than clock_gate_tolerance (ps) off the ungated
+# registers of its clock gets a delay cell in front of its gate or moves its gate up the tree.
+set clock_gate_cells {ICGx1_ASAP7_75t_L 8 ICGx4_ASAP7_75t_L}
+set clock_gate_tolerance 10
+
 # timing repair margins (ps), the slew margin of design repair (percent of each pin's limit),
 # and the input ports that design repair takes with their case analysis released
 set setup_margin 20

@@ -73,10 +73,6 @@ set scan_reorder_hop 3.5
 # clock tree: the spread allowed between the partitions' flops and the mean of the top's core
 # registers
 set block_balance_tolerance 10
-# The hand-off SDC needs a register of clk_fabric outside its clock gates whose early and late
-# arrivals both lie within 2 ps of the mean, which is mostly behind the gates. Behind ICGx1
-# gates the early-to-late spread at SS came out 4.2 ps wider than on the ungated branches.
-set fabric_clock_gate_cell ICGx4_ASAP7_75t_L
 
 # repair
 # Both modes hold test_mode constant, so design repair passed over its net, which runs over the

@@ -1,5 +1,6 @@
 source flow/scripts/load.tcl
 source flow/scripts/macro_clock.tcl
+source flow/scripts/clock_gates.tcl
 
 read_db $::env(BUILD_DIR)/scan.odb
 read_constraints
@@ -9,11 +10,13 @@ set_routing_layers -signal $signal_layers
 # The platform prices clock wires at 51 ohm/um, while the tree is routed on M5 at 19.
 set_wire_rc -clock -layer M5
 
-# register tree
+# register tree, with each clock gate at its group
 set macro_sinks [detach_macro_clocks $macro_clock_gate_cell]
+set gates [size_and_place_clock_gates]
 clock_tree_synthesis -max_skew $clock_max_skew -root_buf $clock_root_cell
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+balance_clock_gates $gates
 
 # macro tree, and delay at the root of the register tree until every macro is clocked
 # early enough at FF
@@ -75,6 +78,7 @@ estimate_parasitics -placement
 
 report_corners $reports/cts_timing.txt
 report_macro_clocks [macro_clock_advances $macro_sinks {fast slow}] $reports/cts_macro_clocks.txt
+report_clock_gates $gates $reports/cts_clock_gates.txt
 report_macro_paths $reports/cts_macro_paths.txt
 report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap} -digits 1 \
   > $reports/cts_paths_setup.txt

@@ -1,5 +1,6 @@
 source flow/scripts/load.tcl
 source flow/scripts/macro_clock.tcl
+source flow/scripts/clock_gates.tcl
 
 read_db $::env(BUILD_DIR)/scan.odb
 
@@ -29,23 +30,14 @@ set_routing_layers -signal $signal_layers
 # The platform prices clock wires at 51 ohm/um, while the tree is routed on M5 at 19.
 set_wire_rc -clock -layer M5
 
-# fabric clock gates
-foreach inst [[ord::get_db_block] getInsts] {
-  set clock_pin [$inst findITerm CLK]
-  if {![string match ICG* [[$inst getMaster] getName]] || $clock_pin eq "NULL"} {
-    continue
-  }
-  set clock_net [$clock_pin getNet]
-  if {$clock_net ne "NULL" && [$clock_net getName] eq "clk_fabric"} {
-    $inst swapMaster [[ord::get_db] findMaster $fabric_clock_gate_cell]
-  }
-}
-
-# One tree for each clock. The partitions' clock pins are sinks whose views carry their own
-# insertion delay, so the tree clocks them early by about that much.
+# One tree for each clock, with each clock gate at its group. The partitions' clock pins are
+# sinks whose views carry their own insertion delay, so the tree clocks them early by about
+# that much.
+set gates [size_and_place_clock_gates]
 clock_tree_synthesis -max_skew $clock_max_skew -root_buf $clock_root_cell
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+balance_clock_gates $gates
 
 # balance of the partitions' flops against the top's core registers
 proc core_register_pins {} {
@@ -221,6 +213,7 @@ estimate_parasitics -placement
 
 report_corners $reports/cts_timing.txt
 report_block_balance $reports/cts_balance_repaired.txt
+report_clock_gates $gates $reports/cts_clock_gates.txt
 report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap} -digits 1 \
   > $reports/cts_paths_setup.txt
 report_checks -path_delay min -scenes fast -group_path_count 10 -fields {slew cap} -digits 1 \
