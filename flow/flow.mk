@@ -365,6 +365,27 @@ $(1).path-table:
 endef
 $(foreach level,$(LEVELS),$(eval $(call path_table_rules,$(level))))
 
+# Clock tree report of a routed level at SS and FF, one session a corner: cells, levels, wire,
+# and the arrivals at gated and ungated sinks. It reads the layout in build/ as it stands and
+# builds nothing.
+define clock_tree_rules
+.PHONY: $(1).clock-tree
+$(1).clock-tree:
+	@for file in $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef; do \
+	  test -s $$$$file || { echo "clock tree: $$$$file is missing"; exit 1; }; done
+	@mkdir -p $(BUILD)/$(1)/reports $(BUILD)/$(1)/logs
+	rm -f $(BUILD)/$(1)/reports/clock_tree_*.txt
+	$$($(1)_PNR_ENV) CORNER=slow REPORT=$(BUILD)/$(1)/reports/clock_tree_slow.txt \
+	  $(PNR_RUN) flow/scripts/clock_tree.tcl > $(BUILD)/$(1)/logs/clock_tree_slow.log 2>&1 || \
+	  { tail -20 $(BUILD)/$(1)/logs/clock_tree_slow.log; exit 1; }
+	$$($(1)_PNR_ENV) LIBERTY="$(FF_LIBS) $$(call macro_libs,$(1),fast)" CORNER=fast \
+	  REPORT=$(BUILD)/$(1)/reports/clock_tree_fast.txt \
+	  $(PNR_RUN) flow/scripts/clock_tree.tcl > $(BUILD)/$(1)/logs/clock_tree_fast.log 2>&1 || \
+	  { tail -20 $(BUILD)/$(1)/logs/clock_tree_fast.log; exit 1; }
+	cat $(BUILD)/$(1)/reports/clock_tree_slow.txt $(BUILD)/$(1)/reports/clock_tree_fast.txt
+endef
+$(foreach level,$(LEVELS),$(eval $(call clock_tree_rules,$(level))))
+
 # the top from placement to GDS, with the partitions as hardened blocks
 TOP = route_lookup
 TOP_FAST_ENV = FAST_LIBERTY="$(FF_LIBS) $(call macro_libs,$(TOP),fast)"
