@@ -60,24 +60,27 @@ repeater-table-selftest: $(BUILD)/$(TOP)/final.def
 	grep -q '^repeater table: FAIL, .*unread NETS statement (unknown key USAGE)' \
 	  $(CHECKS_BUILD)/repeater_table_selftest.log
 
-# hold buffers of the routed top ahead of a scan input, against the release's limit
+# hold buffers of each routed level by the loads that they delay, one column a level, and the
+# top's ahead of a scan input against the release's limit
 HOLD_SI_LIMIT ?= 300
+HOLD_LEFS = $(TARGET_LEFS) $(call macro_lefs,$(TOP))
+hold_defs = $(foreach level,$(LEVELS),$(level)=$(BUILD)/$(level)/final.def)
 
 hold-buffers:
 	@mkdir -p $(CHECKS_BUILD)
-	$(PYTHON) flow/scripts/hold_buffers.py --def $(BUILD)/$(TOP)/final.def --lef $(TOP_LEFS) \
-	  --si-limit $(HOLD_SI_LIMIT) | tee $(CHECKS_BUILD)/hold_buffers.txt
+	$(PYTHON) flow/scripts/hold_buffers.py --def $(hold_defs) --lef $(HOLD_LEFS) \
+	  --si-limit $(TOP)=$(HOLD_SI_LIMIT) | tee $(CHECKS_BUILD)/hold_buffers.txt
 
 # the count must fail on a routed DEF with its hold buffers renamed and on one cut short
 # inside its COMPONENTS section
 hold-buffers-selftest: $(BUILD)/$(TOP)/final.def
 	@mkdir -p $(CHECKS_BUILD)
 	sed -E 's/\<hold([0-9]+)\>/delay\1/g' $< > $(CHECKS_BUILD)/renamed_holds.def
-	! $(PYTHON) flow/scripts/hold_buffers.py --def $(CHECKS_BUILD)/renamed_holds.def --lef $(TOP_LEFS) | \
+	! $(PYTHON) flow/scripts/hold_buffers.py --def $(TOP)=$(CHECKS_BUILD)/renamed_holds.def --lef $(HOLD_LEFS) | \
 	  tee $(CHECKS_BUILD)/hold_buffers_selftest.log
 	grep -q '^hold buffers: FAIL, .* holds no cell named hold<N>' $(CHECKS_BUILD)/hold_buffers_selftest.log
 	head -n 20000 $< > $(CHECKS_BUILD)/hold_cut_components.def
-	! $(PYTHON) flow/scripts/hold_buffers.py --def $(CHECKS_BUILD)/hold_cut_components.def --lef $(TOP_LEFS) | \
+	! $(PYTHON) flow/scripts/hold_buffers.py --def $(TOP)=$(CHECKS_BUILD)/hold_cut_components.def --lef $(HOLD_LEFS) | \
 	  tee $(CHECKS_BUILD)/hold_buffers_selftest.log
 	grep -q '^hold buffers: FAIL, .*file ends inside COMPONENTS' $(CHECKS_BUILD)/hold_buffers_selftest.log
 

@@ -66,70 +66,105 @@ class Netlist:
             instance = driver[0]
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--key-ports", default=r"key\d_(data|valid)(\[\d+\])?",
-                        help="input ports whose hold buffers count apart")
-    parser.add_argument("--si-limit", type=int, help="most hold buffers ahead of a scan input")
-    args = parser.parse_args()
-
-    try:
-        macros = read_lef(args.lef)
-        layout = Layout(args.def_path)
-        pins = Pins(layout, macros)
-        netlist = Netlist(layout, pins)
-    except LayoutError as error:
-        print(f"hold buffers: FAIL, {error}")
-        return 1
+def count_level(def_path, macros, key_ports):
+    """Hold buffers of one routed level by the loads that they delay."""
+    layout = Layout(def_path)
+    pins = Pins(layout, macros)
+    netlist = Netlist(layout, pins)
 
     holds = sorted(name for name in layout.components if HOLD.fullmatch(name))
     if not holds:
-        print(f"hold buffers: FAIL, {args.def_path} holds no cell named hold<N>")
-        return 1
-    key_ports = re.compile(args.key_ports)
+        raise LayoutError(f"{def_path} holds no cell named hold<N>")
     blocks = {name for name, component in layout.components.items() if not ROW_CELL.fullmatch(component.master)}
 
-    counts = {"key": 0, "scan": 0, "elsewhere": 0}
-    scan_sources = {"a top flop": 0, "a partition's scan output": 0, "a scan input port": 0, "other logic": 0}
+    counts = dict.fromkeys(ROWS, 0)
     for name in holds:
         if not netlist.passes(name) or name not in netlist.output_net or name not in netlist.input_net:
-            print(f"hold buffers: FAIL, {name} ({layout.components[name].master}) is not a connected buffer")
-            return 1
+            raise LayoutError(f"{name} ({layout.components[name].master}) is not a connected buffer")
         loads = netlist.ends(name)
         root = netlist.root(name)
         if any(instance is not None and pin == "SI" and layout.components[instance].master in netlist.flops
                for instance, pin in loads):
             counts["scan"] += 1
             if root is None:
-                scan_sources["other logic"] += 1
+                counts["scan_other"] += 1
             elif root[0] is None:
-                scan_sources["a scan input port"] += 1
+                counts["scan_port"] += 1
             elif root[0] in blocks:
-                scan_sources["a partition's scan output"] += 1
+                counts["scan_block"] += 1
             elif layout.components[root[0]].master in netlist.flops:
-                scan_sources["a top flop"] += 1
+                counts["scan_flop"] += 1
             else:
-                scan_sources["other logic"] += 1
+                counts["scan_other"] += 1
         elif root is not None and root[0] is None and key_ports.fullmatch(root[1]):
             counts["key"] += 1
         else:
             counts["elsewhere"] += 1
+    counts["all"] = len(holds)
+    return counts
 
-    print(args.def_path)
-    print(f"{'hold buffers':<52}{'count':>8}")
-    print(f"{'between the key input ports and their port flops':<52}{counts['key']:>8,}")
-    print(f"{'ahead of a scan input (SI) of a top flop':<52}{counts['scan']:>8,}")
-    for source, count in scan_sources.items():
-        print(f"{'  driven from ' + source:<52}{count:>8,}")
-    print(f"{'elsewhere':<52}{counts['elsewhere']:>8,}")
-    print(f"{'all':<52}{len(holds):>8,}")
 
-    if args.si_limit is not None and counts["scan"] > args.si_limit:
-        print(f"hold buffers: FAIL, {counts['scan']} ahead of a scan input against at most {args.si_limit}")
+ROWS = {
+    "key": "between the key input ports and their port flops",
+    "scan": "ahead of a scan input (SI) of a flop of the level",
+    "scan_flop": "  driven from a flop of the level",
+    "scan_block": "  driven from a partition's scan output",
+    "scan_port": "  driven from a scan input port",
+    "scan_other": "  driven from other logic",
+    "elsewhere": "elsewhere",
+    "all": "all",
+}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="defs", nargs="+", required=True, metavar="LEVEL=DEF",
+                        help="the routed DEF of each level, one column each")
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--key-ports", default=r"key\d_(data|valid)(\[\d+\])?",
+                        help="input ports whose hold buffers count apart")
+    parser.add_argument("--si-limit", metavar="LEVEL=COUNT",
+                        help="most hold buffers ahead of a scan input in one level")
+    args = parser.parse_args()
+
+    levels = {}
+    for item in args.defs:
+        level, _, path = item.partition("=")
+        if not level or not path:
+            print(f"hold buffers: FAIL, --def {item} is not LEVEL=DEF")
+            return 1
+        levels[level] = path
+    limit_level = limit = None
+    if args.si_limit:
+        limit_level, _, count = args.si_limit.partition("=")
+        if limit_level not in levels or not count.isdigit():
+            print(f"hold buffers: FAIL, --si-limit {args.si_limit} names no level given by --def with a count")
+            return 1
+        limit = int(count)
+
+    key_ports = re.compile(args.key_ports)
+    counts = {}
+    try:
+        macros = read_lef(args.lef)
+        for level, path in levels.items():
+            counts[level] = count_level(path, macros, key_ports)
+    except LayoutError as error:
+        print(f"hold buffers: FAIL, {error}")
         return 1
-    print(f"hold buffers: pass, {counts['scan']} ahead of a scan input")
+
+    for level, path in levels.items():
+        print(f"{level}: {path}")
+    width = max(14, *(len(level) + 2 for level in levels))
+    print(f"{'hold buffers':<52}" + "".join(f"{level:>{width}}" for level in levels))
+    for key, label in ROWS.items():
+        print(f"{label:<52}" + "".join(f"{counts[level][key]:>{width},}" for level in levels))
+
+    if limit is not None and counts[limit_level]["scan"] > limit:
+        print(f"hold buffers: FAIL, {counts[limit_level]['scan']} ahead of a scan input in {limit_level} "
+              f"against at most {limit}")
+        return 1
+    print("hold buffers: pass, " + ", ".join(f"{counts[level]['scan']} ahead of a scan input in {level}"
+                                               for level in levels))
     return 0
 
 
