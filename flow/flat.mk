@@ -89,7 +89,8 @@ flat-estimate: $(FLAT_DIR)/estimate/$(FLAT_TOP).spef
 	$(call flat_sessions,$(FLAT_DIR)/estimate,$(flat_placed_top),$<,1)
 
 # The timing must refuse the search partition's parasitics read onto the banks, a bank whose
-# port nets lost theirs, and a bank that lost every hundredth net inside.
+# port nets lost theirs, a bank that lost every hundredth net inside, and constraints under which
+# no clock reaches the registers behind one clock gate.
 flat_selftest = $(FLAT_DIR)/selftest
 flat_bank_views = lookup_bank $(BUILD)/lookup_bank/final.v $(1) \
   search_reorder $(BUILD)/search_reorder/final.v $(BUILD)/search_reorder/final.spef
@@ -98,6 +99,7 @@ flat_drop_nets = awk '/^\*D_NET/ { block = $$0 "\n"; net = 1; port = 0; next } \
     if (/^\*END/) { net = 0; if (!($(1))) printf "%s", block }; next } \
   { print }' $(BUILD)/lookup_bank/final.spef > $(flat_selftest)/$(2)/lookup_bank.spef
 flat_bad_run = ! $(call flat_run,$(flat_selftest)/$(1),func,slow,$(flat_placed_top),$(2),1,$(3))
+flat_unclocked = tests/cases/flat_timing/unclocked
 
 flat-selftest: $(FLAT_DIR)/estimate/$(FLAT_TOP).spef
 	@mkdir -p $(flat_selftest)/swapped/logs $(flat_selftest)/cut/logs $(flat_selftest)/thin/logs
@@ -109,6 +111,9 @@ flat-selftest: $(FLAT_DIR)/estimate/$(FLAT_TOP).spef
 	$(call flat_drop_nets,!port && ++inside % 100 == 0,thin)
 	$(call flat_bad_run,thin,$<,$(call flat_bank_views,$(flat_selftest)/thin/lookup_bank.spef))
 	grep -q '[0-9]* nets have no parasitics' $(flat_selftest)/thin/logs/func_slow.log
+	@mkdir -p $(flat_selftest)/unclocked/logs
+	! $(call flat_run,$(flat_selftest)/unclocked,func,slow,$(flat_placed_top),$<,1,$(FLAT_BLOCK_VIEWS),$(flat_unclocked))
+	grep -q '^fail: [1-9][0-9]* register clock pins have no clock' $(flat_selftest)/unclocked/func_slow.txt
 
 # The pin that the top's port budgets count from, measured on the routed top in four analyses,
 # one session a mode and corner: the top alone under the signed-off SDC (as at its sign-off) and

@@ -127,7 +127,8 @@ endef
 define handoff_sdc_rules
 $(BUILD)/$(3)/handoff_sdc_$(4).sha256: FORCE $(call handoff_inputs,$(1),$(2),$(3))
 	@$(stage_hash) $$@ $(call handoff_inputs,$(1),$(2),$(3)) flow/constraints/$(2)_$(4).sdc \
-	  flow/scripts/handoff_sdc.tcl flow/scripts/sdc_reference.py --value "libs=$(SS_LIBS) $(FF_LIBS)" \
+	  flow/scripts/handoff_sdc.tcl flow/scripts/scan_shift.tcl flow/scripts/sdc_reference.py \
+	  --value "libs=$(SS_LIBS) $(FF_LIBS)" \
 	  --value "tolerance=$(HANDOFF_SDC_TOLERANCE)" --value "classes=$(HANDOFF_PORT_CLASSES)" \
 	  --value "tool=$$(shell $(PNR_VERSION))"
 
@@ -145,7 +146,7 @@ $(BUILD)/$(3)/views/$(2)_$(4).sdc $(BUILD)/$(3)/reports/handoff_sdc_$(4).txt &: 
 
 $(BUILD)/$(3)/sdc_check/$(4).sha256: FORCE $(call handoff_inputs,$(1),$(2),$(3)) $(BUILD)/$(3)/views/$(2)_$(4).sdc
 	@$(stage_hash) $$@ $(call handoff_inputs,$(1),$(2),$(3)) $(BUILD)/$(3)/views/$(2)_$(4).sdc \
-	  flow/constraints/$(2)_$(4).sdc flow/scripts/port_slack.tcl tools/tools.mk \
+	  flow/constraints/$(2)_$(4).sdc flow/scripts/port_slack.tcl flow/scripts/scan_shift.tcl tools/tools.mk \
 	  --value "libs=$(SS_LIBS) $(FF_LIBS)" --value "tool=$$(shell $(PNR_VERSION))"
 
 $(foreach corner,$(HANDOFF_SDC_CORNERS),$(BUILD)/$(3)/sdc_check/$(4)_signed_off_$(corner).txt \

@@ -24,8 +24,9 @@ set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeregfile_64x64]
 # SRAM writes are blocked while the chains shift
 set_case_analysis 1 [get_ports test_mode]
 # Every scan flop takes its scan input and every clock gate is open. A plain OpenSTA
-# session passes no clock edge through a gate whose test enable is held at 1, so it leaves
-# the registers behind the gates untimed in this mode, and only sign-off times them.
+# session passes no clock edge through a gate whose test enable is held at 1, so the flow's
+# own timing sessions move this case to the pins that scan_en reaches and leave the gates'
+# test enables free (flow/scripts/scan_shift.tcl), and the registers behind them are timed.
 set_case_analysis 1 [get_ports scan_en]
 
 # port environment

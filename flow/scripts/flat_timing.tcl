@@ -101,6 +101,8 @@ foreach clock [all_clocks] {
     error "flat timing: $::env(SDC) leaves [get_property $clock name] ideal after the tree"
   }
 }
+source flow/scripts/scan_shift.tcl
+hold_scan_flops_only
 
 # The memories inside the partitions have a typical view only. The partitions' constraints
 # derate them, and the top's cannot name them, so the same derates are set here.
@@ -350,6 +352,15 @@ foreach level [concat $top $copies] {
   lappend summary [format "  %-16s %10d %8.1f %8.1f %8.1f" $level $count $mean $low $high]
 }
 lappend summary ""
+
+# A register that no clock edge reaches has no path at all, so its endpoints would be missing
+# from the counts below without a failure.
+set unclocked [unclocked_register_pins]
+lappend summary [format "  register clock pins without a clock  %d" [llength $unclocked]] ""
+if {[llength $unclocked]} {
+  lappend failures [format "%d register clock pins have no clock, such as %s" [llength $unclocked] \
+    [lrange $unclocked 0 4]]
+}
 
 # Worst path of each kind at every endpoint. Each search's paths are summed up before the next
 # search, which takes them away.

@@ -5,6 +5,8 @@ read_spef $::env(SPEF)
 # one corner a session, as sign-off times them
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+source flow/scripts/scan_shift.tcl
+hold_scan_flops_only
 
 # early and late arrival of a clock's rising edge at a pin or port
 proc rising_arrival {object clock} {

@@ -7,6 +7,8 @@ read_db $::env(BUILD_DIR)/final.odb
 read_spef $::env(BUILD_DIR)/final.spef
 set ::clock_tree_built 1
 read_constraints
+source flow/scripts/scan_shift.tcl
+hold_scan_flops_only
 
 set rules {}
 set source [open $::env(CLASSES)]

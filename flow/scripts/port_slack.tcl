@@ -5,6 +5,8 @@ read_spef $::env(SPEF)
 # one corner, propagated clocks on the routed tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+source flow/scripts/scan_shift.tcl
+hold_scan_flops_only
 
 # what the constraints left of the sign-off command's helper
 set helper [lsort [concat [info commands at_mean_arrival] [info commands mean_clock_arrival] \

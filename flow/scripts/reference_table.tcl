@@ -22,6 +22,8 @@ if {$::env(VIEW) eq "flat"} {
   read_spef $::env(SPEF)
   set ::clock_tree_built 1
   read_sdc $::env(SDC)
+  source flow/scripts/scan_shift.tcl
+  hold_scan_flops_only
 } else {
   fail "no view $::env(VIEW), only top or flat"
 }
