@@ -99,7 +99,8 @@ as is every gate of more than 8 registers, whose narrower spread between early a
 lets an ungated register stand near the mean at both edges (1.34 ps, run r18). With ``ICGx1``
 gates the best lay 2.72 ps off.
 It must also lie with its early and late arrivals within
-``HANDOFF_SDC_TOLERANCE`` (2 ps) of those of the helper's registers at SS and at FF. The tolerance
+``HANDOFF_SDC_TOLERANCE`` (2 ps) of those of the helper's registers at SS and at FF, and the
+hand-off SDC is not written when no ungated register does. The tolerance
 is a quarter of the 8 ps hold uncertainty of every clock, which is the share of that margin that
 one reference register for both corners may take. Among these, the register is taken that loses
 the least reconvergence credit against the helper's register of either corner on any register

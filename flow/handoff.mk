@@ -259,7 +259,8 @@ handoff-selftest: $(HANDOFF)/base/lookup_bank/manifest.txt $(HANDOFF)/base/searc
 
 # The SDC check must refuse a hand-off SDC of the bank whose reference pin is the register
 # with the latest clock arrival, and a hand-off session that has the helper. The slack check
-# must refuse the bank's hand-off SDC with a hold uncertainty that no port register meets.
+# must refuse the bank's hand-off SDC with a hold uncertainty that no port register meets. The
+# reference pick must refuse a clock whose registers near the helper's pin are all gated.
 HANDOFF_SDC_SELFTEST = $(BUILD)/handoff_sdc_selftest
 sdc_selftest_sdc = $(HANDOFF_SDC_SELFTEST)/lookup_bank_func.sdc
 sdc_selftest_signed_off = $(BUILD)/lookup_bank/sdc_check/func_signed_off_$(1).txt
@@ -295,5 +296,11 @@ handoff-sdc-selftest: $(BUILD)/lookup_bank/sdc_check/func_handoff_slow.txt
 	grep -E -q '^handoff_slack lookup_bank func: fast: port \S+ hold slack is -[0-9.]+ ps with CRPR' \
 	  $(HANDOFF_SDC_SELFTEST)/hold.log
 	test ! -e $(HANDOFF_SDC_SELFTEST)/hold.txt
+	! $(PYTHON) flow/scripts/sdc_reference.py --sdc flow/constraints/lookup_bank_func.sdc \
+	  --arrivals $(foreach corner,$(HANDOFF_SDC_CORNERS),$(corner)=tests/cases/handoff_sdc/gated_near_mean.txt) \
+	  --tolerance $(HANDOFF_SDC_TOLERANCE) --out $(HANDOFF_SDC_SELFTEST)/gated.sdc \
+	  --report $(HANDOFF_SDC_SELFTEST)/gated.txt 2>&1 | tee $(HANDOFF_SDC_SELFTEST)/gated.log
+	grep -q "no register of clk_core outside the clock gates lies within" $(HANDOFF_SDC_SELFTEST)/gated.log
+	test ! -e $(HANDOFF_SDC_SELFTEST)/gated.sdc
 
 .DEFAULT_GOAL := $(handoff_default_goal)

@@ -157,11 +157,17 @@ def main():
 
         # A register behind a clock gate is no candidate: with the gate's enable held, as test mode
         # holds it, a timer may pass no rising edge through the gate and leave the ports untimed.
+        # The reference must lie within the tolerance at both edges in every corner, or the port
+        # budgets move by more than the tolerance against sign-off's.
         free = [pin for pin in pins if not any(tree.gated(pin) for tree in trees.values())]
         if not free:
             sys.exit(f"sdc_reference: every register of {clock} lies behind a clock gate")
         near = [pin for pin in free if gap(pin) <= args.tolerance]
-        reference = min(near or free, key=lambda pin: (max(0.0, round(max(loss(pin).values()), 3)), gap(pin), pin))
+        if not near:
+            best = min(free, key=gap)
+            sys.exit(f"sdc_reference: no register of {clock} outside the clock gates lies within "
+                     f"{args.tolerance} ps of the helper's pins (best {best} at {gap(best):.2f} ps)")
+        reference = min(near, key=lambda pin: (max(0.0, round(max(loss(pin).values()), 3)), gap(pin), pin))
         references[clock] = reference
         slow_arrivals = next(iter(corners.values()))["arrival"][clock]
         latest = max(pins, key=lambda pin: sum(slow_arrivals[pin]))
@@ -172,8 +178,6 @@ def main():
                                  f"{sum(arrivals[reference]) / 2:13.2f} {sum(arrivals[latest]) / 2:10.2f}")
         lost = max(loss(reference).values())
         names.append(f"reference {clock} {reference} off the helper's pins by at most {gap(reference):.2f} ps")
-        if not near:
-            names.append(f"no register of {clock} lies within {args.tolerance} ps of the helper's pins")
         if registers:
             verdict = "no worse than" if lost <= NOISE else f"{lost:.2f} ps worse than"
             names.append(f"credit {clock} on {len(registers)} output port registers {verdict} the helper's pins")
