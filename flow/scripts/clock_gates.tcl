@@ -172,47 +172,77 @@ proc remove_idle_buffer {net} {
 
 # A group clocked early gets a delay cell in front of its gate, and a late one moves its gate
 # one tree cell up, each round at SS, until every group lies within clock_gate_tolerance of
-# the ungated registers. A move that would overshoot by more than the tolerance is left out.
+# the ungated registers. A move is kept only where it brings the group nearer, as one delay
+# cell can overshoot a small offset.
 proc balance_clock_gates {gates} {
+  set settled {}
   for {set round 0} {$round < 4} {incr round} {
-    set changed 0
-    dict for {name entry} [clock_gate_offsets $gates slow] {
+    set delays {}
+    set moved 0
+    set before [clock_gate_offsets $gates slow]
+    dict for {name entry} $before {
       set offset [lindex $entry 4]
+      if {[dict exists $settled $name] || abs($offset) <= $::clock_gate_tolerance} {
+        continue
+      }
       set gate [[ord::get_db_block] findInst $name]
       set clock_pin [$gate findITerm CLK]
-      if {$offset < -$::clock_gate_tolerance} {
-        insert_buffer -buffer_cell $::clock_delay_cell -load_pins [list [sta_pin $clock_pin]] \
-          -buffer_name ${name}_clock_delay_$round -net_name ${name}_clock_delay_$round
-        incr changed
-      } elseif {$offset > $::clock_gate_tolerance} {
-        set parent [parent_clock_net $gate]
-        if {$parent eq "NULL"} {
-          continue
-        }
-        set here [lindex [clock_arrival [sta_pin $clock_pin] slow] 1]
-        set above 0.0
-        foreach iterm [$parent getITerms] {
-          if {[$iterm isInputSignal]} {
-            set above [lindex [clock_arrival [sta_pin $iterm] slow] 1]
-            break
-          }
-        }
-        if {$offset - ($here - $above) < -$::clock_gate_tolerance} {
-          continue
-        }
-        set old [$clock_pin getNet]
-        $clock_pin disconnect
-        $clock_pin connect $parent
-        remove_idle_buffer $old
-        incr changed
+      if {$offset < 0} {
+        set delay [insert_buffer -buffer_cell $::clock_delay_cell -load_pins [list [sta_pin $clock_pin]] \
+          -buffer_name ${name}_clock_delay_$round -net_name ${name}_clock_delay_$round]
+        dict set delays $name [[ord::get_db_block] findInst [get_full_name $delay]]
+        incr moved
+        continue
       }
+      set parent [parent_clock_net $gate]
+      if {$parent eq "NULL"} {
+        dict set settled $name 1
+        continue
+      }
+      set here [lindex [clock_arrival [sta_pin $clock_pin] slow] 1]
+      set above $here
+      foreach iterm [$parent getITerms] {
+        if {[$iterm isInputSignal]} {
+          set above [lindex [clock_arrival [sta_pin $iterm] slow] 1]
+          break
+        }
+      }
+      if {abs($offset - ($here - $above)) >= abs($offset)} {
+        dict set settled $name 1
+        continue
+      }
+      set old [$clock_pin getNet]
+      $clock_pin disconnect
+      $clock_pin connect $parent
+      remove_idle_buffer $old
+      incr moved
     }
-    if {!$changed} {
+    if {!$moved} {
       break
     }
     detailed_placement
     estimate_parasitics -placement
-    puts "clock gates: round [expr {$round + 1}], $changed gates moved"
+
+    # delay cells that took their group further off come out again
+    set after [clock_gate_offsets $gates slow]
+    set undone 0
+    dict for {name delay} $delays {
+      if {abs([lindex [dict get $after $name] 4]) < abs([lindex [dict get $before $name] 4])} {
+        continue
+      }
+      set clock_pin [[[ord::get_db_block] findInst $name] findITerm CLK]
+      set output [$clock_pin getNet]
+      $clock_pin disconnect
+      $clock_pin connect [[$delay findITerm A] getNet]
+      remove_idle_buffer $output
+      dict set settled $name 1
+      incr undone
+    }
+    if {$undone} {
+      detailed_placement
+      estimate_parasitics -placement
+    }
+    puts "clock gates: round [expr {$round + 1}], $moved gates moved, $undone delay cells taken back"
   }
 }
 
