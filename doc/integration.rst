@@ -95,10 +95,12 @@ SS and the FF session. One file names one register for both corners.
 The register is chosen among those that no clock gate drives, as shift mode holds the gates'
 enables and a timer may then pass no rising edge through a gate, which leaves the ports untimed. Most
 registers of ``clk_fabric`` stand behind its three clock gates, so these are ``ICGx4`` cells,
-whose narrower spread between early and late arrival lets an ungated register stand near the mean
-at both edges (1.34 ps, run r18). With ``ICGx1`` gates the best lay 2.72 ps off.
+as is every gate of more than 8 registers, whose narrower spread between early and late arrival
+lets an ungated register stand near the mean at both edges (1.34 ps, run r18). With ``ICGx1``
+gates the best lay 2.72 ps off.
 It must also lie with its early and late arrivals within
-``HANDOFF_SDC_TOLERANCE`` (2 ps) of those of the helper's registers at SS and at FF. The tolerance
+``HANDOFF_SDC_TOLERANCE`` (2 ps) of those of the helper's registers at SS and at FF, and the
+hand-off SDC is not written when no ungated register does. The tolerance
 is a quarter of the 8 ps hold uncertainty of every clock, which is the share of that margin that
 one reference register for both corners may take. Among these, the register is taken that loses
 the least reconvergence credit against the helper's register of either corner on any register
@@ -534,8 +536,10 @@ cells). Cluster ``NN`` holds gates and scan flops named ``spare_cNN_KIND_I``
 (``spare_c07_nand2x1_1``) and one ``TIELOx1`` cell, ``spare_cNN_tie``, whose net
 ``spare_cNN_tie_lo`` ties every spare input. A spare
 flop has its clock, scan enable and scan input on the clock, the scan enable and the scan chain.
-``LEVEL_spares.txt`` lists every spare of a level with its cell, cluster, origin in um and
-orientation, and marks it ``used`` once an input leaves the tie nets or its output drives a load.
+``LEVEL_spares.txt`` lists every spare of a level with its cell, cluster, origin in um,
+orientation and, for a flop, the clock net at its pin, and marks it ``used`` once an input leaves
+the tie nets or its output drives a load. The list is not written when a spare flop's clock,
+traced back through buffers and inverters, does not come from the level's clock port.
 A spare flop counts as used once its D input leaves the tie net, as its output always drives the
 scan chain. The list ends with the used and free count of each cell, and the manifest check
 refuses a list whose lines and counts disagree. The ECO bank's list marks the 18 spares of its

@@ -7,7 +7,7 @@ TARGET_LEFS = $(TECH_LEF) $(CELL_LEFS) \
 
 .PHONY: targets xcheck check-selftests targets-selftest xcheck-selftest cell-causes cell-causes-selftest \
   repeater-table repeater-table-selftest hold-buffers hold-buffers-selftest power-window \
-  power-window-selftest register-groups hold-classes
+  power-window-selftest register-groups hold-classes spare-list-selftest
 
 # utilization, channels and Vt mix of the final layouts, and the IR drop of each level as its
 # sign-off run reports it, so this runs after sign-off
@@ -61,24 +61,27 @@ repeater-table-selftest: $(BUILD)/$(TOP)/final.def
 	grep -q '^repeater table: FAIL, .*unread NETS statement (unknown key USAGE)' \
 	  $(CHECKS_BUILD)/repeater_table_selftest.log
 
-# hold buffers of the routed top ahead of a scan input, against the release's limit
+# hold buffers of each routed level by the loads that they delay, one column a level, and the
+# top's ahead of a scan input against the release's limit
 HOLD_SI_LIMIT ?= 300
+HOLD_LEFS = $(TARGET_LEFS) $(call macro_lefs,$(TOP))
+hold_defs = $(foreach level,$(LEVELS),$(level)=$(BUILD)/$(level)/final.def)
 
 hold-buffers:
 	@mkdir -p $(CHECKS_BUILD)
-	$(PYTHON) flow/scripts/hold_buffers.py --def $(BUILD)/$(TOP)/final.def --lef $(TOP_LEFS) \
-	  --si-limit $(HOLD_SI_LIMIT) | tee $(CHECKS_BUILD)/hold_buffers.txt
+	$(PYTHON) flow/scripts/hold_buffers.py --def $(hold_defs) --lef $(HOLD_LEFS) \
+	  --si-limit $(TOP)=$(HOLD_SI_LIMIT) | tee $(CHECKS_BUILD)/hold_buffers.txt
 
 # the count must fail on a routed DEF with its hold buffers renamed and on one cut short
 # inside its COMPONENTS section
 hold-buffers-selftest: $(BUILD)/$(TOP)/final.def
 	@mkdir -p $(CHECKS_BUILD)
 	sed -E 's/\<hold([0-9]+)\>/delay\1/g' $< > $(CHECKS_BUILD)/renamed_holds.def
-	! $(PYTHON) flow/scripts/hold_buffers.py --def $(CHECKS_BUILD)/renamed_holds.def --lef $(TOP_LEFS) | \
+	! $(PYTHON) flow/scripts/hold_buffers.py --def $(TOP)=$(CHECKS_BUILD)/renamed_holds.def --lef $(HOLD_LEFS) | \
 	  tee $(CHECKS_BUILD)/hold_buffers_selftest.log
 	grep -q '^hold buffers: FAIL, .* holds no cell named hold<N>' $(CHECKS_BUILD)/hold_buffers_selftest.log
 	head -n 20000 $< > $(CHECKS_BUILD)/hold_cut_components.def
-	! $(PYTHON) flow/scripts/hold_buffers.py --def $(CHECKS_BUILD)/hold_cut_components.def --lef $(TOP_LEFS) | \
+	! $(PYTHON) flow/scripts/hold_buffers.py --def $(TOP)=$(CHECKS_BUILD)/hold_cut_components.def --lef $(HOLD_LEFS) | \
 	  tee $(CHECKS_BUILD)/hold_buffers_selftest.log
 	grep -q '^hold buffers: FAIL, .*file ends inside COMPONENTS' $(CHECKS_BUILD)/hold_buffers_selftest.log
 
@@ -148,6 +151,19 @@ hold-classes:
 	  --block-latency $(foreach block,$($(level)_BLOCKS),$(BUILD)/$(level)/blocks/$(block)_fast.latency) | \
 	  tee $(HOLD_BUILD)/$(level).txt;)
 
+# the spare list must refuse a bank whose spare flop is clocked behind a clock gate
+SPARE_LIST_CASE = tests/cases/spare_list/gated_spare_flop.def
+
+spare-list-selftest:
+	@mkdir -p $(CHECKS_BUILD)
+	rm -f $(CHECKS_BUILD)/gated_spares.txt
+	! $(PYTHON) flow/scripts/spare_list.py --def $(SPARE_LIST_CASE) --lef $(CELL_LEFS) \
+	  --settings flow/setup.tcl flow/lookup_bank/setup.tcl --out $(CHECKS_BUILD)/gated_spares.txt 2>&1 | \
+	  tee $(CHECKS_BUILD)/spare_list_selftest.log
+	grep -q '^spare_list: spare_c00_sdfhx1_0 is clocked from u_queue0.u_gate.u_cell (ICGx1_ASAP7_75t_L), not from the port clk_core' \
+	  $(CHECKS_BUILD)/spare_list_selftest.log
+	test ! -e $(CHECKS_BUILD)/gated_spares.txt
+
 # four-state run after reset, on the RTL, or with NETLIST=STAGE (synth, place, final) on the
 # netlists of that stage; PARTITION_NETLIST takes the partitions from another stage
 NETLIST ?=
@@ -176,7 +192,7 @@ endif
 
 # each check must fail on its bad input
 check-selftests: targets-selftest xcheck-selftest $(TOP).power-sources-selftest cell-causes-selftest \
-  repeater-table-selftest hold-buffers-selftest power-window-selftest
+  repeater-table-selftest hold-buffers-selftest power-window-selftest spare-list-selftest
 
 TARGETS_CASE = tests/cases/check_targets
 

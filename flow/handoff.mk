@@ -118,7 +118,8 @@ handoff_port_slack = $(call handoff_env,$(1),$(2),$(3)) LIBERTY="$(call handoff_
 define spare_rules
 $(BUILD)/$(2)/views/$(1)_spares.txt: $(BUILD)/$(2)/final.def flow/scripts/spare_list.py
 	@mkdir -p $$(@D)
-	$(PYTHON) flow/scripts/spare_list.py --def $$< --lef $(CELL_LEFS) --out $$@
+	$(PYTHON) flow/scripts/spare_list.py --def $$< --lef $(CELL_LEFS) \
+	  --settings flow/setup.tcl flow/$(1)/setup.tcl --out $$@
 endef
 
 # the hand-off SDC of a mode and the port slacks under it and under the signed-off SDC, one
@@ -126,7 +127,8 @@ endef
 define handoff_sdc_rules
 $(BUILD)/$(3)/handoff_sdc_$(4).sha256: FORCE $(call handoff_inputs,$(1),$(2),$(3))
 	@$(stage_hash) $$@ $(call handoff_inputs,$(1),$(2),$(3)) flow/constraints/$(2)_$(4).sdc \
-	  flow/scripts/handoff_sdc.tcl flow/scripts/sdc_reference.py --value "libs=$(SS_LIBS) $(FF_LIBS)" \
+	  flow/scripts/handoff_sdc.tcl flow/scripts/scan_shift.tcl flow/scripts/sdc_reference.py \
+	  --value "libs=$(SS_LIBS) $(FF_LIBS)" \
 	  --value "tolerance=$(HANDOFF_SDC_TOLERANCE)" --value "classes=$(HANDOFF_PORT_CLASSES)" \
 	  --value "tool=$$(shell $(PNR_VERSION))"
 
@@ -144,7 +146,7 @@ $(BUILD)/$(3)/views/$(2)_$(4).sdc $(BUILD)/$(3)/reports/handoff_sdc_$(4).txt &: 
 
 $(BUILD)/$(3)/sdc_check/$(4).sha256: FORCE $(call handoff_inputs,$(1),$(2),$(3)) $(BUILD)/$(3)/views/$(2)_$(4).sdc
 	@$(stage_hash) $$@ $(call handoff_inputs,$(1),$(2),$(3)) $(BUILD)/$(3)/views/$(2)_$(4).sdc \
-	  flow/constraints/$(2)_$(4).sdc flow/scripts/port_slack.tcl tools/tools.mk \
+	  flow/constraints/$(2)_$(4).sdc flow/scripts/port_slack.tcl flow/scripts/scan_shift.tcl tools/tools.mk \
 	  --value "libs=$(SS_LIBS) $(FF_LIBS)" --value "tool=$$(shell $(PNR_VERSION))"
 
 $(foreach corner,$(HANDOFF_SDC_CORNERS),$(BUILD)/$(3)/sdc_check/$(4)_signed_off_$(corner).txt \
@@ -257,7 +259,8 @@ handoff-selftest: $(HANDOFF)/base/lookup_bank/manifest.txt $(HANDOFF)/base/searc
 
 # The SDC check must refuse a hand-off SDC of the bank whose reference pin is the register
 # with the latest clock arrival, and a hand-off session that has the helper. The slack check
-# must refuse the bank's hand-off SDC with a hold uncertainty that no port register meets.
+# must refuse the bank's hand-off SDC with a hold uncertainty that no port register meets. The
+# reference pick must refuse a clock whose registers near the helper's pin are all gated.
 HANDOFF_SDC_SELFTEST = $(BUILD)/handoff_sdc_selftest
 sdc_selftest_sdc = $(HANDOFF_SDC_SELFTEST)/lookup_bank_func.sdc
 sdc_selftest_signed_off = $(BUILD)/lookup_bank/sdc_check/func_signed_off_$(1).txt
@@ -293,5 +296,11 @@ handoff-sdc-selftest: $(BUILD)/lookup_bank/sdc_check/func_handoff_slow.txt
 	grep -E -q '^handoff_slack lookup_bank func: fast: port \S+ hold slack is -[0-9.]+ ps with CRPR' \
 	  $(HANDOFF_SDC_SELFTEST)/hold.log
 	test ! -e $(HANDOFF_SDC_SELFTEST)/hold.txt
+	! $(PYTHON) flow/scripts/sdc_reference.py --sdc flow/constraints/lookup_bank_func.sdc \
+	  --arrivals $(foreach corner,$(HANDOFF_SDC_CORNERS),$(corner)=tests/cases/handoff_sdc/gated_near_mean.txt) \
+	  --tolerance $(HANDOFF_SDC_TOLERANCE) --out $(HANDOFF_SDC_SELFTEST)/gated.sdc \
+	  --report $(HANDOFF_SDC_SELFTEST)/gated.txt 2>&1 | tee $(HANDOFF_SDC_SELFTEST)/gated.log
+	grep -q "no register of clk_core outside the clock gates lies within" $(HANDOFF_SDC_SELFTEST)/gated.log
+	test ! -e $(HANDOFF_SDC_SELFTEST)/gated.sdc
 
 .DEFAULT_GOAL := $(handoff_default_goal)
