@@ -175,6 +175,7 @@ module route_lookup
   ) u_out_pipeline (
     .clk         (clk_core),
     .rst_n       (core_reset_n),
+    .scan_en     (scan_en),
     .control_in  (search_out_valid),
     .data_in     (search_out_data),
     .control_out (output_valid),
@@ -209,10 +210,13 @@ module route_lookup
   for (genvar bank = 0; bank < BANKS; bank++) begin : bank_bus
     bus_pipeline #(
       .CONTROL_WIDTH (2 * STREAMS),
-      .DATA_WIDTH    (STREAMS * DISPATCH_WIDTH)
+      .DATA_WIDTH    (STREAMS * DISPATCH_WIDTH),
+      .LANES         (STREAMS),
+      .VALID_LSB     (0)
     ) u_dispatch_pipeline (
       .clk         (clk_core),
       .rst_n       (core_reset_n),
+      .scan_en     (scan_en),
       .control_in  ({bank_queue_credit[bank], search_dispatch_valid[bank]}),
       .data_in     (search_dispatch_data[bank]),
       .control_out ({search_queue_credit[bank], bank_dispatch_valid[bank]}),
@@ -225,6 +229,7 @@ module route_lookup
     ) u_result_pipeline (
       .clk         (clk_core),
       .rst_n       (core_reset_n),
+      .scan_en     (scan_en),
       .control_in  ({search_result_credit[bank], bank_result_valid[bank]}),
       .data_in     (bank_result_data[bank]),
       .control_out ({bank_result_credit[bank], search_result_valid[bank]}),
@@ -320,6 +325,7 @@ module route_lookup
   ) u_cfg_pipeline (
     .clk         (clk_core),
     .rst_n       (core_reset_n),
+    .scan_en     (scan_en),
     .control_in  ({search_imbalance, search_cfg_done}),
     .data_in     (search_cfg_rdata),
     .control_out ({imbalance, cfg_done}),
