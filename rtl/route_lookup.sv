@@ -225,7 +225,9 @@ module route_lookup
 
     bus_pipeline #(
       .CONTROL_WIDTH (2 * STREAMS),
-      .DATA_WIDTH    (STREAMS * BANK_RESULT_WIDTH)
+      .DATA_WIDTH    (STREAMS * BANK_RESULT_WIDTH),
+      .LANES         (STREAMS),
+      .VALID_LSB     (0)
     ) u_result_pipeline (
       .clk         (clk_core),
       .rst_n       (core_reset_n),

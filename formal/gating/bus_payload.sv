@@ -2,7 +2,10 @@ module bus_payload_lanes #(
   parameter int CONTROL_WIDTH = 1,
   parameter int DATA_WIDTH = 1,
   parameter int LANES = 1,
-  parameter int VALID_LSB = 0
+  parameter int VALID_LSB = 0,
+  // the gated copy's lanes and valid bits, changed only by the mutation cases
+  parameter int GATED_LANES = LANES,
+  parameter int GATED_VALID_LSB = VALID_LSB
 ) (
   input logic clk,
   input logic rst_n,
@@ -43,8 +46,8 @@ module bus_payload_lanes #(
   bus_pipeline #(
     .CONTROL_WIDTH (CONTROL_WIDTH),
     .DATA_WIDTH    (DATA_WIDTH),
-    .LANES         (LANES),
-    .VALID_LSB     (VALID_LSB)
+    .LANES         (GATED_LANES),
+    .VALID_LSB     (GATED_VALID_LSB)
   ) u_gated (
     .clk         (clk),
     .rst_n       (rst_n),
@@ -99,6 +102,19 @@ module bus_payload
     .LANES         (STREAMS),
     .VALID_LSB     (0)
   ) u_dispatch (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .started (started)
+  );
+
+  // bank result, as u_result_pipeline of each bank
+  bus_payload_lanes #(
+    .CONTROL_WIDTH (2 * STREAMS),
+    .DATA_WIDTH    (STREAMS * BANK_RESULT_WIDTH),
+    .LANES         (STREAMS),
+    .VALID_LSB     (0)
+  ) u_result (
     .clk     (clk),
     .rst_n   (rst_n),
     .scan_en (scan_en),
