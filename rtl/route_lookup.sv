@@ -171,7 +171,9 @@ module route_lookup
   // east edge
   bus_pipeline #(
     .CONTROL_WIDTH (STREAMS),
-    .DATA_WIDTH    (STREAMS * RESULT_WORD_WIDTH)
+    .DATA_WIDTH    (STREAMS * RESULT_WORD_WIDTH),
+    .LANES         (STREAMS),
+    .VALID_LSB     (0)
   ) u_out_pipeline (
     .clk         (clk_core),
     .rst_n       (core_reset_n),

@@ -121,4 +121,17 @@ module bus_payload
     .started (started)
   );
 
+  // search output, as u_out_pipeline
+  bus_payload_lanes #(
+    .CONTROL_WIDTH (STREAMS),
+    .DATA_WIDTH    (STREAMS * RESULT_WORD_WIDTH),
+    .LANES         (STREAMS),
+    .VALID_LSB     (0)
+  ) u_out (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .started (started)
+  );
+
 endmodule
