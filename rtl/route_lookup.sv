@@ -325,7 +325,9 @@ module route_lookup
 
   bus_pipeline #(
     .CONTROL_WIDTH (2),
-    .DATA_WIDTH    (REGISTER_WIDTH)
+    .DATA_WIDTH    (REGISTER_WIDTH),
+    .LANES         (1),
+    .VALID_LSB     (0)
   ) u_cfg_pipeline (
     .clk         (clk_core),
     .rst_n       (core_reset_n),

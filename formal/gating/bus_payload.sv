@@ -134,4 +134,17 @@ module bus_payload
     .started (started)
   );
 
+  // search register read data, as u_cfg_pipeline, valid on cfg_done
+  bus_payload_lanes #(
+    .CONTROL_WIDTH (2),
+    .DATA_WIDTH    (REGISTER_WIDTH),
+    .LANES         (1),
+    .VALID_LSB     (0)
+  ) u_cfg (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .started (started)
+  );
+
 endmodule
