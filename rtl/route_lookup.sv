@@ -171,10 +171,13 @@ module route_lookup
   // east edge
   bus_pipeline #(
     .CONTROL_WIDTH (STREAMS),
-    .DATA_WIDTH    (STREAMS * RESULT_WORD_WIDTH)
+    .DATA_WIDTH    (STREAMS * RESULT_WORD_WIDTH),
+    .LANES         (STREAMS),
+    .VALID_LSB     (0)
   ) u_out_pipeline (
     .clk         (clk_core),
     .rst_n       (core_reset_n),
+    .scan_en     (scan_en),
     .control_in  (search_out_valid),
     .data_in     (search_out_data),
     .control_out (output_valid),
@@ -209,10 +212,13 @@ module route_lookup
   for (genvar bank = 0; bank < BANKS; bank++) begin : bank_bus
     bus_pipeline #(
       .CONTROL_WIDTH (2 * STREAMS),
-      .DATA_WIDTH    (STREAMS * DISPATCH_WIDTH)
+      .DATA_WIDTH    (STREAMS * DISPATCH_WIDTH),
+      .LANES         (STREAMS),
+      .VALID_LSB     (0)
     ) u_dispatch_pipeline (
       .clk         (clk_core),
       .rst_n       (core_reset_n),
+      .scan_en     (scan_en),
       .control_in  ({bank_queue_credit[bank], search_dispatch_valid[bank]}),
       .data_in     (search_dispatch_data[bank]),
       .control_out ({search_queue_credit[bank], bank_dispatch_valid[bank]}),
@@ -221,10 +227,13 @@ module route_lookup
 
     bus_pipeline #(
       .CONTROL_WIDTH (2 * STREAMS),
-      .DATA_WIDTH    (STREAMS * BANK_RESULT_WIDTH)
+      .DATA_WIDTH    (STREAMS * BANK_RESULT_WIDTH),
+      .LANES         (STREAMS),
+      .VALID_LSB     (0)
     ) u_result_pipeline (
       .clk         (clk_core),
       .rst_n       (core_reset_n),
+      .scan_en     (scan_en),
       .control_in  ({search_result_credit[bank], bank_result_valid[bank]}),
       .data_in     (bank_result_data[bank]),
       .control_out ({bank_result_credit[bank], search_result_valid[bank]}),
@@ -316,10 +325,13 @@ module route_lookup
 
   bus_pipeline #(
     .CONTROL_WIDTH (2),
-    .DATA_WIDTH    (REGISTER_WIDTH)
+    .DATA_WIDTH    (REGISTER_WIDTH),
+    .LANES         (1),
+    .VALID_LSB     (0)
   ) u_cfg_pipeline (
     .clk         (clk_core),
     .rst_n       (core_reset_n),
+    .scan_en     (scan_en),
     .control_in  ({search_imbalance, search_cfg_done}),
     .data_in     (search_cfg_rdata),
     .control_out ({imbalance, cfg_done}),
