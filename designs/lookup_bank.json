@@ -3,6 +3,7 @@
   "files": [
     "rtl/rl_pkg.sv",
     "rtl/sram_256x64.sv",
+    "rtl/clock_gate.sv",
     "rtl/secded_encode.sv",
     "rtl/secded_decode.sv",
     "rtl/bank_queue.sv",

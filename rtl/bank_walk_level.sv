@@ -6,6 +6,7 @@ module bank_walk_level
   input  logic                        clk,
   input  logic                        rst_n,
   input  logic                        test_mode,
+  input  logic                        scan_en,
 
   // key entering the level, in the cycle that addresses its SRAM
   input  logic                        in_valid,
@@ -90,7 +91,17 @@ module bank_walk_level
     end
   end
 
-  always_ff @(posedge clk) begin
+  // stage A data, loaded with a valid key
+  logic stage_a_clock;
+
+  clock_gate u_stage_a_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (stage_a_clock)
+  );
+
+  always_ff @(posedge stage_a_clock) begin
     a_stream_q <= in_stream;
     a_tag_q <= in_tag;
     a_context_q <= in_context;
@@ -140,7 +151,17 @@ module bank_walk_level
     end
   end
 
-  always_ff @(posedge clk) begin
+  // stage B data and node, loaded with a valid key
+  logic stage_b_clock;
+
+  clock_gate u_stage_b_gate (
+    .clk         (clk),
+    .enable      (a_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (stage_b_clock)
+  );
+
+  always_ff @(posedge stage_b_clock) begin
     node_q <= corrected_node;
     node_corrected_q <= correct_single;
     node_uncorrectable_q <= correct_double;
