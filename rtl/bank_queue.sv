@@ -3,6 +3,7 @@ module bank_queue
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
 
   input  logic                      push_valid,
   input  logic [DISPATCH_WIDTH-1:0] push_data,
@@ -27,15 +28,28 @@ module bank_queue
   assign full = (count_q == QUEUE_DEPTH[POINTER_WIDTH:0]);
   assign push = push_valid && !full;
   assign not_empty = (count_q != '0);
-  assign head_data = entry_q[read_pointer_q];
   assign credit = credit_q;
 
-  // The free entry under the write pointer takes the port every cycle, so the dispatch valid
-  // only moves the pointer and the port reaches the entries through one mux.
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
-      if (!full && (write_pointer_q == entry[POINTER_WIDTH-1:0]))
-        entry_q[entry] <= push_data;
+  // Entries are read through a copy of the whole array, so that no reader takes them for a
+  // memory, which with a clock gate a word would have eight write clocks.
+  logic [DISPATCH_WIDTH-1:0] entries [QUEUE_DEPTH];
+
+  assign entries = entry_q;
+  assign head_data = entries[read_pointer_q];
+
+  // entries, each clocked by a push to it
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
+    logic entry_clock;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push && (write_pointer_q == POINTER_WIDTH'(entry))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry_q[entry] <= push_data;
     end
   end
 

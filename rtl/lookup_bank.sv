@@ -55,6 +55,7 @@ module lookup_bank
   bank_queue u_queue0 (
     .clk        (clk_core),
     .rst_n      (rst_core_n),
+    .scan_en    (scan_en),
     .push_valid (dispatch0_valid),
     .push_data  (dispatch0_data),
     .pop        (pop0),
@@ -66,6 +67,7 @@ module lookup_bank
   bank_queue u_queue1 (
     .clk        (clk_core),
     .rst_n      (rst_core_n),
+    .scan_en    (scan_en),
     .push_valid (dispatch1_valid),
     .push_data  (dispatch1_data),
     .pop        (pop1),
