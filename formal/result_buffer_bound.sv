@@ -88,6 +88,7 @@ module result_buffer_bound
     bank_result_buffer u_buffer (
       .clk            (clk),
       .rst_n          (rst_n),
+      .scan_en        (1'b0),
       .push           (push),
       .push_data      ('0),
       .landing_credit (landing_credit),

@@ -3,6 +3,7 @@ module bank_result_buffer
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
 
   // results from the last level
   input  logic                         push,
@@ -30,6 +31,11 @@ module bank_result_buffer
   logic                         store;
   logic                         take;
 
+  // Entries are read through a copy of the whole array, so that no reader takes them for a
+  // memory, which with a clock gate a word would have eight write clocks.
+  logic [BANK_RESULT_WIDTH-1:0] entries [RESULT_BUFFER_DEPTH];
+
+  assign entries = entry_q;
   assign has_head = (count_q != '0);
   assign has_credit = (credit_q != '0);
 
@@ -38,16 +44,34 @@ module bank_result_buffer
   assign take = sent && has_head;
   assign store = push && !(sent && !has_head);
 
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < RESULT_BUFFER_DEPTH; entry++) begin
-      if (store && (write_pointer_q == entry[POINTER_WIDTH-1:0]))
-        entry_q[entry] <= push_data;
+  // entries, each clocked by a store to it
+  for (genvar entry = 0; entry < RESULT_BUFFER_DEPTH; entry++) begin : g_entry
+    logic entry_clock;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (store && (write_pointer_q == POINTER_WIDTH'(entry))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry_q[entry] <= push_data;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (sent)
-      data_q <= has_head ? entry_q[read_pointer_q] : push_data;
+  // result register, clocked by a send
+  logic data_clock;
+
+  clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (sent),
+    .test_enable (scan_en),
+    .gated_clk   (data_clock)
+  );
+
+  always_ff @(posedge data_clock) begin
+    data_q <= has_head ? entries[read_pointer_q] : push_data;
   end
 
   always_ff @(posedge clk) begin

@@ -377,6 +377,7 @@ module lookup_bank
   bank_result_buffer u_result0 (
     .clk            (clk_core),
     .rst_n          (rst_core_n),
+    .scan_en        (scan_en),
     .push           (stage_valid[LEVELS] && !stage_stream[LEVELS]),
     .push_data      (walk_result),
     .landing_credit (result_credit0),
@@ -388,6 +389,7 @@ module lookup_bank
   bank_result_buffer u_result1 (
     .clk            (clk_core),
     .rst_n          (rst_core_n),
+    .scan_en        (scan_en),
     .push           (stage_valid[LEVELS] && stage_stream[LEVELS]),
     .push_data      (walk_result),
     .landing_credit (result_credit1),
