@@ -45,6 +45,9 @@ module bank_result_buffer
   assign store = push && !(sent && !has_head);
 
   // entries, each clocked by a store to it
+  // The store condition also stays on the data. Without it synthesis folds the last level's
+  // status bits into both buffers' read muxes, and the metal-only change of the match update
+  // then needs cells there of kinds that no spare cluster has.
   for (genvar entry = 0; entry < RESULT_BUFFER_DEPTH; entry++) begin : g_entry
     logic entry_clock;
 
@@ -56,7 +59,8 @@ module bank_result_buffer
     );
 
     always_ff @(posedge entry_clock) begin
-      entry_q[entry] <= push_data;
+      if (store && (write_pointer_q == POINTER_WIDTH'(entry)))
+        entry_q[entry] <= push_data;
     end
   end
 
