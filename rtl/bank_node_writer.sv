@@ -3,6 +3,7 @@ module bank_node_writer
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
 
   // node bus
   input  logic                        node_valid,
@@ -36,15 +37,22 @@ module bank_node_writer
   logic                        no_level;
   logic [CODE_WIDTH-1:0]       encoded;
 
-  // The bus is held only while a write is pending, and the top sends the next write after the
-  // done pulse, so the hold registers need no enable from the port.
-  always_ff @(posedge clk) begin
-    if (!pending_q) begin
-      level_q <= node_level;
-      index_q <= node_index;
-      raw_q <= node_raw;
-      data_q <= node_data;
-    end
+  // Held registers load only with the write that they take, so between writes they keep the
+  // last one instead of following the bus.
+  logic held_clock;
+
+  clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (node_valid && !pending_q),
+    .test_enable (scan_en),
+    .gated_clk   (held_clock)
+  );
+
+  always_ff @(posedge held_clock) begin
+    level_q <= node_level;
+    index_q <= node_index;
+    raw_q <= node_raw;
+    data_q <= node_data;
   end
 
   // check bits unless raw

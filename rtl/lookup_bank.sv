@@ -106,6 +106,7 @@ module lookup_bank
   bank_node_writer u_node_writer (
     .clk           (clk_core),
     .rst_n         (rst_core_n),
+    .scan_en       (scan_en),
     .node_valid    (node_valid),
     .node_level    (node_level),
     .node_index    (node_index),
