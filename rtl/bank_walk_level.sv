@@ -151,7 +151,23 @@ module bank_walk_level
     end
   end
 
-  // stage B data and node, loaded with a valid key
+  // node, loaded with a key that read it
+  logic node_clock;
+
+  clock_gate u_node_gate (
+    .clk         (clk),
+    .enable      (a_read_q),
+    .test_enable (scan_en),
+    .gated_clk   (node_clock)
+  );
+
+  always_ff @(posedge node_clock) begin
+    node_q <= corrected_node;
+    node_corrected_q <= correct_single;
+    node_uncorrectable_q <= correct_double;
+  end
+
+  // stage B data, loaded with a valid key
   logic stage_b_clock;
 
   clock_gate u_stage_b_gate (
@@ -162,9 +178,6 @@ module bank_walk_level
   );
 
   always_ff @(posedge stage_b_clock) begin
-    node_q <= corrected_node;
-    node_corrected_q <= correct_single;
-    node_uncorrectable_q <= correct_double;
     b_stream_q <= a_stream_q;
     b_tag_q <= a_tag_q;
     b_context_q <= a_context_q;

@@ -168,6 +168,19 @@ module walk_level
     // same SRAM read data in both copies
     always_comb assume (u_frozen.sram_read_data == u_gated.sram_read_data);
 
+    // The next level reads the child address only with out_read, so it is compared then.
+    level_out_t frozen_shown;
+    level_out_t gated_shown;
+
+    always_comb begin
+      frozen_shown = frozen;
+      gated_shown = gated;
+      if (!gated.read) begin
+        frozen_shown.address = '0;
+        gated_shown.address = '0;
+      end
+    end
+
     // control outputs in every cycle, the key whenever it is valid
     always_comb begin
       if (started) begin
@@ -176,7 +189,7 @@ module walk_level
         assert (frozen.write_taken == gated.write_taken);
         assert (!gated.read || gated.valid);
         if (gated.valid)
-          assert (frozen == gated);
+          assert (frozen_shown == gated_shown);
       end
     end
 
@@ -200,10 +213,12 @@ module walk_level
           assert (u_frozen.a_uncorrectable_q == u_gated.a_uncorrectable_q);
           assert (u_frozen.a_partial_q == u_gated.a_partial_q);
         end
-        if (u_gated.b_valid_q) begin
+        if (u_gated.b_read_q) begin
           assert (u_frozen.node_q == u_gated.node_q);
           assert (u_frozen.node_corrected_q == u_gated.node_corrected_q);
           assert (u_frozen.node_uncorrectable_q == u_gated.node_uncorrectable_q);
+        end
+        if (u_gated.b_valid_q) begin
           assert (u_frozen.b_stream_q == u_gated.b_stream_q);
           assert (u_frozen.b_tag_q == u_gated.b_tag_q);
           assert (u_frozen.b_context_q == u_gated.b_context_q);
