@@ -4,8 +4,8 @@ module lookup_bank
   input  logic                         clk_core,
   input  logic                         rst_core_n,
   input  logic                         test_mode,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                         scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [BANK_SCAN_CHAINS-1:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [BANK_SCAN_CHAINS-1:0]  scan_out,
@@ -55,6 +55,7 @@ module lookup_bank
   bank_queue u_queue0 (
     .clk        (clk_core),
     .rst_n      (rst_core_n),
+    .scan_en    (scan_en),
     .push_valid (dispatch0_valid),
     .push_data  (dispatch0_data),
     .pop        (pop0),
@@ -66,6 +67,7 @@ module lookup_bank
   bank_queue u_queue1 (
     .clk        (clk_core),
     .rst_n      (rst_core_n),
+    .scan_en    (scan_en),
     .push_valid (dispatch1_valid),
     .push_data  (dispatch1_data),
     .pop        (pop1),
@@ -104,6 +106,7 @@ module lookup_bank
   bank_node_writer u_node_writer (
     .clk           (clk_core),
     .rst_n         (rst_core_n),
+    .scan_en       (scan_en),
     .node_valid    (node_valid),
     .node_level    (node_level),
     .node_index    (node_index),
@@ -154,6 +157,7 @@ module lookup_bank
     .clk               (clk_core),
     .rst_n             (rst_core_n),
     .test_mode         (test_mode),
+    .scan_en           (scan_en),
     .in_valid          (stage_valid[0]),
     .in_read           (stage_read[0]),
     .in_address        (stage_address[0]),
@@ -188,6 +192,7 @@ module lookup_bank
     .clk               (clk_core),
     .rst_n             (rst_core_n),
     .test_mode         (test_mode),
+    .scan_en           (scan_en),
     .in_valid          (stage_valid[1]),
     .in_read           (stage_read[1]),
     .in_address        (stage_address[1]),
@@ -222,6 +227,7 @@ module lookup_bank
     .clk               (clk_core),
     .rst_n             (rst_core_n),
     .test_mode         (test_mode),
+    .scan_en           (scan_en),
     .in_valid          (stage_valid[2]),
     .in_read           (stage_read[2]),
     .in_address        (stage_address[2]),
@@ -256,6 +262,7 @@ module lookup_bank
     .clk               (clk_core),
     .rst_n             (rst_core_n),
     .test_mode         (test_mode),
+    .scan_en           (scan_en),
     .in_valid          (stage_valid[3]),
     .in_read           (stage_read[3]),
     .in_address        (stage_address[3]),
@@ -290,6 +297,7 @@ module lookup_bank
     .clk               (clk_core),
     .rst_n             (rst_core_n),
     .test_mode         (test_mode),
+    .scan_en           (scan_en),
     .in_valid          (stage_valid[4]),
     .in_read           (stage_read[4]),
     .in_address        (stage_address[4]),
@@ -324,6 +332,7 @@ module lookup_bank
     .clk               (clk_core),
     .rst_n             (rst_core_n),
     .test_mode         (test_mode),
+    .scan_en           (scan_en),
     .in_valid          (stage_valid[5]),
     .in_read           (stage_read[5]),
     .in_address        (stage_address[5]),
@@ -369,6 +378,7 @@ module lookup_bank
   bank_result_buffer u_result0 (
     .clk            (clk_core),
     .rst_n          (rst_core_n),
+    .scan_en        (scan_en),
     .push           (stage_valid[LEVELS] && !stage_stream[LEVELS]),
     .push_data      (walk_result),
     .landing_credit (result_credit0),
@@ -380,6 +390,7 @@ module lookup_bank
   bank_result_buffer u_result1 (
     .clk            (clk_core),
     .rst_n          (rst_core_n),
+    .scan_en        (scan_en),
     .push           (stage_valid[LEVELS] && stage_stream[LEVELS]),
     .push_data      (walk_result),
     .landing_credit (result_credit1),
