@@ -9,6 +9,7 @@ module search_pipeline
 ) (
   input  logic                                    clk,
   input  logic                                    rst_n,
+  input  logic                                    scan_en,
   input  logic                                    key_available,
   input  logic [KEY_LINK_WIDTH-1:0]               key_head,
   input  logic                                    tag_free,
@@ -45,6 +46,7 @@ module search_pipeline
     logic [(1 << k)-1:0][KEY_WIDTH-1:0] candidates;
     logic [KEY_WIDTH-1:0]          boundary;
     logic                          above;
+    logic                          stage_clock;
 
     if (k == 1) begin : from_head
       always_ff @(posedge clk) begin
@@ -55,7 +57,14 @@ module search_pipeline
         end
       end
 
-      always_ff @(posedge clk) begin
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (admit),
+        .test_enable (scan_en),
+        .gated_clk   (stage_clock)
+      );
+
+      always_ff @(posedge stage_clock) begin
         key <= head_key;
         key_context <= key_head[KEY_LINK_WIDTH-1:KEY_WIDTH];
         key_tag <= tag;
@@ -70,7 +79,14 @@ module search_pipeline
         end
       end
 
-      always_ff @(posedge clk) begin
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (stage[k-1].valid),
+        .test_enable (scan_en),
+        .gated_clk   (stage_clock)
+      );
+
+      always_ff @(posedge stage_clock) begin
         key <= stage[k-1].key;
         key_context <= stage[k-1].key_context;
         key_tag <= stage[k-1].key_tag;

@@ -297,6 +297,7 @@ module search_reorder
     ) u_search_pipeline (
       .clk             (clk_core),
       .rst_n           (rst_core_n),
+      .scan_en         (scan_en),
       .key_available   (key_available),
       .key_head        (key_head),
       .tag_free        (tag_free),
