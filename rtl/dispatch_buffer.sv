@@ -6,6 +6,7 @@ module dispatch_buffer
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
   input  logic                      admit,
   input  logic                      candidate_valid,
   input  logic [BANK_WIDTH-1:0]     candidate_bank,
@@ -35,10 +36,19 @@ module dispatch_buffer
   // Every key from the search is written at the tail, also one that passes straight to the
   // dispatch register, and the read pointer then steps over it. This keeps the late bank
   // choice off the write enables.
-  always_ff @(posedge clk) begin
-    if (candidate_valid) begin
-      entry_data[write_pointer] <= candidate_data;
-      entry_bank[write_pointer] <= candidate_bank;
+  for (genvar i = 0; i < DEPTH; i++) begin : entry
+    logic entry_clock;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (candidate_valid && write_pointer == POINTER_WIDTH'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry_data[i] <= candidate_data;
+      entry_bank[i] <= candidate_bank;
     end
   end
 

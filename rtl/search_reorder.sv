@@ -316,6 +316,7 @@ module search_reorder
     ) u_dispatch_buffer (
       .clk             (clk_core),
       .rst_n           (rst_core_n),
+      .scan_en         (scan_en),
       .admit           (admit),
       .candidate_valid (candidate_valid),
       .candidate_bank  (candidate_bank),
