@@ -118,8 +118,18 @@ module dispatch_buffer
     end
   end
 
-  // dispatch data is shared by the four banks; only valid selects the bank
-  always_ff @(posedge clk) begin
+  // Dispatch data is shared by the four banks, and only valid selects the bank. Its gate
+  // takes selected_valid, which comes from flops, because spend settles too late for an enable.
+  logic dispatch_clock;
+
+  clock_gate u_dispatch_gate (
+    .clk         (clk),
+    .enable      (selected_valid),
+    .test_enable (scan_en),
+    .gated_clk   (dispatch_clock)
+  );
+
+  always_ff @(posedge dispatch_clock) begin
     dispatch_data <= selected_data;
   end
 

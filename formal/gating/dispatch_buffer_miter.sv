@@ -25,7 +25,6 @@ module dispatch_buffer_miter
   logic [DISPATCH_WIDTH-1:0] candidate_data;
   logic [BANKS-1:0]          queue_credit;
   logic                      checking = 1'b0;
-  logic                      settled = 1'b0;
 
   always_ff @(posedge clk) begin
     rst_n <= rst_n_next;
@@ -34,7 +33,6 @@ module dispatch_buffer_miter
     candidate_data <= candidate_data_next;
     queue_credit <= queue_credit_next;
     checking <= 1'b1;
-    settled <= checking;
   end
 
   // keys admitted reach the buffer after the search stages, and only while there is space
@@ -90,18 +88,18 @@ module dispatch_buffer_miter
   // the first rising edge resets both copies
   always_comb begin
     if (!checking) begin
-      assert (!clk && !rst_n && !settled);
+      assert (!clk && !rst_n);
     end
   end
 
-  // outputs; the dispatch register takes no reset, so its first load may differ
+  // outputs
   always_comb begin
     if (checking) begin
       assert (space_available[0] == space_available[1]);
       assert (dispatch_valid[0] == dispatch_valid[1]);
-    end
-    if (settled) begin
-      assert (dispatch_data[0] == dispatch_data[1]);
+      if (dispatch_valid[0] != '0) begin
+        assert (dispatch_data[0] == dispatch_data[1]);
+      end
     end
   end
 
