@@ -7,6 +7,7 @@ module boundary_registers
 ) (
   input  logic                                  clk,
   input  logic                                  rst_n,
+  input  logic                                  scan_en,
   input  logic                                  shadow_write,
   input  logic [STAGES-1:0]                     shadow_index,
   input  logic                                  shadow_high,
@@ -19,16 +20,36 @@ module boundary_registers
   // shadow set, written in halves
   for (genvar i = 0; i < BOUNDARIES; i++) begin : shadow_boundary
     logic [KEY_WIDTH-1:0] value;
+    logic                 low_clock;
+    logic                 high_clock;
 
-    always_ff @(posedge clk) begin
+    clock_gate u_low_gate (
+      .clk         (clk),
+      .enable      ((shadow_write && shadow_index == i && !shadow_high) || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (low_clock)
+    );
+
+    clock_gate u_high_gate (
+      .clk         (clk),
+      .enable      ((shadow_write && shadow_index == i && shadow_high) || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (high_clock)
+    );
+
+    always_ff @(posedge low_clock) begin
       if (!rst_n) begin
-        value <= '0;
-      end else if (shadow_write && shadow_index == i) begin
-        if (shadow_high) begin
-          value[63:32] <= write_data;
-        end else begin
-          value[31:0] <= write_data;
-        end
+        value[31:0] <= '0;
+      end else begin
+        value[31:0] <= write_data;
+      end
+    end
+
+    always_ff @(posedge high_clock) begin
+      if (!rst_n) begin
+        value[63:32] <= '0;
+      end else begin
+        value[63:32] <= write_data;
       end
     end
 

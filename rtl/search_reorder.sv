@@ -220,6 +220,7 @@ module search_reorder
   ) u_boundaries (
     .clk          (clk_core),
     .rst_n        (rst_core_n),
+    .scan_en      (scan_en),
     .shadow_write (shadow_write),
     .shadow_index (write_index),
     .shadow_high  (shadow_high),
