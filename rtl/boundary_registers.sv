@@ -59,14 +59,23 @@ module boundary_registers
   // active set, grouped by the stage that reads it
   // commit_copy[k-1] copies the boundaries of stage k
   for (genvar k = 1; k <= STAGES; k++) begin : stage
+    logic stage_clock;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (commit_copy[k-1] || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clock)
+    );
+
     for (genvar p = 0; p < (1 << (k - 1)); p++) begin : boundary
       localparam int INDEX = p * (1 << (STAGES - k + 1)) + (1 << (STAGES - k)) - 1;
       logic [KEY_WIDTH-1:0] value;
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge stage_clock) begin
         if (!rst_n) begin
           value <= '0;
-        end else if (commit_copy[k-1]) begin
+        end else begin
           value <= shadow[INDEX];
         end
       end
