@@ -6,6 +6,7 @@ module range_table
 ) (
   input  logic                                 clk,
   input  logic                                 rst_n,
+  input  logic                                 scan_en,
   input  logic                                 write,
   input  logic [$clog2(RANGE_COUNT)-1:0]       write_index,
   input  logic [ENTRY_WIDTH-1:0]               write_data,
@@ -15,11 +16,19 @@ module range_table
   // one write changes one whole entry
   for (genvar r = 0; r < RANGE_COUNT; r++) begin : range
     logic [ENTRY_WIDTH-1:0] entry;
+    logic                   entry_clock;
 
-    always_ff @(posedge clk) begin
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((write && write_index == r) || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
       if (!rst_n) begin
         entry <= '0;
-      end else if (write && write_index == r) begin
+      end else begin
         entry <= write_data;
       end
     end

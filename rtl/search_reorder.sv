@@ -235,6 +235,7 @@ module search_reorder
   ) u_range_table (
     .clk         (clk_core),
     .rst_n       (rst_core_n),
+    .scan_en     (scan_en),
     .write       (range_write),
     .write_index (write_index),
     .write_data  (write_data[ENTRY_WIDTH-1:0]),
