@@ -3,6 +3,7 @@ module search_key_buffer
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
   input  logic                      key_valid,
   input  logic [KEY_LINK_WIDTH-1:0] key_data,
   input  logic                      pop,
@@ -20,9 +21,18 @@ module search_key_buffer
   logic [COUNT_WIDTH-1:0]    count;
 
   // entries
-  always_ff @(posedge clk) begin
-    if (key_valid) begin
-      entries[write_pointer] <= key_data;
+  for (genvar i = 0; i < KEY_BUFFER_DEPTH; i++) begin : entry
+    logic entry_clock;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (key_valid && write_pointer == POINTER_WIDTH'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entries[i] <= key_data;
     end
   end
 

@@ -277,6 +277,7 @@ module search_reorder
     search_key_buffer u_key_buffer (
       .clk        (clk_core),
       .rst_n      (rst_core_n),
+      .scan_en    (scan_en),
       .key_valid  (key_valid[s]),
       .key_data   (key_data[s]),
       .pop        (admit),
