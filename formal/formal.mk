@@ -32,6 +32,8 @@ formal-selftest:
 	mkdir -p $(FORMAL_BAD)/rtl $(FORMAL_BAD)/formal
 	cp $(FORMAL_RTL:%=rtl/%.sv) $(FORMAL_BAD)/rtl/
 	cp $(FORMAL_DIR)/result_buffer_bound.sv $(FORMAL_DIR)/result_buffer_bound.sby $(FORMAL_BAD)/formal/
+	mkdir -p $(FORMAL_BAD)/formal/gating
+	cp $(FORMAL_DIR)/gating/clock_gate.sv $(FORMAL_BAD)/formal/gating/
 	patch -s -p2 -d $(FORMAL_BAD)/rtl < $(FORMAL_DIR)/occupancy_plus_two.patch
 	cd $(FORMAL_BAD)/formal && ! sby -f -d ../proof result_buffer_bound.sby proof | \
 	  tee $(abspath $(FORMAL_BUILD))/selftest.log

@@ -111,6 +111,7 @@ module result_buffer_bound
     landing_slots u_slots (
       .clk          (clk),
       .rst_n        (rst_n),
+      .scan_en      (1'b0),
       .result_valid (bus_valid),
       .result_data  (bus_data),
       .pop          (grant[0]),

@@ -3,6 +3,7 @@ module landing_slots
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
   input  logic                         result_valid,
   input  logic [BANK_RESULT_WIDTH-1:0] result_data,
   input  logic                         pop,
@@ -19,9 +20,18 @@ module landing_slots
   logic [COUNT_WIDTH-1:0]       count;
 
   // slots
-  always_ff @(posedge clk) begin
-    if (result_valid) begin
-      slots[write_pointer] <= result_data;
+  for (genvar i = 0; i < LANDING_SLOTS; i++) begin : slot
+    logic slot_clock;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (result_valid && write_pointer == POINTER_WIDTH'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
+      slots[i] <= result_data;
     end
   end
 

@@ -334,6 +334,7 @@ module search_reorder
       landing_slots u_landing_slots (
         .clk          (clk_core),
         .rst_n        (rst_core_n),
+        .scan_en      (scan_en),
         .result_valid (result_valid[s][b]),
         .result_data  (result_data[s][b]),
         .pop          (grant[b]),
