@@ -10,6 +10,7 @@ module search_registers
 ) (
   input  logic                                    clk,
   input  logic                                    rst_n,
+  input  logic                                    scan_en,
 
   input  logic                                    cfg_valid,
   input  logic                                    cfg_write,
@@ -59,7 +60,16 @@ module search_registers
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic request_clock;
+
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (cfg_valid),
+    .test_enable (scan_en),
+    .gated_clk   (request_clock)
+  );
+
+  always_ff @(posedge request_clock) begin
     request_write <= cfg_write;
     request_address <= cfg_addr;
     request_data <= cfg_wdata;

@@ -195,6 +195,7 @@ module search_reorder
   ) u_registers (
     .clk           (clk_core),
     .rst_n         (rst_core_n),
+    .scan_en       (scan_en),
     .cfg_valid     (cfg_valid),
     .cfg_write     (cfg_write),
     .cfg_addr      (cfg_addr),
