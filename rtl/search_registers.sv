@@ -178,10 +178,17 @@ module search_registers
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (request_valid && !request_write) begin
-      cfg_rdata <= read_value;
-    end
+  logic read_clock;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (request_valid && !request_write),
+    .test_enable (scan_en),
+    .gated_clk   (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
+    cfg_rdata <= read_value;
   end
 
 endmodule
