@@ -105,17 +105,36 @@ module search_registers
   assign write_data = request_data;
 
   // control registers
-  always_ff @(posedge clk) begin
+  logic window_clock;
+  logic threshold_clock;
+
+  clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      ((write_request && is_load_window) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (window_clock)
+  );
+
+  clock_gate u_threshold_gate (
+    .clk         (clk),
+    .enable      ((write_request && is_threshold) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (threshold_clock)
+  );
+
+  always_ff @(posedge window_clock) begin
     if (!rst_n) begin
       load_window <= WINDOW_WIDTH'(DEFAULT_WINDOW);
+    end else begin
+      load_window <= request_data[WINDOW_WIDTH-1:0];
+    end
+  end
+
+  always_ff @(posedge threshold_clock) begin
+    if (!rst_n) begin
       threshold <= LOAD_WIDTH'(DEFAULT_THRESHOLD);
     end else begin
-      if (write_request && is_load_window) begin
-        load_window <= request_data[WINDOW_WIDTH-1:0];
-      end
-      if (write_request && is_threshold) begin
-        threshold <= request_data[LOAD_WIDTH-1:0];
-      end
+      threshold <= request_data[LOAD_WIDTH-1:0];
     end
   end
 
