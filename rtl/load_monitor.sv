@@ -6,6 +6,7 @@ module load_monitor
 ) (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                scan_en,
   input  logic [STREAMS-1:0][BANKS-1:0]       dispatched,
   input  logic [WINDOW_WIDTH-1:0]             load_window,
   input  logic [LOAD_WIDTH-1:0]               threshold,
@@ -36,6 +37,15 @@ module load_monitor
   end
 
   // keys per bank, both streams
+  logic load_clock;
+
+  clock_gate u_load_gate (
+    .clk         (clk),
+    .enable      (window_end || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (load_clock)
+  );
+
   for (genvar b = 0; b < BANKS; b++) begin : bank
     logic [LOAD_WIDTH-1:0] running;
     logic [LOAD_WIDTH-1:0] total;
@@ -45,12 +55,16 @@ module load_monitor
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         running <= '0;
-        load[b] <= '0;
       end else begin
         running <= window_end ? '0 : total;
-        if (window_end) begin
-          load[b] <= total;
-        end
+      end
+    end
+
+    always_ff @(posedge load_clock) begin
+      if (!rst_n) begin
+        load[b] <= '0;
+      end else begin
+        load[b] <= total;
       end
     end
   end

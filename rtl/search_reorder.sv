@@ -246,6 +246,7 @@ module search_reorder
   load_monitor u_load_monitor (
     .clk         (clk_core),
     .rst_n       (rst_core_n),
+    .scan_en     (scan_en),
     .dispatched  (dispatch_valid),
     .load_window (load_window),
     .threshold   (threshold),
