@@ -49,10 +49,19 @@ module load_monitor
   for (genvar b = 0; b < BANKS; b++) begin : bank
     logic [LOAD_WIDTH-1:0] running;
     logic [LOAD_WIDTH-1:0] total;
+    logic                  running_clock;
 
     assign total = running + LOAD_WIDTH'(dispatched[0][b]) + LOAD_WIDTH'(dispatched[1][b]);
 
-    always_ff @(posedge clk) begin
+    // the count holds its value in any cycle without a dispatch to the bank
+    clock_gate u_running_gate (
+      .clk         (clk),
+      .enable      (window_end || dispatched[0][b] || dispatched[1][b] || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (running_clock)
+    );
+
+    always_ff @(posedge running_clock) begin
       if (!rst_n) begin
         running <= '0;
       end else begin
