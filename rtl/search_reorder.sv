@@ -195,6 +195,7 @@ module search_reorder
   ) u_registers (
     .clk           (clk_core),
     .rst_n         (rst_core_n),
+    .scan_en       (scan_en),
     .cfg_valid     (cfg_valid),
     .cfg_write     (cfg_write),
     .cfg_addr      (cfg_addr),
@@ -220,6 +221,7 @@ module search_reorder
   ) u_boundaries (
     .clk          (clk_core),
     .rst_n        (rst_core_n),
+    .scan_en      (scan_en),
     .shadow_write (shadow_write),
     .shadow_index (write_index),
     .shadow_high  (shadow_high),
@@ -234,6 +236,7 @@ module search_reorder
   ) u_range_table (
     .clk         (clk_core),
     .rst_n       (rst_core_n),
+    .scan_en     (scan_en),
     .write       (range_write),
     .write_index (write_index),
     .write_data  (write_data[ENTRY_WIDTH-1:0]),
@@ -243,6 +246,7 @@ module search_reorder
   load_monitor u_load_monitor (
     .clk         (clk_core),
     .rst_n       (rst_core_n),
+    .scan_en     (scan_en),
     .dispatched  (dispatch_valid),
     .load_window (load_window),
     .threshold   (threshold),
@@ -275,6 +279,7 @@ module search_reorder
     search_key_buffer u_key_buffer (
       .clk        (clk_core),
       .rst_n      (rst_core_n),
+      .scan_en    (scan_en),
       .key_valid  (key_valid[s]),
       .key_data   (key_data[s]),
       .pop        (admit),
@@ -297,6 +302,7 @@ module search_reorder
     ) u_search_pipeline (
       .clk             (clk_core),
       .rst_n           (rst_core_n),
+      .scan_en         (scan_en),
       .key_available   (key_available),
       .key_head        (key_head),
       .tag_free        (tag_free),
@@ -315,6 +321,7 @@ module search_reorder
     ) u_dispatch_buffer (
       .clk             (clk_core),
       .rst_n           (rst_core_n),
+      .scan_en         (scan_en),
       .admit           (admit),
       .candidate_valid (candidate_valid),
       .candidate_bank  (candidate_bank),
@@ -329,6 +336,7 @@ module search_reorder
       landing_slots u_landing_slots (
         .clk          (clk_core),
         .rst_n        (rst_core_n),
+        .scan_en      (scan_en),
         .result_valid (result_valid[s][b]),
         .result_data  (result_data[s][b]),
         .pop          (grant[b]),
