@@ -72,8 +72,14 @@ if {$supply_pin_layer eq "M6"} {
   add_pdn_connect -grid core -layers {M5 M6}
 }
 
-# the macros' M4 stripes meet the M5 straps
+# the macros' M4 stripes meet the M5 straps, over the macros a level's own straps where it
+# sets them, as they replace the core straps there
 define_pdn_grid -name macros -macro -cells $sram_master -voltage_domains CORE
+if {[info exists macro_strap_pitch]} {
+  add_pdn_stripe -grid macros -layer M5 -width $macro_strap_width -spacing $macro_strap_spacing \
+    -pitch $macro_strap_pitch -offset $macro_strap_offset
+  add_pdn_connect -grid macros -layers {M5 M6}
+}
 add_pdn_connect -grid macros -layers {M4 M5}
 pdngen
 

@@ -43,6 +43,17 @@ set strap_pitch 2.7
 set upper_strap_pitch 5.4
 set strap_offset 1.0
 
+# In the key window the reorder buffers draw 16.1 mW, and over them the 0.12 um straps dropped
+# 0.70% (power and ir run grid_base), most of it in the two small V4 cuts of each crossing and
+# in the M5 between the M6 straps. Each register file therefore takes its own M5 straps at
+# 0.216 um, the width whose crossings with the M4 stripes and M6 straps take bar vias, in three
+# pairs 2.7 um apart with the middle pair centred on it: 0.24% on VDD and 0.26% on VSS (run
+# grid_macro_2p7).
+set macro_strap_width 0.216
+set macro_strap_spacing 0.216
+set macro_strap_pitch 2.7
+set macro_strap_offset 1.264
+
 # placement
 set place_density 0.65
 
