@@ -47,6 +47,8 @@ SUITES = {
          "--out build/signoff/lookup_bank_eco", 0),
         ("sign-off of the ECO top", f"{SIGNOFF} signoff/route_lookup_eco.toml -j $(JOBS) "
          "--out build/signoff/route_lookup_eco", 0),
+        ("clock-gating proofs against release 2.0, and their mutated enables",
+         "make formal-gating formal-gating-selftest", 0),
         ("power window of every level against the RTL and the sign-off runs' time base",
          "make power-window", 0),
         ("flat timing across the hierarchy", "make flat", 0),
