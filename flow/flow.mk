@@ -191,25 +191,30 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 define partition_rules
 $(1)_FAST_ENV = FAST_LIBERTY="$(FF_LIBS) $(call macro_libs,$(1),fast)"
 
-# scan chains by location after the first global placement, then incremental placement
+# scan chains by location after the first global placement, then incremental placement. The
+# stitched list is kept apart, as the clock tree stage orders the chains again.
 $(BUILD)/$(1)/scan.sha256: FORCE $(BUILD)/$(1)/spares.odb
 	@$(stage_hash) $$@ $(BUILD)/$(1)/spares.odb $$($(1)_SDC) $(call macro_libs,$(1),slow) \
 	  flow/setup.tcl flow/scripts/load.tcl flow/scripts/scan.tcl flow/scripts/scan_stitch.tcl \
 	  flow/$(1)/setup.tcl --value "libs=$(SS_LIBS)" --value "tool=$$(shell $(PNR_VERSION))"
 
-$(BUILD)/$(1)/scan.odb $(BUILD)/$(1)/scan.def $(BUILD)/$(1)/scan.v $(BUILD)/$(1)/reports/scan_chains.txt &: \
-    $(BUILD)/$(1)/scan.sha256
+$(BUILD)/$(1)/scan.odb $(BUILD)/$(1)/scan.def $(BUILD)/$(1)/scan.v \
+    $(BUILD)/$(1)/reports/scan_chains_stitched.txt &: $(BUILD)/$(1)/scan.sha256
 	@mkdir -p $(BUILD)/$(1)/reports $(BUILD)/$(1)/logs
 	$$($(1)_PNR_ENV) $(PNR_RUN) flow/scripts/scan.tcl 2>&1 | tee $(BUILD)/$(1)/logs/scan.log
+	mv $(BUILD)/$(1)/reports/scan_chains.txt $(BUILD)/$(1)/reports/scan_chains_stitched.txt
 
-# clock tree with the macros on a branch of their own, then repair at SS and FF
+# clock tree with the macros on a branch of their own, the chains ordered along it, then repair
+# at SS and FF
 $(BUILD)/$(1)/cts.sha256: FORCE $(BUILD)/$(1)/scan.odb
-	@$(stage_hash) $$@ $(BUILD)/$(1)/scan.odb $$($(1)_SDC) $(call macro_libs,$(1),slow) \
-	  $(call macro_libs,$(1),fast) flow/setup.tcl flow/scripts/load.tcl flow/scripts/cts.tcl \
+	@$(stage_hash) $$@ $(BUILD)/$(1)/scan.odb $(BUILD)/$(1)/reports/scan_chains_stitched.txt \
+	  $$($(1)_SDC) $(call macro_libs,$(1),slow) $(call macro_libs,$(1),fast) flow/setup.tcl \
+	  flow/scripts/load.tcl flow/scripts/cts.tcl flow/scripts/scan_reorder.tcl \
 	  flow/scripts/macro_clock.tcl flow/scripts/clock_gates.tcl flow/$(1)/setup.tcl \
 	  --value "libs=$(SS_LIBS) $(FF_LIBS)" --value "tool=$$(shell $(PNR_VERSION))"
 
-$(BUILD)/$(1)/cts.odb $(BUILD)/$(1)/cts.def &: $(BUILD)/$(1)/cts.sha256
+$(BUILD)/$(1)/cts.odb $(BUILD)/$(1)/cts.def $(BUILD)/$(1)/reports/scan_chains.txt &: \
+    $(BUILD)/$(1)/cts.sha256
 	@mkdir -p $(BUILD)/$(1)/reports $(BUILD)/$(1)/logs
 	$$($(1)_PNR_ENV) $$($(1)_FAST_ENV) $(PNR_RUN) flow/scripts/cts.tcl 2>&1 | tee $(BUILD)/$(1)/logs/cts.log
 

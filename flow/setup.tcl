@@ -10,6 +10,11 @@ set scan_chain_limit 400
 set scan_end_exempt {*first_stage*}
 set scan_out_buffer BUFx2_ASAP7_75t_L
 
+# The clock tree stage orders the chains again along the tree, and within a leaf the next flop
+# is the nearest at least this far away (um), as shift paths between closer neighbours came out
+# just under the hold margin at the top.
+set scan_reorder_hop 3.5
+
 # standard cell area to the routed layout (port buffers, clock tree, hold buffers and timing
 # repair): from the synthesized netlist for the outlines, and from the placed and stitched
 # netlist for the utilization check before routing

@@ -60,6 +60,9 @@ foreach inst [concat $delays {*}[lmap net $macro_nets {tree_cells $net}]] {
   set_dont_touch [get_cells [$inst getName]]
 }
 
+# scan chains along the finished tree, ahead of hold repair
+source flow/scripts/scan_reorder.tcl
+
 # port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1
 read_constraints
