@@ -560,15 +560,17 @@ $(TOP).redo-scan $(TOP).redo-cts $(TOP).redo-route: $(TOP).redo-%:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(TOP).$*
 
 # every chain of the final netlist traced from its scan input to its scan output and held to
-# the chain list
+# the chain list, and the list held to the ports, lengths and flops that the scan stage stitched
 define chain_check_rules
 $(BUILD)/$(1)/chain_check.sha256: FORCE $(BUILD)/$(1)/final.v
-	@$(stage_hash) $$@ $(BUILD)/$(1)/final.v $(BUILD)/$(1)/reports/scan_chains.txt flow/scripts/chain_check.py
+	@$(stage_hash) $$@ $(BUILD)/$(1)/final.v $(BUILD)/$(1)/reports/scan_chains.txt \
+	  $(BUILD)/$(1)/reports/scan_chains_stitched.txt flow/scripts/chain_check.py
 
 $(BUILD)/$(1)/chain_check.ok: $(BUILD)/$(1)/chain_check.sha256
 	@mkdir -p $(BUILD)/$(1)/logs
 	$(PYTHON) flow/scripts/chain_check.py --netlist $(BUILD)/$(1)/final.v --top $(1) \
-	  --chains $(BUILD)/$(1)/reports/scan_chains.txt 2>&1 | tee $(BUILD)/$(1)/logs/chain_check.log
+	  --chains $(BUILD)/$(1)/reports/scan_chains.txt \
+	  --stitched $(BUILD)/$(1)/reports/scan_chains_stitched.txt 2>&1 | tee $(BUILD)/$(1)/logs/chain_check.log
 	grep -q '^chain check: all [0-9]* chains match' $(BUILD)/$(1)/logs/chain_check.log
 	touch $$@
 
@@ -578,7 +580,7 @@ $(1).final: $(1).chain-check
 
 # the check must fail where the second and third flops of the first chain trade places in a
 # copy of the list
-$(1).chain-check-selftest: $(BUILD)/$(1)/chain_check.ok
+$(1).chain-check-selftest: $(BUILD)/$(1)/chain_check.ok chain-check-stitched-selftest
 	awk 'NR == 1 { flop = $$$$6; $$$$6 = $$$$7; $$$$7 = flop } { print }' \
 	  $(BUILD)/$(1)/reports/scan_chains.txt > $(BUILD)/$(1)/chain_check_swapped.txt
 	! $(PYTHON) flow/scripts/chain_check.py --netlist $(BUILD)/$(1)/final.v --top $(1) \
@@ -587,6 +589,20 @@ $(1).chain-check-selftest: $(BUILD)/$(1)/chain_check.ok
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call chain_check_rules,$(level))))
+
+# the check must fail where a chain list keeps the netlist but not the stitched lengths
+CHAIN_CHECK_CASE = tests/cases/chain_check
+
+.PHONY: chain-check-stitched-selftest
+chain-check-stitched-selftest:
+	@mkdir -p $(BUILD)/checks
+	$(PYTHON) flow/scripts/chain_check.py --netlist $(CHAIN_CHECK_CASE)/two_chains.v --top two_chains \
+	  --chains $(CHAIN_CHECK_CASE)/chains.txt --stitched $(CHAIN_CHECK_CASE)/stitched.txt
+	! $(PYTHON) flow/scripts/chain_check.py --netlist $(CHAIN_CHECK_CASE)/two_chains.v --top two_chains \
+	  --chains $(CHAIN_CHECK_CASE)/chains.txt --stitched $(CHAIN_CHECK_CASE)/stitched_lengths.txt 2>&1 | \
+	  tee $(BUILD)/checks/chain_check_stitched.log
+	grep -q '^chain check: FAIL scan_in\[0\]: 2 flops where the stitched chain had 3$$' \
+	  $(BUILD)/checks/chain_check_stitched.log
 
 # cell models for simulation, from Liberty; clock gates are left out and written per netlist
 $(BUILD)/sim/cells.v: $(TT_LIBS)

@@ -225,7 +225,8 @@ def read_chains(path):
             flops = [unescape(word) for word in words[4:]]
             if len(flops) != int(words[3]):
                 raise NetlistError(f"{path}: line {number} lists {len(flops)} flops, not {words[3]}")
-            chains.append({"in": unescape(words[0]), "out": unescape(words[1]), "flops": flops})
+            chains.append({"in": unescape(words[0]), "out": unescape(words[1]), "clock": words[2],
+                           "flops": flops})
     if not chains:
         raise NetlistError(f"{path}: no chain listed")
     return chains
@@ -318,25 +319,59 @@ def check(netlist_path, top, chains_path):
     return matched, faults
 
 
+def compare_stitched(chains_path, stitched_path):
+    """Faults where the chains left the stitched ports, clocks, lengths or flops of each clock."""
+    chains = {chain["in"]: chain for chain in read_chains(chains_path)}
+    stitched = {chain["in"]: chain for chain in read_chains(stitched_path)}
+    faults = []
+    for name in sorted(set(stitched) - set(chains)):
+        faults.append(f"{name}: stitched, but on no listed chain")
+    for name in sorted(set(chains) - set(stitched)):
+        faults.append(f"{name}: listed, but not stitched")
+    for name in sorted(set(chains) & set(stitched)):
+        chain, before = chains[name], stitched[name]
+        if (chain["out"], chain["clock"]) != (before["out"], before["clock"]):
+            faults.append(f"{name}: ends at {chain['out']} on {chain['clock']} where the stitched chain "
+                          f"ended at {before['out']} on {before['clock']}")
+        if len(chain["flops"]) != len(before["flops"]):
+            faults.append(f"{name}: {len(chain['flops'])} flops where the stitched chain had {len(before['flops'])}")
+    clocks = {chain["clock"] for chain in list(chains.values()) + list(stitched.values())}
+    for clock in sorted(clocks):
+        now = {flop for chain in chains.values() if chain["clock"] == clock for flop in chain["flops"]}
+        then = {flop for chain in stitched.values() if chain["clock"] == clock for flop in chain["flops"]}
+        if now != then:
+            moved = sorted(now ^ then)
+            faults.append(f"{len(moved)} flops on {clock} differ from the stitched chains, such as {moved[0]}")
+    return faults
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--chains", required=True, help="chain list: scan_in scan_out clock length flops")
+    parser.add_argument("--stitched", help="the scan stage's chain list, whose ports, clocks, lengths and "
+                        "flops the ordered chains keep")
     args = parser.parse_args()
 
     try:
         matched, faults = check(args.netlist, args.top, args.chains)
+        moved = compare_stitched(args.chains, args.stitched) if args.stitched else []
     except (OSError, NetlistError) as error:
         print(f"chain check: FAIL, {error}")
         sys.exit(1)
     for line in matched:
         print(f"chain check: {line}")
-    for fault in faults:
+    for fault in faults + moved:
         print(f"chain check: FAIL {fault}")
     if faults:
         print(f"chain check: FAIL, the netlist disagrees with {args.chains}")
+    if moved:
+        print(f"chain check: FAIL, {args.chains} left the ports, lengths or flops of {args.stitched}")
+    if faults or moved:
         sys.exit(1)
+    if args.stitched:
+        print(f"chain check: ports, clocks, lengths and flops as in {args.stitched}")
     print(f"chain check: all {len(matched)} chains match {args.chains}")
 
 
