@@ -63,14 +63,22 @@ module dispatch_buffer
   logic [BANK_WIDTH-1:0]     head_bank;
   logic [DISPATCH_WIDTH-1:0] head_data;
 
+  // Entries are read through a copy of the whole array, so that no reader takes them for a
+  // memory, which with a clock gate a word would have a write clock a word.
+  logic [DISPATCH_WIDTH-1:0] data_copy [DEPTH];
+  logic [BANK_WIDTH-1:0]     bank_copy [DEPTH];
+
+  assign data_copy = entry_data;
+  assign bank_copy = entry_bank;
+
   // DEPTH need not be a power of two
   always_comb begin
     head_bank = '0;
     head_data = '0;
     for (int i = 0; i < DEPTH; i++) begin
       if (read_pointer == POINTER_WIDTH'(i)) begin
-        head_bank = entry_bank[i];
-        head_data = entry_data[i];
+        head_bank = bank_copy[i];
+        head_data = data_copy[i];
       end
     end
   end

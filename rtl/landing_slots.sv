@@ -49,6 +49,11 @@ module landing_slots
   end
 
   assign available = count != '0;
-  assign head = slots[read_pointer];
+  // Slots are read through a copy of the whole array, so that no reader takes them for a
+  // memory, which with a clock gate a word would have a write clock a word.
+  logic [BANK_RESULT_WIDTH-1:0] slot_copy [LANDING_SLOTS];
+
+  assign slot_copy = slots;
+  assign head = slot_copy[read_pointer];
 
 endmodule

@@ -52,6 +52,11 @@ module search_key_buffer
   end
 
   assign available = count != '0;
-  assign head = entries[read_pointer];
+  // Entries are read through a copy of the whole array, so that no reader takes them for a
+  // memory, which with a clock gate a word would have a write clock a word.
+  logic [KEY_LINK_WIDTH-1:0] entry_copy [KEY_BUFFER_DEPTH];
+
+  assign entry_copy = entries;
+  assign head = entry_copy[read_pointer];
 
 endmodule
