@@ -81,3 +81,7 @@ set block_balance_tolerance 10
 # 10% under every slew limit.
 set repair_constant_ports {test_mode}
 set slew_margin 10
+
+# hold repair of the key inputs at global route, above hold_margin (ps), so that the trim after
+# routing finds padding to take off rather than nets under the margin
+set key_hold_margin 25

@@ -1,4 +1,69 @@
-source flow/scripts/route.tcl
+source flow/scripts/load.tcl
+source flow/scripts/macro_clock.tcl
+
+read_db $::env(BUILD_DIR)/cts.odb
+set ::clock_tree_built 1
+read_constraints
+release_scan_enable
+set_routing_layers -signal $signal_layers
+set_wire_rc -clock -layer M5
+set reports $::env(BUILD_DIR)/reports
+
+# global route, then repair on its wires
+global_route -congestion_report_file $reports/groute_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_corners $reports/groute_before_repair.txt
+
+global_route -start_incremental
+repair_every_net
+repair_timing -setup -setup_margin $setup_margin
+
+# Detailed routing moves the key inputs' hold either way, and the trim after it can add little,
+# as their setup is close. Their repair therefore aims at key_hold_margin, by a min input delay
+# lowered by the difference for this repair alone, and the trim takes the surplus off.
+set key_inputs [get_ports {key0_valid key0_data[*] key1_valid key1_data[*]}]
+set_input_delay {*}[at_mean_arrival clk_core] -min [expr {$hold_margin - $key_hold_margin}] $key_inputs
+repair_timing -hold -hold_margin $hold_margin
+read_constraints
+release_scan_enable
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_corners $reports/groute_timing.txt
+report_macro_paths $reports/groute_macro_paths.txt
+write_stage groute
+
+# detailed route
+detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+  -top_routing_layer $top_routing_layer
+
+# ASAP7's technology LEF has no antenna rules, so this finds nothing there
+check_antennas -report_file $reports/route_antennas.rpt
+
+# filler cells, then a last look at the wires and rules
+filler_placement $filler_cells
+global_connect
+check_placement
+detailed_route -check_only -output_drc $reports/route_drc_final.rpt
+
+write_stage final
+write_verilog -remove_cells {TAPCELL* FILLER*} $::env(BUILD_DIR)/final.v
+
+# timing on extracted wires; the database is written first, as extraction drops the
+# router's patches
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(BUILD_DIR)/final.spef
+read_spef $::env(BUILD_DIR)/final.spef
+report_corners $reports/route_timing.txt
+report_macro_paths $reports/route_macro_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_limits.txt
+report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap} -digits 1 \
+  > $reports/route_paths_setup.txt
+report_checks -path_delay min -scenes fast -group_path_count 10 -fields {slew cap} -digits 1 \
+  > $reports/route_paths_hold.txt
+report_design_area > $reports/route_area.txt
+report_design_area
 
 # A wire that ends on a pin at the die's edge can be left under the minimum area. A further
 # pass of the router goes on from the wires it has and mends it, and the final files are
