@@ -203,10 +203,11 @@ estimate_parasitics -placement
 report_block_balance $reports/cts_balance.txt
 report_corners $reports/cts_before_repair.txt
 
-# timing repair at SS and FF
+# Timing repair at SS and FF. Hold repair keeps no slack in hand at ends that already meet the
+# margin, as that padded most of the bus flops and shift paths at the top a second time.
 repair_every_net
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -21,10 +21,11 @@ repair_timing -setup -setup_margin $setup_margin
 
 # Detailed routing moves the key inputs' hold either way, and the trim after it can add little,
 # as their setup is close. Their repair therefore aims at key_hold_margin, by a min input delay
-# lowered by the difference for this repair alone, and the trim takes the surplus off.
+# lowered by the difference for this repair alone, and the trim takes the surplus off. As at the
+# tree stage, no slack is kept in hand at ends that meet the margin.
 set key_inputs [get_ports {key0_valid key0_data[*] key1_valid key1_data[*]}]
 set_input_delay {*}[at_mean_arrival clk_core] -min [expr {$hold_margin - $key_hold_margin}] $key_inputs
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 read_constraints
 release_scan_enable
 detailed_placement
