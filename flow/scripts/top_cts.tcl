@@ -39,6 +39,33 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 balance_clock_gates $gates
 
+# Estimated wires put the top's deep clock branches later against the partitions' clock pins
+# than the routed tree does, and hold repair then padded bus paths out of the partitions that
+# meet hold once routed. The tree is judged and repaired on the clock nets of a trial route,
+# which is taken back, with the placement estimate for the other nets.
+set clock_spef $::env(BUILD_DIR)/cts_clock.spef
+proc estimate_routed {} {
+  global clock_spef corners signal_layers top_routing_layer
+  set clock_nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      lappend clock_nets [$net getName]
+    }
+  }
+  begin_trial
+  global_route
+  detailed_route -no_timing -verbose 0 -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer $top_routing_layer
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef -nets $clock_nets $clock_spef
+  end_trial -undo
+  estimate_parasitics -placement
+  foreach scene $corners {
+    read_spef -corner $scene $clock_spef
+  }
+}
+estimate_routed
+
 # balance of the partitions' flops against the top's core registers
 proc core_register_pins {} {
   set pins {}
@@ -168,7 +195,7 @@ while {[mean_offset slow] > $block_balance_tolerance} {
   }
   incr rounds
   detailed_placement
-  estimate_parasitics -placement
+  estimate_routed
   puts [format "cts: round %d, %d register branches delayed, partitions %.1f ps after the registers at SS" \
     $rounds $index [mean_offset slow]]
 }
@@ -186,11 +213,83 @@ foreach entry [block_clock_pins] {
     insert_buffer -buffer_cell $clock_delay_cell -load_pins [list $pin] \
       -buffer_name ${name}_clock_delay_$count -net_name ${name}_clock_delay_$count
     detailed_placement
-    estimate_parasitics -placement
+    estimate_routed
   }
   puts [format "cts: %s, %d delay cells, offset %.1f ps at SS" $name $count \
     [lindex [dict get [block_offsets slow] $name] 2]]
 }
+
+# gated groups whose data come from a partition, against that partition's registers
+proc data_source_block {gate} {
+  set counts {}
+  set sinks [gate_sinks $gate]
+  foreach sink $sinks {
+    set data [[$sink getInst] findITerm D]
+    if {$data eq "NULL"} {
+      continue
+    }
+    set net [$data getNet]
+    while {$net ne "NULL"} {
+      set driver [net_driver $net]
+      if {$driver eq ""} {
+        break
+      }
+      if {[$driver isBlock]} {
+        dict incr counts [$driver getName]
+        break
+      }
+      if {![is_tree_buffer $driver]} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  dict for {name count} $counts {
+    if {2 * $count > [llength $sinks]} {
+      return [[ord::get_db_block] findInst $name]
+    }
+  }
+  return ""
+}
+
+proc block_register_arrival {inst scene} {
+  lassign [clock_arrival [get_pins "[$inst getName]/clk_core"] $scene] early late
+  expr {($early + $late) / 2.0 + [dict get $::block_clock_latency [[$inst getMaster] getName] $scene]}
+}
+
+# a gate's registers against its partition's at each corner, mean arrival in ps
+proc fed_gate_offsets {gate block} {
+  set pins [lmap sink [gate_sinks $gate] {sta_pin $sink}]
+  set offsets {}
+  foreach scene {slow fast} {
+    lappend offsets [expr {[mean_arrival $pins $scene] - [block_register_arrival $block $scene]}]
+  }
+  return $offsets
+}
+
+proc report_fed_gates {fed file} {
+  set channel [open $file w]
+  puts $channel [format "%-64s %-10s %-6s %9s %9s %9s" gate partition corner registers partition offset]
+  dict for {name block} $fed {
+    set gate [[ord::get_db_block] findInst $name]
+    set count [llength [gate_sinks $gate]]
+    foreach scene {slow fast} offset [fed_gate_offsets $gate $block] {
+      puts $channel [format "%-64s %-10s %-6s %9d %9.1f %9.1f" $name [$block getName] $scene $count \
+        [block_register_arrival $block $scene] $offset]
+    }
+  }
+  close $channel
+  puts [exec cat $file]
+}
+
+set fed {}
+foreach gate $gates {
+  set block [data_source_block $gate]
+  if {$block ne ""} {
+    dict set fed [$gate getName] $block
+  }
+}
+report_fed_gates $fed $reports/cts_fed_gates.txt
 
 # scan chains along the finished trees, ahead of hold repair
 source flow/scripts/scan_reorder.tcl
@@ -199,7 +298,7 @@ source flow/scripts/scan_reorder.tcl
 set ::clock_tree_built 1
 read_constraints
 release_scan_enable
-estimate_parasitics -placement
+estimate_routed
 report_block_balance $reports/cts_balance.txt
 report_corners $reports/cts_before_repair.txt
 
@@ -211,6 +310,9 @@ repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 detailed_placement
 check_placement
 estimate_parasitics -placement
+foreach scene $corners {
+  read_spef -corner $scene $clock_spef
+}
 
 report_corners $reports/cts_timing.txt
 report_block_balance $reports/cts_balance_repaired.txt

@@ -12,7 +12,30 @@ set reports $::env(BUILD_DIR)/reports
 # global route, then repair on its wires
 global_route -congestion_report_file $reports/groute_congestion.rpt -verbose
 
-estimate_parasitics -global_routing
+# The global routes price the top's deep clock branches later against the partitions' clock
+# pins than the routed tree does, so repair takes the clock nets of a trial detailed route, which
+# is taken back, and the global routes for the other nets.
+set clock_spef $::env(BUILD_DIR)/groute_clock.spef
+set clock_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    lappend clock_nets [$net getName]
+  }
+}
+begin_trial
+detailed_route -no_timing -verbose 0 -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+  -top_routing_layer $top_routing_layer
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef -nets $clock_nets $clock_spef
+end_trial -undo
+
+proc estimate_routed {} {
+  estimate_parasitics -global_routing
+  foreach scene $::corners {
+    read_spef -corner $scene $::clock_spef
+  }
+}
+estimate_routed
 report_corners $reports/groute_before_repair.txt
 
 global_route -start_incremental
@@ -30,7 +53,7 @@ read_constraints
 release_scan_enable
 detailed_placement
 global_route -end_incremental
-estimate_parasitics -global_routing
+estimate_routed
 report_corners $reports/groute_timing.txt
 report_macro_paths $reports/groute_macro_paths.txt
 write_stage groute
