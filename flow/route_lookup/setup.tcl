@@ -81,6 +81,7 @@ set block_balance_tolerance 10
 # 10% under every slew limit.
 set repair_constant_ports {test_mode}
 set slew_margin 10
+set port_buffer_cell BUFx2_ASAP7_75t_L
 
 # hold repair of the key inputs at global route, above hold_margin (ps), so that the trim after
 # routing finds padding to take off rather than nets under the margin

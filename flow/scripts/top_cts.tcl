@@ -27,6 +27,25 @@ read_constraints
 release_scan_enable
 set_routing_layers -signal $signal_layers
 
+# The scan stage's incremental placement can take the buffer off an input port, and sign-off
+# wants one at every port, so a port that drives other cells directly gets one back.
+set index 0
+foreach port [all_inputs -no_clocks] {
+  set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] \
+        -buffer_name port_buffer_$index -net_name port_buffer_$index
+      incr index
+      break
+    }
+  }
+}
+if {$index > 0} {
+  detailed_placement
+}
+puts "cts: $index input ports buffered again"
+
 # The platform prices clock wires at 51 ohm/um, while the tree is routed on M5 at 19.
 set_wire_rc -clock -layer M5
 
