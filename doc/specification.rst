@@ -738,6 +738,12 @@ and gives the spare cells apart (section Spare cells).
      - 52.1% (52.4%)
      - 54.0% (54.3%)
 
+Release 2.1 keeps the ``search_reorder`` outline. Its clock gates replaced the load multiplexers
+of the gated registers, so the placed and stitched netlist now expects 46.4% after routing
+(``make search_reorder.check``), and the partition's target is 46% from that release on. The
+outline is still the one sized at 54% (``outline_utilization`` in the settings), and its die
+area is unchanged.
+
 The bank's die area stays under its goal of 11,800 um2. The south strip is rounded up to 12.096 um
 so that the partitions lie on the top's track grid, and the die is 198.516 um tall and 397.032 um
 wide, exactly 2:1 (the top's floorplan stage). Across the width, 2 x 8 um of strips,
@@ -1558,7 +1564,8 @@ seven chains hold 353 or 354 flops.
 Utilization
 ~~~~~~~~~~~
 
-The 52% and 54% targets are judged without the spare cells. The targets size an outline for the
+The 52% and 46% targets are judged without the spare cells (54% for ``search_reorder`` up to
+release 2.0). The targets size an outline for the
 function's cells and the routing they need, and the spares are a fixed reserve in the whitespace
 that the target leaves, with open outputs and a short tie net. Counting them would make the outline
 follow the ECO reserve, which is set for each level by a different rule. ``make targets`` gives

@@ -9,14 +9,13 @@ import os
 import re
 import sys
 
-from check_floorplan import Def, Lef
+from check_floorplan import Def, Lef, read_settings
 
 PARTITIONS = ("lookup_bank", "search_reorder")
 TOP = "route_lookup"
 LEVELS = PARTITIONS + (TOP,)
 
-# targets from the specification
-TARGET_UTILIZATION = {"lookup_bank": 52.0, "search_reorder": 54.0}
+# targets from the specification; the utilization targets are the levels' own settings
 CHANNEL_LIMITS = (8.0, 12.0)
 PARTITION_INSTANCES = 5
 SLVT_SUFFIX = "_ASAP7_75t_SL"
@@ -90,7 +89,7 @@ class Targets:
         return box
 
     def check_utilization(self, level):
-        target = TARGET_UTILIZATION[level]
+        target = float(read_settings(["flow/setup.tcl", f"flow/{level}/setup.tcl"])["target_utilization"])
         path = self.level_file(level, "final.def")
         if not os.path.exists(path):
             self.result("utilization", level, f"cannot be measured, no {path}", False)

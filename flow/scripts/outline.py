@@ -37,7 +37,8 @@ def main():
     for level in COPIES:
         settings = read_settings(["flow/setup.tcl", f"flow/{level}/setup.tcl"])
         area = routed_area(f"{args.build}/{level}/reports/outline.txt")
-        core_areas[level] = area / (float(settings["target_utilization"]) / 100.0)
+        utilization = settings.get("outline_utilization", settings["target_utilization"])
+        core_areas[level] = area / (float(utilization) / 100.0)
         margins[level] = sum(float(value) for value in settings["core_margins"][2:])
 
     # die width 2 (south + rows + north) = west + east + partitions + 4 channels

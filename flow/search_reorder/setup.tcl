@@ -1,9 +1,14 @@
 # outline: rows that both partitions share (2:1 die, channels of about 10 um) and the width
-# for the utilization target after routing, as flow/scripts/outline.py derives them
+# that flow/scripts/outline.py gives for 54% after routing, from the release 2.0 netlist
 set core_rows 646
 set core_sites 1343
 set core_margins {0 0 0.216 0.216}
-set target_utilization 54
+set outline_utilization 54
+
+# The clock gates took the registers' load multiplexers out of the netlist, so the same
+# outline is filled less. The placed and stitched cells expect 46.4% after routing
+# (make search_reorder.check), and the check holds the layout to 46%.
+set target_utilization 46
 
 # routing
 set signal_layers M2-M6
