@@ -46,6 +46,12 @@ floorplan-selftest:
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(LEF_DIR)/fakeram_256x64.lef \
 	  --settings flow/setup.tcl flow/lookup_bank/setup.tcl | tee $(BUILD)/floorplan_selftest.log
 	grep -q '^7 failed' $(BUILD)/floorplan_selftest.log
+	! python3 scripts/check_floorplan.py --level search_reorder \
+	  --def tests/cases/check_floorplan/bad_search.def \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(LEF_DIR)/fakeregfile_64x64.lef \
+	  --settings flow/setup.tcl flow/search_reorder/setup.tcl | tee $(BUILD)/floorplan_search_selftest.log
+	grep -q '^FAIL pin bank2_result0_valid at 147.660 um lies outside' $(BUILD)/floorplan_search_selftest.log
+	grep -q '^7 failed' $(BUILD)/floorplan_search_selftest.log
 
 # the top's own floorplan and settings; its stage check waits for stitched partition chains
 route_lookup.floorplan-check: route_lookup.place

@@ -422,12 +422,16 @@ class Checker:
             if side != want_side:
                 self.fail(f"pin {name} is on the {side} edge, not {want_side}")
                 continue
-            if stretch != "all":
-                along = pin["location"][0] if side in {"bottom", "top"} else pin["location"][1]
+            along = pin["location"][0] if side in {"bottom", "top"} else pin["location"][1]
+            if stretch in {"low", "high"}:
                 low, high = (x0, x1) if side in {"bottom", "top"} else (y0, y1)
                 middle = (low + high) / 2.0
                 if (stretch == "low") != (along < middle):
                     self.fail(f"pin {name} is in the wrong half of the {side} edge")
+            elif stretch != "all":
+                start, end = (float(value) for value in stretch.split("-"))
+                if not start <= along <= end:
+                    self.fail(f"pin {name} at {along:.3f} um lies outside {stretch} um of the {side} edge")
             if not set(pin["layers"]) <= layers:
                 self.fail(f"pin {name} on {' '.join(pin['layers'])}, not {' '.join(sorted(layers))}")
         self.note(f"pins: {checked} signal pins checked for edge and layer")

@@ -12,6 +12,9 @@ proc edge_region {side span} {
     low {return "$side:0-$middle"}
     high {return "$side:$middle-$length"}
   }
+  if {[regexp {^([\d.]+)-([\d.]+)$} $span -> from to] && $from < $to && $to <= $length} {
+    return "$side:$from-$to"
+  }
   error "pins: unknown stretch $span"
 }
 

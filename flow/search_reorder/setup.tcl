@@ -19,12 +19,17 @@ set supply_pin_layer M6
 # the result output stages beyond them
 set pin_layers {M4 M6}
 set clock_pin {bottom clk_core M5}
+
+# The result pins stop below the reorder buffers, which stand against the west and east edges
+# from 146.4 um up. Beside a buffer an M4 pin can only leave over it on M6 between the straps,
+# and with the gated netlist the route stage stopped at extraction (RCX-0577) on a short left
+# among the east pins at 147.6 to 148 um.
 set pin_groups {
   {left low {key0_* key1_* key_credit* bank0_dispatch* bank0_queue_credit* bank1_dispatch*
              bank1_queue_credit* rst_core_n test_mode scan_*}}
-  {left high {bank0_result* bank1_result* cfg_* imbalance}}
+  {left 87.2-144.4 {bank0_result* bank1_result* cfg_* imbalance}}
   {right low {bank2_dispatch* bank2_queue_credit* bank3_dispatch* bank3_queue_credit*}}
-  {right high {bank2_result* bank3_result* out0_* out1_* out_credit*}}
+  {right 87.2-144.4 {bank2_result* bank3_result* out0_* out1_* out_credit*}}
 }
 
 # reorder buffers: results land at the north end, so both stand there level with their pin
