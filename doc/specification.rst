@@ -739,8 +739,9 @@ and gives the spare cells apart (section Spare cells).
      - 54.0% (54.3%)
 
 Release 2.1 keeps the ``search_reorder`` outline. Its clock gates replaced the load multiplexers
-of the gated registers, so the placed and stitched netlist now expects 46.4% after routing
-(``make search_reorder.check``), and the partition's target is 46% from that release on. The
+of the gated registers, so the placed and stitched netlist now expects 46.5% after routing
+(``make search_reorder.check``) and the routed layout fills 47.7% (``make
+search_reorder.final-check``). The partition's target is 47% from that release on. The
 outline is still the one sized at 54% (``outline_utilization`` in the settings), and its die
 area is unchanged.
 
@@ -1564,7 +1565,7 @@ seven chains hold 353 or 354 flops.
 Utilization
 ~~~~~~~~~~~
 
-The 52% and 46% targets are judged without the spare cells (54% for ``search_reorder`` up to
+The 52% and 47% targets are judged without the spare cells (54% for ``search_reorder`` up to
 release 2.0). The targets size an outline for the
 function's cells and the routing they need, and the spares are a fixed reserve in the whitespace
 that the target leaves, with open outputs and a short tie net. Counting them would make the outline

@@ -6,9 +6,10 @@ set core_margins {0 0 0.216 0.216}
 set outline_utilization 54
 
 # The clock gates took the registers' load multiplexers out of the netlist, so the same
-# outline is filled less. The placed and stitched cells expect 46.4% after routing
-# (make search_reorder.check), and the check holds the layout to 46%.
-set target_utilization 46
+# outline is filled less. The placed and stitched cells expect 46.5% after routing
+# (make search_reorder.check), and the routed layout with its hold buffers came out at 47.7%
+# (make search_reorder.final-check), so the target is 47%.
+set target_utilization 47
 
 # routing
 set signal_layers M2-M6
