@@ -28,14 +28,14 @@ release_scan_enable
 set_routing_layers -signal $signal_layers
 
 # The scan stage's incremental placement can take the buffer off an input port, and sign-off
-# wants one at every port, so a port that drives other cells directly gets one back.
+# wants one at every port, so a port that drives other cells directly gets one back, named as
+# the placement's port buffers are.
 set index 0
 foreach port [all_inputs -no_clocks] {
   set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
   foreach iterm [$net getITerms] {
     if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] \
-        -buffer_name port_buffer_$index -net_name port_buffer_$index
+      insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] -buffer_name input -net_name input
       incr index
       break
     }
