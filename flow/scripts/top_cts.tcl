@@ -53,7 +53,10 @@ set_wire_rc -clock -layer M5
 # sinks whose views carry their own insertion delay, so the tree clocks them early by about
 # that much.
 set gates [size_and_place_clock_gates]
-clock_tree_synthesis -max_skew $clock_max_skew -root_buf $clock_root_cell
+
+# The hand-off constraints walk the tree from each register up to the port by rising edges,
+# and stopped on an inverter that the tree builder took on the gated top.
+clock_tree_synthesis -max_skew $clock_max_skew -root_buf $clock_root_cell -no_inverters
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 balance_clock_gates $gates
