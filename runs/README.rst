@@ -429,6 +429,16 @@ failing paths, the cause and the fix.
      - 
      - 
      - `r19_release_2_0_clean.rst`_
+   * - r21
+     - search_reorder
+     - route, release 2.1 gates
+     - +40.5
+     - 0
+     - +11.7 (FF)
+     - 0
+     - 0
+     - 6031
+     - `r21_search_hold.rst`_
 
 Run r03 is the placement of commit "Remove the RTL assertions that judge state before reset" and
 its successors up to the first clock-tree stage, with 4 threads. Area is the design area that the
@@ -455,3 +465,4 @@ recorded in ``signoff.csv``); DRC counts the router's markers and the kit deck's
 .. _r17_release_1_2.rst: r17_release_1_2.rst
 .. _r18_release_2_0.rst: r18_release_2_0.rst
 .. _r19_release_2_0_clean.rst: r19_release_2_0_clean.rst
+.. _r21_search_hold.rst: r21_search_hold.rst
