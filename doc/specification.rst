@@ -740,8 +740,8 @@ and gives the spare cells apart (section Spare cells).
 
 Release 2.1 keeps the ``search_reorder`` outline. Its clock gates replaced the load multiplexers
 of the gated registers, so the placed and stitched netlist now expects 46.5% after routing
-(``make search_reorder.check``) and the routed layout fills 47.7% (``make
-search_reorder.final-check``). The partition's target is 47% from that release on. The
+(``make search_reorder.check``) and the routed layout fills 47.4% (``make
+search_reorder.final-check``, run r21). The partition's target is 47% from that release on. The
 outline is still the one sized at 54% (``outline_utilization`` in the settings), and its die
 area is unchanged.
 

@@ -5,8 +5,8 @@ Release 2.1 gates 8,253 of the partition's 8,681 flops behind 180 clock gates. O
 ``ec75d99`` (``make search_reorder.cts``, 4 threads) the tree stage began hold repair at
 -52.2 ps and -47,159 ps of TNS at SS and -35.4 ps and -44,360 ps at FF
 (``reports/cts_before_repair.txt``). Repair stopped at its buffer limit after 5,647 buffers
-(RSZ-0508) with 8.3 ps of hold at FF, under the 15 ps margin, and the route stage stopped at
-extraction on a short between two port nets (RCX-0577).
+with 8.3 ps of hold at FF, under the 15 ps margin, and the route stage stopped at extraction on a
+short between two port nets.
 
 Cause
 -----

@@ -7,8 +7,8 @@ set outline_utilization 54
 
 # The clock gates took the registers' load multiplexers out of the netlist, so the same
 # outline is filled less. The placed and stitched cells expect 46.5% after routing
-# (make search_reorder.check), and the routed layout with its hold buffers came out at 47.7%
-# (make search_reorder.final-check), so the target is 47%.
+# (make search_reorder.check), and the routed layout with its hold buffers came out at 47.4%
+# (make search_reorder.final-check, run r21), so the target is 47%.
 set target_utilization 47
 
 # routing
@@ -23,8 +23,8 @@ set clock_pin {bottom clk_core M5}
 
 # The result pins stop below the reorder buffers, which stand against the west and east edges
 # from 146.4 um up. Beside a buffer an M4 pin can only leave over it on M6 between the straps,
-# and with the gated netlist the route stage stopped at extraction (RCX-0577) on a short left
-# among the east pins at 147.6 to 148 um.
+# and with the gated netlist the route stage stopped at extraction on a short left among the
+# east pins at 147.6 to 148 um.
 set pin_groups {
   {left low {key0_* key1_* key_credit* bank0_dispatch* bank0_queue_credit* bank1_dispatch*
              bank1_queue_credit* rst_core_n test_mode scan_*}}
