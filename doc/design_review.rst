@@ -12,7 +12,8 @@ found by reading the plan of release 1.2 (area recovery at the top), and rows 39
 the files of release 1.1 and the runs of release 1.2. Rows 43 to 47 were found by reading the plan
 of release 2.0 (the 909 ps grade), rows 48 and 49 by reading release 1.2 against it, row 50 by
 the ECO's scan simulation on the rebuilt bank, and row 51 by the hand-off of the first release 2.0
-top. A fault is serious when it gives
+top. Rows 52 to 55 were found by reading the plan of release 2.1 (clock gating), rows 56 to 58 by
+reading release 2.0 against it, and rows 59 to 61 by the first gated layouts. A fault is serious when it gives
 a wrong result or a missed target in normal operation, and moderate when it costs a target in one
 case or adds area that the plan does not hold.
 
@@ -513,3 +514,115 @@ model are the protocol models, run by ``make model``.
      - The top's three ``clk_fabric`` gates are ``ICGx4`` cells (``fabric_clock_gate_cell``), which
        put an ungated register within 1.34 ps of the mean at both edges. The tolerance stays.
      - ``make handoff`` (run r18)
+   * - 52
+     - The workload programs the node image, 32 ranges and 62 shadow boundaries and commits before
+       its keys flow, so keys flow in about 17% of its 26,994 core cycles. A power figure over the
+       whole run would credit gated pipeline registers with idle cycles (a search stage's valid
+       shows a duty of about 0.17 there instead of about 1) and would count about 4.6 mW of
+       ``search_reorder``'s saving that the sustained workload never gives.
+     - serious
+     - Every level's configuration sets ``power.from_ns`` and ``power.to_ns`` to the workload's
+       4,000-cycle throughput window, derived from a traced RTL run (``make power-window``, which
+       fails on a window one core cycle off). The release 2.0 baselines and every group's duty were
+       measured again in that window, the whole-run figures beside them.
+     - ``make power-window`` and its failing case, run r20a (the window table), the power
+       figures of run r22
+   * - 53
+     - The shift constraints hold ``scan_en`` at 1 at the port. In a plain timing session a clock
+       gate whose test enable is held at 1 passes no rising edge, so flat timing and the reference
+       table would leave every register behind a gate untimed in shift mode, about 96% of a bank's
+       flops, and ``make flat`` would pass with those endpoints missing.
+     - serious
+     - Every session of the project's own that reads a shift SDC sets ``scan_en`` on the pins that
+       it reaches, not on the gates' test enables, and ``make flat`` fails on any register clock
+       pin that no clock reaches in either mode.
+     - ``make flat`` and ``make reference-table`` (run r22), ``make flat-selftest`` (a gate held
+       shut leaves 72 clock pins unclocked, and the check fails)
+   * - 54
+     - Bank at most 3.90 mW four times and ``search_reorder`` at most 13.03 mW give 28.62 mW, which
+       leaves the top's own cells 1.67 mW of a block target of 30.3 mW against 5.77 mW today, of
+       which gating the bus payloads can save about 1 mW. With both partitions on target the block
+       would miss.
+     - moderate
+     - The parts' targets come first and the block's follows from them: bank at least 40% lower,
+       ``search_reorder`` at least 35%, the top's own cells at least 5%, the block at least 33%, all
+       in the key window.
+     - the power table of release 2.1 (run r22)
+   * - 55
+     - The spare stage connected every spare flop's clock to the net of the first scan flop found.
+       With most flops gated that net is one group's gated clock, so the spare flops would clock
+       only with that group and stretch its branch across the bank. An ECO rule that moves a used
+       spare flop onto its group's gated leaf would move a clock pin, which the frozen clock tree
+       forbids.
+     - moderate
+     - Spare flops take the net of the level's clock port, and the spare list fails on a spare flop
+       behind a gate. A spare flop that takes a gated group's function gets that group's enable as
+       a load mux from spare gates. The release 2.1 ECO uses no spare flop: every register that it
+       changes is a base flop in a gated group whose enable is unchanged.
+     - the spare list's clock column, ``make spare-list-selftest``, the ECO's frozen check and
+       equivalence (run r22)
+   * - 56
+     - The README gave the block's power as 199.0 mW, the sign-off ``power_mw`` of the top, whose
+       ``macro_power_mw`` adds the locked 3 mW and 2 mW per SRAM to the SRAM views' own power (3.09 mW
+       per 256x64 macro on the workload). About 76 mW of SRAM power is counted twice.
+     - moderate
+     - The README and the specification give the block's power as logic power, SRAM power at the
+       specification's figures, and the sign-off figure beside them, with the reason for the
+       difference.
+     - the README and the specification, section Power
+   * - 57
+     - Every register of the partitions was clocked every cycle, gated or not by its data. Flop
+       power is almost all clock-pin power (about 1.4 uW a flop), so the boundary registers, which
+       only software and a commit write, took 5.3 mW, and a bank's queues and result buffers
+       1.9 mW.
+     - serious
+     - Clock gates on every register group that holds most cycles, and on pipeline payloads under
+       their valid (section Clock gating).
+     - the clock-gating proofs (``make formal-gating``), the power of run r22 against run r20a
+   * - 58
+     - Hold buffers made 10.3% of a bank's placed cells, 7.4% of ``search_reorder``'s and 14.0% of
+       the top's, and no record said which paths needed them.
+     - moderate
+     - ``make hold-classes`` classes every hold buffer by the paths that it pads, with the skew
+       behind each class and its power. The partitions order their scan chains along the built
+       tree, as the top does, and the top's hold repair pads only ends short of the margin.
+     - ``make hold-classes`` (runs r20a and r22), ``make hold-buffers``
+   * - 59
+     - In the key window ``search_reorder`` draws 39.98 mW against 24.89 mW over the whole run, and
+       its static drop at the reorder buffers rose to 0.695% of the supply against the partition's
+       0.5% share. Gating does not lower the register files' power.
+     - serious
+     - Each reorder buffer has its own 0.216 um M5 straps in three pairs with bar vias, which took
+       the drop to 0.241% (VDD) and 0.257% (VSS) at release 2.0's window power.
+     - the ``ir`` check of ``search_reorder`` (runs r20a and r22)
+   * - 60
+     - With the chains stitched by place before the tree, 1,325 of a gated bank's 2,469 shift paths
+       and 6,263 of ``search_reorder``'s 8,659 joined flops below two different gates, where the
+       clock paths part about 100 ps above the flops and only the shared trunk is credited. The
+       bank's hold buffers rose from 1,237 to 2,421, and ``search_reorder``'s hold repair stopped at
+       its buffer limit.
+     - serious
+     - The partitions order their chains leaf by leaf in a walk of the built tree, through the
+       gates, on the stitched ports and lengths (``--stitched`` in the chain check). The bank came
+       back to 1,179 hold buffers and ``search_reorder`` to 3,115.
+     - ``LEVEL.chain-check`` and its stitched failing case, ``LEVEL.scan-sim``, run r21
+   * - 61
+     - The search partition's result and output pins beside the reorder buffers could leave only
+       over a buffer on M6 between straps, and with the gated netlist the router left a short there
+       in every run.
+     - moderate
+     - Both result pin groups stand between 87.2 and 144.4 um of their edges, below the buffers, and
+       the floorplan check holds them there.
+     - ``make floorplan-selftest`` (``bad_search.def``), run r21
+   * - 62
+     - Three lesser points of the same plan: the dispatch buffer's ``spend`` is decided late through
+       comparison 5, the range table and the credit select, so it cannot be a gate enable; behind
+       ``ICGx1`` cells the early-to-late spread at SS was 4.2 ps wider than on ungated branches; and
+       a top placement change moved the key nets by about 8 ps in run r18.
+     - moderate
+     - The dispatch register loads on ``selected_valid`` behind its gate, with ``spend`` kept off
+       every enable. Gates that drive more than eight registers are ``ICGx4`` cells, placed at
+       their registers' median and balanced against the ungated sinks. The top's key inputs are
+       repaired to 25 ps at global route, so that their trim after routing has surplus to remove.
+     - ``make formal-gating`` (the dispatch-buffer proof), ``make LEVEL.clock-tree``, the key
+       trim stage of the top (run r22)

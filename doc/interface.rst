@@ -532,6 +532,31 @@ Dispatch bus (search-and-reorder to bank), ``DISPATCH_WIDTH = 46``:
 A stream drives the same fields on the dispatch buses of all four banks, and only the valid selects
 the bank. A dispatch to a full queue is a protocol error, and the bank drops the key.
 
+Payload registers load only with their valid, behind clock gates (Specification, section Clock
+gating), so a data field whose valid is low holds the last word that was valid on it. Release 2.0
+loaded them every cycle. No receiver reads a field while its valid is low, and the table gives what
+each one carries then.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Field, while its valid is low
+     - Carries
+   * - ``bankB_dispatchS_data`` at ``search_reorder``
+     - The last key that stream ``S`` sent to any bank (the dispatch register loads on the stream's
+       selected valid), where release 2.0 showed the current selection.
+   * - ``dispatchS_data`` at ``lookup_bank`` (after the top's bus flop)
+     - The last key of stream ``S`` sent to this bank, so the four banks' buses may differ.
+   * - ``resultS_data`` of a bank, at ``search_reorder`` (after the top's bus flop)
+     - That bank's last result word of stream ``S``.
+   * - ``result0_data``, ``result1_data`` at the top's ports
+     - The last result word already delivered on that stream.
+   * - ``cfg_rdata`` (inside the top)
+     - The read data of the last register access, as before.
+
+Each of these fields is unknown from reset until its first valid word.
+
 Bank result bus (bank to search-and-reorder), ``BANK_RESULT_WIDTH = 36``: [29:0] result word bits
 [29:0], [35:30] tag.
 
