@@ -20,6 +20,16 @@ to_ns = 24531.325
 figure = "period_ns"
 max = 0.909
 
+# clock gating: clock and register power in the key window at release 2.1 plus 5% (1.036 and
+# 1.216 mW in run r22), so that a run that loses a gate fails
+[[goal]]
+figure = "clock_power_mw"
+max = 1.088
+
+[[goal]]
+figure = "sequential_power_mw"
+max = 1.277
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/lookup_bank_func.sdc"]
