@@ -1163,6 +1163,183 @@ controls the synchronous reset of every other flop through them, and the two flo
 asynchronous clear stay off the chains. The handshakes around the writes still run, as described under
 `Node writes`_ and `Results and order`_.
 
+Clock gating
+------------
+
+A register flop draws about 1.4 uW at TT on every clock edge, whatever its data does, so a register
+that holds its contents most cycles is clocked through an ``ICG`` gate (the ``clock_gate`` wrapper)
+that opens only in the cycles in which it loads. The gate's test enable is ``scan_en``, so every
+gated register shifts in shift mode. A pipeline register whose payload a valid bit qualifies loads
+only with that valid. Valid, credit, pointer and count flops stay on the free clock, as does every
+register group of fewer than eight flops, which keeps its load mux. Below eight flops the gate's
+own clock power and area come near to what it saves, and every enable must be timed against the
+gate's earlier clock.
+
+Enables come from flops or from shallow decode of flops and registered ports, never from an SRAM's
+read data or from a late selection. The dispatch buffer's ``spend`` is decided late through the
+last comparison, the range table and the credit select, so the dispatch register loads on the
+stream's ``selected_valid`` instead. A gated register with a synchronous reset takes the reset into
+its gate's enable, so the reset still clears it on the same edge and the reset lengths of section
+Resets hold unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 10 34 16
+
+   * - Group
+     - Flops
+     - Gates
+     - Enable
+     - Duty in the key window
+   * - Bank, queue entries
+     - 720
+     - 16
+     - a push to that entry (dispatch valid, queue not full, write pointer)
+     - 0.125 an entry
+   * - Bank, result buffer entries and result register
+     - 648
+     - 18
+     - a store to that entry, a send
+     - below 0.13
+   * - Bank, walk stage registers
+     - 600
+     - 12
+     - the stage's valid
+     - about 0.5
+   * - Bank, node registers and error flags
+     - 330
+     - 6
+     - the level's SRAM read
+     - about 0.5
+   * - Bank, node writer
+     - 76
+     - 1
+     - a node write taken
+     - below 0.01
+   * - Search, shadow boundaries
+     - 1,984
+     - 62
+     - a register write to that half, or reset
+     - 0
+   * - Search, active boundaries
+     - 1,984
+     - 5
+     - the commit copy of that stage, or reset
+     - 0
+   * - Search, range table
+     - 512
+     - 32
+     - a register write to that entry, or reset
+     - 0
+   * - Search, key buffer entries
+     - 1,152
+     - 16
+     - a key written to that entry
+     - 0.125 an entry
+   * - Search, landing slots
+     - 1,152
+     - 32
+     - a result written to that slot
+     - 0.06 a slot
+   * - Search, dispatch buffer entries and register
+     - 572
+     - 12
+     - a write to that entry, ``selected_valid``
+     - 0.2 an entry
+   * - Search, stage key, context, tag and range registers
+     - about 650
+     - 8
+     - the stage's valid
+     - about 1
+   * - Search, register block and load monitor
+     - 253
+     - 9
+     - a request, a register write, the end of a load window
+     - below 0.01
+   * - Top, bank dispatch and result payloads
+     - 656
+     - 16
+     - the lane's valid
+     - 0.25 a lane
+   * - Top, output and configuration payloads
+     - 96
+     - 3
+     - the stream's valid, ``cfg_done``
+     - about 1, below 0.01
+
+The duties are those of the traced RTL run of the workload in its key window (run r20a). A bank
+gates 2,374 of its 2,476 flops behind 53 gates, ``search_reorder`` 8,253 of 8,681 behind 180 (four
+of them the reorder buffers' own), and the top 1,774 of its 2,252 core and fabric flops behind 46.
+The top's key input port registers stay on the free clock: they load in every cycle of the window,
+their enable would come straight from a port, and the key inputs' hold is trimmed on the routed
+top.
+
+Gates that drive more than eight registers are ``ICGx4`` cells and the rest ``ICGx1``. The tree
+stage moves each gate to the median of its registers, builds the gated and free branches into one
+tree, and puts a group more than 10 ps off the free registers' mean arrival at SS back in line by a
+delay cell or a level (``reports/cts_clock_gates.txt``). Spare flops take the clock port's own net.
+The partitions order their scan chains along the built tree, because a shift path between flops
+below two gates parts about 100 ps above them, where only the shared trunk is credited (section
+Scan).
+
+Every gated unit is proved against its release 2.0 function (``make formal-gating``). A group that
+held under an enable before is proved equal in every output in every cycle. A group that gained a
+valid enable is proved, at the module that holds it, to give every output unchanged in every cycle
+in which that output's valid is high, with SRAM read data and inputs free. Each proof fails on a
+mutated enable (``make formal-gating-selftest``). What the data fields carry while their valid is
+low is given in the Interface chapter, section Partition ports.
+
+Power
+-----
+
+Power is judged at TT over the workload's key window, the 4,000 core cycles in which the testbench
+counts keys (``power.from_ns`` 20,891.325 ns to ``power.to_ns`` 24,531.325 ns at the simulated
+0.910 ns period, ``make power-window``). Outside it the workload programs the nodes, ranges and
+boundaries, and ungated registers would cost the same there while gated ones would not. Logic power
+is the sign-off ``power_mw`` less its ``macro_power_mw``, because ``macro_power_mw`` adds the
+specification's 3 mW and 2 mW per SRAM to the SRAM views' own power (3.09 mW per 256x64 macro on
+the workload) and so counts SRAM power twice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 16 18
+
+   * - Logic power at TT, key window
+     - Release 2.0 (run r20a)
+     - Release 2.1 (run r22)
+     - Change
+     - Target
+   * - ``lookup_bank``, each
+     - 7.00 mW
+     - 2.98 mW
+     - 57% lower
+     - at least 40% lower
+   * - ``search_reorder``
+     - 23.87 mW
+     - 11.14 mW
+     - 53% lower
+     - at least 35% lower
+   * - The top's own cells
+     - 8.81 mW
+     - 8.27 mW
+     - 6.1% lower
+     - at least 5% lower
+   * - Block (four banks, ``search_reorder`` and the top)
+     - 60.7 mW
+     - 31.3 mW
+     - 48% lower
+     - at least 33% lower
+
+The block's power is its logic power, 31.3 mW in the key window, and its SRAMs at the
+specification's 3 mW per 256x64 and 2 mW per 64x64 macro, 76 mW, so 107 mW in all. The top's
+sign-off ``power_mw`` is 193.7 mW, because it also adds the SRAM views' own power to those figures.
+Over the whole workload run release 2.0 drew 46.6 mW of logic power (5.57 mW a bank, 18.61 mW in
+``search_reorder``, 5.77 mW in the top's own cells) and release 2.1 draws 14.0 mW (1.23 mW a bank,
+4.03 mW in ``search_reorder`` and 5.02 mW in the top's own cells, run r22). These figures do not
+scale with the clock.
+
+Cells are LVT, with SLVT only on paths that need it, at most 25% of a level's cells.
+
 Power grid
 ----------
 
@@ -1198,44 +1375,17 @@ at the typical corner (0.70 V) at which the drop is checked.
      - 2.0%
      - 14 mV
 
-At the workload's power at 909 ps the partitions drop 0.20% (``lookup_bank``) and 0.27%
-(``search_reorder``) of the supply at their worst point, and the top 1.33% on ``VDD`` and 1.40% on
-``VSS`` (run r18). At 1,000 ps the top dropped 1.40% and 1.44% (run r16), and at 909 ps, with the
-M8 to M9 vias capped at 8 x 8 cuts, 1.47% and 1.51%. Every crossing of the top's M8 and M9 straps
-therefore takes as many cuts as it holds. The top's M6 strap pair at the banks' middle row, where
-the drop analysis feeds the banks' current, is placed from the banks' placed outline
-(Implementation flow).
-
-The SRAMs are taken at 3 mW per 256x64 and 2 mW per 64x64 macro. This gives 18 mW in each bank,
-4 mW in ``u_search`` and 76 mW in the block, about 110 mA. These figures do not scale with the
-clock, while the logic and the SRAM views' own power do.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 20 20
-
-   * - Power at TT, workload, sign-off runs
-     - 1,000 ps (r13, r16)
-     - 909 ps (r18)
-     - SLVT share at 909 ps
-   * - ``lookup_bank``
-     - 40.0 mW
-     - 42.1 mW
-     - 2.1%
-   * - ``search_reorder``
-     - 23.1 mW
-     - 24.9 mW
-     - 6.0%
-   * - The top's own cells
-     - 5.1 mW
-     - 5.8 mW
-     - 9.1%
-   * - Block
-     - 188.2 mW
-     - 199.0 mW
-     -
-
-Cells are LVT, with SLVT only on paths that need it, at most 25% of a level's cells.
+At the workload's power in its key window at 909 ps the partitions drop 0.20% (``lookup_bank``)
+and 0.27% (``search_reorder``) of the supply at their worst point, and the top 1.25% on ``VDD`` and
+1.32% on ``VSS`` (run r22). The key window raised the release 2.0 search partition to 0.70%, at its
+reorder buffers, whose current reached their M4 stripes through 0.12 um M5 straps and single V4
+cuts. Each reorder buffer therefore has its own 0.216 um M5 straps, three pairs 2.7 um apart over
+it, joined by bar vias to its stripes and to the M6 straps, which took the drop to 0.26% at
+release 2.0's window power. Over the whole run release 2.0 dropped 0.20%, 0.27% and 1.33% to 1.40%
+(run r18). At 1,000 ps the top dropped 1.40% and 1.44% (run r16), and at 909 ps, with the M8 to M9
+vias capped at 8 x 8 cuts, 1.47% and 1.51%. Every crossing of the top's M8 and M9 straps therefore
+takes as many cuts as it holds. The top's M6 strap pair at the banks' middle row, where the drop
+analysis feeds the banks' current, is placed from the banks' placed outline (Implementation flow).
 
 Scan
 ----
@@ -1278,17 +1428,18 @@ The chain lengths are those of the routed netlists of run r13, and the shift sim
 ``TOP_FABRIC_SCAN_CHAINS`` in the design package. The bank's flops include its twelve spare flops
 (section Spare cells), and the ECO adds no flop to the chains (section The ECO).
 
-Every level stitches its chains by place before its clock tree is built. The partitions keep that
-order. The top orders its chains again once its tree is built and before hold repair, because a
-shift path between flops on two leaves takes hold buffers for the derated clock paths below the
-point where the leaves part. Each clock's flops are taken leaf by leaf in a depth-first walk of the
-tree and cut into chains of the stitched lengths on the same ports, so a flop may move to another
-chain of its clock. Within a leaf, each next flop is the nearest one at least
-``scan_reorder_hop`` away, because shift paths between closer neighbours came out just short of
-the hold margin. Consecutive leaves part low in the tree, and their clock arrivals differ by a few
-picoseconds, so no lockup latch is needed. The chain check (``LEVEL.chain-check``) traces every
-chain of the routed netlist from its scan input to its scan output and holds the flops met to the
-level's chain list.
+Every level stitches its chains by place before its clock tree is built, and orders them again once
+its tree is built and before hold repair, because a shift path between flops on two leaves takes
+hold buffers for the derated clock paths below the point where the leaves part. Each clock's flops
+are taken leaf by leaf in a depth-first walk of the tree, through its clock gates, and cut into
+chains of the stitched lengths on the same ports, so a flop may move to another chain of its clock
+and a chain takes every flop below one gate before it moves on. Within a leaf, each next flop is the
+nearest one at least ``scan_reorder_hop`` away, because shift paths between closer neighbours came
+out just short of the hold margin. Consecutive leaves part low in the tree, and their clock
+arrivals differ by a few picoseconds, so no lockup latch is needed. The chain check
+(``LEVEL.chain-check``) traces every chain of the routed netlist from its scan input to its scan
+output, holds the flops met to the level's chain list, and holds the chains to the stitched ports
+and lengths.
 
 Resets
 ------
