@@ -1,17 +1,22 @@
-Release 2.1: power in the key window before gating
-==================================================
+Release 2.1: clock gating at 909 ps
+===================================
 
-Release 2.1 is to gate the clocks of the registers that stand idle while keys flow. These figures
-measure the routed layouts of release 2.0 (tag ``v2.0``) before any RTL change, over the 4,000
-core cycles in which the workload's keys flow, so that the gating can be chosen by its saving
-there. The sign-off command ran only its ``power`` and ``ir`` checks, with the key window set in
-each level's configuration, into ``build/signoff/window_lookup_bank``,
-``build/signoff/window_search_reorder`` and ``build/signoff/window_route_lookup`` (run r20a, one
-at a time with ``-j 4``). The whole-run figures are those of the full release 2.0 sign-off runs
-kept in ``build/signoff/LEVEL`` (the figures of run r18).
+Release 2.1 gates the clocks of the registers that stand idle while keys flow. The first part of
+this record measures the routed layouts of release 2.0 (tag ``v2.0``) before any RTL change, over
+the 4,000 core cycles in which the workload's keys flow, so that the gating could be chosen by its
+saving there (run r20a). The sign-off command ran only its ``power`` and ``ir`` checks, with the key
+window set in each level's configuration, into ``build/signoff/window_lookup_bank``,
+``build/signoff/window_search_reorder`` and ``build/signoff/window_route_lookup`` (one at a time
+with ``-j 4``). The whole-run figures are those of the full release 2.0 sign-off runs kept in
+``build/signoff/LEVEL`` (the figures of run r18). The second part gives the gated layouts (run
+r22), and the last the clean build of the release (run r23). Run r21 holds the closure of the gated
+search partition.
+
+Before gating (run r20a)
+------------------------
 
 Power by level
---------------
+~~~~~~~~~~~~~~
 
 All figures are at TT. Logic is power less macros. The top's macro figure holds each partition at
 the power of its own whole release 2.0 run, so only its own cells differ between the two rows, and
@@ -127,7 +132,7 @@ above the whole-run figure in ``runs/signoff.csv`` and the bank's 3.5% above, pa
 ``record`` check, while the top's lies 1.5% above.
 
 Key window
-----------
+~~~~~~~~~~
 
 The testbench's workload programs the node image, the ranges and the shadow boundaries over the
 register bus, starts both key streams, waits 600 core cycles and counts keys over the next 4,000.
@@ -158,7 +163,7 @@ their whole-run sign-off ends at the same 24,564.995 ns, but their window was no
 run of the patched bench.
 
 Register groups
----------------
+~~~~~~~~~~~~~~~
 
 ``make register-groups`` groups every flop of each routed level by unit and register, takes its
 power from run r20a and counts, in the traced RTL run, the core cycles of the window in which the
@@ -324,7 +329,7 @@ with a saving are single flops (a reset synchronizer's stage at the top, 1.22 uW
 brings its enable path, its area and a clock-tree leaf, which these figures do not weigh.
 
 Clock trees and hold buffers
-----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The clock tree is every buffer, inverter and gate from a clock port to the registers' clock pins,
 and the hold buffers are the cells named ``hold<N>``. Figures from ``make register-groups`` on run
@@ -484,10 +489,419 @@ clock comes 87 ps after the SRAMs', and the top's paths out of the partitions sh
 partitions' latency is added.
 
 Not checked
------------
+~~~~~~~~~~~
 
 The ECO revisions were not run with the window. The top's window figures hold the partitions at
 their whole-run power, so the top's drop at the partitions' window power was not measured. The
 duty is taken from the RTL run, not from sign-off's netlist run of the same workload. Each hold
 buffer is classed by its worst path at FF only, and a buffer that pads paths of several classes
 counts in one.
+
+Gated layouts (run r22)
+-----------------------
+
+Every level was built again from the gated RTL with the flow of this release in one build folder,
+and signed off at 909 ps with the key window. ``lookup_bank``, ``search_reorder`` and
+``lookup_bank-eco`` ran whole and gave SIGNOFF PASS. The two tops ran the checks whose figures the
+record holds (``size``, ``placement``, ``routing``, ``slack``, ``constrained``, ``exceptions``,
+``power`` and ``ir``) with ``--record``, after the partitions' passing runs, so that their power
+counts the partitions' window power. Their whole runs are those of run r23. The whole-run figures
+come from ``--only power`` runs of the same layouts with the window taken out of a copy of each
+configuration (``build/signoff/whole_LEVEL``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Logic power at TT (mW)
+     - Release 2.0, window
+     - Release 2.1, window
+     - Change
+     - Release 2.0, whole run
+     - Release 2.1, whole run
+   * - Bank (each of four)
+     - 7.00
+     - 2.98
+     - -57%
+     - 5.57
+     - 1.23
+   * - Search and reorder
+     - 23.87
+     - 11.14
+     - -53%
+     - 18.61
+     - 4.03
+   * - The top's own cells
+     - 8.81
+     - 8.27
+     - -6.1%
+     - 5.77
+     - 5.02
+   * - Block
+     - 60.7
+     - 31.3
+     - -48%
+     - 46.6
+     - 14.0
+
+In the window the bank's clock tree draws 1.04 mW (1.82 before) and its registers 1.22 mW (4.03),
+the search partition's 2.14 mW (5.40) and 4.00 mW (13.10), and the top's 1.47 mW (1.54) and
+2.05 mW (2.96). The partitions' combinational power falls less (bank 0.73 from 1.16 mW, search
+5.00 from 5.37 mW), as the load muxes that went were cheap. The top's power is 193.72 mW with its
+partitions counted at their own window runs.
+
+The table gives the 18 groups whose own power fell most between runs r20a and r22, against the
+saving that the first part expected. It is made by ``flow/scripts/group_savings.py`` from the
+tables of ``make register-groups`` of both runs. The expectation counted only the clock pins: a key
+buffer entry also switches its data each eighth cycle, so the key buffers saved 483 uW each
+against 688 expected, and the dispatch entries 178 against 250. The top's payload registers had no
+enable in release 2.0, so the first part read their duty as 1 and expected nothing, where their
+valid is high a quarter of the window: they saved 142 to 155 uW a dispatch bus and 62 to 70 uW a
+result bus.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Unit and register
+     - Flops
+     - Gated
+     - Before (uW)
+     - After (uW)
+     - Saved (uW)
+     - Expected (uW)
+   * - search_reorder
+     - ``u_boundaries.stage.boundary.value``
+     - 1984
+     - 1984
+     - 2737.2
+     - 5.6
+     - 2731.6
+     - 2731.8
+   * - search_reorder
+     - ``u_boundaries.shadow_boundary.value``
+     - 1984
+     - 1984
+     - 2737.2
+     - 5.9
+     - 2731.3
+     - 2731.9
+   * - search_reorder
+     - ``u_range_table.range.entry``
+     - 512
+     - 512
+     - 706.2
+     - 1.5
+     - 704.6
+     - 704.5
+   * - search_reorder
+     - ``stream[1].u_key_buffer.entries``
+     - 576
+     - 576
+     - 804.0
+     - 320.7
+     - 483.4
+     - 688.2
+   * - search_reorder
+     - ``stream[0].u_key_buffer.entries``
+     - 576
+     - 576
+     - 803.7
+     - 320.4
+     - 483.3
+     - 688.2
+   * - lookup_bank
+     - ``u_queue0.entry_q``
+     - 360
+     - 360
+     - 508.4
+     - 46.8
+     - 461.6
+     - 427.7
+   * - lookup_bank
+     - ``u_queue1.entry_q``
+     - 360
+     - 360
+     - 508.3
+     - 46.9
+     - 461.3
+     - 427.7
+   * - lookup_bank
+     - ``u_result0.entry_q``
+     - 288
+     - 288
+     - 397.3
+     - 0.8
+     - 396.5
+     - 395.8
+   * - lookup_bank
+     - ``u_result1.entry_q``
+     - 288
+     - 288
+     - 397.2
+     - 0.8
+     - 396.4
+     - 395.8
+   * - search_reorder
+     - ``stream[0].u_dispatch_buffer.entry_data``
+     - 230
+     - 230
+     - 341.6
+     - 163.5
+     - 178.2
+     - 249.7
+   * - search_reorder
+     - ``stream[1].u_dispatch_buffer.entry_data``
+     - 230
+     - 230
+     - 342.9
+     - 165.0
+     - 177.9
+     - 249.7
+   * - search_reorder
+     - ``stream[0].bank[0].u_landing_slots.slots``
+     - 144
+     - 144
+     - 192.6
+     - 27.9
+     - 164.7
+     - 183.0
+   * - search_reorder
+     - ``stream[1].bank[0].u_landing_slots.slots``
+     - 144
+     - 144
+     - 192.8
+     - 28.1
+     - 164.7
+     - 183.0
+   * - search_reorder
+     - ``stream[1].bank[3].u_landing_slots.slots``
+     - 144
+     - 144
+     - 192.6
+     - 28.1
+     - 164.5
+     - 183.0
+   * - search_reorder
+     - ``stream[0].bank[1].u_landing_slots.slots``
+     - 144
+     - 144
+     - 192.6
+     - 28.3
+     - 164.3
+     - 183.0
+   * - search_reorder
+     - ``stream[1].bank[1].u_landing_slots.slots``
+     - 144
+     - 144
+     - 192.8
+     - 28.6
+     - 164.2
+     - 183.0
+   * - search_reorder
+     - ``stream[1].bank[2].u_landing_slots.slots``
+     - 144
+     - 144
+     - 192.5
+     - 28.3
+     - 164.2
+     - 183.0
+   * - search_reorder
+     - ``stream[0].bank[3].u_landing_slots.slots``
+     - 144
+     - 144
+     - 192.7
+     - 28.5
+     - 164.2
+     - 183.0
+
+Timing, cells and hold buffers, from the sign-off runs (setup at SS, hold at FF) and ``make
+hold-buffers``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup (ps)
+     - Hold (ps)
+     - Synthesized cells
+     - Placed cells
+     - Cell area (um2)
+     - Hold buffers
+   * - Bank, release 2.0
+     - +55.2
+     - +12.6
+     - 9,577
+     - 11,954
+     - 1,870
+     - 1,237
+   * - Bank, release 2.1
+     - +75.0
+     - +9.5
+     - 7,880
+     - 10,292
+     - 1,781
+     - 1,179
+   * - Search, release 2.0
+     - +44.6
+     - +11.4
+     - 35,543
+     - 42,508
+     - 6,448
+     - 3,141
+   * - Search, release 2.1
+     - +48.4
+     - +8.1
+     - 23,166
+     - 29,419
+     - 5,507
+     - 3,115
+   * - Top, release 2.0
+     - +16.4
+     - +10.8
+     - 4,767
+     - 12,125
+     - 1,694
+     - 1,692
+   * - Top, release 2.1
+     - +19.2
+     - +11.4
+     - 4,786
+     - 11,804
+     - 1,800
+     - 568
+
+The search partition's utilization after routing is 47.7% in its released outline (55.1% before),
+as the gates took the load muxes away, and its target follows the netlist (run r21). The top's
+cell area grew by its 19 new gates and their tree, while its hold buffers fell from 1,692 to 568,
+of which 89 stand ahead of a scan input (140 before). The top repairs hold only where a path is
+short of the margin, and judges its tree on the clock nets of a trial route, on which the gated bus
+flops no longer looked late against the partitions.
+
+Worst paths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup at SS
+     - Hold at FF
+   * - Bank
+     - +75.0 ps, ``u_level0.b_walk_q[22]`` to ``u_level1.a_best_leaf_q[17]``
+     - +9.5 ps, ``scan_in[3]`` to ``u_level1.node_q[10]``
+   * - Search
+     - +48.4 ps, ``u_load_monitor.load[19]`` to ``u_load_monitor.imbalance``
+     - +8.1 ps, ``scan_in[1]`` to ``u_boundaries.shadow_boundary[20].value[47]``
+   * - Top
+     - +19.2 ps, ``key1_data[66]`` to ``u_key_input1.port_data[66]``
+     - +11.4 ps, ``scan_in[51]`` to ``u_key_input1.port_data[29]``
+
+Flat timing under the top's hand-off SDC (``make flat``): setup +19.4 ps at SS, hold +25.1 ps at SS
+and +10.1 ps at FF, in both modes, with every register clock pin reached by a clock in each.
+
+Clock trees, from ``make LEVEL.clock-tree`` on the final layouts (``clk_core``; mean register
+arrival and skew at SS, skew at FF; release 2.0 from the same report on its layouts):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Buffers
+     - Gates
+     - Levels
+     - Wire (um)
+     - Mean at SS (ps)
+     - Skew at SS (ps)
+     - Skew at FF (ps)
+   * - Bank, release 2.0
+     - 124
+     - 0
+     - 11
+     - 3,675
+     - 263.6
+     - 4.7
+     - 4.8
+   * - Bank, release 2.1
+     - 234
+     - 53
+     - 10
+     - 5,902
+     - 259.3
+     - 4.9
+     - 10.3
+   * - Search, release 2.0
+     - 451
+     - 4
+     - 10
+     - 10,833
+     - 275.1
+     - 13.4
+     - 10.0
+   * - Search, release 2.1
+     - 710
+     - 180
+     - 10
+     - 35,603
+     - 279.9
+     - 19.6
+     - 15.2
+   * - Top, release 2.0
+     - 229
+     - 24
+     - 14
+     - 6,845
+     - 385.4
+     - 20.4
+     - 13.6
+   * - Top, release 2.1
+     - 270
+     - 43
+     - 15
+     - 7,658
+     - 400.6
+     - 25.6
+     - 19.0
+
+Gated and free registers stand within 0.5 ps of each other in mean arrival in the bank and within
+3 ps in the search partition and the top. The SRAM clocks keep their advance at FF: the bank's node
+SRAMs 62.9 ps before the registers' mean (55 ps asked), the reorder buffers 56.6 ps (30 ps asked).
+The partitions' registers lie 12.5 to 24.8 ps after the top's at SS, inside the 30 ps of the
+partition budgets.
+
+Sign-off verdicts of run r22::
+
+    SIGNOFF PASS lookup_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS search_reorder: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS lookup_bank-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS  power        4 of 4 items passed (route_lookup, window)
+            note: each lookup_bank counts with the 39.55 mW of its own run
+            note: each search_reorder counts with the 27.24 mW of its own run
+    PASS  ir           drop/VDD 1.2471 % (at most 1.5), drop/VSS 1.3171 % (at most 1.5)
+
+.. image:: images/r22_route_lookup.png
+   :alt: routed top of run r22
+
+.. image:: images/r22_lookup_bank.png
+   :alt: routed bank of run r22
+
+.. image:: images/r22_search_reorder.png
+   :alt: routed search-and-reorder partition of run r22
+
+The pictures are ``make LEVEL.final-picture`` of run r22.
+
+Failed or not checked in run r22
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant checks left survivors of a new kind. The node writer's gate enable stuck at 1 and a
+shadow boundary gate's index bit stuck at 1 write more than they should, which the testbench cannot
+see because the top holds the node fields until the bank answers and the workload writes every
+boundary in order. Both are failing cases of the gating proofs now. A gate's clock inverted at one
+gate (``u_queue0`` in the bank, a shadow boundary's high half in the search partition) writes the
+same data half a cycle early. Zero-delay simulation cannot see it, and the queue proof with that
+change ended undecided (its induction failed, no trace in eight steps), so it is no catch and
+stands as a listed miss. The other survivors are those of run r04.
+
+The top's flow reports its worst hold at FF at 10.5 ps, under its 15 ps repair margin, and the
+partitions' worst hold is a scan input port (+9.5 ps and +8.1 ps at sign-off). The sign-off
+command's ``frozen`` check refused the release 2.1 ECO top's final layout as its start again. The
+key inputs' spread across placement densities was not tried again. The whole-run figures of the
+tops count the partitions at their window runs, and only the top's own cells are compared.
