@@ -439,6 +439,46 @@ failing paths, the cause and the fix.
      - 0
      - 6031
      - `r21_search_hold.rst`_
+   * - r20a
+     - every level
+     - sign-off power and ir, release 2.0, key window
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `r20_release_2_1.rst`_
+   * - r22
+     - lookup_bank
+     - sign-off, gated
+     - +75.0
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 1,781
+     - `r20_release_2_1.rst`_
+   * - r22
+     - search_reorder
+     - sign-off, gated
+     - +48.4
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 5,507
+     - `r20_release_2_1.rst`_
+   * - r22
+     - route_lookup
+     - sign-off, gated (record checks)
+     - +19.2
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 1,800
+     - `r20_release_2_1.rst`_
 
 Run r03 is the placement of commit "Remove the RTL assertions that judge state before reset" and
 its successors up to the first clock-tree stage, with 4 threads. Area is the design area that the
@@ -465,4 +505,5 @@ recorded in ``signoff.csv``); DRC counts the router's markers and the kit deck's
 .. _r17_release_1_2.rst: r17_release_1_2.rst
 .. _r18_release_2_0.rst: r18_release_2_0.rst
 .. _r19_release_2_0_clean.rst: r19_release_2_0_clean.rst
+.. _r20_release_2_1.rst: r20_release_2_1.rst
 .. _r21_search_hold.rst: r21_search_hold.rst
