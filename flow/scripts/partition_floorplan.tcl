@@ -79,8 +79,11 @@ if {[info exists macro_strap_pitch]} {
   add_pdn_stripe -grid macros -layer M5 -width $macro_strap_width -spacing $macro_strap_spacing \
     -pitch $macro_strap_pitch -offset $macro_strap_offset
   add_pdn_connect -grid macros -layers {M5 M6}
+  add_pdn_connect -grid macros -layers {M4 M5} -dont_use_vias $macro_strap_unused_vias \
+    -max_columns $macro_strap_via_cuts
+} else {
+  add_pdn_connect -grid macros -layers {M4 M5}
 }
-add_pdn_connect -grid macros -layers {M4 M5}
 pdngen
 
 # pins

@@ -57,13 +57,20 @@ set strap_offset 1.0
 # In the key window the reorder buffers draw 16.1 mW, and over them the 0.12 um straps dropped
 # 0.70% (power and ir run grid_base), most of it in the two small V4 cuts of each crossing and
 # in the M5 between the M6 straps. Each register file therefore takes its own M5 straps at
-# 0.216 um, the width whose crossings with the M4 stripes and M6 straps take bar vias, in three
-# pairs 2.7 um apart with the middle pair centred on it: 0.24% on VDD and 0.26% on VSS (run
-# grid_macro_2p7).
+# 0.216 um, in pairs 1.35 um apart, so that twice as many crossings share its current.
 set macro_strap_width 0.216
 set macro_strap_spacing 0.216
-set macro_strap_pitch 2.7
-set macro_strap_offset 1.264
+set macro_strap_pitch 1.35
+set macro_strap_offset 0.589
+
+# A register file has no layout of its own, so the M4 of each via onto its stripes stands alone
+# in the GDS. The kit's wide bar via, and any array of three cuts, fill the stripe's 96 nm, an
+# even multiple of the M4 width that the deck refuses (M4.W.3). Each crossing therefore takes
+# two single cuts, whose M4 is one track high, as under the core straps. With pairs 2.7 um apart
+# that gave 0.4996% (run grid_fix_ir), and with pairs 1.35 um apart 0.415% on VDD and 0.396% on
+# VSS (run grid_fix_ir2).
+set macro_strap_unused_vias M5_M4widePWR0p864
+set macro_strap_via_cuts 2
 
 # placement
 set place_density 0.65
