@@ -12,7 +12,7 @@ Two revisions are delivered. They share the outline, the pins, the clock tree, `
 the top, and differ only in the match update inside the four banks (see `ECO revision`_).
 
 Unless a figure names another run, the figures in this chapter come from the routed layouts of
-release 2.0 (run r18) and from their sign-off runs ``lookup_bank``, ``search_reorder``,
+release 2.1 (runs r22 and r23) and from their sign-off runs ``lookup_bank``, ``search_reorder``,
 ``route_lookup``, ``lookup_bank-eco`` and ``route_lookup-eco``. The counts that depend on the range
 count are given as parameters of the design package (``rtl/rl_pkg.sv``).
 
@@ -290,8 +290,8 @@ Speed grades
 ~~~~~~~~~~~~
 
 The router comes in two speed grades, whose forwarding pipelines run at 1.1 GHz and 1.0 GHz. Both
-take the same layout, netlist and views of release 2.0, which is closed and signed off with
-``clk_core`` at 909 ps in function mode (runs r18 and r19). The hand-off SDCs give ``clk_core`` a
+take the same layout, netlist and views of release 2.1, which is closed and signed off with
+``clk_core`` at 909 ps in function mode (runs r22 and r23), as release 2.0 was (runs r18 and r19). The hand-off SDCs give ``clk_core`` a
 period of 909 ps. A chip of the 1.0 GHz part sets that period to 1,000 ps in its copy
 (``create_clock -name clk_core -period 1000``) and keeps every other line. The port delays are the
 same at both grades, so every single-cycle path then has 91 ps more setup, and hold does not depend
@@ -299,10 +299,11 @@ on the period. The bounds of one core cycle on the resets and the clock crossing
 that copy, which is the tighter of the two. The timing views of each level do not depend on the
 period.
 
-The project's own flat run at 1,000 ps (``make flat-1000``, not a sign-off) gives +106.9 ps of
-setup at SS and the same hold as at 909 ps, +23.5 ps at SS and +8.7 ps at FF (run r18). Until
-release 2.0 gave SIGNOFF PASS at 909 ps, release 1.2 (commit ``2cdece4``, signed off at 1,000 ps)
-was the 1.0 GHz part's hand-off, and it stays buildable from its commit.
+The project's own flat run at 1,000 ps (``make flat-1000``, not a sign-off) gives +110.4 ps of
+setup at SS and the same hold as at 909 ps, +25.1 ps at SS and +10.1 ps at FF (run r22).
+Until release 2.0 gave SIGNOFF PASS at 909 ps, release 1.2 (commit ``2cdece4``, signed off at
+1,000 ps) was the 1.0 GHz part's hand-off, and it stays buildable from its commit, as do releases
+2.0 (``7b00ae5``) and 2.1.
 
 Clock latency
 ~~~~~~~~~~~~~
@@ -320,15 +321,17 @@ result links to that arrival, and its AHB-Lite registers to the arrival of ``clk
      - FF
      - Run
    * - ``clk_core``
-     - 385
-     - 230
-     - r18
+     - 401
+     - 243
+     - r22
    * - ``clk_fabric``
-     - 109
-     - 64
-     - r18
+     - 95
+     - 57
+     - r22
 
-The means are those of the top's own registers in the hand-off sessions, one corner a session. The port registers lie within 9.7 ps of the top's mean (30 ps allowed, sign-off run
+The means are those of the top's own registers, gated and free, from the clock-tree report of the
+routed top (``make route_lookup.clock-tree``), one corner a session. Release 2.0 gave 385 and 230 ps
+for ``clk_core`` and 109 and 64 ps for ``clk_fabric`` in its hand-off sessions (run r18). The port registers lie within 9.7 ps of the top's mean (30 ps allowed, sign-off run
 ``route_lookup``). The partitions' registers, whose latency from their own clock pin their timing
 views carry, are balanced against the top's registers by the clock-tree stage, and on the routed
 hierarchy flat timing gives their mean arrivals 12.8 to 23.0 ps after the top's at SS and 16.1 to
@@ -451,22 +454,26 @@ bumps is outside it.
      - its own supply pins to every cell and macro pin
      - 0.5%
      - 3.5 mV
-     - bank 0.20%, ``search_reorder`` 0.27% (r18)
+     - bank 0.20%, ``search_reorder`` 0.27% (r22)
    * - Top
      - the bumps to the partitions' supply pins and its own cells
      - 1.5%
      - 10.5 mV
-     - ``VDD`` 1.33%, ``VSS`` 1.40% (r18)
+     - ``VDD`` 1.25%, ``VSS`` 1.32% (r22)
    * - Total
      -
      - 2.0%
      - 14 mV
      -
 
-The block takes 199.0 mW at TT over the sustained workload at 909 ps (sign-off run
-``route_lookup``, run r18), and 188.7 mW at 1,000 ps (run r16). The drop above is that of the
-909 ps power, so it covers the 1.0 GHz part too. The figure adds the locked 3 mW for each 256x64 and 2 mW for each 64x64 macro, 76 mW in all, to the SRAM
-views' own figures, and is an estimate there.
+The block's logic draws 31.3 mW at TT in the key window of the sustained workload at 909 ps, the
+4,000 core cycles in which keys flow at full rate (run r22), and its SRAMs 76 mW at the
+specification's 3 mW for each 256x64 and 2 mW for each 64x64 macro, 107 mW in all. The sign-off
+figure of the top is 193.7 mW, because it adds those SRAM figures to the SRAM views' own power as
+well. Release 2.0 drew 60.7 mW of logic power in the same window. Registers that hold their
+contents are clocked through clock gates, so the block draws less while keys do not flow (14.0 mW of
+logic over the whole workload run, which is mostly register programming). In shift mode every gate
+is open. The drop above is taken at the window's power, so it covers the 1.0 GHz part too.
 
 ECO revision
 ------------
@@ -616,23 +623,27 @@ Verification status
      - Run
    * - Sign-off of each level at 909 ps, every check of the sign-off command
      - SIGNOFF PASS at the bank, ``search_reorder`` and the top, and at the ECO bank and top
-     - r18
+     - r18 (release 2.0), r23 (release 2.1)
    * - ``make signoff`` from a clean checkout
      - the five verdicts and the project's own checks of both revisions reproduced
-     - r11, r15, r17, r19
+     - r11, r15, r17, r19, r23
    * - Throughput and latency on the RTL and every netlist
      - 2,000 keys per 1,000 cycles, 30 cycles, in both revisions
      - sign-off ``bench``, ``gatesim``
    * - Setup at SS and hold at FF, each level alone, at 909 ps
-     - bank +55.2 and +12.6 ps, ``search_reorder`` +44.6 and +11.4 ps, top +16.4 and +10.8 ps,
-       ECO bank +55.0 and +12.4 ps
-     - r18
+     - bank +75.0 and +9.5 ps, ``search_reorder`` +48.4 and +8.1 ps, top +19.2 and +11.4 ps,
+       ECO bank +75.2 and +9.4 ps
+     - r22
    * - Flat timing across the hierarchy, under the top's hand-off SDC, at 909 ps
-     - setup +15.9 ps at SS, hold +23.5 ps at SS and +8.7 ps at FF, with base and with ECO banks
-     - r18
+     - setup +19.4 ps at SS, hold +25.1 ps at SS and +10.1 ps at FF, with base banks, every
+       register clock pin reached in both modes
+     - r22
+   * - Clock gates against the release 2.0 function, each unit, and each proof on a mutated enable
+     - proved by k-induction, and every mutated enable refused
+     - ``make formal-gating``, ``make formal-gating-selftest``
    * - Flat timing at 1,000 ps for the 1.0 GHz part (project's own run, not a sign-off)
-     - setup +106.9 ps at SS, hold as at 909 ps
-     - r18 (``make flat-1000``)
+     - setup +110.4 ps at SS, hold as at 909 ps
+     - r22 (``make flat-1000``)
    * - Scan shift through every chain of the routed netlists, both revisions
      - pass
      - r08, r10, r11, r18, r19
