@@ -13,7 +13,8 @@ the files of release 1.1 and the runs of release 1.2. Rows 43 to 47 were found b
 of release 2.0 (the 909 ps grade), rows 48 and 49 by reading release 1.2 against it, row 50 by
 the ECO's scan simulation on the rebuilt bank, and row 51 by the hand-off of the first release 2.0
 top. Rows 52 to 55 were found by reading the plan of release 2.1 (clock gating), rows 56 to 58 by
-reading release 2.0 against it, and rows 59 to 61 by the first gated layouts. A fault is serious when it gives
+reading release 2.0 against it, rows 59 to 61 by the first gated layouts, and row 63 by the first clean build of release 2.1. A
+fault is serious when it gives
 a wrong result or a missed target in normal operation, and moderate when it costs a target in one
 case or adds area that the plan does not hold.
 
@@ -592,9 +593,10 @@ model are the protocol models, run by ``make model``.
        its static drop at the reorder buffers rose to 0.695% of the supply against the partition's
        0.5% share. Gating does not lower the register files' power.
      - serious
-     - Each reorder buffer has its own 0.216 um M5 straps in three pairs with bar vias, which took
-       the drop to 0.241% (VDD) and 0.257% (VSS) at release 2.0's window power.
-     - the ``ir`` check of ``search_reorder`` (runs r20a and r22)
+     - Each reorder buffer has its own 0.216 um M5 straps, in pairs 1.35 um apart, joined to its
+       M4 stripes by two single cuts at each crossing (row 63), which took the drop to 0.415%
+       (VDD) and 0.396% (VSS) in the gated partition's window.
+     - the ``ir`` check of ``search_reorder`` (runs r20a, r22 and r24)
    * - 60
      - With the chains stitched by place before the tree, 1,325 of a gated bank's 2,469 shift paths
        and 6,263 of ``search_reorder``'s 8,659 joined flops below two different gates, where the
@@ -626,3 +628,15 @@ model are the protocol models, run by ``make model``.
        repaired to 25 ps at global route, so that their trim after routing has surplus to remove.
      - ``make formal-gating`` (the dispatch-buffer proof), ``make LEVEL.clock-tree``, the key
        trim stage of the top (run r22)
+   * - 63
+     - The reorder buffers' first own straps met their M4 stripes through the kit's wide bar vias,
+       whose M4 fills the stripe's 96 nm. A register file has no layout, so that M4 stands alone in
+       the GDS, and 96 nm is an even multiple of the M4 width. The sign-off DRC of the top found 84
+       such edges (M4.W.3), while the partition's own DRC run had sampled no window over the
+       straps.
+     - serious
+     - Each crossing takes two single cuts, whose M4 is one track high, and the strap pairs stand
+       1.35 um apart to make up the cut area. No M4, M5 or M6 edge of the partition's GDS now has a
+       length that the rule names.
+     - sign-off ``drc`` of the top (runs r23 and r24), the ``ir`` check of ``search_reorder``
+       (run r24)

@@ -1376,12 +1376,13 @@ at the typical corner (0.70 V) at which the drop is checked.
      - 14 mV
 
 At the workload's power in its key window at 909 ps the partitions drop 0.20% (``lookup_bank``)
-and 0.27% (``search_reorder``) of the supply at their worst point, and the top 1.25% on ``VDD`` and
-1.32% on ``VSS`` (run r22). The key window raised the release 2.0 search partition to 0.70%, at its
+and 0.42% (``search_reorder``, run r24) of the supply at their worst point, and the top 1.25% on
+``VDD`` and 1.32% on ``VSS`` (run r22). The key window raised the release 2.0 search partition to 0.70%, at its
 reorder buffers, whose current reached their M4 stripes through 0.12 um M5 straps and single V4
-cuts. Each reorder buffer therefore has its own 0.216 um M5 straps, three pairs 2.7 um apart over
-it, joined by bar vias to its stripes and to the M6 straps, which took the drop to 0.26% at
-release 2.0's window power. Over the whole run release 2.0 dropped 0.20%, 0.27% and 1.33% to 1.40%
+cuts. Each reorder buffer therefore has its own 0.216 um M5 straps, in pairs 1.35 um apart over it,
+joined by two single cuts to each of its stripes and by bars to the M6 straps. The kit's wide bar
+vias onto the stripes would fill the stripe's 96 nm of M4, which stands alone in the GDS over a
+register file without layout and breaks the M4 width rule (design review, row 63). Over the whole run release 2.0 dropped 0.20%, 0.27% and 1.33% to 1.40%
 (run r18). At 1,000 ps the top dropped 1.40% and 1.44% (run r16), and at 909 ps, with the M8 to M9
 vias capped at 8 x 8 cuts, 1.47% and 1.51%. Every crossing of the top's M8 and M9 straps therefore
 takes as many cuts as it holds. The top's M6 strap pair at the banks' middle row, where the drop
