@@ -12,7 +12,7 @@ Two revisions are delivered. They share the outline, the pins, the clock tree, `
 the top, and differ only in the match update inside the four banks (see `ECO revision`_).
 
 Unless a figure names another run, the figures in this chapter come from the routed layouts of
-release 2.1 (runs r22 and r23) and from their sign-off runs ``lookup_bank``, ``search_reorder``,
+release 2.1 (runs r22 and r24) and from their sign-off runs ``lookup_bank``, ``search_reorder``,
 ``route_lookup``, ``lookup_bank-eco`` and ``route_lookup-eco``. The counts that depend on the range
 count are given as parameters of the design package (``rtl/rl_pkg.sv``).
 
@@ -20,7 +20,10 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of every level of each revision to
-``build/handoff/REVISION/LEVEL/``. It takes them from the routed databases and runs a flow stage only
+``build/handoff/REVISION/LEVEL/``. At release 2.1 it stops at the search partition's hand-off
+SDCs, because no register of that partition outside its clock gates lies within 2 ps of the mean
+clock arrival at both edges (2.84 ps at best, run r24). The top's and the bank's hand-off SDCs are
+written. It takes them from the routed databases and runs a flow stage only
 where one of its inputs has changed. A view that cannot be built stops the target. The views are never
 kept in the repository.
 
@@ -291,7 +294,7 @@ Speed grades
 
 The router comes in two speed grades, whose forwarding pipelines run at 1.1 GHz and 1.0 GHz. Both
 take the same layout, netlist and views of release 2.1, which is closed and signed off with
-``clk_core`` at 909 ps in function mode (runs r22 and r23), as release 2.0 was (runs r18 and r19). The hand-off SDCs give ``clk_core`` a
+``clk_core`` at 909 ps in function mode (runs r22 and r24), as release 2.0 was (runs r18 and r19). The hand-off SDCs give ``clk_core`` a
 period of 909 ps. A chip of the 1.0 GHz part sets that period to 1,000 ps in its copy
 (``create_clock -name clk_core -period 1000``) and keeps every other line. The port delays are the
 same at both grades, so every single-cycle path then has 91 ps more setup, and hold does not depend
@@ -299,8 +302,8 @@ on the period. The bounds of one core cycle on the resets and the clock crossing
 that copy, which is the tighter of the two. The timing views of each level do not depend on the
 period.
 
-The project's own flat run at 1,000 ps (``make flat-1000``, not a sign-off) gives +110.4 ps of
-setup at SS and the same hold as at 909 ps, +25.1 ps at SS and +10.1 ps at FF (run r22).
+The project's own flat run at 1,000 ps (``make flat-1000``, not a sign-off) gives +99.4 ps of
+setup at SS and the same hold as at 909 ps, +19.4 ps at SS and +12.3 ps at FF (run r24).
 Until release 2.0 gave SIGNOFF PASS at 909 ps, release 1.2 (commit ``2cdece4``, signed off at
 1,000 ps) was the 1.0 GHz part's hand-off, and it stays buildable from its commit, as do releases
 2.0 (``7b00ae5``) and 2.1.
@@ -454,22 +457,22 @@ bumps is outside it.
      - its own supply pins to every cell and macro pin
      - 0.5%
      - 3.5 mV
-     - bank 0.20%, ``search_reorder`` 0.27% (r22)
+     - bank 0.20% (r22), ``search_reorder`` 0.42% (r24)
    * - Top
      - the bumps to the partitions' supply pins and its own cells
      - 1.5%
      - 10.5 mV
-     - ``VDD`` 1.25%, ``VSS`` 1.32% (r22)
+     - ``VDD`` 1.25%, ``VSS`` 1.32% (r24)
    * - Total
      -
      - 2.0%
      - 14 mV
      -
 
-The block's logic draws 31.3 mW at TT in the key window of the sustained workload at 909 ps, the
+The block's logic draws 31.4 mW at TT in the key window of the sustained workload at 909 ps, the
 4,000 core cycles in which keys flow at full rate (run r22), and its SRAMs 76 mW at the
 specification's 3 mW for each 256x64 and 2 mW for each 64x64 macro, 107 mW in all. The sign-off
-figure of the top is 193.7 mW, because it adds those SRAM figures to the SRAM views' own power as
+figure of the top is 193.8 mW, because it adds those SRAM figures to the SRAM views' own power as
 well. Release 2.0 drew 60.7 mW of logic power in the same window. Registers that hold their
 contents are clocked through clock gates, so the block draws less while keys do not flow (14.0 mW of
 logic over the whole workload run, which is mostly register programming). In shift mode every gate
@@ -623,27 +626,27 @@ Verification status
      - Run
    * - Sign-off of each level at 909 ps, every check of the sign-off command
      - SIGNOFF PASS at the bank, ``search_reorder`` and the top, and at the ECO bank and top
-     - r18 (release 2.0), r23 (release 2.1)
+     - r18 (release 2.0), r22 and r24 (release 2.1)
    * - ``make signoff`` from a clean checkout
      - the five verdicts and the project's own checks of both revisions reproduced
-     - r11, r15, r17, r19, r23
+     - r11, r15, r17, r19; r23 stopped at the top's DRC, since fixed
    * - Throughput and latency on the RTL and every netlist
      - 2,000 keys per 1,000 cycles, 30 cycles, in both revisions
      - sign-off ``bench``, ``gatesim``
    * - Setup at SS and hold at FF, each level alone, at 909 ps
-     - bank +75.0 and +9.5 ps, ``search_reorder`` +48.4 and +8.1 ps, top +19.2 and +11.4 ps,
-       ECO bank +75.2 and +9.4 ps
-     - r22
+     - bank +75.0 and +9.5 ps, ECO bank +75.2 and +9.4 ps (r22), ``search_reorder`` +42.8 and
+       +5.7 ps, top +2.9 and +14.1 ps (r24)
+     - r22, r24
    * - Flat timing across the hierarchy, under the top's hand-off SDC, at 909 ps
-     - setup +19.4 ps at SS, hold +25.1 ps at SS and +10.1 ps at FF, with base banks, every
-       register clock pin reached in both modes
-     - r22
+     - setup +8.4 ps at SS, hold +19.4 ps at SS and +12.3 ps at FF with base banks (+12.2 ps with
+       ECO banks), every register clock pin reached in both modes
+     - r24
    * - Clock gates against the release 2.0 function, each unit, and each proof on a mutated enable
      - proved by k-induction, and every mutated enable refused
      - ``make formal-gating``, ``make formal-gating-selftest``
    * - Flat timing at 1,000 ps for the 1.0 GHz part (project's own run, not a sign-off)
-     - setup +110.4 ps at SS, hold as at 909 ps
-     - r22 (``make flat-1000``)
+     - setup +99.4 ps at SS, hold as at 909 ps
+     - r24 (``make flat-1000``)
    * - Scan shift through every chain of the routed netlists, both revisions
      - pass
      - r08, r10, r11, r18, r19

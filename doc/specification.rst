@@ -1306,7 +1306,7 @@ the workload) and so counts SRAM power twice.
 
    * - Logic power at TT, key window
      - Release 2.0 (run r20a)
-     - Release 2.1 (run r22)
+     - Release 2.1 (runs r22, r24)
      - Change
      - Target
    * - ``lookup_bank``, each
@@ -1316,26 +1316,27 @@ the workload) and so counts SRAM power twice.
      - at least 40% lower
    * - ``search_reorder``
      - 23.87 mW
-     - 11.14 mW
+     - 11.30 mW
      - 53% lower
      - at least 35% lower
    * - The top's own cells
      - 8.81 mW
-     - 8.27 mW
-     - 6.1% lower
+     - 8.20 mW
+     - 7.0% lower
      - at least 5% lower
    * - Block (four banks, ``search_reorder`` and the top)
      - 60.7 mW
-     - 31.3 mW
+     - 31.4 mW
      - 48% lower
      - at least 33% lower
 
-The block's power is its logic power, 31.3 mW in the key window, and its SRAMs at the
+The block's power is its logic power, 31.4 mW in the key window, and its SRAMs at the
 specification's 3 mW per 256x64 and 2 mW per 64x64 macro, 76 mW, so 107 mW in all. The top's
-sign-off ``power_mw`` is 193.7 mW, because it also adds the SRAM views' own power to those figures.
+sign-off ``power_mw`` is 193.8 mW, because it also adds the SRAM views' own power to those figures.
 Over the whole workload run release 2.0 drew 46.6 mW of logic power (5.57 mW a bank, 18.61 mW in
 ``search_reorder``, 5.77 mW in the top's own cells) and release 2.1 draws 14.0 mW (1.23 mW a bank,
-4.03 mW in ``search_reorder`` and 5.02 mW in the top's own cells, run r22). These figures do not
+4.03 mW in ``search_reorder`` and 5.02 mW in the top's own cells, run r22, before the strap change
+of run r24). These figures do not
 scale with the clock.
 
 Cells are LVT, with SLVT only on paths that need it, at most 25% of a level's cells.
@@ -1377,7 +1378,7 @@ at the typical corner (0.70 V) at which the drop is checked.
 
 At the workload's power in its key window at 909 ps the partitions drop 0.20% (``lookup_bank``)
 and 0.42% (``search_reorder``, run r24) of the supply at their worst point, and the top 1.25% on
-``VDD`` and 1.32% on ``VSS`` (run r22). The key window raised the release 2.0 search partition to 0.70%, at its
+``VDD`` and 1.32% on ``VSS`` (run r24). The key window raised the release 2.0 search partition to 0.70%, at its
 reorder buffers, whose current reached their M4 stripes through 0.12 um M5 straps and single V4
 cuts. Each reorder buffer therefore has its own 0.216 um M5 straps, in pairs 1.35 um apart over it,
 joined by two single cuts to each of its stripes and by bars to the M6 straps. The kit's wide bar

@@ -479,6 +479,36 @@ failing paths, the cause and the fix.
      - 0
      - 1,800
      - `r20_release_2_1.rst`_
+   * - r23
+     - route_lookup
+     - sign-off, clean checkout
+     - +19.2
+     - 0
+     - +11.4
+     - 0
+     - 84
+     - 1,800
+     - `r20_release_2_1.rst`_
+   * - r24
+     - search_reorder
+     - sign-off, straps joined by cuts
+     - +42.8
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 5,509
+     - `r20_release_2_1.rst`_
+   * - r24
+     - route_lookup
+     - sign-off
+     - +2.9
+     - 0
+     - +14.1
+     - 0
+     - 0
+     - 1,801
+     - `r20_release_2_1.rst`_
 
 Run r03 is the placement of commit "Remove the RTL assertions that judge state before reset" and
 its successors up to the first clock-tree stage, with 4 threads. Area is the design area that the

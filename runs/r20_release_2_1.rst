@@ -905,3 +905,102 @@ partitions' worst hold is a scan input port (+9.5 ps and +8.1 ps at sign-off). T
 command's ``frozen`` check refused the release 2.1 ECO top's final layout as its start again. The
 key inputs' spread across placement densities was not tried again. The whole-run figures of the
 tops count the partitions at their window runs, and only the top's own cells are compared.
+
+Clean build and the strap fix (runs r23 and r24)
+------------------------------------------------
+
+``make signoff JOBS=8 RELEASE=1`` ran in a fresh clone of commit ``41ea436`` with an empty build
+folder (run r23). Every final DEF and GDS came out byte-identical to run r22. The clone stood
+outside the folder that holds the lock, so the ``lock`` check had nothing to compare there. It
+passed in the full runs of run r22 and r24 and in separate ``--only lock`` runs of both tops.
+The verdicts::
+
+    SIGNOFF PASS lookup_bank: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS search_reorder: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL route_lookup (not signed off): 28 passed; failed: drc; not applicable: lock, frozen, antenna, rebuilt, faults
+            fail rule/M4.W.3: 84 of 'M4 vertical width may not be an even integer multiple of its
+            minimum width' at (163.80, 183.94) in route_lookup, (164.02, 183.94) in route_lookup, ...
+    SIGNOFF PASS lookup_bank-eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The 84 edges lay over the two reorder buffers, at the V4 bars of their own straps. A register file
+has no layout, so the 96 nm of M4 that the kit's wide via gives each crossing stands alone in the
+GDS, and 96 nm is four M4 widths, an even multiple, which the deck refuses. The partition's own
+DRC run had sampled none of those windows. The run was stopped during the ECO top's sign-off.
+
+The crossings now take two single cuts, whose M4 is one track high (commit ``c4f57e9``). With the
+pairs 2.7 um apart that dropped 0.4996% of the supply (run ``grid_fix_ir``), so the pairs stand
+1.35 um apart: 0.415% on VDD and 0.396% on VSS. No M4, M5 or M6 edge of the partition's GDS has a
+length that the width rules name, where the layout of run r23 had 444 such M4 edges. The bank is
+unchanged. The search partition and both tops were built again in the build folder of run r22 and
+signed off whole (run r24). The bank and the ECO bank keep their run r22 sign-offs, as their
+layouts did not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run r22
+     - Run r24
+   * - Search, setup at SS and hold at FF
+     - +48.4 and +8.1 ps
+     - +42.8 and +5.7 ps
+   * - Search, logic power in the window
+     - 11.14 mW
+     - 11.30 mW (clock 2.32, registers 4.01)
+   * - Search, drop on VDD and VSS
+     - 0.274% (bars)
+     - 0.415% and 0.396%
+   * - Search, wire length and placed cells
+     - 293,590 um and 29,419
+     - 304,681 um and 29,357
+   * - Top, setup at SS and hold at FF
+     - +19.2 and +11.4 ps
+     - +2.9 and +14.1 ps
+   * - Top, own logic power in the window
+     - 8.27 mW
+     - 8.20 mW
+   * - Top, drop on VDD and VSS
+     - 1.25% and 1.32%
+     - 1.25% and 1.32%
+   * - Top, placed cells and hold buffers
+     - 11,804 and 568
+     - 11,759 and 557
+   * - Flat timing, setup at SS, hold at SS and FF
+     - +19.4, +25.1 and +10.1 ps
+     - +8.4, +19.4 and +12.3 ps
+   * - Flat timing at 1,000 ps, setup at SS
+     - +110.4 ps
+     - +99.4 ps
+
+The top's worst setup is ``key1_valid`` into its port flop, +2.9 ps at SS, then ``key0_valid``
+(+10.1 ps) and ``key0_data[13]`` (+12.4 ps). The search partition's new views moved the top's
+tree and placement, and the key inputs, whose window between hold at FF and setup at SS is about
+42 ps wide, took the change. Block logic power in the window is 31.4 mW (60.7 mW in run r20a,
+48% lower).
+
+Verdicts of run r24::
+
+    SIGNOFF PASS search_reorder: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS route_lookup: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS route_lookup-eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The tops ran with ``--record``, so their ``record`` check wrote the figures that ``runs/signoff.csv``
+now holds. The project's own checks on the layouts of run r24 passed: ``make flat``,
+``eco-flat``, ``flat-1000``, ``hold-buffers``, ``cell-causes``, ``repeater-table``,
+``reference-table``, ``targets`` (utilization 51.6% and 47.4%, SLVT 3.3%, 4.5% and 6.2%, drop
+split 1.662% and 1.714% of 2%), ``xcheck NETLIST=final``, ``eco-xcheck``, and the own checks on their failing cases
+(``check-selftests``, ``flat-selftest``, ``handoff-sdc-selftest``, ``lookup_bank.spare-map-selftest``,
+``reference-table-selftest`` and the three chain-check selftests). ``make handoff`` wrote the
+top's and the bank's hand-off SDCs (the top's ``clk_core`` reference 1.99 ps off the helper's
+pins, ``clk_fabric`` 0.88 ps) and stopped at the search partition's: no register outside its
+clock gates lies within 2 ps of the mean arrival at both edges, 2.84 ps at best
+(``stream[0].u_output_stage.out_data[9]``). That stands open in ``signoff/pending``.
+
+The top's mutant check left four survivors in run r24: a lost clear of the best leaf at a bank's
+level 2 and an inverted withdraw term of the fabric crossing, which run r04 lists, a lost reset of
+a bus pipeline's control, of the kind that run r04 lists, and a shadow boundary gate enable with
+a register address bit stuck at 1, of the kind that the boundary proof's failing case now covers.
+
+Not run: ``make signoff RELEASE=1`` from a clean checkout of the commit with the strap fix. The
+layouts of run r24 come from the same flow in the build folder of run r22, and every stage repeated
+byte for byte between runs r22 and r23.
