@@ -1001,6 +1001,15 @@ level 2 and an inverted withdraw term of the fabric crossing, which run r04 list
 a bus pipeline's control, of the kind that run r04 lists, and a shadow boundary gate enable with
 a register address bit stuck at 1, of the kind that the boundary proof's failing case now covers.
 
-Not run: ``make signoff RELEASE=1`` from a clean checkout of the commit with the strap fix. The
-layouts of run r24 come from the same flow in the build folder of run r22, and every stage repeated
-byte for byte between runs r22 and r23.
+``make signoff JOBS=10 RELEASE=1`` then ran in a fresh clone of commit ``6a33426`` (run r25). Every
+final DEF came out byte-identical to run r24, and all five sign-offs passed with ``--release``
+(``lock`` had nothing to compare outside the folder that holds it)::
+
+    SIGNOFF PASS lookup_bank: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS search_reorder: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS route_lookup: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS lookup_bank-eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS route_lookup-eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+The project's own checks of that run had not finished when this record was written, and its last
+step, the hand-off, stops at the search partition's hand-off SDCs as in run r24.
