@@ -1,7 +1,9 @@
 # outline: rows that both partitions share (2:1 die, channels of about 10 um) and the width
-# for the utilization target after routing, as flow/scripts/outline.py derives them
-set core_rows 646
-set core_sites 1235
+# for the utilization target after routing, as flow/scripts/outline.py derives them. The gated
+# netlist's cells grew by 15.4% to the routed layout of release 2.1 (1,510 to 1,742 um2).
+set cell_growth 1.15
+set core_rows 636
+set core_sites 1244
 set core_margins {0 0 0.216 0.216}
 set target_utilization 52
 

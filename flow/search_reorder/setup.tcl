@@ -1,15 +1,12 @@
 # outline: rows that both partitions share (2:1 die, channels of about 10 um) and the width
-# that flow/scripts/outline.py gives for 54% after routing, from the release 2.0 netlist
-set core_rows 646
-set core_sites 1343
+# that flow/scripts/outline.py gives for the utilization target after routing. The clock gates
+# took the load multiplexers out of the netlist, and its cells grew by 13.2% to the routed
+# layout of release 2.1 (4,829 to 5,467 um2), more than the 10% that all levels assume.
+set cell_growth 1.13
+set core_rows 636
+set core_sites 1195
 set core_margins {0 0 0.216 0.216}
-set outline_utilization 54
-
-# The clock gates took the registers' load multiplexers out of the netlist, so the same
-# outline is filled less. The placed and stitched cells expect 46.5% after routing
-# (make search_reorder.check), and the routed layout with its hold buffers came out at 47.4%
-# (make search_reorder.final-check, run r21), so the target is 47%.
-set target_utilization 47
+set target_utilization 54
 
 # routing
 set signal_layers M2-M6
@@ -21,16 +18,16 @@ set supply_pin_layer M6
 set pin_layers {M4 M6}
 set clock_pin {bottom clk_core M5}
 
-# The result pins stop below the reorder buffers, which stand against the west and east edges
-# from 146.4 um up. Beside a buffer an M4 pin can only leave over it on M6 between the straps,
+# The result pins stop 2 um below the reorder buffers, which stand against the west and east
+# edges from 143.7 um up. Beside a buffer an M4 pin can only leave over it on M6 between the straps,
 # and with the gated netlist the route stage stopped at extraction on a short left among the
 # east pins at 147.6 to 148 um.
 set pin_groups {
   {left low {key0_* key1_* key_credit* bank0_dispatch* bank0_queue_credit* bank1_dispatch*
              bank1_queue_credit* rst_core_n test_mode scan_*}}
-  {left 87.2-144.4 {bank0_result* bank1_result* cfg_* imbalance}}
+  {left 84.5-141.7 {bank0_result* bank1_result* cfg_* imbalance}}
   {right low {bank2_dispatch* bank2_queue_credit* bank3_dispatch* bank3_queue_credit*}}
-  {right 87.2-144.4 {bank2_result* bank3_result* out0_* out1_* out_credit*}}
+  {right 84.5-141.7 {bank2_result* bank3_result* out0_* out1_* out_credit*}}
 }
 
 # reorder buffers: results land at the north end, so both stand there level with their pin
