@@ -86,7 +86,7 @@ hold-buffers-selftest: $(BUILD)/$(TOP)/final.def
 	grep -q '^hold buffers: FAIL, .*file ends inside COMPONENTS' $(CHECKS_BUILD)/hold_buffers_selftest.log
 
 # the workload's key window, traced on the RTL at the design's period, against the power settings
-# of every level and the time base of their sign-off runs (POWER_WINDOW_REPORTS= leaves that out)
+# of every level and the time base of their sign-off runs (CI names the test reports instead)
 WINDOW_BUILD = $(CHECKS_BUILD)/power_window
 WINDOW_CONFIGS = $(foreach config,$(LEVELS) lookup_bank_eco route_lookup_eco,signoff/$(config).toml)
 POWER_WINDOW_REPORTS ?= $(foreach config,$(LEVELS) lookup_bank_eco route_lookup_eco,\
@@ -106,11 +106,29 @@ power-window: $(WINDOW_BUILD)/workload.vcd
 	$(PYTHON) scripts/power_window.py --vcd $< --log $(WINDOW_BUILD)/workload.log \
 	  --config $(WINDOW_CONFIGS) --report $(POWER_WINDOW_REPORTS) | tee $(WINDOW_BUILD)/window.txt
 
-# the window must fail on a configuration whose window is taken at the constraints' period
+# the window must fail on a configuration whose window is taken at the constraints' period, pass
+# on a windowed sign-off report of release 2.1, and fail on one whose window is shifted by five
+# cycles and on one whose run keeps the constraints' clock
+WINDOW_CASE = tests/cases/power_window
+power_window_case = $(PYTHON) scripts/power_window.py --vcd $< --log $(WINDOW_BUILD)/workload.log
+
 power-window-selftest: $(WINDOW_BUILD)/workload.vcd
-	! $(PYTHON) scripts/power_window.py --vcd $< --log $(WINDOW_BUILD)/workload.log \
-	  --config tests/cases/power_window/route_lookup_sdc_period.toml | tee $(WINDOW_BUILD)/selftest.log
-	grep -q '^power window: FAIL, tests/cases/power_window/route_lookup_sdc_period.toml sets .* cycles off' \
+	! $(power_window_case) --config $(WINDOW_CASE)/route_lookup_sdc_period.toml | tee $(WINDOW_BUILD)/selftest.log
+	grep -q '^power window: FAIL, $(WINDOW_CASE)/route_lookup_sdc_period.toml sets .* cycles off' \
+	  $(WINDOW_BUILD)/selftest.log
+
+	$(power_window_case) --config signoff/route_lookup.toml --report $(WINDOW_CASE)/window_report.json | \
+	  tee $(WINDOW_BUILD)/selftest.log
+	grep -q '^power window: pass, .* 1 sign-off runs on the traced clock' $(WINDOW_BUILD)/selftest.log
+
+	! $(power_window_case) --config signoff/route_lookup.toml --report $(WINDOW_CASE)/shifted_window_report.json | \
+	  tee $(WINDOW_BUILD)/selftest.log
+	grep -q '^power window: FAIL, $(WINDOW_CASE)/shifted_window_report.json: the netlist run counts power from .*, 5.0 cycles off the window' \
+	  $(WINDOW_BUILD)/selftest.log
+
+	! $(power_window_case) --config signoff/route_lookup.toml --report $(WINDOW_CASE)/sdc_clock_report.json | \
+	  tee $(WINDOW_BUILD)/selftest.log
+	grep -q "^power window: FAIL, $(WINDOW_CASE)/sdc_clock_report.json: the netlist run's clock has 0.9090 ns, the RTL run's 0.9100 ns" \
 	  $(WINDOW_BUILD)/selftest.log
 
 # Flops of each level by unit and register, with their power and load duty in the key window of

@@ -10,6 +10,9 @@ import tomllib
 TESTBENCH = "route_lookup_tb"
 CLOCK = f"{TESTBENCH}.dut.clk_core"
 KEY_VALIDS = [f"{TESTBENCH}.dut.key0_valid", f"{TESTBENCH}.dut.key1_valid"]
+CLOCK_ITEM = "period/clk_core"
+CLOCK_TEXT = re.compile(r"runs clk_core at (\S+) ns")
+WINDOW_NOTE = re.compile(r"activity is counted from (\S+) to (\S+) ns of the run's (\S+)")
 
 
 class WindowError(Exception):
@@ -128,6 +131,39 @@ def derive(vcd_path, log_path, lead, window):
             "keys": int(counted.group(1)), "rate": int(rate.group(1))}
 
 
+def netlist_run(path):
+    """Clock, power window and end of a sign-off report's power run, in ns."""
+    try:
+        report = json.load(open(path))
+        workload_ns = float(report["figures"]["workload_ns"])
+        power = report["checks"]["power"]
+        items = {item["name"]: item["text"] for item in power["items"]}
+        notes = power.get("notes", [])
+    except (OSError, KeyError, TypeError, ValueError) as error:
+        raise WindowError(f"{path} gives no power run ({error!r})")
+
+    try:
+        period_ns = float(CLOCK_TEXT.search(items[CLOCK_ITEM]).group(1))
+    except (KeyError, TypeError, AttributeError, ValueError):
+        raise WindowError(f"{path} gives no clock of the power run (item {CLOCK_ITEM})")
+    run = {"period_ns": period_ns, "workload_ns": workload_ns, "from_ns": None, "to_ns": None}
+
+    # with a window, workload_ns is the window's length, and only the power check's note gives
+    # where the run ends
+    window_notes = [note for note in notes if note.startswith("activity is counted")]
+    if not window_notes:
+        run["end_ns"] = workload_ns
+        return run
+    window = WINDOW_NOTE.fullmatch(window_notes[0])
+    if len(window_notes) != 1 or window is None:
+        raise WindowError(f"{path} has an unread power note: {'; '.join(window_notes)}")
+    try:
+        run["from_ns"], run["to_ns"], run["end_ns"] = (float(value) for value in window.groups())
+    except ValueError:
+        raise WindowError(f"{path} has an unread power note: {window_notes[0]}")
+    return run
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--vcd", required=True)
@@ -163,23 +199,39 @@ def main():
     if abs(period_ns - sdc_ns) > 0.01 * sdc_ns:
         failures.append(f"the simulated period {period_ns:.3f} ns is more than 1% off {sdc_ns:.3f} ns")
 
-    # the netlist run must keep the RTL run's clock, or its window lies elsewhere
+    # the netlist run must keep the RTL run's clock, or its window lies elsewhere. The note rounds
+    # its times (20891.3 for 20891.325), well inside the margins in cycles.
+    end_ns = found["end_ps"] / 1000
+    if args.report:
+        print(f"{'sign-off report':<64}{'clock_ns':>10}{'from_ns':>10}{'to_ns':>10}{'end_ns':>10}")
     for path in args.report:
         try:
-            figures = json.load(open(path))["figures"]
-            workload_ns = figures["workload_ns"]
-            cycles = int(figures["bench_cycles"])
-        except (OSError, KeyError, ValueError) as error:
-            failures.append(f"{path} gives no workload time and cycles ({error})")
+            run = netlist_run(path)
+        except WindowError as error:
+            failures.append(str(error))
             continue
-        netlist_period_ns = (workload_ns - found["first_edge_ps"] / 1000) / cycles
-        length_cycles = (workload_ns - found["end_ps"] / 1000) / period_ns
-        print(f"{path:<60}{workload_ns:>12.3f} ns, {cycles} cycles of {netlist_period_ns:.4f} ns")
-        if abs(netlist_period_ns - period_ns) > 0.0002:
-            failures.append(f"{path}: the netlist run's clock has {netlist_period_ns:.4f} ns, "
+
+        window = ["whole run", ""]
+        if run["from_ns"] is not None:
+            window = [f"{run['from_ns']:.1f}", f"{run['to_ns']:.1f}"]
+        print(f"{path:<63} {run['period_ns']:>10.4f}{window[0]:>10}{window[1]:>10}{run['end_ns']:>10.1f}")
+        if abs(run["period_ns"] - period_ns) > 0.0002:
+            failures.append(f"{path}: the netlist run's clock has {run['period_ns']:.4f} ns, "
                             f"the RTL run's {period_ns:.4f} ns")
+        length_cycles = (run["end_ns"] - end_ns) / period_ns
         if abs(length_cycles) > 2:
             failures.append(f"{path}: the netlist run ends {length_cycles:+.1f} cycles from the RTL run")
+        if run["from_ns"] is None:
+            continue
+
+        off = max(abs(run["from_ns"] - start_ns), abs(run["to_ns"] - stop_ns)) / period_ns
+        if off > 1:
+            failures.append(f"{path}: the netlist run counts power from {run['from_ns']} to "
+                            f"{run['to_ns']} ns, {off:.1f} cycles off the window")
+        length_off = (run["workload_ns"] - (run["to_ns"] - run["from_ns"])) / period_ns
+        if abs(length_off) > 1:
+            failures.append(f"{path}: workload_ns is {run['workload_ns']} ns, "
+                            f"{length_off:+.1f} cycles off its window's length")
 
     print(f"{'configuration':<44}{'from_ns':>12}{'to_ns':>12}{'off (cycles)':>14}")
     for path in args.config:
@@ -203,7 +255,7 @@ def main():
     if failures:
         return 1
     print(f"power window: pass, {len(args.config)} configurations within a cycle of "
-          f"{start_ns:.3f} to {stop_ns:.3f} ns")
+          f"{start_ns:.3f} to {stop_ns:.3f} ns, {len(args.report)} sign-off runs on the traced clock")
     return 0
 
 

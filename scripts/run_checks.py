@@ -18,8 +18,9 @@ SUITES = {
          "-j $(JOBS) --out build/signoff/ci_lookup_bank", 0),
         ("function of the search-and-reorder partition", f"{SIGNOFF} signoff/search_reorder.toml "
          "--only lock,design,bench -j $(JOBS) --out build/signoff/ci_search_reorder", 0),
-        ("power window of every level against a traced RTL run, and its failing case",
-         "make power-window power-window-selftest POWER_WINDOW_REPORTS=", 0),
+        ("power window of every level against a traced RTL run and two sign-off test reports, "
+         "and its failing cases", "make power-window power-window-selftest POWER_WINDOW_REPORTS='"
+         "tests/cases/power_window/window_report.json tests/cases/power_window/whole_run_report.json'", 0),
         ("bank through placement", "make flow-ci", 0),
         ("bank placed netlist against the RTL", "make flow-ci-equiv", 0),
         ("search-and-reorder through placement", "make search_reorder.check", 0),
