@@ -7,7 +7,8 @@ TARGET_LEFS = $(TECH_LEF) $(CELL_LEFS) \
 
 .PHONY: targets xcheck check-selftests targets-selftest xcheck-selftest cell-causes cell-causes-selftest \
   repeater-table repeater-table-selftest hold-buffers hold-buffers-selftest power-window \
-  power-window-selftest register-groups hold-classes spare-list-selftest
+  power-window-selftest register-groups hold-classes spare-list-selftest clock-polarity \
+  clock-polarity-selftest
 
 # utilization, channels and Vt mix of the final layouts, and the IR drop of each level as its
 # sign-off run reports it, so this runs after sign-off
@@ -163,6 +164,40 @@ spare-list-selftest:
 	grep -q '^spare_list: spare_c00_sdfhx1_0 is clocked from u_queue0.u_gate.u_cell (ICGx1_ASAP7_75t_L), not from the port clk_core' \
 	  $(CHECKS_BUILD)/spare_list_selftest.log
 	test ! -e $(CHECKS_BUILD)/gated_spares.txt
+
+# Clock pins of every clock gate, register, macro and partition, traced back to the clock ports on
+# the synthesized and routed netlists of both revisions. The ECO top is not synthesized again and
+# has a routed netlist alone.
+POLARITY_BUILD = $(CHECKS_BUILD)/clock_polarity
+POLARITY_NETLISTS = $(foreach level,$(LEVELS) $(ECO),$(level)/synth $(level)/final) $(ECO_TOP)/final
+POLARITY_MACRO_CLOCKS = fakeram_256x64/clk fakeregfile_64x64/rclk fakeregfile_64x64/wclk \
+  $(foreach block,$(PARTITIONS),$(block)/clk_core)
+polarity_level = $(patsubst %_eco,%,$(firstword $(subst /, ,$(1))))
+clock_polarity = $(PYTHON) flow/scripts/clock_polarity.py --netlist $(2) --top $(1) --clocks $(CLOCKS_$(1)) \
+  --lef $(CELL_LEFS) $(call macro_lefs,$(1)) --macro-clocks $(POLARITY_MACRO_CLOCKS)
+
+clock-polarity:
+	@mkdir -p $(POLARITY_BUILD)
+	status=0; $(foreach netlist,$(POLARITY_NETLISTS),\
+	  $(call clock_polarity,$(call polarity_level,$(netlist)),$(BUILD)/$(netlist).v) | \
+	  tee $(POLARITY_BUILD)/$(subst /,_,$(netlist)).txt || status=1;) exit $$status
+
+# the check must fail on the bank synthesized with the clock of one entry gate of u_queue0 inverted
+POLARITY_MUTANT = $(POLARITY_BUILD)/mutant
+POLARITY_PATCH = tests/cases/clock_polarity/queue0_entry2_clock_inverted.patch
+
+clock-polarity-selftest:
+	rm -rf $(POLARITY_MUTANT)/src
+	mkdir -p $(POLARITY_MUTANT)/src
+	cp -r rtl $(POLARITY_MUTANT)/src/
+	patch -s -p1 --no-backup-if-mismatch -d $(POLARITY_MUTANT)/src < $(POLARITY_PATCH)
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) lookup_bank.synth BUILD=$(POLARITY_MUTANT) \
+	  lookup_bank_RTL_DIR=$(POLARITY_MUTANT)/src/rtl
+	! $(call clock_polarity,lookup_bank,$(POLARITY_MUTANT)/lookup_bank/synth.v) | \
+	  tee $(POLARITY_BUILD)/selftest.log
+	grep -q '^clock polarity: FAIL u_queue0\.g_entry\[2\]\.u_gate\.u_cell/CLK (ICGx1_ASAP7_75t_L): clock inverted' \
+	  $(POLARITY_BUILD)/selftest.log
+	test $$(grep -c '^clock polarity: FAIL .*/CLK (ICG' $(POLARITY_BUILD)/selftest.log) -eq 1
 
 # four-state run after reset, on the RTL, or with NETLIST=STAGE (synth, place, final) on the
 # netlists of that stage; PARTITION_NETLIST takes the partitions from another stage
