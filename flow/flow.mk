@@ -449,6 +449,7 @@ $(BUILD)/$(TOP)/cts.sha256: FORCE $(BUILD)/$(TOP)/scan.odb $(TOP_BLOCK_LATENCY)
 	@$(stage_hash) $@ $(BUILD)/$(TOP)/scan.odb $(BUILD)/$(TOP)/reports/scan_chains_stitched.txt \
 	  $(TOP_BLOCK_LATENCY) $($(TOP)_SDC) $(call macro_libs,$(TOP),slow) $(call macro_libs,$(TOP),fast) \
 	  flow/setup.tcl flow/scripts/load.tcl flow/scripts/top_cts.tcl flow/scripts/scan_reorder.tcl \
+	  flow/scripts/cts_key_inputs.tcl flow/scripts/key_inputs.tcl \
 	  flow/scripts/macro_clock.tcl flow/scripts/clock_gates.tcl flow/$(TOP)/setup.tcl \
 	  --value "libs=$(SS_LIBS) $(FF_LIBS)" --value "tool=$(shell $(PNR_VERSION))"
 

@@ -74,6 +74,12 @@ set scan_reorder_hop 3.5
 # registers
 set block_balance_tolerance 10
 
+# least setup of a key input at SS after the tree stage's repair (ps)
+# The tree stage pads the key nets to hold_margin, as the trim after routing leaves them, so its
+# estimate stands near the routed figure, and a top short here cannot make the floor at global
+# route.
+set key_setup_floor_cts 10
+
 # repair
 # Both modes hold test_mode constant, so design repair passed over its net, which runs over the
 # partitions to their unbuffered test_mode pins (26 fF each), and sign-off read u_bank1/test_mode

@@ -335,6 +335,7 @@ estimate_parasitics -placement
 foreach scene $corners {
   read_spef -corner $scene $clock_spef
 }
+source flow/scripts/cts_key_inputs.tcl
 
 report_corners $reports/cts_timing.txt
 report_block_balance $reports/cts_balance_repaired.txt
