@@ -463,6 +463,7 @@ $(BUILD)/$(TOP)/route.sha256: FORCE $(BUILD)/$(TOP)/cts.odb $(TOP_POWER)/VDD.vsr
 	@$(stage_hash) $@ $(BUILD)/$(TOP)/cts.odb $($(TOP)_SDC) $(call macro_libs,$(TOP),slow) \
 	  $(call macro_libs,$(TOP),fast) flow/setup.tcl flow/scripts/load.tcl flow/scripts/route.tcl \
 	  flow/scripts/top_route.tcl flow/scripts/key_hold_trim.tcl flow/scripts/macro_clock.tcl \
+	  flow/scripts/key_inputs.tcl \
 	  $(TOP_POWER)/VDD.vsrc $(TOP_POWER)/VSS.vsrc \
 	  flow/$(TOP)/setup.tcl \
 	  --value "libs=$(SS_LIBS) $(FF_LIBS) $(TT_LIBS)" --value "tool=$(shell $(PNR_VERSION))"

@@ -92,3 +92,6 @@ set port_buffer_cell BUFx2_ASAP7_75t_L
 # hold repair of the key inputs at global route, above hold_margin (ps), so that the trim after
 # routing finds padding to take off rather than nets under the margin
 set key_hold_margin 25
+
+# least setup of a key input at SS after global route and its repair (ps)
+set key_setup_floor_groute 10

@@ -1,5 +1,6 @@
 source flow/scripts/load.tcl
 source flow/scripts/macro_clock.tcl
+source flow/scripts/key_inputs.tcl
 
 read_db $::env(BUILD_DIR)/cts.odb
 set ::clock_tree_built 1
@@ -57,6 +58,13 @@ estimate_routed
 report_corners $reports/groute_timing.txt
 report_macro_paths $reports/groute_macro_paths.txt
 write_stage groute
+
+# The trim after detailed routing takes back only the key nets' hold padding above the margin,
+# so a key input short of setup here comes out short at sign-off, and the stage stops.
+set reference [key_reference_pin]
+set paths [key_input_paths]
+report_key_inputs groute $reference $paths $reports/groute_key_inputs.txt
+check_key_setup groute $paths $key_setup_floor_groute key_setup_floor_groute
 
 # detailed route
 detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
