@@ -518,6 +518,28 @@ $(TOP).scan-sim-selftest: $(BUILD)/$(TOP)/scan_sim.ok
 	  $(BUILD)/$(TOP)/scan_sim/scan_tb.sv 2>&1 | tee $(BUILD)/$(TOP)/logs/scan_sim_broken.log
 	grep -q '^scan chain 0 .* [1-9][0-9]* wrong$$' $(BUILD)/$(TOP)/logs/scan_sim_broken.log
 
+# the key inputs' setup at SS on the saved tree and global-route stages, against the floors of
+# the settings, which KEY_SETTINGS can override; it builds nothing
+KEY_SETTINGS ?=
+key_inputs_run = $($(TOP)_PNR_ENV) $(TOP_FAST_ENV) KEY_STAGE=$(1) KEY_SETTINGS=$(2) \
+  KEY_REPORT=$(BUILD)/$(TOP)/reports/$(1)_key_inputs_$(3).txt \
+  $(PNR_RUN) flow/scripts/key_inputs_check.tcl 2>&1 | tee $(BUILD)/$(TOP)/logs/key_inputs_$(1)_$(3).log
+
+.PHONY: $(TOP).key-inputs $(TOP).key-inputs-selftest
+$(TOP).key-inputs:
+	@mkdir -p $(BUILD)/$(TOP)/reports $(BUILD)/$(TOP)/logs
+	$(call key_inputs_run,cts,$(KEY_SETTINGS),check)
+	$(call key_inputs_run,groute,$(KEY_SETTINGS),check)
+
+# both checks must stop on floors above every key input's setup
+key_inputs_case = tests/cases/key_inputs/raised_floors.tcl
+$(TOP).key-inputs-selftest:
+	@mkdir -p $(BUILD)/$(TOP)/reports $(BUILD)/$(TOP)/logs
+	for stage in cts groute; do \
+	  ! $(call key_inputs_run,$${stage},$(key_inputs_case),selftest) || exit 1; \
+	  grep -q "key inputs: key.* ps of setup at SS after $$stage, under the floor of .* (key_setup_floor_$$stage)" \
+	    $(BUILD)/$(TOP)/logs/key_inputs_$${stage}_selftest.log || exit 1; done
+
 # congestion map of the global routes over the placed tree
 $(BUILD)/$(TOP)/congestion.png: $(BUILD)/$(TOP)/cts.def flow/scripts/congestion.tcl flow/$(TOP)/setup.tcl
 	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" PLATFORM_DIR=$(PLATFORM_DIR) \
