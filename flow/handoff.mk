@@ -109,9 +109,10 @@ handoff_inputs = $(BUILD)/$(3)/final.odb $(call macro_lefs,$(2)) flow/setup.tcl 
   flow/scripts/load.tcl $(foreach corner,$(HANDOFF_SDC_CORNERS),$(BUILD)/$(3)/views/$(2)_$(corner).spef \
   $(call revision_block_libs,$(1),$(2),$(corner)))
 
-# port slacks of one session: revision, level, folder, corner, SDC, report
+# port slacks of one session: revision, level, folder, corner, SDC, report, session (signed_off
+# with the flow's shift-mode case, or plain as a chip-level session reads a hand-off SDC)
 handoff_port_slack = $(call handoff_env,$(1),$(2),$(3)) LIBERTY="$(call handoff_liberty,$(1),$(2),$(3),$(4))" \
-  SPEF=$(BUILD)/$(3)/views/$(2)_$(4).spef SDC=$(5) PORT_REPORT=$(6) \
+  SPEF=$(BUILD)/$(3)/views/$(2)_$(4).spef SDC=$(5) PORT_REPORT=$(6) SESSION=$(7) \
   $(PNR_RUN) flow/scripts/port_slack.tcl 2>&1 | tee $(basename $(6)).log
 
 # the spare list of a routed level: level, folder
@@ -153,8 +154,8 @@ $(foreach corner,$(HANDOFF_SDC_CORNERS),$(BUILD)/$(3)/sdc_check/$(4)_signed_off_
     $(BUILD)/$(3)/sdc_check/$(4)_handoff_$(corner).txt) &: $(BUILD)/$(3)/sdc_check/$(4).sha256
 	rm -f $$(@D)/$(4)_*.txt $$(@D)/$(4)_*.log
 	$(foreach corner,$(HANDOFF_SDC_CORNERS),
-	$(call handoff_port_slack,$(1),$(2),$(3),$(corner),flow/constraints/$(2)_$(4).sdc,$$(@D)/$(4)_signed_off_$(corner).txt)
-	$(call handoff_port_slack,$(1),$(2),$(3),$(corner),$(BUILD)/$(3)/views/$(2)_$(4).sdc,$$(@D)/$(4)_handoff_$(corner).txt))
+	$(call handoff_port_slack,$(1),$(2),$(3),$(corner),flow/constraints/$(2)_$(4).sdc,$$(@D)/$(4)_signed_off_$(corner).txt,signed_off)
+	$(call handoff_port_slack,$(1),$(2),$(3),$(corner),$(BUILD)/$(3)/views/$(2)_$(4).sdc,$$(@D)/$(4)_handoff_$(corner).txt,plain))
 	@if grep -E '$(PNR_UNMATCHED)' $$(@D)/$(4)_*.log; then \
 	  echo "hand-off SDC check: a constraint of $(2) $(4) matches nothing"; exit 1; fi
 endef
@@ -258,14 +259,17 @@ handoff-selftest: $(HANDOFF)/base/lookup_bank/manifest.txt $(HANDOFF)/base/searc
 	test ! -e $(HANDOFF_SELFTEST)/manifest.txt
 
 # The SDC check must refuse a hand-off SDC of the bank whose reference pin is the register
-# with the latest clock arrival, and a hand-off session that has the helper. The slack check
+# with the latest clock arrival, a hand-off session that has the helper, and the bank's hand-off
+# shift SDC, whose reference is gated, with scan_en held at its port again. The slack check
 # must refuse the bank's hand-off SDC with a hold uncertainty that no port register meets. The
-# reference pick must refuse a clock whose registers near the helper's pin are all gated.
+# reference pick must refuse a clock whose registers near the helper's pin are all gated while
+# the SDC holds scan_en at its port.
 HANDOFF_SDC_SELFTEST = $(BUILD)/handoff_sdc_selftest
 sdc_selftest_sdc = $(HANDOFF_SDC_SELFTEST)/lookup_bank_func.sdc
-sdc_selftest_signed_off = $(BUILD)/lookup_bank/sdc_check/func_signed_off_$(1).txt
+sdc_selftest_signed_off = $(BUILD)/lookup_bank/sdc_check/$(2)_signed_off_$(1).txt
 
-handoff-sdc-selftest: $(BUILD)/lookup_bank/sdc_check/func_handoff_slow.txt
+handoff-sdc-selftest: $(BUILD)/lookup_bank/sdc_check/func_handoff_slow.txt \
+    $(BUILD)/lookup_bank/sdc_check/shift_handoff_slow.txt
 	rm -rf $(HANDOFF_SDC_SELFTEST)
 	mkdir -p $(HANDOFF_SDC_SELFTEST)
 	latest=$$(awk '$$1 == "latest" && $$2 == "clk_core" { print $$3 }' \
@@ -274,33 +278,47 @@ handoff-sdc-selftest: $(BUILD)/lookup_bank/sdc_check/func_handoff_slow.txt
 	awk -v pin="$$latest" '/-reference_pin/ { sub(/[{][^}]*[}]/, "{" pin "}") } { print }' \
 	  $(BUILD)/lookup_bank/views/lookup_bank_func.sdc > $(sdc_selftest_sdc); \
 	grep -F "{$$latest}" $(sdc_selftest_sdc)
-	$(call handoff_port_slack,base,lookup_bank,lookup_bank,slow,$(sdc_selftest_sdc),$(HANDOFF_SDC_SELFTEST)/far_slow.txt)
-	$(call handoff_port_slack,base,lookup_bank,lookup_bank,fast,$(sdc_selftest_sdc),$(HANDOFF_SDC_SELFTEST)/far_fast.txt)
+	$(call handoff_port_slack,base,lookup_bank,lookup_bank,slow,$(sdc_selftest_sdc),$(HANDOFF_SDC_SELFTEST)/far_slow.txt,plain)
+	$(call handoff_port_slack,base,lookup_bank,lookup_bank,fast,$(sdc_selftest_sdc),$(HANDOFF_SDC_SELFTEST)/far_fast.txt,plain)
 	! $(PYTHON) flow/scripts/sdc_compare.py --level lookup_bank --mode func --tolerance $(HANDOFF_SDC_TOLERANCE) \
-	  --corner slow $(call sdc_selftest_signed_off,slow) $(HANDOFF_SDC_SELFTEST)/far_slow.txt \
-	  --corner fast $(call sdc_selftest_signed_off,fast) $(HANDOFF_SDC_SELFTEST)/far_fast.txt \
+	  --corner slow $(call sdc_selftest_signed_off,slow,func) $(HANDOFF_SDC_SELFTEST)/far_slow.txt \
+	  --corner fast $(call sdc_selftest_signed_off,fast,func) $(HANDOFF_SDC_SELFTEST)/far_fast.txt \
 	  --out $(HANDOFF_SDC_SELFTEST)/far.txt 2>&1 | tee $(HANDOFF_SDC_SELFTEST)/far.log
 	grep -q 'ps apart (tolerance' $(HANDOFF_SDC_SELFTEST)/far.log
 	test ! -e $(HANDOFF_SDC_SELFTEST)/far.txt
 	! $(PYTHON) flow/scripts/sdc_compare.py --level lookup_bank --mode func --tolerance $(HANDOFF_SDC_TOLERANCE) \
-	  --corner slow $(call sdc_selftest_signed_off,slow) $(call sdc_selftest_signed_off,slow) \
+	  --corner slow $(call sdc_selftest_signed_off,slow,func) $(call sdc_selftest_signed_off,slow,func) \
 	  --out $(HANDOFF_SDC_SELFTEST)/helper.txt 2>&1 | tee $(HANDOFF_SDC_SELFTEST)/helper.log
 	grep -q "the hand-off session has the helper's procs" $(HANDOFF_SDC_SELFTEST)/helper.log
 	test ! -e $(HANDOFF_SDC_SELFTEST)/helper.txt
 	sed '$$a set_clock_uncertainty -hold 100 [get_clocks clk_core]' $(BUILD)/lookup_bank/views/lookup_bank_func.sdc \
 	  > $(HANDOFF_SDC_SELFTEST)/hold_func.sdc
-	$(call handoff_port_slack,base,lookup_bank,lookup_bank,fast,$(HANDOFF_SDC_SELFTEST)/hold_func.sdc,$(HANDOFF_SDC_SELFTEST)/hold_fast.txt)
+	$(call handoff_port_slack,base,lookup_bank,lookup_bank,fast,$(HANDOFF_SDC_SELFTEST)/hold_func.sdc,$(HANDOFF_SDC_SELFTEST)/hold_fast.txt,plain)
 	! $(PYTHON) flow/scripts/handoff_slack.py --level lookup_bank --mode func $(HANDOFF_PORT_CLASSES) \
-	  --corner fast $(call sdc_selftest_signed_off,fast) $(HANDOFF_SDC_SELFTEST)/hold_fast.txt \
+	  --corner fast $(call sdc_selftest_signed_off,fast,func) $(HANDOFF_SDC_SELFTEST)/hold_fast.txt \
 	  --out $(HANDOFF_SDC_SELFTEST)/hold.txt 2>&1 | tee $(HANDOFF_SDC_SELFTEST)/hold.log
 	grep -E -q '^handoff_slack lookup_bank func: fast: port \S+ hold slack is -[0-9.]+ ps with CRPR' \
 	  $(HANDOFF_SDC_SELFTEST)/hold.log
 	test ! -e $(HANDOFF_SDC_SELFTEST)/hold.txt
-	! $(PYTHON) flow/scripts/sdc_reference.py --sdc flow/constraints/lookup_bank_func.sdc \
+	! $(PYTHON) flow/scripts/sdc_reference.py --sdc flow/constraints/lookup_bank_shift.sdc \
 	  --arrivals $(foreach corner,$(HANDOFF_SDC_CORNERS),$(corner)=tests/cases/handoff_sdc/gated_near_mean.txt) \
 	  --tolerance $(HANDOFF_SDC_TOLERANCE) --out $(HANDOFF_SDC_SELFTEST)/gated.sdc \
 	  --report $(HANDOFF_SDC_SELFTEST)/gated.txt 2>&1 | tee $(HANDOFF_SDC_SELFTEST)/gated.log
 	grep -q "no register of clk_core outside the clock gates lies within" $(HANDOFF_SDC_SELFTEST)/gated.log
 	test ! -e $(HANDOFF_SDC_SELFTEST)/gated.sdc
+	grep -q '^reference clk_core .*, gated$$' $(BUILD)/lookup_bank/reports/handoff_sdc_shift.txt
+	sed -f tests/cases/handoff_sdc/scan_en_at_port.sed $(BUILD)/lookup_bank/views/lookup_bank_shift.sdc \
+	  > $(HANDOFF_SDC_SELFTEST)/port_shift.sdc
+	grep -q '^set_case_analysis 1 \[get_ports scan_en\]$$' $(HANDOFF_SDC_SELFTEST)/port_shift.sdc
+	! grep -q '^set_case_analysis 1 \[get_pins' $(HANDOFF_SDC_SELFTEST)/port_shift.sdc
+	$(call handoff_port_slack,base,lookup_bank,lookup_bank,slow,$(HANDOFF_SDC_SELFTEST)/port_shift.sdc,$(HANDOFF_SDC_SELFTEST)/port_slow.txt,plain)
+	$(call handoff_port_slack,base,lookup_bank,lookup_bank,fast,$(HANDOFF_SDC_SELFTEST)/port_shift.sdc,$(HANDOFF_SDC_SELFTEST)/port_fast.txt,plain)
+	! $(PYTHON) flow/scripts/sdc_compare.py --level lookup_bank --mode shift --tolerance $(HANDOFF_SDC_TOLERANCE) \
+	  --corner slow $(call sdc_selftest_signed_off,slow,shift) $(HANDOFF_SDC_SELFTEST)/port_slow.txt \
+	  --corner fast $(call sdc_selftest_signed_off,fast,shift) $(HANDOFF_SDC_SELFTEST)/port_fast.txt \
+	  --out $(HANDOFF_SDC_SELFTEST)/port.txt 2>&1 | tee $(HANDOFF_SDC_SELFTEST)/port.log
+	grep -E -q 'slow: [1-9][0-9]* clock gates have their test enable held at 1 under the hand-off SDC' \
+	  $(HANDOFF_SDC_SELFTEST)/port.log
+	test ! -e $(HANDOFF_SDC_SELFTEST)/port.txt
 
 .DEFAULT_GOAL := $(handoff_default_goal)

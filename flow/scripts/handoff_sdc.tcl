@@ -6,7 +6,7 @@ read_spef $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source flow/scripts/scan_shift.tcl
-hold_scan_flops_only
+set moved [hold_scan_flops_only]
 
 # early and late arrival of a clock's rising edge at a pin or port
 proc rising_arrival {object clock} {
@@ -145,5 +145,16 @@ foreach port [lsort -index 0 [lmap port [get_ports *] { list [get_full_name $por
 
 puts $arrivals [join $tree_lines "\n"]
 puts $arrivals [join $leaf_lines "\n"]
+
+# the case that shift mode moved off the scan_en port, for the hand-off SDC to carry
+if {$moved} {
+  puts $arrivals "moved scan_en 1"
+  foreach pin $scan_shift_held {
+    puts $arrivals "held $pin"
+  }
+  foreach gate $scan_shift_open {
+    puts $arrivals "open $gate"
+  }
+}
 close $arrivals
 file rename -force $::env(ARRIVALS).tmp $::env(ARRIVALS)

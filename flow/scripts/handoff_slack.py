@@ -41,13 +41,15 @@ def main():
     for corner, signed_path, handoff_path in args.corner:
         try:
             _, signed = read_report(signed_path)
-            helper, handoff = read_report(handoff_path)
+            header, handoff = read_report(handoff_path)
         except (OSError, ValueError) as error:
             faults.append(f"{corner}: {error}")
             continue
         corners.append(corner)
-        if helper != "none":
-            faults.append(f"{corner}: the hand-off session has the helper's procs ({helper})")
+        if header["helper"] != "none":
+            faults.append(f"{corner}: the hand-off session has the helper's procs ({header['helper']})")
+        if header["session"] != "plain":
+            faults.append(f"{corner}: the hand-off session is {header['session']}, not plain")
         for port in sorted(set(signed) - set(handoff)):
             faults.append(f"{corner}: port {port} is missing from the hand-off report")
 

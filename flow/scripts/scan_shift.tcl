@@ -3,7 +3,10 @@
 # go untimed in shift mode, where sign-off times them. Once the constraints are read, the case
 # analysis moves from the port to the pins that scan_en reaches (the scan flops' SE pins, and a
 # partition's scan_en pin at the top), and the gates' SE pins take no arcs, as a held enable
-# has none.
+# has none. The pins and gates are kept in scan_shift_held and scan_shift_open, from which the
+# hand-off shift SDC writes the same case for a session without this file.
+set scan_shift_held {}
+set scan_shift_open {}
 proc hold_scan_flops_only {} {
   set port [get_ports -quiet scan_en]
   if {$port eq ""} {
@@ -39,8 +42,11 @@ proc hold_scan_flops_only {} {
     error "shift mode: scan_en is held, and it reaches no scan flop"
   }
   set_case_analysis 1 [dict values $held]
+  set ::scan_shift_held [dict keys $held]
+  set ::scan_shift_open {}
   dict for {name cell} $gates {
     set_disable_timing -from CLK -to SE $cell
+    lappend ::scan_shift_open [get_full_name $cell]
   }
   puts "shift mode: scan_en held at [dict size $held] pins, [dict size $gates] clock gates left open"
   return [dict size $held]

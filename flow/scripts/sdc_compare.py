@@ -18,17 +18,28 @@ def slack(text):
     return float(text)
 
 
+HEADER = ("helper", "session", "held_gates", "unclocked")
+COUNTS = ("held_gates", "unclocked")
+
+
 def read_report(path):
-    """The helper's procs that the session had, and {port: (direction, {column: slack})}."""
+    """The session's header, and {port: (direction, {column: slack})}."""
     with open(path) as handle:
         lines = handle.read().splitlines()
-    if len(lines) < 2 or not lines[0].startswith("helper "):
-        raise ValueError(f"{path} has no helper line")
-    if lines[1].split() != ["port", "dir", *COLUMNS]:
+    header = {}
+    for number, name in enumerate(HEADER):
+        words = lines[number].split(None, 1) if number < len(lines) else []
+        if len(words) != 2 or words[0] != name:
+            raise ValueError(f"{path} has no {name} line")
+        header[name] = words[1]
+    for name in COUNTS:
+        if not header[name].isdigit():
+            raise ValueError(f"{path}: {name} {header[name]} is not a count")
+        header[name] = int(header[name])
+    if len(lines) <= len(HEADER) or lines[len(HEADER)].split() != ["port", "dir", *COLUMNS]:
         raise ValueError(f"{path} has no column line")
-    helper = lines[0].split(None, 1)[1]
     ports = {}
-    for number, line in enumerate(lines[2:], 3):
+    for number, line in enumerate(lines[len(HEADER) + 1:], len(HEADER) + 2):
         fields = line.split()
         try:
             if len(fields) != 2 + len(COLUMNS) or fields[0] in ports:
@@ -38,7 +49,7 @@ def read_report(path):
             raise ValueError(f"{path} line {number} can't be parsed: {line}") from None
     if not ports:
         raise ValueError(f"{path} lists no port")
-    return helper, ports
+    return header, ports
 
 
 def difference(signed, handoff):
@@ -62,15 +73,25 @@ def main():
     rows = []
     for corner, signed_path, handoff_path in args.corner:
         try:
-            signed_helper, signed = read_report(signed_path)
-            handoff_helper, handoff = read_report(handoff_path)
+            signed_header, signed = read_report(signed_path)
+            handoff_header, handoff = read_report(handoff_path)
         except (OSError, ValueError) as error:
             faults.append(str(error))
             continue
-        if handoff_helper != "none":
-            faults.append(f"{corner}: the hand-off session has the helper's procs ({handoff_helper})")
-        if signed_helper == "none":
+        if handoff_header["helper"] != "none":
+            faults.append(f"{corner}: the hand-off session has the helper's procs ({handoff_header['helper']})")
+        if signed_header["helper"] == "none":
             faults.append(f"{corner}: the signed-off session lacks the helper")
+        if handoff_header["session"] != "plain":
+            faults.append(f"{corner}: the hand-off session is {handoff_header['session']}, not plain")
+        if signed_header["session"] != "signed_off":
+            faults.append(f"{corner}: the signed-off session is {signed_header['session']}, not signed_off")
+        if handoff_header["held_gates"]:
+            faults.append(f"{corner}: {handoff_header['held_gates']} clock gates have their test enable held at 1 "
+                          f"under the hand-off SDC")
+        if handoff_header["unclocked"] > signed_header["unclocked"]:
+            faults.append(f"{corner}: {handoff_header['unclocked']} register clock pins get no rising clock edge "
+                          f"under the hand-off SDC, {signed_header['unclocked']} signed off")
         for port in sorted(set(signed) ^ set(handoff)):
             side = "hand-off" if port in signed else "signed-off"
             faults.append(f"{corner}: port {port} is missing from the {side} report")

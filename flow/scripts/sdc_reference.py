@@ -6,14 +6,19 @@ from collections import defaultdict
 
 SOURCE = re.compile(r"^\s*source\s+\S*/sdc\.tcl\s*$")
 AT_MEAN = re.compile(r"^(\s*set\s+\w+\s+)\[at_mean_arrival\s+(\w+)\]\s*$")
-FIELDS = {"arrival": 5, "helper": 3, "node": 6, "leaf": 4, "port": 5, "gate": 3}
+PORT_CASE = re.compile(r"^\s*set_case_analysis\s+([01])\s+\[get_ports\s+\{?(\w+)\}?\]\s*$")
+FIELDS = {"arrival": 5, "helper": 3, "node": 6, "leaf": 4, "port": 5, "gate": 3, "moved": 3, "held": 2, "open": 2}
 
 # credits and arrivals are dumped to 1 fs
 NOISE = 0.0005
 
+# pins or cells on one line of a written case
+CHUNK = 16
+
 
 def read_session(path):
-    session = {"arrival": {}, "helper": {}, "node": {}, "leaf": {}, "port": defaultdict(set), "gate": defaultdict(set)}
+    session = {"arrival": {}, "helper": {}, "node": {}, "leaf": {}, "port": defaultdict(set), "gate": defaultdict(set),
+               "moved": {}, "held": set(), "open": set()}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             words = line.split()
@@ -31,6 +36,10 @@ def read_session(path):
                     session["leaf"].setdefault(clock, {})[words[2]] = words[3]
                 elif kind == "gate":
                     session["gate"][clock].add(words[2])
+                elif kind == "moved":
+                    session["moved"][words[1]] = words[2]
+                elif kind in ("held", "open"):
+                    session[kind].add(words[1])
                 else:
                     port, direction, clock, pin = words[1:]
                     session["port"][clock].add((port, direction, pin))
@@ -110,16 +119,36 @@ def main():
         corner, path = item.split("=", 1)
         corners[corner] = read_session(path)
 
+    # The sessions move a port's case analysis to the pins behind it (shift mode's scan_en), and
+    # the hand-off SDC must set the same case itself, as a chip-level session reads it without the
+    # flow's scripts. Only then do the registers behind the clock gates get a rising edge there.
+    text = open(args.sdc).read().rstrip("\n").split("\n")
+    port_cases = {match.group(2): match.group(1) for match in map(PORT_CASE.match, text) if match}
+    moved = next(iter(corners.values()))
+    for corner, session in corners.items():
+        if (session["moved"], session["held"], session["open"]) != (moved["moved"], moved["held"], moved["open"]):
+            sys.exit(f"sdc_reference: the sessions moved the case analysis to other pins at {corner}")
+    for port, value in moved["moved"].items():
+        if port_cases.get(port) != value:
+            sys.exit(f"sdc_reference: {args.sdc} does not hold {port} at {value}, which the sessions moved")
+        if not moved["held"]:
+            sys.exit(f"sdc_reference: the sessions moved the case of {port} to no pin")
+    for name in moved["held"] | moved["open"]:
+        if re.search(r"[{}\s]", name):
+            sys.exit(f"sdc_reference: {name} can't be written in braces")
+    gate_enables_held = port_cases.get("scan_en") == "1" and "scan_en" not in moved["moved"]
+
     # Sign-off counts the port delays from the pin that its helper takes in each corner's own
     # session, so a port's slack with CRPR also depends on the clock path that pin shares with
     # the port's register. One file names one pin for every corner. It is taken among the
-    # registers whose arrivals lie within the tolerance of the helper's pins, first by the
-    # reconvergence credit that it loses against the helper's pin on any output port register,
-    # then by how near its arrivals lie. The timer gives an input delay with a reference pin no
-    # reconvergence credit, so input ports move with the arrivals alone.
+    # registers whose arrivals lie within the tolerance of the helper's pins, those within half
+    # of it first, then by the reconvergence credit that it loses against the helper's pin on any
+    # output port register, then by how near its arrivals lie. The timer gives an input delay
+    # with a reference pin no reconvergence credit, so input ports move with the arrivals alone.
     references = {}
     arrival_lines = [f"{'clock':<12} {'corner':<6} {'mean_ps':>10} {'helper_ps':>10} {'reference_ps':>13} "
-                     f"{'latest_ps':>10}"]
+                     f"{'latest_ps':>10} {'offset_ps':>10} {'spread_ps':>10} {'helper_spread_ps':>17} "
+                     f"{'gap_ps':>7}"]
     names = []
     residue = {}
     clocks = sorted(set.intersection(*(set(session["arrival"]) for session in corners.values())))
@@ -155,29 +184,44 @@ def main():
                                              or [0.0]) for corner in corners}
             return by_leaf[leaf]
 
-        # A register behind a clock gate is no candidate: with the gate's enable held, as test mode
-        # holds it, a timer may pass no rising edge through the gate and leave the ports untimed.
-        # The reference must lie within the tolerance at both edges in every corner, or the port
-        # budgets move by more than the tolerance against sign-off's.
+        # A register behind a clock gate is a candidate only where the file leaves every gate's
+        # enable free. Where it holds scan_en at its port, a timer may pass no rising edge through
+        # a gate and leave the ports untimed. The reference must lie within the tolerance at both
+        # edges in every corner, or the port budgets move by more than the tolerance against
+        # sign-off's.
         free = [pin for pin in pins if not any(tree.gated(pin) for tree in trees.values())]
-        if not free:
-            sys.exit(f"sdc_reference: every register of {clock} lies behind a clock gate")
-        near = [pin for pin in free if gap(pin) <= args.tolerance]
+        allowed = free if gate_enables_held else pins
+        if not allowed:
+            sys.exit(f"sdc_reference: every register of {clock} lies behind a clock gate, and "
+                     f"{args.sdc} holds scan_en at its port")
+        near = [pin for pin in allowed if gap(pin) <= args.tolerance]
         if not near:
-            best = min(free, key=gap)
-            sys.exit(f"sdc_reference: no register of {clock} outside the clock gates lies within "
+            best = min(allowed, key=gap)
+            where = " outside the clock gates" if gate_enables_held else ""
+            sys.exit(f"sdc_reference: no register of {clock}{where} lies within "
                      f"{args.tolerance} ps of the helper's pins (best {best} at {gap(best):.2f} ps)")
-        reference = min(near, key=lambda pin: (max(0.0, round(max(loss(pin).values()), 3)), gap(pin), pin))
+        reference = min(near, key=lambda pin: (gap(pin) > args.tolerance / 2,
+                                               max(0.0, round(max(loss(pin).values()), 3)), gap(pin), pin))
         references[clock] = reference
         slow_arrivals = next(iter(corners.values()))["arrival"][clock]
         latest = max(pins, key=lambda pin: sum(slow_arrivals[pin]))
+        # The gap at an edge is the offset of the reference's midpoint from the helper's plus or
+        # minus half the difference of their spreads, early to late.
         for corner, session in corners.items():
             arrivals = session["arrival"][clock]
             mean = sum(sum(arrivals[pin]) / 2 for pin in pins) / len(pins)
-            arrival_lines.append(f"{clock:<12} {corner:<6} {mean:10.2f} {sum(arrivals[helpers[corner]]) / 2:10.2f} "
-                                 f"{sum(arrivals[reference]) / 2:13.2f} {sum(arrivals[latest]) / 2:10.2f}")
+            (early, late), (helper_early, helper_late) = arrivals[reference], arrivals[helpers[corner]]
+            corner_gap = max(abs(early - helper_early), abs(late - helper_late))
+            arrival_lines.append(f"{clock:<12} {corner:<6} {mean:10.2f} {(helper_early + helper_late) / 2:10.2f} "
+                                 f"{(early + late) / 2:13.2f} {sum(arrivals[latest]) / 2:10.2f} "
+                                 f"{(early + late) / 2 - mean:10.2f} {late - early:10.2f} "
+                                 f"{helper_late - helper_early:17.2f} {corner_gap:7.2f}")
         lost = max(loss(reference).values())
-        names.append(f"reference {clock} {reference} off the helper's pins by at most {gap(reference):.2f} ps")
+        kind = "gated" if reference not in free else "ungated"
+        names.append(f"reference {clock} {reference} off the helper's pins by at most {gap(reference):.2f} ps, {kind}")
+        best_free = min(free, key=gap) if free else None
+        if best_free and best_free != reference:
+            names.append(f"ungated {clock} {best_free} at {gap(best_free):.2f} ps")
         if registers:
             verdict = "no worse than" if lost <= NOISE else f"{lost:.2f} ps worse than"
             names.append(f"credit {clock} on {len(registers)} output port registers {verdict} the helper's pins")
@@ -207,11 +251,24 @@ def main():
             residue_lines.append(f"{name:<16} {corner:<6} {setup[0]:9.2f} {hold[0]:9.2f}  "
                                  f"{max(setup, hold)[1]}")
 
-    text = open(args.sdc).read().rstrip("\n").split("\n")
     out, sourced, written = [], 0, []
     for line in text:
         if SOURCE.match(line):
             sourced += 1
+            continue
+        case = PORT_CASE.match(line)
+        if case and case.group(2) in moved["moved"]:
+            port = case.group(2)
+            while out and out[-1].lstrip().startswith("#"):
+                out.pop()
+            out.append(f"# The case of {port} is set on the pins that it reaches other than the clock gates' test")
+            out.append("# enables, so that every gate passes the rising clock edge, and the gates' checks on their")
+            out.append("# test enable are left out. Written from the routed netlist.")
+            held, gates = sorted(moved["held"]), sorted(moved["open"])
+            for start in range(0, len(held), CHUNK):
+                out.append(f"set_case_analysis {case.group(1)} [get_pins {{{' '.join(held[start:start + CHUNK])}}}]")
+            for start in range(0, len(gates), CHUNK):
+                out.append(f"set_disable_timing -from CLK -to SE [get_cells {{{' '.join(gates[start:start + CHUNK])}}}]")
             continue
         if not re.search(r"mean_arrival|clock_arrival", line):
             out.append(line)
