@@ -210,7 +210,8 @@ $(BUILD)/$(1)/cts.sha256: FORCE $(BUILD)/$(1)/scan.odb
 	@$(stage_hash) $$@ $(BUILD)/$(1)/scan.odb $(BUILD)/$(1)/reports/scan_chains_stitched.txt \
 	  $$($(1)_SDC) $(call macro_libs,$(1),slow) $(call macro_libs,$(1),fast) flow/setup.tcl \
 	  flow/scripts/load.tcl flow/scripts/cts.tcl flow/scripts/scan_reorder.tcl \
-	  flow/scripts/macro_clock.tcl flow/scripts/clock_gates.tcl flow/$(1)/setup.tcl \
+	  flow/scripts/macro_clock.tcl flow/scripts/clock_gates.tcl flow/scripts/cts_reference_gap.tcl \
+	  flow/$(1)/setup.tcl \
 	  --value "libs=$(SS_LIBS) $(FF_LIBS)" --value "tool=$$(shell $(PNR_VERSION))"
 
 $(BUILD)/$(1)/cts.odb $(BUILD)/$(1)/cts.def $(BUILD)/$(1)/reports/scan_chains.txt &: \
@@ -391,6 +392,35 @@ $(1).clock-tree:
 endef
 $(foreach level,$(LEVELS),$(eval $(call clock_tree_rules,$(level))))
 
+# The hand-off reference gap of a level's tree, as the clock-tree stage judges it, from cts.odb as
+# it stands (the top's clock nets from its trial route). It builds nothing.
+reference_gap_run = $($(1)_PNR_ENV) $(if $(filter $(TOP),$(1)),$(TOP_FAST_ENV),$($(1)_FAST_ENV)) \
+  DATABASE=$(BUILD)/$(1)/cts.odb CLOCK_SPEF="$(if $(filter $(TOP),$(1)),$(BUILD)/$(TOP)/cts_clock.spef)" \
+  $(PNR_RUN) flow/scripts/reference_gap_session.tcl
+
+define reference_gap_rules
+.PHONY: $(1).reference-gap
+$(1).reference-gap:
+	@test -s $(BUILD)/$(1)/cts.odb || { echo "reference gap: $(BUILD)/$(1)/cts.odb is missing"; exit 1; }
+	@mkdir -p $(BUILD)/$(1)/reports $(BUILD)/$(1)/logs
+	$$(call reference_gap_run,$(1)) 2>&1 | tee $(BUILD)/$(1)/logs/reference_gap.log
+endef
+$(foreach level,$(LEVELS),$(eval $(call reference_gap_rules,$(level))))
+
+# the gap check must stop on the search partition's tree under a limit of 0 ps, which no tree meets
+REFERENCE_GAP_SELFTEST = $(BUILD)/reference_gap_selftest
+
+.PHONY: reference-gap-selftest
+reference-gap-selftest:
+	@test -s $(BUILD)/search_reorder/cts.odb || { echo "reference gap: no search_reorder cts.odb"; exit 1; }
+	rm -rf $(REFERENCE_GAP_SELFTEST)
+	mkdir -p $(REFERENCE_GAP_SELFTEST)
+	! REFERENCE_GAP_LIMIT=0 GAP_REPORT=$(REFERENCE_GAP_SELFTEST)/cts_reference_gap.txt \
+	  $(call reference_gap_run,search_reorder) 2>&1 | tee $(REFERENCE_GAP_SELFTEST)/gap.log
+	grep -q '^result: fail$$' $(REFERENCE_GAP_SELFTEST)/cts_reference_gap.txt
+	grep -E -q 'reference gap: the best reference register lies [0-9.]+ ps off the helper.s pin, over 0.00 ps' \
+	  $(REFERENCE_GAP_SELFTEST)/gap.log
+
 # the top from placement to GDS, with the partitions as hardened blocks
 TOP = route_lookup
 TOP_FAST_ENV = FAST_LIBERTY="$(FF_LIBS) $(call macro_libs,$(TOP),fast)"
@@ -449,7 +479,8 @@ $(BUILD)/$(TOP)/cts.sha256: FORCE $(BUILD)/$(TOP)/scan.odb $(TOP_BLOCK_LATENCY)
 	@$(stage_hash) $@ $(BUILD)/$(TOP)/scan.odb $(BUILD)/$(TOP)/reports/scan_chains_stitched.txt \
 	  $(TOP_BLOCK_LATENCY) $($(TOP)_SDC) $(call macro_libs,$(TOP),slow) $(call macro_libs,$(TOP),fast) \
 	  flow/setup.tcl flow/scripts/load.tcl flow/scripts/top_cts.tcl flow/scripts/scan_reorder.tcl \
-	  flow/scripts/macro_clock.tcl flow/scripts/clock_gates.tcl flow/$(TOP)/setup.tcl \
+	  flow/scripts/macro_clock.tcl flow/scripts/clock_gates.tcl flow/scripts/cts_reference_gap.tcl \
+	  flow/$(TOP)/setup.tcl \
 	  --value "libs=$(SS_LIBS) $(FF_LIBS)" --value "tool=$(shell $(PNR_VERSION))"
 
 $(BUILD)/$(TOP)/cts.odb $(BUILD)/$(TOP)/cts.def $(BUILD)/$(TOP)/reports/scan_chains.txt &: \

@@ -39,6 +39,12 @@ set clock_max_skew 20
 set clock_gate_cells {ICGx1_ASAP7_75t_L 8 ICGx4_ASAP7_75t_L}
 set clock_gate_tolerance 10
 
+# The clock-tree stage stops when the best reference register of a clock for the hand-off SDCs
+# lies more than this (ps) off the helper's pin at either edge, at SS or FF, on its estimate.
+# The hand-off tolerance is 2 ps, and routing moved the top's best register from 1.03 to
+# 1.99 ps off in release 2.1.
+set reference_gap_limit 1.5
+
 # timing repair margins (ps), the slew margin of design repair (percent of each pin's limit),
 # and the input ports that design repair takes with their case analysis released
 set setup_margin 20

@@ -346,5 +346,6 @@ report_checks -path_delay min -scenes fast -group_path_count 10 -fields {slew ca
 report_cts -out_file $reports/cts_tree.txt
 report_design_area > $reports/cts_area.txt
 report_design_area
+source flow/scripts/cts_reference_gap.tcl
 
 write_stage cts
