@@ -20,10 +20,9 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of every level of each revision to
-``build/handoff/REVISION/LEVEL/``. At release 2.1 it stops at the search partition's hand-off
-SDCs, because no register of that partition outside its clock gates lies within 2 ps of the mean
-clock arrival at both edges (2.84 ps at best, run r24). The top's and the bank's hand-off SDCs are
-written. It takes them from the routed databases and runs a flow stage only
+``build/handoff/REVISION/LEVEL/``. On the release 2.1 layouts it writes every view of both
+revisions (``make handoff HANDOFF_REVISIONS="base eco"`` at commit ``eeedb6d``). It takes them
+from the routed databases and runs a flow stage only
 where one of its inputs has changed. A view that cannot be built stops the target. The views are never
 kept in the repository.
 
@@ -49,7 +48,8 @@ kept in the repository.
      - Parasitics extracted from the routed database, one session a corner.
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - Constraints of the function and shift modes, the signed-off ones with the reference pin of
-       each clock written out, so that they stand alone.
+       each clock written out, and in shift mode the case of ``scan_en`` set on the pins that it
+       reaches, so that they stand alone.
    * - ``LEVEL_spares.txt``
      - Every spare cell of the level with its cell, cluster, place and use (section `Spare cells`_).
    * - ``LEVEL_scan_chains.txt``
@@ -77,7 +77,9 @@ Note the following about the views:
   bound on ``irq`` and the bounds between the two clocks, and only the first touches a port, so the
   model is tighter than the SDC at ``irq`` alone.
 * The SDC files stand alone. Each counts the port delays of a clock from one register clock pin
-  (see `Stand-alone constraints`_).
+  (see `Stand-alone constraints`_). The shift SDC holds the scan flops' enables at 1 and leaves
+  the clock gates' test enables free, so a chip-level SDC that holds ``scan_en`` at the chip's
+  port must move that case in the same way, or a timer may pass no clock edge through the gates.
 * The SRAM timing views are typical-only and taken with a 10% derate, so every figure through an
   SRAM is an estimate.
 
@@ -95,19 +97,111 @@ is set to 1. Sign-off counts the port delays from the register that the helper t
 corner's own session, the one nearest the mean arrival, and that register is not the same in the
 SS and the FF session. One file names one register for both corners.
 
-The register is chosen among those that no clock gate drives, as shift mode holds the gates'
-enables and a timer may then pass no rising edge through a gate, which leaves the ports untimed. Most
-registers of ``clk_fabric`` stand behind its three clock gates, so these are ``ICGx4`` cells,
-as is every gate of more than 8 registers, whose narrower spread between early and late arrival
-lets an ungated register stand near the mean at both edges (1.34 ps, run r18). With ``ICGx1``
-gates the best lay 2.72 ps off.
-It must also lie with its early and late arrivals within
-``HANDOFF_SDC_TOLERANCE`` (2 ps) of those of the helper's registers at SS and at FF, and the
-hand-off SDC is not written when no ungated register does. The tolerance
-is a quarter of the 8 ps hold uncertainty of every clock, which is the share of that margin that
-one reference register for both corners may take. Among these, the register is taken that loses
-the least reconvergence credit against the helper's register of either corner on any register
-that drives an output port. Registers that lose equally are ranked by how near their arrivals lie.
+The register must lie with its early and late arrivals within ``HANDOFF_SDC_TOLERANCE`` (2 ps)
+of those of the helper's registers at SS and at FF, and the hand-off SDC is not written when none
+does. The tolerance is a quarter of the 8 ps hold uncertainty of every clock, which is the share
+of that margin that one reference register for both corners may take. Registers within half the
+tolerance are taken first, and among them the one that loses the least reconvergence credit
+against the helper's register of either corner on any register that drives an output port.
+Registers that lose equally are ranked by how near their arrivals lie.
+
+A register behind a clock gate may be the reference. Shift mode holds ``scan_en``, the test enable
+of every gate, at 1, and a timer may then pass no rising edge through a gate, which would leave
+the ports of a gated reference untimed. The hand-off shift SDC therefore sets that case on the
+pins that ``scan_en`` reaches other than the gates' (each scan flop's ``SE`` pin, and at the top
+each partition's ``scan_en`` pin) and leaves out the gates' checks on their test enable, so that
+it stands alone in a plain session. ``make handoff`` times the ports under each hand-off SDC in
+such a session and stops on a clock gate whose test enable is still held.
+
+A register's gap at an edge is its offset, the midpoint of its early and late arrival against
+that of the helper's register, plus or minus half the difference of their spreads (late less
+early). An offset moves with the branch's place in the tree, and a spread does not. At release
+2.1 the helper's registers stand behind gates, whose ``ICGx4`` cells widen the spread of their
+groups, and the best ungated registers of the search partition and the top came out as follows
+(run r24):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 14 14 14 14 14
+
+   * - Register
+     - Corner
+     - Offset (ps)
+     - Spread (ps)
+     - Helper's spread (ps)
+     - Early, late off (ps)
+     - Gap (ps)
+   * - ``search_reorder``, ``stream[0].u_output_stage.out_data[9]``
+     - SS
+     - -0.78
+     - 41.28
+     - 42.99
+     - +0.07, -1.64
+     - 1.64
+   * -
+     - FF
+     - -1.64
+     - 22.82
+     - 25.21
+     - -0.45, -2.84
+     - 2.84
+   * - ``route_lookup``, ``u_node_write_bus.bank_done_seen[3]``
+     - SS
+     - -0.50
+     - 56.14
+     - 55.46
+     - -0.84, -0.16
+     - 0.84
+   * -
+     - FF
+     - -1.79
+     - 32.63
+     - 33.01
+     - -1.60, -1.99
+     - 1.99
+
+In the search partition 1.20 ps of the 2.84 ps is spread. Its 428 ungated registers spread 1.7 ps
+less than its 8,253 gated ones at SS and 1.3 ps less at FF, so no ungated register can meet the
+helper's spread at the mean. At the top the 1.99 ps is offset at FF, and no register of either
+kind lies near the mean at both corners. The references that the hand-off SDCs take are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 10 10 10
+
+   * - Level
+     - Reference register
+     - Kind
+     - Gap (ps)
+     - Best ungated (ps)
+   * - ``lookup_bank``
+     - ``u_result0.entry_q[1][15]``
+     - gated
+     - 0.77
+     - 1.89
+   * - ``lookup_bank``, ``eco``
+     - ``u_queue1.entry_q[0][0]``
+     - gated
+     - 0.76
+     - 1.92
+   * - ``search_reorder``
+     - ``u_boundaries.stage[3].boundary[2].value[28]``
+     - gated
+     - 0.77
+     - 2.84
+   * - ``route_lookup``, ``clk_core``
+     - ``u_node_write_bus.bank_done_seen[3]``
+     - ungated
+     - 1.99
+     - 1.99
+   * - ``route_lookup``, ``clk_fabric``
+     - ``u_ahb_slave.request``
+     - ungated
+     - 0.88
+     - 0.88
+
+Both modes take the same registers. The top's ``clk_core`` reference has no margin under the
+tolerance, and its port slacks without CRPR lie up to 1.99 ps off sign-off at FF.
 
 With CRPR, the difference between a port's slack under the hand-off SDC and under sign-off
 depends on the port's direction:
@@ -127,10 +221,10 @@ depends on the port's direction:
 credit is at least the helper's on every output port register, and gives the slack that each
 class of port may lose against sign-off. The table gives, for each class of port, the largest
 amount by which a slack with CRPR under the hand-off SDC falls below the signed-off one, and the
-lowest hand-off slack of the level, on the release 2.0 layouts in function mode (run r18). In shift
-mode the losses and the lowest hold slacks are the same within 0.01 ps. No level has a register whose credit is at least the helper's of both
-corners on every output port register, as the helper's registers of the two corners stand in
-different parts of the tree.
+lowest hand-off slack of the level, on the release 2.1 layouts in function mode (commit
+``eeedb6d``). In shift mode the losses and the lowest hold slacks are the same within 0.01 ps.
+Only the ECO bank's register keeps at least the helper's credit of both corners on every output
+port register, as the helper's registers of the two corners stand in different parts of the tree.
 
 .. list-table::
    :header-rows: 1
@@ -143,29 +237,29 @@ different parts of the tree.
      - Credit lost (ps)
      - Lowest slack (ps)
    * - ``route_lookup``
-     - 0.77, hold at SS
-     - 0.77, setup at SS
-     - 20.25, hold of ``scan_out[50]`` at FF
-     - 20.42
-     - 8.7, hold at FF
+     - 1.60, hold at FF
+     - 1.60, setup at FF
+     - 30.73, setup of ``scan_out[50]`` at FF
+     - 29.12
+     - 8.4, setup of ``clk_core`` at SS
    * - ``lookup_bank``
      -
-     - 0.15, hold at SS
-     - 2.10 at FF
-     - 2.07
-     - 13.1, hold of ``node_index[4]`` at FF
+     - 0.12, setup at SS
+     - 5.74, hold of ``queue_credit1`` at FF
+     - 5.32
+     - 9.8, hold of ``scan_in[3]`` at FF
    * - ``search_reorder``
-     - 0.08, hold at SS
+     - 0.77, setup at SS
      -
-     - 8.97, hold at FF
-     - 9.07
-     - 11.2, hold of ``scan_in[14]`` at FF
+     - 4.87, setup of ``cfg_rdata[30]`` at FF
+     - 4.87
+     - 6.0, hold of ``scan_in[3]`` at FF
    * - ``lookup_bank``, ``eco``
      -
-     - 0.16, hold at SS
-     - 0.16 at SS
+     - 0.68, setup at FF
+     - 0.68 at FF
      - 0
-     - 12.9, hold of ``node_index[4]`` at FF
+     - 8.4, hold of ``scan_in[3]`` at FF
 
 ``make handoff`` times every port under the hand-off SDC and under the signed-off SDC, one corner
 a session, and writes two files for each mode beside the views:
@@ -183,6 +277,12 @@ a session, and writes two files for each mode beside the views:
      - Every port's setup and hold slack with CRPR under the hand-off SDC at SS and FF, and for
        each class of port the lowest slack and the largest loss against sign-off. The target stops
        when a slack is negative, and names the port, the mode and the corner.
+
+The sessions under the hand-off SDC read it alone, as a chip-level session would, while those
+under the signed-off SDC move the shift case as the flow does. The comparison also stops when a
+hand-off session holds a clock gate's test enable at 1 or leaves more register clock pins without
+a rising edge than sign-off. The flow's timer passes the rising edge through a gate whose test
+enable is held, so the held gates are counted and refused on their own.
 
 Together the two files guarantee that every port of a delivered level has a setup and a hold
 slack of 0 or more with CRPR under its hand-off SDC at SS and FF, as the flow's timer computes
@@ -657,10 +757,12 @@ Verification status
        and holds another level's netlist and another corner's Liberty
      - built, and refused as it should be
      - ``make handoff``, ``make handoff-selftest``
-   * - Port slack with CRPR under the hand-off SDCs at SS and FF, and its check on the bank's
-       hand-off SDC with a 100 ps hold uncertainty
-     - no negative slack, and refused as it should be
-     - ``make handoff``, ``make handoff-sdc-selftest``
+   * - Port slack with CRPR under the hand-off SDCs at SS and FF in a plain session, and its
+       checks on the bank's hand-off SDC with a 100 ps hold uncertainty and on its shift SDC
+       (gated reference) with ``scan_en`` held at the port
+     - no negative slack, every slack without CRPR within 2 ps of sign-off, and both refused as
+       they should be
+     - ``make handoff``, ``make handoff-sdc-selftest`` (commit ``eeedb6d``)
    * - Every chain of each level's routed netlist traced from its scan input to its scan output
        against the chain list, and the same check on a list with two neighbours swapped
      - every chain as listed, and the swapped list refused
