@@ -226,7 +226,9 @@ $(BUILD)/$(1)/cts.odb $(BUILD)/$(1)/cts.def $(BUILD)/$(1)/reports/scan_chains.tx
 $(BUILD)/$(1)/route.sha256: FORCE $(BUILD)/$(1)/cts.odb
 	@$(stage_hash) $$@ $(BUILD)/$(1)/cts.odb $$($(1)_SDC) $(call macro_libs,$(1),slow) \
 	  $(call macro_libs,$(1),fast) flow/setup.tcl flow/scripts/load.tcl flow/scripts/route.tcl \
-	  flow/scripts/macro_clock.tcl flow/$(1)/setup.tcl --value "libs=$(SS_LIBS) $(FF_LIBS)" \
+	  flow/scripts/route_hold.tcl flow/scripts/changed_nets.tcl flow/scripts/macro_clock.tcl \
+	  flow/$(1)/setup.tcl \
+	  --value "libs=$(SS_LIBS) $(FF_LIBS)" \
 	  --value "tool=$$(shell $(PNR_VERSION))"
 
 $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef &: \
@@ -234,6 +236,8 @@ $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$
 	@mkdir -p $(BUILD)/$(1)/reports $(BUILD)/$(1)/logs
 	$$($(1)_PNR_ENV) $$($(1)_FAST_ENV) $(PNR_RUN) flow/scripts/route.tcl 2>&1 | \
 	  tee $(BUILD)/$(1)/logs/route.log
+	$$($(1)_PNR_ENV) $$($(1)_FAST_ENV) $(PNR_RUN) flow/scripts/route_hold.tcl 2>&1 | \
+	  tee $(BUILD)/$(1)/logs/route_hold.log
 
 # GDS: the cells' layouts merged into the routed DEF
 $(BUILD)/$(1)/gds.sha256: FORCE $(BUILD)/$(1)/final.def
