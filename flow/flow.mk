@@ -487,6 +487,7 @@ $(BUILD)/$(TOP)/cts.sha256: FORCE $(BUILD)/$(TOP)/scan.odb $(TOP_BLOCK_LATENCY)
 	  flow/setup.tcl flow/scripts/load.tcl flow/scripts/top_cts.tcl flow/scripts/scan_reorder.tcl \
 	  flow/scripts/cts_key_inputs.tcl flow/scripts/key_inputs.tcl \
 	  flow/scripts/macro_clock.tcl flow/scripts/clock_gates.tcl flow/scripts/cts_reference_gap.tcl \
+	  flow/scripts/reference_trim.tcl \
 	  flow/$(TOP)/setup.tcl \
 	  --value "libs=$(SS_LIBS) $(FF_LIBS)" --value "tool=$(shell $(PNR_VERSION))"
 
@@ -500,6 +501,8 @@ $(BUILD)/$(TOP)/route.sha256: FORCE $(BUILD)/$(TOP)/cts.odb $(TOP_POWER)/VDD.vsr
 	@$(stage_hash) $@ $(BUILD)/$(TOP)/cts.odb $($(TOP)_SDC) $(call macro_libs,$(TOP),slow) \
 	  $(call macro_libs,$(TOP),fast) flow/setup.tcl flow/scripts/load.tcl flow/scripts/route.tcl \
 	  flow/scripts/top_route.tcl flow/scripts/key_hold_trim.tcl flow/scripts/macro_clock.tcl \
+	  flow/scripts/changed_nets.tcl \
+	  flow/scripts/reference_trim.tcl \
 	  flow/scripts/key_inputs.tcl \
 	  $(TOP_POWER)/VDD.vsrc $(TOP_POWER)/VSS.vsrc \
 	  flow/$(TOP)/setup.tcl \

@@ -91,7 +91,18 @@ set port_buffer_cell BUFx2_ASAP7_75t_L
 
 # hold repair of the key inputs at global route, above hold_margin (ps), so that the trim after
 # routing finds padding to take off rather than nets under the margin
-set key_hold_margin 25
+# The key nets are timed on a trial detailed route at global route (scripts/top_route.tcl), so
+# the margin only covers the difference between the trial and the final route. Each ps of hold
+# padding at FF costs about 2 ps of setup at SS on a key net in LVT.
+set key_hold_margin 17
 
 # least setup of a key input at SS after global route and its repair (ps)
 set key_setup_floor_groute 10
+
+# Where the best reference register of the hand-off SDCs lies more than reference_trim_target (ps)
+# off the helper's pin, the clock-tree stage and the trim after routing try the leaf buffers of
+# the best candidate registers in their other Vt, and the clock-tree stage also one size up and
+# down, one leaf a round (scripts/reference_trim.tcl).
+set reference_trim_target 1.0
+set reference_trim_candidates 400
+set reference_trim_rounds 4

@@ -1,5 +1,7 @@
 source flow/scripts/key_inputs.tcl
 
+swap_key_buffers $hold_margin
+
 set reference [key_reference_pin]
 set paths [key_input_paths]
 report_key_inputs cts $reference $paths $reports/cts_key_inputs.txt

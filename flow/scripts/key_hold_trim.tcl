@@ -5,6 +5,8 @@
 # and pins and so changes no wire, and kept there only while every register that it feeds
 # meets the hold margin.
 source flow/scripts/load.tcl
+source flow/scripts/macro_clock.tcl
+source flow/scripts/changed_nets.tcl
 read_db $::env(BUILD_DIR)/final.odb
 set reports $::env(BUILD_DIR)/reports
 
@@ -146,10 +148,14 @@ if {[llength $removed] > 0} {
 set short [short_key_ports]
 if {[llength $short] > 0} {
   puts "key hold trim: under the hold margin after the removals: $short"
+  set before [cell_places]
+  remove_fillers
   global_route -start_incremental
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
   global_route -end_incremental
+  lassign [destroy_changed_wires $before] changed nets
+  puts "key hold trim: $changed cells added, moved or resized, $nets nets routed again"
   route_again
   set short [short_key_ports]
   if {[llength $short] > 0} {
@@ -197,6 +203,9 @@ foreach port [get_ports {key0_valid key0_data[*] key1_valid key1_data[*]}] {
 }
 close $report
 puts "key hold trim: $trimmed buffers to SLVT, $kept left as they were"
+
+set reference_trim_stage route
+source flow/scripts/reference_trim.tcl
 
 # the swaps keep every wire, so the parasitics stand and only the database and netlist change
 write_stage final

@@ -129,3 +129,113 @@ proc check_key_setup {stage paths floor setting} {
   }
   puts [format "key inputs: worst %s, %.1f ps of setup at SS after %s, floor %.1f ps" $port $slack $stage $floor]
 }
+
+# buffers between a key port and its registers, and the register pins behind them
+proc key_buffers {port_name} {
+  set block [ord::get_db_block]
+  set buffers {}
+  set ends {}
+  set nets [list $port_name]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets name]
+    set net [$block findNet $name]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend nets [[$out getNet] getName]
+          }
+        }
+      } else {
+        lappend ends "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return [list $buffers $ends]
+}
+
+proc key_worst_slacks {ends} {
+  set hold 1e30
+  set setup 1e30
+  foreach name $ends {
+    set pin [get_pins $name]
+    set hold [expr {min($hold, [get_property $pin slack_min])}]
+    set setup [expr {min($setup, [get_property $pin slack_max])}]
+  }
+  return [list $setup $hold]
+}
+
+# Hold padding on a key net costs about twice its FF delay at SS in LVT, and less in SLVT, which
+# has the same footprint and pins and so changes no wire. Each buffer between a key port and its
+# registers is tried in SLVT from the register back, and kept there while every register that it
+# feeds keeps the hold margin and the setup gains. Returns the swaps and the buffers left.
+proc swap_key_buffers {margin} {
+  set db [ord::get_db]
+  set swaps 0
+  set kept 0
+  foreach port [key_input_ports] {
+    set name [get_full_name $port]
+    lassign [key_buffers $name] buffers ends
+    if {[llength $ends] == 0} {
+      error "key inputs: $name reaches no register"
+    }
+    foreach inst [lreverse $buffers] {
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*)_ASAP7_75t_L$} $master -> size]} {
+        continue
+      }
+      set faster ${size}_ASAP7_75t_SL
+      if {[$db findMaster $faster] eq "NULL"} {
+        continue
+      }
+      lassign [key_worst_slacks $ends] setup hold
+      replace_cell [$inst getName] $faster
+      lassign [key_worst_slacks $ends] setup_after hold_after
+      if {$hold_after < $margin || $setup_after <= $setup} {
+        replace_cell [$inst getName] $master
+        incr kept
+      } else {
+        incr swaps
+      }
+    }
+  }
+  puts "key inputs: $swaps buffers to SLVT at a hold margin of $margin ps, $kept left as they were"
+  return [list $swaps $kept]
+}
+
+# Hold repair pads in whole buffers, on the wires of the stage before, so a key net can keep a
+# buffer more than its margin needs. A hold buffer goes where every register behind it keeps the
+# margin and the guard without the buffer's delay at FF. Call it inside an incremental global
+# route, which routes the joined nets again.
+proc remove_key_surplus {margin guard} {
+  set removed {}
+  foreach port [key_input_ports] {
+    lassign [key_buffers [get_full_name $port]] buffers ends
+    lassign [key_worst_slacks $ends] setup hold
+    foreach inst [lreverse $buffers] {
+      set name [$inst getName]
+      if {![string match hold* $name]} {
+        continue
+      }
+      set delay 0.0
+      foreach edge {rise fall} {
+        set in [get_property [get_pins $name/A] arrival_min_$edge]
+        set out [get_property [get_pins $name/Y] arrival_min_$edge]
+        set delay [expr {max($delay, $out - $in)}]
+      }
+      if {$hold - $delay < $margin + $guard} {
+        continue
+      }
+      remove_buffers $name
+      lappend removed $name
+      set hold [expr {$hold - $delay}]
+    }
+  }
+  puts "key inputs: [llength $removed] surplus hold buffers removed at a hold margin of $margin ps"
+  return $removed
+}

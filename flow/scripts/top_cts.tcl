@@ -347,6 +347,10 @@ report_checks -path_delay min -scenes fast -group_path_count 10 -fields {slew ca
 report_cts -out_file $reports/cts_tree.txt
 report_design_area > $reports/cts_area.txt
 report_design_area
+set reference_trim_stage cts
+source flow/scripts/reference_trim.tcl
+detailed_placement
+check_placement
 source flow/scripts/cts_reference_gap.tcl
 
 write_stage cts

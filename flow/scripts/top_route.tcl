@@ -15,25 +15,63 @@ global_route -congestion_report_file $reports/groute_congestion.rpt -verbose
 
 # The global routes price the top's deep clock branches later against the partitions' clock
 # pins than the routed tree does, so repair takes the clock nets of a trial detailed route, which
-# is taken back, and the global routes for the other nets.
+# is taken back, and the global routes for the other nets. The key nets take their trial wires
+# too: on global routes a key net came out 5 to 13 ps slower at FF than routed, which hid hold
+# misses behind setup that the key link does not have. Once repair has changed a key net, the
+# trial is run again, so that no key net is timed on wires of another netlist.
 set clock_spef $::env(BUILD_DIR)/groute_clock.spef
+set key_spef $::env(BUILD_DIR)/groute_key.spef
 set clock_nets {}
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] eq "CLOCK"} {
     lappend clock_nets [$net getName]
   }
 }
-begin_trial
-detailed_route -no_timing -verbose 0 -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-  -top_routing_layer $top_routing_layer
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef -nets $clock_nets $clock_spef
-end_trial -undo
+
+proc key_net_pins {} {
+  set pins {}
+  foreach port [key_input_ports] {
+    set name [get_full_name $port]
+    set nets [list $name]
+    foreach inst [lindex [key_buffers $name] 0] {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend nets [[$iterm getNet] getName]
+        }
+      }
+    }
+    foreach net $nets {
+      set terms {}
+      foreach iterm [[[ord::get_db_block] findNet $net] getITerms] {
+        lappend terms "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+      dict set pins $net [lsort $terms]
+    }
+  }
+  return $pins
+}
+
+proc trial_route {} {
+  global signal_layers top_routing_layer clock_nets clock_spef key_spef key_trial_pins
+  set key_trial_pins [key_net_pins]
+  begin_trial
+  detailed_route -no_timing -verbose 0 -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer $top_routing_layer
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef -nets $clock_nets $clock_spef
+  write_spef -nets [dict keys $key_trial_pins] $key_spef
+  end_trial -undo
+}
+trial_route
 
 proc estimate_routed {} {
+  if {[key_net_pins] ne $::key_trial_pins} {
+    trial_route
+  }
   estimate_parasitics -global_routing
   foreach scene $::corners {
     read_spef -corner $scene $::clock_spef
+    read_spef -corner $scene $::key_spef
   }
 }
 estimate_routed
@@ -46,12 +84,31 @@ repair_timing -setup -setup_margin $setup_margin
 # Detailed routing moves the key inputs' hold either way, and the trim after it can add little,
 # as their setup is close. Their repair therefore aims at key_hold_margin, by a min input delay
 # lowered by the difference for this repair alone, and the trim takes the surplus off. As at the
-# tree stage, no slack is kept in hand at ends that meet the margin.
+# tree stage, no slack is kept in hand at ends that meet the margin. The repair's new key nets
+# are timed on a new trial route and repaired again, up to three rounds.
 set key_inputs [get_ports {key0_valid key0_data[*] key1_valid key1_data[*]}]
-set_input_delay {*}[at_mean_arrival clk_core] -min [expr {$hold_margin - $key_hold_margin}] $key_inputs
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
-read_constraints
-release_scan_enable
+for {set round 1} {$round <= 3} {incr round} {
+  if {$round > 1} {
+    global_route -start_incremental
+  }
+  set_input_delay {*}[at_mean_arrival clk_core] -min [expr {$hold_margin - $key_hold_margin}] $key_inputs
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+  read_constraints
+  release_scan_enable
+  detailed_placement
+  global_route -end_incremental
+  set changed [expr {[key_net_pins] ne $key_trial_pins}]
+  estimate_routed
+  if {!$changed} {
+    break
+  }
+}
+
+# the key nets' padding to SLVT where the key margin allows, then the hold buffers that the
+# global routes leave in surplus (see key_inputs.tcl)
+swap_key_buffers $key_hold_margin
+global_route -start_incremental
+remove_key_surplus $key_hold_margin 2
 detailed_placement
 global_route -end_incremental
 estimate_routed
