@@ -151,7 +151,7 @@ if {[llength $short] > 0} {
   set before [cell_places]
   remove_fillers
   global_route -start_incremental
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only
   detailed_placement
   global_route -end_incremental
   lassign [destroy_changed_wires $before] changed nets
