@@ -13,7 +13,10 @@ the files of release 1.1 and the runs of release 1.2. Rows 43 to 47 were found b
 of release 2.0 (the 909 ps grade), rows 48 and 49 by reading release 1.2 against it, row 50 by
 the ECO's scan simulation on the rebuilt bank, and row 51 by the hand-off of the first release 2.0
 top. Rows 52 to 55 were found by reading the plan of release 2.1 (clock gating), rows 56 to 58 by
-reading release 2.0 against it, rows 59 to 61 by the first gated layouts, and row 63 by the first clean build of release 2.1. A
+reading release 2.0 against it, rows 59 to 61 by the first gated layouts, and row 63 by the first clean build of release 2.1.
+Rows 64 to 68 were found by reading the plan of release 2.2 (area recovery after clock gating),
+rows 69 to 72 by reading the clean build of release 2.1 against it, and rows 73 and 74 by the
+first layouts of release 2.2. A
 fault is serious when it gives
 a wrong result or a missed target in normal operation, and moderate when it costs a target in one
 case or adds area that the plan does not hold.
@@ -640,3 +643,120 @@ model are the protocol models, run by ``make model``.
        length that the rule names.
      - sign-off ``drc`` of the top (runs r23 and r24), the ``ir`` check of ``search_reorder``
        (run r24)
+   * - 64
+     - The shift SDCs hold ``scan_en`` at 1 on its port, which in a plain timing session passes no
+       clock through a gate, and the hand-off SDC kept that line. A reference among the gated flops
+       would leave that pin unclocked in a chip-level session that reads the file alone, while the
+       project's comparison, which calls its own scan-flop helper first, would pass.
+     - serious
+     - The hand-off shift SDC carries the case analysis on the pins that the flow's sessions hold
+       (each scan flop's ``SE`` pin, and at the top each partition's ``scan_en`` pin) and leaves the
+       gates' test enable checks out. A gated reference is taken only where it does so. The
+       comparison of hand-off and sign-off port slack runs under the hand-off SDC in a plain
+       session, and refuses one that holds a gate's test enable at 1 or leaves more register clock
+       pins unclocked than sign-off.
+     - ``make handoff HANDOFF_REVISIONS="base eco"``, ``make handoff-sdc-selftest`` (the search
+       partition's gated shift SDC with ``scan_en`` held at its port again,
+       ``scan_en_at_port.sed``)
+   * - 65
+     - No register of ``search_reorder`` outside its gates lay within 2 ps of the mean arrival at
+       both edges (2.84 ps, run r24), and the top's ``clk_core`` reference lay 1.99 ps off. The
+       search partition's 2.84 ps split into 1.64 ps of offset and 1.20 ps of spread at FF, and the
+       top's was nearly all offset at FF. Moving a branch does not close a spread, and a top
+       rebuilt for the new floorplan could stop at 2.01 ps.
+     - serious
+     - Gated references are allowed (row 64). Every level reports its best reference gap after the
+       clock-tree stage and stops over 1.5 ps. The top's leaves do not keep one ratio of SS to FF
+       delay, so its tree stage and its trim after routing try the leaf buffers of the best
+       candidates in another Vt or size, one leaf a round. On the first release 2.2 top the gap
+       went from 1.70 to 0.93 ps at the tree stage, and the routed references lie 0.76 ps (bank),
+       0.22 ps (``search_reorder``), 0.84 ps (top, ``clk_core``) and 0.39 ps (ECO bank) off.
+     - ``reports/cts_reference_gap.txt`` and ``reports/*_reference_trim.txt`` of every level,
+       ``make reference-gap-selftest``, ``make handoff`` (run r26j)
+   * - 66
+     - The top's worst setup fell from +19.2 to +2.9 ps at ``key1_valid`` when only the search
+       partition's views changed, and the plan repeated the repair that gave +2.9 ps on a far larger
+       change. The key port registers came 17.6 ps earlier against the reference at SS and 14.1 ps
+       at FF, as the mean of the top's registers rose by 10.2 ps at SS and their leaves did not
+       follow.
+     - serious
+     - The key inputs' setup and the key registers' arrival against the reference are checked
+       outputs of the top's tree stage, and the route stage stops before detailed routing when a
+       key input keeps less than 10 ps at SS after global route. Skew gains nothing on a padded key
+       net, so the padding goes to SLVT where the margin allows, surplus hold buffers are removed
+       at global route, and the key nets are timed on a trial route's wires. The first release 2.2
+       top stopped at +1.6 ps there, and the released one keeps +19.5 ps.
+     - ``reports/cts_key_inputs.txt``, ``reports/groute_key_inputs.txt``,
+       ``make route_lookup.key-inputs-selftest``, sign-off ``slack`` of both tops (run r26)
+   * - 67
+     - The plan put the new outline bounds (11,500 um2 for ``search_reorder``, 78,000 um2 for the
+       die) into the locked limits, which release 2.1 (12,725 and 78,817 um2) fails, so that no
+       release would pass the lock if release 2.2 left a target open.
+     - serious
+     - The locked limits keep their outline goals. The bounds stand as goals of the
+       ``search_reorder`` and top sign-off configurations, beside the period and power goals.
+     - sign-off ``lock`` and the configurations' goals (runs r26 and r27)
+   * - 68
+     - Three lesser points of the same plan: it both resized the banks at 52% and kept their area,
+       and asked for the smallest die while keeping channels of about 10 um; an ``ir`` run at
+       placement lacks the tree, hold buffers and wires; and ``make hold-buffers`` only counts
+       hold buffers.
+     - moderate
+     - The outline script sizes the banks at 52% and ``search_reorder`` at 54% with channels of
+       about 10 um (10.01 um, 9.72 to 10.21 um after the pin grid). The drop is read on the routed
+       layouts, and hold buffers are classed by ``make hold-classes``.
+     - ``flow/scripts/outline.py``, ``make targets``, the ``ir`` check of every level,
+       ``make hold-classes`` (run r26j)
+   * - 69
+     - ``make power-window`` failed on all five sign-off reports of a clean ``make signoff`` ("the
+       netlist run's clock has 0.1348 ns"), because with a window set the report's ``workload_ns``
+       is the window's length and the check divided it by the run's cycles. It passed in CI only
+       because CI gave it no report.
+     - serious
+     - The check takes the clock from the power check's period item and the window and run's end
+       from its note, and CI gives it two cut-down test reports, one with a window.
+     - ``make power-window`` on the five reports, ``make power-window-selftest`` (a window shifted
+       by five cycles and a run at the constraints' clock)
+   * - 70
+     - The README of release 2.1 said that the clean build's own checks had not finished, while
+       three steps of that build had failed (the power window, the own checks on their failing
+       cases, and the hand-off views).
+     - moderate
+     - A release's README names every step of its clean ``make signoff RELEASE=1`` that failed,
+       from that run's log.
+     - the README and the record of run r27
+   * - 71
+     - The requirements' 54% utilization of ``search_reorder`` had been replaced by 47%, a figure
+       taken from the routed layout, in the settings, the specification and the README.
+     - serious
+     - The outlines are sized again from the gated netlists at 52% and 54% (row 68), and the
+       settings, the specification's Die and partitions section and the README give 52% and 54%.
+     - ``make targets`` (51.6% and 54.8%, run r26j), ``make floorplan-selftest``
+   * - 72
+     - A clock gate's clock inverted at one gate (``u_queue0`` of the bank, a shadow boundary gate
+       of ``search_reorder``) writes the same data half a cycle early, and no simulation or proof
+       sees it.
+     - moderate
+     - A structural check traces every gate, register, macro and partition clock pin of the
+       synthesized and routed netlists of both revisions to a clock port through buffers and gates
+       alone. The survivors stay listed as misses of the simulation and proofs.
+     - ``make clock-polarity``, ``make clock-polarity-selftest`` (the bank's mutant, synthesized)
+   * - 73
+     - Hold was repaired on the global routes, whose estimate put up to 22 ps more on a long net
+       than its routed wire. In the first release 2.2 bank ``scan_in[5]`` kept 15.1 ps at FF on the
+       global routes and +0.96 ps at sign-off.
+     - moderate
+     - A partition's route stage repairs hold again on its extraction where an end lies under the
+       margin, pads only those ends, and lays again only the changed nets' wires (16 ends in the
+       bank and 11 in ``search_reorder``).
+     - ``reports/route_hold.txt`` of both partitions, sign-off ``slack`` (run r26j)
+   * - 74
+     - The top's trim after routing repaired key nets that routing had left under the hold margin on
+       the final database, whose fillers left no room: 24 key nets stayed under 15 ps. The repairs
+       after routing also kept slack in hand at ends that met the margin, which took the top to 375
+       hold buffers ahead of a scan input (300 allowed) and ``search_reorder`` from 3,112 to 4,284.
+     - moderate
+     - The trim clears the fillers first and lays again only the changed nets, and both repairs
+       after routing pad only ends short of the margin (the top 530 hold buffers, 101 ahead of a
+       scan input).
+     - ``make hold-buffers``, the key trim stage of the top (runs r26i, r26j)

@@ -5,23 +5,71 @@ Integration notes
 the west edge and results leave on the east edge. The AHB-Lite slave and the interrupt sit on the
 north edge, and the core clock, the core reset and the test ports on the south edge. The chip places
 eight of these blocks, one for each pair of ingress pipelines. At ``RANGE_COUNT`` = 32 the block is
-397.032 x 198.516 um (run r09). The formats and the register map are defined in the Interface
+391.632 x 195.816 um (release 2.2, run r26j; 397.032 x 198.516 um up to release 2.1). The formats and the register map are defined in the Interface
 chapter.
 
 Two revisions are delivered. They share the outline, the pins, the clock tree, ``search_reorder`` and
 the top, and differ only in the match update inside the four banks (see `ECO revision`_).
 
 Unless a figure names another run, the figures in this chapter come from the routed layouts of
-release 2.1 (runs r22 and r24) and from their sign-off runs ``lookup_bank``, ``search_reorder``,
+release 2.2 (run r26j) and from their sign-off runs ``lookup_bank``, ``search_reorder``,
 ``route_lookup``, ``lookup_bank-eco`` and ``route_lookup-eco``. The counts that depend on the range
 count are given as parameters of the design package (``rtl/rl_pkg.sv``).
+
+Outline and pins
+----------------
+
+The block is 391.632 x 195.816 um (76,688 um2) from release 2.2 on. Its pins lie on the edges as
+follows (run r26j).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 10 48
+
+   * - Pins
+     - Edge
+     - Layer
+     - Stretch of the edge (um)
+   * - ``key0_*`` (74)
+     - west
+     - M6
+     - y = 60.1 to 93.8
+   * - ``key1_*`` (74)
+     - west
+     - M6
+     - y = 48.1 to 93.5
+   * - ``result0_*`` (34)
+     - east
+     - M6
+     - y = 155.0 to 174.9
+   * - ``result1_*`` (34)
+     - east
+     - M6
+     - y = 119.6 to 136.2
+   * - ``ahb_*`` (97), ``irq``, ``clk_fabric``, ``rst_fabric_n``
+     - north
+     - M5
+     - x = 0.8 to 166.4, ``clk_fabric`` at 154.6
+   * - ``scan_in[56:0]``, ``scan_out[56:0]``, ``scan_en``, ``test_mode``, ``rst_core_n``,
+       ``clk_core``
+     - south
+     - M5
+     - x = 0.8 to 390.8, ``clk_core`` at 195.8
+   * - ``VDD``, ``VSS``
+     - top
+     - M9
+     - the M9 straps of the mesh
+
+Inside, the partitions stand 171.72 um tall on the south strip's edge at y = 12.096 um, west to
+east ``u_bank0`` at x = 8.208, ``u_bank1`` at 85.536, ``u_search`` at 163.296, ``u_bank2`` at
+238.464 and ``u_bank3`` at 316.224 um, with channels of 9.72 to 10.21 um between them.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of every level of each revision to
-``build/handoff/REVISION/LEVEL/``. On the release 2.1 layouts it writes every view of both
-revisions (``make handoff HANDOFF_REVISIONS="base eco"`` at commit ``eeedb6d``). It takes them
+``build/handoff/REVISION/LEVEL/``. On the release 2.2 layouts it writes every view of both
+revisions (``make handoff HANDOFF_REVISIONS="base eco"``, run r26j). It takes them
 from the routed databases and runs a flow stage only
 where one of its inputs has changed. A view that cannot be built stops the target. The views are never
 kept in the repository.
@@ -221,10 +269,10 @@ depends on the port's direction:
 credit is at least the helper's on every output port register, and gives the slack that each
 class of port may lose against sign-off. The table gives, for each class of port, the largest
 amount by which a slack with CRPR under the hand-off SDC falls below the signed-off one, and the
-lowest hand-off slack of the level, on the release 2.1 layouts in function mode (commit
-``eeedb6d``). In shift mode the losses and the lowest hold slacks are the same within 0.01 ps.
-Only the ECO bank's register keeps at least the helper's credit of both corners on every output
-port register, as the helper's registers of the two corners stand in different parts of the tree.
+lowest hand-off slack of the level, on the release 2.2 layouts in function mode (run r26j). In
+shift mode the losses and the lowest hold slacks are the same within 0.01 ps. No level's register
+keeps the helper's credit of both corners on every output port register, as the helper's registers
+of the two corners stand in different parts of the tree.
 
 .. list-table::
    :header-rows: 1
@@ -237,29 +285,29 @@ port register, as the helper's registers of the two corners stand in different p
      - Credit lost (ps)
      - Lowest slack (ps)
    * - ``route_lookup``
-     - 1.60, hold at FF
-     - 1.60, setup at FF
-     - 30.73, setup of ``scan_out[50]`` at FF
-     - 29.12
-     - 8.4, setup of ``clk_core`` at SS
+     - 0.55, hold at FF
+     - 17.00, setup at SS
+     - 33.42, setup of ``scan_out[54]`` at SS
+     - 33.83
+     - 15.0, hold at FF
    * - ``lookup_bank``
      -
-     - 0.12, setup at SS
-     - 5.74, hold of ``queue_credit1`` at FF
-     - 5.32
-     - 9.8, hold of ``scan_in[3]`` at FF
+     - 4.87, hold at FF
+     - 4.87, hold of ``scan_out[1]`` at FF
+     - 5.21
+     - 15.1, hold at FF
    * - ``search_reorder``
-     - 0.77, setup at SS
+     - 0.23, setup at SS
      -
-     - 4.87, setup of ``cfg_rdata[30]`` at FF
-     - 4.87
-     - 6.0, hold of ``scan_in[3]`` at FF
+     - 13.48, hold of ``scan_out[19]`` at SS
+     - 13.25
+     - 15.0, hold at FF
    * - ``lookup_bank``, ``eco``
      -
-     - 0.68, setup at FF
-     - 0.68 at FF
-     - 0
-     - 8.4, hold of ``scan_in[3]`` at FF
+     - 0.25, setup at SS
+     - 5.64, hold of ``scan_out[2]`` at FF
+     - 5.26
+     - 15.1, hold at FF
 
 ``make handoff`` times every port under the hand-off SDC and under the signed-off SDC, one corner
 a session, and writes two files for each mode beside the views:
@@ -379,11 +427,11 @@ Clocks
    * - ``clk_core``
      - 1.1 GHz (909 ps), or 1.0 GHz in the 1.0 GHz part
      - 100 MHz
-     - M5 pin at the middle of the south edge (x = 198.54 um). Setup uncertainty 30 ps, hold 8 ps.
+     - M5 pin at the middle of the south edge (x = 195.80 um). Setup uncertainty 30 ps, hold 8 ps.
    * - ``clk_fabric``
      - 500 MHz
      - 100 MHz
-     - M5 pin on the north edge (x = 153.04 um). Setup uncertainty 60 ps, hold 8 ps.
+     - M5 pin on the north edge (x = 154.57 um). Setup uncertainty 60 ps, hold 8 ps.
 
 The two clocks are asynchronous. Every crossing between them lies inside the block and is
 synchronized there, so the chip must not time paths between them or assume a phase relation. In
@@ -393,8 +441,9 @@ Speed grades
 ~~~~~~~~~~~~
 
 The router comes in two speed grades, whose forwarding pipelines run at 1.1 GHz and 1.0 GHz. Both
-take the same layout, netlist and views of release 2.1, which is closed and signed off with
-``clk_core`` at 909 ps in function mode (runs r22 and r24), as release 2.0 was (runs r18 and r19). The hand-off SDCs give ``clk_core`` a
+take the same layout, netlist and views of release 2.2, which is closed and signed off with
+``clk_core`` at 909 ps in function mode (run r26j), as releases 2.0 and 2.1 were. The hand-off SDCs
+give ``clk_core`` a
 period of 909 ps. A chip of the 1.0 GHz part sets that period to 1,000 ps in its copy
 (``create_clock -name clk_core -period 1000``) and keeps every other line. The port delays are the
 same at both grades, so every single-cycle path then has 91 ps more setup, and hold does not depend
@@ -402,11 +451,11 @@ on the period. The bounds of one core cycle on the resets and the clock crossing
 that copy, which is the tighter of the two. The timing views of each level do not depend on the
 period.
 
-The project's own flat run at 1,000 ps (``make flat-1000``, not a sign-off) gives +99.4 ps of
-setup at SS and the same hold as at 909 ps, +19.4 ps at SS and +12.3 ps at FF (run r24).
+The project's own flat run at 1,000 ps (``make flat-1000``, not a sign-off) gives +115.7 ps of
+setup at SS and the same hold as at 909 ps, +16.7 ps at SS and +15.0 ps at FF (run r26j).
 Until release 2.0 gave SIGNOFF PASS at 909 ps, release 1.2 (commit ``2cdece4``, signed off at
 1,000 ps) was the 1.0 GHz part's hand-off, and it stays buildable from its commit, as do releases
-2.0 (``7b00ae5``) and 2.1.
+2.0 (``7b00ae5``), 2.1 (``6a33426``) and 2.2.
 
 Clock latency
 ~~~~~~~~~~~~~
@@ -424,22 +473,23 @@ result links to that arrival, and its AHB-Lite registers to the arrival of ``clk
      - FF
      - Run
    * - ``clk_core``
-     - 401
-     - 243
-     - r22
+     - 402
+     - 241
+     - r26j
    * - ``clk_fabric``
-     - 95
-     - 57
-     - r22
+     - 109
+     - 64
+     - r26j
 
 The means are those of the top's own registers, gated and free, from the clock-tree report of the
-routed top (``make route_lookup.clock-tree``), one corner a session. Release 2.0 gave 385 and 230 ps
-for ``clk_core`` and 109 and 64 ps for ``clk_fabric`` in its hand-off sessions (run r18). The port registers lie within 9.7 ps of the top's mean (30 ps allowed, sign-off run
-``route_lookup``). The partitions' registers, whose latency from their own clock pin their timing
-views carry, are balanced against the top's registers by the clock-tree stage, and on the routed
-hierarchy flat timing gives their mean arrivals 12.8 to 23.0 ps after the top's at SS and 16.1 to
-22.9 ps at FF (run r18). The paths between the top's registers and the partitions keep at least
-+142.6 ps of setup and +54.5 ps of hold at SS there.
+routed top (``make route_lookup.clock-tree``), one corner a session. Release 2.1 gave 401 and
+243 ps for ``clk_core`` and 95 and 57 ps for ``clk_fabric`` (run r22). The port registers lie within
+12.0 ps of the top's mean (30 ps allowed, sign-off run ``route_lookup``). The partitions'
+registers, whose latency from their own clock pin their timing views carry, are balanced against
+the top's registers by the clock-tree stage, and on the routed hierarchy flat timing gives their
+mean arrivals 2.6 to 9.4 ps after the top's at SS and 7.4 to 11.1 ps at FF (run r26j). The paths
+between the top's registers and the partitions keep at least +118.2 ps of setup and +48.9 ps of
+hold at SS there.
 
 Resets
 ------
@@ -557,20 +607,20 @@ bumps is outside it.
      - its own supply pins to every cell and macro pin
      - 0.5%
      - 3.5 mV
-     - bank 0.20% (r22), ``search_reorder`` 0.42% (r24)
+     - bank 0.23%, ``search_reorder`` 0.43% (r26j)
    * - Top
      - the bumps to the partitions' supply pins and its own cells
      - 1.5%
      - 10.5 mV
-     - ``VDD`` 1.25%, ``VSS`` 1.32% (r24)
+     - ``VDD`` 1.28%, ``VSS`` 1.31% (r26j)
    * - Total
      -
      - 2.0%
      - 14 mV
      -
 
-The block's logic draws 31.4 mW at TT in the key window of the sustained workload at 909 ps, the
-4,000 core cycles in which keys flow at full rate (run r22), and its SRAMs 76 mW at the
+The block's logic draws 31.2 mW at TT in the key window of the sustained workload at 909 ps, the
+4,000 core cycles in which keys flow at full rate (run r26j), and its SRAMs 76 mW at the
 specification's 3 mW for each 256x64 and 2 mW for each 64x64 macro, 107 mW in all. The sign-off
 figure of the top is 193.8 mW, because it adds those SRAM figures to the SRAM views' own power as
 well. Release 2.0 drew 60.7 mW of logic power in the same window. Registers that hold their
@@ -726,43 +776,43 @@ Verification status
      - Run
    * - Sign-off of each level at 909 ps, every check of the sign-off command
      - SIGNOFF PASS at the bank, ``search_reorder`` and the top, and at the ECO bank and top
-     - r18 (release 2.0), r22 and r24 (release 2.1)
+     - r18 (release 2.0), r22 and r24 (release 2.1), r26j (release 2.2)
    * - ``make signoff`` from a clean checkout
      - the five verdicts and the project's own checks of both revisions reproduced
-     - r11, r15, r17, r19; r23 stopped at the top's DRC, since fixed
+     - r11, r15, r17, r19, r25; r23 stopped at the top's DRC, since fixed; r27 (release 2.2)
    * - Throughput and latency on the RTL and every netlist
      - 2,000 keys per 1,000 cycles, 30 cycles, in both revisions
      - sign-off ``bench``, ``gatesim``
    * - Setup at SS and hold at FF, each level alone, at 909 ps
-     - bank +75.0 and +9.5 ps, ECO bank +75.2 and +9.4 ps (r22), ``search_reorder`` +42.8 and
-       +5.7 ps, top +2.9 and +14.1 ps (r24)
-     - r22, r24
+     - bank +73.9 and +14.7 ps, ECO bank +74.4 and +14.7 ps, ``search_reorder`` +56.8 and
+       +14.2 ps, top +22.9 and +13.4 ps
+     - r26j
    * - Flat timing across the hierarchy, under the top's hand-off SDC, at 909 ps
-     - setup +8.4 ps at SS, hold +19.4 ps at SS and +12.3 ps at FF with base banks (+12.2 ps with
-       ECO banks), every register clock pin reached in both modes
-     - r24
+     - setup +24.7 ps at SS, hold +16.7 ps at SS and +15.0 ps at FF with base and with ECO banks,
+       every register clock pin reached in both modes
+     - r26j
    * - Clock gates against the release 2.0 function, each unit, and each proof on a mutated enable
      - proved by k-induction, and every mutated enable refused
      - ``make formal-gating``, ``make formal-gating-selftest``
    * - Flat timing at 1,000 ps for the 1.0 GHz part (project's own run, not a sign-off)
-     - setup +99.4 ps at SS, hold as at 909 ps
-     - r24 (``make flat-1000``)
+     - setup +115.7 ps at SS, hold as at 909 ps
+     - r26j (``make flat-1000``)
    * - Scan shift through every chain of the routed netlists, both revisions
      - pass
-     - r08, r10, r11, r18, r19
+     - r08, r10, r11, r18, r19, r26j
    * - Four-state check after reset on the routed netlists, both revisions
      - pass
-     - r10, r11, r19
+     - r10, r11, r19, r26j
    * - Hand-off views of both revisions, and the manifest check on a folder that lacks a view
        and holds another level's netlist and another corner's Liberty
      - built, and refused as it should be
      - ``make handoff``, ``make handoff-selftest``
    * - Port slack with CRPR under the hand-off SDCs at SS and FF in a plain session, and its
-       checks on the bank's hand-off SDC with a 100 ps hold uncertainty and on its shift SDC
-       (gated reference) with ``scan_en`` held at the port
+       checks on the bank's hand-off SDC with a 100 ps hold uncertainty and on the search
+       partition's shift SDC (gated reference) with ``scan_en`` held at the port
      - no negative slack, every slack without CRPR within 2 ps of sign-off, and both refused as
        they should be
-     - ``make handoff``, ``make handoff-sdc-selftest`` (commit ``eeedb6d``)
+     - ``make handoff``, ``make handoff-sdc-selftest`` (run r26j)
    * - Every chain of each level's routed netlist traced from its scan input to its scan output
        against the chain list, and the same check on a list with two neighbours swapped
      - every chain as listed, and the swapped list refused

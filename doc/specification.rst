@@ -686,19 +686,21 @@ Die and partitions
 ~~~~~~~~~~~~~~~~~~
 
 The die is a 2:1 rectangle. The five partitions stand in one row, west to east ``u_bank0``,
-``u_bank1``, ``u_search``, ``u_bank2``, ``u_bank3``, each 646 rows of 0.27 um (174.42 um) tall.
+``u_bank1``, ``u_search``, ``u_bank2``, ``u_bank3``, each 636 rows of 0.27 um (171.72 um) tall.
 Strips of the top run along the die edges, about 12 um on the south and north edges and 8 um on the
 west and east edges. Channels between the partitions take up the rest of the width and must stay
 between 8 and 12 um.
 
 Each partition outline is set so that standard cells, taps and macros fill 52% (bank) or 54%
 (``search_reorder``) of its core after routing. The standard-cell area is taken at the floorplan
-stage, after the swap to scan flops, and grown by 10% for the clock tree, hold buffers and timing
-repair. The row count is the one at which a 2:1 die with channels of about 10 um holds the five
+stage, after the swap to scan flops, and grown for the clock tree, hold buffers and timing repair
+by the growth that each partition's gated netlist showed from synthesis to the routed layout in
+release 2.1: 15% in the bank (1,510 to 1,742 um2) and 13% in ``search_reorder`` (4,829 to
+5,467 um2). The row count is the one at which a 2:1 die with channels of about 10 um holds the five
 outlines (``flow/scripts/outline.py``). Cores are whole sites of 0.054 um, with 0.216 um margins on
-the west and east sides. The outlines were set at release 1.0 (run r08). The routed figures come
-from run r13 (``make targets``), whose utilization counts cells, taps and macros against the core
-and gives the spare cells apart (section Spare cells).
+the west and east sides. The outlines of release 2.2 were sized from the gated netlists (run r26a),
+and the routed figures come from run r26j (``make targets``), whose utilization counts cells, taps
+and macros against the core and gives the spare cells apart (section Spare cells).
 
 .. list-table::
    :header-rows: 1
@@ -708,14 +710,17 @@ and gives the spare cells apart (section Spare cells).
      - ``lookup_bank``
      - ``search_reorder``
    * - Standard cells at the floorplan stage
-     - 1,620 um2
-     - 5,732 um2
-   * - Standard cells planned after routing, 1.10 times
-     - 1,782 um2
-     - 6,305 um2
+     - 1,510 um2
+     - 4,829 um2
+   * - Growth to the routed layout
+     - 1.15
+     - 1.13
+   * - Standard cells planned after routing
+     - 1,736 um2
+     - 5,457 um2
    * - Standard cells after routing, spares aside
-     - 1,795 um2
-     - 6,303 um2
+     - 1,695 um2
+     - 5,549 um2
    * - Spare cells
      - 39 um2
      - 42 um2
@@ -723,39 +728,54 @@ and gives the spare cells apart (section Spare cells).
      - 6 x ``fakeram_256x64`` (16.72 x 42.0 um), 4,213 um2
      - 2 x ``fakeregfile_64x64`` (8.36 x 28.0 um), 468 um2
    * - Taps
-     - 48 um2
-     - 57 um2
+     - 47 um2
+     - 54 um2
    * - Target utilization
      - 52%
      - 54%
    * - Core
-     - 1,235 sites, 66.690 x 174.42 um
-     - 1,343 sites, 72.522 x 174.42 um
+     - 1,244 sites, 67.176 x 171.72 um
+     - 1,195 sites, 64.530 x 171.72 um
    * - Outline
-     - 67.122 x 174.42 um (11,707 um2)
-     - 72.954 x 174.42 um
+     - 67.608 x 171.72 um (11,610 um2)
+     - 64.962 x 171.72 um (11,155 um2)
    * - Utilization after routing, spares aside (with them)
-     - 52.1% (52.4%)
-     - 54.0% (54.3%)
+     - 51.6% (52.0%)
+     - 54.8% (55.2%)
 
-Release 2.1 keeps the ``search_reorder`` outline. Its clock gates replaced the load multiplexers
-of the gated registers, so the placed and stitched netlist now expects 46.5% after routing
-(``make search_reorder.check``) and the routed layout fills 47.4% (``make
-search_reorder.final-check``, run r21). The partition's target is 47% from that release on. The
-outline is still the one sized at 54% (``outline_utilization`` in the settings), and its die
-area is unchanged.
+The outline script gave 636 rows, 1,244 and 1,195 sites, and a die of 391.44 x 195.72 um with
+channels of 10.01 um. The bank's die area stays under its goal of 11,800 um2, and that of
+``search_reorder`` under 11,500 um2. The south strip is rounded up to 12.096 um so that the
+partitions lie on the top's track grid, and the die is 195.816 um tall and 391.632 um wide, exactly
+2:1 (76,688 um2, the top's floorplan stage), under the die's goal of 78,000 um2. Across the width,
+2 x 8 um of strips, 4 x 67.608 um of banks and 64.962 um of ``u_search`` leave 40.238 um, 10.06 um
+for each of the four channels. With the partitions snapped to the 0.432 um pin grid the channels
+are 9.72 to 10.21 um wide.
 
-The bank's die area stays under its goal of 11,800 um2. The south strip is rounded up to 12.096 um
-so that the partitions lie on the top's track grid, and the die is 198.516 um tall and 397.032 um
-wide, exactly 2:1 (the top's floorplan stage). Across the width, 2 x 8 um of strips,
-4 x 67.122 um of banks and 72.954 um of ``u_search`` leave 39.590 um, 9.90 um for each of the four
-channels. With the partitions snapped to the 0.432 um pin grid the channels are 9.77 to 9.99 um
-wide.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
 
-The channels can narrow by 7.6 um in all before they reach 8 um. Every 100 um2 of standard-cell area
-added to each bank widens the row by 4.9 um, and 100 um2 added to ``u_search`` widens it by 1.2 um.
-The banks can thus grow by about 155 um2 of cells each (10%), or ``u_search`` by about 650 um2
-(11%), before the die must grow.
+   * - Outline
+     - Release 2.1
+     - Release 2.2
+   * - ``lookup_bank``
+     - 67.122 x 174.42 um (11,707 um2)
+     - 67.608 x 171.72 um (11,610 um2)
+   * - ``search_reorder``
+     - 72.954 x 174.42 um (12,725 um2)
+     - 64.962 x 171.72 um (11,155 um2)
+   * - Die
+     - 397.032 x 198.516 um (78,817 um2)
+     - 391.632 x 195.816 um (76,688 um2)
+   * - Channels
+     - 9.77 to 9.99 um
+     - 9.72 to 10.21 um
+
+The channels can narrow by 7.7 um in all before they reach 8 um. Every 100 um2 of standard-cell area
+added to each bank widens the row by 5.0 um, and 100 um2 added to ``u_search`` widens it by 1.2 um.
+The banks can thus grow by about 150 um2 of cells each (9%), or ``u_search`` by about 650 um2
+(12%), before the die must grow.
 
 Bank partition
 ~~~~~~~~~~~~~~
@@ -764,7 +784,7 @@ The six SRAMs stand in two columns against the west and east edges with their pi
 central logic strip. Levels 0, 2 and 4 are on the west, mirrored so that their pins face east, and
 levels 1, 3 and 5 on the east. Each level stands 23 um north of the one before, so the levels climb
 the partition alternately west and east. The columns span 157 um of the height and are centred in
-it, 8.7 um from the south and north edges. Between the columns 33.2 um remain, 30.2 um after the
+it, 7.4 um from the south and north edges. Between the columns 33.7 um remain, 30.7 um after the
 hard keep-outs.
 Each level's correction and decode logic sits in the strip beside its SRAM, so the read bus crosses
 the strip in one direction and the next address crosses it in the other. A hard placement keep-out
@@ -810,8 +830,10 @@ Partition pins
      - banks 2 and 3 dispatch (low) and results (high), output buses and output credits
      - about 410
 
-A bank edge of 69.1 um has about 1,440 M5 tracks, and a side edge of ``u_search`` has about 3,530
-M4 and 2,650 M6 tracks, so pins can be spread at four tracks or more.
+A bank edge of 67.6 um has about 1,400 M5 tracks, and a side edge of ``u_search`` has about 3,480
+M4 and 2,610 M6 tracks, so pins can be spread at four tracks or more. The result pins of
+``u_search`` stand between 84.5 and 141.7 um of its side edges, 2 um below the reorder buffers,
+which stand against those edges from 143.7 um up.
 
 Clocking
 --------
@@ -828,24 +850,25 @@ behind its clock pin from that routed tree, one corner a session.
    :header-rows: 1
    :widths: 46 18 18 18
 
-   * - Register latency behind the clock pin, release 2.0 (run r18), ps
+   * - Register latency behind the clock pin, release 2.2 (run r26j), ps
      - SS
      - FF
      - Registers
    * - ``lookup_bank``
-     - 244.4
-     - 153.3
+     - 234.4
+     - 147.7
      - 2,476
    * - ``search_reorder``
-     - 248.8
-     - 155.8
+     - 242.4
+     - 149.6
      - 8,681
 
 The top balances the partitions' registers against the mean latency of its own core registers at
 SS, on the placement's wire estimate. Where the partitions come late, every register branch off
 their trunk gets a delay cell, and a partition that comes early gets delay cells in front of its
-clock pin, until each lies within 10 ps (``block_balance_tolerance``). The release 2.0 top needed
-neither, and its partitions lay 2.5 ps ahead to 2.8 ps behind the top's registers at that stage.
+clock pin, until each lies within 10 ps (``block_balance_tolerance``). The release 2.2 top gave
+``u_search`` one delay cell, and after repair its partitions lay 4.9 ps ahead to 4.9 ps behind
+the top's registers at SS at that stage (run r26j).
 
 Port budgets count from the arrival at one reference register of the top (section
 `Port budgets`_), and the port registers stand on the top's tree with the rest of its core
@@ -856,29 +879,28 @@ below.
    :header-rows: 1
    :widths: 46 18 18 18
 
-   * - Mean register arrival of ``clk_core``, routed (``make flat``, run r18), ps
+   * - Mean register arrival of ``clk_core``, routed (``make flat``, run r26j), ps
      - SS
      - FF
      - Registers
    * - Top
-     - 372.9
-     - 222.3
+     - 388.7
+     - 232.9
      - 2,252
    * - ``u_bank0`` to ``u_bank3``
-     - 388.1 to 395.9
-     - 241.0 to 245.2
+     - 391.3 to 397.3
+     - 240.3 to 244.0
      - 2,476 each
    * - ``u_search``
-     - 385.7
-     - 238.4
+     - 398.1
+     - 241.9
      - 8,681
 
-The partitions' registers come 12.8 to 23.0 ps after the top's at SS, and 16.1 to 22.9 ps at FF.
-The offset appears after the tree stage, once the wires are routed and hold is repaired, and
-was not taken apart further. It stays within the 30 ps that the partition budgets allow between a
-partition's mean arrival and the top flop at the other end of its wire (section
-`Partition budgets`_), so the routed top is not balanced again. The integration notes give these
-figures for the chip.
+The partitions' registers come 2.6 to 9.4 ps after the top's at SS, and 7.4 to 11.1 ps at FF
+(release 2.0: 12.8 to 23.0 ps and 16.1 to 22.9 ps, run r18). The offset stays within the 30 ps
+that the partition budgets allow between a partition's mean arrival and the top flop at the other
+end of its wire (section `Partition budgets`_), so the routed top is not balanced again. The
+integration notes give these figures for the chip.
 
 Clock gates are ICG cells behind the ``clock_gate`` wrapper, with ``scan_en`` on their test enable.
 ``clk_fabric`` enters on the north edge and clocks only the AHB side of the north strip. Its three
@@ -904,15 +926,15 @@ the 25 fF clock pin of a reorder buffer 150 ps of slew at TT.
    :header-rows: 1
    :widths: 52 24 24
 
-   * - Least advance at the clock-tree stage, release 2.0 (run r18), ps
+   * - Least advance at the clock-tree stage, release 2.2 (run r26j), ps
      - FF
      - SS
    * - Node SRAMs
-     - 60
-     - 107
+     - 55.6
+     - 97.7
    * - Reorder buffers
-     - 33
-     - 60
+     - 33.1
+     - 63.0
 
 The macros' hold time of 50 ps becomes 55 ps with the derate *(estimate)*. With the 8 ps hold
 uncertainty and the advance, a flop's clock-to-output delay covers the hold of every node SRAM
@@ -1000,7 +1022,8 @@ nets but adds more hold buffers than it saves (run r16).
 
 The key inputs are the grade's limit, because their minimum input delay is 0 ps, so a key net
 must be slow enough at FF for the port register's hold and fast enough at SS for its setup. The
-figures below are the worst key input of the released top in the flow's timer (run r18).
+figures below are the worst key inputs of the release 2.2 top at sign-off (run r26j),
+``key1_data[34]`` for setup and ``key1_data[1]`` for hold.
 
 .. list-table::
    :header-rows: 1
@@ -1013,34 +1036,40 @@ figures below are the worst key input of the released top in the flow's timer (r
      - 229.0
      -
    * - Reference pin's late arrival less the port register's early arrival
-     - -51.4
+     - -47.2
      -
    * - Port register's late arrival less the reference pin's early arrival
      -
-     - 27.9
-   * - Register setup, or hold uncertainty, hold time and the project's 15 ps margin
-     - -21.5
-     - 8.0 + 6.0 + 15.0
-   * - Longest key net at SS, and shortest at FF
-     - 156.1
-     - 56.9
+     - 31.4
+   * - Register setup, or hold uncertainty and hold time
+     - -22.2
+     - 8.0 + 5.4
+   * - Key net at SS, and at FF
+     - 136.7
+     - 58.3
+   * - Slack
+     - +22.9
+     - +13.4
 
-Buffers that give 56.9 ps at FF take about twice as long at SS, so every key net needs about
-114 ps at SS for its hold alone, and about 42 ps are left between the two bounds for the key nets'
-wire, port buffers and repair. The worst key net, ``key1_valid``, takes 140.6 ps at SS. With no
-wire and no repair at all the link closes at a period of about 650 + 30 + 51.4 + 21.5 + 114 =
-867 ps, so a grade above about 1.15 GHz cannot close it with the parser's minimum input delay of
-0 ps, whatever the layout, and would need that delay raised. 1.1 GHz leaves the 42 ps that the
-west strip's 60 to 150 um of key wire and its port buffers take.
+The flow pads a key net at FF to its 15 ps margin above the hold. Buffers that give about 58 ps at
+FF take about 1.8 times as long at SS in LVT, so every key net needs about 105 ps at SS for its
+hold alone, and about 55 ps are left between the two bounds for the key nets' wire, port buffers
+and repair. With no wire and no repair at all the link closes at a period of about
+650 + 30 + 47 + 22 + 105 = 854 ps, so a grade above about 1.15 GHz cannot close it with the
+parser's minimum input delay of 0 ps, whatever the layout, and would need that delay raised.
 
-Before the release 2.0 top was built, each lever's gain at SS was weighed on this link. Balancing
-the key port registers to the reference pin moves their capture clock at SS by as much as it
-takes from the FF spread, and the hold buffers that it frees give back less than they cost, so it
-gains 5 ps or less (design review, row 43). Hold repair in whole buffers left every key input at
-least 27.6 ps of FF hold against the 15 ps margin, about 25 ps at SS. The routed top therefore
-removes each key net's surplus hold buffers down to the margin and then swaps the remaining
-buffers to SLVT while the hold allows (``flow/scripts/key_hold_trim.tcl``). On the released top
-that took the worst key input from +3.8 to +15.5 ps at SS in the flow (+16.4 ps at sign-off).
+Each lever was weighed on this link. Moving the port registers' clock at FF by 1 ps moves it by
+1.6 to 1.9 ps at SS and costs about 2 ps of padding at SS, so clock skew gains nothing on a padded
+net, and a delay cell on the port registers' leaves lost 5 ps in a trial (design review, row 43,
+and Implementation flow notes, section Key inputs). Hold repair pads in whole buffers and leaves up
+to a buffer's delay of surplus above the margin. An SLVT buffer is about 15% faster than its LVT
+twin at both corners with the same footprint, so the padding goes to SLVT from the register back
+while the margin holds, which took the worst key input of the first release 2.2 top from +1.2 to
++17.6 ps at the tree stage. Surplus whole buffers are removed at global route, where the key nets
+are timed on the wires of a trial detailed route, and again after routing, down to the margin.
+Each ps of padding above the margin at FF costs about 2 ps at SS, which sets the global-route
+margin of the key nets at 17 ps, 2 ps above the flow's margin, and a floor of 10 ps of setup at SS
+after global route below which the top is not routed.
 
 The external delays count from the clock arrival at one register clock pin of the top, the
 reference pin. Each analysis takes it as follows.
@@ -1140,15 +1169,15 @@ have to work for. In shift mode the tester and the chip's pad and test-mux paths
 The budgets are absolute and set by wire, so they stand unchanged at 909 ps, and the cycle that
 the period loses comes out of the paths inside the partitions and the top. At 909 ps a partition
 keeps 559 ps behind an input port (649 ps behind an output port) for its own logic. The top's flops
-lie 12.8 to 23.0 ps ahead of the partitions' mean arrival at SS on the release 2.0 layouts, within
+lie 2.6 to 9.4 ps ahead of the partitions' mean arrival at SS on the release 2.2 layouts, within
 the 30 ps assumed above (section `Core clock tree`_).
 
 Both partitions meet these budgets in their sign-off runs ``lookup_bank`` and ``search_reorder``
-at 909 ps (run r18), as they did at 1,000 ps (run r08). Flat timing across the hierarchy
+at 909 ps (runs r18 and r26j), as they did at 1,000 ps (run r08). Flat timing across the hierarchy
 (``make flat``) confirms them on the routed top: it links every level's routed netlist, reads each
 level's parasitics onto each copy, and times both modes at SS and FF, one corner a session. At
-909 ps the worst setup slack is +15.9 ps at SS, on a key input of the top, and the worst hold
-slack +8.7 ps at FF, on a scan shift path of the top (run r18). At 1,000 ps it gave +33.7 ps and +11.1 ps,
+909 ps on the release 2.2 layouts the worst setup slack is +24.7 ps at SS, on a key input of the
+top, and the worst hold slack +16.7 ps at SS and +15.0 ps at FF (run r26j). At 1,000 ps it gave +33.7 ps and +11.1 ps,
 both inside ``u_search`` (run r09). In that run the key inputs' port budgets counted from the mean arrival of
 every register of the block, which the partitions' registers pull early, and the top's hold repair
 to 40 ps was set for it (design review, row 20). Flat timing now counts them from the top's own
@@ -1330,7 +1359,12 @@ the workload) and so counts SRAM power twice.
      - 48% lower
      - at least 33% lower
 
-The block's power is its logic power, 31.4 mW in the key window, and its SRAMs at the
+Release 2.2 holds each level's logic power in the key window to its release 2.1 figure plus 2%,
+in the new outlines: 2.85 mW a bank, 11.49 mW in ``search_reorder`` (its input ports took 420 more
+hold buffers in the narrower outline) and 8.29 mW in the top's own cells, 31.2 mW for the block
+(run r26j).
+
+The block's power of release 2.1 is its logic power, 31.4 mW in the key window, and its SRAMs at the
 specification's 3 mW per 256x64 and 2 mW per 64x64 macro, 76 mW, so 107 mW in all. The top's
 sign-off ``power_mw`` is 193.8 mW, because it also adds the SRAM views' own power to those figures.
 Over the whole workload run release 2.0 drew 46.6 mW of logic power (5.57 mW a bank, 18.61 mW in
@@ -1376,9 +1410,11 @@ at the typical corner (0.70 V) at which the drop is checked.
      - 2.0%
      - 14 mV
 
-At the workload's power in its key window at 909 ps the partitions drop 0.20% (``lookup_bank``)
-and 0.42% (``search_reorder``, run r24) of the supply at their worst point, and the top 1.25% on
-``VDD`` and 1.32% on ``VSS`` (run r24). The key window raised the release 2.0 search partition to 0.70%, at its
+At the workload's power in its key window at 909 ps the partitions drop 0.23% (``lookup_bank``)
+and 0.43% (``search_reorder``) of the supply at their worst point, and the top 1.28% on ``VDD`` and
+1.31% on ``VSS`` (release 2.2, run r26j; release 2.1 0.20%, 0.42%, 1.25% and 1.32%, run r24). The
+worst points of ``search_reorder`` are its reorder buffers, as before, and its denser logic drops
+1.58 mV at most. The key window raised the release 2.0 search partition to 0.70%, at its
 reorder buffers, whose current reached their M4 stripes through 0.12 um M5 straps and single V4
 cuts. Each reorder buffer therefore has its own 0.216 um M5 straps, in pairs 1.35 um apart over it,
 joined by two single cuts to each of its stripes and by bars to the M6 straps. The kit's wide bar
@@ -1718,29 +1754,29 @@ seven chains hold 353 or 354 flops.
 Utilization
 ~~~~~~~~~~~
 
-The 52% and 47% targets are judged without the spare cells (54% for ``search_reorder`` up to
-release 2.0). The targets size an outline for the
-function's cells and the routing they need, and the spares are a fixed reserve in the whitespace
-that the target leaves, with open outputs and a short tie net. Counting them would make the outline
-follow the ECO reserve, which is set for each level by a different rule. ``make targets`` gives
-both figures.
+The 52% and 54% targets are judged without the spare cells (47% for ``search_reorder`` in release
+2.1, whose gated netlist stood in the outline sized for release 2.0). The targets size an outline
+for the function's cells and the routing they need, and the spares are a fixed reserve in the
+whitespace that the target leaves, with open outputs and a short tie net. Counting them would make
+the outline follow the ECO reserve, which is set for each level by a different rule. ``make
+targets`` gives both figures.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Routed layout (run r13)
+   * - Routed layout (run r26j)
      - ``lookup_bank``
      - ``search_reorder``
    * - Utilization without spares (target)
-     - 52.1% (52%)
-     - 54.0% (54%)
+     - 51.6% (52%)
+     - 54.8% (54%)
    * - Spare cells
      - 39 um2
      - 42 um2
    * - Utilization with spares
-     - 52.4%
-     - 54.3%
+     - 52.0%
+     - 55.2%
 
 The ECO
 -------

@@ -10,11 +10,11 @@ HANDOFF_base = lookup_bank search_reorder route_lookup
 HANDOFF_eco = lookup_bank:lookup_bank_eco search_reorder route_lookup:route_lookup_eco
 
 # files named in each manifest with their hashes, not copied: the records of the layouts handed
-# off (partitions run r13, top run r16, ECO bank run r14)
-HANDOFF_RECORDS_base = runs/signoff.csv runs/r13_spares.rst runs/r16_top_area.rst
+# off (every level run r26, the ECO's method run r14)
+HANDOFF_RECORDS_base = runs/signoff.csv runs/r26_release_2_2.rst
 HANDOFF_RECORDS_eco = eco flow/eco.mk flow/scripts/eco_dump.tcl flow/scripts/eco_patch.py \
   flow/scripts/eco.tcl $(BUILD)/lookup_bank_eco/reports/equiv_result.txt runs/signoff.csv \
-  runs/r14_metal_eco.rst
+  runs/r14_metal_eco.rst runs/r26_release_2_2.rst
 
 handoff_level = $(firstword $(subst :, ,$(1)))
 handoff_folder = $(lastword $(subst :, ,$(1)))
@@ -259,17 +259,17 @@ handoff-selftest: $(HANDOFF)/base/lookup_bank/manifest.txt $(HANDOFF)/base/searc
 	test ! -e $(HANDOFF_SELFTEST)/manifest.txt
 
 # The SDC check must refuse a hand-off SDC of the bank whose reference pin is the register
-# with the latest clock arrival, a hand-off session that has the helper, and the bank's hand-off
-# shift SDC, whose reference is gated, with scan_en held at its port again. The slack check
-# must refuse the bank's hand-off SDC with a hold uncertainty that no port register meets. The
-# reference pick must refuse a clock whose registers near the helper's pin are all gated while
-# the SDC holds scan_en at its port.
+# with the latest clock arrival, a hand-off session that has the helper, and the search
+# partition's hand-off shift SDC, whose reference is gated, with scan_en held at its port again.
+# The slack check must refuse the bank's hand-off SDC with a hold uncertainty that no port
+# register meets. The reference pick must refuse a clock whose registers near the helper's pin
+# are all gated while the SDC holds scan_en at its port.
 HANDOFF_SDC_SELFTEST = $(BUILD)/handoff_sdc_selftest
 sdc_selftest_sdc = $(HANDOFF_SDC_SELFTEST)/lookup_bank_func.sdc
 sdc_selftest_signed_off = $(BUILD)/lookup_bank/sdc_check/$(2)_signed_off_$(1).txt
 
 handoff-sdc-selftest: $(BUILD)/lookup_bank/sdc_check/func_handoff_slow.txt \
-    $(BUILD)/lookup_bank/sdc_check/shift_handoff_slow.txt
+    $(BUILD)/search_reorder/sdc_check/shift_handoff_slow.txt
 	rm -rf $(HANDOFF_SDC_SELFTEST)
 	mkdir -p $(HANDOFF_SDC_SELFTEST)
 	latest=$$(awk '$$1 == "latest" && $$2 == "clk_core" { print $$3 }' \
@@ -306,16 +306,16 @@ handoff-sdc-selftest: $(BUILD)/lookup_bank/sdc_check/func_handoff_slow.txt \
 	  --report $(HANDOFF_SDC_SELFTEST)/gated.txt 2>&1 | tee $(HANDOFF_SDC_SELFTEST)/gated.log
 	grep -q "no register of clk_core outside the clock gates lies within" $(HANDOFF_SDC_SELFTEST)/gated.log
 	test ! -e $(HANDOFF_SDC_SELFTEST)/gated.sdc
-	grep -q '^reference clk_core .*, gated$$' $(BUILD)/lookup_bank/reports/handoff_sdc_shift.txt
-	sed -f tests/cases/handoff_sdc/scan_en_at_port.sed $(BUILD)/lookup_bank/views/lookup_bank_shift.sdc \
+	grep -q '^reference clk_core .*, gated$$' $(BUILD)/search_reorder/reports/handoff_sdc_shift.txt
+	sed -f tests/cases/handoff_sdc/scan_en_at_port.sed $(BUILD)/search_reorder/views/search_reorder_shift.sdc \
 	  > $(HANDOFF_SDC_SELFTEST)/port_shift.sdc
 	grep -q '^set_case_analysis 1 \[get_ports scan_en\]$$' $(HANDOFF_SDC_SELFTEST)/port_shift.sdc
 	! grep -q '^set_case_analysis 1 \[get_pins' $(HANDOFF_SDC_SELFTEST)/port_shift.sdc
-	$(call handoff_port_slack,base,lookup_bank,lookup_bank,slow,$(HANDOFF_SDC_SELFTEST)/port_shift.sdc,$(HANDOFF_SDC_SELFTEST)/port_slow.txt,plain)
-	$(call handoff_port_slack,base,lookup_bank,lookup_bank,fast,$(HANDOFF_SDC_SELFTEST)/port_shift.sdc,$(HANDOFF_SDC_SELFTEST)/port_fast.txt,plain)
-	! $(PYTHON) flow/scripts/sdc_compare.py --level lookup_bank --mode shift --tolerance $(HANDOFF_SDC_TOLERANCE) \
-	  --corner slow $(call sdc_selftest_signed_off,slow,shift) $(HANDOFF_SDC_SELFTEST)/port_slow.txt \
-	  --corner fast $(call sdc_selftest_signed_off,fast,shift) $(HANDOFF_SDC_SELFTEST)/port_fast.txt \
+	$(call handoff_port_slack,base,search_reorder,search_reorder,slow,$(HANDOFF_SDC_SELFTEST)/port_shift.sdc,$(HANDOFF_SDC_SELFTEST)/port_slow.txt,plain)
+	$(call handoff_port_slack,base,search_reorder,search_reorder,fast,$(HANDOFF_SDC_SELFTEST)/port_shift.sdc,$(HANDOFF_SDC_SELFTEST)/port_fast.txt,plain)
+	! $(PYTHON) flow/scripts/sdc_compare.py --level search_reorder --mode shift --tolerance $(HANDOFF_SDC_TOLERANCE) \
+	  --corner slow $(BUILD)/search_reorder/sdc_check/shift_signed_off_slow.txt $(HANDOFF_SDC_SELFTEST)/port_slow.txt \
+	  --corner fast $(BUILD)/search_reorder/sdc_check/shift_signed_off_fast.txt $(HANDOFF_SDC_SELFTEST)/port_fast.txt \
 	  --out $(HANDOFF_SDC_SELFTEST)/port.txt 2>&1 | tee $(HANDOFF_SDC_SELFTEST)/port.log
 	grep -E -q 'slow: [1-9][0-9]* clock gates have their test enable held at 1 under the hand-off SDC' \
 	  $(HANDOFF_SDC_SELFTEST)/port.log

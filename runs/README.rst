@@ -509,6 +509,116 @@ failing paths, the cause and the fix.
      - 0
      - 1,801
      - `r20_release_2_1.rst`_
+   * - r25
+     - all five levels
+     - sign-off, clean checkout of release 2.1
+     - +2.9
+     - 0
+     - +14.1
+     - 0
+     - 0
+     -
+     - `r20_release_2_1.rst`_
+   * - r26a
+     - lookup_bank
+     - sign-off, outline of release 2.2
+     - +73.9
+     - 0
+     - +0.96
+     - 0
+     - 0
+     - 1,733
+     - `r26_release_2_2.rst`_
+   * - r26a
+     - search_reorder
+     - route, outline of release 2.2 (flow)
+     - +49.4
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 6,113
+     - `r26_release_2_2.rst`_
+   * - r26b
+     - route_lookup
+     - global route, key floor 10 ps (flow)
+     - +1.6 (key)
+     -
+     -
+     - 0
+     -
+     -
+     - `r26_release_2_2.rst`_
+   * - r26c
+     - route_lookup
+     - tree stage, key floor (flow)
+     - +1.2 (key)
+     -
+     -
+     -
+     -
+     -
+     - `r26_release_2_2.rst`_
+   * - r26j
+     - lookup_bank
+     - sign-off
+     - +73.9
+     - 0
+     - +14.7
+     - 0
+     - 0
+     - 1,735
+     - `r26_release_2_2.rst`_
+   * - r26j
+     - search_reorder
+     - sign-off
+     - +56.8
+     - 0
+     - +14.2
+     - 0
+     - 0
+     - 5,591
+     - `r26_release_2_2.rst`_
+   * - r26j
+     - route_lookup
+     - sign-off
+     - +22.9
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - 1,807
+     - `r26_release_2_2.rst`_
+   * - r26j
+     - lookup_bank_eco
+     - sign-off
+     - +74.4
+     - 0
+     - +14.7
+     - 0
+     - 0
+     -
+     - `r26_release_2_2.rst`_
+   * - r26j
+     - route_lookup_eco
+     - sign-off
+     - +22.9
+     - 0
+     - +13.4
+     - 0
+     - 0
+     -
+     - `r26_release_2_2.rst`_
+   * - r26k
+     - route_lookup
+     - route, density 0.50 (flow)
+     - +18.4
+     - 0
+     - +15.1
+     - 0
+     - 0
+     -
+     - `r26_release_2_2.rst`_
 
 Run r03 is the placement of commit "Remove the RTL assertions that judge state before reset" and
 its successors up to the first clock-tree stage, with 4 threads. Area is the design area that the
@@ -537,3 +647,4 @@ recorded in ``signoff.csv``); DRC counts the router's markers and the kit deck's
 .. _r19_release_2_0_clean.rst: r19_release_2_0_clean.rst
 .. _r20_release_2_1.rst: r20_release_2_1.rst
 .. _r21_search_hold.rst: r21_search_hold.rst
+.. _r26_release_2_2.rst: r26_release_2_2.rst

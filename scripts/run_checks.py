@@ -62,8 +62,8 @@ SUITES = {
         ("four-state check after reset with the ECO banks", "make eco-xcheck", 0),
         ("clock polarity of the synthesized and routed netlists of both revisions", "make clock-polarity", 0),
         ("own checks on their failing cases", "make check-selftests flat-selftest handoff-selftest handoff-sdc-selftest lookup_bank.spare-map-selftest "
-         "clock-polarity-selftest reference-table-selftest lookup_bank.chain-check-selftest search_reorder.chain-check-selftest "
-         "route_lookup.chain-check-selftest", 0),
+         "clock-polarity-selftest reference-table-selftest reference-gap-selftest route_lookup.key-inputs-selftest "
+         "lookup_bank.chain-check-selftest search_reorder.chain-check-selftest route_lookup.chain-check-selftest", 0),
         ("hand-off views of both revisions", "make handoff HANDOFF_REVISIONS='base eco'", 0),
     ],
 }

@@ -3,7 +3,7 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN search_reorder ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 16632 37800 ) ;
+DIEAREA ( 0 0 ) ( 16632 32400 ) ;
 ROW ROW_0 asap7sc7p5t 216 0 N DO 300 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 216 270 FS DO 300 BY 1 STEP 54 0 ;
 ROW ROW_2 asap7sc7p5t 216 540 N DO 300 BY 1 STEP 54 0 ;
@@ -124,27 +124,7 @@ ROW ROW_116 asap7sc7p5t 216 31320 N DO 300 BY 1 STEP 54 0 ;
 ROW ROW_117 asap7sc7p5t 216 31590 FS DO 300 BY 1 STEP 54 0 ;
 ROW ROW_118 asap7sc7p5t 216 31860 N DO 300 BY 1 STEP 54 0 ;
 ROW ROW_119 asap7sc7p5t 216 32130 FS DO 300 BY 1 STEP 54 0 ;
-ROW ROW_120 asap7sc7p5t 216 32400 N DO 300 BY 1 STEP 54 0 ;
-ROW ROW_121 asap7sc7p5t 216 32670 FS DO 300 BY 1 STEP 54 0 ;
-ROW ROW_122 asap7sc7p5t 216 32940 N DO 300 BY 1 STEP 54 0 ;
-ROW ROW_123 asap7sc7p5t 216 33210 FS DO 300 BY 1 STEP 54 0 ;
-ROW ROW_124 asap7sc7p5t 216 33480 N DO 300 BY 1 STEP 54 0 ;
-ROW ROW_125 asap7sc7p5t 216 33750 FS DO 300 BY 1 STEP 54 0 ;
-ROW ROW_126 asap7sc7p5t 216 34020 N DO 300 BY 1 STEP 54 0 ;
-ROW ROW_127 asap7sc7p5t 216 34290 FS DO 300 BY 1 STEP 54 0 ;
-ROW ROW_128 asap7sc7p5t 216 34560 N DO 300 BY 1 STEP 54 0 ;
-ROW ROW_129 asap7sc7p5t 216 34830 FS DO 300 BY 1 STEP 54 0 ;
-ROW ROW_130 asap7sc7p5t 216 35100 N DO 300 BY 1 STEP 54 0 ;
-ROW ROW_131 asap7sc7p5t 216 35370 FS DO 300 BY 1 STEP 54 0 ;
-ROW ROW_132 asap7sc7p5t 216 35640 N DO 300 BY 1 STEP 54 0 ;
-ROW ROW_133 asap7sc7p5t 216 35910 FS DO 300 BY 1 STEP 54 0 ;
-ROW ROW_134 asap7sc7p5t 216 36180 N DO 300 BY 1 STEP 54 0 ;
-ROW ROW_135 asap7sc7p5t 216 36450 FS DO 300 BY 1 STEP 54 0 ;
-ROW ROW_136 asap7sc7p5t 216 36720 N DO 300 BY 1 STEP 54 0 ;
-ROW ROW_137 asap7sc7p5t 216 36990 FS DO 300 BY 1 STEP 54 0 ;
-ROW ROW_138 asap7sc7p5t 216 37260 N DO 300 BY 1 STEP 54 0 ;
-ROW ROW_139 asap7sc7p5t 216 37530 FS DO 300 BY 1 STEP 54 0 ;
-COMPONENTS 409 ;
+COMPONENTS 389 ;
     - u_memory fakeregfile_64x64 + FIXED ( 216 0 ) N ;
     - TAP_0 TAPCELL_ASAP7_75t_L + FIXED ( 16308 0 N ;
     - TAP_1 TAPCELL_ASAP7_75t_L + FIXED ( 16308 270 FS ;
@@ -266,26 +246,6 @@ COMPONENTS 409 ;
     - TAP_117 TAPCELL_ASAP7_75t_L + FIXED ( 16308 31590 FS ;
     - TAP_118 TAPCELL_ASAP7_75t_L + FIXED ( 16308 31860 N ;
     - TAP_119 TAPCELL_ASAP7_75t_L + FIXED ( 16308 32130 FS ;
-    - TAP_120 TAPCELL_ASAP7_75t_L + FIXED ( 16308 32400 N ;
-    - TAP_121 TAPCELL_ASAP7_75t_L + FIXED ( 16308 32670 FS ;
-    - TAP_122 TAPCELL_ASAP7_75t_L + FIXED ( 16308 32940 N ;
-    - TAP_123 TAPCELL_ASAP7_75t_L + FIXED ( 16308 33210 FS ;
-    - TAP_124 TAPCELL_ASAP7_75t_L + FIXED ( 16308 33480 N ;
-    - TAP_125 TAPCELL_ASAP7_75t_L + FIXED ( 16308 33750 FS ;
-    - TAP_126 TAPCELL_ASAP7_75t_L + FIXED ( 16308 34020 N ;
-    - TAP_127 TAPCELL_ASAP7_75t_L + FIXED ( 16308 34290 FS ;
-    - TAP_128 TAPCELL_ASAP7_75t_L + FIXED ( 16308 34560 N ;
-    - TAP_129 TAPCELL_ASAP7_75t_L + FIXED ( 16308 34830 FS ;
-    - TAP_130 TAPCELL_ASAP7_75t_L + FIXED ( 16308 35100 N ;
-    - TAP_131 TAPCELL_ASAP7_75t_L + FIXED ( 16308 35370 FS ;
-    - TAP_132 TAPCELL_ASAP7_75t_L + FIXED ( 16308 35640 N ;
-    - TAP_133 TAPCELL_ASAP7_75t_L + FIXED ( 16308 35910 FS ;
-    - TAP_134 TAPCELL_ASAP7_75t_L + FIXED ( 16308 36180 N ;
-    - TAP_135 TAPCELL_ASAP7_75t_L + FIXED ( 16308 36450 FS ;
-    - TAP_136 TAPCELL_ASAP7_75t_L + FIXED ( 16308 36720 N ;
-    - TAP_137 TAPCELL_ASAP7_75t_L + FIXED ( 16308 36990 FS ;
-    - TAP_138 TAPCELL_ASAP7_75t_L + FIXED ( 16308 37260 N ;
-    - TAP_139 TAPCELL_ASAP7_75t_L + FIXED ( 16308 37530 FS ;
     - cell_0 SDFHx1_ASAP7_75t_L + PLACED ( 10196 0 N ;
     - cell_1 SDFHx1_ASAP7_75t_L + PLACED ( 11546 0 N ;
     - cell_2 SDFHx1_ASAP7_75t_L + PLACED ( 12896 0 N ;
