@@ -609,6 +609,16 @@ failing paths, the cause and the fix.
      - 0
      -
      - `r26_release_2_2.rst`_
+   * - r27
+     - all five levels
+     - sign-off, clean checkout of release 2.2
+     - +22.9
+     - 0
+     - +13.4
+     - 0
+     - 0
+     -
+     - `r26_release_2_2.rst`_
    * - r26k
      - route_lookup
      - route, density 0.50 (flow)

@@ -299,6 +299,27 @@ the build with ``place_density`` 0.50). Its worst key input in the flow is +18.4
 (``key1_valid``) against +24.7 ps at 0.55, 6.3 ps apart, within the 10 ps asked. Its global route
 kept +15.0 ps and six key nets came out of routing under the hold margin, which the trim repaired.
 
+Clean build (run r27)
+---------------------
+
+``make signoff RELEASE=1 JOBS=10`` in a fresh clone of commit ``de3f852``, with an empty ``HOME``,
+passed all of its steps in 4,951 s:
+
+.. code-block:: text
+
+   SIGNOFF PASS lookup_bank: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS search_reorder: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS route_lookup: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   SIGNOFF PASS lookup_bank-eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS route_lookup-eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+   21 passed, 0 failed
+
+The final DEFs of the three levels are byte for byte those of run r26j, and the sign-off figures
+(slack, power, drop, cells, die area) are the same. ``lock`` found nothing to compare in the clone,
+which lies outside the project's own folder, and passed in run r26j. The own checks on their
+failing cases, the power window and the hand-off views of both revisions, which failed in the
+clean build of release 2.1, pass.
+
 Not run or unchecked
 --------------------
 
