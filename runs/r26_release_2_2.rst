@@ -265,6 +265,12 @@ references lie 0.76 ps (bank, a spare flop on the port clock), 0.22 ps (``search
 0.84 ps (top ``clk_core``, ungated), 0.13 ps (top ``clk_fabric``, gated) and 0.39 ps (ECO bank,
 gated) off the helper's pins, and the comparison of every port passes.
 
+The top's buffers in the channels and strips (``make repeater-table``) came to 5,918 against 5,959
+in release 2.1 (run r24), on 209.7 mm of routed bus wire against 209.5 mm: key buses 1,112
+(1,114), dispatch buses 1,693 (1,548), result buses 1,595 (1,630). Why the dispatch buses took
+145 more buffers was not looked into. The top's M8 and M9 mesh keeps its pitch and width and drops
+1.28% and 1.31% on the smaller die.
+
 The SRAM advance at FF is 55.6 ps at the node SRAMs (55 asked) and 33.1 ps at the reorder buffers
 (30 asked). The partitions' register latency behind their pins is 234.4 and 147.7 ps (bank) and
 242.4 and 149.6 ps (``search_reorder``) at SS and FF, against 241.2, 149.1, 250.0 and 154.6 ps in
