@@ -69,8 +69,8 @@ min = 2000
 figure = "bench_latency_cycles"
 max = 33
 
-# 2:1 outline around four banks and the search partition with channels of at most 12 um
-# (397.032 x 198.516 um = 78,817 um2 as routed at 32 ranges), with 1% for rounding
+# die around four banks at 52% and the search partition at 54% with channels of 8 to 12 um
+# (the 2:1 die of 391.632 x 195.816 um = 76,688 um2 after clock gating), with 1.7% for rounding
 [[goal]]
 figure = "die_area_um2"
-max = 79600
+max = 78000

@@ -24,12 +24,6 @@ to_ns = 24531.325
 figure = "period_ns"
 max = 0.909
 
-# outline sized again for the gated netlists at the specification's utilization, which
-# flow/scripts/outline.py gives as 76,613 um2 (391.44 x 195.72 um)
-[[goal]]
-figure = "die_area_um2"
-max = 78000
-
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/route_lookup_func.sdc"]

@@ -25,8 +25,9 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeregfile_64x64 = 2.0
 
-# outline at 54% utilization: two register files and about 6,290 um2 of routed cells in
-# 1,343 sites by 646 rows (12,725 um2 as routed at 32 ranges), with 1% for rounding
+# outline at 54% utilization after clock gating: two register files and about 5,550 um2 of
+# routed cells in 1,195 sites by 636 rows (64.962 x 171.72 um = 11,155 um2), with the band of
+# 1.5 points and 1% for rounding
 [[goal]]
 figure = "die_area_um2"
-max = 12850
+max = 11500

@@ -20,12 +20,6 @@ to_ns = 24531.325
 figure = "period_ns"
 max = 0.909
 
-# outline sized again for the gated netlists at the specification's utilization, which
-# flow/scripts/outline.py gives as 11,155 um2 (64.962 x 171.72 um)
-[[goal]]
-figure = "die_area_um2"
-max = 11500
-
 # clock gating: clock and register power in the key window at release 2.1 plus 5% (2.325 and
 # 4.014 mW in run r22), so that a run that loses a gate fails
 [[goal]]
