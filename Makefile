@@ -57,10 +57,10 @@ floorplan-selftest:
 route_lookup.floorplan-check: route_lookup.place
 	python3 scripts/check_floorplan.py --level route_lookup --def $(BUILD)/route_lookup/place.def \
 	  --stage place --lef $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,route_lookup) \
-	  --settings flow/setup.tcl flow/route_lookup/setup.tcl
+	  --settings flow/setup.tcl flow/route_lookup/setup.tcl $(call product_settings,route_lookup)
 
 # the routed top against its floorplan, layer and chain targets
 route_lookup.final-check: $(BUILD)/route_lookup/final.def
 	python3 scripts/check_floorplan.py --level route_lookup --def $< --stage route \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,route_lookup) \
-	  --settings flow/setup.tcl flow/route_lookup/setup.tcl
+	  --settings flow/setup.tcl flow/route_lookup/setup.tcl $(call product_settings,route_lookup)

@@ -23,7 +23,7 @@ cell-causes:
 	@mkdir -p $(CHECKS_BUILD)
 	$(foreach level,$(LEVELS),$(PYTHON) flow/scripts/cell_causes.py \
 	  --def $(BUILD)/$(level)/$(CELL_CAUSES_STAGE).def --netlist $(BUILD)/$(level)/synth.v \
-	  --settings flow/setup.tcl flow/$(level)/setup.tcl --scan-ports $(SCAN_OUTPUTS) | \
+	  --settings flow/setup.tcl flow/$(level)/setup.tcl $(call product_settings,$(level)) --scan-ports $(SCAN_OUTPUTS) | \
 	  tee $(CHECKS_BUILD)/cell_causes_$(level)_$(CELL_CAUSES_STAGE).txt;)
 
 # the count must fail on a routed DEF cut short inside its COMPONENTS section
@@ -31,7 +31,7 @@ cell-causes-selftest: $(BUILD)/$(TOP)/final.def
 	@mkdir -p $(CHECKS_BUILD)
 	head -n 20000 $< > $(CHECKS_BUILD)/cut_components.def
 	! $(PYTHON) flow/scripts/cell_causes.py --def $(CHECKS_BUILD)/cut_components.def \
-	  --netlist $(BUILD)/$(TOP)/synth.v --settings flow/setup.tcl flow/$(TOP)/setup.tcl | \
+	  --netlist $(BUILD)/$(TOP)/synth.v --settings flow/setup.tcl flow/$(TOP)/setup.tcl $(call product_settings,$(TOP)) | \
 	  tee $(CHECKS_BUILD)/cell_causes_selftest.log
 	grep -q '^cell causes: FAIL, COMPONENTS declares' $(CHECKS_BUILD)/cell_causes_selftest.log
 

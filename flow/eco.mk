@@ -62,7 +62,7 @@ $(ECO_DIR)/eco.sha256: FORCE $(BUILD)/$(ECO_BASE)/final.odb $(ECO_DIR)/synth.v
 	@$(stage_hash) $@ $(BUILD)/$(ECO_BASE)/final.odb $(ECO_DIR)/synth.v $($(ECO_BASE)_SDC) \
 	  $(call macro_libs,$(ECO_BASE),slow) $(call macro_libs,$(ECO_BASE),fast) flow/setup.tcl \
 	  flow/scripts/load.tcl flow/scripts/eco_dump.tcl flow/scripts/eco_patch.py flow/scripts/eco.tcl \
-	  flow/scripts/macro_clock.tcl flow/$(ECO_BASE)/setup.tcl --value "libs=$(SS_LIBS) $(FF_LIBS)" \
+	  flow/scripts/macro_clock.tcl flow/$(ECO_BASE)/setup.tcl $(call product_settings,$(ECO_BASE)) --value "libs=$(SS_LIBS) $(FF_LIBS)" \
 	  --value "max=$(ECO_MAX_CELLS)" --value "distance=$(ECO_SPARE_DISTANCE)" \
 	  --value "tool=$(shell $(PNR_VERSION))"
 
@@ -147,7 +147,7 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/gds.sha256
 
 $(ECO_DIR)/abstract.sha256: FORCE $(ECO_DIR)/final.odb
 	@$(stage_hash) $@ $(ECO_DIR)/final.odb $(ECO_DIR)/final.spef $($(ECO_BASE)_SDC) flow/setup.tcl \
-	  flow/scripts/load.tcl flow/scripts/abstract.tcl flow/$(ECO_BASE)/setup.tcl \
+	  flow/scripts/load.tcl flow/scripts/abstract.tcl flow/$(ECO_BASE)/setup.tcl $(call product_settings,$(ECO_BASE)) \
 	  --value "tool=$(shell $(PNR_VERSION))"
 
 $(ECO_DIR)/views/$(ECO_BASE).lef $(foreach corner,slow fast typical,$(ECO_DIR)/views/$(ECO_BASE)_$(corner).lib) &: \

@@ -7,7 +7,16 @@ THREADS ?= 6
 PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+# A derivative product builds in its own folder, and its settings for a level are read after
+# the level's own (flow/PRODUCT/LEVEL/setup.tcl), so the 2:1 block's stages keep their inputs.
+PRODUCT ?=
+ifneq ($(PRODUCT),)
+BUILD ?= build/$(PRODUCT)
+endif
 BUILD ?= build
+product_settings = $(if $(PRODUCT),flow/$(PRODUCT)/$(1)/setup.tcl)
+# a level's constraints in a mode (func, shift), which a product may name as LEVEL_SDC_MODE
+mode_sdc = $(or $($(1)_SDC_$(2)),flow/constraints/$(1)_$(2).sdc)
 
 include tools/tools.mk
 
@@ -62,6 +71,10 @@ PICTURE_RESOLUTION_lookup_bank = 0.12
 PICTURE_RESOLUTION_search_reorder = 0.12
 PICTURE_RESOLUTION_route_lookup = 0.5
 
+ifneq ($(PRODUCT),)
+include flow/$(PRODUCT)/product.mk
+endif
+
 macro_lefs = $(foreach macro,$($(1)_MACROS),$(LEF_DIR)/$(macro).lef) \
   $(foreach block,$($(1)_BLOCKS),$(BUILD)/$(1)/blocks/$(block).lef)
 macro_libs = $(foreach macro,$($(1)_MACROS),$(LIB_DIR)/$(macro).lib) \
@@ -79,7 +92,7 @@ $(foreach level,$(LEVELS),$(foreach block,$($(level)_BLOCKS),$(eval $(call block
 .PHONY: FORCE flow-versions
 FORCE:
 
-stage_hash = $(PYTHON) flow/scripts/hash_inputs.py
+stage_hash = $(PYTHON) flow/scripts/hash_inputs.py $(PRODUCT_STAGE_INPUTS)
 
 define level_rules
 $(1)_RTL_DIR ?= rtl
@@ -117,7 +130,7 @@ $(1)_VIEWS = $(call macro_lefs,$(1)) $(call macro_libs,$(1),slow)
 $(BUILD)/$(1)/floorplan.sha256: FORCE $(BUILD)/$(1)/synth.v $$($(1)_VIEWS)
 	@$(stage_hash) $$@ $(BUILD)/$(1)/synth.v $$($(1)_SDC) $$($(1)_VIEWS) flow/setup.tcl \
 	  flow/scripts/load.tcl flow/scripts/floorplan.tcl flow/scripts/pins.tcl flow/scripts/macros.tcl \
-	  flow/scripts/grid.tcl flow/scripts/scan_swap.tcl flow/$(1)/setup.tcl $(FLOORPLAN_$(1)) \
+	  flow/scripts/grid.tcl flow/scripts/scan_swap.tcl flow/$(1)/setup.tcl $(call product_settings,$(1)) $(FLOORPLAN_$(1)) \
 	  --value "libs=$(SS_LIBS)" --value "tool=$$(shell $(PNR_VERSION))"
 
 $(BUILD)/$(1)/floorplan.odb $(BUILD)/$(1)/floorplan.def &: $(BUILD)/$(1)/floorplan.sha256
@@ -128,7 +141,7 @@ $(BUILD)/$(1)/floorplan.odb $(BUILD)/$(1)/floorplan.def &: $(BUILD)/$(1)/floorpl
 # global placement, design repair and the first timing
 $(BUILD)/$(1)/place.sha256: FORCE $(BUILD)/$(1)/floorplan.odb
 	@$(stage_hash) $$@ $(BUILD)/$(1)/floorplan.odb $$($(1)_SDC) $(call macro_libs,$(1),slow) \
-	  flow/setup.tcl flow/scripts/load.tcl flow/scripts/place.tcl flow/$(1)/setup.tcl \
+	  flow/setup.tcl flow/scripts/load.tcl flow/scripts/place.tcl flow/$(1)/setup.tcl $(call product_settings,$(1)) \
 	  --value "libs=$(SS_LIBS)" --value "tool=$$(shell $(PNR_VERSION))"
 
 $(BUILD)/$(1)/place.odb $(BUILD)/$(1)/place.def $(BUILD)/$(1)/place.v &: $(BUILD)/$(1)/place.sha256
@@ -138,7 +151,7 @@ $(BUILD)/$(1)/place.odb $(BUILD)/$(1)/place.def $(BUILD)/$(1)/place.v &: $(BUILD
 # spare clusters by query, legalized and fixed before the scan chains and the clock tree
 $(BUILD)/$(1)/spares.sha256: FORCE $(BUILD)/$(1)/place.odb
 	@$(stage_hash) $$@ $(BUILD)/$(1)/place.odb $$($(1)_SDC) $(call macro_libs,$(1),slow) \
-	  flow/setup.tcl flow/scripts/load.tcl flow/scripts/spares.tcl flow/$(1)/setup.tcl \
+	  flow/setup.tcl flow/scripts/load.tcl flow/scripts/spares.tcl flow/$(1)/setup.tcl $(call product_settings,$(1)) \
 	  --value "libs=$(SS_LIBS)" --value "tool=$$(shell $(PNR_VERSION))"
 
 $(BUILD)/$(1)/spares.odb $(BUILD)/$(1)/spares.def $(BUILD)/$(1)/spares.v &: $(BUILD)/$(1)/spares.sha256
@@ -149,7 +162,7 @@ $(BUILD)/$(1)/spares.odb $(BUILD)/$(1)/spares.def $(BUILD)/$(1)/spares.v &: $(BU
 $(BUILD)/$(1)/check.sha256: FORCE $(BUILD)/$(1)/$(CHECKED_$(1)).odb
 	@$(stage_hash) $$@ $(BUILD)/$(1)/$(CHECKED_$(1)).odb $(BUILD)/$(1)/$(CHECKED_$(1)).def \
 	  $$($(1)_SDC) $(call macro_libs,$(1),slow) \
-	  flow/setup.tcl flow/scripts/load.tcl flow/scripts/check.tcl flow/$(1)/setup.tcl \
+	  flow/setup.tcl flow/scripts/load.tcl flow/scripts/check.tcl flow/$(1)/setup.tcl $(call product_settings,$(1)) \
 	  scripts/check_floorplan.py tools/tools.mk
 
 $(BUILD)/$(1)/check.ok: $(BUILD)/$(1)/check.sha256
@@ -163,7 +176,7 @@ $(BUILD)/$(1)/check.ok: $(BUILD)/$(1)/check.sha256
 	grep -q '^check: pass' $(BUILD)/$(1)/logs/check.log
 	$(PYTHON) scripts/check_floorplan.py --level $(1) --def $(BUILD)/$(1)/$(CHECKED_$(1)).def \
 	  --stage $(CHECKED_$(1)) --lef $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(1)) \
-	  --settings flow/setup.tcl flow/$(1)/setup.tcl
+	  --settings flow/setup.tcl flow/$(1)/setup.tcl $(call product_settings,$(1))
 	touch $$@
 
 # pictures of a stage's DEF
@@ -198,7 +211,7 @@ $(1)_FAST_ENV = FAST_LIBERTY="$(FF_LIBS) $(call macro_libs,$(1),fast)"
 $(BUILD)/$(1)/scan.sha256: FORCE $(BUILD)/$(1)/spares.odb
 	@$(stage_hash) $$@ $(BUILD)/$(1)/spares.odb $$($(1)_SDC) $(call macro_libs,$(1),slow) \
 	  flow/setup.tcl flow/scripts/load.tcl flow/scripts/scan.tcl flow/scripts/scan_stitch.tcl \
-	  flow/$(1)/setup.tcl --value "libs=$(SS_LIBS)" --value "tool=$$(shell $(PNR_VERSION))"
+	  flow/$(1)/setup.tcl $(call product_settings,$(1)) --value "libs=$(SS_LIBS)" --value "tool=$$(shell $(PNR_VERSION))"
 
 $(BUILD)/$(1)/scan.odb $(BUILD)/$(1)/scan.def $(BUILD)/$(1)/scan.v \
     $(BUILD)/$(1)/reports/scan_chains_stitched.txt &: $(BUILD)/$(1)/scan.sha256
@@ -213,7 +226,7 @@ $(BUILD)/$(1)/cts.sha256: FORCE $(BUILD)/$(1)/scan.odb
 	  $$($(1)_SDC) $(call macro_libs,$(1),slow) $(call macro_libs,$(1),fast) flow/setup.tcl \
 	  flow/scripts/load.tcl flow/scripts/cts.tcl flow/scripts/scan_reorder.tcl \
 	  flow/scripts/macro_clock.tcl flow/scripts/clock_gates.tcl flow/scripts/cts_reference_gap.tcl \
-	  flow/$(1)/setup.tcl \
+	  flow/$(1)/setup.tcl $(call product_settings,$(1)) \
 	  --value "libs=$(SS_LIBS) $(FF_LIBS)" --value "tool=$$(shell $(PNR_VERSION))"
 
 $(BUILD)/$(1)/cts.odb $(BUILD)/$(1)/cts.def $(BUILD)/$(1)/reports/scan_chains.txt &: \
@@ -227,7 +240,7 @@ $(BUILD)/$(1)/route.sha256: FORCE $(BUILD)/$(1)/cts.odb
 	@$(stage_hash) $$@ $(BUILD)/$(1)/cts.odb $$($(1)_SDC) $(call macro_libs,$(1),slow) \
 	  $(call macro_libs,$(1),fast) flow/setup.tcl flow/scripts/load.tcl flow/scripts/route.tcl \
 	  flow/scripts/route_hold.tcl flow/scripts/changed_nets.tcl flow/scripts/macro_clock.tcl \
-	  flow/$(1)/setup.tcl \
+	  flow/$(1)/setup.tcl $(call product_settings,$(1)) \
 	  --value "libs=$(SS_LIBS) $(FF_LIBS)" \
 	  --value "tool=$$(shell $(PNR_VERSION))"
 
@@ -255,7 +268,7 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.sha256
 # of its own on the routed wires
 $(BUILD)/$(1)/abstract.sha256: FORCE $(BUILD)/$(1)/final.odb
 	@$(stage_hash) $$@ $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef $$($(1)_SDC) flow/setup.tcl \
-	  flow/scripts/load.tcl flow/scripts/abstract.tcl flow/$(1)/setup.tcl \
+	  flow/scripts/load.tcl flow/scripts/abstract.tcl flow/$(1)/setup.tcl $(call product_settings,$(1)) \
 	  --value "tool=$$(shell $(PNR_VERSION))"
 
 $(BUILD)/$(1)/views/$(1).lef $(foreach corner,slow fast typical,$(BUILD)/$(1)/views/$(1)_$(corner).lib) &: \
@@ -299,13 +312,13 @@ $(1).scan-check-selftest: $(BUILD)/$(1)/scan.def
 	sed -e 's/( PIN scan_out\[0\] )/( PIN scan_out[swap] )/' -e 's/( PIN scan_out\[1\] )/( PIN scan_out[0] )/' \
 	  -e 's/( PIN scan_out\[swap\] )/( PIN scan_out[1] )/' $$< > $(BUILD)/$(1)/scan_swapped.def
 	! $(PYTHON) scripts/check_floorplan.py --level $(1) --def $(BUILD)/$(1)/scan_swapped.def --stage scan \
-	  --lef $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(1)) --settings flow/setup.tcl flow/$(1)/setup.tcl | \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(1)) --settings flow/setup.tcl flow/$(1)/setup.tcl $(call product_settings,$(1)) | \
 	  tee $(BUILD)/$(1)/logs/scan_check_swapped.log
 	grep -q 'scan chain from scan_in\[0\] ends at scan_out\[1\], not scan_out\[0\]' \
 	  $(BUILD)/$(1)/logs/scan_check_swapped.log
 
 # congestion map of the global routes over the placed tree, drawn by OpenROAD
-$(BUILD)/$(1)/congestion.png: $(BUILD)/$(1)/cts.def flow/scripts/congestion.tcl flow/$(1)/setup.tcl
+$(BUILD)/$(1)/congestion.png: $(BUILD)/$(1)/cts.def flow/scripts/congestion.tcl flow/$(1)/setup.tcl $(call product_settings,$(1))
 	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	MACRO_LEFS="$(call macro_lefs,$(1))" DEF=$$< LEVEL=$(1) \
 	RESOLUTION=$(PICTURE_RESOLUTION_$(1)) IMAGE=$$@ \
@@ -315,7 +328,7 @@ $(BUILD)/$(1)/congestion.png: $(BUILD)/$(1)/cts.def flow/scripts/congestion.tcl 
 .PHONY: $(1).final-check
 $(1).final-check: $(BUILD)/$(1)/final.def
 	$(PYTHON) scripts/check_floorplan.py --level $(1) --def $$< --stage route \
-	  --lef $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(1)) --settings flow/setup.tcl flow/$(1)/setup.tcl
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(1)) --settings flow/setup.tcl flow/$(1)/setup.tcl $(call product_settings,$(1))
 
 .PHONY: $(1).scan $(1).cts $(1).route $(1).gds $(1).abstract $(1).scan-sim $(1).final-picture $(1).final \
   $(1).congestion-picture
@@ -437,10 +450,10 @@ TOP_POWER = $(BUILD)/$(TOP)/power
 # feed points under the bumps, from the floorplan's die and M9 straps: a [power] table that the
 # sign-off settings include, and a source file for each rail for the route stage's drop analysis
 $(TOP_POWER)/sources.toml $(TOP_POWER)/VDD.vsrc $(TOP_POWER)/VSS.vsrc &: $(BUILD)/$(TOP)/floorplan.def \
-    flow/scripts/power_sources.py flow/$(TOP)/setup.tcl
+    flow/scripts/power_sources.py flow/$(TOP)/setup.tcl $(call product_settings,$(TOP))
 	@mkdir -p $(TOP_POWER)
 	$(PYTHON) flow/scripts/power_sources.py --def $(BUILD)/$(TOP)/floorplan.def \
-	  --settings flow/$(TOP)/setup.tcl --toml $(TOP_POWER)/sources.toml \
+	  --settings flow/$(TOP)/setup.tcl $(call product_settings,$(TOP)) --toml $(TOP_POWER)/sources.toml \
 	  --vsrc VDD=$(TOP_POWER)/VDD.vsrc VSS=$(TOP_POWER)/VSS.vsrc
 
 # each partition's mean register latency behind its clock pin, read from its routed tree with
@@ -471,7 +484,7 @@ $(TOP_BLOCK_LATENCY): $(foreach block,$($(TOP)_BLOCKS),$(foreach corner,$(TOP_LA
 $(BUILD)/$(TOP)/scan.sha256: FORCE $(BUILD)/$(TOP)/spares.odb
 	@$(stage_hash) $@ $(BUILD)/$(TOP)/spares.odb $($(TOP)_SDC) $(call macro_libs,$(TOP),slow) \
 	  flow/setup.tcl flow/scripts/load.tcl flow/scripts/scan.tcl flow/scripts/scan_stitch.tcl \
-	  flow/$(TOP)/setup.tcl --value "libs=$(SS_LIBS)" --value "tool=$(shell $(PNR_VERSION))"
+	  flow/$(TOP)/setup.tcl $(call product_settings,$(TOP)) --value "libs=$(SS_LIBS)" --value "tool=$(shell $(PNR_VERSION))"
 
 $(BUILD)/$(TOP)/scan.odb $(BUILD)/$(TOP)/scan.def $(BUILD)/$(TOP)/scan.v \
     $(BUILD)/$(TOP)/reports/scan_chains_stitched.txt &: $(BUILD)/$(TOP)/scan.sha256
@@ -488,7 +501,7 @@ $(BUILD)/$(TOP)/cts.sha256: FORCE $(BUILD)/$(TOP)/scan.odb $(TOP_BLOCK_LATENCY)
 	  flow/scripts/cts_key_inputs.tcl flow/scripts/key_inputs.tcl \
 	  flow/scripts/macro_clock.tcl flow/scripts/clock_gates.tcl flow/scripts/cts_reference_gap.tcl \
 	  flow/scripts/reference_trim.tcl \
-	  flow/$(TOP)/setup.tcl \
+	  flow/$(TOP)/setup.tcl $(call product_settings,$(TOP)) \
 	  --value "libs=$(SS_LIBS) $(FF_LIBS)" --value "tool=$(shell $(PNR_VERSION))"
 
 $(BUILD)/$(TOP)/cts.odb $(BUILD)/$(TOP)/cts.def $(BUILD)/$(TOP)/reports/scan_chains.txt &: \
@@ -505,7 +518,7 @@ $(BUILD)/$(TOP)/route.sha256: FORCE $(BUILD)/$(TOP)/cts.odb $(TOP_POWER)/VDD.vsr
 	  flow/scripts/reference_trim.tcl \
 	  flow/scripts/key_inputs.tcl \
 	  $(TOP_POWER)/VDD.vsrc $(TOP_POWER)/VSS.vsrc \
-	  flow/$(TOP)/setup.tcl \
+	  flow/$(TOP)/setup.tcl $(call product_settings,$(TOP)) \
 	  --value "libs=$(SS_LIBS) $(FF_LIBS) $(TT_LIBS)" --value "tool=$(shell $(PNR_VERSION))"
 
 $(BUILD)/$(TOP)/final.odb $(BUILD)/$(TOP)/final.def $(BUILD)/$(TOP)/final.v $(BUILD)/$(TOP)/final.spef &: \
@@ -581,7 +594,7 @@ $(TOP).key-inputs-selftest:
 	    $(BUILD)/$(TOP)/logs/key_inputs_$${stage}_selftest.log || exit 1; done
 
 # congestion map of the global routes over the placed tree
-$(BUILD)/$(TOP)/congestion.png: $(BUILD)/$(TOP)/cts.def flow/scripts/congestion.tcl flow/$(TOP)/setup.tcl
+$(BUILD)/$(TOP)/congestion.png: $(BUILD)/$(TOP)/cts.def flow/scripts/congestion.tcl flow/$(TOP)/setup.tcl $(call product_settings,$(TOP))
 	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	MACRO_LEFS="$(call macro_lefs,$(TOP))" DEF=$< LEVEL=$(TOP) \
 	RESOLUTION=$(PICTURE_RESOLUTION_$(TOP)) IMAGE=$@ \
@@ -594,14 +607,14 @@ $(TOP).power-sources: $(TOP_POWER)/sources.toml
 $(TOP).place: $(TOP_POWER)/sources.toml
 
 $(TOP).power-sources-check: $(BUILD)/$(TOP)/final.def $(TOP_POWER)/sources.toml
-	$(PYTHON) flow/scripts/power_sources.py --def $< --settings flow/$(TOP)/setup.tcl \
+	$(PYTHON) flow/scripts/power_sources.py --def $< --settings flow/$(TOP)/setup.tcl $(call product_settings,$(TOP)) \
 	  --check $(TOP_POWER)/sources.toml
 
 # the check must fail on the routed DEF with its die cut 50 um short
 $(TOP).power-sources-selftest: $(BUILD)/$(TOP)/final.def $(TOP_POWER)/sources.toml
 	awk '/^DIEAREA / {$$7 -= 50000} {print}' $< > $(TOP_POWER)/short_die.def
 	! $(PYTHON) flow/scripts/power_sources.py --def $(TOP_POWER)/short_die.def \
-	  --settings flow/$(TOP)/setup.tcl --check $(TOP_POWER)/sources.toml 2>&1 | \
+	  --settings flow/$(TOP)/setup.tcl $(call product_settings,$(TOP)) --check $(TOP_POWER)/sources.toml 2>&1 | \
 	  tee $(BUILD)/$(TOP)/logs/power_sources_selftest.log
 	grep -q 'does not hold the feed points' $(BUILD)/$(TOP)/logs/power_sources_selftest.log
 	rm $(TOP_POWER)/short_die.def

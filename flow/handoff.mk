@@ -68,7 +68,7 @@ $(2)_ABSTRACT_ENV_$(3) = LEVEL=$(2) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_D
 $(BUILD)/$(3)/abstract.sha256: FORCE $(BUILD)/$(3)/final.odb \
     $(foreach corner,$(HANDOFF_CORNERS),$(call revision_block_libs,$(1),$(2),$(corner)))
 	@$(stage_hash) $$@ $(BUILD)/$(3)/final.odb $(BUILD)/$(3)/final.spef $$($(2)_SDC) flow/setup.tcl \
-	  flow/scripts/load.tcl flow/scripts/abstract.tcl flow/$(2)/setup.tcl $(call macro_lefs,$(2)) \
+	  flow/scripts/load.tcl flow/scripts/abstract.tcl flow/$(2)/setup.tcl $(call product_settings,$(2)) $(call macro_lefs,$(2)) \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(call revision_block_libs,$(1),$(2),$(corner))) \
 	  --value "tool=$$(shell $(PNR_VERSION))"
 
@@ -105,7 +105,7 @@ handoff_env = LEVEL=$(2) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) BUILD_D
   TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(call macro_lefs,$(2))" DONT_USE="$(SCAN_DONT_USE)"
 handoff_liberty = $(HANDOFF_LIBS_$(4)) $(foreach macro,$($(2)_MACROS),$(LIB_DIR)/$(macro).lib) \
   $(call revision_block_libs,$(1),$(2),$(4))
-handoff_inputs = $(BUILD)/$(3)/final.odb $(call macro_lefs,$(2)) flow/setup.tcl flow/$(2)/setup.tcl \
+handoff_inputs = $(BUILD)/$(3)/final.odb $(call macro_lefs,$(2)) flow/setup.tcl flow/$(2)/setup.tcl $(call product_settings,$(2)) \
   flow/scripts/load.tcl $(foreach corner,$(HANDOFF_SDC_CORNERS),$(BUILD)/$(3)/views/$(2)_$(corner).spef \
   $(call revision_block_libs,$(1),$(2),$(corner)))
 
@@ -120,7 +120,7 @@ define spare_rules
 $(BUILD)/$(2)/views/$(1)_spares.txt: $(BUILD)/$(2)/final.def flow/scripts/spare_list.py
 	@mkdir -p $$(@D)
 	$(PYTHON) flow/scripts/spare_list.py --def $$< --lef $(CELL_LEFS) \
-	  --settings flow/setup.tcl flow/$(1)/setup.tcl --out $$@
+	  --settings flow/setup.tcl flow/$(1)/setup.tcl $(call product_settings,$(1)) --out $$@
 endef
 
 # the hand-off SDC of a mode and the port slacks under it and under the signed-off SDC, one

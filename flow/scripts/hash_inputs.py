@@ -26,10 +26,12 @@ def main():
     parser.add_argument("files", nargs="*")
     parser.add_argument("--value", action="append", default=[],
                         help="NAME=VALUE setting that the stage depends on")
+    parser.add_argument("--input", action="append", default=[],
+                        help="an input file that every stage of a product depends on")
     args = parser.parse_args()
 
     lines = []
-    for path in sorted(set(args.files)):
+    for path in sorted(set(args.files + args.input)):
         if not os.path.isfile(path):
             sys.exit(f"hash_inputs: missing input {path}")
         lines.append(f"{file_hash(path)}  {path}")

@@ -1,0 +1,18 @@
+# outline: the four banks west to east over the search_reorder strip, square die, channels of
+# about 10 um between the banks and between the banks and the strip
+set strips {12 12 8 8}
+set bank_row {u_bank0 u_bank1 u_bank2 u_bank3}
+set strip_partition u_search
+set square_channel 10.0
+
+# pins: keys in at the west edge and results out at the east edge, both low beside the strip,
+# the register bus on the north edge and test control on the south edge
+set pin_groups {
+  {left low {key0_* key1_*}}
+  {right low {result0_* result1_*}}
+  {top all {ahb_* irq clk_fabric rst_fabric_n}}
+  {bottom all {rst_core_n scan_* test_mode}}
+}
+
+# spare clusters: four columns and four rows over the die
+set spare_grid {4 4}
