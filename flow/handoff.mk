@@ -129,7 +129,7 @@ define handoff_sdc_rules
 $(BUILD)/$(3)/handoff_sdc_$(4).sha256: FORCE $(call handoff_inputs,$(1),$(2),$(3))
 	@$(stage_hash) $$@ $(call handoff_inputs,$(1),$(2),$(3)) flow/constraints/$(2)_$(4).sdc \
 	  flow/scripts/handoff_sdc.tcl flow/scripts/scan_shift.tcl flow/scripts/sdc_reference.py \
-	  --value "libs=$(SS_LIBS) $(FF_LIBS)" \
+	  flow/scripts/spare_list.py --value "libs=$(SS_LIBS) $(FF_LIBS)" \
 	  --value "tolerance=$(HANDOFF_SDC_TOLERANCE)" --value "classes=$(HANDOFF_PORT_CLASSES)" \
 	  --value "tool=$$(shell $(PNR_VERSION))"
 
@@ -192,11 +192,12 @@ $(HANDOFF)/$(1)/$(2)/$(2).lef: $(BUILD)/$(3)/views/$(2).lef flow/scripts/block_l
 handoff_checks_$(1)_$(2) = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(2)/sdc_check_$(mode).txt \
   $(HANDOFF)/$(1)/$(2)/port_slack_$(mode).txt)
 $(foreach mode,$(HANDOFF_MODES),
-$(HANDOFF)/$(1)/$(2)/sdc_check_$(mode).txt: flow/scripts/sdc_compare.py \
+$(HANDOFF)/$(1)/$(2)/sdc_check_$(mode).txt: flow/scripts/sdc_compare.py flow/scripts/spare_list.py \
+    $(BUILD)/$(3)/views/$(2)_$(mode).sdc \
     $(foreach corner,$(HANDOFF_SDC_CORNERS),$(BUILD)/$(3)/sdc_check/$(mode)_handoff_$(corner).txt)
 	@mkdir -p $$(@D)
 	$(PYTHON) flow/scripts/sdc_compare.py --level $(2) --mode $(mode) --tolerance $(HANDOFF_SDC_TOLERANCE) \
-	  $(foreach corner,$(HANDOFF_SDC_CORNERS),--corner $(corner) $(BUILD)/$(3)/sdc_check/$(mode)_signed_off_$(corner).txt \
+	  --sdc $(BUILD)/$(3)/views/$(2)_$(mode).sdc $(foreach corner,$(HANDOFF_SDC_CORNERS),--corner $(corner) $(BUILD)/$(3)/sdc_check/$(mode)_signed_off_$(corner).txt \
 	  $(BUILD)/$(3)/sdc_check/$(mode)_handoff_$(corner).txt) --out $$@
 
 $(HANDOFF)/$(1)/$(2)/port_slack_$(mode).txt: flow/scripts/handoff_slack.py flow/scripts/sdc_compare.py \
@@ -263,7 +264,9 @@ handoff-selftest: $(HANDOFF)/base/lookup_bank/manifest.txt $(HANDOFF)/base/searc
 # partition's hand-off shift SDC, whose reference is gated, with scan_en held at its port again.
 # The slack check must refuse the bank's hand-off SDC with a hold uncertainty that no port
 # register meets. The reference pick must refuse a clock whose registers near the helper's pin
-# are all gated while the SDC holds scan_en at its port.
+# are all gated while the SDC holds scan_en at its port. The SDC check must also refuse the
+# bank's hand-off SDC with its reference moved to the nearest spare flop, whose port slacks
+# lie within the tolerance.
 HANDOFF_SDC_SELFTEST = $(BUILD)/handoff_sdc_selftest
 sdc_selftest_sdc = $(HANDOFF_SDC_SELFTEST)/lookup_bank_func.sdc
 sdc_selftest_signed_off = $(BUILD)/lookup_bank/sdc_check/$(2)_signed_off_$(1).txt
@@ -281,12 +284,13 @@ handoff-sdc-selftest: $(BUILD)/lookup_bank/sdc_check/func_handoff_slow.txt \
 	$(call handoff_port_slack,base,lookup_bank,lookup_bank,slow,$(sdc_selftest_sdc),$(HANDOFF_SDC_SELFTEST)/far_slow.txt,plain)
 	$(call handoff_port_slack,base,lookup_bank,lookup_bank,fast,$(sdc_selftest_sdc),$(HANDOFF_SDC_SELFTEST)/far_fast.txt,plain)
 	! $(PYTHON) flow/scripts/sdc_compare.py --level lookup_bank --mode func --tolerance $(HANDOFF_SDC_TOLERANCE) \
-	  --corner slow $(call sdc_selftest_signed_off,slow,func) $(HANDOFF_SDC_SELFTEST)/far_slow.txt \
+	  --sdc $(sdc_selftest_sdc) --corner slow $(call sdc_selftest_signed_off,slow,func) $(HANDOFF_SDC_SELFTEST)/far_slow.txt \
 	  --corner fast $(call sdc_selftest_signed_off,fast,func) $(HANDOFF_SDC_SELFTEST)/far_fast.txt \
 	  --out $(HANDOFF_SDC_SELFTEST)/far.txt 2>&1 | tee $(HANDOFF_SDC_SELFTEST)/far.log
 	grep -q 'ps apart (tolerance' $(HANDOFF_SDC_SELFTEST)/far.log
 	test ! -e $(HANDOFF_SDC_SELFTEST)/far.txt
 	! $(PYTHON) flow/scripts/sdc_compare.py --level lookup_bank --mode func --tolerance $(HANDOFF_SDC_TOLERANCE) \
+	  --sdc $(BUILD)/lookup_bank/views/lookup_bank_func.sdc \
 	  --corner slow $(call sdc_selftest_signed_off,slow,func) $(call sdc_selftest_signed_off,slow,func) \
 	  --out $(HANDOFF_SDC_SELFTEST)/helper.txt 2>&1 | tee $(HANDOFF_SDC_SELFTEST)/helper.log
 	grep -q "the hand-off session has the helper's procs" $(HANDOFF_SDC_SELFTEST)/helper.log
@@ -314,11 +318,28 @@ handoff-sdc-selftest: $(BUILD)/lookup_bank/sdc_check/func_handoff_slow.txt \
 	$(call handoff_port_slack,base,search_reorder,search_reorder,slow,$(HANDOFF_SDC_SELFTEST)/port_shift.sdc,$(HANDOFF_SDC_SELFTEST)/port_slow.txt,plain)
 	$(call handoff_port_slack,base,search_reorder,search_reorder,fast,$(HANDOFF_SDC_SELFTEST)/port_shift.sdc,$(HANDOFF_SDC_SELFTEST)/port_fast.txt,plain)
 	! $(PYTHON) flow/scripts/sdc_compare.py --level search_reorder --mode shift --tolerance $(HANDOFF_SDC_TOLERANCE) \
-	  --corner slow $(BUILD)/search_reorder/sdc_check/shift_signed_off_slow.txt $(HANDOFF_SDC_SELFTEST)/port_slow.txt \
+	  --sdc $(HANDOFF_SDC_SELFTEST)/port_shift.sdc --corner slow $(BUILD)/search_reorder/sdc_check/shift_signed_off_slow.txt $(HANDOFF_SDC_SELFTEST)/port_slow.txt \
 	  --corner fast $(BUILD)/search_reorder/sdc_check/shift_signed_off_fast.txt $(HANDOFF_SDC_SELFTEST)/port_fast.txt \
 	  --out $(HANDOFF_SDC_SELFTEST)/port.txt 2>&1 | tee $(HANDOFF_SDC_SELFTEST)/port.log
 	grep -E -q 'slow: [1-9][0-9]* clock gates have their test enable held at 1 under the hand-off SDC' \
 	  $(HANDOFF_SDC_SELFTEST)/port.log
 	test ! -e $(HANDOFF_SDC_SELFTEST)/port.txt
+
+	spare=$$(awk '$$1 == "spares" && $$2 == "clk_core" { print $$10 }' \
+	  $(BUILD)/lookup_bank/reports/handoff_sdc_func.txt); \
+	test -n "$$spare"; \
+	awk -v pin="$$spare" '/-reference_pin/ { sub(/[{][^}]*[}]/, "{" pin "}") } { print }' \
+	  $(BUILD)/lookup_bank/views/lookup_bank_func.sdc > $(HANDOFF_SDC_SELFTEST)/spare_func.sdc; \
+	grep -F "{$$spare}" $(HANDOFF_SDC_SELFTEST)/spare_func.sdc
+	$(call handoff_port_slack,base,lookup_bank,lookup_bank,slow,$(HANDOFF_SDC_SELFTEST)/spare_func.sdc,$(HANDOFF_SDC_SELFTEST)/spare_slow.txt,plain)
+	$(call handoff_port_slack,base,lookup_bank,lookup_bank,fast,$(HANDOFF_SDC_SELFTEST)/spare_func.sdc,$(HANDOFF_SDC_SELFTEST)/spare_fast.txt,plain)
+	! $(PYTHON) flow/scripts/sdc_compare.py --level lookup_bank --mode func --tolerance $(HANDOFF_SDC_TOLERANCE) \
+	  --sdc $(HANDOFF_SDC_SELFTEST)/spare_func.sdc \
+	  --corner slow $(call sdc_selftest_signed_off,slow,func) $(HANDOFF_SDC_SELFTEST)/spare_slow.txt \
+	  --corner fast $(call sdc_selftest_signed_off,fast,func) $(HANDOFF_SDC_SELFTEST)/spare_fast.txt \
+	  --out $(HANDOFF_SDC_SELFTEST)/spare.txt 2>&1 | tee $(HANDOFF_SDC_SELFTEST)/spare.log
+	grep -q 'the reference pin spare_c[0-9]*_sdfhx1_[0-9]*/CLK is a spare flop' $(HANDOFF_SDC_SELFTEST)/spare.log
+	! grep -q 'ps apart' $(HANDOFF_SDC_SELFTEST)/spare.log
+	test ! -e $(HANDOFF_SDC_SELFTEST)/spare.txt
 
 .DEFAULT_GOAL := $(handoff_default_goal)

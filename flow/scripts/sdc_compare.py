@@ -4,7 +4,10 @@
 import argparse
 import math
 import os
+import re
 import sys
+
+from spare_list import SPARE_NAME
 
 COLUMNS = ("setup_ps", "hold_ps", "setup_no_crpr_ps", "hold_no_crpr_ps")
 COMPARED = ("setup_no_crpr_ps", "hold_no_crpr_ps")
@@ -52,6 +55,20 @@ def read_report(path):
     return header, ports
 
 
+REFERENCE_PIN = re.compile(r"-reference_pin\s+\[get_pins\s+\{([^{}\s]+)\}\]")
+
+
+def reference_pins(path):
+    with open(path) as handle:
+        text = handle.read()
+    pins = REFERENCE_PIN.findall(text)
+    if len(pins) != text.count("-reference_pin"):
+        raise ValueError(f"{path} names a reference pin that can't be read")
+    if not pins:
+        raise ValueError(f"{path} names no reference pin")
+    return pins
+
+
 def difference(signed, handoff):
     if math.isinf(signed) or math.isinf(handoff):
         return 0.0 if signed == handoff else math.inf
@@ -63,6 +80,7 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--mode", required=True)
     parser.add_argument("--tolerance", type=float, required=True, help="ps")
+    parser.add_argument("--sdc", required=True, help="the hand-off SDC that the hand-off reports were timed with")
     parser.add_argument("--corner", nargs=3, action="append", required=True,
                         metavar=("NAME", "SIGNED_OFF", "HANDOFF"), help="port reports of one corner")
     parser.add_argument("--out", required=True)
@@ -71,6 +89,15 @@ def main():
     label = f"sdc_compare {args.level} {args.mode}"
     faults = []
     rows = []
+
+    # a spare flop is there for an ECO to take, so it can't hold the port budgets' reference
+    try:
+        for pin in reference_pins(args.sdc):
+            if SPARE_NAME.match(pin.rsplit("/", 1)[0]):
+                faults.append(f"{args.sdc}: the reference pin {pin} is a spare flop")
+    except (OSError, ValueError) as error:
+        faults.append(str(error))
+
     for corner, signed_path, handoff_path in args.corner:
         try:
             signed_header, signed = read_report(signed_path)

@@ -4,6 +4,8 @@ import re
 import sys
 from collections import defaultdict
 
+from spare_list import SPARE_NAME
+
 SOURCE = re.compile(r"^\s*source\s+\S*/sdc\.tcl\s*$")
 AT_MEAN = re.compile(r"^(\s*set\s+\w+\s+)\[at_mean_arrival\s+(\w+)\]\s*$")
 PORT_CASE = re.compile(r"^\s*set_case_analysis\s+([01])\s+\[get_ports\s+\{?(\w+)\}?\]\s*$")
@@ -184,13 +186,20 @@ def main():
                                              or [0.0]) for corner in corners}
             return by_leaf[leaf]
 
+        # Spare flops are never taken. They stand in the spare clusters for a later ECO to use,
+        # away from the registers that the port budgets count from.
+        spares = {pin for pin in pins if SPARE_NAME.match(pin.rsplit("/", 1)[0])}
+        functional = [pin for pin in pins if pin not in spares]
+        if not functional:
+            sys.exit(f"sdc_reference: every register of {clock} is a spare flop")
+
         # A register behind a clock gate is a candidate only where the file leaves every gate's
         # enable free. Where it holds scan_en at its port, a timer may pass no rising edge through
         # a gate and leave the ports untimed. The reference must lie within the tolerance at both
         # edges in every corner, or the port budgets move by more than the tolerance against
         # sign-off's.
-        free = [pin for pin in pins if not any(tree.gated(pin) for tree in trees.values())]
-        allowed = free if gate_enables_held else pins
+        free = [pin for pin in functional if not any(tree.gated(pin) for tree in trees.values())]
+        allowed = free if gate_enables_held else functional
         if not allowed:
             sys.exit(f"sdc_reference: every register of {clock} lies behind a clock gate, and "
                      f"{args.sdc} holds scan_en at its port")
@@ -226,6 +235,10 @@ def main():
             verdict = "no worse than" if lost <= NOISE else f"{lost:.2f} ps worse than"
             names.append(f"credit {clock} on {len(registers)} output port registers {verdict} the helper's pins")
         names.append(f"latest {clock} {latest}")
+        if spares:
+            best_spare = min(sorted(spares), key=gap)
+            names.append(f"spares {clock} {len(spares)} spare flops left out, the nearest {best_spare} "
+                         f"at {gap(best_spare):.2f} ps")
 
         # the slack that each port may lose against sign-off, from the arrivals and credits
         for port, direction, pin in sorted(ports):
