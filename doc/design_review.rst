@@ -740,7 +740,8 @@ model are the protocol models, run by ``make model``.
      - A structural check traces every gate, register, macro and partition clock pin of the
        synthesized and routed netlists of both revisions to a clock port through buffers and gates
        alone. The survivors stay listed as misses of the simulation and proofs.
-     - ``make clock-polarity``, ``make clock-polarity-selftest`` (the bank's mutant, synthesized)
+     - ``make clock-polarity``, ``make clock-polarity-selftest`` (the bank's and the search
+       partition's mutants, synthesized)
    * - 73
      - Hold was repaired on the global routes, whose estimate put up to 22 ps more on a long net
        than its routed wire. In the first release 2.2 bank ``scan_in[5]`` kept 15.1 ps at FF on the

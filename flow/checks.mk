@@ -200,22 +200,33 @@ clock-polarity:
 	  $(call clock_polarity,$(call polarity_level,$(netlist)),$(BUILD)/$(netlist).v) | \
 	  tee $(POLARITY_BUILD)/$(subst /,_,$(netlist)).txt || status=1;) exit $$status
 
-# the check must fail on the bank synthesized with the clock of one entry gate of u_queue0 inverted
+# The check must fail on the bank synthesized with the clock of one entry gate of u_queue0
+# inverted, and on the search partition synthesized with the clock of the high half of one shadow
+# boundary inverted, each on that one clock gate alone.
 POLARITY_MUTANT = $(POLARITY_BUILD)/mutant
-POLARITY_PATCH = tests/cases/clock_polarity/queue0_entry2_clock_inverted.patch
+POLARITY_CASES = tests/cases/clock_polarity
+POLARITY_PATCH_lookup_bank = $(POLARITY_CASES)/queue0_entry2_clock_inverted.patch
+POLARITY_PATCH_search_reorder = $(POLARITY_CASES)/boundary5_high_clock_inverted.patch
+POLARITY_GATE_lookup_bank = u_queue0\.g_entry\[2\]\.u_gate\.u_cell
+POLARITY_GATE_search_reorder = u_boundaries\.shadow_boundary\[5\]\.u_high_gate\.u_cell
+
+# a copy of the RTL with the level's patch, synthesized by the level's own rule
+define polarity_mutant
+rm -rf $(POLARITY_MUTANT)/src_$(1)
+mkdir -p $(POLARITY_MUTANT)/src_$(1)
+cp -r rtl $(POLARITY_MUTANT)/src_$(1)/
+patch -s -p1 --no-backup-if-mismatch -d $(POLARITY_MUTANT)/src_$(1) < $(POLARITY_PATCH_$(1))
+$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(1).synth BUILD=$(POLARITY_MUTANT) \
+  $(1)_RTL_DIR=$(POLARITY_MUTANT)/src_$(1)/rtl
+! $(call clock_polarity,$(1),$(POLARITY_MUTANT)/$(1)/synth.v) | tee $(POLARITY_BUILD)/selftest_$(1).log
+grep -q '^clock polarity: FAIL $(POLARITY_GATE_$(1))/CLK (ICGx1_ASAP7_75t_L): clock inverted' \
+  $(POLARITY_BUILD)/selftest_$(1).log
+test $$(grep -c '^clock polarity: FAIL .*/CLK (ICG' $(POLARITY_BUILD)/selftest_$(1).log) -eq 1
+endef
 
 clock-polarity-selftest:
-	rm -rf $(POLARITY_MUTANT)/src
-	mkdir -p $(POLARITY_MUTANT)/src
-	cp -r rtl $(POLARITY_MUTANT)/src/
-	patch -s -p1 --no-backup-if-mismatch -d $(POLARITY_MUTANT)/src < $(POLARITY_PATCH)
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) lookup_bank.synth BUILD=$(POLARITY_MUTANT) \
-	  lookup_bank_RTL_DIR=$(POLARITY_MUTANT)/src/rtl
-	! $(call clock_polarity,lookup_bank,$(POLARITY_MUTANT)/lookup_bank/synth.v) | \
-	  tee $(POLARITY_BUILD)/selftest.log
-	grep -q '^clock polarity: FAIL u_queue0\.g_entry\[2\]\.u_gate\.u_cell/CLK (ICGx1_ASAP7_75t_L): clock inverted' \
-	  $(POLARITY_BUILD)/selftest.log
-	test $$(grep -c '^clock polarity: FAIL .*/CLK (ICG' $(POLARITY_BUILD)/selftest.log) -eq 1
+	$(call polarity_mutant,lookup_bank)
+	$(call polarity_mutant,search_reorder)
 
 # four-state run after reset, on the RTL, or with NETLIST=STAGE (synth, place, final) on the
 # netlists of that stage; PARTITION_NETLIST takes the partitions from another stage
