@@ -8,7 +8,7 @@ TARGET_LEFS = $(TECH_LEF) $(CELL_LEFS) \
 .PHONY: targets xcheck check-selftests targets-selftest xcheck-selftest cell-causes cell-causes-selftest \
   repeater-table repeater-table-selftest hold-buffers hold-buffers-selftest power-window \
   power-window-selftest register-groups hold-classes spare-list-selftest clock-polarity \
-  clock-polarity-selftest
+  clock-polarity-selftest released-layouts released-layouts-selftest
 
 # utilization, channels and Vt mix of the final layouts, and the IR drop of each level as its
 # sign-off run reports it, so this runs after sign-off
@@ -227,6 +227,34 @@ endef
 clock-polarity-selftest:
 	$(call polarity_mutant,lookup_bank)
 	$(call polarity_mutant,search_reorder)
+
+# final DEF and GDS of every level of both revisions, byte for byte as release 2.2 built them
+RELEASED_LAYOUTS = runs/release_2_2_layouts.sha256
+released_layouts = $(PYTHON) flow/scripts/released_layouts.py --list $(RELEASED_LAYOUTS) --build $(1)
+
+released-layouts:
+	$(call released_layouts,$(BUILD))
+
+# The check must fail on a copy of the build whose bank DEF has one cell changed from PLACED to
+# FIXED, naming that file alone, and on one that lacks the ECO top's GDS. The copy links every
+# other file.
+RELEASED_SELFTEST = $(CHECKS_BUILD)/released_layouts
+released_files = $(shell awk '!/^\#/ && NF == 2 { print $$2 }' $(RELEASED_LAYOUTS))
+
+released-layouts-selftest:
+	rm -rf $(RELEASED_SELFTEST)
+	$(foreach file,$(released_files),mkdir -p $(dir $(RELEASED_SELFTEST)/$(file)); \
+	  ln -s $(abspath $(BUILD)/$(file)) $(RELEASED_SELFTEST)/$(file);)
+	rm $(RELEASED_SELFTEST)/lookup_bank/final.def
+	sed '0,/ + PLACED ( /s// + FIXED ( /' $(BUILD)/lookup_bank/final.def > $(RELEASED_SELFTEST)/lookup_bank/final.def
+	test $$(diff $(BUILD)/lookup_bank/final.def $(RELEASED_SELFTEST)/lookup_bank/final.def | grep -c '^>') -eq 1
+	! $(call released_layouts,$(RELEASED_SELFTEST)) | tee $(RELEASED_SELFTEST)/changed.log
+	grep -q '^released layouts: FAIL lookup_bank/final.def: sha256 [0-9a-f]*, $(RELEASED_LAYOUTS) has ' \
+	  $(RELEASED_SELFTEST)/changed.log
+	test $$(grep -c '^released layouts: FAIL ' $(RELEASED_SELFTEST)/changed.log) -eq 1
+	rm $(RELEASED_SELFTEST)/route_lookup_eco/final.gds
+	! $(call released_layouts,$(RELEASED_SELFTEST)) | tee $(RELEASED_SELFTEST)/missing.log
+	grep -q "^released layouts: FAIL route_lookup_eco/final.gds: can't be read" $(RELEASED_SELFTEST)/missing.log
 
 # four-state run after reset, on the RTL, or with NETLIST=STAGE (synth, place, final) on the
 # netlists of that stage; PARTITION_NETLIST takes the partitions from another stage

@@ -44,6 +44,8 @@ SUITES = {
         ("sign-off of the top", f"{SIGNOFF} signoff/route_lookup.toml -j $(JOBS)", 0),
         ("ECO revision from the routed base bank: patch, layout, views, equivalence, shift",
          "make eco", 0),
+        ("final DEF and GDS of every level of both revisions as release 2.2 built them",
+         "make released-layouts", 0),
         ("sign-off of the ECO bank", f"{SIGNOFF} signoff/lookup_bank_eco.toml -j $(JOBS) "
          "--out build/signoff/lookup_bank_eco", 0),
         ("sign-off of the ECO top", f"{SIGNOFF} signoff/route_lookup_eco.toml -j $(JOBS) "
@@ -62,7 +64,7 @@ SUITES = {
         ("four-state check after reset with the ECO banks", "make eco-xcheck", 0),
         ("clock polarity of the synthesized and routed netlists of both revisions", "make clock-polarity", 0),
         ("own checks on their failing cases", "make check-selftests flat-selftest handoff-selftest handoff-sdc-selftest lookup_bank.spare-map-selftest "
-         "clock-polarity-selftest reference-table-selftest reference-gap-selftest route_lookup.key-inputs-selftest "
+         "clock-polarity-selftest released-layouts-selftest reference-table-selftest reference-gap-selftest route_lookup.key-inputs-selftest "
          "lookup_bank.chain-check-selftest search_reorder.chain-check-selftest route_lookup.chain-check-selftest", 0),
         ("hand-off views of both revisions", "make handoff HANDOFF_REVISIONS='base eco'", 0),
     ],
