@@ -8,7 +8,7 @@ TARGET_LEFS = $(TECH_LEF) $(CELL_LEFS) \
 .PHONY: targets xcheck check-selftests targets-selftest xcheck-selftest cell-causes cell-causes-selftest \
   repeater-table repeater-table-selftest hold-buffers hold-buffers-selftest power-window \
   power-window-selftest register-groups hold-classes spare-list-selftest clock-polarity \
-  clock-polarity-selftest
+  clock-polarity-selftest released-layouts released-layouts-selftest
 
 # utilization, channels and Vt mix of the final layouts, and the IR drop of each level as its
 # sign-off run reports it, so this runs after sign-off
@@ -200,22 +200,61 @@ clock-polarity:
 	  $(call clock_polarity,$(call polarity_level,$(netlist)),$(BUILD)/$(netlist).v) | \
 	  tee $(POLARITY_BUILD)/$(subst /,_,$(netlist)).txt || status=1;) exit $$status
 
-# the check must fail on the bank synthesized with the clock of one entry gate of u_queue0 inverted
+# The check must fail on the bank synthesized with the clock of one entry gate of u_queue0
+# inverted, and on the search partition synthesized with the clock of the high half of one shadow
+# boundary inverted, each on that one clock gate alone.
 POLARITY_MUTANT = $(POLARITY_BUILD)/mutant
-POLARITY_PATCH = tests/cases/clock_polarity/queue0_entry2_clock_inverted.patch
+POLARITY_CASES = tests/cases/clock_polarity
+POLARITY_PATCH_lookup_bank = $(POLARITY_CASES)/queue0_entry2_clock_inverted.patch
+POLARITY_PATCH_search_reorder = $(POLARITY_CASES)/boundary5_high_clock_inverted.patch
+POLARITY_GATE_lookup_bank = u_queue0\.g_entry\[2\]\.u_gate\.u_cell
+POLARITY_GATE_search_reorder = u_boundaries\.shadow_boundary\[5\]\.u_high_gate\.u_cell
+
+# a copy of the RTL with the level's patch, synthesized by the level's own rule
+define polarity_mutant
+rm -rf $(POLARITY_MUTANT)/src_$(1)
+mkdir -p $(POLARITY_MUTANT)/src_$(1)
+cp -r rtl $(POLARITY_MUTANT)/src_$(1)/
+patch -s -p1 --no-backup-if-mismatch -d $(POLARITY_MUTANT)/src_$(1) < $(POLARITY_PATCH_$(1))
+$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(1).synth BUILD=$(POLARITY_MUTANT) \
+  $(1)_RTL_DIR=$(POLARITY_MUTANT)/src_$(1)/rtl
+! $(call clock_polarity,$(1),$(POLARITY_MUTANT)/$(1)/synth.v) | tee $(POLARITY_BUILD)/selftest_$(1).log
+grep -q '^clock polarity: FAIL $(POLARITY_GATE_$(1))/CLK (ICGx1_ASAP7_75t_L): clock inverted' \
+  $(POLARITY_BUILD)/selftest_$(1).log
+test $$(grep -c '^clock polarity: FAIL .*/CLK (ICG' $(POLARITY_BUILD)/selftest_$(1).log) -eq 1
+endef
 
 clock-polarity-selftest:
-	rm -rf $(POLARITY_MUTANT)/src
-	mkdir -p $(POLARITY_MUTANT)/src
-	cp -r rtl $(POLARITY_MUTANT)/src/
-	patch -s -p1 --no-backup-if-mismatch -d $(POLARITY_MUTANT)/src < $(POLARITY_PATCH)
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) lookup_bank.synth BUILD=$(POLARITY_MUTANT) \
-	  lookup_bank_RTL_DIR=$(POLARITY_MUTANT)/src/rtl
-	! $(call clock_polarity,lookup_bank,$(POLARITY_MUTANT)/lookup_bank/synth.v) | \
-	  tee $(POLARITY_BUILD)/selftest.log
-	grep -q '^clock polarity: FAIL u_queue0\.g_entry\[2\]\.u_gate\.u_cell/CLK (ICGx1_ASAP7_75t_L): clock inverted' \
-	  $(POLARITY_BUILD)/selftest.log
-	test $$(grep -c '^clock polarity: FAIL .*/CLK (ICG' $(POLARITY_BUILD)/selftest.log) -eq 1
+	$(call polarity_mutant,lookup_bank)
+	$(call polarity_mutant,search_reorder)
+
+# final DEF and GDS of every level of both revisions, byte for byte as release 2.2 built them
+RELEASED_LAYOUTS = runs/release_2_2_layouts.sha256
+released_layouts = $(PYTHON) flow/scripts/released_layouts.py --list $(RELEASED_LAYOUTS) --build $(1)
+
+released-layouts:
+	$(call released_layouts,$(BUILD))
+
+# The check must fail on a copy of the build whose bank DEF has one cell changed from PLACED to
+# FIXED, naming that file alone, and on one that lacks the ECO top's GDS. The copy links every
+# other file.
+RELEASED_SELFTEST = $(CHECKS_BUILD)/released_layouts
+released_files = $(shell awk '!/^\#/ && NF == 2 { print $$2 }' $(RELEASED_LAYOUTS))
+
+released-layouts-selftest:
+	rm -rf $(RELEASED_SELFTEST)
+	$(foreach file,$(released_files),mkdir -p $(dir $(RELEASED_SELFTEST)/$(file)); \
+	  ln -s $(abspath $(BUILD)/$(file)) $(RELEASED_SELFTEST)/$(file);)
+	rm $(RELEASED_SELFTEST)/lookup_bank/final.def
+	sed '0,/ + PLACED ( /s// + FIXED ( /' $(BUILD)/lookup_bank/final.def > $(RELEASED_SELFTEST)/lookup_bank/final.def
+	test $$(diff $(BUILD)/lookup_bank/final.def $(RELEASED_SELFTEST)/lookup_bank/final.def | grep -c '^>') -eq 1
+	! $(call released_layouts,$(RELEASED_SELFTEST)) | tee $(RELEASED_SELFTEST)/changed.log
+	grep -q '^released layouts: FAIL lookup_bank/final.def: sha256 [0-9a-f]*, $(RELEASED_LAYOUTS) has ' \
+	  $(RELEASED_SELFTEST)/changed.log
+	test $$(grep -c '^released layouts: FAIL ' $(RELEASED_SELFTEST)/changed.log) -eq 1
+	rm $(RELEASED_SELFTEST)/route_lookup_eco/final.gds
+	! $(call released_layouts,$(RELEASED_SELFTEST)) | tee $(RELEASED_SELFTEST)/missing.log
+	grep -q "^released layouts: FAIL route_lookup_eco/final.gds: can't be read" $(RELEASED_SELFTEST)/missing.log
 
 # four-state run after reset, on the RTL, or with NETLIST=STAGE (synth, place, final) on the
 # netlists of that stage; PARTITION_NETLIST takes the partitions from another stage
