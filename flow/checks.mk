@@ -13,7 +13,7 @@ TARGET_LEFS = $(TECH_LEF) $(CELL_LEFS) \
 # utilization, channels and Vt mix of the final layouts, and the IR drop of each level as its
 # sign-off run reports it, so this runs after sign-off
 targets:
-	$(PYTHON) scripts/check_targets.py --all --build $(BUILD) --lef $(TARGET_LEFS)
+	$(PYTHON) scripts/check_targets.py --all --build $(BUILD) --lef $(TARGET_LEFS) $(TARGETS_OPTIONS)
 
 # placed cells of each level by the step that added them, from the routed DEF or from
 # CELL_CAUSES_STAGE (place, scan, cts, groute)

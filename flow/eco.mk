@@ -254,4 +254,18 @@ $(ECO).equiv: $(ECO_DIR)/equiv.ok
 $(ECO).scan-sim: $(ECO_DIR)/scan_sim.ok
 $(ECO).final: $(ECO).gds $(ECO).abstract $(ECO).equiv $(ECO).scan-sim
 
+# the ECO's slack through the spares of each level against the flow's setup and hold margins;
+# the check must fail on a report with one level short of each
+ECO_MARGINS = $(PYTHON) flow/scripts/eco_margins.py --settings flow/setup.tcl flow/$(ECO_BASE)/setup.tcl \
+  $(call product_settings,$(ECO_BASE))
+
+.PHONY: eco-margins eco-margins-selftest
+eco-margins: $(ECO_DIR)/final.odb
+	$(ECO_MARGINS) --report $(ECO_DIR)/reports/eco_level_slack.txt
+
+eco-margins-selftest:
+	@mkdir -p $(BUILD)/checks
+	! $(ECO_MARGINS) --report tests/cases/eco_margins/short_hold.txt | tee $(BUILD)/checks/eco_margins_selftest.log
+	grep -q '^eco margins: FAIL, u_level4, u_level1 under' $(BUILD)/checks/eco_margins_selftest.log
+
 .DEFAULT_GOAL := $(eco_default_goal)

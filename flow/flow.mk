@@ -98,6 +98,7 @@ define level_rules
 $(1)_RTL_DIR ?= rtl
 $(1)_RTL ?= $$($(1)_RTL_DIR)/$(1).sv
 $(1)_SDC ?= flow/constraints/$(1)_func.sdc
+$(1)_SYNTH_SDC ?= $$($(1)_SDC)
 
 $(1)_PNR_ENV = LEVEL=$(1) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
   BUILD_DIR=$(BUILD)/$(1) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
@@ -106,7 +107,7 @@ $(1)_PNR_ENV = LEVEL=$(1) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
 
 # synthesis
 $(BUILD)/$(1)/synth.sha256: FORCE
-	@$(stage_hash) $$@ $$(wildcard $$($(1)_RTL_DIR)/*.sv) $$($(1)_RTL) $$($(1)_SDC) $(SYNTH_SCRIPT) \
+	@$(stage_hash) $$@ $$(wildcard $$($(1)_RTL_DIR)/*.sv) $$($(1)_RTL) $$($(1)_SYNTH_SDC) $(SYNTH_SCRIPT) \
 	  --value "libs=$(SS_LIBS) $(foreach macro,$($(1)_MACROS),$(LIB_DIR)/$(macro).lib)" \
 	  --value "dont_use=$(DONT_USE)" --value "blackboxes=$($(1)_BLOCKS)" \
 	  --value "tool=$$(shell $(SYNTH_VERSION))"
@@ -116,7 +117,7 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sha256
 	rm -rf $(BUILD)/$(1)/synth/stages
 	THREADS=$(THREADS) SYNTH_TOP=$(1) SYNTH_RTL_DIR=$$($(1)_RTL_DIR) \
 	SYNTH_SOURCES="$$($(1)_RTL_DIR)/rl_pkg.sv $$($(1)_RTL)" \
-	SYNTH_BLACKBOXES="$($(1)_BLOCKS)" SYNTH_SDC=$$($(1)_SDC) SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_BLACKBOXES="$($(1)_BLOCKS)" SYNTH_SDC=$$($(1)_SYNTH_SDC) SYNTH_SDC_DIR=/opt/signoff \
 	SYNTH_LIBERTY="$(SS_LIBS) $(foreach macro,$($(1)_MACROS),$(LIB_DIR)/$(macro).lib)" \
 	SYNTH_DONT_USE="$(DONT_USE)" \
 	SYNTH_STAGES=$(BUILD)/$(1)/synth/stages SYNTH_REPORTS=$(BUILD)/$(1)/synth/reports \

@@ -166,21 +166,39 @@ class Targets:
             self.result("channels", TOP, f"{len(boxes)} partitions in {source}, not "
                         f"{PARTITION_INSTANCES}", False)
             return
-        boxes.sort()
         widths, faults = [], []
-        for west, east in zip(boxes, boxes[1:]):
-            if east[1] >= west[3] or west[1] >= east[3]:
-                faults.append(f"{west[4]} and {east[4]} are not in one row")
-                continue
-            width = east[0] - west[2]
-            widths.append(width)
-            if not CHANNEL_LIMITS[0] - 1e-6 <= width <= CHANNEL_LIMITS[1] + 1e-6:
-                faults.append(f"{west[4]} to {east[4]} {width:.2f} um")
+        for axis in (0, 1):
+            across = 1 - axis
+            for first in boxes:
+                beyond = [box for box in boxes if box[axis] >= first[axis + 2]
+                          and box[across] < first[across + 2] and first[across] < box[across + 2]]
+                if not beyond:
+                    continue
+                second = min(beyond, key=lambda box: box[axis])
+                width = second[axis] - first[axis + 2]
+                widths.append(width)
+                if not CHANNEL_LIMITS[0] - 1e-6 <= width <= CHANNEL_LIMITS[1] + 1e-6:
+                    faults.append(f"{first[4]} to {second[4]} {width:.2f} um")
+        if not widths:
+            faults.append("no two partitions face each other")
         text = f"{', '.join(f'{width:.2f}' for width in widths)} um in {source}, " \
                f"{CHANNEL_LIMITS[0]:g} to {CHANNEL_LIMITS[1]:g} um"
         if faults:
             text += f" ({'; '.join(faults)})"
         self.result("channels", TOP, text, not faults)
+
+    # the square derivative's die, width equal to height on the manufacturing grid
+    def check_square(self):
+        path = self.level_file(TOP, "final.def")
+        if not os.path.exists(path):
+            path = self.level_file(TOP, "place.def")
+        if not os.path.exists(path):
+            self.result("square", TOP, "cannot be measured, no final.def or place.def", False)
+            return
+        x0, y0, x1, y1 = Def(path).die
+        width, height = x1 - x0, y1 - y0
+        self.result("square", TOP, f"die {width:.3f} x {height:.3f} um in {os.path.basename(path)}",
+                    abs(width - height) < 0.0005)
 
     # threshold-voltage mix
     def check_vt_mix(self, level):
@@ -270,6 +288,8 @@ class Targets:
                 self.check_utilization(level)
             else:
                 self.check_channels()
+                if self.args.square:
+                    self.check_square()
             self.check_vt_mix(level)
         if TOP in levels:
             self.check_ir_split()
@@ -290,6 +310,7 @@ def main():
     parser.add_argument("--reports", help="folder of the sign-off runs (default BUILD/signoff)")
     parser.add_argument("--run", action="append", default=[], metavar="LEVEL=RUN",
                         help="the run folder of a level, if not named after it")
+    parser.add_argument("--square", action="store_true", help="the die must be square")
     args = parser.parse_args()
     sys.exit(Targets(args).run())
 

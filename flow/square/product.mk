@@ -7,6 +7,22 @@ include tools/product.mk
 PNR_RUN = $(PNR_PRODUCT_RUN)
 PRODUCT_STAGE_INPUTS = --input flow/scripts/product.tcl --input $(PNR_PRODUCT_SCRIPT)
 
-# lookup_bank_SDC = flow/square/constraints/lookup_bank_func.sdc
-# search_reorder_SDC = flow/square/constraints/search_reorder_func.sdc
+# the partitions' constraints with the square's port budgets
+$(foreach level,lookup_bank search_reorder,$(foreach mode,func shift,\
+  $(eval $(level)_SDC_$(mode) = flow/square/constraints/$(level)_$(mode).sdc)))
+lookup_bank_SDC = $(lookup_bank_SDC_func)
+search_reorder_SDC = $(search_reorder_SDC_func)
+
+# Synthesis reads the 2:1 block's constraints, which hold the same clocks, so both products take
+# one netlist. Its constraint reader reads no file outside the constraints' own folder, and the
+# square's files source the 2:1 ones.
+lookup_bank_SYNTH_SDC = flow/constraints/lookup_bank_func.sdc
+search_reorder_SYNTH_SDC = flow/constraints/search_reorder_func.sdc
+
+# Those source the 2:1 block's constraints and their budgets, so every stage hashes them too.
+PRODUCT_STAGE_INPUTS += $(foreach file,$(wildcard flow/constraints/*.sdc flow/square/constraints/*.sdc),--input $(file))
 FLOORPLAN_route_lookup = flow/square/route_lookup/floorplan.tcl
+FLOORPLAN_search_reorder = flow/square/search_reorder/floorplan.tcl
+
+# make targets: the die must be square
+TARGETS_OPTIONS = --square

@@ -5,11 +5,11 @@ set bank_row {u_bank0 u_bank1 u_bank2 u_bank3}
 set strip_partition u_search
 set square_channel 10.0
 
-# pins: keys in at the west edge and results out at the east edge, both low beside the strip,
+# pins: keys in at the west edge and results out at the east edge, beside and above the strip,
 # the register bus on the north edge and test control on the south edge
 set pin_groups {
-  {left low {key0_* key1_*}}
-  {right low {result0_* result1_*}}
+  {left 2-100 {key0_* key1_*}}
+  {right 2-100 {result0_* result1_*}}
   {top all {ahb_* irq clk_fabric rst_fabric_n}}
   {bottom all {rst_core_n scan_* test_mode}}
 }
