@@ -132,6 +132,7 @@ $(BUILD)/$(1)/floorplan.sha256: FORCE $(BUILD)/$(1)/synth.v $$($(1)_VIEWS)
 	@$(stage_hash) $$@ $(BUILD)/$(1)/synth.v $$($(1)_SDC) $$($(1)_VIEWS) flow/setup.tcl \
 	  flow/scripts/load.tcl flow/scripts/floorplan.tcl flow/scripts/pins.tcl flow/scripts/macros.tcl \
 	  flow/scripts/grid.tcl flow/scripts/scan_swap.tcl flow/$(1)/setup.tcl $(call product_settings,$(1)) $(FLOORPLAN_$(1)) \
+	  $(FLOORPLAN_INPUTS_$(1)) \
 	  --value "libs=$(SS_LIBS)" --value "tool=$$(shell $(PNR_VERSION))"
 
 $(BUILD)/$(1)/floorplan.odb $(BUILD)/$(1)/floorplan.def &: $(BUILD)/$(1)/floorplan.sha256

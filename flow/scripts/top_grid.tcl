@@ -170,9 +170,36 @@ proc check_bank_straps {banks} {
     from their pin rows" [llength $banks] [ord::dbu_to_microns $least]]
 }
 
+# stretch of its edge (dbu) that a side pin's group gives it
+proc pin_stretch {name die} {
+  global pin_groups
+  set base [lindex [split $name {[}] 0]
+  foreach group $pin_groups {
+    lassign $group side span patterns
+    if {$side ni {left right}} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern $name] || [string match $pattern $base]} {
+        set low [$die yMin]
+        set high [$die yMax]
+        set middle [expr {($low + $high) / 2}]
+        switch $span {
+          all {return [list $low $high]}
+          low {return [list $low $middle]}
+          high {return [list $middle $high]}
+        }
+        lassign [split $span -] from to
+        return [list [ord::microns_to_dbu $from] [ord::microns_to_dbu $to]]
+      }
+    }
+  }
+  error "floorplan: side pin $name belongs to no pin group"
+}
+
 # The M6 strap pairs end 0.8 um inside the west and east die edges. A pin on those edges level
 # with a strap has no way out on M6, and the router left a short M5 stub there (min area), so
-# such pins move to the nearest free M6 track beside the pair.
+# such pins move to the nearest free M6 track beside the pair within their group's stretch.
 proc move_pins_off_straps {} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
@@ -196,9 +223,11 @@ proc move_pins_off_straps {} {
     if {![strap_level $y $spans]} {
       continue
     }
-    for {set step 1} {$step < 200} {incr step} {
+    lassign [pin_stretch $name $die] low high
+    set found ""
+    for {set step 1} {$step < 200 && $found eq ""} {incr step} {
       foreach candidate [list [expr {$y + $step * $track}] [expr {$y - $step * $track}]] {
-        if {[strap_level $candidate $spans]} {
+        if {$candidate < $low + $track || $candidate > $high - $track || [strap_level $candidate $spans]} {
           continue
         }
         set clash 0
@@ -208,16 +237,17 @@ proc move_pins_off_straps {} {
           }
         }
         if {!$clash} {
+          set found $candidate
           break
         }
       }
-      if {![strap_level $candidate $spans] && !$clash} {
-        break
-      }
+    }
+    if {$found eq ""} {
+      error "floorplan: no free M6 track for pin $name within its stretch"
     }
     place_pin -pin_name $name -layer M6 -location [list [ord::dbu_to_microns $x] \
-      [ord::dbu_to_microns $candidate]] -force_to_die_boundary
-    lappend taken $candidate
+      [ord::dbu_to_microns $found]] -force_to_die_boundary
+    lappend taken $found
     incr moved
   }
   puts "floorplan: $moved side pins moved off the M6 strap pairs"

@@ -22,6 +22,7 @@ search_reorder_SYNTH_SDC = flow/constraints/search_reorder_func.sdc
 # Those source the 2:1 block's constraints and their budgets, so every stage hashes them too.
 PRODUCT_STAGE_INPUTS += $(foreach file,$(wildcard flow/constraints/*.sdc flow/square/constraints/*.sdc),--input $(file))
 FLOORPLAN_route_lookup = flow/square/route_lookup/floorplan.tcl
+FLOORPLAN_INPUTS_route_lookup = flow/scripts/top_grid.tcl
 FLOORPLAN_search_reorder = flow/square/search_reorder/floorplan.tcl
 
 # make targets: the die must be square
