@@ -127,7 +127,7 @@ endef
 # corner a session: revision, level, folder, mode
 define handoff_sdc_rules
 $(BUILD)/$(3)/handoff_sdc_$(4).sha256: FORCE $(call handoff_inputs,$(1),$(2),$(3))
-	@$(stage_hash) $$@ $(call handoff_inputs,$(1),$(2),$(3)) flow/constraints/$(2)_$(4).sdc \
+	@$(stage_hash) $$@ $(call handoff_inputs,$(1),$(2),$(3)) $(call mode_sdc,$(2),$(4)) \
 	  flow/scripts/handoff_sdc.tcl flow/scripts/scan_shift.tcl flow/scripts/sdc_reference.py \
 	  --value "libs=$(SS_LIBS) $(FF_LIBS)" \
 	  --value "tolerance=$(HANDOFF_SDC_TOLERANCE)" --value "classes=$(HANDOFF_PORT_CLASSES)" \
@@ -137,24 +137,24 @@ $(BUILD)/$(3)/views/$(2)_$(4).sdc $(BUILD)/$(3)/reports/handoff_sdc_$(4).txt &: 
 	@mkdir -p $(BUILD)/$(3)/views $(BUILD)/$(3)/reports $(BUILD)/$(3)/logs
 	$(foreach corner,$(HANDOFF_SDC_CORNERS),
 	$(call handoff_env,$(1),$(2),$(3)) LIBERTY="$(call handoff_liberty,$(1),$(2),$(3),$(corner))" \
-	  SPEF=$(BUILD)/$(3)/views/$(2)_$(corner).spef SDC=flow/constraints/$(2)_$(4).sdc \
+	  SPEF=$(BUILD)/$(3)/views/$(2)_$(corner).spef SDC=$(call mode_sdc,$(2),$(4)) \
 	  ARRIVALS=$(BUILD)/$(3)/reports/clock_arrivals_$(4)_$(corner).txt \
 	  $(PNR_RUN) flow/scripts/handoff_sdc.tcl 2>&1 | tee $(BUILD)/$(3)/logs/handoff_sdc_$(4)_$(corner).log)
-	$(PYTHON) flow/scripts/sdc_reference.py --sdc flow/constraints/$(2)_$(4).sdc \
+	$(PYTHON) flow/scripts/sdc_reference.py --sdc $(call mode_sdc,$(2),$(4)) \
 	  --arrivals $(foreach corner,$(HANDOFF_SDC_CORNERS),$(corner)=$(BUILD)/$(3)/reports/clock_arrivals_$(4)_$(corner).txt) \
 	  --tolerance $(HANDOFF_SDC_TOLERANCE) $(HANDOFF_PORT_CLASSES) \
 	  --out $(BUILD)/$(3)/views/$(2)_$(4).sdc --report $(BUILD)/$(3)/reports/handoff_sdc_$(4).txt
 
 $(BUILD)/$(3)/sdc_check/$(4).sha256: FORCE $(call handoff_inputs,$(1),$(2),$(3)) $(BUILD)/$(3)/views/$(2)_$(4).sdc
 	@$(stage_hash) $$@ $(call handoff_inputs,$(1),$(2),$(3)) $(BUILD)/$(3)/views/$(2)_$(4).sdc \
-	  flow/constraints/$(2)_$(4).sdc flow/scripts/port_slack.tcl flow/scripts/scan_shift.tcl tools/tools.mk \
+	  $(call mode_sdc,$(2),$(4)) flow/scripts/port_slack.tcl flow/scripts/scan_shift.tcl tools/tools.mk \
 	  --value "libs=$(SS_LIBS) $(FF_LIBS)" --value "tool=$$(shell $(PNR_VERSION))"
 
 $(foreach corner,$(HANDOFF_SDC_CORNERS),$(BUILD)/$(3)/sdc_check/$(4)_signed_off_$(corner).txt \
     $(BUILD)/$(3)/sdc_check/$(4)_handoff_$(corner).txt) &: $(BUILD)/$(3)/sdc_check/$(4).sha256
 	rm -f $$(@D)/$(4)_*.txt $$(@D)/$(4)_*.log
 	$(foreach corner,$(HANDOFF_SDC_CORNERS),
-	$(call handoff_port_slack,$(1),$(2),$(3),$(corner),flow/constraints/$(2)_$(4).sdc,$$(@D)/$(4)_signed_off_$(corner).txt,signed_off)
+	$(call handoff_port_slack,$(1),$(2),$(3),$(corner),$(call mode_sdc,$(2),$(4)),$$(@D)/$(4)_signed_off_$(corner).txt,signed_off)
 	$(call handoff_port_slack,$(1),$(2),$(3),$(corner),$(BUILD)/$(3)/views/$(2)_$(4).sdc,$$(@D)/$(4)_handoff_$(corner).txt,plain))
 	@if grep -E '$(PNR_UNMATCHED)' $$(@D)/$(4)_*.log; then \
 	  echo "hand-off SDC check: a constraint of $(2) $(4) matches nothing"; exit 1; fi
@@ -300,7 +300,7 @@ handoff-sdc-selftest: $(BUILD)/lookup_bank/sdc_check/func_handoff_slow.txt \
 	grep -E -q '^handoff_slack lookup_bank func: fast: port \S+ hold slack is -[0-9.]+ ps with CRPR' \
 	  $(HANDOFF_SDC_SELFTEST)/hold.log
 	test ! -e $(HANDOFF_SDC_SELFTEST)/hold.txt
-	! $(PYTHON) flow/scripts/sdc_reference.py --sdc flow/constraints/lookup_bank_shift.sdc \
+	! $(PYTHON) flow/scripts/sdc_reference.py --sdc $(call mode_sdc,lookup_bank,shift) \
 	  --arrivals $(foreach corner,$(HANDOFF_SDC_CORNERS),$(corner)=tests/cases/handoff_sdc/gated_near_mean.txt) \
 	  --tolerance $(HANDOFF_SDC_TOLERANCE) --out $(HANDOFF_SDC_SELFTEST)/gated.sdc \
 	  --report $(HANDOFF_SDC_SELFTEST)/gated.txt 2>&1 | tee $(HANDOFF_SDC_SELFTEST)/gated.log
