@@ -136,6 +136,60 @@ Note the following about the views:
 builds a level in a folder of its own, as ``LEVEL:FOLDER`` (``lookup_bank:lookup_bank_eco``).
 ``make handoff HANDOFF_REVISIONS="base eco"`` builds both revisions once the ECO layout exists.
 
+Views of the square derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The square derivative has the RTL, clocks, modes and ports of the 2:1 block with outlines and
+layouts of its own, and is built with ``make PRODUCT=square`` in ``build/square/``. A chip library
+that holds both products keeps one cell of each name, so the square's hand-off names its levels
+``route_lookup_square``, ``lookup_bank_square`` and ``search_reorder_square`` (``LEVEL_PRODUCT``).
+``make PRODUCT=square handoff HANDOFF_REVISIONS="base eco"`` writes each level to
+``build/square/handoff/REVISION/LEVEL_square/``, with every file named after the new cell
+(``route_lookup_square.gds``, ``route_lookup_square_slow.lib``). The sign-off runs keep the RTL's
+names, and only the hand-off copies are renamed. Without ``PRODUCT``, ``make handoff`` writes the
+2:1 block's views exactly as before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - View
+     - Names changed
+   * - GDS
+     - The level's cell. In the top's GDS also each partition's cell and the partition's vias,
+       which carry the partition's name (``lookup_bank_VIA_VIA12`` becomes
+       ``lookup_bank_square_VIA_VIA12``).
+   * - LEF
+     - ``MACRO``, ``FOREIGN`` and ``END``.
+   * - Liberty
+     - The library (``lookup_bank_square_slow``) and the cell.
+   * - Netlist
+     - The level's module, and in the top the partitions' modules that it instantiates.
+   * - SPEF
+     - ``*DESIGN``, and in the top the partitions' cells on their pins (``*D``).
+   * - SDC
+     - Every word that is a level's name and is not followed by ``/``. The release 2.2 SDCs hold
+       none. Instance names such as ``u_bank0`` stay.
+   * - Spare list, chain list, limits
+     - The file name only.
+
+The GDS is written again by KLayout without timestamps. Every cell keeps its shapes and
+instances, but the file's bytes differ from the routed level's ``final.gds``.
+
+Once written, every view of a level is read back, and the target stops when a view still defines,
+instantiates or names a cell, module, library or design of a 2:1 level's name, or a cell whose name
+begins with one (a partition's vias). It also stops when the GDS's top cell, the LEF's macro, the
+Liberty library and cell, the netlist's module or the SPEF's design is not the new name, and when
+the top's GDS, netlist or SPEF lacks a partition's new name. ``rename_check.txt`` beside the views
+gives the level names found in each view, and the manifest lists the renamed files.
+``make PRODUCT=square handoff-names-selftest`` shows the check refusing the top's GDS, netlist and
+SPEF renamed with the bank left out, a function SDC that sets the top's old design, the bank's LEF
+copied without a rename and a Liberty file whose cell keeps the bank's old name
+(``tests/cases/handoff_names``).
+
+The limits and the records that a product's manifests name are still those of the 2:1 block
+(``signoff/LEVEL.limits.toml``, ``HANDOFF_RECORDS_base`` and ``HANDOFF_RECORDS_eco``).
+
 Stand-alone constraints
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -807,6 +861,11 @@ Verification status
        and holds another level's netlist and another corner's Liberty
      - built, and refused as it should be
      - ``make handoff``, ``make handoff-selftest``
+   * - Cell names of the square's hand-off views read back, and the same check on views that keep
+       a 2:1 name
+     - no old name in any view of either revision, and the six faulty views refused, on copies of
+       the release 2.2 views standing in for the square's layouts
+     - ``make PRODUCT=square handoff``, ``make PRODUCT=square handoff-names-selftest``
    * - Port slack with CRPR under the hand-off SDCs at SS and FF in a plain session, and its
        checks on the bank's hand-off SDC with a 100 ps hold uncertainty and on the search
        partition's shift SDC (gated reference) with ``scan_en`` held at the port

@@ -31,6 +31,18 @@ handoff_views = $(1).gds $(1).lef $(1).v \
   $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc) $(1).limits.toml $(1)_spares.txt $(1)_scan_chains.txt
 
+# A chip library that holds the 2:1 block and a product keeps one cell of each name, so a
+# product's hand-off names every level LEVEL_PRODUCT in its views, its files and its folders. The
+# sign-off runs keep the RTL's names, and only the copies are renamed.
+handoff_name = $(1)$(if $(PRODUCT),_$(PRODUCT))
+HANDOFF_RENAMES = $(foreach level,$(LEVELS),$(level)=$(call handoff_name,$(level)))
+handoff_rename = $(PYTHON) flow/scripts/handoff_rename.py --rename $(HANDOFF_RENAMES)
+ifeq ($(PRODUCT),)
+handoff_copy = cp $$< $$@.tmp
+else
+handoff_copy = $(handoff_rename) --in $$< --out $$@.tmp
+endif
+
 # every LEVEL:FOLDER pair once, and the tops among them with their revision
 handoff_pairs = $(sort $(foreach revision,$(HANDOFF_REVISIONS),$(foreach entry,$(HANDOFF_$(revision)),\
   $(call handoff_level,$(entry)):$(call handoff_folder,$(entry)))))
@@ -160,60 +172,77 @@ $(foreach corner,$(HANDOFF_SDC_CORNERS),$(BUILD)/$(3)/sdc_check/$(4)_signed_off_
 	  echo "hand-off SDC check: a constraint of $(2) $(4) matches nothing"; exit 1; fi
 endef
 
-# copies of one level's views and their manifest: revision, level, folder
+# copies of one level's views and their manifest: revision, level, folder, the level's name in the
+# hand-off
 define handoff_rules
-handoff_files_$(1)_$(2) = $(addprefix $(HANDOFF)/$(1)/$(2)/,$(call handoff_views,$(2)))
+handoff_files_$(1)_$(2) = $(addprefix $(HANDOFF)/$(1)/$(4)/,$(call handoff_views,$(4)))
 
-$(HANDOFF)/$(1)/$(2)/$(2).gds: $(BUILD)/$(3)/final.gds
-$(HANDOFF)/$(1)/$(2)/$(2).v: $(BUILD)/$(3)/final.v
+$(HANDOFF)/$(1)/$(4)/$(4).gds: $(BUILD)/$(3)/final.gds
+$(HANDOFF)/$(1)/$(4)/$(4).v: $(BUILD)/$(3)/final.v
 $(foreach corner,$(HANDOFF_CORNERS),
-$(HANDOFF)/$(1)/$(2)/$(2)_$(corner).lib: $(BUILD)/$(3)/views/$(2)_$(corner).lib
-$(HANDOFF)/$(1)/$(2)/$(2)_$(corner).spef: $(BUILD)/$(3)/views/$(2)_$(corner).spef)
+$(HANDOFF)/$(1)/$(4)/$(4)_$(corner).lib: $(BUILD)/$(3)/views/$(2)_$(corner).lib
+$(HANDOFF)/$(1)/$(4)/$(4)_$(corner).spef: $(BUILD)/$(3)/views/$(2)_$(corner).spef)
 $(foreach mode,$(HANDOFF_MODES),
-$(HANDOFF)/$(1)/$(2)/$(2)_$(mode).sdc: $(BUILD)/$(3)/views/$(2)_$(mode).sdc)
-$(HANDOFF)/$(1)/$(2)/$(2).limits.toml: signoff/$(2).limits.toml
-$(HANDOFF)/$(1)/$(2)/$(2)_spares.txt: $(BUILD)/$(3)/views/$(2)_spares.txt
+$(HANDOFF)/$(1)/$(4)/$(4)_$(mode).sdc: $(BUILD)/$(3)/views/$(2)_$(mode).sdc)
+$(HANDOFF)/$(1)/$(4)/$(4).limits.toml: signoff/$(2).limits.toml
+$(HANDOFF)/$(1)/$(4)/$(4)_spares.txt: $(BUILD)/$(3)/views/$(2)_spares.txt
 # an ECO leaves the chains as they are, so every revision takes the level's own chain list
-$(HANDOFF)/$(1)/$(2)/$(2)_scan_chains.txt: $(BUILD)/$(2)/reports/scan_chains.txt
+$(HANDOFF)/$(1)/$(4)/$(4)_scan_chains.txt: $(BUILD)/$(2)/reports/scan_chains.txt
 
 $$(filter-out %.lef,$$(handoff_files_$(1)_$(2))):
 	@mkdir -p $$(@D)
-	cp $$< $$@.tmp
+	$(handoff_copy)
 	mv $$@.tmp $$@
 
 # the abstract as the top reads it, obstructions cut back to the outline
-$(HANDOFF)/$(1)/$(2)/$(2).lef: $(BUILD)/$(3)/views/$(2).lef flow/scripts/block_lef.py
+$(HANDOFF)/$(1)/$(4)/$(4).lef: $(BUILD)/$(3)/views/$(2).lef flow/scripts/block_lef.py
 	@mkdir -p $$(@D)
 	$(PYTHON) flow/scripts/block_lef.py --lef $$< --out $$@.tmp
+	$(if $(PRODUCT),$(handoff_rename) --in $$@.tmp --out $$@.tmp)
 	mv $$@.tmp $$@
 
 # the largest port slack differences of each mode, hand-off SDC against signed-off SDC, and
 # every port's slack with CRPR under the hand-off SDC
-handoff_checks_$(1)_$(2) = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(2)/sdc_check_$(mode).txt \
-  $(HANDOFF)/$(1)/$(2)/port_slack_$(mode).txt)
+handoff_checks_$(1)_$(2) = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(4)/sdc_check_$(mode).txt \
+  $(HANDOFF)/$(1)/$(4)/port_slack_$(mode).txt)
 $(foreach mode,$(HANDOFF_MODES),
-$(HANDOFF)/$(1)/$(2)/sdc_check_$(mode).txt: flow/scripts/sdc_compare.py \
+$(HANDOFF)/$(1)/$(4)/sdc_check_$(mode).txt: flow/scripts/sdc_compare.py \
     $(foreach corner,$(HANDOFF_SDC_CORNERS),$(BUILD)/$(3)/sdc_check/$(mode)_handoff_$(corner).txt)
 	@mkdir -p $$(@D)
 	$(PYTHON) flow/scripts/sdc_compare.py --level $(2) --mode $(mode) --tolerance $(HANDOFF_SDC_TOLERANCE) \
 	  $(foreach corner,$(HANDOFF_SDC_CORNERS),--corner $(corner) $(BUILD)/$(3)/sdc_check/$(mode)_signed_off_$(corner).txt \
 	  $(BUILD)/$(3)/sdc_check/$(mode)_handoff_$(corner).txt) --out $$@
 
-$(HANDOFF)/$(1)/$(2)/port_slack_$(mode).txt: flow/scripts/handoff_slack.py flow/scripts/sdc_compare.py \
+$(HANDOFF)/$(1)/$(4)/port_slack_$(mode).txt: flow/scripts/handoff_slack.py flow/scripts/sdc_compare.py \
     flow/scripts/sdc_reference.py $(foreach corner,$(HANDOFF_SDC_CORNERS),$(BUILD)/$(3)/sdc_check/$(mode)_handoff_$(corner).txt)
 	@mkdir -p $$(@D)
 	$(PYTHON) flow/scripts/handoff_slack.py --level $(2) --mode $(mode) $(HANDOFF_PORT_CLASSES) \
 	  $(foreach corner,$(HANDOFF_SDC_CORNERS),--corner $(corner) $(BUILD)/$(3)/sdc_check/$(mode)_signed_off_$(corner).txt \
 	  $(BUILD)/$(3)/sdc_check/$(mode)_handoff_$(corner).txt) --out $$@)
 
-$(HANDOFF)/$(1)/$(2)/manifest.txt: FORCE $$(handoff_files_$(1)_$(2)) $$(handoff_checks_$(1)_$(2)) \
+$(HANDOFF)/$(1)/$(4)/manifest.txt: FORCE $$(handoff_files_$(1)_$(2)) $$(handoff_checks_$(1)_$(2)) \
     flow/scripts/handoff_manifest.py flow/scripts/spare_list.py flow/scripts/chain_check.py
-	$(PYTHON) flow/scripts/handoff_manifest.py --level $(2) --revision $(1) --folder $$(@D) \
-	  --views $(call handoff_views,$(2)) --records $(HANDOFF_RECORDS_$(1)) --out $$@
+	$(PYTHON) flow/scripts/handoff_manifest.py --level $(4) --revision $(1) --folder $$(@D) \
+	  --views $(call handoff_views,$(4)) --records $(HANDOFF_RECORDS_$(1)) --out $$@
+endef
+
+# a product's views read back: no cell, module, library or design keeps a level's old name, and
+# each view names its level, and the top's views their partitions, as the hand-off does
+define handoff_names_rules
+$$(handoff_files_$(1)_$(2)): flow/scripts/handoff_rename.py flow/scripts/view_cells.py
+
+$(HANDOFF)/$(1)/$(3)/rename_check.txt: $$(handoff_files_$(1)_$(2)) flow/scripts/handoff_names.py \
+    flow/scripts/view_cells.py
+	$(PYTHON) flow/scripts/handoff_names.py --rename $(HANDOFF_RENAMES) --level $(2) --blocks $($(2)_BLOCKS) \
+	  --folder $$(@D) --views $(call handoff_views,$(3)) --out $$@
+
+$(HANDOFF)/$(1)/$(3)/manifest.txt: $(HANDOFF)/$(1)/$(3)/rename_check.txt
 endef
 
 top_views = $(call top_views_rules,$(call handoff_field,1,$(1)),$(call handoff_field,2,$(1)),$(call handoff_field,3,$(1)))
 pair_sdc_rules = $(call handoff_sdc_rules,$(call pair_revision,$(1)),$(call handoff_level,$(1)),$(call handoff_folder,$(1)),$(2))
+entry_handoff_rules = $(call handoff_rules,$(1),$(call handoff_level,$(2)),$(call handoff_folder,$(2)),$(call handoff_name,$(call handoff_level,$(2))))
+entry_names_rules = $(call handoff_names_rules,$(1),$(call handoff_level,$(2)),$(call handoff_name,$(call handoff_level,$(2))))
 
 $(foreach pair,$(handoff_pairs),\
   $(eval $(call parasitics_rules,$(call handoff_level,$(pair)),$(call handoff_folder,$(pair)))))
@@ -222,12 +251,16 @@ $(foreach pair,$(handoff_pairs),\
   $(eval $(call spare_rules,$(call handoff_level,$(pair)),$(call handoff_folder,$(pair)))))
 $(foreach pair,$(handoff_pairs),$(foreach mode,$(HANDOFF_MODES),$(eval $(call pair_sdc_rules,$(pair),$(mode)))))
 $(foreach revision,$(HANDOFF_REVISIONS),$(foreach entry,$(HANDOFF_$(revision)),\
-  $(eval $(call handoff_rules,$(revision),$(call handoff_level,$(entry)),$(call handoff_folder,$(entry))))))
+  $(eval $(call entry_handoff_rules,$(revision),$(entry)))))
+ifneq ($(PRODUCT),)
+$(foreach revision,$(HANDOFF_REVISIONS),$(foreach entry,$(HANDOFF_$(revision)),\
+  $(eval $(call entry_names_rules,$(revision),$(entry)))))
+endif
 
 HANDOFF_MANIFESTS = $(foreach revision,$(HANDOFF_REVISIONS),$(foreach entry,$(HANDOFF_$(revision)),\
-  $(HANDOFF)/$(revision)/$(call handoff_level,$(entry))/manifest.txt))
+  $(HANDOFF)/$(revision)/$(call handoff_name,$(call handoff_level,$(entry)))/manifest.txt))
 
-.PHONY: handoff handoff-selftest handoff-sdc-selftest
+.PHONY: handoff handoff-selftest handoff-sdc-selftest handoff-names-selftest
 handoff: $(HANDOFF_MANIFESTS)
 
 # the manifest must refuse a folder that lacks a view, holds another level's or corner's view,
@@ -320,5 +353,55 @@ handoff-sdc-selftest: $(BUILD)/lookup_bank/sdc_check/func_handoff_slow.txt \
 	grep -E -q 'slow: [1-9][0-9]* clock gates have their test enable held at 1 under the hand-off SDC' \
 	  $(HANDOFF_SDC_SELFTEST)/port.log
 	test ! -e $(HANDOFF_SDC_SELFTEST)/port.txt
+
+# The rename check of a product must refuse the top's GDS, netlist and SPEF renamed with the bank
+# left out, a function SDC that sets the top's old design, the bank's LEF copied without a rename
+# and a Liberty file whose cell keeps the bank's old name (tests/cases/handoff_names).
+HANDOFF_NAMES_SELFTEST = $(BUILD)/handoff_names_selftest
+names_top = $(call handoff_name,route_lookup)
+names_bank = $(call handoff_name,lookup_bank)
+names_selftest_top = $(HANDOFF_NAMES_SELFTEST)/$(names_top)
+names_selftest_bank = $(HANDOFF_NAMES_SELFTEST)/$(names_bank)
+names_without_bank = $(filter-out lookup_bank=%,$(HANDOFF_RENAMES))
+
+handoff-names-selftest: $(if $(PRODUCT),$(HANDOFF)/base/$(names_top)/rename_check.txt \
+    $(HANDOFF)/base/$(names_bank)/rename_check.txt)
+	@test -n "$(PRODUCT)" || { echo "handoff-names-selftest: set PRODUCT"; exit 1; }
+	rm -rf $(HANDOFF_NAMES_SELFTEST)
+	mkdir -p $(names_selftest_top) $(names_selftest_bank)
+	ln -s $(abspath $(HANDOFF)/base/$(names_top))/$(names_top)* $(names_selftest_top)/
+	ln -s $(abspath $(HANDOFF)/base/$(names_bank))/$(names_bank)* $(names_selftest_bank)/
+
+	rm $(names_selftest_top)/$(names_top).gds $(names_selftest_top)/$(names_top).v \
+	  $(names_selftest_top)/$(names_top)_slow.spef $(names_selftest_top)/$(names_top)_func.sdc
+	$(PYTHON) flow/scripts/handoff_rename.py --rename $(names_without_bank) \
+	  --in $(BUILD)/route_lookup/final.gds --out $(names_selftest_top)/$(names_top).gds
+	$(PYTHON) flow/scripts/handoff_rename.py --rename $(names_without_bank) \
+	  --in $(BUILD)/route_lookup/final.v --out $(names_selftest_top)/$(names_top).v
+	$(PYTHON) flow/scripts/handoff_rename.py --rename $(names_without_bank) \
+	  --in $(BUILD)/route_lookup/views/route_lookup_slow.spef --out $(names_selftest_top)/$(names_top)_slow.spef
+	sed -f tests/cases/handoff_names/current_design.sed $(HANDOFF)/base/$(names_top)/$(names_top)_func.sdc \
+	  > $(names_selftest_top)/$(names_top)_func.sdc
+	! $(PYTHON) flow/scripts/handoff_names.py --rename $(HANDOFF_RENAMES) --level route_lookup \
+	  --blocks $(route_lookup_BLOCKS) --folder $(names_selftest_top) --views $(call handoff_views,$(names_top)) \
+	  --out $(names_selftest_top)/rename_check.txt 2>&1 | tee $(HANDOFF_NAMES_SELFTEST)/top.log
+	grep -q '$(names_top).gds still names lookup_bank, lookup_bank_VIA_' $(HANDOFF_NAMES_SELFTEST)/top.log
+	grep -q '$(names_top).gds has no cell $(names_bank) below its top' $(HANDOFF_NAMES_SELFTEST)/top.log
+	grep -q '$(names_top).v still names lookup_bank$$' $(HANDOFF_NAMES_SELFTEST)/top.log
+	grep -q '$(names_top).v instantiates no $(names_bank)$$' $(HANDOFF_NAMES_SELFTEST)/top.log
+	grep -q '$(names_top)_slow.spef has no instance of $(names_bank)$$' $(HANDOFF_NAMES_SELFTEST)/top.log
+	grep -q '$(names_top)_func.sdc still names route_lookup$$' $(HANDOFF_NAMES_SELFTEST)/top.log
+	test ! -e $(names_selftest_top)/rename_check.txt
+
+	rm $(names_selftest_bank)/$(names_bank).lef $(names_selftest_bank)/$(names_bank)_slow.lib
+	cp $(BUILD)/lookup_bank/views/lookup_bank.lef $(names_selftest_bank)/$(names_bank).lef
+	sed -f tests/cases/handoff_names/old_cell.sed $(HANDOFF)/base/$(names_bank)/$(names_bank)_slow.lib \
+	  > $(names_selftest_bank)/$(names_bank)_slow.lib
+	! $(PYTHON) flow/scripts/handoff_names.py --rename $(HANDOFF_RENAMES) --level lookup_bank \
+	  --folder $(names_selftest_bank) --views $(call handoff_views,$(names_bank)) \
+	  --out $(names_selftest_bank)/rename_check.txt 2>&1 | tee $(HANDOFF_NAMES_SELFTEST)/bank.log
+	grep -q '$(names_bank).lef defines the MACROs lookup_bank, not $(names_bank)$$' $(HANDOFF_NAMES_SELFTEST)/bank.log
+	grep -q '$(names_bank)_slow.lib defines the cells lookup_bank, not $(names_bank)$$' $(HANDOFF_NAMES_SELFTEST)/bank.log
+	test ! -e $(names_selftest_bank)/rename_check.txt
 
 .DEFAULT_GOAL := $(handoff_default_goal)

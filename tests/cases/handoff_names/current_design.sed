@@ -1,0 +1,2 @@
+1i\
+current_design route_lookup
