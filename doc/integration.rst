@@ -190,6 +190,21 @@ copied without a rename and a Liberty file whose cell keeps the bank's old name
 The limits and the records that a product's manifests name are still those of the 2:1 block
 (``signoff/LEVEL.limits.toml``, ``HANDOFF_RECORDS_base`` and ``HANDOFF_RECORDS_eco``).
 
+``make handoff-products`` holds the hand-offs of both products against each other. It reads every
+view that the manifests of ``build/handoff`` and ``build/square/handoff`` list, refuses a view that
+is missing or differs from its manifest, and collects the cells that each view defines: the GDS
+cells, the LEF macros, the Liberty cells of each corner and the Verilog modules. A name that both
+products define must have one content, taken as a hash of the cell's own definition (a GDS cell's
+shapes by layer and its instances, the text of a macro, a Liberty cell or a module). Any revision
+of one product is compared with any revision of the other, as a chip may take either. The target
+stops on a name with two contents and names the cell and the files of each product. Standard
+cells, the SRAM abstracts and vias that both GDS hold with the same layout pass.
+``build/checks/handoff_products.txt`` counts the shared names of each kind, and
+``HANDOFF_PRODUCTS`` names other folders (``NAME=FOLDER``). ``make handoff-products-selftest``
+shows the check passing a stand-in square that keeps the 2:1 names with the bank's LEF and the
+search partition's netlist unchanged, and refusing one whose bank LEF has a wider outline
+(``tests/cases/handoff_products``).
+
 Stand-alone constraints
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -866,6 +881,11 @@ Verification status
      - no old name in any view of either revision, and the six faulty views refused, on copies of
        the release 2.2 views standing in for the square's layouts
      - ``make PRODUCT=square handoff``, ``make PRODUCT=square handoff-names-selftest``
+   * - One content for every cell name that the hand-offs of both products define, and the same
+       check on a square bank LEF of the 2:1 name with a wider outline
+     - 192 GDS cells shared, each with one content, and the wider LEF refused, against copies of
+       the release 2.2 views renamed for the square
+     - ``make handoff-products``, ``make handoff-products-selftest``
    * - Port slack with CRPR under the hand-off SDCs at SS and FF in a plain session, and its
        checks on the bank's hand-off SDC with a 100 ps hold uncertainty and on the search
        partition's shift SDC (gated reference) with ``scan_en`` held at the port

@@ -260,7 +260,8 @@ endif
 HANDOFF_MANIFESTS = $(foreach revision,$(HANDOFF_REVISIONS),$(foreach entry,$(HANDOFF_$(revision)),\
   $(HANDOFF)/$(revision)/$(call handoff_name,$(call handoff_level,$(entry)))/manifest.txt))
 
-.PHONY: handoff handoff-selftest handoff-sdc-selftest handoff-names-selftest
+.PHONY: handoff handoff-selftest handoff-sdc-selftest handoff-names-selftest handoff-products \
+  handoff-products-selftest
 handoff: $(HANDOFF_MANIFESTS)
 
 # the manifest must refuse a folder that lacks a view, holds another level's or corner's view,
@@ -403,5 +404,53 @@ handoff-names-selftest: $(if $(PRODUCT),$(HANDOFF)/base/$(names_top)/rename_chec
 	grep -q '$(names_bank).lef defines the MACROs lookup_bank, not $(names_bank)$$' $(HANDOFF_NAMES_SELFTEST)/bank.log
 	grep -q '$(names_bank)_slow.lib defines the cells lookup_bank, not $(names_bank)$$' $(HANDOFF_NAMES_SELFTEST)/bank.log
 	test ! -e $(names_selftest_bank)/rename_check.txt
+
+# Every cell, macro, Liberty cell and module that the products' manifests list must have one
+# content wherever a name recurs, as a chip library that holds them all keeps one cell of each
+# name. Each product is NAME=FOLDER, the 2:1 block's first.
+HANDOFF_PRODUCTS ?= 2:1=build/handoff square=build/square/handoff
+HANDOFF_PRODUCTS_REPORT ?= build/checks/handoff_products.txt
+
+handoff-products:
+	@mkdir -p $(dir $(HANDOFF_PRODUCTS_REPORT))
+	$(PYTHON) flow/scripts/handoff_products.py $(addprefix --product ,$(HANDOFF_PRODUCTS)) \
+	  --out $(HANDOFF_PRODUCTS_REPORT)
+
+# The check must pass a stand-in square that keeps the 2:1 names with the bank's LEF and the
+# search partition's netlist as they are, and refuse one whose bank LEF has a wider outline
+# (tests/cases/handoff_products).
+HANDOFF_PRODUCTS_SELFTEST = $(BUILD)/handoff_products_selftest
+products_base = $(patsubst 2:1=%,%,$(firstword $(HANDOFF_PRODUCTS)))
+
+handoff-products-selftest:
+	rm -rf $(HANDOFF_PRODUCTS_SELFTEST)
+	mkdir -p $(HANDOFF_PRODUCTS_SELFTEST)/same/base/lookup_bank $(HANDOFF_PRODUCTS_SELFTEST)/same/base/search_reorder \
+	  $(HANDOFF_PRODUCTS_SELFTEST)/wider/base/lookup_bank $(HANDOFF_PRODUCTS_SELFTEST)/wider/base/search_reorder
+	cp $(products_base)/base/lookup_bank/lookup_bank.lef $(HANDOFF_PRODUCTS_SELFTEST)/same/base/lookup_bank/
+	sed -f tests/cases/handoff_products/wider_outline.sed $(products_base)/base/lookup_bank/lookup_bank.lef \
+	  > $(HANDOFF_PRODUCTS_SELFTEST)/wider/base/lookup_bank/lookup_bank.lef
+	! cmp -s $(products_base)/base/lookup_bank/lookup_bank.lef $(HANDOFF_PRODUCTS_SELFTEST)/wider/base/lookup_bank/lookup_bank.lef
+	for case in same wider; do \
+	  cp $(products_base)/base/search_reorder/search_reorder.v $(HANDOFF_PRODUCTS_SELFTEST)/$$case/base/search_reorder/; \
+	  $(PYTHON) flow/scripts/handoff_manifest.py --level lookup_bank --revision base \
+	    --folder $(HANDOFF_PRODUCTS_SELFTEST)/$$case/base/lookup_bank --views lookup_bank.lef \
+	    --out $(HANDOFF_PRODUCTS_SELFTEST)/$$case/base/lookup_bank/manifest.txt; \
+	  $(PYTHON) flow/scripts/handoff_manifest.py --level search_reorder --revision base \
+	    --folder $(HANDOFF_PRODUCTS_SELFTEST)/$$case/base/search_reorder --views search_reorder.v \
+	    --out $(HANDOFF_PRODUCTS_SELFTEST)/$$case/base/search_reorder/manifest.txt; \
+	done
+
+	$(PYTHON) flow/scripts/handoff_products.py --product 2:1=$(products_base) \
+	  --product square=$(HANDOFF_PRODUCTS_SELFTEST)/same --out $(HANDOFF_PRODUCTS_SELFTEST)/same.txt
+	grep -q -E 'LEF MACRO[[:space:]]+1 shared' $(HANDOFF_PRODUCTS_SELFTEST)/same.txt
+	grep -q -E 'Verilog module[[:space:]]+1 shared' $(HANDOFF_PRODUCTS_SELFTEST)/same.txt
+
+	! $(PYTHON) flow/scripts/handoff_products.py --product 2:1=$(products_base) \
+	  --product square=$(HANDOFF_PRODUCTS_SELFTEST)/wider --out $(HANDOFF_PRODUCTS_SELFTEST)/wider.txt \
+	  2>&1 | tee $(HANDOFF_PRODUCTS_SELFTEST)/wider.log
+	grep -q '^handoff_products: 2:1 and square define LEF MACRO lookup_bank with different contents' \
+	  $(HANDOFF_PRODUCTS_SELFTEST)/wider.log
+	test $$(grep -c '^handoff_products: 2:1 and square define' $(HANDOFF_PRODUCTS_SELFTEST)/wider.log) = 1
+	test ! -e $(HANDOFF_PRODUCTS_SELFTEST)/wider.txt
 
 .DEFAULT_GOAL := $(handoff_default_goal)
