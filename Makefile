@@ -15,7 +15,7 @@ SIGNOFF = signoff run
 
 help:
 	@echo "make ci                  the checks that run on every landing"
-	@echo "make signoff             every level to GDS, sign-off and the own checks (RELEASE=1: release bars)"
+	@echo "make signoff             both products to GDS, sign-off and the own checks (RELEASE=1: release bars)"
 	@echo "make bench               the testbench on the RTL, every run"
 	@echo "make early               early sign-off of every placed level"
 	@echo "make model               the protocol models (outside CI)"
@@ -26,9 +26,11 @@ help:
 ci:
 	python3 scripts/run_checks.py ci --jobs $(JOBS)
 
-# every level from RTL to GDS, the sign-off command on each, and the project's own checks
+# every level of both products from RTL to GDS, the sign-off command on each, and the project's
+# own checks; the two products build side by side, each with its log in build/logs
 signoff:
-	python3 scripts/run_checks.py signoff --jobs $(JOBS) $(if $(RELEASE),--release)
+	python3 scripts/run_checks.py signoff signoff-square --side-by-side --jobs $(JOBS) $(if $(RELEASE),--release)
+	python3 scripts/run_checks.py products --jobs $(JOBS)
 
 bench: route_lookup.power-sources
 	$(SIGNOFF) signoff/route_lookup.toml --only design,bench -j $(JOBS) --out build/signoff/bench_route_lookup

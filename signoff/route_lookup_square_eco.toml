@@ -1,6 +1,6 @@
-# the [power] feed points under the bumps are written by the flow for the die it builds (make
-# route_lookup.power-sources, or any target of the top from placement on)
-include = ["signoff/route_lookup.limits.toml", "build/square/route_lookup/power/sources.toml"]
+# the [power] feed points under the bumps of the square die, committed (make PRODUCT=square
+# route_lookup.write-sources) so that CI reads this configuration without building the top
+include = ["signoff/route_lookup.limits.toml", "flow/square/route_lookup/sources.toml"]
 name = "route_lookup-square-eco"
 design = "designs/route_lookup_square_eco.json"
 # the top's drc and lvs read the partitions' layouts flat, so every tool gets three times its time-out

@@ -225,7 +225,8 @@ proc move_pins_off_straps {} {
     }
     lassign [pin_stretch $name $die] low high
     set found ""
-    for {set step 1} {$step < 200 && $found eq ""} {incr step} {
+    set steps [expr {($high - $low) / $track}]
+    for {set step 1} {$step <= $steps && $found eq ""} {incr step} {
       foreach candidate [list [expr {$y + $step * $track}] [expr {$y - $step * $track}]] {
         if {$candidate < $low + $track || $candidate > $high - $track || [strap_level $candidate $spans]} {
           continue

@@ -27,3 +27,20 @@ FLOORPLAN_search_reorder = flow/square/search_reorder/floorplan.tcl
 
 # make targets: the die must be square
 TARGETS_OPTIONS = --square
+
+# The square top's feed points are committed (SQUARE_SOURCES, its first line added to the written
+# file), so that CI reads the top's sign-off configuration without building the top; the file
+# that the floorplan gives must hold the same points.
+SQUARE_SOURCES = flow/square/route_lookup/sources.toml
+
+.PHONY: route_lookup.committed-sources
+route_lookup.committed-sources: $(BUILD)/route_lookup/power/sources.toml
+	tail -n +2 $(SQUARE_SOURCES) | cmp - $< || { echo "power sources: $< differs from $(SQUARE_SOURCES);\
+	  write it again with make PRODUCT=square route_lookup.write-sources"; exit 1; }
+
+.PHONY: route_lookup.write-sources
+route_lookup.write-sources: $(BUILD)/route_lookup/power/sources.toml
+	{ echo "# written by make PRODUCT=square route_lookup.write-sources (flow/scripts/power_sources.py)"; \
+	  cat $<; } > $(SQUARE_SOURCES)
+
+route_lookup.final: route_lookup.committed-sources

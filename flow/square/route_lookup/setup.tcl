@@ -5,14 +5,20 @@ set bank_row {u_bank0 u_bank1 u_bank2 u_bank3}
 set strip_partition u_search
 set square_channel 10.0
 
-# pins: keys in at the west edge and results out at the east edge, beside and above the strip,
+# pins: keys in at the west edge and results out at the east edge, both beside the strip,
 # the register bus on the north edge and test control on the south edge
 set pin_groups {
-  {left 2-100 {key0_* key1_*}}
-  {right 2-100 {result0_* result1_*}}
+  {left 2-54 {key0_* key1_*}}
+  {right 2-54 {result0_* result1_*}}
   {top all {ahb_* irq clk_fabric rst_fabric_n}}
   {bottom all {rst_core_n scan_* test_mode}}
 }
 
 # spare clusters: four columns and four rows over the die
 set spare_grid {4 4}
+
+# least setup of a key input at SS after the tree stage (ps)
+# The key valid inputs pass an AND3 ahead of their port registers and stood at 8.3 and 9.2 ps after
+# the square's tree stage, and at 15.1 and 14.4 ps after global route on the trial route's wires,
+# above the flow's floor of 10 ps there (key_setup_floor_groute), which stays.
+set key_setup_floor_cts 5
