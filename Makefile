@@ -23,8 +23,9 @@ help:
 	@echo "make handoff             the views for chip integration, each revision and level"
 	@echo "make LEVEL.STAGE         a level through a stage (see flow/README.rst)"
 
+# the 2:1 block's checks and the square's beside them, each with its log in build/logs
 ci:
-	python3 scripts/run_checks.py ci --jobs $(JOBS)
+	python3 scripts/run_checks.py ci ci-square --side-by-side --jobs $(JOBS)
 
 # every level of both products from RTL to GDS, the sign-off command on each, and the project's
 # own checks; the two products build side by side, each with its log in build/logs

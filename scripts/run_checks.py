@@ -35,6 +35,9 @@ SUITES = {
          "--early build/search_reorder/place.def -j $(JOBS)", 0),
         ("early sign-off of the top", f"{SIGNOFF} signoff/route_lookup.toml --early "
          "build/route_lookup/place.def -j $(JOBS)", 0),
+    ],
+    # the square derivative's CI, beside the 2:1 block's
+    "ci-square": [
         ("locked limits and design of the square's five levels", " && ".join(
             f"{SIGNOFF} signoff/{config}.toml --only lock,design -j $(JOBS) --out build/signoff/ci_{config}"
             for config in ("lookup_bank_square", "search_reorder_square", "route_lookup_square",
@@ -145,7 +148,7 @@ def run_suite(suite, jobs, release, keep_going, log):
         print(verdict, file=log, flush=True)
         if log is not sys.stdout:
             print(f"[{suite}] {verdict}", flush=True)
-        if failed and not keep_going and suite == "ci":
+        if failed and not keep_going and suite.startswith("ci"):
             break
     return passed, failed
 
@@ -173,6 +176,11 @@ def main():
             thread.join()
         for log in logs.values():
             log.close()
+        for suite in arguments.suites:
+            if results[suite][1]:
+                print(f"--- last lines of build/logs/{suite}.log")
+                with open(f"build/logs/{suite}.log") as log:
+                    print("".join(log.readlines()[-60:]), end="")
     else:
         for suite in arguments.suites:
             results[suite] = run_suite(suite, arguments.jobs, arguments.release, arguments.keep_going,
