@@ -89,7 +89,7 @@ hold-buffers-selftest: $(BUILD)/$(TOP)/final.def
 # the workload's key window, traced on the RTL at the design's period, against the power settings
 # of every level and the time base of their sign-off runs (CI names the test reports instead)
 WINDOW_BUILD = $(CHECKS_BUILD)/power_window
-WINDOW_CONFIGS = $(foreach config,$(LEVELS) lookup_bank_eco route_lookup_eco,signoff/$(config).toml)
+WINDOW_CONFIGS = $(foreach config,$(LEVELS) lookup_bank_eco route_lookup_eco,$(call level_config,$(config)))
 POWER_WINDOW_REPORTS ?= $(foreach config,$(LEVELS) lookup_bank_eco route_lookup_eco,\
   $(BUILD)/signoff/$(config)/report.json)
 design_value = $(shell $(PYTHON) -c 'import json; design = json.load(open("designs/route_lookup.json")); print($(1))')
@@ -137,6 +137,7 @@ power-window-selftest: $(WINDOW_BUILD)/workload.vcd
 # report, which fails only when it cannot be made. The top goes first, because the partitions hold
 # no gate of the RTL's gate cell and take the cost of one from the top's.
 POWER_RUN ?= window
+power_run_dir = $(BUILD)/signoff/$(if $(POWER_RUN),$(POWER_RUN)_)$(1)
 GROUPS_BUILD = $(CHECKS_BUILD)/register_groups
 GROUP_SCOPE_lookup_bank = route_lookup_tb.dut.u_bank0
 GROUP_SCOPE_search_reorder = route_lookup_tb.dut.u_search
@@ -144,7 +145,7 @@ GROUP_SCOPE_route_lookup = route_lookup_tb.dut
 GROUP_CLOCKS_route_lookup = clk_core clk_fabric
 level_lefs = $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(1))
 register_groups = $(PYTHON) flow/scripts/register_groups.py --def $(BUILD)/$(1)/final.def \
-  --lef $(call level_lefs,$(1)) --instances $(BUILD)/signoff/$(POWER_RUN)_$(1)/power/instances.tsv \
+  --lef $(call level_lefs,$(1)) --instances $(call power_run_dir,$(1))/power/instances.tsv \
   --vcd $(WINDOW_BUILD)/workload.vcd --scope $(GROUP_SCOPE_$(1)) --config signoff/$(1).toml \
   --clocks $(or $(GROUP_CLOCKS_$(1)),clk_core) --tsv $(GROUPS_BUILD)/$(1).tsv
 
@@ -166,7 +167,7 @@ hold-classes:
 	  { tail -20 $(HOLD_BUILD)/$(level).log; exit 1; }; \
 	  $(PYTHON) flow/scripts/hold_classes.py --paths $(HOLD_BUILD)/$(level)_paths.txt \
 	  --def $(BUILD)/$(level)/final.def --lef $(call level_lefs,$(level)) \
-	  --instances $(BUILD)/signoff/$(POWER_RUN)_$(level)/power/instances.tsv --tsv $(HOLD_BUILD)/$(level).tsv \
+	  --instances $(call power_run_dir,$(level))/power/instances.tsv --tsv $(HOLD_BUILD)/$(level).tsv \
 	  --block-latency $(foreach block,$($(level)_BLOCKS),$(BUILD)/$(level)/blocks/$(block)_fast.latency) | \
 	  tee $(HOLD_BUILD)/$(level).txt;)
 

@@ -15,6 +15,8 @@ BUILD ?= build/$(PRODUCT)
 endif
 BUILD ?= build
 product_settings = $(if $(PRODUCT),flow/$(PRODUCT)/$(1)/setup.tcl)
+# a level's sign-off configuration (LEVEL or LEVEL_eco) in the product
+level_config = signoff/$(subst _eco,,$(1))$(if $(PRODUCT),_$(PRODUCT))$(if $(filter %_eco,$(1)),_eco).toml
 # a level's constraints in a mode (func, shift), which a product may name as LEVEL_SDC_MODE
 mode_sdc = $(or $($(1)_SDC_$(2)),flow/constraints/$(1)_$(2).sdc)
 

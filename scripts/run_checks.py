@@ -110,7 +110,7 @@ SUITES = {
         ("reference pins of the square top's port budgets", "make PRODUCT=square reference-table", 0),
         ("square die, utilization, channels, SLVT share and IR-drop split", "make PRODUCT=square targets", 0),
         ("the square's placed cells by cause, bus buffers, hold buffers by class and ahead of scan inputs",
-         "make PRODUCT=square cell-causes repeater-table hold-buffers hold-classes", 0),
+         "make PRODUCT=square cell-causes repeater-table hold-buffers hold-classes POWER_RUN=", 0),
         ("four-state check after reset on the square's final netlists", "make PRODUCT=square xcheck NETLIST=final", 0),
         ("four-state check after reset with the square's ECO banks", "make PRODUCT=square eco-xcheck", 0),
         ("clock polarity of the square's routed netlists of both revisions", "make PRODUCT=square clock-polarity", 0),
