@@ -46,12 +46,14 @@ name = "lookup_bank"
 lef = "build/square/route_lookup/blocks/lookup_bank.lef"
 gds = "build/square/lookup_bank/final.gds"
 lib = { slow = "build/square/lookup_bank/views/lookup_bank_slow.lib", typical = "build/square/lookup_bank/views/lookup_bank_typical.lib", fast = "build/square/lookup_bank/views/lookup_bank_fast.lib" }
+report = "build/square/signoff/lookup_bank/report.json"
 
 [[macro]]
 name = "search_reorder"
 lef = "build/square/route_lookup/blocks/search_reorder.lef"
 gds = "build/square/search_reorder/final.gds"
 lib = { slow = "build/square/search_reorder/views/search_reorder_slow.lib", typical = "build/square/search_reorder/views/search_reorder_typical.lib", fast = "build/square/search_reorder/views/search_reorder_fast.lib" }
+report = "build/square/signoff/search_reorder/report.json"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -70,6 +70,7 @@ name = "search_reorder"
 lef = "build/square/route_lookup/blocks/search_reorder.lef"
 gds = "build/square/search_reorder/final.gds"
 lib = { slow = "build/square/search_reorder/views/search_reorder_slow.lib", typical = "build/square/search_reorder/views/search_reorder_typical.lib", fast = "build/square/search_reorder/views/search_reorder_fast.lib" }
+report = "build/square/signoff/search_reorder/report.json"
 
 [[inserted]]
 hold = { scan_en = 0 }

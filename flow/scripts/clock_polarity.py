@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Trace the clock pin of every clock gate, register, macro and partition of a gate-level netlist
-back to the level's clock ports, through buffers and clock gates alone."""
+back to the level's clock ports, through buffers, clock gates and pairs of inverters alone."""
 
 import argparse
 import collections
@@ -390,26 +390,27 @@ def net_name(bit):
 
 def trace(design, start, clocks, lef_cells, results):
     """The clock port that a net comes from, or why it comes from none, with the clock gate nearest
-    to the net on the way."""
+    to the net on the way, the number of inverters between the port and the net (mod 2) and the
+    inverter nearest to the net."""
     path = []
-    gates = []
+    steps = []
     bit = start
     while True:
         if bit in results:
             outcome = results[bit]
             break
         if bit[0] == "constant":
-            outcome = ("fail", f"tied to {net_name(bit)}", None)
+            outcome = ("fail", f"tied to {net_name(bit)}", None, 0, None)
             break
         if bit in path:
-            outcome = ("fail", f"loop through net {net_name(bit)}", None)
+            outcome = ("fail", f"loop through net {net_name(bit)}", None, 0, None)
             break
         path.append(bit)
-        gates.append(None)
+        steps.append((None, None))
         drivers = design.drivers.get(bit, [])
         if len(drivers) != 1:
             count = len(drivers) or "no"
-            outcome = ("fail", f"net {net_name(bit)} has {count} driver{'' if count == 1 else 's'}", None)
+            outcome = ("fail", f"net {net_name(bit)} has {count} driver{'' if count == 1 else 's'}", None, 0, None)
             break
         driver = drivers[0]
         if driver[0] == "assign":
@@ -418,34 +419,34 @@ def trace(design, start, clocks, lef_cells, results):
         if driver[0] == "port":
             port = driver[1]
             if port in clocks and design.module.ports[port] == "input":
-                outcome = ("pass", port, None)
+                outcome = ("pass", port, None, 0, None)
             else:
-                outcome = ("fail", f"comes from port {port}, which is not a clock port", None)
+                outcome = ("fail", f"comes from port {port}, which is not a clock port", None, 0, None)
             break
         _, name, pin = driver
         cell, role = design.cells[name], design.roles[name]
         pins = design.pins[name]
         direction = lef_cells[cell][pin]
         if direction != "OUTPUT":
-            outcome = ("fail", f"net {net_name(bit)} is driven by the inout pin {name}/{pin}", None)
+            outcome = ("fail", f"net {net_name(bit)} is driven by the inout pin {name}/{pin}", None, 0, None)
             break
-        if role == "buffer":
+        if role in ("buffer", "inverter"):
             inputs = [each for each, kind in lef_cells[cell].items() if kind == "INPUT"]
             if len(inputs) != 1 or inputs[0] not in pins:
-                outcome = ("fail", f"buffer {name} ({cell}) has no single connected input", None)
+                outcome = ("fail", f"{role} {name} ({cell}) has no single connected input", None, 0, None)
                 break
+            if role == "inverter":
+                steps[-1] = (None, f"{name} ({cell})")
             bit = pins[inputs[0]]
             continue
         if role == "clock gate" and pin == "GCLK":
             if "CLK" not in pins:
-                outcome = ("fail", f"clock gate {name} ({cell}) has no clock", None)
+                outcome = ("fail", f"clock gate {name} ({cell}) has no clock", None, 0, None)
                 break
-            gates[-1] = name
+            steps[-1] = (name, None)
             bit = pins["CLK"]
             continue
-        if role == "inverter":
-            reason = f"clock inverted by {name} ({cell})"
-        elif role in ("register", "falling register"):
+        if role in ("register", "falling register"):
             reason = f"clocked from the output of register {name} ({cell})"
         elif role == "macro":
             reason = f"clocked from macro pin {name}/{pin} ({cell})"
@@ -453,12 +454,15 @@ def trace(design, start, clocks, lef_cells, results):
             reason = f"tied by {name} ({cell})"
         else:
             reason = f"clock passes through {role} {name} ({cell})"
-        outcome = ("fail", reason, None)
+        outcome = ("fail", reason, None, 0, None)
         break
-    nearest = outcome[2]
-    for bit, gate in reversed(list(zip(path, gates))):
+    status, text, nearest, parity, inverter = outcome
+    for bit, (gate, inverted) in reversed(list(zip(path, steps))):
         nearest = gate or nearest
-        results[bit] = outcome[:2] + (nearest,)
+        if inverted:
+            parity ^= 1
+            inverter = inverted
+        results[bit] = (status, text, nearest, parity, inverter)
     return results[start] if path else outcome
 
 
@@ -503,11 +507,14 @@ def main():
         kind = "register" if role == "falling register" else role
         net = design.pins[name].get(pin)
         if net is None:
-            outcome = ("fail", "unconnected", None)
+            outcome = ("fail", "unconnected", None, 0, None)
         else:
             outcome = trace(design, net, arguments.clocks, lef_cells, results)
+        if outcome[0] == "pass" and outcome[3]:
+            outcome = ("fail", f"clock inverted, an odd number of inverters from {outcome[1]}, the "
+                       f"nearest {outcome[4]}", outcome[2], 1, outcome[4])
         if outcome[0] == "pass" and role == "falling register":
-            outcome = ("fail", "register clocked on the falling edge", None)
+            outcome = ("fail", "register clocked on the falling edge", None, 0, None)
         if outcome[0] == "pass":
             counts[outcome[1], kind] += 1
             continue
@@ -529,10 +536,11 @@ def main():
     total = len(design.sinks)
     if failures:
         print(f"clock polarity: FAIL, {counted(len(failures), 'fault')}, {sum(failed_kinds.values())} of "
-              f"{total} clock pins not reached from a clock port through buffers and clock gates alone")
+              f"{total} clock pins not reached from a clock port through buffers, clock gates and pairs of "
+              "inverters alone")
         return 1
     print(f"clock polarity: PASS, all {total} clock pins reached from {' or '.join(arguments.clocks)} "
-          f"through buffers and clock gates alone")
+          f"through buffers, clock gates and pairs of inverters alone")
     return 0
 
 

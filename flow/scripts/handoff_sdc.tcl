@@ -8,11 +8,13 @@ read_sdc $::env(SDC)
 source flow/scripts/scan_shift.tcl
 set moved [hold_scan_flops_only]
 
-# early and late arrival of a clock's rising edge at a pin or port
+# early and late arrival of a clock's rising edge at a pin or port; behind an odd number of the
+# tree's inverters that edge falls there
 proc rising_arrival {object clock} {
   with_output_to_variable text {report_arrival -digits 3 $object}
-  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-    error "no rising arrival of $clock at [get_full_name $object]"
+  if {![regexp "\\($clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]
+      && ![regexp "\\($clock \\^\\) r ---:--- f (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} {
+    error "no arrival of the rising edge of $clock at [get_full_name $object]"
   }
   list $early $late
 }
