@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import re
 import sys
 from collections import defaultdict
@@ -98,6 +99,24 @@ def port_class(port, direction, classes):
     return "others"
 
 
+def inline_sources(path, seen=()):
+    """The lines of a constraint file with each project file that it sources put in its place, so
+    that the hand-off SDC stands alone; the helper's source line stays."""
+    if path in seen:
+        sys.exit(f"sdc_reference: {path} sources itself")
+    lines = []
+    for line in open(path).read().rstrip("\n").split("\n"):
+        match = re.match(r"^\s*source\s+(\S+)\s*$", line)
+        if match and not SOURCE.match(line):
+            if not os.path.isfile(match.group(1)):
+                sys.exit(f"sdc_reference: {path} sources {match.group(1)}, which is missing")
+            lines.append(f"# from {match.group(1)}")
+            lines.extend(inline_sources(match.group(1), seen + (path,)))
+            continue
+        lines.append(line)
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--sdc", required=True, help="the signed-off SDC")
@@ -124,7 +143,7 @@ def main():
     # The sessions move a port's case analysis to the pins behind it (shift mode's scan_en), and
     # the hand-off SDC must set the same case itself, as a chip-level session reads it without the
     # flow's scripts. Only then do the registers behind the clock gates get a rising edge there.
-    text = open(args.sdc).read().rstrip("\n").split("\n")
+    text = inline_sources(args.sdc)
     port_cases = {match.group(2): match.group(1) for match in map(PORT_CASE.match, text) if match}
     moved = next(iter(corners.values()))
     for corner, session in corners.items():
