@@ -38,7 +38,8 @@ SUITES = {
     ],
     # the square derivative's CI, beside the 2:1 block's
     "ci-square": [
-        ("locked limits and design of the square's five levels", " && ".join(
+        ("locked limits and design of the square's five levels, the ECO revision's on its patched copy",
+         "make PRODUCT=square lookup_bank_eco.rtl && " + " && ".join(
             f"{SIGNOFF} signoff/{config}.toml --only lock,design -j $(JOBS) --out build/signoff/ci_{config}"
             for config in ("lookup_bank_square", "search_reorder_square", "route_lookup_square",
                            "lookup_bank_square_eco", "route_lookup_square_eco")), 0),
