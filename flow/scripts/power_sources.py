@@ -40,14 +40,17 @@ def read_straps(path):
     return straps, x_high - x_low, y_high - y_low
 
 
-def bump_points(straps, height, width, pitch, pad, step):
+def bump_points(straps, height, width, pitch, pad, step, centred=False):
     points = {}
     for index, net in enumerate(NETS):
         vertical = sorted(s for s in straps[net]["M9"] if s[1] == s[3])
         if not vertical:
             sys.exit(f"power_sources: {net} has no M9 straps")
         found = []
-        column = pitch / 2 + index * pitch / 2
+        # the first rail's columns from the die's middle, where the partition of the largest
+        # current may stand, or else half a pitch in from the west edge
+        first = (width / 2) % pitch if centred else pitch / 2
+        column = first + index * pitch / 2
         while column <= width - pad / 2:
             # the rail's strap nearest the column holds the bump's centre
             centre = min(vertical, key=lambda strap: abs(strap[1] - column))[1]
@@ -107,7 +110,8 @@ def main():
     settings = read_settings(args.settings)
     pitch, pad = float(settings["bump_pitch"]), float(settings["bump_pad"])
     straps, width, height = read_straps(args.def_file)
-    points = bump_points(straps, height, width, pitch, pad, args.step)
+    points = bump_points(straps, height, width, pitch, pad, args.step,
+                         settings.get("bump_columns") == "centred")
     for net in NETS:
         print(f"power_sources: {net} fed at {len(points[net])} points")
 

@@ -22,3 +22,9 @@ set spare_grid {4 4}
 # the square's tree stage, and at 15.1 and 14.4 ps after global route on the trial route's wires,
 # above the flow's floor of 10 ps there (key_setup_floor_groute), which stays.
 set key_setup_floor_cts 5
+
+# The bumps' columns stand on the die's middle, so that a supply column lies over the middle of
+# the strip, where sign-off feeds the current of search_reorder. With columns from half a pitch
+# in, that point stood 11 um east of the nearest supply column, all its current came through the
+# M8 straps from that one column, and the top dropped 1.54% of VDD there (limit 1.5%).
+set bump_columns centred
