@@ -40,17 +40,18 @@ def read_straps(path):
     return straps, x_high - x_low, y_high - y_low
 
 
-def bump_points(straps, height, width, pitch, pad, step, centred=False):
+def bump_points(straps, height, width, pitch, pad, step, first_column=None):
     points = {}
     for index, net in enumerate(NETS):
         vertical = sorted(s for s in straps[net]["M9"] if s[1] == s[3])
         if not vertical:
             sys.exit(f"power_sources: {net} has no M9 straps")
         found = []
-        # the first rail's columns from the die's middle, where the partition of the largest
-        # current may stand, or else half a pitch in from the west edge
-        first = (width / 2) % pitch if centred else pitch / 2
-        column = first + index * pitch / 2
+        # the first rail's columns from first_column, the second's half a pitch east of them,
+        # each as far west as a pad fits; half a pitch in from the west edge unless set
+        column = (pitch / 2 if first_column is None else first_column) + index * pitch / 2
+        while column - pitch >= pad / 2:
+            column -= pitch
         while column <= width - pad / 2:
             # the rail's strap nearest the column holds the bump's centre
             centre = min(vertical, key=lambda strap: abs(strap[1] - column))[1]
@@ -110,8 +111,8 @@ def main():
     settings = read_settings(args.settings)
     pitch, pad = float(settings["bump_pitch"]), float(settings["bump_pad"])
     straps, width, height = read_straps(args.def_file)
-    points = bump_points(straps, height, width, pitch, pad, args.step,
-                         settings.get("bump_columns") == "centred")
+    first_column = float(settings["bump_first_column"]) if "bump_first_column" in settings else None
+    points = bump_points(straps, height, width, pitch, pad, args.step, first_column)
     for net in NETS:
         print(f"power_sources: {net} fed at {len(points[net])} points")
 

@@ -23,8 +23,11 @@ set spare_grid {4 4}
 # above the flow's floor of 10 ps there (key_setup_floor_groute), which stays.
 set key_setup_floor_cts 5
 
-# The bumps' columns stand on the die's middle, so that a supply column lies over the middle of
-# the strip, where sign-off feeds the current of search_reorder. With columns from half a pitch
-# in, that point stood 11 um east of the nearest supply column, all its current came through the
-# M8 straps from that one column, and the top dropped 1.54% of VDD there (limit 1.5%).
-set bump_columns centred
+# The bumps' columns stand so that the middle of the strip, where sign-off feeds the current of
+# search_reorder (x = 139.05 um), lies midway between a supply and a ground column. With columns
+# from half a pitch in, as on the 2:1 die, that point stood 14.1 um from the nearest supply
+# column and the top dropped 1.54% of VDD there (limit 1.5%). A supply column on the point itself
+# left its ground 24.8 um away and bank 0's 27 um away (the westmost ground column was not written
+# then), and the top dropped 1.78% of VSS at that bank.
+# The first supply column is at 139.05 - 12.5 - 2 x 50 um.
+set bump_first_column 26.55
