@@ -16,7 +16,9 @@ top. Rows 52 to 55 were found by reading the plan of release 2.1 (clock gating),
 reading release 2.0 against it, rows 59 to 61 by the first gated layouts, and row 63 by the first clean build of release 2.1.
 Rows 64 to 68 were found by reading the plan of release 2.2 (area recovery after clock gating),
 rows 69 to 72 by reading the clean build of release 2.1 against it, and rows 73 and 74 by the
-first layouts of release 2.2. A
+first layouts of release 2.2. Rows 75 to 81 were found by reading the plan of release 2.3 (the
+square derivative), rows 82 to 85 by reading release 2.2 against it, and rows 86 to 90 by the
+first layouts of the square. A
 fault is serious when it gives
 a wrong result or a missed target in normal operation, and moderate when it costs a target in one
 case or adds area that the plan does not hold.
@@ -761,3 +763,143 @@ model are the protocol models, run by ``make model``.
        after routing pad only ends short of the margin (the top 530 hold buffers, 101 ahead of a
        scan input).
      - ``make hold-buffers``, the key trim stage of the top (runs r26i, r26j)
+   * - 75
+     - Two rows of banks break the top's M6 pair and the bank's SRAM columns: with the banks two
+       north and two south of the strip their middle rows lie about 157 um apart, and a bank 94 um
+       tall cannot hold the 157 um columns.
+     - serious
+     - The arrangements are compared by their columns and M6 pair too, and the banks stand in one
+       row over the strip (specification, section Arrangement). The square top's floorplan checks
+       at every bank instance, its orientation taken into account, that one M6 pair straddles the
+       bank's middle row and that every strap over it stands 1.1 um clear of its pin rows, and
+       stops when one fails (``flow/scripts/top_grid.tcl``).
+     - the outline figures before any layout (run r28a), the top's floorplan log (all four banks,
+       1.552 um), the top's drop on its first routed layout (``ir``, run r28g)
+   * - 76
+     - A raised hold minimum can move the padding into the top, where the partitions' fast views
+       would have it repaired and flat timing would still pass, at up to 4,300 more placed cells.
+     - serious
+     - No minimum is raised in the square. Every partition input keeps 0 ps and every output
+       -35 ps, a top flop beside the pin, and the padding stays where it was.
+     - ``make PRODUCT=square hold-classes``, flat timing at SS and FF (``make PRODUCT=square flat``)
+   * - 77
+     - CI and the release build would double with a second product.
+     - serious
+     - CI runs the square's configurations through ``lock`` and ``design``, its bank through
+       placement with the floorplan check and the early sign-off of every square level, beside the
+       2:1 block's steps. ``make signoff`` builds both products side by side, each with its log.
+     - the CI time in a fresh clone at 4 jobs and the release build's time (runs r29 and r30)
+   * - 78
+     - Two different blocks would be handed off under one cell name.
+     - serious
+     - The square's views name their cells ``route_lookup_square``, ``lookup_bank_square`` and
+       ``search_reorder_square`` in every view, in folders of their own, and are read back after
+       the rename. ``make handoff-products`` refuses a cell name that both products hold with two
+       contents.
+     - ``make PRODUCT=square handoff``, ``handoff-names-selftest``, ``handoff-products`` and its
+       failing case
+   * - 79
+     - The square runs through the 2:1 block's shared scripts, and nothing checked that the 2:1
+       layouts stay as released.
+     - serious
+     - The square has its own build folder and settings, read after each level's own, and a
+       shared rule or script changes only where the 2:1 block's commands and stage inputs stay as
+       they were (``make -n`` of every 2:1 target compared before and after each change).
+       ``make released-layouts`` compares the SHA-256 of every 2:1 level's final DEF and GDS of
+       both revisions with run r26j.
+     - ``make released-layouts`` in the clean build, ``released-layouts-selftest`` (one changed
+       line of the bank's DEF, a missing GDS)
+   * - 80
+     - The square's ECO revision may add, move, remove or resize no cell, so it has no way to
+       mend a violation of its own.
+     - serious
+     - Before the square's base bank is signed off, its ECO shows the flow's margins through the
+       spares at every level, and ``make eco-margins`` fails a level under 20 ps of setup at SS or
+       15 ps of hold at FF.
+     - ``make PRODUCT=square eco-margins`` (least hold +17.4 ps at ``u_level3``, run r28h),
+       ``eco-margins-selftest``
+   * - 81
+     - The locked die goals of release 2.2 leave releases 2.1 and earlier failing ``lock`` and
+       ``goals`` in the project's folder.
+     - serious
+     - The lock holds the goals. The README says that releases before 2.2 passed the lock of their
+       time and are signed off again only in a clone outside the project's folder, where the lock
+       is not compared.
+     - the README's release table, ``lock`` of every release 2.3 level
+   * - 82
+     - ``search_reorder`` of release 2.2 holds 2,067 hold buffers on its inputs and 1,238 between
+       registers, and the register class had no stated cause.
+     - moderate
+     - Inputs: each needs about 38 ps from the reference pin (the early and late derates on the
+       clock paths, 8 ps of hold uncertainty, 5 to 7 ps of hold time, the 15 ps margin), while its
+       input buffer and wire give about 18 ps, so about four buffers pad each input. Registers: 90%
+       sit on the boundary copy from ``u_boundaries.shadow_boundary`` to ``stage[k].boundary``,
+       whose two gated clock paths part just below the root, so the derates open 23 ps of skew and
+       CRPR gives back 8.2 ps. Neither product changes; the square's classes are counted.
+     - ``make hold-classes`` (run r26j) and a reading of the worst hold path through each buffer
+       at FF (run r28, section Findings of the review)
+   * - 83
+     - The 2:1 top of release 2.2 took 145 more dispatch-bus buffers than release 2.1.
+     - moderate
+     - Their cause: ``u_search``'s dispatch pins sit at 54.7 to 85.8 um of its side edges instead
+       of 29.4 to 87.2 um, so each bit of banks 0 and 3 runs further down the channel to the
+       banks' south edges (2.25 mm more wire, 126 buffers). 115 of the 145 came from the tree
+       stage's slew, capacitance and wire-length repair, none from setup repair. The 2:1 block
+       stays as released; a pin group at the foot of the side edges would save about 90 buffers
+       in a later release of it.
+     - ``make repeater-table`` on runs r24 and r26j, bus by bus (run r28, section Findings of the
+       review)
+   * - 84
+     - The bank's hand-off reference was a spare scan flop, which a later ECO may take.
+     - moderate
+     - The hand-off SDCs take their reference from functional registers alone, and the SDC check
+       refuses a spare flop as the reference. The bank's reference is ``u_queue1.count_q[2]``,
+       0.80 ps off the helper's pin. This changes the 2:1 block's hand-off SDCs of the bank and
+       the square's, not their layouts.
+     - ``make handoff``, ``handoff-sdc-selftest`` (the spare flop's SDC refused)
+   * - 85
+     - The search partition's inverted-clock mutant was not a failing case of the clock polarity
+       check.
+     - moderate
+     - A patch inverts the clock of shadow boundary 5's high half, is synthesized as the bank's
+       mutant is, and the check fails on exactly that gate and its 32 registers. No layout changes.
+     - ``make clock-polarity-selftest``
+   * - 86
+     - The settings reader of the floorplan check takes a one-item brace list (``{bank0_*}``) as a
+       string and its characters as patterns, so ``*`` matched every pin and the square's first
+       pin check reported pins outside stretches that they kept.
+     - moderate
+     - The square's pin groups name at least two patterns each. The reader is an input of every
+       2:1 check stage and is left as it is until a release of the 2:1 block, so the weakness
+       stays listed.
+     - the square partitions' stage checks (run r28a)
+   * - 87
+     - Synthesis reads a constraint file that sources another outside its own folder with a
+       warning only, and then builds for area with no path timed. The square's first
+       ``search_reorder`` netlist was built so and placed at -691 ps.
+     - serious
+     - Both products synthesize from the 2:1 block's constraints, which hold the same clocks. The
+       synthesis rule does not yet fail on that warning, as its command is a 2:1 stage's; the
+       weakness stays listed.
+     - the square's netlists equal the 2:1 block's byte for byte (run r28b)
+   * - 88
+     - A stage's stamp records the hashes of its inputs but not which input plays which part, so
+       pointing synthesis at another constraint file among the stamped ones did not redo it.
+     - moderate
+     - The square's synthesis was started again by hand (``search_reorder.redo-synth``). The stamp
+       format is shared with the 2:1 block and stays; the weakness stays listed.
+     - run r28b
+   * - 89
+     - In the square's strip the placer took stream 0's two reorder-buffer clock gates 160 um from
+       their buffer, whose clock then came 64 ps after the registers' mean at FF; eight delay
+       cells could not advance it by 30 ps.
+     - serious
+     - Each reorder buffer's clock gates are fenced within 8 um of its pin edge
+       (``flow/square/search_reorder/floorplan.tcl``). One delay cell then gives 35.5 ps.
+     - ``reports/cts_macro_clocks.txt`` of the square's ``search_reorder`` (run r28d)
+   * - 90
+     - With the reorder buffers in the middle of the 42 um strip, or at its thirds, global routing
+       found 1,089 and 1,049 tracks across it for 1,414 and 1,279 nets.
+     - serious
+     - The buffers stand at the north ends of the west and east edges, as in the 2:1 block.
+     - the route stage's global route of the square's ``search_reorder`` (runs r28b, r28c, r28d)

@@ -64,6 +64,79 @@ Inside, the partitions stand 171.72 um tall on the south strip's edge at y = 12.
 east ``u_bank0`` at x = 8.208, ``u_bank1`` at 85.536, ``u_search`` at 163.296, ``u_bank2`` at
 238.464 and ``u_bank3`` at 316.224 um, with channels of 9.72 to 10.21 um between them.
 
+The square derivative is 277.684 x 277.684 um (77,108 um2) and is handed off as
+``route_lookup_square``. Its ports are those of the 2:1 block on the same edges (run r28h).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 10 48
+
+   * - Pins
+     - Edge
+     - Layer
+     - Stretch of the edge (um)
+   * - ``key0_*`` (74)
+     - west
+     - M6
+     - y = 4.5 to 23.1
+   * - ``key1_*`` (74)
+     - west
+     - M6
+     - y = 2.1 to 27.5
+   * - ``result0_*`` (34)
+     - east
+     - M6
+     - y = 20.1 to 52.8
+   * - ``result1_*`` (34)
+     - east
+     - M6
+     - y = 2.1 to 31.2
+   * - ``ahb_*`` (97), ``irq``, ``clk_fabric``, ``rst_fabric_n``
+     - north
+     - M5
+     - x = 0.8 to 276.9, ``clk_fabric`` at 18.7
+   * - ``scan_in[56:0]``, ``scan_out[56:0]``, ``scan_en``, ``test_mode``, ``rst_core_n``,
+       ``clk_core``
+     - south
+     - M5
+     - x = 0.8 to 276.4, ``clk_core`` at 138.8
+   * - ``VDD``, ``VSS``
+     - top
+     - M9
+     - the M9 straps of the mesh, bump columns on the die's middle
+
+Inside, ``u_search`` (``search_reorder_square``, 261.684 x 42.39 um) stands on the south strip's
+edge at x = 8.208, y = 12.096 um, and the four banks (``lookup_bank_square``, 57.888 x 200.88 um)
+stand above it at y = 64.512 um, west to east at x = 8.208, 76.032, 143.856 and 211.68 um, with a
+channel of 10.03 um under them and channels of 9.94 um between them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - 2:1 block (release 2.2)
+     - Square derivative (release 2.3)
+   * - Cells handed off
+     - ``route_lookup``, ``lookup_bank``, ``search_reorder``
+     - ``route_lookup_square``, ``lookup_bank_square``, ``search_reorder_square``
+   * - Die
+     - 391.632 x 195.816 um
+     - 277.684 x 277.684 um
+   * - Bank outline
+     - 67.608 x 171.72 um
+     - 57.888 x 200.88 um
+   * - ``search_reorder`` outline
+     - 64.962 x 171.72 um
+     - 261.684 x 42.39 um
+   * - Partition budgets, input and output maximum
+     - 320 and 230 ps on every port
+     - 175 and 155 ps on the dispatch buses, queue credits and output buses, 320 and 230 ps on
+       the rest (specification, section Partition budgets of the square)
+   * - Partition budgets, minimum
+     - 0 ps in, -35 ps out
+     - the same
+
 Hand-off views
 --------------
 

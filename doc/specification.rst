@@ -1846,3 +1846,226 @@ chains are left as routed. The slack through each changed level is given in run 
 The patched RTL is kept as a patch in the ECO folder, and the ECO netlist is proved equivalent to it.
 The bank and the top are signed off again as the ``eco`` revision, with the same limits and a
 ``[frozen]`` table. The ``ID`` register sits in the frozen top and reads the same in both revisions.
+
+Square derivative
+-----------------
+
+The chip's second floorplan takes the block as a square. The square derivative is a second product
+with the RTL, testbench, clocks, modes, port list and port edges of the 2:1 block (keys on the
+west, results on the east, AHB-Lite and the interrupt on the north, clocks, resets and test ports
+on the south), the same targets and the same utilization of 52% (bank) and 54%
+(``search_reorder``). Its own target is the square outline, in place of the 2:1 rectangle. Its
+partitions' outlines, arrangement and pins, its port budgets, the top's floorplan, clock tree,
+grid and channels, and every layout are its own. It is built with ``make PRODUCT=square`` into
+``build/square/``, its settings for a level (``flow/square/LEVEL/setup.tcl``) are read after the
+level's own, and its sign-off configurations are ``lookup_bank-square``, ``search_reorder-square``,
+``route_lookup-square``, ``lookup_bank-square-eco`` and ``route_lookup-square-eco``, each on the
+locked limits of its 2:1 level. Both revisions are delivered for the square too.
+
+Arrangement
+~~~~~~~~~~~
+
+Three arrangements were compared from release 2.2's areas before any layout, with channels of
+10 um and strips of 12 um (south and north) and 8 um (west and east). Lengths are pin to pin in
+the top, the lateral offset within a bank's width included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Item
+     - A, banks in one row over a ``search_reorder`` strip on the south
+     - A', the same with the strip on the north
+     - B, two banks north and two south of the strip
+   * - Side of the die
+     - 277.7 um (77,108 um2)
+     - 277.7 um
+     - 271 to 277 um
+   * - Bank outline
+     - 57.9 x 200.9 um, both SRAM columns of 157 um kept
+     - as A
+     - about 124 x 94 um, too low for the 157 um columns
+   * - Key bus, west edge to the strip
+     - up to 100 um
+     - up to 100 um
+     - up to 140 um
+   * - Dispatch bus and queue credits, per bank 94 + 2 wires
+     - at most 70 um, one channel
+     - up to 270 um, down beside or over the bank
+     - at most 70 um
+   * - Result bus and landing credits, per bank 74 + 2 wires
+     - up to 270 um, from the bank's north edge
+     - at most 70 um
+     - at most 70 um
+   * - Node bus, 77 wires from the register decoder
+     - short, decoder under the AHB-Lite pins on the north
+     - crosses the strip on M7
+     - crosses the strip for two banks
+   * - Clock pin (south middle) to ``search_reorder``, the largest clock load
+     - 12 um
+     - 220 um
+     - about 110 um
+   * - M6 pair of the top over the banks' middle rows
+     - one common middle row
+     - one common middle row
+     - two middle rows about 157 um apart, a whole number of pitches or straps of their own
+   * - Rejected because
+     - chosen
+     - 96 long wires per bank against 76, and the strip farthest from the clock pin
+     - the bank cannot hold its SRAM columns
+
+Every bus keeps its existing pipeline stage in the top, and none is added. The loop that binds is
+the landing loop of four slots, which tolerates one more stage (section `Throughput and credit
+loops`_). In A the result bus is the long one, and its top flop splits at most 270 um into a
+bank side within the two segments of an output budget (160 um) and a strip side within the three
+segments of an input budget (240 um), so the stage reaches both ends within its budgets. The
+top's own logic stands in the north strip (register decoder, node bus, AHB-Lite slave, crossing),
+in the channel between the strip and the banks (dispatch and result bus flops) and in the west and
+east strips beside the strip (key and result port stages). Arrangement A is built.
+
+Die and partitions of the square
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four banks stand west to east over ``u_search``, which runs the width of the die between the
+west and east strips. ``flow/scripts/outline.py --product square`` sizes each partition from the
+areas of release 2.2's floorplan stage with the same growth (1.15 and 1.13) at 52% and 54%, and
+solves for a die as wide as it is tall. Before any layout it gave the figures below, within the
+die goal of 78,000 um2 and each partition's goal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - Item
+     - ``lookup_bank``
+     - ``search_reorder``
+   * - Core
+     - 744 rows by 1,064 sites, 57.456 x 200.88 um
+     - 157 rows by 4,838 sites, 261.252 x 42.39 um
+   * - Outline
+     - 57.888 x 200.88 um (11,629 um2)
+     - 261.684 x 42.39 um (11,093 um2)
+   * - Outline of release 2.2
+     - 67.608 x 171.72 um (11,610 um2)
+     - 64.962 x 171.72 um (11,155 um2)
+
+At channels of 8 and 12 um the script gives sides of 274.4 and 281.0 um, the latter over the die
+goal (78,979 um2). The top's floorplan places ``u_search`` on the south strip, rounded up to
+12.096 um for the track grid, and the banks one channel above it on the 0.192 um pin grid, and
+takes the larger of the height and the width. The die is 277.684 x 277.684 um (77,108 um2), the
+channel between the strip and the banks is 10.03 um and those between the banks 9.94 um, and the
+strips are 12.096 um (south), 12.292 um (north), 8.208 um (west) and 8.116 um (east).
+
+In the bank the two SRAM columns keep their order and their span of 157 um, centred in the
+200.88 um height, 21.9 um from the south and north edges. Between the columns 24.0 um remain, 21.0
+um after the hard keep-outs, against 30.7 um in the 2:1 bank, and the rows above and below the
+columns hold the rest of the logic. Each level's correction and decode logic stays in the strip
+beside its SRAM, so each read bus crosses the strip and no macro channel.
+
+In the strip the reorder buffers stand at the north ends of the west and east edges, as in the 2:1
+block. Placed side by side in the middle, they left 1,089 tracks across the strip at global route
+for 1,414 nets, and a buffer at each third of the strip still met 1,279 nets with 1,049 tracks. At
+the ends the placer took stream 0's two clock gates 160 um away from its buffer, whose clock came
+64 ps after the registers' mean at FF, so the buffers' clock gates are fenced within 8 um of their
+pin edges.
+
+Partition pins of the square
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 44 18
+
+   * - Partition and edge
+     - Layers
+     - Contents
+     - Stretch
+   * - Bank, south
+     - M5
+     - dispatch buses, queue credits, clock, reset, scan, test mode
+     - whole edge
+   * - Bank, north
+     - M5
+     - result buses, landing credits, node bus and ``node_done``
+     - whole edge
+   * - ``u_search``, north
+     - M5
+     - each bank's dispatch and result buses and credits, under that bank
+     - 16-56, 70-124, 138-192, 206-245 um
+   * - ``u_search``, south
+     - M5
+     - keys and key credits; reset, scan and test mode; clock at the middle
+     - 2-80 and 110-150 um
+   * - ``u_search``, west and east
+     - M4, M6
+     - register bus and ``imbalance`` (west), output buses and output credits (east), below the
+       reorder buffers
+     - 0.5-12 um
+   * - Top, west and east
+     - M6
+     - keys (west) and results (east), beside the strip
+     - 2-54 um
+
+Partition budgets of the square
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The square's budgets are derived as in section `Partition budgets`_, interface by interface,
+from the square's own wires: 80 um segments of M4 and M5 with a ``BUFx4`` stage each (71 ps at
+SS), an ``SDFHx2`` driving the first buffer (63 ps), the 5% derate, setup at SS of 37 ps and a top
+flop clocked up to 30 ps off the partition's mean arrival. Every minimum stays that of a top flop
+beside the pin, 0 ps in and -35 ps out, so no raised minimum moves padding into the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Interface
+     - Longest wire to the top flop
+     - Input, max
+     - Output, max
+   * - Bank dispatch and queue credits, ``u_search`` dispatch and queue credits
+     - 70 um, one channel
+     - (63 + 71) x 1.05 + 30 = 171, so 175 ps
+     - (12 + 71) x 1.05 + 37 + 30 = 154, so 155 ps
+   * - ``u_search`` output buses and output credits
+     - under 80 um to the east strip
+     - 175 ps
+     - 155 ps
+   * - Bank results and landing credits, ``u_search`` bank results and landing credits
+     - 270 um, split by the result bus flop
+     - (63 + 3 x 71) x 1.05 + 30 = 320 ps
+     - (12 + 2 x 71) x 1.05 + 37 + 30 = 229, so 230 ps
+   * - Node bus, register bus, keys and key credits, reset
+     - no fixed place of the far flop
+     - 320 ps
+     - 230 ps
+
+The constraints are the 2:1 block's, with these budgets set again
+(``flow/square/constraints/``), and the sign-off configurations hold the same figures.
+
+Clock, power and grid of the square
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM clocks keep their advances. In the square bank three delay cells at the root of the
+register tree clock the node SRAMs 63.8 ps ahead of the registers' mean at FF (two cells and
+55.6 ps in the 2:1 bank), and in the strip one delay cell gives the reorder buffers 35.5 ps,
+with their clock gates fenced beside them (section `Die and partitions of the square`_). The
+partitions' register latency behind their clock pins, which the top's tree balances against, is
+277.2 ps at SS and 171.5 ps at FF in the bank (234.4 and 147.7 ps in the 2:1 bank), whose tree
+reaches 200 um from its pin, and 261.5 and 158.4 ps in ``search_reorder`` (242.4 and 149.6 ps).
+The top's tree then puts its own registers and the partitions' mean within 11 ps of each other
+at SS with no delay cell in front of a partition.
+
+The partitions' clock trees may pair inverters (CTS chose clock inverters in the taller bank and
+in the strip's macro branch). The clock polarity check counts the inverters between the port and
+every clock pin and fails an odd number, and the hand-off SDCs take a pin's falling arrival behind
+an odd number.
+
+The top's grid is that of the 2:1 block: M5 and M6 straps to the bank pins, M7 to the
+search partition's M6 pins, and the M8 and M9 mesh under bumps 50 um apart for each rail. One M6
+pair straddles the banks' common middle row at 164.952 um (pitch 5.40 um, offset 2.346 um), every
+strap over a bank stands at least 1.552 um clear of its pin rows, and the floorplan checks both at
+every bank instance. The bumps' columns stand on the die's middle, so that a supply column lies
+over the middle of the strip, where sign-off feeds the current of ``search_reorder``: with
+columns from half a pitch in, as on the 2:1 die, that point stood 11 um east of the nearest
+supply column and the top dropped 1.54% of VDD there, over its 1.5% (run r28h).
