@@ -2065,7 +2065,9 @@ The top's grid is that of the 2:1 block: M5 and M6 straps to the bank pins, M7 t
 search partition's M6 pins, and the M8 and M9 mesh under bumps 50 um apart for each rail. One M6
 pair straddles the banks' common middle row at 164.952 um (pitch 5.40 um, offset 2.346 um), every
 strap over a bank stands at least 1.552 um clear of its pin rows, and the floorplan checks both at
-every bank instance. The bumps' columns stand on the die's middle, so that a supply column lies
-over the middle of the strip, where sign-off feeds the current of ``search_reorder``: with
-columns from half a pitch in, as on the 2:1 die, that point stood 11 um east of the nearest
-supply column and the top dropped 1.54% of VDD there, over its 1.5% (run r28h).
+every bank instance. The bumps' columns stand so that the middle of the strip, where sign-off
+feeds the current of ``search_reorder`` (x = 139.05 um), lies midway between a supply and a ground
+column, 12.5 um from each. With columns from half a pitch in, as on the 2:1 die, that point stood
+14.1 um from the nearest supply column and the top dropped 1.54% of VDD there, over its 1.5%, and
+a supply column on the point left the ground columns too far (1.78% of VSS at bank 0). The top
+drops 1.28% of VDD and 1.41% of VSS (run r28h).
