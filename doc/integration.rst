@@ -633,6 +633,11 @@ mean arrivals 2.6 to 9.4 ps after the top's at SS and 7.4 to 11.1 ps at FF (run 
 between the top's registers and the partitions keep at least +118.2 ps of setup and +48.9 ps of
 hold at SS there.
 
+In the square derivative the means are 407 ps at SS and 246 ps at FF for ``clk_core`` and 97 and
+57 ps for ``clk_fabric`` (``make PRODUCT=square route_lookup.clock-tree``, run r28h). Its taller
+bank carries 277.2 ps at SS and 171.5 ps at FF behind its clock pin (234.4 and 147.7 ps in the 2:1
+bank), and the top's tree stage put the partitions within 11 ps of the top's registers at SS.
+
 Resets
 ------
 
