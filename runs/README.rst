@@ -629,6 +629,146 @@ failing paths, the cause and the fix.
      - 0
      -
      - `r26_release_2_2.rst`_
+   * - r28a
+     - lookup_bank (square)
+     - route, 2:1 budgets (flow)
+     - +42.1
+     - 0
+     - +15.1
+     - 0
+     - 
+     - 
+     - `r28_release_2_3.rst`_
+   * - r28a
+     - search_reorder (square)
+     - clock tree (flow), buffers at the edges, stopped at 14.1 ps of advance
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `r28_release_2_3.rst`_
+   * - r28b
+     - search_reorder (square)
+     - global route, buffers in the middle, stopped
+     - 
+     - 
+     - 
+     - 1,414 nets, 1,089 tracks
+     - 
+     - 
+     - `r28_release_2_3.rst`_
+   * - r28c
+     - search_reorder (square)
+     - global route, buffers at the thirds, stopped
+     - 
+     - 
+     - 
+     - 1,279 nets, 1,049 tracks
+     - 
+     - 
+     - `r28_release_2_3.rst`_
+   * - r28d
+     - search_reorder (square)
+     - route, clock gates fenced (flow)
+     - +27.4
+     - 0
+     - +15.0
+     - 0
+     - 
+     - 
+     - `r28_release_2_3.rst`_
+   * - r28e
+     - lookup_bank (square)
+     - route, square budgets (flow)
+     - +52.0
+     - 0
+     - +15.1
+     - 0
+     - 
+     - 
+     - `r28_release_2_3.rst`_
+   * - r28g
+     - route_lookup (square)
+     - route (flow), key inputs +14.4 at global route
+     - +13.7
+     - 0
+     - +13.2
+     - 0
+     - 
+     - 
+     - `r28_release_2_3.rst`_
+   * - r28h
+     - lookup_bank-square
+     - sign-off
+     - +56.4
+     - 0
+     - +14.6
+     - 0
+     - 0
+     - 1,771
+     - `r28_release_2_3.rst`_
+   * - r28h
+     - search_reorder-square
+     - sign-off
+     - +33.8
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - 5,584
+     - `r28_release_2_3.rst`_
+   * - r28h
+     - route_lookup-square
+     - sign-off
+     - +17.3
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 1,695
+     - `r28_release_2_3.rst`_
+   * - r28h
+     - lookup_bank-square-eco
+     - sign-off
+     - +56.3
+     - 0
+     - +14.6
+     - 0
+     - 0
+     - 
+     - `r28_release_2_3.rst`_
+   * - r28h
+     - route_lookup-square-eco
+     - sign-off
+     - +17.3
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 
+     - `r28_release_2_3.rst`_
+   * - r29
+     - both products, ten levels
+     - sign-off, clean checkout of release 2.3
+     - CLEAN_WNS
+     - 0
+     - CLEAN_HOLD
+     - 0
+     - 0
+     - 
+     - `r28_release_2_3.rst`_
+   * - r30
+     - CI
+     - fresh clone, 4 jobs, 18 steps in 1,049 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `r28_release_2_3.rst`_
 
 Run r03 is the placement of commit "Remove the RTL assertions that judge state before reset" and
 its successors up to the first clock-tree stage, with 4 threads. Area is the design area that the
@@ -658,3 +798,4 @@ recorded in ``signoff.csv``); DRC counts the router's markers and the kit deck's
 .. _r20_release_2_1.rst: r20_release_2_1.rst
 .. _r21_search_hold.rst: r21_search_hold.rst
 .. _r26_release_2_2.rst: r26_release_2_2.rst
+.. _r28_release_2_3.rst: r28_release_2_3.rst
