@@ -300,7 +300,34 @@ buffers fall. The register bus runs from the north strip to the strip's west edg
 hold buffers rise on its inputs and between its levels with the taller tree. ``search_reorder``'s
 fall with its shorter key and result wires.
 
-HOLD_CLASSES
+Hold buffers by class (``make PRODUCT=square hold-classes``, power in uW in the key window, run
+r28h, against run r26j):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and class
+     - 2:1 (r26j)
+     - Square (r28h)
+   * - ``lookup_bank``: scan shift, SRAM pins, input port, output port, register to register
+     - 112, 2, 566, 184, 48 (912; 98 uW)
+     - 125, 396, 651, 203, 47 (1,422; 126 uW)
+   * - ``search_reorder``: scan shift, input port, output port, register to register
+     - 2,067 on inputs and 1,238 between registers of 3,792
+     - 311, 1,451, 173, 879 (2,814; 637 uW)
+   * - Top: scan shift, input port, register to register
+     - 530 in all, 101 ahead of a scan input
+     - 99, 745, 3 (847; 495 uW)
+
+In the square bank 396 buffers pad the SRAM read data into the node registers (``node_q``), whose
+clock lies 92 ps after the SRAMs' at FF: three delay cells give the SRAMs 63.8 ps of advance
+against the 2:1 bank's two and 55.6 ps, and the node registers hang in a later subtree of the
+taller tree. The bank's input class rises with the tree's latency, as the derated spread between
+the reference pin and the capturing registers grows. In ``search_reorder`` the input class falls
+from 2,067 to 1,451 and the register class from 1,238 to 879: the strip's tree separates fewer
+gated groups near the root, and the key and result inputs meet their registers along the
+strip. The top's input class holds the key inputs' padding (624 buffers, 633 in the 2:1 top's
+partition count) and the register bus's.
 
 Findings of the review
 ----------------------
