@@ -323,11 +323,11 @@ In the square bank 396 buffers pad the SRAM read data into the node registers (`
 clock lies 92 ps after the SRAMs' at FF: three delay cells give the SRAMs 63.8 ps of advance
 against the 2:1 bank's two and 55.6 ps, and the node registers hang in a later subtree of the
 taller tree. The bank's input class rises with the tree's latency, as the derated spread between
-the reference pin and the capturing registers grows. In ``search_reorder`` the input class falls
-from 2,067 to 1,451 and the register class from 1,238 to 879: the strip's tree separates fewer
-gated groups near the root, and the key and result inputs meet their registers along the
-strip. The top's input class holds the key inputs' padding (624 buffers, 633 in the 2:1 top's
-partition count) and the register bus's.
+the reference pin and the capturing registers grows with it. In ``search_reorder`` the input class
+falls from 2,067 to 1,451 and the register class from 1,238 to 879; the two mechanisms of section
+Findings of the review hold for both classes, and why the square needs fewer of them was not
+analysed path by path. The top's input class holds the key inputs' padding (624 buffers between
+the key ports and their port flops) and the register bus's.
 
 Findings of the review
 ----------------------
