@@ -751,10 +751,10 @@ failing paths, the cause and the fix.
      - `r28_release_2_3.rst`_
    * - r29
      - both products, ten levels
-     - sign-off, clean checkout of release 2.3
-     - CLEAN_WNS
+     - sign-off, clean checkout of release 2.3, 45 of 45 steps in 8,499 s
+     - +17.3
      - 0
-     - CLEAN_HOLD
+     - +12.1
      - 0
      - 0
      - 

@@ -383,8 +383,43 @@ levels' early sign-off on their netlists).
 Clean build (run r29)
 ---------------------
 
-``make signoff RELEASE=1 JOBS=6`` ran in a fresh clone of the release commit, outside the
-project's folder, with an empty ``HOME``, both products side by side.
+``make signoff RELEASE=1 JOBS=6`` ran in a fresh clone of commit ``2643119``, outside the
+project's folder, with an empty ``HOME``, both products side by side, and passed all 45 of its
+steps in 8,499 s (2 h 22 min).
+
+.. code-block:: text
+
+   [signoff] PASS final DEF and GDS of every level of both revisions as release 2.2 built them (1 s)
+   [signoff-square] PASS sign-off of the square top (1789 s)
+   [signoff-square] PASS sign-off of the square ECO top (1781 s)
+   44 passed, 0 failed
+   PASS one content for every cell name that the hand-off of both products holds, and the check's failing case (256 s)
+   1 passed, 0 failed
+   SIGNOFF rc=0 seconds=8499
+
+.. list-table::
+   :header-rows: 1
+
+   * - Product
+     - Steps
+     - Time of its steps
+   * - 2:1 block
+     - 23 of 23
+     - 8,242 s
+   * - Square derivative
+     - 21 of 21
+     - 7,849 s
+   * - Both, the hand-off check across products
+     - 1 of 1
+     - 256 s
+
+Every sign-off run gave SIGNOFF PASS with ``--release`` (``lookup_bank``, ``search_reorder``,
+``route_lookup``, ``lookup_bank-eco``, ``route_lookup-eco``, ``lookup_bank-square``,
+``search_reorder-square``, ``route_lookup-square``, ``lookup_bank-square-eco``,
+``route_lookup-square-eco``), with ``record`` within 2% of ``runs/signoff.csv`` and ``lock`` not
+applicable outside the project's folder. The final DEFs of both products were byte for byte those
+of runs r26j and r28h. The longest steps were the partitions' and tops' sign-off runs (13 to
+30 minutes each at ``-j 6``).
 
 Not run or unchecked
 --------------------
