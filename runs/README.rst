@@ -761,7 +761,7 @@ failing paths, the cause and the fix.
      - `r28_release_2_3.rst`_
    * - r30
      - CI
-     - fresh clone, 4 jobs, 18 steps in 1,049 s
+     - fresh clone, 4 jobs, 18 of 18 steps in 1,049 s (shared machine) and 1,004 s
      - 
      - 
      - 

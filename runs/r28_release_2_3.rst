@@ -378,7 +378,8 @@ CI ran in a fresh clone of commit ``2a041cd`` with ``JOBS=4`` and an empty ``HOM
 square's four steps beside the 2:1 block's fourteen: 18 of 18 passed in 1,049 s, while sign-off
 runs of the square shared the machine. The square's steps took 25 s (locked limits and design of
 five levels), 75 s (bank through placement), 57 s (its early sign-off) and 126 s (the other
-levels' early sign-off on their netlists).
+levels' early sign-off on their netlists). On commit ``5cdc8a4``, which records the clean build,
+CI passed 18 of 18 in 1,004 s in a fresh clone with ``JOBS=4`` and the machine otherwise idle.
 
 Clean build (run r29)
 ---------------------
