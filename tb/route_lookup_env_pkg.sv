@@ -141,8 +141,10 @@ package route_lookup_env_pkg;
       end
       if (!running)
         return;
+      // AHB-Lite leaves the write data open while the master is in reset, so it changes here
       if (!rst_n) begin
         drive_idle();
+        hwdata = ~hwdata;
         other_slave = 1'b0;
         finish_run();
         return;
@@ -2574,6 +2576,36 @@ package route_lookup_env_pkg;
       drain();
     endtask
 
+    // A fabric reset in each fabric cycle of a register write whose data phase waits for the
+    // crossing to come back to idle after a read: the register keeps its old value or takes the
+    // written one, never the write data that the bus carries during the reset.
+    task reset_in_register_write(int offset);
+      ahb_op_t ops [$];
+      logic [31:0] previous = threshold_value;
+      logic [31:0] value = 32'd20000 + 32'(rng.below(10000));
+      ops.push_back(ahb_op(1'b0, REG_ID));
+      ops.push_back(ahb_op(1'b1, REG_IMBALANCE_THRESHOLD, value));
+      @(posedge vif.clk_fabric);
+      #(fabric_period_ns / 4.0);
+      fork
+        ahb_run(ops, 1'b0);
+        begin
+          @(posedge vif.clk_fabric);
+          fabric_cycles(offset);
+          pulse_fabric_reset();
+        end
+      join
+      ops.delete();
+      ops.push_back(ahb_op(1'b0, REG_IMBALANCE_THRESHOLD));
+      ahb.run(ops);
+      if (ops[0].outcome != AHB_OKAY)
+        fail("IMBALANCE_THRESHOLD is not readable after the fabric reset");
+      else if (ops[0].rdata !== previous && ops[0].rdata !== (value & 32'h3FFFF))
+        fail($sformatf("IMBALANCE_THRESHOLD reads %h after a fabric reset met its write of %h (before %h)",
+                       ops[0].rdata, value, previous));
+      threshold_value = ops[0].rdata;
+    endtask
+
     task test_resets();
       ahb_op_t ops [$];
       int length;
@@ -2599,6 +2631,10 @@ package route_lookup_env_pkg;
         for (int offset = 0; offset <= length + 1; offset++)
           reset_in_node_write(kind, offset, 4);
       drain();
+
+      for (int round = 0; round < 3; round++)
+        for (int offset = 0; offset < 16; offset++)
+          reset_in_register_write(offset);
     endtask
 
     task main();
