@@ -3,6 +3,7 @@ module ahb_slave
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         bus_live,
   input  logic                         scan_en,
   input  logic                         core_running,
 
@@ -56,8 +57,13 @@ module ahb_slave
   logic imbalance_seen;
   logic irq_enable;
 
+  // The synchronized reset reaches the state two fabric edges after the reset pin falls, and a
+  // master in reset may drive any address, control and write data. The pin itself (bus_live)
+  // therefore stops every use of the bus from the moment it falls: no transfer starts, no
+  // request rises, and no held address, held data or IRQ_ENABLE is loaded.
+
   // address phase
-  assign transfer = ahb_hsel && ahb_htrans[1] && ahb_hready && idle;
+  assign transfer = ahb_hsel && ahb_htrans[1] && ahb_hready && idle && bus_live;
   assign word_transfer = ahb_hsize == WORD_SIZE && ahb_haddr[1:0] == 2'b00;
   assign local_register = ahb_haddr[AHB_ADDRESS_WIDTH-1:4] == '0
                           && (ahb_haddr[3:2] == IRQ_ENABLE_WORD || ahb_haddr[3:2] == IRQ_STATUS_WORD);
@@ -67,7 +73,7 @@ module ahb_slave
 
   // data phase of a core access
   assign abort = (capture || request) && !core_running;
-  assign raise = capture && !abort && !acknowledge_seen;
+  assign raise = capture && !abort && !acknowledge_seen && bus_live;
   assign complete = request && !abort && acknowledge_seen;
 
   // The state is one-hot and all zero only in reset, which holds hreadyout low.
@@ -136,7 +142,7 @@ module ahb_slave
       irq <= 1'b0;
     end else begin
       imbalance_seen <= imbalance_sync;
-      if (local_access && access_write && !access_status)
+      if (local_access && access_write && !access_status && bus_live)
         irq_enable <= ahb_hwdata[0];
       irq <= irq_enable && imbalance_seen;
     end

@@ -245,6 +245,7 @@ module route_lookup
   ahb_slave u_ahb_slave (
     .clk              (clk_fabric),
     .rst_n            (fabric_reset_n),
+    .bus_live         (rst_fabric_n),
     .scan_en          (scan_en),
     .core_running     (core_running),
     .ahb_hsel         (ahb_hsel),

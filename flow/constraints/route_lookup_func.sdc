@@ -84,10 +84,16 @@ set_output_delay {*}$fabric -min 0 $fabric_scan_out
 set_max_delay 1000 -ignore_clock_latency -to [get_ports irq]
 
 # resets
-# Both resets are asserted asynchronously and, with test_mode low, reach only the clear
-# pins of their synchronizers. They are bounded to one core cycle (909 ps), so that every
-# synchronizer sees an assertion within one cycle of the others.
-set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_core_n rst_fabric_n}]
+# Both resets are asserted asynchronously and, with test_mode low, reach the clear pins of
+# their synchronizers, bounded to one core cycle (909 ps) so that every synchronizer sees an
+# assertion within one cycle of the others. The fabric reset also reaches the AHB slave,
+# where it stops every use of the bus from the moment it falls: no transfer starts, no
+# request rises, and the held address, the held write data and IRQ_ENABLE load nothing. A
+# master in reset may drive any address, control and write data, so these paths are bounded
+# to 300 ps, and the master must keep its bus for 300 ps after the pin falls (Integration
+# notes, Resets).
+set_max_delay 909 -ignore_clock_latency -from [get_ports rst_core_n]
+set_max_delay 300 -ignore_clock_latency -from [get_ports rst_fabric_n]
 
 # clock domain crossings
 # The clocks are asynchronous. Core to fabric carries the acknowledge, the held read data

@@ -88,9 +88,9 @@ set_output_delay {*}$fabric -min 0 $ahb_outputs
 set_max_delay 1000 -ignore_clock_latency -to [get_ports irq]
 
 # resets
-# The reset pins reach only the asynchronous clears of their synchronizers. The tester moves
-# them only while it holds the clocks, so they stay asynchronous and are bounded to half a
-# shift cycle.
+# The reset pins reach the asynchronous clears of their synchronizers, and the fabric reset
+# the AHB slave's bus inputs as well. The tester moves them only while it holds the clocks, so
+# they stay asynchronous and are bounded to half a shift cycle.
 set_max_delay 5000 -ignore_clock_latency -from [get_ports {rst_core_n rst_fabric_n}]
 
 # clock domain crossings
