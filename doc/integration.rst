@@ -664,6 +664,17 @@ cycles of a running clock.
        ``ahb_hreadyout`` rises after the fifth. A transfer started earlier waits in its address
        phase. ``IRQ_ENABLE`` and ``IRQ_STATUS`` are 0.
 
+The fabric reset pin also reaches the AHB slave without the synchronizer, and from the moment it
+falls the slave takes nothing from the bus: a master in reset may drive any address, control and
+write data. The pin's paths into the slave are constrained to 300 ps, so the master must keep
+``ahb_htrans``, ``ahb_haddr``, ``ahb_hwrite``, ``ahb_hsize`` and ``ahb_hwdata`` as they were for
+300 ps after ``rst_fabric_n`` falls at the block's pin. Where the master's bus registers are cleared
+by the same reset, chip timing holds this as a path of at least 300 ps from the reset's branch
+point, through the master's reset and bus registers, to the block's bus pins, beyond the branch's
+delay to the block's ``rst_fabric_n``.
+A register or node write that has been handed to the core domain before the fall is completed with
+the data of its transfer; any other write that the reset meets has no effect.
+
 The design needs 7 core and 3 fabric cycles, and the rest of each length is margin. For power-up
 both resets are asserted with both clocks running and held for their lengths, and the release order
 is free. A core reset clears the range table and the boundaries but keeps the node SRAMs. Until

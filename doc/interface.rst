@@ -462,17 +462,20 @@ Where requests meet
        it sees its end. A transfer in flight when the core reset starts ends with ERROR unless its
        acknowledge has reached the fabric side before the fabric side sees the reset, in which case
        it ends OKAY.
-   * - Fabric reset during a node write
-     - The write that has been handed to the core domain is completed in its SRAM. No later transfer
-       is completed by its acknowledge.
+   * - Fabric reset during a register or node write
+     - From the moment ``rst_fabric_n`` falls the slave takes nothing from the bus. A write that has
+       been handed to the core domain is completed with the data of its transfer, a node write in
+       its SRAM; any other write has no effect. No later transfer is completed by its acknowledge.
 
 Resets
 ------
 
 Each reset pin is synchronized in its own domain by two flops with an asynchronous clear, followed by
-two plain flops; only the second plain flop drives logic. The core reset is also passed to the fabric
-domain. Every other flop that needs a reset takes a synchronous one. SRAM contents are kept through
-any reset.
+two plain flops; only the second plain flop drives the synchronized reset. The core reset is also
+passed to the fabric domain. Every other flop that needs a reset takes a synchronous one. SRAM
+contents are kept through any reset. The fabric reset pin also acts on the AHB slave directly: from
+the moment it falls the slave starts no transfer, raises no request to the core domain and loads
+nothing from the bus, since a master in reset may drive any address, control and write data.
 
 .. list-table::
    :header-rows: 1
@@ -490,8 +493,9 @@ any reset.
    * - ``rst_fabric_n`` alone
      - 8 fabric cycles
      - Clears the AHB slave, ``IRQ_ENABLE``, ``IRQ_STATUS`` and ``irq``. ``ahb_hreadyout`` is low
-       while the fabric logic is in reset. A node write already handed to the core is still
-       completed. The core domain and the lookups go on.
+       while the fabric logic is in reset. A register or node write already handed to the core is
+       still completed with the data of its transfer; a write whose data phase the reset cuts short
+       before that has no effect. The core domain and the lookups go on.
    * - Both
      - both lengths
      - As both above.

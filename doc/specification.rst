@@ -1483,12 +1483,13 @@ Resets
 ------
 
 Each reset pin is synchronized in its own domain by two flops with an asynchronous clear, followed by
-two plain flops. Only the second plain flop drives logic, because the asynchronous clear can change
-the synchronizer's output at any point of the cycle and the first plain flop may go metastable.
-Assertion and release both reach the logic on clock edges, and the reset tree is timed as data. The
-top registers the core reset once more for the partitions and once more for the port stages. Control
-flops have a synchronous reset, and registers whose contents a valid bit qualifies have none. SRAM
-contents are kept through any reset.
+two plain flops. Only the second plain flop drives the synchronized reset, because the asynchronous
+clear can change the synchronizer's output at any point of the cycle and the first plain flop may go
+metastable. Assertion and release both reach the logic's reset on clock edges, and the reset tree is
+timed as data. The top registers the core reset once more for the partitions and once more for the
+port stages. Control flops have a synchronous reset, and registers whose contents a valid bit
+qualifies have none. SRAM contents are kept through any reset. The fabric reset pin also reaches the
+AHB slave without the synchronizer (below).
 
 The core reset pin also clears a third synchronizer of the same kind, clocked by ``clk_fabric``,
 which tells the fabric side that the core is in reset. While it is asserted the AHB slave withdraws
@@ -1514,8 +1515,9 @@ Behaviour
        case it ends OKAY.
    * - ``rst_fabric_n`` alone
      - The AHB slave, ``IRQ_ENABLE``, ``IRQ_STATUS`` and ``irq`` are cleared, and ``ahb_hreadyout``
-       is low. Lookups go on. A command that the core side has already taken is completed, a node
-       write in its SRAM, but it is not acknowledged. The core side takes no new request before that
+       is low. Lookups go on. From the fall of the pin the slave takes nothing from the bus. A command
+       that the core side has already taken is completed with the data of its transfer, a node write
+       in its SRAM, but it is not acknowledged. The core side takes no new request before that
        command has finished.
    * - Both
      - Both of the above. Each pin must be held for its own minimum length, and the two may be
@@ -1554,6 +1556,47 @@ Release and assertion
 ``keyN_ready`` thus rises only when every stage behind it runs. A key taken at the edge that clears
 the port stage is discarded.
 
+The fabric reset at the bus
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A master in reset drives ``ahb_htrans`` IDLE, and AMBA 3 AHB-Lite leaves its address, control and
+write data open, so they may change as ``rst_fabric_n`` falls. The synchronized reset reaches the
+slave's state only at the third fabric edge after the fall, and the edges before it would act on
+those values: a waiting write whose request rose there would carry the write data of the master in
+reset into the core domain. The pin therefore also enters the slave directly (``bus_live``). While it
+is low no transfer starts, so no held address is loaded and no ERROR is begun; no request rises, so
+no held write data is loaded; and ``IRQ_ENABLE`` takes no write. A request raised before the fall
+stays until the synchronized reset clears it, and the core side completes that command with the data
+of its own transfer, as above. A register or node write whose data phase the reset cuts short
+therefore takes effect with its own data or not at all.
+
+The pin reaches, through one gate each, the D inputs of the slave's state flops (``idle``,
+``error_first``, ``local_access``, ``capture``, ``request``, ``ahb_hresp``), the enables of
+``access_write``, ``access_status`` and ``IRQ_ENABLE``, and the enables of the clock gates of the
+crossing's held address and held write data. Its paths there are constrained to 300 ps at every
+corner, so at a fabric edge 300 ps or more after the fall each of them sees the pin low. At an edge
+within 300 ps of the fall each sees it high or low, and one may go metastable:
+
+- A flop that the pin reaches has the rest of the fabric cycle, at least 1.7 ns, to resolve before
+  the next edge. There the pin is low at every input that it reaches (it is held for 8 fabric
+  cycles), so the slave holds or clears what it took, and the synchronized reset clears it by the
+  third edge. Meanwhile ``ahb_hreadyout`` and ``ahb_hresp`` show it to a master in reset, and
+  ``irq`` may follow an ``IRQ_ENABLE`` write of the transfer's own data. The core side reads
+  ``request`` through its two-flop synchronizer, as it reads any change of that level.
+- A held register whose clock gate opens takes the bus as it stands at the edge. The master must
+  keep its address, control and write data for the 300 ps after the fall (Integration notes,
+  Resets), so that value is the transfer's own.
+- The design does not order the pin's arrival at ``request`` and at the held data's clock gate. At
+  an edge where ``request`` sees the pin high and the clock gate sees it low, a request rises with
+  the held data of the write before it, and the core side carries that data to the register or node
+  of the new transfer. Only a fall within the difference of the two arrivals before the edge at
+  which a waiting write raises its request can do this; the routed tops' figures for that difference
+  stand in the run records.
+
+The release reaches the slave only through the synchronizer. While the pin rises the slave is in its
+synchronized reset: its state is zero, so every term that the pin gates is zero whatever the pin,
+and no flop changes.
+
 Minimum lengths
 ~~~~~~~~~~~~~~~
 
@@ -1584,7 +1627,9 @@ active edge after release reads that synchronizer as it stood after the fourth e
 
 The fabric reset must last until the core side has seen the request fall and the fabric side holds a
 true copy of the acknowledge. An acknowledge for an abandoned command can then never complete a new
-transfer.
+transfer. No request rises after the fall, except at an edge within the 300 ps above, so the request
+that the table counts is one raised before or at the fall, and the synchronized reset clears it by
+the third fabric edge, however late its flop or the first plain flop resolves.
 
 .. list-table::
    :header-rows: 1
