@@ -145,7 +145,8 @@ $(BUILD)/$(1)/floorplan.odb $(BUILD)/$(1)/floorplan.def &: $(BUILD)/$(1)/floorpl
 # global placement, design repair and the first timing
 $(BUILD)/$(1)/place.sha256: FORCE $(BUILD)/$(1)/floorplan.odb
 	@$(stage_hash) $$@ $(BUILD)/$(1)/floorplan.odb $$($(1)_SDC) $(call macro_libs,$(1),slow) \
-	  flow/setup.tcl flow/scripts/load.tcl flow/scripts/place.tcl flow/$(1)/setup.tcl $(call product_settings,$(1)) \
+	  flow/setup.tcl flow/scripts/load.tcl flow/scripts/place.tcl flow/scripts/key_inputs.tcl \
+	  flow/scripts/key_placement.tcl flow/$(1)/setup.tcl $(call product_settings,$(1)) \
 	  --value "libs=$(SS_LIBS)" --value "tool=$$(shell $(PNR_VERSION))"
 
 $(BUILD)/$(1)/place.odb $(BUILD)/$(1)/place.def $(BUILD)/$(1)/place.v &: $(BUILD)/$(1)/place.sha256

@@ -57,6 +57,11 @@ set bump_pad 16.0
 
 # placement
 set place_density 0.55
+# After global placement each key port register, and the gates up to this many between it and
+# its pin (buffers not counted), move to the pin's height in the column that the placer chose
+# (scripts/key_placement.tcl): the placer had put some 75 um below their pins, short of the tree
+# stage's floor.
+set key_register_depth 2
 
 # spare clusters: the grid's four columns fall in the four channels between the partitions,
 # so that the west and east strips keep their room for the key and result port buffers

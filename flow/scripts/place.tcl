@@ -6,6 +6,13 @@ set_routing_layers -signal $signal_layers
 
 global_placement -timing_driven -density $place_density
 
+# key port registers at their pins' height, where the level's settings ask for it
+if {[info exists key_register_depth]} {
+  source flow/scripts/key_inputs.tcl
+  source flow/scripts/key_placement.tcl
+  place_key_registers [key_input_ports] $key_register_depth
+}
+
 # a buffer at each port that switches
 buffer_ports
 estimate_parasitics -placement
