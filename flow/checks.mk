@@ -229,15 +229,16 @@ clock-polarity-selftest:
 	$(call polarity_mutant,lookup_bank)
 	$(call polarity_mutant,search_reorder)
 
-# final DEF and GDS of every level of both revisions, byte for byte as release 2.2 built them
-RELEASED_LAYOUTS = runs/release_2_2_layouts.sha256
+# final DEF and GDS of both partitions of both revisions, byte for byte as the release that last
+# changed them built them: release 2.2 for the 2:1 block (a product names its own list)
+RELEASED_LAYOUTS ?= runs/release_2_2_layouts.sha256
 released_layouts = $(PYTHON) flow/scripts/released_layouts.py --list $(RELEASED_LAYOUTS) --build $(1)
 
 released-layouts:
 	$(call released_layouts,$(BUILD))
 
 # The check must fail on a copy of the build whose bank DEF has one cell changed from PLACED to
-# FIXED, naming that file alone, and on one that lacks the ECO top's GDS. The copy links every
+# FIXED, naming that file alone, and on one that lacks the ECO bank's GDS. The copy links every
 # other file.
 RELEASED_SELFTEST = $(CHECKS_BUILD)/released_layouts
 released_files = $(shell awk '!/^\#/ && NF == 2 { print $$2 }' $(RELEASED_LAYOUTS))
@@ -253,9 +254,9 @@ released-layouts-selftest:
 	grep -q '^released layouts: FAIL lookup_bank/final.def: sha256 [0-9a-f]*, $(RELEASED_LAYOUTS) has ' \
 	  $(RELEASED_SELFTEST)/changed.log
 	test $$(grep -c '^released layouts: FAIL ' $(RELEASED_SELFTEST)/changed.log) -eq 1
-	rm $(RELEASED_SELFTEST)/route_lookup_eco/final.gds
+	rm $(RELEASED_SELFTEST)/lookup_bank_eco/final.gds
 	! $(call released_layouts,$(RELEASED_SELFTEST)) | tee $(RELEASED_SELFTEST)/missing.log
-	grep -q "^released layouts: FAIL route_lookup_eco/final.gds: can't be read" $(RELEASED_SELFTEST)/missing.log
+	grep -q "^released layouts: FAIL lookup_bank_eco/final.gds: can't be read" $(RELEASED_SELFTEST)/missing.log
 
 # four-state run after reset, on the RTL, or with NETLIST=STAGE (synth, place, final) on the
 # netlists of that stage; PARTITION_NETLIST takes the partitions from another stage

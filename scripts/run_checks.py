@@ -61,7 +61,7 @@ SUITES = {
         ("sign-off of the top", f"{SIGNOFF} signoff/route_lookup.toml -j $(JOBS)", 0),
         ("ECO revision from the routed base bank: patch, layout, views, equivalence, shift",
          "make eco", 0),
-        ("final DEF and GDS of every level of both revisions as release 2.2 built them",
+        ("final DEF and GDS of both partitions of both revisions as release 2.2 built them",
          "make released-layouts", 0),
         ("the ECO's slack through the spares of every level against the flow's margins", "make eco-margins", 0),
         ("sign-off of the ECO bank", f"{SIGNOFF} signoff/lookup_bank_eco.toml -j $(JOBS) "
@@ -99,6 +99,8 @@ SUITES = {
         ("sign-off of the square top", f"{SIGNOFF} signoff/route_lookup_square.toml -j $(JOBS) "
          "--out build/square/signoff/route_lookup", 0),
         ("square ECO revision from the routed base bank", "make PRODUCT=square eco", 0),
+        ("final DEF and GDS of the square's partitions of both revisions as release 2.3 built them",
+         "make PRODUCT=square released-layouts", 0),
         ("the square ECO's slack through the spares of every level against the flow's margins",
          "make PRODUCT=square eco-margins", 0),
         ("sign-off of the square ECO bank", f"{SIGNOFF} signoff/lookup_bank_square_eco.toml -j $(JOBS) "

@@ -25,6 +25,9 @@ FLOORPLAN_route_lookup = flow/square/route_lookup/floorplan.tcl
 FLOORPLAN_INPUTS_route_lookup = flow/scripts/top_grid.tcl
 FLOORPLAN_search_reorder = flow/square/search_reorder/floorplan.tcl
 
+# the partitions' final DEF and GDS as release 2.3 built them (make released-layouts)
+RELEASED_LAYOUTS = runs/release_2_3_square_layouts.sha256
+
 # make targets: the die must be square
 TARGETS_OPTIONS = --square
 
