@@ -655,8 +655,8 @@ cycles of a running clock.
    * - ``rst_core_n``
      - 16 ``clk_core`` cycles
      - The top's core logic leaves reset on the fourth rising edge with the pin high, the
-       partitions on the fifth and the port stages on the sixth. Key ready can first be high after
-       the seventh edge. AHB accesses get ERROR until the fabric side has seen the release, at the
+       partitions on the fifth and the port stages on the sixth. Key ready rises after the seventh
+       edge. AHB accesses get ERROR until the fabric side has seen the release, at the
        fourth ``clk_fabric`` edge with the pin high.
    * - ``rst_fabric_n``
      - 8 ``clk_fabric`` cycles
@@ -914,11 +914,11 @@ throughout:
 4. Write the new shadow boundaries and then ``COMMIT``.
 5. Clear ``IRQ_ENABLE`` and set it again after the next window, so that the same imbalance is not
    handled twice.
-6. Reuse the node indices that are no longer referenced only after one full ``LOAD_WINDOW`` has
-   passed since the ``COMMIT`` transfer ended, or since the last ``RANGE`` write ended where the
-   boundaries did not change. A key that has read an old range-table entry finishes its walk within
-   a bounded time that does not depend on the result ports, because its reorder-buffer entry is
-   reserved when it enters the search. The wait covers that time with a wide margin *(planned)*.
+6. Reuse the node indices that are no longer referenced only after ``max(LOAD_WINDOW, 16)`` core
+   cycles have passed since the ``COMMIT`` transfer ended, or since the last ``RANGE`` write ended
+   where the boundaries did not change. A key that has read an old range-table entry finishes its
+   walk within a bounded time that does not depend on the result ports, because its reorder-buffer
+   entry is reserved when it enters the search.
 
 A range that keeps its span but changes bank needs only steps 2, 3 and 6.
 

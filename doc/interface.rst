@@ -326,7 +326,8 @@ Registers
 Registers are 32 bits wide at word addresses of ``ahb_haddr``. Only word transfers
 (``hsize = 2``) to aligned addresses are served; any other size or an unaligned address gets an
 ERROR response and changes nothing. Unlisted addresses read as 0, and writes to them or to read-only
-registers are ignored. Every register listed is reset by the core reset, except ``IRQ_ENABLE`` and
+registers are ignored. Write-only registers and bits outside a register's fields read as 0, and
+writes to bits outside the fields are ignored. Every register listed is reset by the core reset, except ``IRQ_ENABLE`` and
 ``IRQ_STATUS``, which the fabric reset clears.
 
 .. list-table::
@@ -379,7 +380,7 @@ registers are ignored. Every register listed is reset by the core reset, except 
      - ``LOAD_WINDOW``
      - RW
      - 1024
-     - [15:0] window length in core cycles, 16 at the least (smaller values act as 16).
+     - [15:0] window length in core cycles, 16 at the least (smaller values read back as written and act as 16).
    * - 0x1008
      - ``IMBALANCE_THRESHOLD``
      - RW
@@ -419,8 +420,8 @@ registers are ignored. Every register listed is reset by the core reset, except 
 A node write generates the check bits from ``NODE_DATA`` unless ``raw`` is set, in which case the
 64 bits of ``NODE_DATA`` are stored as they are, to inject errors.
 
-A window lasts ``max(LOAD_WINDOW, 16)`` core cycles. The first window starts when the core reset
-ends, and a new ``LOAD_WINDOW`` takes effect at the next window start. A key counts in the window in
+A window lasts ``max(LOAD_WINDOW, 16)`` core cycles. The first window starts when the partitions
+leave reset, at the fifth ``clk_core`` edge with ``rst_core_n`` high, and a new ``LOAD_WINDOW`` takes effect at the next window start. A key counts in the window in
 which ``search_reorder`` dispatches it to its bank. At the end of each window ``LOAD[b]`` takes the
 window's count for bank ``b``. One core cycle later the imbalance flag is set when the largest
 ``LOAD`` minus the smallest is greater than ``IMBALANCE_THRESHOLD``, and cleared otherwise. The flag
@@ -503,7 +504,7 @@ nothing from the bus, since a master in reset may drive any address, control and
 The fabric logic leaves reset on the fourth rising edge of ``clk_fabric`` at which ``rst_fabric_n``
 is high, and ``ahb_hreadyout`` rises after the fifth. An AHB transfer that starts before that waits
 in its address phase. The core logic of the top leaves reset on the fourth rising edge of
-``clk_core`` at which ``rst_core_n`` is high, and ``keyN_ready`` can first be high after the seventh.
+``clk_core`` at which ``rst_core_n`` is high, and ``keyN_ready`` rises after the seventh.
 
 Partition ports
 ---------------

@@ -64,7 +64,7 @@ reorder-buffer tag and the stream's dispatch buffer has space for it. The space 
 admission and given back when the key is dispatched, so every key inside the search has an entry
 reserved behind it and the search needs no stall signal. An admitted key leaves the key buffer, and
 ``key_credit`` pulses one cycle later. Tags are 6 bits wide and are allocated per stream in arrival
-order.
+order, from 0 after a core reset, modulo 64.
 
 The dispatch buffer has ``S`` entries per stream (3 at 8 ranges, 4 at 16, 5 at 32). A key admitted in
 cycle ``t`` is dispatched at the earliest at the edge that ends cycle ``t + S - 1``, and its space
@@ -167,8 +167,9 @@ Load counters
 
 ``search_reorder`` counts the keys dispatched to each bank from both streams over a window. A key
 counts in the window that contains the cycle in which its dispatch valid is high at the partition
-port. The window counter starts at ``max(LOAD_WINDOW, 16) - 1`` and counts down to 0. The first window
-starts when the core reset ends, and a new ``LOAD_WINDOW`` takes effect at the next window start. At
+port. The window counter starts at ``max(LOAD_WINDOW, 16) - 1`` and counts down to 0. The Interface
+chapter, section Registers, gives the start of the first window, and a new ``LOAD_WINDOW`` takes
+effect at the next window start. At
 each window end the counts move to ``LOAD[0]`` to ``LOAD[3]``. One cycle later the imbalance flag is
 set when the largest count exceeds the smallest by more than ``IMBALANCE_THRESHOLD``, with the
 threshold of that cycle, and cleared otherwise.
@@ -1538,7 +1539,7 @@ Release and assertion
      - 5th
    * - Key and result port stages leave reset
      - 6th
-   * - ``keyN_ready`` can first be high
+   * - ``keyN_ready`` rises
      - after the 7th
    * - Fabric side sees the end of a core reset
      - 4th ``clk_fabric`` edge with ``rst_core_n`` high
