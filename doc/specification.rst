@@ -1587,12 +1587,14 @@ within 300 ps of the fall each sees it high or low, and one may go metastable:
 - A held register whose clock gate opens takes the bus as it stands at the edge. The master must
   keep its address, control and write data for the 300 ps after the fall (Integration notes,
   Resets), so that value is the transfer's own.
-- The design does not order the pin's arrival at ``request`` and at the held data's clock gate. At
-  an edge where ``request`` sees the pin high and the clock gate sees it low, a request rises with
-  the held data of the write before it, and the core side carries that data to the register or node
-  of the new transfer. Only a fall within the difference of the two arrivals before the edge at
-  which a waiting write raises its request can do this; the routed tops' figures for that difference
-  stand in the run records.
+- ``request`` and the held data's clock gate decide alone. At an edge where ``request`` saw the
+  pin high and the clock gate saw it low, a request would rise with the held data of the write
+  before it, and the core side would carry that data to the register or node of the new transfer.
+  The layout orders them: the clock gate's earliest arrival plus its setup margin must come at
+  least 5 ps after the request flop's latest arrival plus its margin, at SS and at FF, so that the
+  clock gate takes the bus whenever the request flop raises. The route stage's last step puts
+  buffers ahead of the clock gate's enable until this holds, and ``make route_lookup.reset-paths``
+  checks it on the routed top.
 
 The release reaches the slave only through the synchronizer. While the pin rises the slave is in its
 synchronized reset: its state is zero, so every term that the pin gates is zero whatever the pin,

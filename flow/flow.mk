@@ -521,7 +521,7 @@ $(BUILD)/$(TOP)/route.sha256: FORCE $(BUILD)/$(TOP)/cts.odb $(TOP_POWER)/VDD.vsr
 	  flow/scripts/top_route.tcl flow/scripts/key_hold_trim.tcl flow/scripts/macro_clock.tcl \
 	  flow/scripts/changed_nets.tcl \
 	  flow/scripts/reference_trim.tcl \
-	  flow/scripts/key_inputs.tcl \
+	  flow/scripts/key_inputs.tcl flow/scripts/reset_order.tcl flow/scripts/reset_order_eco.tcl \
 	  $(TOP_POWER)/VDD.vsrc $(TOP_POWER)/VSS.vsrc \
 	  flow/$(TOP)/setup.tcl $(call product_settings,$(TOP)) \
 	  --value "libs=$(SS_LIBS) $(FF_LIBS) $(TT_LIBS)" --value "tool=$(shell $(PNR_VERSION))"
@@ -533,6 +533,8 @@ $(BUILD)/$(TOP)/final.odb $(BUILD)/$(TOP)/final.def $(BUILD)/$(TOP)/final.v $(BU
 	  tee $(BUILD)/$(TOP)/logs/route.log
 	$($(TOP)_PNR_ENV) $(TOP_FAST_ENV) $(PNR_RUN) flow/scripts/key_hold_trim.tcl 2>&1 | \
 	  tee $(BUILD)/$(TOP)/logs/key_hold_trim.log
+	$($(TOP)_PNR_ENV) $(TOP_FAST_ENV) $(PNR_RUN) flow/scripts/reset_order_eco.tcl 2>&1 | \
+	  tee $(BUILD)/$(TOP)/logs/reset_order.log
 
 # GDS: the cells' layouts and the partitions' own GDS merged into the routed DEF
 $(BUILD)/$(TOP)/gds.sha256: FORCE $(BUILD)/$(TOP)/final.def
@@ -588,6 +590,24 @@ $(TOP).key-inputs:
 	@mkdir -p $(BUILD)/$(TOP)/reports $(BUILD)/$(TOP)/logs
 	$(call key_inputs_run,cts,$(KEY_SETTINGS),check)
 	$(call key_inputs_run,groute,$(KEY_SETTINGS),check)
+
+# the fabric reset's fall at the AHB slave on the routed top: the held data's clock gate must
+# decide after the request flop by reset_order_guard at SS and FF (scripts/reset_order.tcl); the
+# failing case raises the guard beyond the fabric cycle
+reset_paths_run = $($(TOP)_PNR_ENV) $(TOP_FAST_ENV) RESET_SETTINGS=$(1) \
+  RESET_REPORT=$(BUILD)/$(TOP)/reports/reset_paths_$(2).txt \
+  $(PNR_RUN) flow/scripts/reset_paths.tcl 2>&1 | tee $(BUILD)/$(TOP)/logs/reset_paths_$(2).log
+
+.PHONY: $(TOP).reset-paths $(TOP).reset-paths-selftest
+$(TOP).reset-paths: $(BUILD)/$(TOP)/final.odb $(BUILD)/$(TOP)/final.spef
+	@mkdir -p $(BUILD)/$(TOP)/reports $(BUILD)/$(TOP)/logs
+	$(call reset_paths_run,,check)
+
+$(TOP).reset-paths-selftest: $(BUILD)/$(TOP)/final.odb $(BUILD)/$(TOP)/final.spef
+	@mkdir -p $(BUILD)/$(TOP)/reports $(BUILD)/$(TOP)/logs
+	! $(call reset_paths_run,tests/cases/reset_order/raised_guard.tcl,selftest)
+	grep -q "reset order: the held data's clock gate can decide before the request flop: slow .* fast .*, guard 2000 ps" \
+	  $(BUILD)/$(TOP)/logs/reset_paths_selftest.log
 
 # both checks must stop on floors above every key input's setup
 key_inputs_case = tests/cases/key_inputs/raised_floors.tcl

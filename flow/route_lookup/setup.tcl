@@ -104,6 +104,16 @@ set key_hold_margin 17
 # least setup of a key input at SS after global route and its repair (ps)
 set key_setup_floor_groute 10
 
+# The fabric reset pin reaches the AHB slave's request flop and the held data's clock gate
+# through gates of their own, and the clock gate must see its fall no earlier than the flop
+# (scripts/reset_order.tcl). The first routed tops left windows of 4.4 ps (2:1) and 4.6 ps
+# (square) at SS with both paths at their derated extremes, so the route stage's last step
+# puts up to reset_order_buffers of these ahead of the clock gate's enable until it decides
+# reset_order_guard (ps) after the flop at both corners.
+set reset_order_guard 5
+set reset_order_buffer BUFx2_ASAP7_75t_L
+set reset_order_buffers 4
+
 # Where the best reference register of the hand-off SDCs lies more than reference_trim_target (ps)
 # off the helper's pin, the clock-tree stage and the trim after routing try the leaf buffers of
 # the best candidate registers in their other Vt, and the clock-tree stage also one size up and
