@@ -105,8 +105,8 @@ output_ns = [0.0, 4.0]
 [[crossing]]
 scheme = "other"
 from = ["rst_fabric_n"]
-to = ["u_ahb_slave.*", "u_fabric_crossing.held_*"]
-reason = "the fabric reset pin stops the AHB slave's use of the bus from the moment it falls, ahead of the synchronized reset: no transfer starts, no request rises, and the held address, held data and IRQ_ENABLE load nothing; a flop that it reaches close to an edge may resolve late, and the synchronized reset clears the slave at the third fabric edge after the fall (Specification, Resets); the testbench's resets runs meet a register write with a fabric reset in each of its fabric cycles"
+to = ["u_ahb_slave.*", "u_fabric_crossing.u_address_gate.*", "u_fabric_crossing.u_data_gate.*"]
+reason = "the fabric reset pin stops the AHB slave's use of the bus from the moment it falls, ahead of the synchronized reset: no transfer starts, no request rises, and the held address, held data and IRQ_ENABLE load nothing (the clock gates of the held address and data take it at their enables); a flop or clock gate that it reaches close to an edge may resolve late, and the synchronized reset clears the slave at the third fabric edge after the fall (Specification, Resets); the testbench's resets runs meet a register write with a fabric reset in each of its fabric cycles"
 
 [[crossing]]
 scheme = "reset"
