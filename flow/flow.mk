@@ -73,6 +73,9 @@ PICTURE_RESOLUTION_lookup_bank = 0.12
 PICTURE_RESOLUTION_search_reorder = 0.12
 PICTURE_RESOLUTION_route_lookup = 0.5
 
+# the top keeps the pins of the release that chip integration took (settings: pin_file)
+FLOORPLAN_INPUTS_route_lookup = flow/scripts/released_pins.tcl flow/route_lookup/pins.txt
+
 ifneq ($(PRODUCT),)
 include flow/$(PRODUCT)/product.mk
 endif
@@ -590,6 +593,25 @@ $(TOP).key-inputs:
 	@mkdir -p $(BUILD)/$(TOP)/reports $(BUILD)/$(TOP)/logs
 	$(call key_inputs_run,cts,$(KEY_SETTINGS),check)
 	$(call key_inputs_run,groute,$(KEY_SETTINGS),check)
+
+# the routed top's signal pins against the committed list that its floorplan placed them from
+# (the pins of the release that chip integration took), each edge within one database unit; the
+# failing case moves one pin by 64 units
+TOP_PIN_FILE ?= flow/route_lookup/pins.txt
+
+.PHONY: $(TOP).pins-check $(TOP).pins-check-selftest
+$(TOP).pins-check: $(BUILD)/$(TOP)/final.def
+	$(PYTHON) flow/scripts/pin_file.py --def $< --compare $(TOP_PIN_FILE)
+
+$(TOP).pins-check-selftest: $(BUILD)/$(TOP)/final.def
+	@mkdir -p $(BUILD)/$(TOP)/reports $(BUILD)/$(TOP)/logs
+	awk '/^PINS/ {pins = 1} /^END PINS/ {pins = 0} pins && /^ *- / {signal = /USE SIGNAL/} \
+	  pins && signal && !moved && /(PLACED|FIXED) \( / { sub(/\( [0-9]+ /, "( 64 "); moved = 1 } { print }' \
+	  $< > $(BUILD)/$(TOP)/reports/pins_moved.def
+	test $$(diff $< $(BUILD)/$(TOP)/reports/pins_moved.def | grep -c '^>') -eq 1
+	! $(PYTHON) flow/scripts/pin_file.py --def $(BUILD)/$(TOP)/reports/pins_moved.def \
+	  --compare $(TOP_PIN_FILE) | tee $(BUILD)/$(TOP)/logs/pins_selftest.log
+	grep -q "^pins: FAIL, 1 of [0-9]* pins differ from $(TOP_PIN_FILE)" $(BUILD)/$(TOP)/logs/pins_selftest.log
 
 # the fabric reset's fall at the AHB slave on the routed top: the held data's clock gate must
 # decide after the request flop by reset_order_guard at SS and FF (scripts/reset_order.tcl); the

@@ -58,6 +58,8 @@ SUITES = {
         ("top to GDS", "make route_lookup.final route_lookup.final-check", 0),
         ("fabric reset's fall at the AHB slave: the held data's clock gate after the request flop, "
          "and the check's failing case", "make route_lookup.reset-paths route_lookup.reset-paths-selftest", 0),
+        ("the top's pins as release 2.2 placed them, and the check's failing case",
+         "make route_lookup.pins-check route_lookup.pins-check-selftest", 0),
         ("sign-off of the bank", f"{SIGNOFF} signoff/lookup_bank.toml -j $(JOBS)", 0),
         ("sign-off of the search-and-reorder partition", f"{SIGNOFF} signoff/search_reorder.toml -j $(JOBS)", 0),
         ("sign-off of the top", f"{SIGNOFF} signoff/route_lookup.toml -j $(JOBS)", 0),
@@ -96,6 +98,8 @@ SUITES = {
         ("square top to GDS", "make PRODUCT=square route_lookup.final route_lookup.final-check", 0),
         ("fabric reset's fall at the square's AHB slave, and the check's failing case",
          "make PRODUCT=square route_lookup.reset-paths route_lookup.reset-paths-selftest", 0),
+        ("the square top's pins as release 2.3 placed them, and the check's failing case",
+         "make PRODUCT=square route_lookup.pins-check route_lookup.pins-check-selftest", 0),
         ("sign-off of the square bank", f"{SIGNOFF} signoff/lookup_bank_square.toml -j $(JOBS) "
          "--out build/square/signoff/lookup_bank", 0),
         ("sign-off of the square search-and-reorder partition", f"{SIGNOFF} signoff/search_reorder_square.toml "

@@ -225,9 +225,14 @@ if {$distance < $clearance} {
     [ord::dbu_to_microns $pin_high] $pin_row_clearance]
 }
 
-# pins
+# pins: those of the released top where the settings name them (pin_file), else placed here
 source flow/scripts/pins.tcl
-place_level_pins
+source flow/scripts/released_pins.tcl
+if {[info exists pin_file]} {
+  place_released_pins $pin_file
+} else {
+  place_level_pins
+}
 
 # The M6 strap pairs end 0.8 um inside the west and east die edges. A pin on those edges level
 # with a strap has no way out on M6, and the router left a short M5 stub there (min area), so

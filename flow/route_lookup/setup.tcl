@@ -13,6 +13,9 @@ set supply_pin_layer M9
 # on the north edge and test control on the south edge
 set pin_layers {M5 M6}
 set clock_pin {bottom clk_core M5}
+# The top keeps every signal pin where release 2.2 put it, so that a top laid out again gives
+# chip integration the same abstract; the groups below placed them then (scripts/pin_file.py).
+set pin_file flow/route_lookup/pins.txt
 set pin_groups {
   {left low {key0_* key1_*}}
   {right high {result0_* result1_*}}

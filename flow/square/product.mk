@@ -22,7 +22,9 @@ search_reorder_SYNTH_SDC = flow/constraints/search_reorder_func.sdc
 # Those source the 2:1 block's constraints and their budgets, so every stage hashes them too.
 PRODUCT_STAGE_INPUTS += $(foreach file,$(wildcard flow/constraints/*.sdc flow/square/constraints/*.sdc),--input $(file))
 FLOORPLAN_route_lookup = flow/square/route_lookup/floorplan.tcl
-FLOORPLAN_INPUTS_route_lookup = flow/scripts/top_grid.tcl
+FLOORPLAN_INPUTS_route_lookup = flow/scripts/top_grid.tcl flow/scripts/released_pins.tcl \
+  flow/square/route_lookup/pins.txt
+TOP_PIN_FILE = flow/square/route_lookup/pins.txt
 FLOORPLAN_search_reorder = flow/square/search_reorder/floorplan.tcl
 
 # the partitions' final DEF and GDS as release 2.3 built them (make released-layouts)

@@ -89,7 +89,12 @@ tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_di
 top_power_grid
 check_bank_straps $banks
 
-# pins
+# pins: those of the released top where the settings name them (pin_file), else placed here
 source flow/scripts/pins.tcl
-place_level_pins
+source flow/scripts/released_pins.tcl
+if {[info exists pin_file]} {
+  place_released_pins $pin_file
+} else {
+  place_level_pins
+}
 move_pins_off_straps
