@@ -19,6 +19,7 @@ CAUSES = [
     ("latch", "lockup latches"),
     ("clock", "clock tree"),
     ("clock_delay", "clock delay cells"),
+    ("reset_order", "reset-order buffers"),
     ("tie", "tie cells"),
     ("spare", "spare cells"),
     ("unknown", "unclassified"),
@@ -33,6 +34,7 @@ NAME_CAUSES = [
     (re.compile(r"clkbuf_.*"), "clock"),
     (re.compile(r".*clock_delay_[0-9_]+"), "clock_delay"),
     (re.compile(r".*_macro_root"), "clock"),
+    (re.compile(r"reset_order\d*"), "reset_order"),
 ]
 
 # a row cell of the kit; any other master is a macro or a hardened partition
