@@ -18,7 +18,8 @@ Rows 64 to 68 were found by reading the plan of release 2.2 (area recovery after
 rows 69 to 72 by reading the clean build of release 2.1 against it, and rows 73 and 74 by the
 first layouts of release 2.2. Rows 75 to 81 were found by reading the plan of release 2.3 (the
 square derivative), rows 82 to 85 by reading release 2.2 against it, and rows 86 to 90 by the
-first layouts of the square. A
+first layouts of the square. Row 91 was found by the testbench's fabric reset in each cycle of a
+waiting register write, and rows 92 to 95 by the first layouts of release 2.4. A
 fault is serious when it gives
 a wrong result or a missed target in normal operation, and moderate when it costs a target in one
 case or adds area that the plan does not hold.
@@ -903,3 +904,53 @@ model are the protocol models, run by ``make model``.
      - serious
      - The buffers stand at the north ends of the west and east edges, as in the 2:1 block.
      - the route stage's global route of the square's ``search_reorder`` (runs r28b, r28c, r28d)
+   * - 91
+     - A fabric reset that meets the waiting data phase of a register write stores the write data
+       that the master in reset drives: the slave's state takes the synchronized reset two fabric
+       edges after the pin falls, and at one of those edges the request rose and the held data
+       was loaded from the bus. ``IMBALANCE_THRESHOLD`` then read the inverted write data, and a
+       ``NODE_COMMAND`` met so wrote the node that the bus value named.
+     - serious
+     - The pin reaches the slave directly: while it is low no transfer starts, no request rises,
+       and neither the held address, the held write data nor ``IRQ_ENABLE`` is loaded
+       (specification, section The fabric reset at the bus). Its paths there are bounded to
+       300 ps, and the master keeps its bus for that long (Integration notes, Resets).
+     - ``test=resets`` (seeds 4 and 5: failed before the change, pass after; run r31b); the
+       ``crossings`` entry of the pin's path into the slave
+   * - 92
+     - The pin reaches the request flop and the held data's clock gate through gates of their own.
+       On the first routed tops the clock gate could see the fall up to 4.4 ps (2:1) and 4.6 ps
+       (square) at SS before the flop did, with both paths at their derated extremes (5.4 and
+       5.9 ps with the releases' pins); a fall in that window raises a request with the held data
+       of the write before.
+     - moderate
+     - The route stage's last step puts buffers ahead of the clock gate's enable until it decides
+       at least 5 ps after the flop at SS and FF; one BUFx2 served each top (windows -14.1 and
+       -9.0 ps, -13.9 and -10.0 ps at SS and FF).
+     - ``make route_lookup.reset-paths`` and its failing case, both products (runs r31c, r31f)
+   * - 93
+     - A small netlist change moved the top's key port registers in the channel: some stood 75 um
+       below their pins, and the 2:1 tree stage stopped with ``key1_data[6]`` at -8.2 ps against
+       its floor of 10 ps (143 ps from its pin).
+     - moderate
+     - After global placement each key port register and the gates between it and its pin move to
+       the pin's height in the placer's column (``key_register_depth``): +22.2 ps at the tree
+       stage and +27.1 ps at global route.
+     - the key-input checks of the tree and global-route stages (runs r31b, r31c)
+   * - 94
+     - The square's stages hash every constraint file of the 2:1 block, so a change to the top's
+       constraints redid every square partition's stages, which came out byte for byte as
+       before.
+     - moderate
+     - None in this release; the result is checked by ``make PRODUCT=square released-layouts``
+       against release 2.3. The weakness joins row 88.
+     - run r31d
+   * - 95
+     - Laid out again, the tops placed their pins anew with the pin placer, which follows the
+       netlist: 315 of the 2:1 top's 436 pins moved within their groups, which would give chip
+       integration another abstract for a change of three gates.
+     - serious
+     - Each top's floorplan places its signal pins from the list of the release that chip
+       integration took (``flow/route_lookup/pins.txt``, ``flow/square/route_lookup/pins.txt``).
+       ``place_pin`` keeps even widths, so the 0.069 um deep side pins come out 0.070 um deep.
+     - ``make route_lookup.pins-check`` and its failing case, both products (run r31f)

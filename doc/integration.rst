@@ -12,8 +12,9 @@ Two revisions are delivered. They share the outline, the pins, the clock tree, `
 the top, and differ only in the match update inside the four banks (see `ECO revision`_).
 
 Unless a figure names another run, the figures in this chapter come from the routed layouts of
-release 2.2 (run r26j) and from their sign-off runs ``lookup_bank``, ``search_reorder``,
-``route_lookup``, ``lookup_bank-eco`` and ``route_lookup-eco``. The counts that depend on the range
+release 2.4 (run r31f, whose partitions are those of release 2.2, run r26j, rebuilt byte for byte)
+and from their sign-off runs ``lookup_bank``, ``search_reorder``, ``route_lookup``,
+``lookup_bank-eco`` and ``route_lookup-eco``. The counts that depend on the range
 count are given as parameters of the design package (``rtl/rl_pkg.sv``).
 
 Outline and pins
@@ -59,6 +60,11 @@ follows (run r26j).
      - top
      - M9
      - the M9 straps of the mesh
+
+Release 2.4 laid the top out again and kept every signal pin where release 2.2 placed it, on its
+layer and at its place; the west and east M6 pins reach 0.070 um into the die against 0.069 um
+before, one edge 1 nm further in (``make route_lookup.pins-check``). The square's top keeps the
+pins of release 2.3 in the same way.
 
 Inside, the partitions stand 171.72 um tall on the south strip's edge at y = 12.096 um, west to
 east ``u_bank0`` at x = 8.208, ``u_bank1`` at 85.536, ``u_search`` at 163.296, ``u_bank2`` at
@@ -142,7 +148,7 @@ Hand-off views
 
 ``make handoff`` writes the views of every level of each revision to
 ``build/handoff/REVISION/LEVEL/``. On the release 2.2 layouts it writes every view of both
-revisions (``make handoff HANDOFF_REVISIONS="base eco"``, run r26j). It takes them
+revisions (``make handoff HANDOFF_REVISIONS="base eco"``, runs r26j and r31f). It takes them
 from the routed databases and runs a flow stage only
 where one of its inputs has changed. A view that cannot be built stops the target. The views are never
 kept in the repository.
@@ -411,7 +417,8 @@ depends on the port's direction:
 credit is at least the helper's on every output port register, and gives the slack that each
 class of port may lose against sign-off. The table gives, for each class of port, the largest
 amount by which a slack with CRPR under the hand-off SDC falls below the signed-off one, and the
-lowest hand-off slack of the level, on the release 2.2 layouts in function mode (run r26j). In
+lowest hand-off slack of the level, on the release 2.4 layouts in function mode (run r31f; the
+partitions' layouts and rows are those of run r26j). In
 shift mode the losses and the lowest hold slacks are the same within 0.01 ps. No level's register
 keeps the helper's credit of both corners on every output port register, as the helper's registers
 of the two corners stand in different parts of the tree.
@@ -427,10 +434,10 @@ of the two corners stand in different parts of the tree.
      - Credit lost (ps)
      - Lowest slack (ps)
    * - ``route_lookup``
-     - 0.55, hold at FF
-     - 17.00, setup at SS
-     - 33.42, setup of ``scan_out[54]`` at SS
-     - 33.83
+     - 0.78, setup at FF
+     - 14.06, hold at FF
+     - 28.08, hold of ``key1_ready`` at SS
+     - 27.86
      - 15.0, hold at FF
    * - ``lookup_bank``
      -
@@ -583,8 +590,8 @@ Speed grades
 ~~~~~~~~~~~~
 
 The router comes in two speed grades, whose forwarding pipelines run at 1.1 GHz and 1.0 GHz. Both
-take the same layout, netlist and views of release 2.2, which is closed and signed off with
-``clk_core`` at 909 ps in function mode (run r26j), as releases 2.0 and 2.1 were. The hand-off SDCs
+take the same layout, netlist and views of release 2.4, which is closed and signed off with
+``clk_core`` at 909 ps in function mode (run r31f), as releases 2.0 to 2.3 were. The hand-off SDCs
 give ``clk_core`` a
 period of 909 ps. A chip of the 1.0 GHz part sets that period to 1,000 ps in its copy
 (``create_clock -name clk_core -period 1000``) and keeps every other line. The port delays are the
@@ -593,11 +600,11 @@ on the period. The bounds of one core cycle on the resets and the clock crossing
 that copy, which is the tighter of the two. The timing views of each level do not depend on the
 period.
 
-The project's own flat run at 1,000 ps (``make flat-1000``, not a sign-off) gives +115.7 ps of
-setup at SS and the same hold as at 909 ps, +16.7 ps at SS and +15.0 ps at FF (run r26j).
+The project's own flat run at 1,000 ps (``make flat-1000``, not a sign-off) gives +125.5 ps of
+setup at SS and the same hold as at 909 ps, +15.6 ps at SS and +15.0 ps at FF (run r31f).
 Until release 2.0 gave SIGNOFF PASS at 909 ps, release 1.2 (commit ``2cdece4``, signed off at
 1,000 ps) was the 1.0 GHz part's hand-off, and it stays buildable from its commit, as do releases
-2.0 (``7b00ae5``), 2.1 (``6a33426``) and 2.2.
+2.0 (``7b00ae5``), 2.1 (``6a33426``), 2.2 (``de3f852``) and 2.3 (``2643119``).
 
 Clock latency
 ~~~~~~~~~~~~~
@@ -615,26 +622,28 @@ result links to that arrival, and its AHB-Lite registers to the arrival of ``clk
      - FF
      - Run
    * - ``clk_core``
-     - 402
-     - 241
-     - r26j
+     - 387
+     - 230
+     - r31f
    * - ``clk_fabric``
-     - 109
-     - 64
-     - r26j
+     - 91
+     - 54
+     - r31f
 
 The means are those of the top's own registers, gated and free, from the clock-tree report of the
-routed top (``make route_lookup.clock-tree``), one corner a session. Release 2.1 gave 401 and
-243 ps for ``clk_core`` and 95 and 57 ps for ``clk_fabric`` (run r22). The port registers lie within
-12.0 ps of the top's mean (30 ps allowed, sign-off run ``route_lookup``). The partitions'
+routed top (``make route_lookup.clock-tree``), one corner a session. Release 2.2 gave 402 and
+241 ps for ``clk_core`` and 109 and 64 ps for ``clk_fabric`` (run r26j), and release 2.1 401 and
+243 ps and 95 and 57 ps (run r22). The port registers lie within
+10.9 ps of the top's mean (45 ps allowed at 909 ps, sign-off run ``route_lookup``). The partitions'
 registers, whose latency from their own clock pin their timing views carry, are balanced against
 the top's registers by the clock-tree stage, and on the routed hierarchy flat timing gives their
-mean arrivals 2.6 to 9.4 ps after the top's at SS and 7.4 to 11.1 ps at FF (run r26j). The paths
-between the top's registers and the partitions keep at least +118.2 ps of setup and +48.9 ps of
-hold at SS there.
+mean arrivals 7.8 to 12.4 ps before the top's at SS and from 1.1 ps before to 2.6 ps after it at FF
+(run r31f). The paths between the top's registers and the partitions keep at least +133.9 ps of
+setup and +54.8 ps of hold at SS there.
 
-In the square derivative the means are 407 ps at SS and 246 ps at FF for ``clk_core`` and 97 and
-57 ps for ``clk_fabric`` (``make PRODUCT=square route_lookup.clock-tree``, run r28h). Its taller
+In the square derivative the means are 400 ps at SS and 236 ps at FF for ``clk_core`` and 89 and
+53 ps for ``clk_fabric`` (``make PRODUCT=square route_lookup.clock-tree``, run r31f; 407, 246, 97
+and 57 ps in release 2.3, run r28h). Its taller
 bank carries 277.2 ps at SS and 171.5 ps at FF behind its clock pin (234.4 and 147.7 ps in the 2:1
 bank), and the top's tree stage put the partitions within 11 ps of the top's registers at SS.
 
@@ -765,25 +774,25 @@ bumps is outside it.
      - its own supply pins to every cell and macro pin
      - 0.5%
      - 3.5 mV
-     - bank 0.23%, ``search_reorder`` 0.43% (r26j)
+     - bank 0.23%, ``search_reorder`` 0.43% (r26j, r31d)
    * - Top
      - the bumps to the partitions' supply pins and its own cells
      - 1.5%
      - 10.5 mV
-     - ``VDD`` 1.28%, ``VSS`` 1.31% (r26j)
+     - ``VDD`` 1.28%, ``VSS`` 1.33% (r31f)
    * - Total
      -
      - 2.0%
      - 14 mV
      -
 
-The block's logic draws 31.2 mW at TT in the key window of the sustained workload at 909 ps, the
-4,000 core cycles in which keys flow at full rate (run r26j), and its SRAMs 76 mW at the
+The block's logic draws 31.1 mW at TT in the key window of the sustained workload at 909 ps, the
+4,000 core cycles in which keys flow at full rate (run r31f), and its SRAMs 76 mW at the
 specification's 3 mW for each 256x64 and 2 mW for each 64x64 macro, 107 mW in all. The sign-off
-figure of the top is 193.8 mW, because it adds those SRAM figures to the SRAM views' own power as
+figure of the top is 193.4 mW, because it adds those SRAM figures to the SRAM views' own power as
 well. Release 2.0 drew 60.7 mW of logic power in the same window. Registers that hold their
 contents are clocked through clock gates, so the block draws less while keys do not flow (14.0 mW of
-logic over the whole workload run, which is mostly register programming). In shift mode every gate
+logic over the whole workload run of release 2.2, run r26j, which is mostly register programming). In shift mode every gate
 is open. The drop above is taken at the window's power, so it covers the 1.0 GHz part too.
 
 ECO revision
@@ -934,7 +943,8 @@ Verification status
      - Run
    * - Sign-off of each level at 909 ps, every check of the sign-off command
      - SIGNOFF PASS at the bank, ``search_reorder`` and the top, and at the ECO bank and top
-     - r18 (release 2.0), r22 and r24 (release 2.1), r26j (release 2.2)
+     - r18 (release 2.0), r22 and r24 (release 2.1), r26j (release 2.2), r31d and r31f (release
+       2.4)
    * - ``make signoff`` from a clean checkout
      - the five verdicts and the project's own checks of both revisions reproduced
      - r11, r15, r17, r19, r25; r23 stopped at the top's DRC, since fixed; r27 (release 2.2)
@@ -943,24 +953,36 @@ Verification status
      - sign-off ``bench``, ``gatesim``
    * - Setup at SS and hold at FF, each level alone, at 909 ps
      - bank +73.9 and +14.7 ps, ECO bank +74.4 and +14.7 ps, ``search_reorder`` +56.8 and
-       +14.2 ps, top +22.9 and +13.4 ps
-     - r26j
+       +14.2 ps, top +33.6 and +14.5 ps (+13.0 ps of hold at SS)
+     - r26j and r31d (partitions), r31f (top)
    * - Flat timing across the hierarchy, under the top's hand-off SDC, at 909 ps
-     - setup +24.7 ps at SS, hold +16.7 ps at SS and +15.0 ps at FF with base and with ECO banks,
+     - setup +34.5 ps at SS, hold +15.6 ps at SS and +15.0 ps at FF with base and with ECO banks,
        every register clock pin reached in both modes
-     - r26j
+     - r31f
    * - Clock gates against the release 2.0 function, each unit, and each proof on a mutated enable
      - proved by k-induction, and every mutated enable refused
      - ``make formal-gating``, ``make formal-gating-selftest``
    * - Flat timing at 1,000 ps for the 1.0 GHz part (project's own run, not a sign-off)
-     - setup +115.7 ps at SS, hold as at 909 ps
-     - r26j (``make flat-1000``)
+     - setup +125.5 ps at SS, hold as at 909 ps
+     - r31f (``make flat-1000``)
    * - Scan shift through every chain of the routed netlists, both revisions
      - pass
-     - r08, r10, r11, r18, r19, r26j
+     - r08, r10, r11, r18, r19, r26j, r31f
    * - Four-state check after reset on the routed netlists, both revisions
      - pass
-     - r10, r11, r19, r26j
+     - r10, r11, r19, r26j, r31f
+   * - A fabric reset in each fabric cycle of a register write that waits for the crossing, while
+       the master in reset drives other write data
+     - the register keeps its old value or takes the written one, on the RTL and every netlist
+     - ``test=resets`` (sign-off ``bench`` and ``gatesim``), r31f; both runs failed on release
+       2.3's RTL (r31b)
+   * - The fabric reset's fall at the AHB slave: the held data's clock gate after the request flop,
+       and the same check with the guard raised beyond the fabric cycle
+     - by 14.1 ps at SS and 9.0 ps at FF (guard 5 ps), and refused as it should be
+     - ``make route_lookup.reset-paths``, ``reset-paths-selftest``, r31f
+   * - The top's signal pins against release 2.2's, and the same check with one pin moved
+     - all 434 within 1 nm (163 one edge 1 nm off), and the moved pin refused
+     - ``make route_lookup.pins-check``, ``pins-check-selftest``, r31f
    * - Hand-off views of both revisions, and the manifest check on a folder that lacks a view
        and holds another level's netlist and another corner's Liberty
      - built, and refused as it should be

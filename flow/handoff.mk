@@ -10,11 +10,11 @@ HANDOFF_base = lookup_bank search_reorder route_lookup
 HANDOFF_eco = lookup_bank:lookup_bank_eco search_reorder route_lookup:route_lookup_eco
 
 # files named in each manifest with their hashes, not copied: the records of the layouts handed
-# off (every level run r26, the ECO's method run r14); a product names its own
-HANDOFF_RECORDS_base ?= runs/signoff.csv runs/r26_release_2_2.rst
+# off (the partitions run r26, the top run r31, the ECO's method run r14); a product names its own
+HANDOFF_RECORDS_base ?= runs/signoff.csv runs/r26_release_2_2.rst runs/r31_release_2_4.rst
 HANDOFF_RECORDS_eco ?= eco flow/eco.mk flow/scripts/eco_dump.tcl flow/scripts/eco_patch.py \
   flow/scripts/eco.tcl $(BUILD)/lookup_bank_eco/reports/equiv_result.txt runs/signoff.csv \
-  runs/r14_metal_eco.rst runs/r26_release_2_2.rst
+  runs/r14_metal_eco.rst runs/r26_release_2_2.rst runs/r31_release_2_4.rst
 
 handoff_level = $(firstword $(subst :, ,$(1)))
 handoff_folder = $(lastword $(subst :, ,$(1)))

@@ -769,6 +769,116 @@ failing paths, the cause and the fix.
      - 
      - 
      - `r28_release_2_3.rst`_
+   * - r31a
+     - route_lookup (release 2.3 rebuilt)
+     - tree stage, key inputs
+     - +20.2
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `r31_release_2_4.rst`_
+   * - r31b
+     - route_lookup
+     - tree stage stopped, key1_data[6]
+     - -8.2
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `r31_release_2_4.rst`_
+   * - r31b
+     - route_lookup-square
+     - global route stopped, key0_valid
+     - +7.4
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `r31_release_2_4.rst`_
+   * - r31c
+     - route_lookup
+     - route, key registers at their pins' height
+     - +25.6
+     - 0
+     - +15.0
+     - 
+     - 
+     - 
+     - `r31_release_2_4.rst`_
+   * - r31c
+     - route_lookup-square
+     - route, key registers at their pins' height
+     - +22.6
+     - 0
+     - +14.7
+     - 
+     - 
+     - 
+     - `r31_release_2_4.rst`_
+   * - r31d
+     - both products, ten levels
+     - sign-off suite, 43 of 47 steps (tops failed record only)
+     - +23.0
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 
+     - `r31_release_2_4.rst`_
+   * - r31e
+     - route_lookup
+     - tree stage stopped, pins placed as exact shapes
+     - -8.5
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `r31_release_2_4.rst`_
+   * - r31f
+     - route_lookup
+     - sign-off, releases' pins
+     - +33.6
+     - 0
+     - +14.5
+     - 0
+     - 0
+     - 1,799
+     - `r31_release_2_4.rst`_
+   * - r31f
+     - route_lookup-square
+     - sign-off, releases' pins
+     - +16.8
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 1,693
+     - `r31_release_2_4.rst`_
+   * - r31f
+     - route_lookup-eco
+     - sign-off
+     - +33.6
+     - 0
+     - +14.5
+     - 0
+     - 0
+     - 
+     - `r31_release_2_4.rst`_
+   * - r31f
+     - route_lookup-square-eco
+     - sign-off
+     - +16.8
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 
+     - `r31_release_2_4.rst`_
 
 Run r03 is the placement of commit "Remove the RTL assertions that judge state before reset" and
 its successors up to the first clock-tree stage, with 4 threads. Area is the design area that the
@@ -799,3 +909,4 @@ recorded in ``signoff.csv``); DRC counts the router's markers and the kit deck's
 .. _r21_search_hold.rst: r21_search_hold.rst
 .. _r26_release_2_2.rst: r26_release_2_2.rst
 .. _r28_release_2_3.rst: r28_release_2_3.rst
+.. _r31_release_2_4.rst: r31_release_2_4.rst

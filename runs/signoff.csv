@@ -66,69 +66,69 @@ lookup_bank-square-eco,wire_length_um,81365.4
 route_lookup,bench_cycles,26994
 route_lookup,bench_keys_per_kcycle,2000
 route_lookup,bench_latency_cycles,30
-route_lookup,cell_area_um2,1807.28
+route_lookup,cell_area_um2,1798.92
 route_lookup,core_area_um2,76361.5
 route_lookup,die_area_um2,76687.8
-route_lookup,excepted_endpoints,342
-route_lookup,exceptions,16
-route_lookup,hold_slack_ns,0.012758
-route_lookup,max_delays_ns,6.909
+route_lookup,excepted_endpoints,364
+route_lookup,exceptions,17
+route_lookup,hold_slack_ns,0.013009
+route_lookup,max_delays_ns,7.209
 route_lookup,period_ns,0.909
-route_lookup,power_mw,193.559
-route_lookup,setup_slack_ns,0.022881
-route_lookup,synth_cells,4786
+route_lookup,power_mw,193.436
+route_lookup,setup_slack_ns,0.033627
+route_lookup,synth_cells,4793
 route_lookup,timed_endpoints,11884
-route_lookup,wire_length_um,241456
+route_lookup,wire_length_um,237866
 route_lookup-eco,bench_cycles,26994
 route_lookup-eco,bench_keys_per_kcycle,2000
 route_lookup-eco,bench_latency_cycles,30
-route_lookup-eco,cell_area_um2,1807.28
+route_lookup-eco,cell_area_um2,1798.92
 route_lookup-eco,core_area_um2,76361.5
 route_lookup-eco,die_area_um2,76687.8
 route_lookup-eco,eco_cells,0
-route_lookup-eco,excepted_endpoints,342
-route_lookup-eco,exceptions,16
-route_lookup-eco,hold_slack_ns,0.012758
-route_lookup-eco,max_delays_ns,6.909
+route_lookup-eco,excepted_endpoints,364
+route_lookup-eco,exceptions,17
+route_lookup-eco,hold_slack_ns,0.013009
+route_lookup-eco,max_delays_ns,7.209
 route_lookup-eco,period_ns,0.909
-route_lookup-eco,power_mw,193.581
-route_lookup-eco,setup_slack_ns,0.022881
-route_lookup-eco,synth_cells,4786
+route_lookup-eco,power_mw,193.457
+route_lookup-eco,setup_slack_ns,0.033627
+route_lookup-eco,synth_cells,4793
 route_lookup-eco,timed_endpoints,11884
-route_lookup-eco,wire_length_um,241456
+route_lookup-eco,wire_length_um,237866
 route_lookup-square,bench_cycles,26994
 route_lookup-square,bench_keys_per_kcycle,2000
 route_lookup-square,bench_latency_cycles,30
-route_lookup-square,cell_area_um2,1694.81
+route_lookup-square,cell_area_um2,1693.06
 route_lookup-square,core_area_um2,76799.9
 route_lookup-square,die_area_um2,77108.4
-route_lookup-square,excepted_endpoints,342
-route_lookup-square,exceptions,16
-route_lookup-square,hold_slack_ns,0.01209
-route_lookup-square,max_delays_ns,6.909
+route_lookup-square,excepted_endpoints,364
+route_lookup-square,exceptions,17
+route_lookup-square,hold_slack_ns,0.012184
+route_lookup-square,max_delays_ns,7.209
 route_lookup-square,period_ns,0.909
-route_lookup-square,power_mw,193.106
-route_lookup-square,setup_slack_ns,0.017296
-route_lookup-square,synth_cells,4786
+route_lookup-square,power_mw,193.023
+route_lookup-square,setup_slack_ns,0.016764
+route_lookup-square,synth_cells,4793
 route_lookup-square,timed_endpoints,11884
-route_lookup-square,wire_length_um,198912
+route_lookup-square,wire_length_um,196424
 route_lookup-square-eco,bench_cycles,26994
 route_lookup-square-eco,bench_keys_per_kcycle,2000
 route_lookup-square-eco,bench_latency_cycles,30
-route_lookup-square-eco,cell_area_um2,1694.81
+route_lookup-square-eco,cell_area_um2,1693.06
 route_lookup-square-eco,core_area_um2,76799.9
 route_lookup-square-eco,die_area_um2,77108.4
 route_lookup-square-eco,eco_cells,0
-route_lookup-square-eco,excepted_endpoints,342
-route_lookup-square-eco,exceptions,16
-route_lookup-square-eco,hold_slack_ns,0.01209
-route_lookup-square-eco,max_delays_ns,6.909
+route_lookup-square-eco,excepted_endpoints,364
+route_lookup-square-eco,exceptions,17
+route_lookup-square-eco,hold_slack_ns,0.012184
+route_lookup-square-eco,max_delays_ns,7.209
 route_lookup-square-eco,period_ns,0.909
-route_lookup-square-eco,power_mw,193.123
-route_lookup-square-eco,setup_slack_ns,0.017296
-route_lookup-square-eco,synth_cells,4786
+route_lookup-square-eco,power_mw,193.04
+route_lookup-square-eco,setup_slack_ns,0.016764
+route_lookup-square-eco,synth_cells,4793
 route_lookup-square-eco,timed_endpoints,11884
-route_lookup-square-eco,wire_length_um,198912
+route_lookup-square-eco,wire_length_um,196424
 search_reorder,bench_cycles,26994
 search_reorder,bench_keys_per_kcycle,2000
 search_reorder,bench_latency_cycles,30

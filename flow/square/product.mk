@@ -51,7 +51,7 @@ route_lookup.write-sources: $(BUILD)/route_lookup/power/sources.toml
 route_lookup.final: route_lookup.committed-sources
 
 # the records of the square's layouts that its hand-off manifests name
-HANDOFF_RECORDS_base = runs/signoff.csv runs/r28_release_2_3.rst
+HANDOFF_RECORDS_base = runs/signoff.csv runs/r28_release_2_3.rst runs/r31_release_2_4.rst
 HANDOFF_RECORDS_eco = eco flow/eco.mk flow/scripts/eco_dump.tcl flow/scripts/eco_patch.py \
   flow/scripts/eco.tcl $(BUILD)/lookup_bank_eco/reports/equiv_result.txt runs/signoff.csv \
-  runs/r14_metal_eco.rst runs/r28_release_2_3.rst
+  runs/r14_metal_eco.rst runs/r28_release_2_3.rst runs/r31_release_2_4.rst
