@@ -879,6 +879,16 @@ failing paths, the cause and the fix.
      - 0
      - 
      - `r31_release_2_4.rst`_
+   * - r31g
+     - CI
+     - fresh clone of release 2.4, 4 jobs, 18 of 18 steps in 872 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `r31_release_2_4.rst`_
 
 Run r03 is the placement of commit "Remove the RTL assertions that judge state before reset" and
 its successors up to the first clock-tree stage, with 4 threads. Area is the design area that the

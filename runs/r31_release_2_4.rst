@@ -213,6 +213,13 @@ The sign-off command's ``frozen`` check was tried again on the 2:1 ECO top with 
 final DEF and at a byte-identical copy: it stopped with "frozen.start is the final layout itself"
 both times, as in runs r18, r22 and r26j.
 
+CI (run r31g)
+-------------
+
+``.ci/run`` in a fresh clone of commit ``b081015`` with ``JOBS=4`` and an empty ``HOME`` passed all
+18 steps in 872 s, while the final hand-off of both products ran beside it. Both hand-offs and
+``make handoff-products`` passed again after the hand-off manifests began to name this record.
+
 Not run or unchecked
 --------------------
 
