@@ -20,6 +20,7 @@ help:
 	@echo "make early               early sign-off of every placed level"
 	@echo "make model               the protocol models (outside CI)"
 	@echo "make formal              the result-buffer bound by k-induction (formal-selftest: its failing case)"
+	@echo "make node-write-timing   node writes among lookups, timed at the top's ports (-selftest: its failing case)"
 	@echo "make handoff             the views for chip integration, each revision and level"
 	@echo "make LEVEL.STAGE         a level through a stage (see flow/README.rst)"
 

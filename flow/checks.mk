@@ -8,7 +8,8 @@ TARGET_LEFS = $(TECH_LEF) $(CELL_LEFS) \
 .PHONY: targets xcheck check-selftests targets-selftest xcheck-selftest cell-causes cell-causes-selftest \
   repeater-table repeater-table-selftest hold-buffers hold-buffers-selftest power-window \
   power-window-selftest register-groups hold-classes spare-list-selftest clock-polarity \
-  clock-polarity-selftest released-layouts released-layouts-selftest
+  clock-polarity-selftest released-layouts released-layouts-selftest node-write-timing \
+  node-write-timing-selftest
 
 # utilization, channels and Vt mix of the final layouts, and the IR drop of each level as its
 # sign-off run reports it, so this runs after sign-off
@@ -283,6 +284,46 @@ xcheck: $(BUILD)/sim/cells.v
 	  $(XCHECK_TESTBENCH) 2>&1 | tee $(CHECKS_BUILD)/xcheck_$(NETLIST).log
 	grep -q '^reset xcheck: PASS' $(CHECKS_BUILD)/xcheck_$(NETLIST).log
 endif
+
+# node writes among lookups, timed at the ports of route_lookup by the bench of
+# tb/node_write_timing_tb.sv on the RTL, at the design description's core period: each run must
+# end with BENCH PASS and no BENCH FAIL
+NODE_TIMING_BUILD = $(CHECKS_BUILD)/node_write_timing
+NODE_TIMING_RUNS = gaps full_load
+NODE_TIMING_BENCH = tb/route_lookup_tb_if.sv tb/lookup_model_pkg.sv tb/route_lookup_env_pkg.sv \
+  tb/node_write_timing_pkg.sv tb/node_write_timing_tb.sv
+NODE_TIMING_CASE = tests/cases/node_write_timing/bubble_while_waiting.patch
+# $(call node_timing_run,RTL_FOLDER,RUN,LOG)
+node_timing_run = $(SIM_RUN) node_write_timing_tb $(call xcheck_rtl,$(1)) $(XCHECK_MODELS) $(NODE_TIMING_BENCH) \
+  +test=$(2) +seed=12 +period_ns=$(CORE_PERIOD_NS) < /dev/null > $(3) 2>&1
+
+node-write-timing:
+	@mkdir -p $(NODE_TIMING_BUILD)
+	for run in $(NODE_TIMING_RUNS); do \
+	  log=$(NODE_TIMING_BUILD)/$$run.log; \
+	  status=0; $(call node_timing_run,rtl,$$run,$$log) || status=$$?; \
+	  grep -E '^(node writes|FIGURE [a-z_]+_(off_latency|lost)|BENCH)' $$log; \
+	  if [ $$status -ne 0 ] || grep -q 'BENCH FAIL' $$log || [ "$$(grep '^BENCH' $$log | tail -n 1)" != "BENCH PASS" ]; then \
+	    echo "node write timing: FAIL $$run (status $$status, see $$log)"; exit 1; fi; \
+	  echo "node write timing: PASS $$run"; \
+	done
+
+# the node writer that asks for a bubble in every cycle of a write but the 17th must fail both runs
+NODE_TIMING_BAD = $(NODE_TIMING_BUILD)/bubble_while_waiting
+
+node-write-timing-selftest:
+	rm -rf $(NODE_TIMING_BAD)
+	mkdir -p $(NODE_TIMING_BAD)/rtl
+	cp $(RTL_FILES) $(NODE_TIMING_BAD)/rtl/
+	patch -s -p2 -d $(NODE_TIMING_BAD)/rtl < $(NODE_TIMING_CASE)
+	! $(call node_timing_run,$(NODE_TIMING_BAD)/rtl,gaps,$(NODE_TIMING_BAD)/gaps.log)
+	grep -q '^BENCH FAIL' $(NODE_TIMING_BAD)/gaps.log
+	grep -E -m 1 'ERROR: bank [0-3], node writes in the gaps: stream 0 key [0-9]+ took [0-9]+ cycles' \
+	  $(NODE_TIMING_BAD)/gaps.log
+	! $(call node_timing_run,$(NODE_TIMING_BAD)/rtl,full_load,$(NODE_TIMING_BAD)/full_load.log)
+	grep -q '^BENCH FAIL' $(NODE_TIMING_BAD)/full_load.log
+	grep -E -m 1 'ERROR: bank [0-3] at full load: [0-9]+ node writes cost [0-9]+ admissions, more than one each' \
+	  $(NODE_TIMING_BAD)/full_load.log
 
 # each check must fail on its bad input
 check-selftests: targets-selftest xcheck-selftest $(TOP).power-sources-selftest cell-causes-selftest \

@@ -16,6 +16,8 @@ SUITES = {
         ("model self-test", "python3 model/test_route_lookup_model.py", 0),
         ("floorplan check rejects its failing case", "make floorplan-selftest", 0),
         ("result-buffer bound and its failing case", "make formal formal-selftest", 0),
+        ("node writes among lookups timed at the top's ports, and the fault that the timing catches",
+         "make node-write-timing node-write-timing-selftest", 0),
         ("function of the bank", f"{SIGNOFF} signoff/lookup_bank.toml --only lock,design,bench "
          "-j $(JOBS) --out build/signoff/ci_lookup_bank", 0),
         ("function of the search-and-reorder partition", f"{SIGNOFF} signoff/search_reorder.toml "
