@@ -19,7 +19,8 @@ rows 69 to 72 by reading the clean build of release 2.1 against it, and rows 73 
 first layouts of release 2.2. Rows 75 to 81 were found by reading the plan of release 2.3 (the
 square derivative), rows 82 to 85 by reading release 2.2 against it, and rows 86 to 90 by the
 first layouts of the square. Row 91 was found by the testbench's fabric reset in each cycle of a
-waiting register write, and rows 92 to 95 by the first layouts of release 2.4. A
+waiting register write, and rows 92 to 95 by the first layouts of release 2.4. Row 96 was found
+by a one-line fault of the node writer that passed every test in CI. A
 fault is serious when it gives
 a wrong result or a missed target in normal operation, and moderate when it costs a target in one
 case or adds area that the plan does not hold.
@@ -954,3 +955,20 @@ model are the protocol models, run by ``make model``.
        integration took (``flow/route_lookup/pins.txt``, ``flow/square/route_lookup/pins.txt``).
        ``place_pin`` keeps even widths, so the 0.069 um deep side pins come out 0.070 um deep.
      - ``make route_lookup.pins-check`` and its failing case, both products (run r31f)
+   * - 96
+     - A node writer that asks for a bubble in every cycle of a pending write but the one after 16
+       cycles of waiting (the compare of ``bubble`` inverted) passed every test in CI. Its writes
+       still land and every result keeps its value; only the keys that it keeps from admission
+       show it, as latency and throughput at the ports. No run timed keys while node writes went
+       on: ``test=latency`` and ``test=backpressure`` time keys with no node write, and
+       ``test=node_traffic`` checks the results that racing writes give, not when keys are
+       admitted.
+     - moderate
+     - The RTL is unchanged. A second bench of ``route_lookup`` on the testbench's environment
+       (``tb/node_write_timing_tb.sv``) writes nodes of every level of every bank among lookups:
+       in ``test=gaps`` one stream alternates between the bank and the next at one key a cycle and
+       every key must keep the unloaded latency; in ``test=full_load`` both streams send every key
+       to the bank and each write may cost it at most one admission (specification, section Node
+       writes).
+     - ``make node-write-timing`` and ``make node-write-timing-selftest`` (both runs fail on the
+       fault), in CI (run r32a)

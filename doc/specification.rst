@@ -131,6 +131,15 @@ blocked, but ``node_done`` still pulses.
 The register decoder accepts the next node command only after ``node_done``, so a ``NODE_COMMAND``
 transfer ends when its node can be read.
 
+At the ports a node write shows only in the keys that it keeps from admission. A stream that
+alternates between two banks at one key a cycle offers each of them a key in every other cycle, so
+each level's address slot is free in every other cycle: a write to either bank lands within two
+cycles of ``node_valid``, asks for no bubble, and every key keeps the latency of section `Pipeline
+and latency`_. With both streams sending every key to one bank, the bank admits a key in every
+cycle, and each write costs it at most one admission. The node-write timing bench
+(``tb/node_write_timing_tb.sv``, ``make node-write-timing``) checks both, with writes to every
+level of every bank.
+
 Results and order
 ~~~~~~~~~~~~~~~~~
 
