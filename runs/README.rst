@@ -889,6 +889,26 @@ failing paths, the cause and the fix.
      - 
      - 
      - `r31_release_2_4.rst`_
+   * - r32a
+     - route_lookup (RTL)
+     - node-write timing bench, on the RTL and on the fault
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `r32_node_write_timing.rst`_
+   * - r32b
+     - CI
+     - fresh clone, 4 jobs, 19 of 19 steps in 652 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `r32_node_write_timing.rst`_
 
 Run r03 is the placement of commit "Remove the RTL assertions that judge state before reset" and
 its successors up to the first clock-tree stage, with 4 threads. Area is the design area that the
@@ -920,3 +940,4 @@ recorded in ``signoff.csv``); DRC counts the router's markers and the kit deck's
 .. _r26_release_2_2.rst: r26_release_2_2.rst
 .. _r28_release_2_3.rst: r28_release_2_3.rst
 .. _r31_release_2_4.rst: r31_release_2_4.rst
+.. _r32_node_write_timing.rst: r32_node_write_timing.rst
