@@ -25,7 +25,8 @@ fault is serious when it gives
 a wrong result or a missed target in normal operation, and moderate when it costs a target in one
 case or adds area that the plan does not hold.
 
-Runs named ``test=...`` are runs of the top-level testbench. ``slack``, ``clocks`` and
+Runs named ``test=...`` are runs of the top-level testbench, but for ``test=gaps`` and
+``test=full_load``, which are runs of the node-write timing bench. ``slack``, ``clocks`` and
 ``crossings`` are checks of the sign-off command, and ``full_lookup_bank`` and
 ``full_search_reorder`` its runs on the routed partitions. ``LEVEL.final-check`` and
 ``LEVEL.scan-sim`` are flow targets on a routed partition. The admission model and the result-credit
